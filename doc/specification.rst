@@ -1,0 +1,477 @@
+Conversano-USBL specification
+=============================
+
+Conversano-USBL is the receiver of an inverted-USBL navigation system. An AUV
+or ROV carries a 4 x 4 hydrophone array; up to four beacons, each on its own
+carrier, send bursts of QPSK symbols at 25 kbaud. The chip finds each burst,
+equalizes it with a multichannel decision-feedback equalizer, reports the
+payload symbols, and reports the bearing of the beacon as azimuth and
+elevation. A host reads the results over SPI.
+
+The chip is built in IHP SG13G2 and runs from one 115.2 MHz main clock. It is
+one flat level, ``conversano``, whose top module ``conversano_chip`` holds the
+60-pad ring and the core ``u_core`` (``conversano_core``). Pins, registers,
+FIFO words and resets are given in :doc:`interface`; this document gives the
+function, the schedule and the arithmetic. The reference model in ``model/``
+implements this document bit for bit.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Origin
+   * - main clock ``clk``
+     - 115.2 MHz (8.68 ns in the constraints)
+     - 256 x 450 kHz; 8.68 ns is 0.007% short of the exact period
+   * - frame
+     - 256 cycles
+     - one 16-bit sample of every element, 450 kSps
+   * - ADC bit clock
+     - 14.4 MHz, 32 bits a frame
+     - ``clk`` / 8
+   * - symbol period
+     - 4,608 cycles = 18 frames
+     - 25 kbaud
+   * - baseband rate
+     - 2 samples a symbol
+     - decimation by 9
+   * - lane offset ``start_c``
+     - c x floor(4,608 / C) cycles
+     - 1,152 for C = 4
+
+``C`` is the parameter ``NUM_LANES``: the number of equalizer lanes, which
+equals the number of carriers. It may be 3 to 5; this chip uses 4.
+
+A free-running cycle counter ``t`` (0 to 4,607) runs from the release of the
+chip reset. Frame ``f`` of a symbol period covers ``t`` = 256 f to 256 f + 255.
+A *symbol boundary* is ``t`` = 0.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - ADC interface
+     - ``adc_if``
+     - drives ``adc_bclk`` and ``adc_frame`` from ``t``, shifts in eight lines,
+       presents 16 samples at each frame boundary
+   * - down-converter
+     - ``ddc``
+     - one NCO per carrier, one time-shared complex-by-real mixer, 9-sample
+       integrate-and-dump per element and carrier, dumps into each lane's
+       sample ring
+   * - equalizer lane (x C)
+     - ``eq_lane``
+     - pass sequencer, fused NLMS update and feed-forward filter on its tap
+       store and sample ring, span power, tail, burst detector, cursor
+       samples for the bearing unit, memory clear
+   * - decision unit
+     - ``decision``
+     - one service per lane and symbol: rotation, feedback join, QPSK slicer,
+       error, phase loop, reciprocal and NLMS step, burst state and training
+       sequence, payload words
+   * - feedback store
+     - ``fb_store``
+     - the shared 256 x 32 memory and its feedback engine: feedback-tap
+       update and filter, decision history
+   * - bearing unit
+     - ``bearing``
+     - per-carrier correlation of cursor samples with decisions, pair
+       products, CORDIC, arccosine search, bearing words
+   * - result FIFO
+     - ``result_fifo``
+     - 16 words, ``clk`` to ``spi_sck``, Gray pointers
+   * - SPI slave
+     - ``spi_slave``
+     - command decoding, register and FIFO reads, write holding register
+   * - registers
+     - ``regs``
+     - configuration and status in the ``clk`` domain, status snapshot, irq
+   * - memory BIST
+     - ``mbist``
+     - March C- on all nine SRAMs through their BIST ports
+   * - test control
+     - ``test_ctrl``
+     - shift-clock stagger and gates, group clock muxes, scan-enable
+       retiming, reset bypass
+   * - wrappers
+     - ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``clock_mux``,
+       ``sync_2ff``, ``reset_sync``
+     - every SRAM, clock gate, clock mux and synchronizer sits behind one
+
+Samples arrive every frame. The down-converter mixes each carrier's 16
+element samples in the carrier's own slot of the frame, integrates nine
+frames, and writes two complex samples per element and symbol into the
+carrier's sample ring. Once per symbol each lane runs one *pass*: it reads
+every tap and every sample once, updates each tap with the previous symbol's
+step, and filters with the updated taps. The feedback engine runs the
+feedback taps in the shadow of the pass. At the end of the pass the decision
+unit rotates the feed-forward sum, adds the feedback sum, decides, updates
+the phase loop and forms the next step, and the lane finishes with a short
+*tail*. A burst detector on element 0 finds the start of each burst; the
+decision unit then trains on the known sequence, decides the payload and
+writes payload words; the bearing unit reports one bearing per burst.
+
+Sample timing
+-------------
+
+``adc_if`` sets ``adc_bclk`` high for ``t mod 8`` in 0..3 and samples the
+lines when it rises (``t mod 8`` = 0). ``adc_frame`` is high for ``t mod 256``
+in 252..255 and 0..3, except that it stays low until the first ``t`` = 252
+after the chip reset. The 16 samples shifted in during frame ``f - 1`` are
+complete after the sampling edge at the start of frame ``f`` and are held for
+the whole of frame ``f``; they are *the sample set of frame f*. With sets
+counted from the first frame that the ADC sends after reset, set ``k`` is
+the sample set of frame ``k + 2``. Element ``e`` is line ``e >> 1``, the upper
+half for even ``e``.
+
+The datapath *starts* at the first symbol boundary after the memory clear
+has ended (:ref:`resets`); ``n`` counts symbols from 0 at that boundary, and
+frame ``g`` counts frames from 0 there. After a chip reset the datapath starts
+at ``t`` = 0 of the second symbol period, so frame ``g`` = 0 is set 16.
+
+Down-converter
+--------------
+
+For each carrier ``c`` a 32-bit phase ``phi_c`` starts at 0 and, after the
+carrier's 16 samples of a frame have been mixed, advances by ``FREQ[c]``
+modulo 2^32. Every element of one frame is mixed with the same phase.
+
+The sine table has 1,024 entries over a full turn, built from a quarter-wave
+table ``base(i) = round(32767 x sin(2 pi (i + 0.5) / 1024))``, ``i`` = 0..255::
+
+   sin10(p) = base(i)        for q = 0      (q = p[9:8], i = p[7:0])
+            = base(255 - i)  for q = 1
+            = -base(i)       for q = 2
+            = -base(255 - i) for q = 3
+   cos10(p) = sin10((p + 256) mod 1024)
+
+The mixer uses ``p = phi_c[31:22]``. With the sample ``x`` (16-bit signed)::
+
+   mix_i = (x * cos10(p)) >>> 16
+   mix_q = (x * (-sin10(p))) >>> 16
+
+``>>>`` is an arithmetic shift (a floor division by the power of two). Each
+element and carrier has a 20-bit accumulator pair. Mixing adds into it; a
+*dump* writes ``(acc + mix) >>> 4`` for each part and sets the accumulator to
+0. A dump sample is the 32-bit word ``{I[15:0], Q[15:0]}``.
+
+Carrier ``c`` is mixed at frame cycle ``slot_c + 8 + e`` for element ``e``,
+with ``slot_c = (start_c + 32 c) mod 256``. The mix of element ``e`` at cycle
+``t`` is a dump when ``(t - d_c) mod 2304 = e``, with
+``d_c = (start_c + 1288 + 32 c) mod 2304``. This puts both dumps of a symbol
+in the lane's idle time, 1,288 + 32 c and 3,592 + 32 c cycles after its pass
+starts (for C = 4, ``slot_c`` is 0, 160, 64, 224). The first dump of each
+element after the start holds everything mixed since the start, which may be
+fewer than nine frames.
+
+``k_c`` counts carrier ``c``'s dumps from 0 at the start. Dump ``k`` of
+element ``e`` is written to ring address ``32 e + (k mod 32)``.
+
+Equalizer lane
+--------------
+
+Each lane owns a 512 x 32 tap store and a 512 x 32 sample ring, both
+single-port. Tap store address ``32 e + i`` holds feed-forward tap ``i`` of
+element ``e`` as ``{I[15:0], Q[15:0]}``, signed, 12 fraction bits.
+
+Pass
+~~~~
+
+Lane ``c`` starts a pass at ``t = start_c`` of every symbol while it is
+enabled and the datapath runs. Let ``K`` be the index of the newest sample
+dumped before the pass starts; samples with a negative index read as 0 (the
+ring was cleared). Let ``s_ff`` be the step
+from the lane's previous service (0 if none). For each element ``e`` =
+0..15, for each tap ``i`` = 31 down to 0::
+
+   x_new = x_e[K - i]
+   if i <= 29:
+       x_old = x_e[K - 2 - i]                    (from a two-sample delay line)
+       w = sat16(w + round16(s_ff * conj(x_old)))  (written back)
+   acc_ff += w * x_new
+   pow    += sq8(x_new)
+
+with ``round16(v) = (v + 2^15) >>> 16`` on each part and ``sat16`` saturating
+each part to -32768..32767. The complex product ``a * b`` is exact; the lane
+forms it with three real multipliers. ``acc_ff`` is exact (43 bits a part
+suffices). ``sq8(x) = sat8(x_I >>> 6)^2 + sat8(x_Q >>> 6)^2`` with ``sat8``
+saturating to -128..127.
+
+At the end of the pass the lane presents the *combiner register*::
+
+   y_ff = sat17(round12(acc_ff))      round12(v) = (v + 2^11) >>> 12
+   span_power = pow                   (at most 2^24)
+
+and the 16 cursor samples go to the bearing unit as described below.
+
+Tail
+~~~~
+
+When the decision unit returns the new step ``s_ff``, the lane updates taps
+30 and 31 of every element with it and the two oldest samples::
+
+   w_e[30] = sat16(w_e[30] + round16(s_ff * conj(x_e[K - 30])))
+   w_e[31] = sat16(w_e[31] + round16(s_ff * conj(x_e[K - 31])))
+
+These taps are not updated again in the next pass, and their samples' ring
+slots are then free for the next two dumps.
+
+Schedule
+~~~~~~~~
+
+The tap store is busy every cycle of the pass: 32 reads and 30 writes per
+element, 16 x 62 = 992 cycles. The ring reads one word every other cycle. The
+pipeline adds about 8 cycles, the service about 30 and the tail 64 (two reads
+and two writes of the tap store per element), about 1,100 cycles in all, under
+the 1,152-cycle slot. The testbench measures the pass-start-to-tail-end time
+as ``symbol_cycles`` (limit 1,152). The next pass of the same lane starts
+4,608 cycles after the previous one, so every tap written in one symbol is
+written before the next symbol reads it, and no bypass is needed.
+
+Burst detector
+~~~~~~~~~~~~~~
+
+Each lane watches element 0 of its own dumps. The quadrant of a sample is
+``Q(x)`` = 0 for (I >= 0, Q >= 0), 1 for (I < 0, Q >= 0), 2 for (I < 0,
+Q < 0) and 3 for (I >= 0, Q < 0). A dump of carrier ``c`` has parity 0 when
+``(t - D_c) mod 4608 < 2304``, with ``D_c = (start_c + 1288 + 32 c) mod 4608``,
+and parity 1 otherwise, so parity 0 is the first dump after a pass. For each
+parity the detector keeps the last 31 differences
+``D_k = (Q(x_k) - Q(x_{k-2})) mod 4`` of that parity (0 at the start). After
+each dump of element 0 it counts the ``m`` = 0..30 for which the difference
+``m`` dumps of that parity ago equals ``delta_{31-m}``. A count of at least
+``detect_level`` is a detection, reported with the count and the parity. The
+histories run at all times; the decision unit acts on the first detection
+since its last service of the carrier, and only while the carrier is idle.
+
+The QPSK symbol ``(a_I, a_Q)`` with each part +1 or -1 has quadrant 0 for
+(+,+), 1 for (-,+), 2 for (-,-), 3 for (+,-). The sync pattern is burst
+symbols 0..31 and ``delta_j = (Q(a_j) - Q(a_{j-1})) mod 4`` for ``j`` = 1..31.
+
+Training sequence
+~~~~~~~~~~~~~~~~~
+
+Burst symbol ``j`` (from 0) of the sync and training parts comes from a 7-bit
+LFSR that starts at all ones for ``j`` = 0. One step outputs ``b = s[6]`` and
+sets ``s = {s[5:0], s[6] ^ s[5]}``. Symbol ``j`` takes two steps: the first
+output gives ``a_I`` (1 means -1), the second ``a_Q``. Symbols 0..31 are the
+sync pattern, symbols 32 to ``31 + train_len`` the training sequence, and the
+``14 x payload_words`` symbols after that are the payload.
+
+Decision unit
+-------------
+
+The decision unit serves lane ``c`` once per symbol, when the lane's
+combiner register is ready. Its per-carrier state is the loop phase
+``theta`` (32 bits, 2^32 is a full turn), the loop integrator ``nu`` (32 bits
+signed), the burst state, the burst symbol index ``j``, the LFSR, the payload
+word being filled, the last decision, the phase index used for it and the
+unrotated step ``s``. All are 0 at the start, and ``s`` is 0 except while
+adapting.
+
+Service
+~~~~~~~
+
+With ``p = theta[31:22]``, ``co = cos10(p)``, ``si = sin10(p)``::
+
+   r_I = round15(y_I * co + y_Q * si)          round15(v) = (v + 2^14) >>> 15
+   r_Q = round15(y_Q * co - y_I * si)
+   z   = sat16(r + y_fb)                       (each part)
+
+``y_fb`` is the feedback sum of the same symbol from the feedback engine.
+The decision is ``d = (sgn(z_I), sgn(z_Q))`` with ``sgn(v)`` = -1 for v < 0,
+else +1. While training, ``d`` is the training symbol instead. The reference
+is ``A d`` with ``A`` = 4096, and the error ``err = A d - z`` (17 bits a
+part).
+
+Phase loop, in order::
+
+   pd    = z_Q * d_I - z_I * d_Q                (18 bits)
+   nu    = nu + ((pd <<< 16) >>> ki_shift)      (modulo 2^32)
+   theta = theta + ((pd <<< 16) >>> kp_shift) + nu   (modulo 2^32)
+
+``pd <<< 16`` is taken as a 34-bit signed value before the shift. The loop
+runs (and ``theta`` moves) only while training or deciding payload. The
+testbench measures the cycles from the combiner register's load to the
+``theta`` register's update as ``loop_cycles`` (limit 10).
+
+Step::
+
+   P  = span_power + 2^18 + power_floor         (at most 25 bits)
+   L  = floor(log2(P))                          (18..24)
+   R  = floor(2^(L+15) / P)                     (2^14 < R <= 2^15)
+   m  = (mu * R) >>> 8
+   s  = sat16((err * m + 2^(L-2)) >>> (L-1))    (each part)
+   s_ff_I = round15(s_I * co - s_Q * si)
+   s_ff_Q = round15(s_I * si + s_Q * co)
+
+The constant 2^18 is the power of the 32 feedback regressors (decisions of
+amplitude 4,096 on each axis) in the units of ``span_power``, so the step is
+normalized by the power of the whole regressor and stays stable at any input
+level. The lane receives ``s_ff`` (the error rotated back into the
+feed-forward domain); the feedback engine receives ``s`` unrotated, since the
+feedback taps work after the rotation. When the carrier does not adapt, both
+are 0.
+
+Burst state
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Per service
+   * - idle
+     - start, end of a burst
+     - no loop update, no step, no output; on a detection reported since the
+       last service: ``theta = nu = 0``, LFSR to all ones, stepped 64 times,
+       ``j = 31 + floor((1 - parity - cursor) / 2)``, write the burst start
+       word, go to wait and handle this service as wait
+   * - wait
+     - detection
+     - if ``j`` >= 32 act as train, else no update and ``j = j + 1``
+   * - train
+     - ``j`` = 32
+     - decide with the training symbol of index ``j`` (two LFSR steps),
+       update the loop and step, add to the bearing correlation,
+       ``j = j + 1``; at ``j = 32 + train_len`` go to payload
+   * - payload
+     - end of training
+     - decide from ``z``, update the loop and step, add to the bearing
+       correlation, pack the decision; after 14 decisions write a payload word;
+       after ``14 x payload_words`` decisions go to idle and mark the last
+       symbol for the bearing unit
+   * - (no payload)
+     - ``payload_words`` = 0
+     - the burst ends after training, and the last training symbol is marked
+
+The symbol number in the burst start word is ``n`` of the detecting dump's
+next pass.
+
+Feedback store
+--------------
+
+The 256 x 32 store holds, for carrier ``c`` from base ``35 c``: feedback
+taps 0..31 (``{I, Q}``, 12 fraction bits) and three history words. History
+word ``h`` (0..2) bits ``2k+1:2k`` hold the decision of symbol ``n`` with
+``(n mod 48) = 16 h + k``, as ``{I<0, Q<0}``; at the start all decisions read
+(+1, +1), the cleared value.
+
+The feedback engine runs carrier ``c``'s section at pass cycle 64 of each
+pass ``n``. With ``s`` and ``d[n-1]`` from the service of symbol ``n - 1`` (0
+and the cleared value if none)::
+
+   read the three history words; insert d[n-1] and write its word back
+   for k = 0..31:
+       b_k   = sat16(b_k + ((s * conj(d[n-2-k]) + 8) >>> 4))   (written back)
+       y_fb += b_k * d[n-1-k]
+
+Products with a decision are sums and differences. ``y_fb`` is exact (22
+bits a part) and is ready before the lane's combiner register. The section
+takes 68 store accesses; sections of different lanes never overlap for C = 3
+to 5, and the store's other users (the memory clear and BIST) never run
+during passes. A decision of a symbol before the start reads as the cleared
+value.
+
+Bearing unit
+------------
+
+In pass ``n``, when lane ``c`` reads the sample at tap ``cursor + 2`` of
+element ``e``, it sends that sample, ``x_e[K - cursor - 2]`` (the cursor sample
+of symbol ``n - 1``), to the bearing unit. If symbol ``n - 1`` was trained or
+decided in a burst, the unit adds::
+
+   v   = x * conj(d[n-1])                        (17 bits a part)
+   u_I = round15(v_I * co + v_Q * si)            (co, si of that symbol's p)
+   u_Q = round15(v_Q * co - v_I * si)
+   C_e = sat22(C_e + ((u + 2) >>> 2))
+
+``C_e`` is cleared when the burst starts. After element 15 of the symbol
+marked last, the unit computes, with ``c16_e = sat16(C_e >>> 6)`` and the
+element ``e = 4 row + col``::
+
+   H = sum over rows, col = 0..2 of c16[row, col+1] * conj(c16[row, col])
+   V = sum over cols, row = 0..2 of c16[row+1, col] * conj(c16[row, col])
+   mag = bit length of max(|H_I|, |H_Q|, |V_I|, |V_Q|)
+
+``H`` and ``V`` are exact. Each is shifted right (arithmetic, both parts by
+the same amount) by the least ``k`` that brings both parts into -32768..32767,
+then vectored by the CORDIC below to angles ``psi_x`` and ``psi_y``
+(16-bit, 2^16 a turn, signed). The vector ``(psi_x, psi_y)`` is vectored
+again to ``az`` and a magnitude ``rk``::
+
+   rho = (rk * 19898) >>> 15
+   a   = number of i in 0..255 with base(i) * SPACING[c] <= 128 * rho
+   el  = min(255, 256 - a)
+
+The bearing word carries ``az >>> 6`` (10 bits), ``el``, ``mag`` and
+``valid = (mag >= bearing_level)``.
+
+CORDIC
+~~~~~~
+
+Vectoring of ``(X, Y)`` with 16-bit signed inputs, 20-bit internal values and
+16 iterations. If ``X < 0``: ``X = -X``, ``Y = -Y``, ``z = 32768``; else
+``z = 0``. For ``i`` = 0..15, with ``atan_i = round(atan(2^-i) x 2^16 / (2 pi))``::
+
+   if Y >= 0:  X, Y, z = X + (Y >>> i), Y - (X >>> i), z + atan_i
+   else:       X, Y, z = X - (Y >>> i), Y + (X >>> i), z - atan_i
+
+The angle is ``z mod 2^16`` and the magnitude ``X`` (the CORDIC gain, about
+1.647, is taken out by the constant 19898 = round(2^15 / 1.64676)).
+
+.. _resets:
+
+Resets and start
+----------------
+
+``rst_n`` resets the chip asynchronously; ``clk``'s domain leaves reset
+through a two-flop synchronizer. The SPI side is held in reset by the
+synchronized reset or by ``spi_cs_n`` high, and leaves it asynchronously when
+``spi_cs_n`` falls. A write's command and data are loaded into a holding
+register on edge 40, outside the chip-select reset, and cross to ``clk`` by a
+toggle handshake. The FIFO's read pointer is reset by the chip reset alone.
+
+The datapath (down-converter, lanes, decision unit, feedback store, bearing
+unit) has its own reset: the synchronized chip reset, ``dp_reset``, or a
+running BIST. When it ends, every lane writes 0 to all 512 words of both of
+its memories and the feedback store is cleared, in 512 cycles, with
+``clear_busy`` set. The datapath then starts at the next symbol boundary. In
+test mode every reset comes straight from ``rst_n``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - ``u_lane*/u_taps``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - C
+     - read and write every cycle of a pass
+   * - ``u_lane*/u_ring``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - C
+     - pass reads, dumps between passes
+   * - ``u_fb/u_store``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - feedback taps and decision history (35 C words)
+
+Read data is registered at the macro's pin edge with no logic in between.
+``A_DLY`` is tied high and ``A_BIST_CLK`` takes the same clock as ``A_CLK``.
+Memory enables are held low during scan shift and reset.
