@@ -1,0 +1,386 @@
+// Feedback store
+
+module fb_store
+  import conversano_pkg::*;
+#(
+  parameter int NUM_LANES = 4
+) (
+  input  logic                      clk,
+  input  logic                      dp_rst_n,
+  input  logic                      running,
+  input  logic [12:0]               cycle,
+  input  logic [19:0]               symbol_number,
+  input  logic [NUM_LANES-1:0]      lane_active,
+  input  logic                      clear_busy,
+  input  logic [8:0]                clear_addr,
+
+  input  logic [16*NUM_LANES-1:0]   fb_step_i,
+  input  logic [16*NUM_LANES-1:0]   fb_step_q,
+  input  logic [2*NUM_LANES-1:0]    last_dec,
+  output logic [22*NUM_LANES-1:0]   y_fb_i,
+  output logic [22*NUM_LANES-1:0]   y_fb_q,
+
+  input  logic                      bist_en,
+  input  logic                      bist_men,
+  input  logic                      bist_wen,
+  input  logic                      bist_ren,
+  input  logic [7:0]                bist_addr,
+  input  logic [31:0]               bist_din,
+  output logic [31:0]               bist_dout,
+
+  input  logic                      test_mode,
+  input  logic                      scan_shift
+);
+
+  localparam int LANE_SPACING = SYMBOL_CYCLES / NUM_LANES;
+  localparam int SECTION_DELAY = 64;
+  localparam int CARRIER_WORDS = 35;
+  localparam int HISTORY_BASE = 32;
+
+  // Section schedule in cycles after the trigger: history reads in slots 0 to 2, the
+  // history write in slot 6, tap k read in slot 5 + 2k and written in slot 8 + 2k.
+  localparam logic [6:0] SLOT_HISTORY_WRITE = 7'd6;
+  localparam logic [6:0] SLOT_FIRST_READ    = 7'd5;
+  localparam logic [6:0] SLOT_LAST_READ     = 7'd67;
+  localparam logic [6:0] SLOT_FIRST_WRITE   = 7'd8;
+  localparam logic [6:0] SLOT_LAST          = 7'd70;
+
+  // Find the carrier whose section starts in the next cycle
+  logic [NUM_LANES-1:0] section_cycle;
+  logic [NUM_LANES-1:0] served;
+  logic                 trigger;
+  logic [NUM_LANES-1:0] trigger_hot;
+  logic [7:0]           trigger_base;
+  logic                 trigger_served;
+  logic [1:0]           trigger_decision;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      section_cycle <= '0;
+    end else begin
+      for (int c = 0; c < NUM_LANES; c++) begin
+        section_cycle[c] <= (cycle == 13'((c * LANE_SPACING + SECTION_DELAY - 1) % SYMBOL_CYCLES));
+      end
+    end
+  end
+
+  always_comb begin
+    trigger_base     = '0;
+    trigger_served   = 1'b0;
+    trigger_decision = '0;
+    for (int c = 0; c < NUM_LANES; c++) begin
+      trigger_hot[c] = section_cycle[c] && lane_active[c] && running;
+      if (trigger_hot[c]) begin
+        trigger_base     = trigger_base | 8'(CARRIER_WORDS * c);
+        trigger_served   = trigger_served | served[c];
+        trigger_decision = trigger_decision | last_dec[2*c +: 2];
+      end
+    end
+  end
+
+  assign trigger = (trigger_hot != '0);
+
+  // Reduce n modulo 48 through base-4 digit sums
+  function automatic logic [5:0] history_slot(input logic [19:0] number);
+    logic [4:0] digits;
+    logic [1:0] third;
+    digits = '0;
+    for (int index = 4; index < 20; index += 2) begin
+      digits = digits + 5'(number[index +: 2]);
+    end
+    third = 2'(digits % 5'd3);
+    return {third, number[3:0]};
+  endfunction
+
+  logic [5:0] slot_now;
+  logic [5:0] slot_previous;
+
+  assign slot_now      = history_slot(symbol_number);
+  assign slot_previous = (slot_now == 6'd0) ? 6'd47 : slot_now - 6'd1;
+
+
+  // Remember which carriers were served in the previous symbol
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      served <= '0;
+    end else begin
+      for (int c = 0; c < NUM_LANES; c++) begin
+        if (section_cycle[c]) begin
+          served[c] <= lane_active[c] && running;
+        end
+      end
+    end
+  end
+
+  // Section sequencer
+  logic                 busy;
+  logic [6:0]           count;
+  logic [6:0]           next_slot;
+  logic [NUM_LANES-1:0] lane_hot;
+  logic [7:0]           base;
+  logic                 use_step;
+  logic [5:0]           insert_slot;
+  logic [1:0]           insert_bits;
+  logic [5:0]           pointer;
+
+  assign next_slot = trigger ? 7'd0 : count + 7'd1;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      busy        <= 1'b0;
+      count       <= '0;
+      lane_hot    <= '0;
+      base        <= '0;
+      use_step    <= 1'b0;
+      insert_slot <= '0;
+      insert_bits <= '0;
+    end else if (trigger) begin
+      busy        <= 1'b1;
+      count       <= '0;
+      lane_hot    <= trigger_hot;
+      base        <= trigger_base;
+      use_step    <= trigger_served;
+      insert_slot <= slot_previous;
+      insert_bits <= trigger_served ? trigger_decision : 2'b00;
+    end else if (busy) begin
+      count <= next_slot;
+      if (count == SLOT_LAST) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // Store port registers
+  logic        memory_enable;
+  logic        write_enable;
+  logic        read_enable;
+  logic [7:0]  address;
+  logic [31:0] write_data;
+  logic [31:0] read_data;
+  logic [31:0] memory_out;
+
+  // Keep the store's read data in a register at its pins
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= memory_out;
+    end
+  end
+
+  assign bist_dout = read_data;
+
+  // Round the step times the conjugate of a decision
+  logic signed [15:0] step_i;
+  logic signed [15:0] step_q;
+
+  always_comb begin
+    step_i = '0;
+    step_q = '0;
+    for (int c = 0; c < NUM_LANES; c++) begin
+      if (lane_hot[c] && use_step) begin
+        step_i = step_i | fb_step_i[16*c +: 16];
+        step_q = step_q | fb_step_q[16*c +: 16];
+      end
+    end
+  end
+
+  function automatic logic signed [13:0] round4(input logic signed [17:0] value);
+    logic signed [17:0] biased;
+    biased = value + 18'sd8;
+    return 14'(biased >>> 4);
+  endfunction
+
+  // Gather the history with the newest decision inserted
+  logic [95:0] history;
+  logic [1:0]  history_word;
+  logic [31:0] history_in;
+
+  assign history_word = 2'(count - 7'd2);
+
+  always_comb begin
+    history_in = read_data;
+    if (insert_slot[5:4] == history_word) begin
+      history_in[2*insert_slot[3:0] +: 2] = insert_bits;
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      history <= '0;
+    end else if (busy && count >= 7'd2 && count <= 7'd4) begin
+      history[32*history_word +: 32] <= history_in;
+    end
+  end
+
+  // Fetch each tap's update decision two cycles ahead of its read data, and round the step
+  // times its conjugate in the cycle between
+  logic        fetch;
+  logic        round;
+  logic        accumulate;
+  logic [1:0]  fetched;
+  logic [1:0]  update_bits;
+  logic [1:0]  filter_bits;
+  logic signed [13:0] update_i;
+  logic signed [13:0] update_q;
+
+  assign fetch      = busy && count[0] && count >= 7'd5 && count <= 7'd67;
+  assign round      = busy && !count[0] && count >= 7'd6 && count <= 7'd68;
+  assign accumulate = busy && !count[0] && count >= 7'd8 && count <= SLOT_LAST;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      pointer     <= '0;
+      fetched     <= '0;
+      update_bits <= '0;
+      filter_bits <= '0;
+      update_i    <= '0;
+      update_q    <= '0;
+    end else begin
+      if (trigger) begin
+        pointer     <= (slot_previous == 6'd0) ? 6'd47 : slot_previous - 6'd1;
+        filter_bits <= trigger_served ? trigger_decision : 2'b00;
+      end
+      if (fetch) begin
+        fetched <= pointer[5] ? history[64 + 2*pointer[3:0] +: 2] : history[2*pointer[4:0] +: 2];
+        pointer <= (pointer == 6'd0) ? 6'd47 : pointer - 6'd1;
+      end
+      if (round) begin
+        update_bits <= fetched;
+        update_i    <= round4((fetched[1] ? -18'(step_i) : 18'(step_i)) +
+                              (fetched[0] ? -18'(step_q) : 18'(step_q)));
+        update_q    <= round4((fetched[1] ? -18'(step_q) : 18'(step_q)) -
+                              (fetched[0] ? -18'(step_i) : 18'(step_i)));
+      end
+      if (accumulate) begin
+        filter_bits <= update_bits;
+      end
+    end
+  end
+
+  // Update the tap read two cycles ago
+  function automatic logic signed [15:0] saturate16(input logic signed [16:0] value);
+    if (value[16] == value[15]) begin
+      return value[15:0];
+    end
+    return value[16] ? 16'sh8000 : 16'sh7FFF;
+  endfunction
+
+  logic signed [15:0] tap_i;
+  logic signed [15:0] tap_q;
+  logic signed [15:0] new_tap_i;
+  logic signed [15:0] new_tap_q;
+
+  assign tap_i     = read_data[31:16];
+  assign tap_q     = read_data[15:0];
+  assign new_tap_i = saturate16(17'(tap_i) + 17'(update_i));
+  assign new_tap_q = saturate16(17'(tap_q) + 17'(update_q));
+
+  // Drive the store port
+  logic [6:0] tap_index;
+
+  assign tap_index = next_slot[0] ? (next_slot - SLOT_FIRST_READ) >> 1
+                                  : (next_slot - SLOT_FIRST_WRITE) >> 1;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      memory_enable <= 1'b0;
+      write_enable  <= 1'b0;
+      read_enable   <= 1'b0;
+      address       <= '0;
+      write_data    <= '0;
+    end else begin
+      memory_enable <= 1'b0;
+      write_enable  <= 1'b0;
+      read_enable   <= 1'b0;
+      if (clear_busy) begin
+        memory_enable <= !clear_addr[8];
+        write_enable  <= 1'b1;
+        address       <= clear_addr[7:0];
+        write_data    <= '0;
+      end else if (trigger || (busy && count != SLOT_LAST)) begin
+        memory_enable <= 1'b1;
+        if (next_slot <= 7'd2) begin
+          read_enable <= 1'b1;
+          address     <= (trigger ? trigger_base : base) +
+                         8'(HISTORY_BASE) + 8'(next_slot);
+        end else if (next_slot == SLOT_HISTORY_WRITE) begin
+          write_enable <= 1'b1;
+          address      <= base + 8'(HISTORY_BASE) + 8'(insert_slot[5:4]);
+          write_data   <= insert_slot[5] ? history[95:64] :
+                          insert_slot[4] ? history[63:32] : history[31:0];
+        end else if (next_slot[0] && next_slot >= SLOT_FIRST_READ && next_slot <= SLOT_LAST_READ) begin
+          read_enable <= 1'b1;
+          address     <= base + 8'(tap_index);
+        end else if (!next_slot[0] && next_slot >= SLOT_FIRST_WRITE) begin
+          write_enable <= 1'b1;
+          address      <= base + 8'(tap_index);
+          write_data   <= {new_tap_i, new_tap_q};
+        end else begin
+          memory_enable <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Accumulate the feedback sum and hold it per carrier
+  logic signed [21:0] sum_i;
+  logic signed [21:0] sum_q;
+  logic signed [15:0] written_i;
+  logic signed [15:0] written_q;
+  logic signed [21:0] term_i;
+  logic signed [21:0] term_q;
+  logic signed [21:0] total_i;
+  logic signed [21:0] total_q;
+
+  assign written_i = write_data[31:16];
+  assign written_q = write_data[15:0];
+  assign term_i    = (filter_bits[1] ? -22'(written_i) : 22'(written_i)) -
+                     (filter_bits[0] ? -22'(written_q) : 22'(written_q));
+  assign term_q    = (filter_bits[0] ? -22'(written_i) : 22'(written_i)) +
+                     (filter_bits[1] ? -22'(written_q) : 22'(written_q));
+  assign total_i   = sum_i + term_i;
+  assign total_q   = sum_q + term_q;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      sum_i  <= '0;
+      sum_q  <= '0;
+      y_fb_i <= '0;
+      y_fb_q <= '0;
+    end else begin
+      if (trigger) begin
+        sum_i <= '0;
+        sum_q <= '0;
+      end else if (accumulate) begin
+        sum_i <= total_i;
+        sum_q <= total_q;
+      end
+      for (int c = 0; c < NUM_LANES; c++) begin
+        if (accumulate && count == SLOT_LAST && lane_hot[c]) begin
+          y_fb_i[22*c +: 22] <= total_i;
+          y_fb_q[22*c +: 22] <= total_q;
+        end
+      end
+    end
+  end
+
+  sram_256x32 u_store (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .scan_shift (scan_shift),
+    .men        (memory_enable),
+    .wen        (write_enable),
+    .ren        (read_enable),
+    .addr       (address),
+    .din        (write_data),
+    .dout       (memory_out),
+    .bist_en    (bist_en),
+    .bist_men   (bist_men),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_addr  (bist_addr),
+    .bist_din   (bist_din)
+  );
+
+endmodule

@@ -1,0 +1,74 @@
+// Sequential reciprocal
+
+module recip (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [24:0] power,
+  output logic        done,
+  output logic [15:0] reciprocal,
+  output logic [4:0]  exponent
+);
+
+  localparam int STEPS = 16;
+
+  // The divisor is held without its leading one, which normalization always sets.
+  logic [23:0] divisor;
+  logic [25:0] remainder;
+  logic [3:0]  count;
+  logic        busy;
+
+  logic [4:0]  start_exponent;
+  logic [23:0] normalized;
+  logic [25:0] difference;
+
+  // Find the leading one of power (bit 18 or above)
+  always_comb begin
+    start_exponent = 5'd18;
+    for (int bit_index = 19; bit_index <= 24; bit_index++) begin
+      if (power[bit_index]) begin
+        start_exponent = 5'(bit_index);
+      end
+    end
+  end
+
+  assign normalized = power[23:0] << (5'd24 - start_exponent);
+  assign difference = remainder - {1'b0, 1'b1, divisor};
+
+  // Divide 2^39 by the normalized power, one quotient bit a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor    <= '0;
+      remainder  <= '0;
+      count      <= '0;
+      busy       <= 1'b0;
+      done       <= 1'b0;
+      reciprocal <= '0;
+      exponent   <= '0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        exponent   <= start_exponent;
+        divisor    <= normalized;
+        remainder  <= 26'd1 << 24;
+        reciprocal <= '0;
+        count      <= '0;
+        busy       <= 1'b1;
+      end else if (busy) begin
+        if (!difference[25]) begin
+          remainder  <= {difference[24:0], 1'b0};
+          reciprocal <= {reciprocal[14:0], 1'b1};
+        end else begin
+          remainder  <= {remainder[24:0], 1'b0};
+          reciprocal <= {reciprocal[14:0], 1'b0};
+        end
+        count <= count + 4'd1;
+        if (count == 4'(STEPS - 1)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
