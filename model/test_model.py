@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+# Conversano-USBL model self-test
+
+import math
+import os
+import sys
+import tempfile
+import traceback
+
+import numpy as np
+
+import conversano_model as model
+import gen_tables
+import make_cases
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+
+
+def test_sine_table():
+    assert model.BASE[0] == 101
+    assert model.BASE[255] == 32767
+    assert model.SIN10[0] == 101 and model.SIN10[255] == 32767
+    assert model.SIN10[256] == 32767 and model.SIN10[511] == 101
+    assert model.SIN10[512] == -101 and model.SIN10[768] == -32767
+    assert model.COS10[0] == 32767 and model.COS10[256] == -101
+    assert model.COS10[512] == -32767 and model.COS10[768] == 101
+
+
+def test_cordic_table():
+    assert model.ATAN[0] == 8192
+    assert model.ATAN[1] == 4836
+    assert model.ATAN[15] == 0
+
+
+def test_sync_pattern():
+    # LFSR from all ones: seven ones, then 0
+    assert gen_tables.lfsr_bits(9) == [1, 1, 1, 1, 1, 1, 1, 0, 0]
+    assert model.burst_symbols(1, 4) == [(-1, -1), (-1, -1), (-1, -1), (-1, 1)]
+    assert model.DELTAS[1:4] == [0, 0, 3]
+
+
+def test_package_matches_generator():
+    path = os.path.join(ROOT, "rtl", "conversano_pkg.sv")
+    with tempfile.TemporaryDirectory() as folder:
+        fresh = os.path.join(folder, "conversano_pkg.sv")
+        gen_tables.write_package(fresh)
+        with open(fresh) as handle, open(path) as committed:
+            assert handle.read() == committed.read(), "rtl/conversano_pkg.sv is stale"
+
+
+def test_lane_timing():
+    slots = [model.lane_timing(4, c).slot for c in range(4)]
+    assert slots == [0, 160, 64, 224]
+    for lanes in (3, 4, 5):
+        for c in range(lanes):
+            timing = model.lane_timing(lanes, c)
+            # dumps lie 1288 + 32 c and 3592 + 32 c cycles after the pass start
+            after = (timing.dump_phase - timing.start) % model.HALF_SYMBOL
+            assert after == (1288 + 32 * c) % model.HALF_SYMBOL
+    assert model.lane_timing(4, 0).newest_offset == -1
+    assert model.lane_timing(4, 3).newest_offset == 1
+
+
+def test_down_converter_dump():
+    sets = np.full((200, 16), 1000, dtype=np.int64)
+    timing = model.lane_timing(4, 0)
+    dump_i, dump_q = model.down_convert(sets, 36, 40, 0, timing)
+    # first dump: frames 0..5; mix_i = 1000 * 32767 >> 16 = 499, mix_q = -101000 >> 16 = -2
+    assert (dump_i[0, 0], dump_q[0, 0]) == ((6 * 499) >> 4, (6 * -2) >> 4) == (187, -1)
+    assert (dump_i[1, 5], dump_q[1, 5]) == (280, -2)
+
+
+def test_detector():
+    symbols = model.burst_symbols(1, 32)
+    count = 2 * 40
+    dump_i = np.zeros((count, 16), dtype=np.int64)
+    dump_q = np.zeros((count, 16), dtype=np.int64)
+    for j, (a_i, a_q) in enumerate(symbols):
+        dump_i[10 + 2 * j, 0] = 500 * a_i
+        dump_q[10 + 2 * j, 0] = 500 * a_q
+    detections = model.detect_bursts(dump_i, dump_q, 0, 22)
+    assert detections == {10 + 2 * 31: (31, 0)}, detections
+
+
+def test_rotate():
+    assert model.rotate((4096, 0), 0) == (4096, -13)
+    assert model.rotate_back((4096, 0), 0) == (4096, 13)
+
+
+def test_nlms_step():
+    # P = 362400, L = 18, R = 23702, m = 20739
+    assert model.nlms_step((4096, -4096), 100000, 256, 224) == (648, -648)
+
+
+def test_loop_update():
+    assert model.loop_update(0, 0, 1000, 3, 8) == (8448000, 256000)
+    assert model.loop_update(0, 0, -1000, 3, 8) == (4286519296, -256000)
+
+
+def test_tap_correction():
+    corr_i, corr_q = model.tap_correction((100, -50), np.array([1000]), np.array([2000]))
+    assert (int(corr_i[0]), int(corr_q[0])) == (0, -4)
+
+
+def test_span_power():
+    assert model.span_power_of(np.array([8191]), np.array([-8193])) == 127 ** 2 + 128 ** 2
+
+
+def test_feedback_section():
+    fb = np.zeros(32, dtype=np.int64)
+    fb_i, fb_q, y_fb = model.feedback_section(fb, fb, (16, 0), [(1, 1)] * 33)
+    assert list(fb_i) == [1] * 32 and list(fb_q) == [-1] * 32
+    assert y_fb == (64, 0)
+
+
+def test_cordic():
+    angle, magnitude = model.cordic_vector(16384, 16384)
+    assert abs(angle - 8192) <= 2
+    assert abs(magnitude - 16384 * math.sqrt(2) * 1.64676) < 8
+    angle, _ = model.cordic_vector(-16384, 0)
+    assert abs(angle - 32768) <= 2
+
+
+def test_bearing_of_silence():
+    azimuth, elevation, magnitude = model.bearing_fields([(0, 0)] * 16, 128)
+    assert abs((azimuth >> 6) - 128) <= 1 and magnitude == 0
+    word = model.bearing_word(3, azimuth, elevation, magnitude, 8)
+    assert word >> 25 & 1 == 0 and word >> 26 & 3 == 1 and word >> 28 == 3
+
+
+def test_bearing_of_plane_wave():
+    azimuth, elevation = 30.0, 40.0
+    ux = math.cos(math.radians(elevation)) * math.cos(math.radians(azimuth))
+    uy = math.cos(math.radians(elevation)) * math.sin(math.radians(azimuth))
+    correlation = []
+    for e in range(16):
+        phase = math.pi * (ux * (e % 4) + uy * (e // 4))
+        correlation.append((int(round(1e6 * math.cos(phase))), int(round(1e6 * math.sin(phase)))))
+    az, el, magnitude = model.bearing_fields(correlation, 128)
+    assert abs((az >> 6) * 360 / 1024 - azimuth) < 1.0
+    assert abs(el * 90 / 256 - elevation) < 1.0
+    assert magnitude > 20
+
+
+def test_words():
+    assert model.burst_start_word(2, 31, 1, 33) == 0x23F00021
+    assert model.payload_word(1, [(1, 1)] * 14) == 0x90000000
+    assert model.payload_word(0, [(-1, 1)] + [(1, 1)] * 13) == 0x88000000
+    assert model.payload_word(0, [(1, 1)] * 13 + [(1, -1)]) == 0x80000001
+
+
+def test_start_index():
+    for cursor, parity, index in ((12, 0, 25), (12, 1, 25), (16, 0, 23), (16, 1, 23), (29, 0, 17)):
+        assert 31 + (1 - parity - cursor) // 2 == index
+
+
+def test_width_check_fails():
+    try:
+        model.check_width(1 << 15, 16, "probe")
+    except model.WidthError:
+        return
+    raise AssertionError("check_width let an overflow through")
+
+
+def test_determinism():
+    case = make_cases.CASES["echo_bearing"]()
+    first_sets, first = make_cases.simulate(case)
+    case = make_cases.CASES["echo_bearing"]()
+    second_sets, second = make_cases.simulate(case)
+    assert np.array_equal(first_sets, second_sets)
+    assert first.words == second.words and len(first.words) == 6
+
+
+def test_committed_cases_current():
+    for name in ("echo_bearing", "dp_restart"):
+        path = os.path.join(make_cases.CASES_DIR, name, "expected.hex")
+        case = make_cases.CASES[name]()
+        _, run = make_cases.simulate(case)
+        with open(path) as handle:
+            committed = [int(line, 16) for line in handle if not line.startswith("//")]
+        assert committed == run.words, "%s differs from the generator" % path
+
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items())
+             if name.startswith("test_") and callable(value)]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+            passed += 1
+            print("pass %s" % name, flush=True)
+        except Exception:
+            failed += 1
+            print("FAIL %s" % name, flush=True)
+            traceback.print_exc()
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
