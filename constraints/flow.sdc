@@ -1,0 +1,23 @@
+# Layout flow, every mode at once
+
+set constraints [file dirname [info script]]
+if {[info exists ::env(CONSTRAINTS_DIR)]} { set constraints $::env(CONSTRAINTS_DIR) }
+
+source $constraints/clocks.sdc
+source $constraints/shift_clocks.sdc
+source $constraints/pads.sdc
+source $constraints/adc.sdc
+source $constraints/spi.sdc
+source $constraints/scan.sdc
+source $constraints/static.sdc
+
+# test_mode and scan_en stay free here, so that placement and repair see the shift paths and
+# the functional ones together. Each group's clock mux passes either the functional clocks or
+# its shift clock, never both, so nothing is timed between the two sides of a mux.
+set_clock_groups -logically_exclusive -group {clk adc_bclk spi_sck} -group {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+
+# test_mode is static on the tester and tied on the board: bound it like rst_n.
+set_max_delay 8.68 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
+
+source $constraints/margins.sdc

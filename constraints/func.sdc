@@ -1,0 +1,17 @@
+# Functional mode
+
+# Find the parts beside this file, or where CONSTRAINTS_DIR points once a flow has copied it.
+set constraints [file dirname [info script]]
+if {[info exists ::env(CONSTRAINTS_DIR)]} { set constraints $::env(CONSTRAINTS_DIR) }
+
+source $constraints/clocks.sdc
+
+# The board ties test_mode and scan_en low, so every group runs from clk and spi_sck.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/pads.sdc
+source $constraints/adc.sdc
+source $constraints/spi.sdc
+source $constraints/static.sdc
+source $constraints/margins.sdc
