@@ -168,7 +168,8 @@ module fb_store
     end
   end
 
-  assign bist_dout = read_data;
+  // Hand the memory test the store's read data straight, as it registers the data itself
+  assign bist_dout = memory_out;
 
   // Round the step times the conjugate of a decision
   logic signed [15:0] step_i;
