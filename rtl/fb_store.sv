@@ -54,12 +54,16 @@ module fb_store
   logic                 trigger_served;
   logic [1:0]           trigger_decision;
 
+  // Decode the section one cycle early; lane_active and running change only at the boundary.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       section_cycle <= '0;
+      trigger_hot   <= '0;
     end else begin
       for (int c = 0; c < NUM_LANES; c++) begin
         section_cycle[c] <= (cycle == 13'((c * LANE_SPACING + SECTION_DELAY - 1) % SYMBOL_CYCLES));
+        trigger_hot[c]   <= (cycle == 13'((c * LANE_SPACING + SECTION_DELAY - 1) % SYMBOL_CYCLES)) &&
+                            lane_active[c] && running;
       end
     end
   end
@@ -69,7 +73,6 @@ module fb_store
     trigger_served   = 1'b0;
     trigger_decision = '0;
     for (int c = 0; c < NUM_LANES; c++) begin
-      trigger_hot[c] = section_cycle[c] && lane_active[c] && running;
       if (trigger_hot[c]) begin
         trigger_base     = trigger_base | 8'(CARRIER_WORDS * c);
         trigger_served   = trigger_served | served[c];
@@ -92,12 +95,22 @@ module fb_store
     return {third, number[3:0]};
   endfunction
 
+  // Find the slots of d[n-1] and d[n-2], a cycle ahead of the section
   logic [5:0] slot_now;
   logic [5:0] slot_previous;
+  logic [5:0] slot_before;
 
-  assign slot_now      = history_slot(symbol_number);
-  assign slot_previous = (slot_now == 6'd0) ? 6'd47 : slot_now - 6'd1;
+  assign slot_now = history_slot(symbol_number);
 
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      slot_previous <= '0;
+      slot_before   <= '0;
+    end else begin
+      slot_previous <= (slot_now == 6'd0) ? 6'd47 : slot_now - 6'd1;
+      slot_before   <= (slot_now <= 6'd1) ? slot_now + 6'd46 : slot_now - 6'd2;
+    end
+  end
 
   // Remember which carriers were served in the previous symbol
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -106,7 +119,7 @@ module fb_store
     end else begin
       for (int c = 0; c < NUM_LANES; c++) begin
         if (section_cycle[c]) begin
-          served[c] <= lane_active[c] && running;
+          served[c] <= trigger_hot[c];
         end
       end
     end
@@ -239,7 +252,7 @@ module fb_store
       update_q    <= '0;
     end else begin
       if (trigger) begin
-        pointer     <= (slot_previous == 6'd0) ? 6'd47 : slot_previous - 6'd1;
+        pointer     <= slot_before;
         filter_bits <= trigger_served ? trigger_decision : 2'b00;
       end
       if (fetch) begin
