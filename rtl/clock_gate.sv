@@ -1,0 +1,15 @@
+// Integrated clock gate
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  output logic gated_clk
+);
+
+  sg13g2_lgcp_1 u_cell (
+    .GCLK (gated_clk),
+    .CLK  (clk),
+    .GATE (enable)
+  );
+
+endmodule
