@@ -188,6 +188,11 @@ def simulate(case, trace=False):
     quiet = (case.stop_frame - QUIET_FRAMES) * model.FRAME_CYCLES
     late = [e for e in run.events if e.time >= quiet]
     assert not late, "%s: a word falls due within two symbols of the end" % case.name
+
+    # keep a burst start out of the pass that ends the previous burst's bearing
+    bearings = {(e.carrier, e.time - model.BEARING_DELAY) for e in run.events if e.kind == "bearing"}
+    starts = {(e.carrier, e.time - model.SERVICE_DELAY) for e in run.events if e.kind == "start"}
+    assert not bearings & starts, "%s: a burst starts in a bearing pass" % case.name
     return sets, run
 
 
