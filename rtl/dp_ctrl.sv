@@ -1,0 +1,77 @@
+// Datapath reset, memory clear and start
+
+module dp_ctrl #(
+  parameter int NUM_LANES = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 dp_rst_n,
+  input  logic                 dp_reset,
+  input  logic                 bist_busy,
+  input  logic [12:0]          cycle,
+  input  logic [NUM_LANES-1:0] lane_en,
+  output logic                 dp_rst_func_n,
+  output logic                 clear_busy,
+  output logic [8:0]           clear_addr,
+  output logic                 clearing,
+  output logic                 running,
+  output logic [19:0]          symbol_number,
+  output logic [NUM_LANES-1:0] lane_active
+);
+
+  localparam logic [12:0] LAST_CYCLE = 13'd4607;
+
+  logic clear_done;
+  logic clear_last;
+  logic boundary_next;
+  logic running_next;
+
+  // Hold the datapath while dp_reset is set or the BIST runs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dp_rst_func_n <= 1'b0;
+    end else begin
+      dp_rst_func_n <= ~(dp_reset | bist_busy);
+    end
+  end
+
+  // Clear all 512 words, starting one cycle after the release
+  assign clear_last = clear_busy & (clear_addr == 9'd511);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      clear_busy <= 1'b0;
+      clear_done <= 1'b0;
+      clear_addr <= '0;
+    end else if (clear_busy) begin
+      clear_addr <= clear_addr + 9'd1;
+      clear_busy <= ~clear_last;
+      clear_done <= clear_last;
+    end else if (!clear_done) begin
+      clear_busy <= 1'b1;
+    end
+  end
+
+  assign clearing = ~clear_done;
+
+  // Start at the first symbol boundary with the clear done
+  assign boundary_next = cycle == LAST_CYCLE;
+  assign running_next = running | (boundary_next & (clear_done | clear_last));
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      running <= 1'b0;
+      symbol_number <= '0;
+      lane_active <= '0;
+    end else begin
+      running <= running_next;
+      if (running && boundary_next) begin
+        symbol_number <= symbol_number + 20'd1;
+      end
+      if (boundary_next) begin
+        lane_active <= lane_en & {NUM_LANES{running_next}};
+      end
+    end
+  end
+
+endmodule
