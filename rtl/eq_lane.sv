@@ -1,0 +1,792 @@
+// Equalizer lane
+
+module eq_lane
+  import conversano_pkg::*;
+#(
+  parameter int NUM_LANES = 4,
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        dp_rst_n,
+  input  logic        running,
+  input  logic        lane_active,
+  input  logic [12:0] cycle,
+  input  logic [4:0]  cursor,
+  input  logic [4:0]  detect_level,
+  input  logic        clear_busy,
+  input  logic [8:0]  clear_addr,
+  input  logic        dump_valid,
+  input  logic [2:0]  dump_carrier,
+  input  logic [3:0]  dump_elem,
+  input  logic [31:0] dump_data,
+  input  logic        dump_parity,
+  output logic        comb_valid,
+  output logic [16:0] y_ff_i,
+  output logic [16:0] y_ff_q,
+  output logic [24:0] span_power,
+  output logic        det_valid,
+  output logic [4:0]  det_count,
+  output logic        det_parity,
+  input  logic        step_valid,
+  input  logic [15:0] step_ff_i,
+  input  logic [15:0] step_ff_q,
+  output logic        curs_valid,
+  output logic [3:0]  curs_elem,
+  output logic [31:0] curs_data,
+  output logic [10:0] symbol_cycles,
+  output logic        symbol_done,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [31:0] bist_din,
+  input  logic        bist_sel,
+  output logic [31:0] bist_dout_taps,
+  output logic [31:0] bist_dout_ring,
+  input  logic        test_mode,
+  input  logic        scan_shift
+);
+
+  localparam logic [12:0] START_CYCLE = 13'(LANE * (SYMBOL_CYCLES / NUM_LANES));
+
+  // Element e owns a 62-cycle frame of the tap store. Slot 0 reads tap 31,
+  // slot 3 reads tap 30 and even slot 2 + 2k reads tap 29 - k, which is
+  // written back 3 cycles later. The multiplier takes each filter product 3
+  // cycles after the read and the update products in the even slots. Slot 6
+  // carries the filter product of tap 30, so the updates of taps 29 to 26 are
+  // issued 2 cycles early and wait in update_hold. Samples 31 and 30 of the
+  // next element are read in slots 58 and 60 and held for their late filter
+  // products. The pass counter leads by one cycle: it names the slot whose
+  // port and select registers are loaded in the current cycle.
+  localparam logic [5:0] LAST_SLOT = 6'd61;
+  localparam logic [5:0] FIRST_SLOT = 6'd58;
+  localparam logic [4:0] DONE_ELEMENT = 5'd17;
+  localparam logic [5:0] DONE_SLOT = 6'd7;
+  localparam logic [6:0] TAIL_END = 7'd70;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PASS,
+    WAIT,
+    TAIL
+  } state_t;
+
+  state_t state;
+
+  logic start_now;
+  logic pass_go;
+  logic pass_done;
+  logic tail_go;
+  logic tail_done;
+  logic step_take;
+
+  // Count pass slots; frame_elem is the element plus 1, so 0 is the lead-in
+  logic [4:0] frame_elem;
+  logic [5:0] frame_slot;
+  logic [6:0] tail_pos;
+
+  assign start_now = (cycle == START_CYCLE) && running && lane_active && ((state == IDLE) || (state == WAIT));
+  assign pass_go = (state == PASS) || start_now;
+  assign pass_done = (state == PASS) && (frame_elem == DONE_ELEMENT) && (frame_slot == DONE_SLOT);
+  assign step_take = (state == WAIT) && step_valid && !start_now;
+  assign tail_go = (state == TAIL) || step_take;
+  assign tail_done = (state == TAIL) && (tail_pos == TAIL_END);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      state <= IDLE;
+    end else if (start_now) begin
+      state <= PASS;
+    end else if (pass_done) begin
+      state <= WAIT;
+    end else if (step_take) begin
+      state <= TAIL;
+    end else if (tail_done) begin
+      state <= IDLE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      frame_elem <= '0;
+      frame_slot <= FIRST_SLOT;
+    end else if (pass_done) begin
+      frame_elem <= '0;
+      frame_slot <= FIRST_SLOT;
+    end else if (pass_go) begin
+      if (frame_slot == LAST_SLOT) begin
+        frame_elem <= frame_elem + 5'd1;
+        frame_slot <= '0;
+      end else begin
+        frame_slot <= frame_slot + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      tail_pos <= '0;
+    end else if (tail_done) begin
+      tail_pos <= '0;
+    end else if (tail_go) begin
+      tail_pos <= tail_pos + 7'd1;
+    end
+  end
+
+  // Decode the pass slot
+  logic       elem_here;
+  logic       elem_next;
+  logic [3:0] elem_index;
+  logic       slot_even;
+  logic [4:0] slot_half;
+
+  assign elem_here = (frame_elem != 5'd0) && (frame_elem <= 5'd16);
+  assign elem_next = frame_elem <= 5'd15;
+  assign elem_index = frame_elem[3:0] - 4'd1;
+  assign slot_even = !frame_slot[0];
+  assign slot_half = frame_slot[5:1];
+
+  logic       pass_tap_read;
+  logic [4:0] pass_tap;
+  logic       pass_update;
+  logic       pass_ring_read;
+  logic [3:0] pass_ring_elem;
+  logic [4:0] pass_ring_sample;
+
+  always_comb begin
+    pass_tap_read = elem_here && (slot_even || (frame_slot == 6'd3));
+    if (frame_slot == 6'd0) begin
+      pass_tap = 5'd31;
+    end else if (frame_slot == 6'd3) begin
+      pass_tap = 5'd30;
+    end else begin
+      pass_tap = 5'd30 - slot_half;
+    end
+
+    pass_update = elem_here && slot_even && (frame_slot <= 6'd58) && (frame_slot != 6'd6);
+    if (frame_slot == 6'd60) begin
+      pass_update = elem_next;
+    end
+
+    pass_ring_read = 1'b0;
+    pass_ring_elem = elem_index;
+    pass_ring_sample = 5'd30 - slot_half;
+    case (frame_slot)
+      6'd58: begin
+        pass_ring_read = elem_next;
+        pass_ring_elem = frame_elem[3:0];
+        pass_ring_sample = 5'd31;
+      end
+      6'd59: begin
+        pass_ring_read = elem_here;
+        pass_ring_sample = 5'd1;
+      end
+      6'd60: begin
+        pass_ring_read = elem_next;
+        pass_ring_elem = frame_elem[3:0];
+        pass_ring_sample = 5'd30;
+      end
+      6'd61: begin
+        pass_ring_read = elem_here;
+        pass_ring_sample = 5'd0;
+      end
+      6'd0: begin
+        pass_ring_read = elem_here;
+        pass_ring_sample = 5'd29;
+      end
+      6'd2: begin
+        pass_ring_read = elem_here;
+        pass_ring_sample = 5'd28;
+      end
+      default: begin
+        pass_ring_read = elem_here && slot_even && (frame_slot >= 6'd6);
+      end
+    endcase
+  end
+
+  // Decode the tail, where ring reads lead the updates by 2 and the tap reads by 4
+  logic       tail_even;
+  logic [5:0] tail_half;
+  logic [4:0] tail_ring_index;
+  logic [4:0] tail_tap_index;
+  logic       tail_ring_read;
+  logic       tail_update;
+  logic       tail_tap_read;
+
+  assign tail_even = !tail_pos[0];
+  assign tail_half = tail_pos[6:1];
+  assign tail_ring_index = tail_half[4:0];
+  assign tail_tap_index = 5'(tail_half - 6'd2);
+  assign tail_ring_read = tail_even && (tail_pos <= 7'd62);
+  assign tail_update = tail_even && (tail_pos >= 7'd2) && (tail_pos <= 7'd64);
+  assign tail_tap_read = tail_even && (tail_pos >= 7'd4) && (tail_pos <= 7'd66);
+
+  // Merge the two sequencers
+  logic       tap_read;
+  logic [8:0] tap_read_addr;
+  logic       tap_update;
+  logic       tap_hold;
+  logic       tap_filter;
+  logic       update_issue;
+  logic       ring_read;
+  logic [3:0] ring_elem;
+  logic [4:0] ring_sample;
+
+  always_comb begin
+    if (pass_go) begin
+      tap_read = pass_tap_read;
+      tap_read_addr = {elem_index, pass_tap};
+      tap_update = slot_even && (frame_slot != 6'd0);
+      tap_hold = (frame_slot >= 6'd2) && (frame_slot <= 6'd8) && slot_even;
+      tap_filter = 1'b1;
+      update_issue = pass_update;
+      ring_read = pass_ring_read;
+      ring_elem = pass_ring_elem;
+      ring_sample = pass_ring_sample;
+    end else begin
+      tap_read = tail_go && tail_tap_read;
+      tap_read_addr = {tail_tap_index[4:1], 4'b1111, !tail_tap_index[0]};
+      tap_update = 1'b1;
+      tap_hold = 1'b0;
+      tap_filter = 1'b0;
+      update_issue = tail_go && tail_update;
+      ring_read = tail_go && tail_ring_read;
+      ring_elem = tail_ring_index[4:1];
+      ring_sample = {4'b1111, !tail_ring_index[0]};
+    end
+  end
+
+  // Count the dumps of this carrier
+  logic       dump_hit;
+  logic [4:0] dump_count;
+
+  assign dump_hit = dump_valid && (dump_carrier == 3'(LANE)) && lane_active;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      dump_count <= '0;
+    end else if (dump_hit && (dump_elem == 4'd15)) begin
+      dump_count <= dump_count + 5'd1;
+    end
+  end
+
+  // Drive the tap store and tag its reads
+  logic        tap_men;
+  logic        tap_wen;
+  logic        tap_ren;
+  logic [8:0]  tap_addr;
+  logic [31:0] tap_din;
+  logic [31:0] tap_dout;
+  logic [31:0] tap_q;
+
+  typedef struct packed {
+    logic       valid;
+    logic       update;
+    logic       hold;
+    logic       filter;
+    logic [8:0] addr;
+  } tap_tag_t;
+
+  tap_tag_t tap_tag_0;
+  tap_tag_t tap_tag_1;
+  tap_tag_t tap_tag_2;
+  logic     tap_write;
+
+  assign tap_write = tap_tag_2.valid && tap_tag_2.update;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      tap_men <= 1'b0;
+      tap_wen <= 1'b0;
+      tap_ren <= 1'b0;
+      tap_addr <= '0;
+      tap_tag_0 <= '0;
+      tap_tag_1 <= '0;
+      tap_tag_2 <= '0;
+    end else begin
+      tap_tag_1 <= tap_tag_0;
+      tap_tag_2 <= tap_tag_1;
+      tap_tag_0 <= '0;
+      if (clear_busy) begin
+        tap_men <= 1'b1;
+        tap_wen <= 1'b1;
+        tap_ren <= 1'b0;
+        tap_addr <= clear_addr;
+      end else if (tap_read) begin
+        tap_men <= 1'b1;
+        tap_wen <= 1'b0;
+        tap_ren <= 1'b1;
+        tap_addr <= tap_read_addr;
+        tap_tag_0.valid <= 1'b1;
+        tap_tag_0.update <= tap_update;
+        tap_tag_0.hold <= tap_hold;
+        tap_tag_0.filter <= tap_filter;
+        tap_tag_0.addr <= tap_read_addr;
+      end else begin
+        tap_men <= tap_write;
+        tap_wen <= tap_write;
+        tap_ren <= 1'b0;
+        tap_addr <= tap_tag_2.addr;
+      end
+    end
+  end
+
+  // Capture read data at the macro pins
+  always_ff @(posedge clk) begin
+    tap_q <= tap_dout;
+  end
+
+  // Drive the sample ring and tag its reads
+  logic        ring_men;
+  logic        ring_wen;
+  logic        ring_ren;
+  logic [8:0]  ring_addr;
+  logic [31:0] ring_din;
+  logic [31:0] ring_dout;
+  logic [31:0] ring_q;
+
+  typedef struct packed {
+    logic       valid;
+    logic       pass;
+    logic [3:0] elem;
+    logic [4:0] sample;
+  } ring_tag_t;
+
+  ring_tag_t ring_tag_0;
+  ring_tag_t ring_tag_1;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      ring_men <= 1'b0;
+      ring_wen <= 1'b0;
+      ring_ren <= 1'b0;
+      ring_addr <= '0;
+      ring_din <= '0;
+      ring_tag_0 <= '0;
+      ring_tag_1 <= '0;
+    end else begin
+      ring_tag_1 <= ring_tag_0;
+      ring_tag_0 <= '0;
+      if (clear_busy) begin
+        ring_men <= 1'b1;
+        ring_wen <= 1'b1;
+        ring_ren <= 1'b0;
+        ring_addr <= clear_addr;
+        ring_din <= '0;
+      end else if (dump_hit) begin
+        ring_men <= 1'b1;
+        ring_wen <= 1'b1;
+        ring_ren <= 1'b0;
+        ring_addr <= {dump_elem, dump_count};
+        ring_din <= dump_data;
+      end else begin
+        ring_men <= ring_read;
+        ring_wen <= 1'b0;
+        ring_ren <= ring_read;
+        // Sample K - j sits at dump_count - 1 - j, that is dump_count + ~j
+        ring_addr <= {ring_elem, dump_count + ~ring_sample};
+        ring_tag_0.valid <= ring_read;
+        ring_tag_0.pass <= pass_go;
+        ring_tag_0.elem <= ring_elem;
+        ring_tag_0.sample <= ring_sample;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_q <= ring_dout;
+  end
+
+  // Memories
+  sram_512x32 u_taps (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .scan_shift (scan_shift),
+    .men        (tap_men),
+    .wen        (tap_wen),
+    .ren        (tap_ren),
+    .addr       (tap_addr),
+    .din        (tap_din),
+    .dout       (tap_dout),
+    .bist_en    (bist_en),
+    .bist_men   (bist_men && !bist_sel),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_addr  (bist_addr),
+    .bist_din   (bist_din)
+  );
+
+  sram_512x32 u_ring (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .scan_shift (scan_shift),
+    .men        (ring_men),
+    .wen        (ring_wen),
+    .ren        (ring_ren),
+    .addr       (ring_addr),
+    .din        (ring_din),
+    .dout       (ring_dout),
+    .bist_en    (bist_en),
+    .bist_men   (bist_men && bist_sel),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_addr  (bist_addr),
+    .bist_din   (bist_din)
+  );
+
+  assign bist_dout_taps = tap_dout;
+  assign bist_dout_ring = ring_dout;
+
+  // Flag what ring_q will hold in the next cycle
+  logic ring_pass_sample;
+  logic ring_sample_31;
+  logic ring_sample_30;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      ring_pass_sample <= 1'b0;
+      ring_sample_31 <= 1'b0;
+      ring_sample_30 <= 1'b0;
+    end else begin
+      ring_pass_sample <= ring_tag_1.valid && ring_tag_1.pass;
+      ring_sample_31 <= ring_tag_1.valid && ring_tag_1.pass && (ring_tag_1.sample == 5'd31);
+      ring_sample_30 <= ring_tag_1.valid && ring_tag_1.pass && (ring_tag_1.sample == 5'd30);
+    end
+  end
+
+  // Hold samples for the late filter products of taps 31, 30 and 29
+  logic [31:0] hold_first;
+  logic [31:0] hold_second;
+  logic        present_tap31;
+
+  always_ff @(posedge clk) begin
+    if (ring_sample_31 || present_tap31) begin
+      hold_first <= ring_q;
+    end
+    if (ring_sample_30) begin
+      hold_second <= ring_q;
+    end
+  end
+
+  // Select the multiplier operands
+  typedef enum logic [1:0] {
+    FROM_RING,
+    FROM_FIRST,
+    FROM_SECOND
+  } sample_source_t;
+
+  logic           present_update;
+  logic           present_filter;
+  sample_source_t present_source;
+  logic [4:0]     filter_tap;
+
+  assign filter_tap = tap_tag_2.addr[4:0];
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      present_update <= 1'b0;
+      present_filter <= 1'b0;
+      present_source <= FROM_RING;
+      present_tap31 <= 1'b0;
+    end else begin
+      present_update <= update_issue;
+      present_filter <= tap_tag_2.valid && tap_tag_2.filter;
+      present_tap31 <= tap_tag_2.valid && tap_tag_2.filter && (filter_tap == 5'd31);
+      if ((filter_tap == 5'd31) || (filter_tap == 5'd29)) begin
+        present_source <= FROM_FIRST;
+      end else if (filter_tap == 5'd30) begin
+        present_source <= FROM_SECOND;
+      end else begin
+        present_source <= FROM_RING;
+      end
+    end
+  end
+
+  // Share one complex multiplier between updates and filter
+  logic [15:0] step_i;
+  logic [15:0] step_q;
+  logic [31:0] filter_sample;
+  logic [15:0] mul_a_i;
+  logic [15:0] mul_a_q;
+  logic [15:0] mul_b_i;
+  logic [15:0] mul_b_q;
+  logic [32:0] product_i;
+  logic [32:0] product_q;
+
+  always_comb begin
+    case (present_source)
+      FROM_FIRST: filter_sample = hold_first;
+      FROM_SECOND: filter_sample = hold_second;
+      default: filter_sample = ring_q;
+    endcase
+  end
+
+  // Multiply updates by (x_q + j x_i), so that s * conj(x) is (p_q, -p_i)
+  always_comb begin
+    if (present_update) begin
+      mul_a_i = step_i;
+      mul_a_q = step_q;
+      mul_b_i = ring_q[15:0];
+      mul_b_q = ring_q[31:16];
+    end else begin
+      mul_a_i = tap_din[31:16];
+      mul_a_q = tap_din[15:0];
+      mul_b_i = filter_sample[31:16];
+      mul_b_q = filter_sample[15:0];
+    end
+  end
+
+  cmul3 #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_mul (
+    .clk (clk),
+    .a_i (mul_a_i),
+    .a_q (mul_a_q),
+    .b_i (mul_b_i),
+    .b_q (mul_b_q),
+    .p_i (product_i),
+    .p_q (product_q)
+  );
+
+  // Tag the multiplier stages
+  logic [3:0] update_stage;
+  logic [3:0] filter_stage;
+  logic       update_out;
+  logic       filter_out;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      update_stage <= '0;
+      filter_stage <= '0;
+    end else begin
+      update_stage <= {update_stage[2:0], present_update};
+      filter_stage <= {filter_stage[2:0], present_filter};
+    end
+  end
+
+  assign update_out = update_stage[3];
+  assign filter_out = filter_stage[3];
+
+  // Round the update as its upper bits plus a carry in
+  typedef struct packed {
+    logic [16:0] upper_i;
+    logic        carry_i;
+    logic [16:0] upper_q;
+    logic        carry_q;
+  } update_t;
+
+  update_t update_now;
+  update_t update_hold;
+  update_t update_used;
+
+  assign update_now.upper_i = product_q[32:16];
+  assign update_now.carry_i = product_q[15];
+  assign update_now.upper_q = ~product_i[32:16];
+  assign update_now.carry_q = !product_i[15] || (product_i[14:0] == 15'd0);
+
+  always_ff @(posedge clk) begin
+    if (update_out) begin
+      update_hold <= update_now;
+    end
+  end
+
+  always_comb begin
+    if (!tap_tag_2.update) begin
+      update_used = '0;
+    end else if (tap_tag_2.hold) begin
+      update_used = update_hold;
+    end else begin
+      update_used = update_now;
+    end
+  end
+
+  // Update the tap read two cycles ago; the result is the write data and the filter operand
+  function automatic logic [15:0] saturate_16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  logic signed [17:0] updated_i;
+  logic signed [17:0] updated_q;
+
+  assign updated_i = 18'($signed(tap_q[31:16])) + 18'($signed(update_used.upper_i)) + 18'(update_used.carry_i);
+  assign updated_q = 18'($signed(tap_q[15:0])) + 18'($signed(update_used.upper_q)) + 18'(update_used.carry_q);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      tap_din <= '0;
+    end else if (tap_tag_2.valid) begin
+      tap_din <= {saturate_16(updated_i), saturate_16(updated_q)};
+    end else begin
+      tap_din <= '0;
+    end
+  end
+
+  // Hold the step of the last service
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      step_i <= '0;
+      step_q <= '0;
+    end else if (step_take) begin
+      step_i <= step_ff_i;
+      step_q <= step_ff_q;
+    end
+  end
+
+  // Accumulate the filter products
+  logic signed [42:0] acc_i;
+  logic signed [42:0] acc_q;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      acc_i <= '0;
+      acc_q <= '0;
+    end else if (comb_valid) begin
+      acc_i <= '0;
+      acc_q <= '0;
+    end else if (filter_out) begin
+      acc_i <= acc_i + 43'($signed(product_i));
+      acc_q <= acc_q + 43'($signed(product_q));
+    end
+  end
+
+  // Accumulate the span power
+  function automatic logic signed [7:0] saturate_8(input logic signed [9:0] value);
+    if (value > 10'sd127) begin
+      return 8'sd127;
+    end else if (value < -10'sd128) begin
+      return -8'sd128;
+    end else begin
+      return value[7:0];
+    end
+  endfunction
+
+  logic              power_sample_valid;
+  logic signed [7:0] power_sample_i;
+  logic signed [7:0] power_sample_q;
+  logic              power_square_valid;
+  logic [15:0]       power_square;
+  logic [24:0]       power_sum;
+  logic signed [15:0] wide_i;
+  logic signed [15:0] wide_q;
+  logic [15:0]       square_i;
+  logic [15:0]       square_q;
+
+  assign wide_i = 16'(power_sample_i);
+  assign wide_q = 16'(power_sample_q);
+  assign square_i = wide_i * wide_i;
+  assign square_q = wide_q * wide_q;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      power_sample_valid <= 1'b0;
+      power_sample_i <= '0;
+      power_sample_q <= '0;
+      power_square_valid <= 1'b0;
+      power_square <= '0;
+      power_sum <= '0;
+    end else begin
+      power_sample_valid <= ring_pass_sample;
+      power_sample_i <= saturate_8(ring_q[31:22]);
+      power_sample_q <= saturate_8(ring_q[15:6]);
+      power_square_valid <= power_sample_valid;
+      power_square <= square_i + square_q;
+      if (comb_valid) begin
+        power_sum <= '0;
+      end else if (power_square_valid) begin
+        power_sum <= power_sum + 25'(power_square);
+      end
+    end
+  end
+
+  // Load the combiner register
+  function automatic logic [16:0] round_saturate_17(input logic signed [31:0] value);
+    logic signed [30:0] rounded;
+    rounded = value[31:1] + 31'(value[0]);
+    if (rounded > 31'sd65535) begin
+      return 17'h0ffff;
+    end else if (rounded < -31'sd65536) begin
+      return 17'h10000;
+    end else begin
+      return rounded[16:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      comb_valid <= 1'b0;
+      y_ff_i <= '0;
+      y_ff_q <= '0;
+      span_power <= '0;
+    end else begin
+      comb_valid <= pass_done;
+      if (pass_done) begin
+        y_ff_i <= round_saturate_17(acc_i[42:11]);
+        y_ff_q <= round_saturate_17(acc_q[42:11]);
+        span_power <= power_sum;
+      end
+    end
+  end
+
+  // Send the cursor samples to the bearing unit
+  logic [4:0] cursor_sample;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      cursor_sample <= 5'd2;
+      curs_valid <= 1'b0;
+      curs_elem <= '0;
+    end else begin
+      if (start_now) begin
+        cursor_sample <= (cursor > 5'd29) ? 5'd31 : cursor + 5'd2;
+      end
+      curs_valid <= ring_tag_1.valid && ring_tag_1.pass && (ring_tag_1.sample == cursor_sample);
+      curs_elem <= ring_tag_1.elem;
+    end
+  end
+
+  assign curs_data = ring_q;
+
+  // Measure the symbol from the pass start to the last tail write, both counted
+  logic [10:0] elapsed;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      elapsed <= '0;
+      symbol_cycles <= '0;
+      symbol_done <= 1'b0;
+    end else begin
+      if (start_now) begin
+        elapsed <= 11'd2;
+      end else if ((state != IDLE) && (elapsed != 11'h7ff)) begin
+        elapsed <= elapsed + 11'd1;
+      end
+      symbol_done <= tail_done;
+      if (tail_done) begin
+        symbol_cycles <= elapsed;
+      end
+    end
+  end
+
+  // Burst detector on element 0
+  burst_detect u_detect (
+    .clk               (clk),
+    .rst_n             (dp_rst_n),
+    .detect_level      (detect_level),
+    .sample_valid      (dump_hit && (dump_elem == 4'd0)),
+    .sample_negative_i (dump_data[31]),
+    .sample_negative_q (dump_data[15]),
+    .sample_parity     (dump_parity),
+    .det_valid         (det_valid),
+    .det_count         (det_count),
+    .det_parity        (det_parity)
+  );
+
+endmodule
