@@ -116,9 +116,9 @@ def generate(scenario):
             offset = math.radians(beacon.phase) - 2 * math.pi * beacon.frequency * compression * \
                 (middle - arrival) + 2 * math.pi * nco * (middle + 2.0 / SAMPLE_RATE)
             for path in paths:
-                lead = positions @ unit_vector(path.azimuth, path.elevation) / SOUND_SPEED
+                advance = positions @ unit_vector(path.azimuth, path.elevation) / SOUND_SPEED
                 start = (burst.arrival + path.delay * SETS_PER_SYMBOL) / SAMPLE_RATE
-                local = compression * (times[:, None] - start + lead[None, :])
+                local = compression * (times[:, None] - start + advance[None, :])
                 inside = (local >= 0) & (local < length)
                 index = np.clip(np.floor(local * SYMBOL_RATE).astype(np.int64), 0, len(baseband) - 1)
                 carrier = np.exp(1j * (2 * math.pi * beacon.frequency * local + offset +
