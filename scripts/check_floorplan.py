@@ -1,0 +1,452 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed layout."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+TARGET_UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 1.0
+CORNER = 250.0
+CHAIN_SPREAD = 0.10
+CHAINS = 8
+GROUPS = 4
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+
+PORT_SIDES = {
+    "west": ["adc_data", "adc_bclk", "adc_frame"],
+    "north": ["spi_sck", "spi_cs_n", "spi_mosi", "spi_miso", "irq", "rst_n"],
+    "east": ["tclk", "test_mode", "scan_en", "scan_in"],
+    "south": ["clk", "scan_out"],
+}
+CORE_SUPPLIES = {"north": (2, 2), "east": (2, 1), "south": (1, 2), "west": (0, 0)}
+PADS_PER_SIDE = 15
+
+# DEF orientation to the transform of a unit square's edges
+ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+          "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+
+
+class Check:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_lef(paths):
+    """Macros by name: class, size, and signal pin rectangles."""
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        use = ""
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                macros[words[1]] = macro
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                use = "SIGNAL"
+            elif words[0] == "USE" and pin is not None:
+                use = words[1]
+            elif words[0] == "RECT" and pin is not None and use == "SIGNAL":
+                macro["pins"].setdefault(pin, []).append(tuple(float(v) for v in words[1:5]))
+            elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
+                pin = None
+    return macros
+
+
+def sections(text):
+    """The DEF's sections by keyword, each a list of statements without the ending ';'."""
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS) \d+ ;(.*?)^END \1",
+                             text, re.S | re.M):
+        found[match.group(1)] = [part.strip() for part in match.group(2).split(";") if part.strip()]
+    return found
+
+
+def read_def(path, macros):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                             text, re.M):
+        x, y, count, _, step, _ = (int(v) for v in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units))
+    parts = sections(text)
+
+    components = {}
+    for statement in parts.get("COMPONENTS", []):
+        match = re.match(r"- (\S+) (\S+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        name, master = match.groups()
+        width, height = macros.get(master, {"size": (0.0, 0.0)})["size"]
+        entry = {"master": master, "placed": place is not None}
+        if place:
+            x, y = int(place.group(2)) / units, int(place.group(3)) / units
+            orient = place.group(4)
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            entry.update(x=x, y=y, orient=orient, box=(x, y, x + width, y + height))
+        components[plain(name)] = entry
+
+    blockages = []
+    for statement in parts.get("BLOCKAGES", []):
+        match = re.match(r"- (LAYER (\S+)|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                         statement, re.S)
+        if match:
+            box = tuple(int(v) / units for v in match.groups()[2:])
+            blockages.append((match.group(2) or "PLACEMENT", box))
+
+    special = []
+    pins_of_net = {}
+    net_of_pin = {}
+    for statement in parts.get("SPECIALNETS", []) + parts.get("NETS", []):
+        match = re.match(r"- (\S+)", statement)
+        if not match:
+            continue
+        net = plain(match.group(1))
+        head = statement.split("+")[0]
+        members = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        pins_of_net.setdefault(net, []).extend(members)
+        for member in members:
+            net_of_pin[member] = net
+
+    for statement in parts.get("SPECIALNETS", []):
+        for match in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)[^()]*((?:\( [^)]* \) ?)+)", statement):
+            layer, width = match.group(1), int(match.group(2)) / units
+            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", match.group(3))
+            if len(points) < 2:
+                continue
+            x0, y0 = int(points[0][0]) / units, int(points[0][1]) / units
+            x1 = x0 if points[1][0] == "*" else int(points[1][0]) / units
+            y1 = y0 if points[1][1] == "*" else int(points[1][1]) / units
+            half = width / 2
+            special.append((layer, (min(x0, x1) - half, min(y0, y1) - half,
+                                    max(x0, x1) + half, max(y0, y1) + half)))
+
+    ports = [plain(statement.split()[1]) for statement in parts.get("PINS", [])
+             if statement.startswith("- ") and not re.search(r"USE (POWER|GROUND)", statement)]
+    return {"units": units, "die": die, "rows": rows, "components": components, "ports": ports,
+            "blockages": blockages, "special": special, "pins_of_net": pins_of_net,
+            "net_of_pin": net_of_pin}
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(a, b):
+    return a[0] <= b[0] + 1e-3 and a[1] <= b[1] + 1e-3 and a[2] >= b[2] - 1e-3 and a[3] >= b[3] - 1e-3
+
+
+def core_box(layout):
+    """Bounds of the rows: the core, whose top row is one row height high."""
+    rows = layout["rows"]
+    heights = sorted({round(b[1] - a[1], 4) for a, b in zip(sorted(rows, key=lambda r: r[1]),
+                                                          sorted(rows, key=lambda r: r[1])[1:])} - {0})
+    if not rows or not heights:
+        return None, 0.0
+    height = heights[0]
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[2] for r in rows), max(r[1] for r in rows) + height), height
+
+
+def pin_edge(macro, orient):
+    """Edge (bottom, top, left, right) of the placed macro that holds its signal pins."""
+    width, height = macro["size"]
+    edges = defaultdict(int)
+    for rects in macro["pins"].values():
+        for x0, y0, x1, y1 in rects:
+            distance = {"bottom": y0, "top": height - y1, "left": x0, "right": width - x1}
+            edges[min(distance, key=distance.get)] += 1
+    if not edges:
+        return None
+    edge = max(edges, key=edges.get)
+    turn = ORIENT.get(orient, orient)
+    flip = {"R0": {}, "MX": {"bottom": "top", "top": "bottom"},
+            "MY": {"left": "right", "right": "left"},
+            "R180": {"bottom": "top", "top": "bottom", "left": "right", "right": "left"}}
+    if turn not in flip:
+        return f"turned {turn}"
+    return flip[turn].get(edge, edge)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", required=True, help="the layout flow's results folder")
+    parser.add_argument("--def", dest="placed", help="placed DEF (default: 3_place.def in the results)")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, pad and memory LEFs")
+    parser.add_argument("--config", required=True, help="the layout flow's config.mk")
+    args = parser.parse_args()
+
+    check = Check()
+    results = Path(args.results)
+    placed_path = Path(args.placed) if args.placed else results / "3_place.def"
+    floorplan_path = results / "2_floorplan.def"
+    chains_path = results / "scan_chains.txt"
+    for path in [placed_path, floorplan_path, chains_path, Path(args.config), *map(Path, args.lef)]:
+        if not path.is_file():
+            check.item("inputs", False, f"{path} is missing")
+    if check.failed:
+        print(f"{check.passed} passed, {check.failed} failed")
+        return 1
+
+    print(f"check_floorplan: reading {placed_path}", flush=True)
+    macros = read_lef(args.lef)
+    placed = read_def(placed_path, macros)
+    print(f"check_floorplan: reading {floorplan_path}", flush=True)
+    floorplan = read_def(floorplan_path, macros)
+    components = placed["components"]
+
+    # Die and core
+    die = placed["die"]
+    core, row_height = core_box(placed)
+    die_square = abs((die[2] - die[0]) - (die[3] - die[1])) < 1e-3
+    core_square = core is not None and abs((core[2] - core[0]) - (core[3] - core[1])) <= row_height
+    check.item("die_and_core", die_square and core_square,
+               f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core "
+               + (f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um at ({core[0]:.2f}, {core[1]:.2f})"
+                  if core else "without rows"))
+    if core is None:
+        print(f"{check.passed} passed, {check.failed} failed")
+        return 1
+    corner = (core[2] - CORNER, core[3] - CORNER, core[2], core[3])
+    free_core = (core[2] - core[0]) * (core[3] - core[1]) - CORNER * CORNER
+
+    # Utilization of the netlist after scan insertion plus the memories
+    def area(layout, kinds):
+        total = 0.0
+        for entry in layout["components"].values():
+            macro = macros.get(entry["master"])
+            if macro and macro["class"] in kinds:
+                total += macro["size"][0] * macro["size"][1]
+        return total
+
+    unknown = sorted({e["master"] for e in components.values() if e["master"] not in macros})
+    if unknown:
+        check.item("masters", False, f"no LEF for {', '.join(unknown[:5])}")
+    cells = area(floorplan, {"CORE"})
+    memories = area(floorplan, {"BLOCK"})
+    utilization = 100.0 * (cells + memories) / free_core
+    check.item("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+               f"{utilization:.2f}% (cells after scan {cells:.0f} um2, memories {memories:.0f} um2, "
+               f"core less corner {free_core:.0f} um2; target {TARGET_UTILIZATION:.0f} "
+               f"+/- {UTILIZATION_TOLERANCE:.0f})")
+    placed_cells = area(placed, {"CORE"})
+    print(f"check_floorplan: placed utilization {100.0 * (placed_cells + memories) / free_core:.2f}% "
+          f"(cells {placed_cells:.0f} um2)", flush=True)
+
+    # Everything placed
+    unplaced = [name for name, entry in components.items() if not entry["placed"]]
+    check.item("placed", not unplaced, f"{len(unplaced)} of {len(components)} instances unplaced"
+               + (f", such as {unplaced[0]}" if unplaced else ""))
+
+    # Reserved corner
+    inside = [name for name, entry in components.items()
+              if entry["placed"] and overlaps(entry["box"], corner)]
+    check.item("corner_cells", not inside,
+               f"{len(inside)} instances in the corner ({', '.join(f'{v:.2f}' for v in corner)})"
+               + (f", such as {inside[0]}" if inside else ""))
+    blocked = {layer for layer, box in placed["blockages"] if covers(box, corner)}
+    missing = [layer for layer in SIGNAL_LAYERS + ["PLACEMENT"] if layer not in blocked]
+    check.item("corner_blockages", not missing,
+               "placement and Metal1 to Metal5 blocked" if not missing else f"not blocked: {', '.join(missing)}")
+    wires = [layer for layer, box in placed["special"] if layer in SIGNAL_LAYERS and overlaps(box, corner)]
+    check.item("corner_wires", not wires, f"{len(wires)} supply shapes on Metal1 to Metal5 in the corner")
+
+    # Pad sides
+    def side_of(box):
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        distances = {"west": centre[0] - die[0], "east": die[2] - centre[0],
+                     "south": centre[1] - die[1], "north": die[3] - centre[1]}
+        return min(distances, key=distances.get)
+
+    wrong = []
+    sides_seen = 0
+    for net, members in placed["pins_of_net"].items():
+        ports = [pin for inst, pin in members if inst == "PIN"]
+        pads = [inst for inst, pin in members
+                if inst in components and macros.get(components[inst]["master"], {}).get("class") == "PAD"
+                and not components[inst]["master"].startswith("bondpad")]
+        if not ports or not pads:
+            continue
+        port = ports[0]
+        expected = [side for side, names in PORT_SIDES.items() if re.sub(r"\[\d+\]$", "", port) in names]
+        actual = side_of(components[pads[0]]["box"])
+        sides_seen += 1
+        if not expected or actual != expected[0]:
+            wrong.append(f"{port} on {actual}")
+    check.item("pad_sides", sides_seen == len(placed["ports"]) and not wrong,
+               f"{sides_seen} pads for {len(placed['ports'])} signal ports, {len(wrong)} on a wrong side"
+               + (f": {', '.join(wrong[:4])}" if wrong else ""))
+    counts = defaultdict(lambda: defaultdict(int))
+    for entry in components.values():
+        if entry["master"].startswith("sg13g2_IOPad") and entry["placed"]:
+            side = side_of(entry["box"])
+            counts[side]["pads"] += 1
+            counts[side][entry["master"]] += 1
+    bad_sides = []
+    for side, (vdd, vss) in CORE_SUPPLIES.items():
+        got = counts[side]
+        if (got["pads"], got["sg13g2_IOPadVdd"], got["sg13g2_IOPadVss"]) != (PADS_PER_SIDE, vdd, vss):
+            bad_sides.append(f"{side} {got['pads']} pads, VDD {got['sg13g2_IOPadVdd']}, VSS {got['sg13g2_IOPadVss']}")
+    check.item("pad_ring", not bad_sides,
+               "15 pads a side, core supplies north (2, 2), east (2, 1), south (1, 2)" if not bad_sides
+               else "; ".join(bad_sides))
+
+    # Memories: tap store R0 over its ring MX, pins facing the channel between them
+    lanes = defaultdict(dict)
+    store = None
+    for name, entry in components.items():
+        macro = macros.get(entry["master"])
+        if not macro or macro["class"] != "BLOCK" or not entry["placed"]:
+            continue
+        lane = re.search(r"u_lane\[?(\d+)\]?[./]", name)
+        if lane and "u_taps" in name:
+            lanes[int(lane.group(1))]["taps"] = (name, entry)
+        elif lane and "u_ring" in name:
+            lanes[int(lane.group(1))]["ring"] = (name, entry)
+        elif "u_store" in name:
+            store = (name, entry)
+    problems = []
+    channels = []
+    for lane in range(4):
+        if "taps" not in lanes[lane] or "ring" not in lanes[lane]:
+            problems.append(f"lane {lane} lacks a memory")
+            continue
+        taps, ring = lanes[lane]["taps"][1], lanes[lane]["ring"][1]
+        if ORIENT[taps["orient"]] != "R0" or ORIENT[ring["orient"]] != "MX":
+            problems.append(f"lane {lane} tap store {ORIENT[taps['orient']]}, ring {ORIENT[ring['orient']]}")
+        taps_edge = pin_edge(macros[taps["master"]], taps["orient"])
+        ring_edge = pin_edge(macros[ring["master"]], ring["orient"])
+        channel = taps["box"][1] - ring["box"][3]
+        same_column = taps["box"][0] < ring["box"][2] and ring["box"][0] < taps["box"][2]
+        if taps_edge != "bottom" or ring_edge != "top" or channel <= 0 or not same_column:
+            problems.append(f"lane {lane} pins {taps_edge}/{ring_edge}, channel {channel:.0f} um")
+        channels.append(channel)
+    check.item("memory_orientation", not [p for p in problems if "tap store" in p or "lacks" in p],
+               "tap stores R0, sample rings MX" if not problems else "; ".join(problems))
+    check.item("memory_pins", not problems,
+               f"pins face lane channels of {', '.join(f'{c:.0f}' for c in channels)} um"
+               if not problems else "; ".join(problems))
+    if store is None:
+        check.item("store_pins", False, "no shared store")
+    else:
+        entry = store[1]
+        edge = pin_edge(macros[entry["master"]], entry["orient"])
+        decision = [c["box"] for name, c in components.items() if name.startswith("u_core.u_decision.")
+                    and c["placed"]]
+        if not decision:
+            check.item("store_pins", False, "no placed decision unit registers")
+        else:
+            centre_y = sorted((b[1] + b[3]) / 2 for b in decision)[len(decision) // 2]
+            facing = {"bottom": centre_y < entry["box"][1], "top": centre_y > entry["box"][3]}.get(edge, False)
+            check.item("store_pins", facing,
+                       f"shared store pins on its {edge} edge, decision unit registers centred at y {centre_y:.0f} um")
+
+    # Scan chains
+    chains = []
+    for line in chains_path.read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "chain":
+            chains.append({"index": int(words[1]), "group": int(words[3]), "length": int(words[5]),
+                           "in": words[7], "out": words[9], "cells": []})
+        elif words and chains:
+            chains[-1]["cells"].append((words[0], words[1]))
+    lengths = [c["length"] for c in chains]
+    per_group = defaultdict(int)
+    for chain in chains:
+        per_group[chain["group"]] += 1
+    check.item("chain_count", len(chains) == CHAINS and sorted(per_group.values()) == [2] * GROUPS,
+               f"{len(chains)} chains, by group {dict(sorted(per_group.items()))}")
+    spread = (max(lengths) - min(lengths)) / max(lengths) if lengths else 1.0
+    check.item("chain_lengths", bool(lengths) and spread <= CHAIN_SPREAD,
+               f"lengths {lengths}, spread {100 * spread:.1f}% (limit {100 * CHAIN_SPREAD:.0f}%)")
+
+    # Each chain is wired as written: scan_in pad, Q to SCD or a lockup latch,
+    # scan_out pad, with buffers allowed between them
+    broken = []
+    net_of_pin = placed["net_of_pin"]
+
+    def source(net):
+        for _ in range(100):
+            drivers = [inst for inst, pin in placed["pins_of_net"].get(net, [])
+                       if pin == "X" and components.get(inst, {}).get("master", "").startswith("sg13g2_buf")]
+            if not drivers:
+                return net
+            net = net_of_pin.get((drivers[0], "A"))
+        return net
+
+    for chain in chains:
+        members = chain["cells"]
+        flops = [name for kind, name in members if kind == "flop"]
+        if not flops or len(flops) != chain["length"]:
+            broken.append(f"chain {chain['index']} lists {len(flops)} flops")
+            continue
+        ends = [flops[0], flops[-1]]
+        if any(re.search(r"_sync[./](g_bit\[\d+\][./])?u_first$", end) for end in ends):
+            broken.append(f"chain {chain['index']} ends on a synchronizer")
+        in_net = net_of_pin.get(("PIN", chain["in"]))
+        in_pad = [i for i, p in placed["pins_of_net"].get(in_net, []) if p == "pad" and i in components
+                  and not components[i]["master"].startswith("bondpad")]
+        previous = net_of_pin.get((in_pad[0], "p2c")) if in_pad else None
+        for kind, name in members:
+            if kind == "lockup":
+                if source(net_of_pin.get((name, "D"))) != previous:
+                    broken.append(f"chain {chain['index']} breaks at lockup {name}")
+                    break
+                previous = net_of_pin.get((name, "Q"))
+                continue
+            if previous is None or source(net_of_pin.get((name, "SCD"))) != previous:
+                broken.append(f"chain {chain['index']} breaks at {name}")
+                break
+            previous = net_of_pin.get((name, "Q"))
+        else:
+            out_net = net_of_pin.get(("PIN", chain["out"]))
+            out_pad = [i for i, p in placed["pins_of_net"].get(out_net, []) if p == "pad" and i in components
+                       and not components[i]["master"].startswith("bondpad")]
+            if not out_pad or source(net_of_pin.get((out_pad[0], "c2p"))) != previous:
+                broken.append(f"chain {chain['index']} does not reach {chain['out']}")
+    check.item("chain_wiring", bool(chains) and not broken,
+               f"{sum(lengths)} flops from scan_in to scan_out" if not broken else "; ".join(broken[:4]))
+
+    # Routing layers for signals
+    settings = {}
+    for line in Path(args.config).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    check.item("routing_layers", low in SIGNAL_LAYERS and high == "Metal5",
+               f"signals from {low} to {high} (allowed Metal1 to Metal5)")
+
+    print(f"{check.passed} passed, {check.failed} failed")
+    return 0 if check.failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
