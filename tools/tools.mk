@@ -1,0 +1,25 @@
+# Tools of the flow
+
+# Synthesis
+SYNTH ?= gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_OUT = build/synth
+NETLIST = $(SYNTH_OUT)/conversano_chip.v
+
+# Simulation and equivalence
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Layout: OpenROAD-flow-scripts, with the place-and-route tool standing in for
+# the OpenROAD executable. It passes layouts to OpenROAD as DEF only.
+FLOW_HOME ?= /opt/orfs/flow
+PNR ?= /usr/local/bin/laypnr
+FLOW_WORK = $(abspath build/flow)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/conversano/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/conversano/base
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+       OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+
+# Pictures and DEF reading
+OPENROAD ?= openroad
