@@ -14,7 +14,7 @@ FRAME_CYCLES = 256
 HALF_SYMBOL = 2304
 FRAMES_PER_SYMBOL = 18
 AMPLITUDE = 4096
-FB_POWER = 1 << 18
+FLOOR_POWER = 1 << 8
 SAMPLE_RATE = 450000.0
 
 # Event times only order words of different carriers, so they need not be
@@ -117,14 +117,19 @@ def loop_update(theta, nu, pd, kp_shift, ki_shift):
 
 
 def nlms_step(error, span_power, power_floor, mu):
+    """Feed-forward step s, normalized by the span power"""
     check_width(error[0], 17, "err")
     check_width(error[1], 17, "err")
-    power = span_power + FB_POWER + power_floor
+    power = span_power + power_floor + FLOOR_POWER
     log2 = power.bit_length() - 1
     reciprocal = (1 << (log2 + 15)) // power
     scale = (mu * reciprocal) >> 8
     return (sat(round_shift(error[0] * scale, log2 - 1), 16),
             sat(round_shift(error[1] * scale, log2 - 1), 16))
+
+
+def feedback_step(error, mu):
+    return round_shift(error[0] * mu, 10), round_shift(error[1] * mu, 10)
 
 
 def tap_correction(step, x_i, x_q):
@@ -414,6 +419,7 @@ class Service:
     span_power: int
     step: tuple
     step_ff: tuple
+    step_fb: tuple
 
 
 class Carrier:
@@ -446,7 +452,7 @@ class Carrier:
         self.lfsr = Lfsr()
         self.packed = []
         self.decided = 0
-        self.step = (0, 0)
+        self.step_fb = (0, 0)
         self.step_ff = (0, 0)
         self.phase_index = 0
         self.bearing_add = False
@@ -511,7 +517,7 @@ class Carrier:
 
         # feedback section
         history = [self.decision(n - 1 - k) for k in range(33)]
-        self.fb_i, self.fb_q, y_fb = feedback_section(self.fb_i, self.fb_q, self.step, history)
+        self.fb_i, self.fb_q, y_fb = feedback_section(self.fb_i, self.fb_q, self.step_fb, history)
 
         self.service(n, pass_start + SERVICE_DELAY, y, span_power, y_fb, previous_newest)
 
@@ -589,11 +595,13 @@ class Carrier:
             step_ff = rotate_back(step, p)
             check_width(step_ff[0], 16, "s_ff")
             check_width(step_ff[1], 16, "s_ff")
+            step_fb = feedback_step(error, regs.mu)
         else:
             step = (0, 0)
             step_ff = (0, 0)
+            step_fb = (0, 0)
 
-        self.step = step
+        self.step_fb = step_fb
         self.step_ff = step_ff
         self.decisions.append(decision)
         self.phase_index = p
@@ -601,7 +609,7 @@ class Carrier:
         self.bearing_last = last
         if self.trace is not None:
             self.trace.append(Service(n, mode, index, y, y_fb, z, decision, error, self.theta,
-                                      span_power, step, step_ff))
+                                      span_power, step, step_ff, step_fb))
 
 
 def run_datapath(sets, regs, start_frame, stop_frame, trace=False):

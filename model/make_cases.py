@@ -25,7 +25,7 @@ TAIL_SYMBOLS = 14
 
 # Register values recommended for the cases (the interface's reset values
 # do not train the equalizer within a burst).
-RECOMMENDED = dict(mu=0xE0, power_floor=0x0100, kp_shift=3, ki_shift=8,
+RECOMMENDED = dict(mu=0x60, power_floor=0x0100, kp_shift=3, ki_shift=8,
                    detect_level=22, cursor=12, train_len=95, payload_words=4,
                    bearing_level=8)
 

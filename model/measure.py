@@ -224,28 +224,30 @@ def weak_run_summary(label):
 
 def command_stability(args):
     apply_overrides(args.set)
-    adapting = weak_run_summary("as specified")
-    print("as specified: span power %d..%d, P = span power + %d + power_floor" % (
-        min(s.span_power for s in adapting), max(s.span_power for s in adapting), model.FB_POWER))
-
-    # remove the feedback power from P to show what it guards against
-    saved = model.FB_POWER
-    model.FB_POWER = 0
-    try:
-        weak_run_summary("without 2^18")
-    except model.WidthError as error:
-        print("without 2^18: %s" % error)
-    finally:
-        model.FB_POWER = saved
+    for mu in (0x20, 0x60, 0xC0, 0xFF):
+        make_cases.RECOMMENDED["mu"] = mu
+        label = "mu 0x%02X" % mu
+        try:
+            adapting = weak_run_summary(label)
+        except model.WidthError as error:
+            print("%s: %s" % (label, error))
+            continue
+        print("%s: span power %d..%d, P = span power + power_floor + %d" % (
+            label, min(s.span_power for s in adapting), max(s.span_power for s in adapting),
+            model.FLOOR_POWER))
 
 
 def command_levels(args):
     apply_overrides(args.set)
     print("weak case at other levels: payload errors and error rms late in training")
-    for level in (-6, -9, -12, -15, -18, -21, -24):
+    for level in (-6, -12, -18, -21, -24, -27, -30):
         case = make_cases.CASES["weak"]()
         case.scenario.beacons[0].level = float(level)
-        _, run = make_cases.simulate(case, trace=True)
+        try:
+            _, run = make_cases.simulate(case, trace=True)
+        except model.WidthError as error:
+            print("%4d dBFS: %s" % (level, error), flush=True)
+            continue
         for row in burst_report(case, run):
             train = service_errors_for(run, row, "train")
             wrong, total = row["ser"] if row["ser"] else (0, 0)

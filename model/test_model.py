@@ -89,8 +89,12 @@ def test_rotate():
 
 
 def test_nlms_step():
-    # P = 362400, L = 18, R = 23702, m = 20739
-    assert model.nlms_step((4096, -4096), 100000, 256, 224) == (648, -648)
+    # P = 100512, L = 16, R = 21365, m = 18694
+    assert model.nlms_step((4096, -4096), 100000, 256, 224) == (2337, -2337)
+
+
+def test_feedback_step():
+    assert model.feedback_step((4096, -4096), 96) == (384, -384)
 
 
 def test_loop_update():
