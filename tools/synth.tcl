@@ -75,6 +75,11 @@ read_rtl {*}$options {*}$sources
 set sdc [file join $root [setting SYNTH_SDC constraints/func.sdc]]
 read_sdc $sdc
 
+# Keep every pad, also those whose core side nothing reads before the scan chains are stitched.
+set pads [get_cells -quiet -filter "ref_name =~ sg13g2_IOPad*" *]
+puts "synth: [llength $pads] pads kept"
+if {[llength $pads]} { set_dont_touch $pads }
+
 synthesize -stages $out/stages
 
 # Write one flat module whose cell names begin with their unit's path, as layout and sign-off read it.
