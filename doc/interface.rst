@@ -206,13 +206,13 @@ carriers and equalizer lanes (4 in this chip).
      - RW
      - [7:0] ``mu``, [23:8] ``power_floor``, [27:24] ``kp_shift``, [31:28]
        ``ki_shift``
-     - 0xA401_0020
+     - 0x8301_0060
    * - 0x05
      - ``BURST_CTRL``
      - RW
      - [4:0] ``detect_level``, [12:8] ``cursor``, [23:16] ``train_len``,
        [31:24] ``payload_words``
-     - 0x0440_101A
+     - 0x045F_0C16
    * - 0x06
      - ``BEARING_CTRL``
      - RW
@@ -227,7 +227,8 @@ carriers and equalizer lanes (4 in this chip).
      - ``FREQ[c]``
      - RW
      - carrier phase increment per sample, f / 450 kHz x 2^32
-     - (c+1) x 50 kHz for c < 4, 25 kHz for c = 4
+     - 50, 100, 150, 200 kHz (0x1C71_C71C, 0x38E3_8E39, 0x5555_5555,
+       0x71C7_1C72) and 25 kHz (0x0E38_E38E) for c = 4
    * - 0x0F
      - ``PERF``
      - R
@@ -237,7 +238,8 @@ carriers and equalizer lanes (4 in this chip).
      - ``SPACING[c]``
      - RW
      - [7:0] element spacing in wavelengths, unsigned, LSB 1/256
-     - 0x80 (half a wavelength)
+     - 0x20, 0x40, 0x60, 0x80 and 0x10 for c = 4 (an array of half a
+       wavelength at 200 kHz)
 
 Field notes:
 
@@ -262,8 +264,8 @@ Field notes:
   from a combiner register load to the loop phase update, both since the
   datapath last started. They are read directly, not from the snapshot.
 * ``cursor`` values above 29 act as 29.
-* ``train_len`` of 0 acts as 1; ``payload_words`` of 0 means a burst carries
-  no payload word.
+* ``train_len`` of 0 acts as 1 and above 95 as 95; ``payload_words`` of 0
+  means a burst carries no payload word.
 * ``mu``, ``power_floor``, ``kp_shift``, ``ki_shift`` and the burst fields are
   read by the decision unit once per symbol of each carrier, at its service;
   ``cursor`` is read by each lane at the start of its pass; ``FREQ[c]`` is

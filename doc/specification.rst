@@ -240,18 +240,29 @@ written before the next symbol reads it, and no bypass is needed.
 Burst detector
 ~~~~~~~~~~~~~~
 
-Each lane watches element 0 of its own dumps. The quadrant of a sample is
-``Q(x)`` = 0 for (I >= 0, Q >= 0), 1 for (I < 0, Q >= 0), 2 for (I < 0,
-Q < 0) and 3 for (I >= 0, Q < 0). A dump of carrier ``c`` has parity 0 when
-``(t - D_c) mod 4608 < 2304``, with ``D_c = (start_c + 1288 + 32 c) mod 4608``,
-and parity 1 otherwise, so parity 0 is the first dump after a pass. For each
-parity the detector keeps the last 31 differences
-``D_k = (Q(x_k) - Q(x_{k-2})) mod 4`` of that parity (0 at the start). After
-each dump of element 0 it counts the ``m`` = 0..30 for which the difference
-``m`` dumps of that parity ago equals ``delta_{31-m}``. A count of at least
+Each lane watches element 0 of its own dumps. A dump of carrier ``c`` has
+parity 0 when ``(t - D_c) mod 4608 < 2304``, with
+``D_c = (start_c + 1288 + 32 c) mod 4608``, and parity 1 otherwise, so parity
+0 is the first dump after a pass. Dumps of one parity are one symbol apart.
+The detector works on the phase step between them, which does not depend on
+the carrier phase. For a dump ``x_k`` of element 0, with
+``a = sat8(x_I >>> 6)``, ``b = sat8(x_Q >>> 6)`` and ``a', b'`` the same of
+the previous dump of that parity (0 at the start)::
+
+   v_I = a a' + b b'          v_Q = b a' - a b'      (x_k times conj(x_{k-2}))
+   u_I = v_I - v_Q            u_Q = v_I + v_Q        (turned by 45 degrees)
+   D_k = Q(u)
+
+with the quadrant ``Q(u)`` = 0 for (u_I >= 0, u_Q >= 0), 1 for (u_I < 0,
+u_Q >= 0), 2 for (u_I < 0, u_Q < 0) and 3 for (u_I >= 0, u_Q < 0). ``D_k`` is
+the phase step rounded to a multiple of 90 degrees. For each parity the
+detector keeps the last 31 steps of that parity (0 at the start). After each
+dump of element 0 it counts the ``m`` = 0..30 for which the step ``m`` dumps
+of that parity ago equals ``delta_{31-m}``. A count of at least
 ``detect_level`` is a detection, reported with the count and the parity. The
-histories run at all times; the decision unit acts on the first detection
-since its last service of the carrier, and only while the carrier is idle.
+histories run while the lane is enabled; the decision unit acts on the first
+detection since its last service of the carrier, and only while the carrier
+is idle.
 
 The QPSK symbol ``(a_I, a_Q)`` with each part +1 or -1 has quadrant 0 for
 (+,+), 1 for (-,+), 2 for (-,-), 3 for (+,-). The sync pattern is burst
@@ -265,7 +276,10 @@ LFSR that starts at all ones for ``j`` = 0. One step outputs ``b = s[6]`` and
 sets ``s = {s[5:0], s[6] ^ s[5]}``. Symbol ``j`` takes two steps: the first
 output gives ``a_I`` (1 means -1), the second ``a_Q``. Symbols 0..31 are the
 sync pattern, symbols 32 to ``31 + train_len`` the training sequence, and the
-``14 x payload_words`` symbols after that are the payload.
+``14 x payload_words`` symbols after that are the payload. The LFSR repeats
+after 127 symbols, so a ``train_len`` above 95 acts as 95: a longer training
+would contain the sync pattern again and start a false burst on an idle
+carrier.
 
 Decision unit
 -------------
@@ -275,8 +289,8 @@ combiner register is ready. Its per-carrier state is the loop phase
 ``theta`` (32 bits, 2^32 is a full turn), the loop integrator ``nu`` (32 bits
 signed), the burst state, the burst symbol index ``j``, the LFSR, the payload
 word being filled, the last decision, the phase index used for it and the
-unrotated step ``s``. All are 0 at the start, and ``s`` is 0 except while
-adapting.
+feedback step ``s_fb``. All are 0 at the start, and ``s_fb`` is 0 except
+while adapting.
 
 Service
 ~~~~~~~
@@ -306,21 +320,27 @@ testbench measures the cycles from the combiner register's load to the
 
 Step::
 
-   P  = span_power + 2^18 + power_floor         (at most 25 bits)
-   L  = floor(log2(P))                          (18..24)
+   P  = span_power + power_floor + 2^8          (at most 25 bits)
+   L  = floor(log2(P))                          (8..24)
    R  = floor(2^(L+15) / P)                     (2^14 < R <= 2^15)
    m  = (mu * R) >>> 8
    s  = sat16((err * m + 2^(L-2)) >>> (L-1))    (each part)
-   s_ff_I = round15(s_I * co - s_Q * si)
-   s_ff_Q = round15(s_I * si + s_Q * co)
+   s_ff_I = sat16(round15(s_I * co - s_Q * si))
+   s_ff_Q = sat16(round15(s_I * si + s_Q * co))
+   s_fb   = (err * mu + 2^9) >>> 10             (each part)
 
-The constant 2^18 is the power of the 32 feedback regressors (decisions of
-amplitude 4,096 on each axis) in the units of ``span_power``, so the step is
-normalized by the power of the whole regressor and stays stable at any input
-level. The lane receives ``s_ff`` (the error rotated back into the
-feed-forward domain); the feedback engine receives ``s`` unrotated, since the
-feedback taps work after the rotation. When the carrier does not adapt, both
-are 0.
+Each half of the regressor is normalized by its own power. The feed-forward
+step divides by the span power; the 32 feedback regressors are decisions of
+amplitude 4,096 on each axis, whose power is the constant 2^18 in the units
+of ``span_power``, so their step is a plain scaling of the error. The output
+correction of one update is then ``mu / 256`` of the error from each half,
+``mu / 128`` in all, which stays below 2 (the stability bound) for every
+``mu``, and a weak signal adapts as fast as a strong one. The saturation of
+``s`` and ``s_ff`` only shortens a step, at inputs below about -25 dBFS
+with a large error. The lane receives ``s_ff`` (the error rotated back into the
+feed-forward domain); the feedback engine receives ``s_fb``, unrotated,
+since the feedback taps work after the rotation. When the carrier does not
+adapt, both are 0.
 
 Burst state
 ~~~~~~~~~~~
@@ -368,12 +388,12 @@ word ``h`` (0..2) bits ``2k+1:2k`` hold the decision of symbol ``n`` with
 (+1, +1), the cleared value.
 
 The feedback engine runs carrier ``c``'s section at pass cycle 64 of each
-pass ``n``. With ``s`` and ``d[n-1]`` from the service of symbol ``n - 1`` (0
+pass ``n``. With ``s_fb`` and ``d[n-1]`` from the service of symbol ``n - 1`` (0
 and the cleared value if none)::
 
    read the three history words; insert d[n-1] and write its word back
    for k = 0..31:
-       b_k   = sat16(b_k + ((s * conj(d[n-2-k]) + 8) >>> 4))   (written back)
+       b_k   = sat16(b_k + ((s_fb * conj(d[n-2-k]) + 8) >>> 4))   (written back)
        y_fb += b_k * d[n-1-k]
 
 Products with a decision are sums and differences. ``y_fb`` is exact (22
