@@ -46,7 +46,6 @@ def write_package(path):
     lines.append("  localparam int SYMBOL_CYCLES = 4608;")
     lines.append("  localparam int FRAME_CYCLES = 256;")
     lines.append("  localparam int DECISION_AMPLITUDE = 4096;")
-    lines.append("  localparam int FB_REGRESSOR_POWER = 262144;")
     lines.append("")
     lines.append("  // sync pattern differences, delta_j in bits [2j+1:2j] for j = 1..31")
     value = 0

@@ -6,7 +6,6 @@ package conversano_pkg;
   localparam int SYMBOL_CYCLES = 4608;
   localparam int FRAME_CYCLES = 256;
   localparam int DECISION_AMPLITUDE = 4096;
-  localparam int FB_REGRESSOR_POWER = 262144;
 
   // sync pattern differences, delta_j in bits [2j+1:2j] for j = 1..31
   localparam logic [63:0] SYNC_DELTAS = 64'h3247a36fd3ec73c0;

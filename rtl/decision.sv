@@ -55,6 +55,7 @@ module decision
   localparam logic [4:0] STAGE_SLICE    = 5'd4;
   localparam logic [4:0] STAGE_INTEGRAL = 5'd5;
   localparam logic [4:0] STAGE_PHASE    = 5'd6;
+  localparam logic [4:0] STAGE_FB_STEP  = 5'd8;
   localparam logic [4:0] STAGE_GAIN     = 5'd20;
   localparam logic [4:0] STAGE_BACK     = 5'd22;
   localparam logic [4:0] STAGE_COMMIT   = 5'd24;
@@ -172,7 +173,13 @@ module decision
 
   assign cursor_limited = (cursor > 5'd29) ? 5'd29 : cursor;
   assign cursor_half    = (cursor_limited >> 1) + 5'(cursor_limited[0] & select_parity);
-  assign train_end      = 9'(SYNC_SYMBOLS) + ((train_len == 8'd0) ? 9'd1 : 9'(train_len));
+
+  // Keep the training shorter than the LFSR's repeat, so it never holds the sync pattern again
+  logic [8:0] train_clamped;
+
+  assign train_clamped = (train_len == 8'd0) ? 9'd1 : (train_len > 8'd95) ? 9'd95 : 9'(train_len);
+  assign train_end      = 9'(SYNC_SYMBOLS) + train_clamped;
+
   assign index_plus     = select_index + 9'd1;
   assign begin_now      = (select_state == IDLE) && select_pending;
   assign train_now      = (select_state == TRAIN) ||
@@ -325,7 +332,7 @@ module decision
     end
   end
 
-  assign power = lane_power + 25'(FB_REGRESSOR_POWER) + 25'(power_floor);
+  assign power = lane_power + 25'(power_floor) + 25'(256);
 
   // Sample the equalizer settings with the span power
   logic [7:0] mu_held;
@@ -394,8 +401,8 @@ module decision
   logic signed [33:0] product2;
   logic signed [16:0] error_i;
   logic signed [16:0] error_q;
-  logic signed [14:0] step_i;
-  logic signed [14:0] step_q;
+  logic signed [15:0] step_i;
+  logic signed [15:0] step_q;
   logic        [14:0] gain;
 
   assign gain = product0[22:8];
@@ -550,21 +557,45 @@ module decision
   logic signed [33:0] round_bit;
   logic signed [33:0] rounded_i;
   logic signed [33:0] rounded_q;
-  logic        [2:0]  step_shift;
+  logic        [4:0]  step_shift;
 
-  assign step_shift = 3'(exponent - 5'd18);
+  assign step_shift = exponent - 5'd1;
   assign round_bit  = 34'sd1 <<< (exponent - 5'd2);
-  assign rounded_i  = (product1 + round_bit) >>> 17;
-  assign rounded_q  = (product2 + round_bit) >>> 17;
+  assign rounded_i  = (product1 + round_bit) >>> step_shift;
+  assign rounded_q  = (product2 + round_bit) >>> step_shift;
 
-  // The step stays within 9,212 in magnitude (error 36,864 times gain 32,640 over 2^17),
-  // so its 16-bit saturation never acts and 15 bits hold it.
-  assign step_i = adapting ? 15'(rounded_i >>> step_shift) : 15'sd0;
-  assign step_q = adapting ? 15'(rounded_q >>> step_shift) : 15'sd0;
+  function automatic logic signed [15:0] saturate_step(input logic signed [33:0] value);
+    if (value[33:15] == {19{value[33]}}) begin
+      return value[15:0];
+    end
+    return value[33] ? 16'sh8000 : 16'sh7FFF;
+  endfunction
 
-  // Hold the unrotated step for the feedback engine
-  logic signed [14:0] held_step_i [NUM_LANES];
-  logic signed [14:0] held_step_q [NUM_LANES];
+  assign step_i = adapting ? saturate_step(rounded_i) : 16'sd0;
+  assign step_q = adapting ? saturate_step(rounded_q) : 16'sd0;
+
+  // Scale the error into the feedback step, whose regressor power is constant
+  logic signed [24:0] fb_product_i;
+  logic signed [24:0] fb_product_q;
+  logic signed [15:0] fb_scaled_i;
+  logic signed [15:0] fb_scaled_q;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      fb_product_i <= '0;
+      fb_product_q <= '0;
+    end else if (active && stage == STAGE_FB_STEP) begin
+      fb_product_i <= error_i * $signed({1'b0, mu_held});
+      fb_product_q <= error_q * $signed({1'b0, mu_held});
+    end
+  end
+
+  assign fb_scaled_i = 16'((fb_product_i + 25'sd512) >>> 10);
+  assign fb_scaled_q = 16'((fb_product_q + 25'sd512) >>> 10);
+
+  // Hold the feedback step for the feedback engine
+  logic signed [15:0] held_step_i [NUM_LANES];
+  logic signed [15:0] held_step_q [NUM_LANES];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -575,8 +606,8 @@ module decision
     end else begin
       for (int c = 0; c < NUM_LANES; c++) begin
         if (active && stage == STAGE_BACK && lane_hot[c]) begin
-          held_step_i[c] <= step_i;
-          held_step_q[c] <= step_q;
+          held_step_i[c] <= adapting ? fb_scaled_i : 16'sd0;
+          held_step_q[c] <= adapting ? fb_scaled_q : 16'sd0;
         end
       end
     end
@@ -584,14 +615,21 @@ module decision
 
   always_comb begin
     for (int c = 0; c < NUM_LANES; c++) begin
-      fb_step_i[16*c +: 16] = 16'(held_step_i[c]);
-      fb_step_q[16*c +: 16] = 16'(held_step_q[c]);
+      fb_step_i[16*c +: 16] = held_step_i[c];
+      fb_step_q[16*c +: 16] = held_step_q[c];
     end
   end
 
   // Round the back-rotated step
   logic signed [34:0] back_i;
   logic signed [34:0] back_q;
+
+  function automatic logic signed [15:0] saturate_back(input logic signed [34:0] value);
+    if (value[34:30] == {5{value[34]}}) begin
+      return value[30:15];
+    end
+    return value[34] ? 16'sh8000 : 16'sh7FFF;
+  endfunction
 
   assign back_i = 35'(product0) - 35'(product1) + 35'(1 << 14);
   assign back_q = 35'(1 << 14) - 35'(product0) - 35'(product2);
@@ -640,8 +678,8 @@ module decision
       burst_start <= '0;
       word_valid  <= 1'b0;
       if (active && stage == STAGE_COMMIT) begin
-        step_out_i  <= 16'(back_i >>> 15);
-        step_out_q  <= 16'(back_q >>> 15);
+        step_out_i  <= saturate_back(back_i);
+        step_out_q  <= saturate_back(back_q);
         step_valid  <= lane_hot;
         burst_start <= burst_begin ? lane_hot : '0;
         word_valid  <= burst_begin || word_full;

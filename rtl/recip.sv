@@ -22,10 +22,10 @@ module recip (
   logic [23:0] normalized;
   logic [25:0] difference;
 
-  // Find the leading one of power (bit 18 or above)
+  // Find the leading one of power (bit 8 or above)
   always_comb begin
-    start_exponent = 5'd18;
-    for (int bit_index = 19; bit_index <= 24; bit_index++) begin
+    start_exponent = 5'd8;
+    for (int bit_index = 9; bit_index <= 24; bit_index++) begin
       if (power[bit_index]) begin
         start_exponent = 5'(bit_index);
       end
