@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who saw only the
+requirements and the plan, and again later from a reading of the plan alone.
+Each row gives the failing case that was shown, its severity, the fix that the
+specification now carries, and the test or run that must show the fix
+holding. A row whose test fails stays here, marked as failing, until the test
+passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Feedback tap 31 needs the decision 33 symbols back, but only 32 were
+       kept, so the newest overwrote it every symbol.
+     - serious
+     - A 48-decision history per carrier, packed 16 to a word in three words
+       of the shared store.
+     - bench ``+test=workload``: every FIFO word against the model after more
+       than 40 symbols
+   * - R2
+     - The second dump, 18 frames after a pass start, lands on the next pass
+       after its first ring reads.
+     - serious
+     - Both dumps in the lane's idle time, 1,288 + 32 c and 3,592 + 32 c
+       cycles after its pass start.
+     - bench ``+test=workload`` against the model; the ring's single port
+       makes a collision a wrong sample
+   * - R3
+     - With offsets of c x 1,152, five lanes collide at the decision unit and
+       overflow the shared store.
+     - serious
+     - Offsets c x floor(4,608 / C) from one counter, packed decisions
+       (175 words for C = 5), feedback sections at fixed, disjoint times.
+     - own regression at ``NUM_LANES`` = 3 and 5 against the model
+   * - R4
+     - MISO launched on the falling edge leaves 1 ns against a 4 ns pad.
+     - serious
+     - MISO launched on the rising edge, one turnaround byte after a read
+       command.
+     - sign-off timing of ``spi_miso`` in func and capture; the bench reads
+       at 20 MHz
+   * - R5
+     - An SPI reset synchronized on ``spi_sck`` releases two edges into the
+       first transaction, which then fails.
+     - serious
+     - SPI logic held in reset by the synchronized chip reset or
+       ``spi_cs_n`` high and released at the fall of ``spi_cs_n``; write data
+       in a holding register outside that reset.
+     - bench reset runs: an access right after each reset, ``rst_n`` in
+       mid-transaction, chip select raised right after a write
+   * - R6
+     - Memories hold X after reset, so X enters the taps and the loop for
+       good.
+     - serious
+     - All nine memories cleared after every chip and datapath reset, before
+       the first dump or pass, with a status bit.
+     - four-state simulation after reset; bench datapath reset in mid-pass
+       against the model
+   * - R7
+     - ``scan_en`` timed against four staggered clocks misses by 8 ns and can
+       change inside group 1's pulse.
+     - serious
+     - ``scan_en`` retimed on the falling edge of ``shift_clk3``; only the
+       retimed enable reaches the scan pins and group muxes.
+     - shift-mode sign-off timing; the shift simulation
+   * - R8
+     - Bearing from raw cursor samples moves 0/45 degrees to 6.6/50.4 under
+       a 0.5 echo one symbol late from 90 degrees.
+     - serious
+     - Bearing from each element's cursor samples correlated with the
+       decisions (see S5 below), a spacing register, an arccosine step, a
+       clamp and a valid bit.
+     - bench ``+test=echo_bearing`` against the model and the true angle
+   * - R9
+     - An SRAM clock 0.5 ns early plus register spread breaks the 0.6 ns
+       skew limit.
+     - serious
+     - SRAM clock pins balanced with their registers, at most 0.2 ns early;
+       delay cells for the SRAM input hold.
+     - own skew and hold-buffer scripts on the routed layout
+   * - R10
+     - The cell estimate was low, so the lane-count rule could drop to three
+       lanes.
+     - serious
+     - Lean datapaths (three-multiplier complex products, shared
+       multipliers, 8-bit power), lane count chosen from the first synthesis.
+     - first synthesis, counted by unit, in a run record
+   * - R11
+     - A 2,150 um die leaves no room for the pad ring around the core.
+     - serious
+     - Die about core + 700 um.
+     - floorplan with the pad ring, held by the floorplan check in CI
+   * - R12
+     - Two lane rows plus the shared store left no pin channel, and the DDC
+       band was too thin.
+     - serious
+     - Lane channels sized from the synthesized lane area, a centre band
+       near 400 um, a DDC band near 250 um.
+     - placed trial layout, its picture and utilization
+   * - m1
+     - Fifteen decisions and the tags make 34 bits.
+     - minor
+     - Payload words carry 14 decisions.
+     - bench word comparison
+   * - m2
+     - The 9-sample decimator passes a neighbour's band edge at about -10 dB.
+     - minor
+     - Carriers on the 50 kHz grid fall on the decimator's nulls; the model
+       states the rejection. A second-order decimator would double the
+       accumulator flops and was not taken.
+     - model measurement in the model's notes
+   * - m3
+     - ``tclk`` defined only in shift leaves the stagger counter unclocked in
+       func and capture.
+     - minor
+     - ``tclk`` is defined in every mode.
+     - sign-off ``constrained`` in every mode
+   * - m4
+     - Status read raw by the SPI side can tear.
+     - minor
+     - Status snapshot at the fall of ``spi_cs_n``.
+     - bench status snapshot check
+   * - m5
+     - A silent carrier gives a bearing of 45 degrees; noise near endfire
+       pushes the ratio past 1.
+     - minor
+     - Valid bit and magnitude in the bearing word, ratio clamped.
+     - bench bearing cases
+   * - m6
+     - Utilization on the final layout reads above the freeze figure.
+     - minor
+     - The 52% rule is measured on the netlist after scan plus the SRAMs,
+       over the core less the reserved corner.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``tclk``, ``test_mode`` and ``scan_en`` tied low, the scan-enable
+       retiming flop can power up at 1 and never be clocked, so every group
+       mux selects a dead shift clock and ``rst_n`` cannot recover the chip.
+     - serious
+     - The retiming flop is cleared while ``test_mode`` is 0 and its output
+       is gated by ``test_mode``.
+     - every bench run holds ``tclk``, ``test_mode`` and ``scan_en`` low from
+       time 0 and starts from random state
+   * - S2
+     - Bursts arrive at unknown times; training started at enable has ended
+       before the burst, so the payload has no known start.
+     - serious
+     - A burst detector per carrier (differential quadrant correlation with
+       the sync pattern) starts training, initializes the loop and the word
+       count, and ends adaptation and output after the burst.
+     - bench ``+test=repeated`` (two bursts at random times) and every model
+       case
+   * - S3
+     - Feedback joined before the phase rotation must turn with the Doppler
+       phase, leaving 95% of an echo at 200 Hz.
+     - serious
+     - The feedback sum joins after the rotation; feedback taps update with
+       the unrotated error.
+     - bench ``+test=doppler`` against the model
+   * - S4
+     - The step normalized by the span power alone diverges at -24 dBFS,
+       since 32 feedback taps also adapt.
+     - serious
+     - The feedback regressors' constant power is added before the
+       reciprocal.
+     - bench ``+test=weak`` against the model; model convergence figure
+   * - S5
+     - Bearing from the equalizer's weights is biased by about 4 degrees
+       when the weights null an echo outside the spans.
+     - serious
+     - Bearing from each element's cursor samples correlated with the
+       rotated decisions over the burst.
+     - bench ``+test=echo_far`` against the model and the true angle
