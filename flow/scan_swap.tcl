@@ -18,10 +18,10 @@ proc mux_group {inst} {
   return [lindex $digits 0]
 }
 
-# First and second stages of the synchronizers (sync_2ff and reset_sync)
+# Flops of the synchronizers (sync_2ff and reset_sync), whose instances are
+# all named *_sync
 proc is_synchronizer {inst} {
-  set name [string map {\\ ""} [$inst getName]]
-  return [regexp {_sync[./](g_bit\[[0-9]+\][./])?u_(first|second)$} $name]
+  return [regexp {_sync[./]} [string map {\\ ""} [$inst getName]]]
 }
 
 # Clock root of a register: walk back through buffers, inverters and clock
