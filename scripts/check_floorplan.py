@@ -408,8 +408,8 @@ def main():
             broken.append(f"chain {chain['index']} lists {len(flops)} flops")
             continue
         ends = [flops[0], flops[-1]]
-        if any(re.search(r"_sync[./](g_bit\[\d+\][./])?u_first$", end) for end in ends):
-            broken.append(f"chain {chain['index']} ends on a synchronizer")
+        if any(re.search(r"_sync[./]", end) for end in ends):
+            broken.append(f"chain {chain['index']} ends on a synchronizer flop")
         in_net = net_of_pin.get(("PIN", chain["in"]))
         in_pad = [i for i, p in placed["pins_of_net"].get(in_net, []) if p == "pad" and i in components
                   and not components[i]["master"].startswith("bondpad")]
