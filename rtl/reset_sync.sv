@@ -8,19 +8,16 @@ module reset_sync (
 
   logic meta;
 
-  // Assert at once, release two edges after rst_n rises
-  sg13g2_dfrbpq_1 u_first (
-    .Q       (meta),
-    .CLK     (clk),
-    .D       (1'b1),
-    .RESET_B (rst_n)
-  );
-
-  sg13g2_dfrbpq_1 u_second (
-    .Q       (rst_n_sync),
-    .CLK     (clk),
-    .D       (meta),
-    .RESET_B (rst_n)
-  );
+  // Assert at once and release two edges after rst_n rises. The flops are described here for
+  // the same reason as in the two-flop synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      rst_n_sync <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      rst_n_sync <= meta;
+    end
+  end
 
 endmodule

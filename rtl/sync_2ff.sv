@@ -11,20 +11,16 @@ module sync_2ff #(
 
   logic [WIDTH-1:0] meta;
 
-  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
-    sg13g2_dfrbpq_1 u_first (
-      .Q       (meta[bit_index]),
-      .CLK     (clk),
-      .D       (d[bit_index]),
-      .RESET_B (rst_n)
-    );
-
-    sg13g2_dfrbpq_1 u_second (
-      .Q       (q[bit_index]),
-      .CLK     (clk),
-      .D       (meta[bit_index]),
-      .RESET_B (rst_n)
-    );
+  // Describe the two flops rather than instantiate kit cells: the kit's flop model takes its
+  // reset through a $recrem delayed signal that Verilator never drives, so it would stay reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= '0;
+      q <= '0;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
   end
 
 endmodule
