@@ -1,0 +1,123 @@
+#!/usr/bin/env tclsh
+# Equivalence of a netlist with the RTL
+
+# Take a setting from the environment: NUM_LANES, EQCHECK_OUT.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+    puts stderr "usage: tclsh tools/eqcheck.tcl NETLIST \[STAGES\]"
+    exit 2
+}
+set root [file normalize [file join [file dirname [info script]] ..]]
+set netlist [file normalize [lindex $argv 0]]
+set stages [expr {[llength $argv] > 1 ? [file normalize [lindex $argv 1]] : ""}]
+set lanes [setting NUM_LANES 4]
+set name [file rootname [file tail $netlist]]
+cd $root
+
+# The checker refuses a path through a link and inputs in its own folder, so it works in the
+# real folder with its inputs one below.
+set work [file normalize [setting EQCHECK_OUT build/eqcheck/$name]]
+file mkdir $work
+set work [file normalize $work/.]
+file delete -force $work/in $work/report.json $work/eqcheck.log $work/verdict.txt
+file mkdir $work/in
+puts "eqcheck: $netlist against the RTL, NUM_LANES $lanes, in $work"
+
+# slow corner views, as in synthesis
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+# Look for scan flops: once the chains are stitched, the scan outputs are no part of the RTL's function.
+set handle [open $netlist r]
+set text [read $handle]
+close $handle
+set scan [regexp {\msg13g2_sdf\w+} $text]
+puts "eqcheck: scan chains [expr {$scan ? "present" : "absent"}]"
+
+# Write the reference from the ordered source list, with every pad, as synthesis keeps them.
+set words [list gatesyn ref --top conversano_chip -G NUM_LANES=$lanes --threads 4 \
+    --all-boxes -o $work/in/ref.v --findings $work/in/ref.findings -f rtl/files.f]
+foreach lib $libs { lappend words --lib $lib }
+if {$scan} { lappend words --remove-port scan_out }
+puts "eqcheck: writing the reference"
+if {[catch {exec {*}$words >& $work/reference.log} message]} {
+    puts stderr "eqcheck: the reference was not written ($message); see $work/reference.log"
+    exit 2
+}
+
+# Copy the netlist, with scan_out turned into a wire where the chains drive it.
+if {$scan} {
+    if {![regsub {(\mmodule\s+conversano_chip\s*\([^;]*?)\mscan_out\s*,\s*} $text {\1} text]
+            && ![regsub {(\mmodule\s+conversano_chip\s*\([^;]*?),\s*scan_out\M} $text {\1} text]} {
+        puts stderr "eqcheck: scan_out is not in the port list of $netlist"
+        exit 2
+    }
+    if {![regsub {\moutput(\s+\[7:0\]\s+scan_out\s*;)} $text {wire\1} text]} {
+        puts stderr "eqcheck: no 'output \[7:0\] scan_out;' in $netlist"
+        exit 2
+    }
+}
+set handle [open $work/in/net.v w]
+puts -nonewline $handle $text
+close $handle
+
+# An x of the RTL may take any value where the findings show one.
+set golden_x free
+set handle [open $work/in/ref.findings r]
+foreach line [split [read $handle] \n] {
+    if {[lindex [split $line] 0] in {x undriven full_case parallel_case}} { set golden_x dont_care }
+}
+close $handle
+
+# write the job
+set job [open $work/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: 'conversano_chip'"
+puts $job "verilog_design2_top: 'conversano_chip'"
+puts $job "liberty_files: \[[join [lmap lib $libs { string cat ' $lib ' }] {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: $golden_x"
+puts $job "coarse_cells: true"
+# spi_cs_n clocks the flop that arms the SPI side
+puts $job "clock: \['clk', 'spi_sck', 'tclk', 'spi_cs_n'\]"
+puts $job "control_rule: off"
+if {$scan} {
+    # Compare in functional mode: the chains are the netlist's own.
+    puts $job "constants: {scan_en: 0, test_mode: 0}"
+}
+if {$stages ne ""} {
+    file copy $stages $work/in/stages
+    puts $job "hints: \['in/stages'\]"
+}
+puts $job "budget_wall_s: 3600"
+puts $job "threads: 4"
+puts $job "report_json: report.json"
+puts $job "log_file: eqcheck.log"
+close $job
+
+# Run the checker; only its exit code 0 passes.
+puts "eqcheck: proving, at most an hour"
+cd $work
+set status [catch {exec eqcheck --config job.yaml >& run.log} message options]
+set code 0
+if {$status} {
+    set code 1
+    if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} { set code [lindex [dict get $options -errorcode] 2] }
+}
+set verdicts {0 equivalent 1 "not equivalent" 2 "no answer" 3 "candidate refused" 4 "job refused" 5 "could not run"}
+set verdict [expr {[dict exists $verdicts $code] ? [dict get $verdicts $code] : "failed"}]
+set handle [open verdict.txt w]
+puts $handle "$code $verdict"
+close $handle
+puts "eqcheck: exit $code, $verdict; see $work/eqcheck.log"
+exit [expr {$code == 0 ? 0 : 1}]
