@@ -30,6 +30,10 @@ ADDR_BEARING_CTRL = 0x06
 ADDR_FREQ = 0x08
 ADDR_SPACING = 0x10
 
+TRAIN_LIMIT = 95
+RESET_FREQ = [0x1C71C71C, 0x38E38E39, 0x55555555, 0x71C71C72, 0x0E38E38E]
+RESET_SPACING = [0x20, 0x40, 0x60, 0x80, 0x10]
+
 BASE = gen_tables.sine_base()
 ATAN = gen_tables.cordic_atan()
 DELTAS = gen_tables.sync_deltas()
@@ -105,8 +109,8 @@ def rotate(value, p):
 
 def rotate_back(value, p):
     co, si = COS10[p], SIN10[p]
-    return (round_shift(value[0] * co - value[1] * si, 15),
-            round_shift(value[0] * si + value[1] * co, 15))
+    return (sat(round_shift(value[0] * co - value[1] * si, 15), 16),
+            sat(round_shift(value[0] * si + value[1] * co, 15), 16))
 
 
 def loop_update(theta, nu, pd, kp_shift, ki_shift):
@@ -175,20 +179,20 @@ class Lfsr:
 def burst_symbols(train_len, count=None):
     """Sync and training symbols of a burst, (a_I, a_Q) with parts +1 or -1"""
     lfsr = Lfsr()
-    total = 32 + max(train_len, 1) if count is None else count
+    total = 32 + min(max(train_len, 1), TRAIN_LIMIT) if count is None else count
     return [lfsr.symbol() for _ in range(total)]
 
 
 @dataclass
 class Registers:
     num_lanes: int = 4
-    mu: int = 0x20
+    mu: int = 0x60
     power_floor: int = 0x0100
-    kp_shift: int = 4
-    ki_shift: int = 10
-    detect_level: int = 0x1A
-    cursor: int = 0x10
-    train_len: int = 0x40
+    kp_shift: int = 3
+    ki_shift: int = 8
+    detect_level: int = 0x16
+    cursor: int = 0x0C
+    train_len: int = 0x5F
     payload_words: int = 4
     bearing_level: int = 8
     freq: list = field(default_factory=list)
@@ -197,10 +201,9 @@ class Registers:
 
     def __post_init__(self):
         if not self.freq:
-            self.freq = [freq_word(50000.0 * (c + 1)) if c < 4 else freq_word(25000.0)
-                         for c in range(self.num_lanes)]
+            self.freq = RESET_FREQ[:self.num_lanes]
         if not self.spacing:
-            self.spacing = [0x80] * self.num_lanes
+            self.spacing = RESET_SPACING[:self.num_lanes]
         if self.lane_enable < 0:
             self.lane_enable = (1 << self.num_lanes) - 1
 
@@ -220,7 +223,7 @@ class Registers:
 
     @property
     def train_len_used(self):
-        return max(self.train_len, 1)
+        return min(max(self.train_len, 1), TRAIN_LIMIT)
 
     def writes(self):
         """Register writes before a start: hold the datapath, configure, release"""
@@ -302,16 +305,25 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     return sum_i >> 4, sum_q >> 4
 
 
+def phase_step(sample, previous):
+    """Quadrant of sample times conj(previous), turned by 45 degrees"""
+    a, b = sat(sample[0] >> 6, 8), sat(sample[1] >> 6, 8)
+    a_old, b_old = sat(previous[0] >> 6, 8), sat(previous[1] >> 6, 8)
+    v_i = a * a_old + b * b_old
+    v_q = b * a_old - a * b_old
+    return quadrant(v_i - v_q, v_i + v_q)
+
+
 def detect_bursts(dump_i, dump_q, parity_offset, detect_level):
     """Detections on element 0, {dump index: (count, parity)}"""
-    previous = [0, 0]
+    previous = [(0, 0), (0, 0)]
     history = [[0] * 31, [0] * 31]
     detections = {}
     for k in range(len(dump_i)):
         parity = (k + parity_offset) & 1
-        q = quadrant(int(dump_i[k, 0]), int(dump_q[k, 0]))
-        history[parity] = [(q - previous[parity]) % 4] + history[parity][:30]
-        previous[parity] = q
+        sample = (int(dump_i[k, 0]), int(dump_q[k, 0]))
+        history[parity] = [phase_step(sample, previous[parity])] + history[parity][:30]
+        previous[parity] = sample
         count = sum(1 for m in range(31) if history[parity][m] == DELTAS[31 - m])
         if count >= detect_level:
             detections[k] = (count, parity)
@@ -593,8 +605,6 @@ class Carrier:
             self.theta, self.nu = loop_update(self.theta, self.nu, pd, regs.kp_shift, regs.ki_shift)
             step = nlms_step(error, span_power, regs.power_floor, regs.mu)
             step_ff = rotate_back(step, p)
-            check_width(step_ff[0], 16, "s_ff")
-            check_width(step_ff[1], 16, "s_ff")
             step_fb = feedback_step(error, regs.mu)
         else:
             step = (0, 0)

@@ -12,6 +12,7 @@ import numpy as np
 import conversano_model as model
 import gen_tables
 import make_cases
+import scenario as sc
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
@@ -83,6 +84,35 @@ def test_detector():
     assert detections == {10 + 2 * 31: (31, 0)}, detections
 
 
+def test_phase_step():
+    # 0, 90, 180 and 270 degrees from the previous dump
+    assert model.phase_step((6400, 0), (6400, 0)) == 0
+    assert model.phase_step((0, 6400), (6400, 0)) == 1
+    assert model.phase_step((-6400, 0), (6400, 0)) == 2
+    assert model.phase_step((0, -6400), (6400, 0)) == 3
+    # the first dump of a parity steps from 0
+    assert model.phase_step((-6400, -6400), (0, 0)) == 0
+    # 44 degrees rounds to 0, 46 degrees to 1
+    assert model.phase_step((6400, 6180), (6400, 0)) == 0
+    assert model.phase_step((6180, 6400), (6400, 0)) == 1
+    # sat8 of 30000 >>> 6 is 127, so a large dump steps like a small one
+    assert model.phase_step((30000, -30000), (-30000, -30000)) == 1
+
+
+def test_detector_any_phase():
+    symbols = model.burst_symbols(1, 32)
+    for degrees in range(0, 360, 15):
+        turn = complex(math.cos(math.radians(degrees)), math.sin(math.radians(degrees)))
+        dump_i = np.zeros((80, 16), dtype=np.int64)
+        dump_q = np.zeros((80, 16), dtype=np.int64)
+        for j, (a_i, a_q) in enumerate(symbols):
+            value = 2000 * complex(a_i, a_q) * turn
+            dump_i[11 + 2 * j, 0] = int(round(value.real))
+            dump_q[11 + 2 * j, 0] = int(round(value.imag))
+        detections = model.detect_bursts(dump_i, dump_q, 1, 22)
+        assert detections == {11 + 2 * 31: (31, 0)}, (degrees, detections)
+
+
 def test_rotate():
     assert model.rotate((4096, 0), 0) == (4096, -13)
     assert model.rotate_back((4096, 0), 0) == (4096, 13)
@@ -91,6 +121,12 @@ def test_rotate():
 def test_nlms_step():
     # P = 100512, L = 16, R = 21365, m = 18694
     assert model.nlms_step((4096, -4096), 100000, 256, 224) == (2337, -2337)
+
+
+def test_step_saturation():
+    # near 45 degrees the back-rotated step would reach 46,339
+    assert model.rotate_back((32767, 32767), 128) == (-142, 32767)
+    assert model.rotate_back((-32768, -32768), 128) == (142, -32768)
 
 
 def test_feedback_step():
@@ -154,6 +190,27 @@ def test_words():
     assert model.payload_word(0, [(1, 1)] * 13 + [(1, -1)]) == 0x80000001
 
 
+def test_train_len_limit():
+    assert model.Registers(train_len=0).train_len_used == 1
+    assert model.Registers(train_len=95).train_len_used == 95
+    assert model.Registers(train_len=0xC8).train_len_used == 95
+    assert len(model.burst_symbols(0xFF)) == 32 + 95
+    # symbol 127 repeats symbol 0, one symbol past the longest burst preamble
+    assert model.burst_symbols(1, 128)[127] == model.burst_symbols(1, 1)[0]
+
+
+def test_reset_values():
+    regs = model.Registers(num_lanes=5)
+    assert regs.eq_ctrl == 0x83010060
+    assert regs.burst_ctrl == 0x045F0C16
+    assert regs.bearing_level == 8
+    assert regs.freq == [0x1C71C71C, 0x38E38E39, 0x55555555, 0x71C71C72, 0x0E38E38E]
+    assert regs.freq == [model.freq_word(f) for f in sc.CARRIERS]
+    assert regs.spacing == [0x20, 0x40, 0x60, 0x80, 0x10]
+    assert regs.spacing == [sc.spacing_register(f) for f in sc.CARRIERS]
+    assert model.Registers(num_lanes=3).freq == regs.freq[:3]
+
+
 def test_start_index():
     for cursor, parity, index in ((12, 0, 25), (12, 1, 25), (16, 0, 23), (16, 1, 23), (29, 0, 17)):
         assert 31 + (1 - parity - cursor) // 2 == index
@@ -168,9 +225,9 @@ def test_width_check_fails():
 
 
 def test_determinism():
-    case = make_cases.CASES["echo_bearing"]()
+    case = make_cases.CASES["doppler"]()
     first_sets, first = make_cases.simulate(case)
-    case = make_cases.CASES["echo_bearing"]()
+    case = make_cases.CASES["doppler"]()
     second_sets, second = make_cases.simulate(case)
     assert np.array_equal(first_sets, second_sets)
     assert first.words == second.words and len(first.words) == 6
