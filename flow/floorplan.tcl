@@ -192,6 +192,12 @@ dict for {lane inst} $taps {
   set lane_area [expr {max($lane_area, [unit_area "^[string map {. \\. [ \\[ ] \\]} $prefix]\[./\]"])}]
 }
 set channel [expr {$lane_area / ($channel_density * $column_width)}]
+
+# Keep 400 um of centre band for the shared store, its halo and pin channel,
+# and the decision unit. A lane that outgrows its channel spills beside it.
+set centre_band_least 400.0
+set core_height [expr {$core_y1 - $core_y0}]
+set channel [expr {min($channel, ($core_height - $centre_band_least) / 2 - 2 * $sram_height)}]
 set lane_block [expr {2 * $sram_height + $channel}]
 
 # West band: ADC interface and down-converter at the channel density
@@ -199,7 +205,6 @@ set ddc_area [unit_area {u_core[./]u_(ddc|adc)[./]}]
 set west_band [expr {max(200.0, $ddc_area / ($channel_density * ($core_y1 - $core_y0)))}]
 
 set core_width [expr {$core_x1 - $core_x0}]
-set core_height [expr {$core_y1 - $core_y0}]
 set centre_column [expr {$core_width - $west_band - 2 * $column_width - $corner_size}]
 set centre_band [expr {$core_height - 2 * $lane_block}]
 puts [format "Floorplan: lane %.0f um2, channel %.0f um, lane block %.0f um, centre band %.0f um" \
@@ -226,11 +231,11 @@ foreach lane {0 1 2 3} {
     -location [list $x [expr {$top - $lane_block}]]
 }
 
-# Shared store below the upper lanes' rings, pins down toward the decision unit
+# Shared store above the lower lanes' tap stores, pins up toward the feedback
+# engine and the decision unit, which placement puts above it
 set centre_x [expr {$core_x0 + $west_band + $column_width + $centre_column / 2}]
-place_macro -macro_name [$store getName] -orientation R0 \
-  -location [list [expr {$centre_x - $store_width / 2}] \
-    [expr {$core_y1 - $lane_block - $halo - $store_height}]]
+place_macro -macro_name [$store getName] -orientation MX \
+  -location [list [expr {$centre_x - $store_width / 2}] [expr {$core_y0 + $lane_block + $halo}]]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
