@@ -26,10 +26,12 @@ proc pin_net {inst pin} {
   return $net
 }
 
-# Source of a net seen through buffers and pairs of inverters
+# Source of a net through buffers and inverters: the first net that other
+# logic drives, the number of inversions up to it, and the last net on the
+# way with the polarity of the one given
 proc source_net {net} {
   set inversions 0
-  set source $net
+  set same $net
   while {1} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -38,17 +40,17 @@ proc source_net {net} {
       }
     }
     if {$driver == "NULL"} {
-      return $source
+      return [list $net $inversions $same]
     }
     set master [[[$driver getInst] getMaster] getName]
     if {[string match sg13g2_inv* $master]} {
       incr inversions
     } elseif {![string match sg13g2_buf* $master]} {
-      return $source
+      return [list $net $inversions $same]
     }
     set net [[[$driver getInst] findITerm A] getNet]
     if {$inversions % 2 == 0} {
-      set source $net
+      set same $net
     }
   }
 }
@@ -89,14 +91,19 @@ if {[dict size $groups] != 4} {
 # Retimed scan enable: the select of the group clock muxes, which pass the
 # shift clock on A1
 set enable NULL
+set enable_source {}
 foreach root [lsort -unique $roots] {
   set mux [$block findInst $root]
-  set select [source_net [[$mux findITerm S] getNet]]
-  if {$enable != "NULL" && $select != $enable} {
+  lassign [source_net [[$mux findITerm S] getNet]] source inversions same
+  set key [list $source [expr {$inversions % 2}]]
+  if {$enable != "NULL" && $key != $enable_source} {
     utl::error FLW 923 "Clock mux $root is not selected by the retimed scan enable"
   }
-  set enable $select
-  set functional [source_net [[$mux findITerm A0] getNet]]
+  if {$enable == "NULL"} {
+    set enable $same
+    set enable_source $key
+  }
+  set functional [lindex [source_net [[$mux findITerm A0] getNet]] 0]
   set from_pad 0
   foreach iterm [$functional getITerms] {
     if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isPad]} {
