@@ -23,11 +23,9 @@ QUIET_FRAMES = 2 * model.FRAMES_PER_SYMBOL
 # (about 9), the bearing word and the quiet end.
 TAIL_SYMBOLS = 14
 
-# Register values recommended for the cases (the interface's reset values
-# do not train the equalizer within a burst).
-RECOMMENDED = dict(mu=0x60, power_floor=0x0100, kp_shift=3, ki_shift=8,
-                   detect_level=22, cursor=12, train_len=95, payload_words=4,
-                   bearing_level=8)
+# Register fields that measure.py --set moves away from the reset values; a
+# case's own values take precedence
+OVERRIDES = {}
 
 
 @dataclass
@@ -51,15 +49,13 @@ def at_symbol(symbol):
 
 
 def burst_symbols(regs):
-    return 32 + max(regs.train_len, 1) + 14 * regs.payload_words
+    return 32 + regs.train_len_used + 14 * regs.payload_words
 
 
 def registers(num_lanes=4, **overrides):
-    values = dict(RECOMMENDED)
+    values = dict(OVERRIDES)
     values.update(overrides)
-    spacing = [sc.spacing_register(sc.CARRIERS[c]) for c in range(num_lanes)]
-    freq = [model.freq_word(sc.CARRIERS[c]) for c in range(num_lanes)]
-    return model.Registers(num_lanes=num_lanes, freq=freq, spacing=spacing, **values)
+    return model.Registers(num_lanes=num_lanes, **values)
 
 
 def scenario_for(regs, beacons, symbols, noise, seed):
@@ -78,8 +74,7 @@ def workload_beacons(carriers, first=1.3, spread=4.1):
         az, el = looks[position]
         beacons.append(sc.Beacon(carrier=c, level=levels[position], azimuth=az, elevation=el,
                                  bursts=[sc.Burst(at_symbol(first + spread * position))],
-                                 echoes=[echoes[position]], velocity=0.2 * position,
-                                 phase=[8.0, -12.0, 15.0, -5.0][position]))
+                                 echoes=[echoes[position]], velocity=0.2 * position))
     return beacons
 
 
@@ -111,7 +106,8 @@ def case_echo_bearing():
 
 
 def case_echo_far():
-    regs = registers()
+    # write a training length above the limit, which acts as 95
+    regs = registers(train_len=0xC8)
     azimuth, elevation = sc.direction_from_steps(60.0, 0.0, sc.CARRIERS[3])
     beacon = sc.Beacon(carrier=3, level=-10.0, azimuth=0.0, elevation=90.0,
                        bursts=[sc.Burst(at_symbol(3.1))],
@@ -141,10 +137,10 @@ def case_weak():
 
 
 def case_repeated():
-    regs = registers(train_len=64, payload_words=2)
+    regs = registers(train_len=48, payload_words=1)
     draw = random.Random(205)
-    first = draw.uniform(1.0, 6.0)
-    second = first + burst_symbols(regs) + draw.uniform(6.0, 12.0)
+    first = draw.uniform(1.0, 3.0)
+    second = first + burst_symbols(regs) + draw.uniform(2.0, 6.0)
     beacon = sc.Beacon(carrier=2, level=-8.0, azimuth=250.0, elevation=30.0,
                        bursts=[sc.Burst(at_symbol(first)), sc.Burst(at_symbol(second))],
                        echoes=[sc.Path(2.0, 0.3, 20.0, 60.0, 10.0)])
@@ -154,13 +150,13 @@ def case_repeated():
 
 
 def case_dp_restart():
-    regs = registers()
-    beacons = workload_beacons(range(4), first=1.3, spread=4.1)
-    reset_symbol = 44
+    regs = registers(payload_words=1)
+    beacons = workload_beacons(range(4), first=1.3, spread=1.2)
+    reset_symbol = 38
     restart_symbol = reset_symbol + 2
     beacons[2].bursts = [sc.Burst(at_symbol(restart_symbol + 1.6))]
-    beacons[3].bursts = [sc.Burst(at_symbol(restart_symbol + 4.9))]
-    length = restart_symbol + 4.9 + burst_symbols(regs) + TAIL_SYMBOLS
+    beacons[3].bursts = [sc.Burst(at_symbol(restart_symbol + 3.5))]
+    length = restart_symbol + 3.5 + burst_symbols(regs) + TAIL_SYMBOLS
     return Case("dp_restart", "bursts cut by a datapath reset, then bursts after the restart",
                 scenario_for(regs, beacons, length, -40.0, 206), regs,
                 reset_frame=START_FRAME + reset_symbol * model.FRAMES_PER_SYMBOL,
@@ -180,8 +176,34 @@ CASES = {
 }
 
 
-def simulate(case, trace=False):
-    """ADC sets and model run of a case; checks that the end of the run is quiet"""
+def match_starts(case, run):
+    """Burst start word of every transmitted burst (None if missed), and the start words of no burst
+
+    A start word belongs to a burst on its own carrier whose sync ended zero
+    to three symbols before it.
+    """
+    found = {}
+    others = []
+    for event in run.events:
+        if event.kind != "start":
+            continue
+        owner = None
+        for beacon in case.scenario.beacons:
+            for burst in beacon.bursts:
+                lag = event.time - (burst.arrival + 2) * model.FRAME_CYCLES - 31 * model.SYMBOL_CYCLES
+                if beacon.carrier == event.carrier and 0 <= lag < 3 * model.SYMBOL_CYCLES:
+                    owner = burst
+        if owner is None or id(owner) in found:
+            others.append(event)
+        else:
+            found[id(owner)] = event
+    starts = [(beacon, burst, found.get(id(burst)))
+              for beacon in case.scenario.beacons for burst in beacon.bursts]
+    return starts, others
+
+
+def simulate(case, trace=False, every_burst=True):
+    """ADC sets and model run of a case; checks that the end is quiet and every burst is found"""
     sets = sc.generate(case.scenario)
     run = model.run_case(sets, case.regs, case.start_frame, case.stop_frame + QUIET_FRAMES,
                          case.reset_frame, case.restart_frame, trace=trace)
@@ -193,6 +215,12 @@ def simulate(case, trace=False):
     bearings = {(e.carrier, e.time - model.BEARING_DELAY) for e in run.events if e.kind == "bearing"}
     starts = {(e.carrier, e.time - model.SERVICE_DELAY) for e in run.events if e.kind == "start"}
     assert not bearings & starts, "%s: a burst starts in a bearing pass" % case.name
+
+    # check that every burst is detected on its own carrier
+    matched, _ = match_starts(case, run)
+    missed = ["%d kHz at set %.0f" % (beacon.frequency / 1000, burst.arrival)
+              for beacon, burst, event in matched if event is None]
+    assert not (missed and every_burst), "%s: burst missed: %s" % (case.name, ", ".join(missed))
     return sets, run
 
 
@@ -237,8 +265,13 @@ def main():
         kinds = {}
         for event in run.events:
             kinds[event.kind] = kinds.get(event.kind, 0) + 1
-        print("%-13s %5d sets %3d words %s" % (name, len(sets), len(run.words),
-                                              " ".join("%s %d" % kv for kv in sorted(kinds.items()))))
+        matched, others = match_starts(case, run)
+        print("%-13s %5d sets (%.0f symbols) %3d words %s, %d of %d bursts found%s" % (
+            name, len(sets), len(sets) / sc.SETS_PER_SYMBOL, len(run.words),
+            " ".join("%s %d" % kv for kv in sorted(kinds.items())),
+            sum(1 for m in matched if m[2] is not None), len(matched),
+            "".join(", also a start on carrier %d at symbol %d" % (e.carrier, e.symbol)
+                    for e in others)), flush=True)
 
 
 if __name__ == "__main__":

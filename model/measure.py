@@ -26,35 +26,16 @@ def angle_error(measured, true):
     return (measured - true + 180.0) % 360.0 - 180.0
 
 
-def bursts_of(case):
-    """(arrival cycle, beacon, burst) of every transmitted burst"""
-    found = []
-    for beacon in case.scenario.beacons:
-        for burst in beacon.bursts:
-            found.append(((burst.arrival + 2) * model.FRAME_CYCLES, beacon, burst))
-    return found
-
-
-def match(case, event):
-    """Transmitted burst whose sync ends just before a burst start word"""
-    best = None
-    for arrival, beacon, burst in bursts_of(case):
-        lag = event.time - arrival - 31 * model.SYMBOL_CYCLES
-        if 0 <= lag < 3 * model.SYMBOL_CYCLES:
-            rank = (beacon.carrier != event.carrier, lag)
-            if best is None or rank < best[0]:
-                best = (rank, beacon, burst)
-    return (best[1], best[2]) if best else (None, None)
-
-
 def burst_report(case, run):
-    """One row per detected burst: carrier, symbol, errors, SER, bearing"""
+    """One row per burst start word: carrier, symbol, owner, payload errors, bearing"""
+    matched, _ = make_cases.match_starts(case, run)
+    owners = {id(event): (beacon, burst) for beacon, burst, event in matched if event is not None}
     rows = []
     open_bursts = {}
     for event in run.events:
         c = event.carrier
         if event.kind == "start":
-            beacon, burst = match(case, event)
+            beacon, burst = owners.get(id(event), (None, None))
             open_bursts[c] = dict(carrier=c, symbol=event.symbol, beacon=beacon, burst=burst,
                                   decisions=[], bearing=None, time=event.time, end=None)
             rows.append(open_bursts[c])
@@ -99,6 +80,8 @@ def format_rows(case, rows, run):
                 text += " (true %.1f/%.1f, error %+.1f/%+.1f)" % (
                     beacon.azimuth, beacon.elevation,
                     angle_error(azimuth, beacon.azimuth), elevation - beacon.elevation)
+        if beacon is None:
+            text += " (no burst on this carrier)"
         lines.append(text)
     return lines
 
@@ -121,24 +104,34 @@ def service_errors_for(run, row, state):
 def apply_overrides(overrides):
     for item in overrides:
         key, value = item.split("=")
-        make_cases.RECOMMENDED[key] = int(value, 0)
+        make_cases.OVERRIDES[key] = int(value, 0)
 
 
 def command_ser(args):
     apply_overrides(args.set)
-    total_wrong = total = 0
+    total_wrong = total = found = bursts = others = 0
     for name in args.cases or make_cases.CASES:
         case = make_cases.CASES[name]()
-        _, run = make_cases.simulate(case, trace=True)
+        _, run = make_cases.simulate(case, trace=True, every_burst=False)
         rows = burst_report(case, run)
         for line in format_rows(case, rows, run):
             print(line, flush=True)
+        matched, extra = make_cases.match_starts(case, run)
+        for beacon, burst, event in matched:
+            bursts += 1
+            if event is None:
+                print("%-12s c%d burst at set %.0f not found" % (name, beacon.carrier, burst.arrival))
+            else:
+                found += 1
+        others += len(extra)
         for row in rows:
-            if row["ser"]:
+            if row["ser"] and row["beacon"] is not None:
                 total_wrong += row["ser"][0]
                 total += row["ser"][1]
+    print("all cases: %d of %d bursts found, %d starts on a carrier without a burst" % (
+        found, bursts, others))
     if total:
-        print("all cases: %d of %d payload symbols wrong (%.2f%%)" % (
+        print("all cases: %d of %d payload symbols wrong (%.2f%%) in bursts found on their carrier" % (
             total_wrong, total, 100.0 * total_wrong / total))
 
 
@@ -206,7 +199,7 @@ def command_rejection(args):
 
 def weak_run_summary(label):
     case = make_cases.CASES["weak"]()
-    _, run = make_cases.simulate(case, trace=True)
+    _, run = make_cases.simulate(case, trace=True, every_burst=False)
     carrier = run.carriers[0][case.scenario.beacons[0].carrier]
     adapting = [s for s in carrier.trace if s.state in ("train", "payload")]
     errors = [math.hypot(*s.error) / model.AMPLITUDE for s in adapting]
@@ -225,7 +218,7 @@ def weak_run_summary(label):
 def command_stability(args):
     apply_overrides(args.set)
     for mu in (0x20, 0x60, 0xC0, 0xFF):
-        make_cases.RECOMMENDED["mu"] = mu
+        make_cases.OVERRIDES["mu"] = mu
         label = "mu 0x%02X" % mu
         try:
             adapting = weak_run_summary(label)
@@ -244,7 +237,7 @@ def command_levels(args):
         case = make_cases.CASES["weak"]()
         case.scenario.beacons[0].level = float(level)
         try:
-            _, run = make_cases.simulate(case, trace=True)
+            _, run = make_cases.simulate(case, trace=True, every_burst=False)
         except model.WidthError as error:
             print("%4d dBFS: %s" % (level, error), flush=True)
             continue
@@ -275,7 +268,7 @@ def command_detection(args):
         peaks = []
         for step in range(36):
             case = make_cases.CASES[name]()
-            case.scenario.beacons[beacon_index].phase = 10.0 * step
+            case.scenario.beacons[beacon_index].bursts[0].phase = 10.0 * step
             peaks.append(peak_count(case, beacon_index))
         carrier = make_cases.CASES[name]().scenario.beacons[beacon_index].carrier
         print("%-26s %s" % ("%s, c%d" % (name, carrier),

@@ -52,15 +52,21 @@ class Path:
 
 @dataclass
 class Burst:
+    """A burst; phase is element 0's baseband phase in the middle of the sync
+
+    A phase of None takes a random phase, which the generator stores in
+    carrier_phase.
+    """
+
     arrival: float
+    phase: float = None
     payload: list = field(default_factory=list)
     symbols: list = field(default_factory=list)
+    carrier_phase: float = 0.0
 
 
 @dataclass
 class Beacon:
-    """A beacon; phase is element 0's baseband phase in the middle of each sync"""
-
     carrier: int
     level: float
     azimuth: float
@@ -68,7 +74,6 @@ class Beacon:
     bursts: list
     echoes: list = field(default_factory=list)
     velocity: float = 0.0
-    phase: float = 0.0
     frequency: float = 0.0
 
     def __post_init__(self):
@@ -106,6 +111,8 @@ def generate(scenario):
         nco = model.freq_word(beacon.frequency) * SAMPLE_RATE / 2 ** 32
         for burst in beacon.bursts:
             burst.payload = qpsk(rng, 14 * scenario.payload_words)
+            drawn = float(rng.uniform(0.0, 360.0))
+            burst.carrier_phase = drawn if burst.phase is None else burst.phase
             burst.symbols = preamble + burst.payload
             baseband = np.array([complex(a_i, a_q) for a_i, a_q in burst.symbols]) / math.sqrt(2)
             length = len(burst.symbols) / SYMBOL_RATE
@@ -113,7 +120,7 @@ def generate(scenario):
             # set the carrier phase of the burst from element 0's phase in mid-sync
             arrival = burst.arrival / SAMPLE_RATE
             middle = arrival + 16.0 / (SYMBOL_RATE * compression)
-            offset = math.radians(beacon.phase) - 2 * math.pi * beacon.frequency * compression * \
+            offset = math.radians(burst.carrier_phase) - 2 * math.pi * beacon.frequency * compression * \
                 (middle - arrival) + 2 * math.pi * nco * (middle + 2.0 / SAMPLE_RATE)
             for path in paths:
                 advance = positions @ unit_vector(path.azimuth, path.elevation) / SOUND_SPEED

@@ -234,13 +234,25 @@ def test_determinism():
 
 
 def test_committed_cases_current():
-    for name in ("echo_bearing", "dp_restart"):
-        path = os.path.join(make_cases.CASES_DIR, name, "expected.hex")
+    names = sorted(make_cases.CASES)
+    assert sorted(name for name in os.listdir(make_cases.CASES_DIR)
+                  if os.path.isdir(os.path.join(make_cases.CASES_DIR, name))) == names
+    with tempfile.TemporaryDirectory() as folder:
+        for name in names:
+            case = make_cases.CASES[name]()
+            sets, run = make_cases.simulate(case)
+            make_cases.write_case(case, sets, run, os.path.join(folder, name))
+            for file_name in ("adc.hex", "regs.hex", "expected.hex", "params.hex"):
+                path = os.path.join(make_cases.CASES_DIR, name, file_name)
+                with open(os.path.join(folder, name, file_name)) as fresh, open(path) as committed:
+                    assert fresh.read() == committed.read(), "%s differs from the generator" % path
+
+
+def test_case_lengths():
+    for name in sorted(make_cases.CASES):
         case = make_cases.CASES[name]()
-        _, run = make_cases.simulate(case)
-        with open(path) as handle:
-            committed = [int(line, 16) for line in handle if not line.startswith("//")]
-        assert committed == run.words, "%s differs from the generator" % path
+        symbols = case.scenario.set_count / sc.SETS_PER_SYMBOL
+        assert symbols <= 215, "%s: %.0f symbols" % (name, symbols)
 
 
 def main():
