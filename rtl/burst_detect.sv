@@ -7,93 +7,167 @@ module burst_detect
   input  logic        rst_n,
   input  logic [4:0]  detect_level,
   input  logic        sample_valid,
-  input  logic        sample_negative_i,
-  input  logic        sample_negative_q,
+  input  logic [9:0]  sample_i,
+  input  logic [9:0]  sample_q,
   input  logic        sample_parity,
   output logic        det_valid,
   output logic [4:0]  det_count,
   output logic        det_parity
 );
 
-  // Take the quadrant from the signs
-  logic [1:0] quadrant;
+  // Sequence the phases of a sample
+  // Phases 0 to 7 multiply, 8 quantizes, 9 counts and 10 compares, and the
+  // phase then rests at 15. Samples come at least 16 cycles apart, so one set
+  // of registers serves all phases.
+  localparam logic [3:0] QUANTIZE = 4'd8;
+  localparam logic [3:0] COUNT = 4'd9;
+  localparam logic [3:0] COMPARE = 4'd10;
+  localparam logic [3:0] REST = 4'd15;
 
-  assign quadrant = {sample_negative_q, sample_negative_i ^ sample_negative_q};
+  logic [3:0] phase;
+  logic       multiplying;
+  logic       first;
 
-  // Shift the difference into the history of its parity, newest in entry 0
-  logic [1:0]  last_quadrant [2];
-  logic [61:0] history [2];
-  logic [1:0]  difference;
-
-  assign difference = quadrant - last_quadrant[sample_parity];
-
-  logic       shifted;
-  logic       shifted_parity;
+  assign multiplying = !phase[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_quadrant[0] <= 2'd0;
-      last_quadrant[1] <= 2'd0;
+      phase <= REST;
+      first <= 1'b0;
+    end else begin
+      first <= sample_valid;
+      if (sample_valid) begin
+        phase <= 4'd0;
+      end else if (phase != REST) begin
+        phase <= phase + 4'd1;
+      end
+    end
+  end
+
+  // Saturate a part, already shifted right by 6, to 8 bits
+  function automatic logic [7:0] saturate_8(input logic [9:0] value);
+    if ((value[9:7] == 3'b000) || (value[9:7] == 3'b111)) begin
+      saturate_8 = value[7:0];
+    end else begin
+      saturate_8 = {value[9], {7{!value[9]}}};
+    end
+  endfunction
+
+  // Load the sample, then rotate its parts once round while multiplying
+  logic [7:0] part_i;
+  logic [7:0] part_q;
+  logic       parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_i <= '0;
+      part_q <= '0;
+      parity <= 1'b0;
+    end else if (sample_valid) begin
+      part_i <= saturate_8(sample_i);
+      part_q <= saturate_8(sample_q);
+      parity <= sample_parity;
+    end else if (multiplying) begin
+      part_i <= {part_i[6:0], part_i[7]};
+      part_q <= {part_q[6:0], part_q[7]};
+    end
+  end
+
+  // Keep the previous sample of each parity turned by 45 degrees
+  // With s = a' + b' and d = a' - b', the turned step is
+  // u = x conj(x') (1 + j) = (a s - b d) + j (a d + b s).
+  logic signed [8:0] previous_sum [2];
+  logic signed [8:0] previous_difference [2];
+  logic signed [8:0] sum;
+  logic signed [8:0] difference;
+
+  assign sum = previous_sum[parity];
+  assign difference = previous_difference[parity];
+
+  // Multiply bit-serially, sign bits first
+  // The sign bit weighs negative, so the first step subtracts what the later
+  // steps add and adds what they subtract. A negation inverts its operand and
+  // adds 1. The doubled sum is 0 on the first step and even after it, so
+  // those ones fill its low bits and each step stays one three-input sum.
+  logic [17:0] invert;
+  logic [17:0] sum_by_i;
+  logic [17:0] difference_by_i;
+  logic [17:0] sum_by_q;
+  logic [17:0] difference_by_q;
+  logic [17:0] step_i;
+  logic [17:0] step_q;
+  logic [17:0] base_i;
+  logic [17:0] base_q;
+
+  assign invert = {18{first}};
+  assign sum_by_i = part_i[7] ? 18'(sum) : '0;
+  assign difference_by_i = part_i[7] ? 18'(difference) : '0;
+  assign sum_by_q = part_q[7] ? 18'(sum) : '0;
+  assign difference_by_q = part_q[7] ? 18'(difference) : '0;
+  assign base_i = first ? 18'd1 : {step_i[16:0], 1'b1};
+  assign base_q = first ? 18'd2 : {step_q[16:0], 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_i <= '0;
+      step_q <= '0;
+    end else if (multiplying) begin
+      step_i <= base_i + (sum_by_i ^ invert) + (difference_by_q ^ ~invert);
+      step_q <= base_q + (difference_by_i ^ invert) + (sum_by_q ^ invert);
+    end
+  end
+
+  // Quantize the step into the history of its parity, newest in entry 0
+  logic [1:0]  quadrant;
+  logic [61:0] history [2];
+
+  assign quadrant = {step_q[17], step_i[17] ^ step_q[17]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       history[0] <= '0;
       history[1] <= '0;
-      shifted <= 1'b0;
-      shifted_parity <= 1'b0;
-    end else begin
-      shifted <= sample_valid;
-      if (sample_valid) begin
-        last_quadrant[sample_parity] <= quadrant;
-        history[sample_parity] <= {history[sample_parity][59:0], difference};
-        shifted_parity <= sample_parity;
-      end
+      previous_sum[0] <= '0;
+      previous_sum[1] <= '0;
+      previous_difference[0] <= '0;
+      previous_difference[1] <= '0;
+    end else if (phase == QUANTIZE) begin
+      history[parity] <= {history[parity][59:0], quadrant};
+      previous_sum[parity] <= 9'(signed'(part_i)) + 9'(signed'(part_q));
+      previous_difference[parity] <= 9'(signed'(part_i)) - 9'(signed'(part_q));
     end
   end
 
-  // Match entry m, the difference m dumps of that parity ago, against delta 31 - m
-  logic [30:0] match;
-  logic [30:0] match_next;
-  logic        compared;
-  logic        compared_parity;
-
-  always_comb begin
-    for (int m = 0; m < 31; m++) begin
-      match_next[m] = history[shifted_parity][2*m +: 2] == SYNC_DELTAS[2*(31-m) +: 2];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      match <= '0;
-      compared <= 1'b0;
-      compared_parity <= 1'b0;
-    end else begin
-      compared <= shifted;
-      if (shifted) begin
-        match <= match_next;
-        compared_parity <= shifted_parity;
-      end
-    end
-  end
-
-  // Count the matches and test the level
+  // Count entries m, the step m dumps of that parity ago, equal to delta 31 - m
+  logic [4:0] matched;
   logic [4:0] count;
 
   always_comb begin
-    count = '0;
+    matched = '0;
     for (int m = 0; m < 31; m++) begin
-      count = count + 5'(match[m]);
+      matched = matched + 5'(history[parity][2*m +: 2] == SYNC_DELTAS[2*(31-m) +: 2]);
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (phase == COUNT) begin
+      count <= matched;
+    end
+  end
+
+  // Test the level
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
       det_count <= '0;
       det_parity <= 1'b0;
     end else begin
-      det_valid <= compared && (count >= detect_level);
-      if (compared && (count >= detect_level)) begin
+      det_valid <= (phase == COMPARE) && (count >= detect_level);
+      if ((phase == COMPARE) && (count >= detect_level)) begin
         det_count <= count;
-        det_parity <= compared_parity;
+        det_parity <= parity;
       end
     end
   end
