@@ -210,6 +210,8 @@ def weak_run_summary(label):
     print("%s: largest step part %d, feed-forward tap part %d, feedback tap part %d" % (
         label, steps, int(np.max(np.abs(np.concatenate([carrier.taps_i, carrier.taps_q])))),
         int(np.max(np.abs(np.concatenate([carrier.fb_i, carrier.fb_q]))))))
+    plain, rotated = saturated_steps(run, case.scenario.beacons[0].carrier)
+    print("%s: services with a saturated step: s %d, s_ff %d" % (label, plain, rotated))
     for line in format_rows(case, burst_report(case, run), run):
         print("%s: %s" % (label, line))
     return adapting
@@ -220,75 +222,183 @@ def command_stability(args):
     for mu in (0x20, 0x60, 0xC0, 0xFF):
         make_cases.OVERRIDES["mu"] = mu
         label = "mu 0x%02X" % mu
-        try:
-            adapting = weak_run_summary(label)
-        except model.WidthError as error:
-            print("%s: %s" % (label, error))
-            continue
+        adapting = weak_run_summary(label)
         print("%s: span power %d..%d, P = span power + power_floor + %d" % (
             label, min(s.span_power for s in adapting), max(s.span_power for s in adapting),
             model.FLOOR_POWER))
 
 
+def saturated_steps(run, carrier):
+    """Services whose step s or s_ff reached the 16-bit limit"""
+    limits = (-32768, 32767)
+    trace = run.carriers[0][carrier].trace
+    plain = sum(1 for t in trace if t.step[0] in limits or t.step[1] in limits)
+    rotated = sum(1 for t in trace if t.step_ff[0] in limits or t.step_ff[1] in limits)
+    return plain, rotated
+
+
 def command_levels(args):
     apply_overrides(args.set)
-    print("weak case at other levels: payload errors and error rms late in training")
-    for level in (-6, -12, -18, -21, -24, -27, -30):
+    print("weak case at other levels: payload errors, error rms late in training and over the")
+    print("payload, services with a saturated step s and s_ff")
+    for level in (-6, -12, -18, -21, -24, -27, -30, -33, -36, -39, -42):
         case = make_cases.CASES["weak"]()
         case.scenario.beacons[0].level = float(level)
-        try:
-            _, run = make_cases.simulate(case, trace=True, every_burst=False)
-        except model.WidthError as error:
-            print("%4d dBFS: %s" % (level, error), flush=True)
+        carrier = case.scenario.beacons[0].carrier
+        _, run = make_cases.simulate(case, trace=True, every_burst=False)
+        rows = [row for row in burst_report(case, run) if row["beacon"] is not None]
+        if not rows:
+            print("%4d dBFS: burst not found" % level, flush=True)
             continue
-        for row in burst_report(case, run):
+        for row in rows:
             train = service_errors_for(run, row, "train")
+            payload = service_errors_for(run, row, "payload")
             wrong, total = row["ser"] if row["ser"] else (0, 0)
-            print("%4d dBFS: SER %2d/%d, training error %.2f" % (
-                level, wrong, total, float(np.sqrt(np.mean(np.square(train[-16:]))))), flush=True)
+            plain, rotated = saturated_steps(run, carrier)
+            lane = run.carriers[0][carrier]
+            taps = int(np.max(np.abs(np.concatenate([lane.taps_i, lane.taps_q]))))
+            print("%4d dBFS: SER %2d/%d, training error %.2f, payload error %.2f, "
+                  "saturated s %d, s_ff %d, largest tap part %d" % (
+                      level, wrong, total, float(np.sqrt(np.mean(np.square(train[-16:])))),
+                      float(np.sqrt(np.mean(np.square(payload)))), plain, rotated, taps), flush=True)
 
 
-def peak_count(case, beacon_index):
-    """Largest detector count on the beacon's carrier up to a few symbols after its first sync"""
-    beacon = case.scenario.beacons[beacon_index]
-    sets = sc.generate(case.scenario)
-    timing = model.lane_timing(case.regs.num_lanes, beacon.carrier)
-    frames = int(beacon.bursts[0].arrival + 2 - case.start_frame) + 36 * model.FRAMES_PER_SYMBOL
-    dump_i, dump_q = model.down_convert(sets, case.start_frame, frames,
-                                        case.regs.freq[beacon.carrier], timing)
-    detections = model.detect_bursts(dump_i, dump_q, timing.parity_offset, 0)
-    return max(count for count, _ in detections.values())
+def burst_counts(case, beacon, burst, sets):
+    """Peak detector counts at the end of a burst's sync, on its own lane and on the idle lanes
+
+    Idle lanes are the enabled lanes whose carrier has no beacon in the case
+    (None if there is none).
+    """
+    busy = {b.carrier for b in case.scenario.beacons}
+    arrival = burst.arrival + 2
+    first, last = case.start_frame, case.reset_frame or 1 << 30
+    if case.restart_frame and arrival >= case.restart_frame:
+        first, last = case.restart_frame, 1 << 30
+    sync_end = arrival + 32 * model.FRAMES_PER_SYMBOL
+    end = min(arrival + (len(burst.symbols) + 2) * model.FRAMES_PER_SYMBOL, last)
+    own, other = 0, None
+    for c in range(case.regs.num_lanes):
+        if not (case.regs.lane_enable >> c) & 1 or (c in busy and c != beacon.carrier):
+            continue
+        timing = model.lane_timing(case.regs.num_lanes, c)
+        dump_i, dump_q = model.down_convert(sets, first, int(end) - first, case.regs.freq[c], timing)
+        detections = model.detect_bursts(dump_i, dump_q, timing.parity_offset, 0)
+        for k, (count, _) in detections.items():
+            frame = first + timing.dump_frame + 9 * k
+            if not sync_end - 18 <= frame <= sync_end + 45:
+                continue
+            if c == beacon.carrier:
+                own = max(own, count)
+            else:
+                other = max(other or 0, count)
+    return own, other
 
 
 def command_detection(args):
     levels = (20, 22, 24, 26)
-    print("share of 36 sync phases (element 0, steps of 10 degrees) detected at each detect_level")
-    print("%-26s %s" % ("case, carrier", " ".join("%6d" % level for level in levels)))
-    for name, beacon_index in (("echo_bearing", 0), ("doppler", 0), ("weak", 0), ("workload", 2)):
-        peaks = []
-        for step in range(36):
-            case = make_cases.CASES[name]()
-            case.scenario.beacons[beacon_index].bursts[0].phase = 10.0 * step
-            peaks.append(peak_count(case, beacon_index))
-        carrier = make_cases.CASES[name]().scenario.beacons[beacon_index].carrier
-        print("%-26s %s" % ("%s, c%d" % (name, carrier),
-                            " ".join("%5.0f%%" % (100.0 * sum(p >= level for p in peaks) / len(peaks))
-                                     for level in levels)), flush=True)
+    phases = 36
+    print("detector peaks over %d carrier phases of each burst (element 0, steps of %d degrees)" % (
+        phases, 360 // phases))
+    print("own: share of phases detected on the burst's carrier; idle lanes: share of phases")
+    print("with a count at the level on a lane whose carrier has no beacon")
+    print("%-26s %-27s %s" % ("case, carrier, burst", "own " + " ".join("%5d" % v for v in levels),
+                             "idle lanes " + " ".join("%5d" % v for v in levels)))
+    totals = {"own": [0] * len(levels), "other": [0] * len(levels), "trials": 0, "idle": 0}
+    for name in args.cases or make_cases.CASES:
+        template = make_cases.CASES[name]()
+        for b, beacon in enumerate(template.scenario.beacons):
+            for index in range(len(beacon.bursts)):
+                owns, others = [], []
+                for step in range(phases):
+                    case = make_cases.CASES[name]()
+                    burst = case.scenario.beacons[b].bursts[index]
+                    burst.phase = step * 360.0 / phases
+                    sets = sc.generate(case.scenario)
+                    own, other = burst_counts(case, case.scenario.beacons[b], burst, sets)
+                    owns.append(own)
+                    others.append(other)
+                share_own = [sum(v >= level for v in owns) for level in levels]
+                totals["trials"] += phases
+                for i in range(len(levels)):
+                    totals["own"][i] += share_own[i]
+                text = "%-26s own %s  lowest %2d" % (
+                    "%s, c%d, %d" % (name, beacon.carrier, index),
+                    " ".join("%4.0f%%" % (100.0 * v / phases) for v in share_own), min(owns))
+                if others[0] is not None:
+                    share_other = [sum(v >= level for v in others) for level in levels]
+                    totals["idle"] += phases
+                    for i in range(len(levels)):
+                        totals["other"][i] += share_other[i]
+                    text += "   idle %s  highest %2d" % (
+                        " ".join("%4.0f%%" % (100.0 * v / phases) for v in share_other), max(others))
+                print(text, flush=True)
+    trials, idle = totals["trials"], totals["idle"]
+    for i, level in enumerate(levels):
+        print("detect_level %d: %d of %d burst phases detected (%.1f%%), an idle lane at the level"
+              " in %d of %d (%.1f%%)" % (level, totals["own"][i], trials,
+                                         100.0 * totals["own"][i] / trials, totals["other"][i],
+                                         idle, 100.0 * totals["other"][i] / max(idle, 1)))
+    # a strong echo one symbol late changes the phase steps themselves
+    echo_phases = 24
+    owns = []
+    for step in range(echo_phases):
+        case = make_cases.CASES["echo_bearing"]()
+        beacon = case.scenario.beacons[0]
+        beacon.echoes[0].phase = step * 360.0 / echo_phases
+        own, _ = burst_counts(case, beacon, beacon.bursts[0], sc.generate(case.scenario))
+        owns.append(own)
+    print("echo_bearing with the echo's phase in %d steps: counts %s" % (
+        echo_phases, " ".join("%d" % v for v in owns)))
+    print("  detected at %s" % ", ".join("%d: %d of %d" % (level, sum(v >= level for v in owns),
+                                                           echo_phases) for level in levels))
     print("false detections on random data, per dump and per second of one carrier:")
     for level in levels:
         chance = sum(math.comb(31, k) * 0.25 ** k * 0.75 ** (31 - k) for k in range(level, 32))
         print("  detect_level %d: %.1e per dump, %.1e per second" % (level, chance, chance * 50000))
 
 
+def command_bearing(args):
+    apply_overrides(args.set)
+    phases = 12
+    print("bearing error against truth over %d carrier phases of every burst, in degrees" % phases)
+    print("(azimuth is not given at an elevation of 85 degrees or more)")
+    for name in args.cases or make_cases.CASES:
+        errors = {}
+        for step in range(phases):
+            case = make_cases.CASES[name]()
+            for beacon in case.scenario.beacons:
+                for burst in beacon.bursts:
+                    burst.phase = step * 360.0 / phases
+            _, run = make_cases.simulate(case, trace=False, every_burst=False)
+            for row in burst_report(case, run):
+                beacon = row["beacon"]
+                if beacon is None or row["bearing"] is None or not row["decisions"]:
+                    continue
+                azimuth, elevation, _, _ = row["bearing"]
+                key = (beacon.carrier, beacon.azimuth, beacon.elevation)
+                azimuth_error = None if beacon.elevation >= 85.0 else angle_error(azimuth, beacon.azimuth)
+                errors.setdefault(key, []).append((azimuth_error, elevation - beacon.elevation))
+        for (carrier, azimuth, elevation), values in sorted(errors.items()):
+            azimuths = [a for a, _ in values if a is not None]
+            elevations = [e for _, e in values]
+            text = "%-12s c%d true %5.1f/%4.1f, %2d bursts: " % (name, carrier, azimuth, elevation,
+                                                                 len(values))
+            if azimuths:
+                text += "azimuth %+5.1f..%+5.1f, " % (min(azimuths), max(azimuths))
+            text += "elevation %+5.1f..%+5.1f" % (min(elevations), max(elevations))
+            print(text, flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["ser", "rejection", "stability", "detection", "levels"])
+    parser.add_argument("command", choices=["ser", "bearing", "rejection", "stability", "detection",
+                                            "levels"])
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--set", action="append", default=[], help="register override, name=value")
     args = parser.parse_args()
     commands = {"ser": command_ser, "rejection": command_rejection,
                 "stability": command_stability, "detection": command_detection,
-                "levels": command_levels}
+                "levels": command_levels, "bearing": command_bearing}
     commands[args.command](args)
 
 

@@ -12,7 +12,10 @@ import numpy as np
 import conversano_model as model
 import gen_tables
 import make_cases
+import measure
 import scenario as sc
+
+BEARING_TOLERANCE = 2.5
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
@@ -246,6 +249,22 @@ def test_committed_cases_current():
                 path = os.path.join(make_cases.CASES_DIR, name, file_name)
                 with open(os.path.join(folder, name, file_name)) as fresh, open(path) as committed:
                     assert fresh.read() == committed.read(), "%s differs from the generator" % path
+
+
+def test_echo_bearings():
+    # azimuth has no meaning at broadside, so echo_far checks the elevation alone
+    for name in ("echo_bearing", "echo_far", "doppler"):
+        case = make_cases.CASES[name]()
+        _, run = make_cases.simulate(case)
+        rows = [row for row in measure.burst_report(case, run) if row["beacon"] is not None]
+        assert len(rows) == 1 and rows[0]["bearing"] is not None, name
+        beacon = rows[0]["beacon"]
+        azimuth, elevation, valid, _ = rows[0]["bearing"]
+        assert valid == 1, name
+        assert abs(elevation - beacon.elevation) <= BEARING_TOLERANCE, (name, elevation)
+        if beacon.elevation < 85.0:
+            assert abs(measure.angle_error(azimuth, beacon.azimuth)) <= BEARING_TOLERANCE, \
+                (name, azimuth)
 
 
 def test_case_lengths():
