@@ -9,6 +9,10 @@ source $constraints/clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_in reaches only the scan inputs of the chains, which the low scan enable ignores, so it
+# is held still here and timed in shift mode alone.
+set_case_analysis 0 [get_ports scan_in*]
+
 # Hold the retimed scan enable low, as it stays through capture: every group's clock mux then
 # passes clk or spi_sck, and the scan-enable pins are low.
 set_case_analysis 0 [get_pins -of_objects [get_cells {u_core.u_test_ctrl.scan_en_retimed*}] -filter "direction == output"]

@@ -10,6 +10,10 @@ source $constraints/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_in reaches only the scan inputs of the chains, which the low scan enable ignores, so it
+# is held still here and timed in shift mode alone.
+set_case_analysis 0 [get_ports scan_in*]
+
 source $constraints/pads.sdc
 source $constraints/adc.sdc
 source $constraints/spi.sdc
