@@ -126,6 +126,7 @@ module conversano_core #(
   // SPI to registers
   logic [6:0]  read_addr;
   logic [31:0] read_data;
+  logic        spi_armed;
   logic [6:0]  hold_addr;
   logic [31:0] hold_data;
   logic        hold_toggle;
@@ -379,14 +380,15 @@ module conversano_core #(
     .empty    (fifo_empty)
   );
 
-  // The SPI side takes the pad reset, since spi_sck is idle around a reset and the host
-  // may select the chip before the synchronized reset has ended.
+  // The SPI holding register and the FIFO read side take the pad reset, since spi_sck is idle
+  // around a reset and the host may select the chip as soon as the synchronized reset ends.
   spi_slave u_spi (
     .sck                (group_sck[GROUP_SPI]),
     .cs_n               (spi_cs_n),
     .mosi               (spi_mosi),
     .miso               (spi_miso),
     .rst_n              (rst_n),
+    .armed              (spi_armed),
     .session_rst_func_n (spi_rst_func_n),
     .session_rst_n      (spi_rst_n),
     .read_addr          (read_addr),
@@ -406,6 +408,7 @@ module conversano_core #(
     .clk           (group_clk[GROUP_REGS]),
     .rst_n         (sys_rst_n),
     .cs_n          (spi_cs_n),
+    .spi_armed     (spi_armed),
     .hold_addr     (hold_addr),
     .hold_data     (hold_data),
     .hold_toggle   (hold_toggle),

@@ -6,6 +6,7 @@ module regs #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     cs_n,
+  output logic                     spi_armed,
   input  logic [6:0]               hold_addr,
   input  logic [31:0]              hold_data,
   input  logic                     hold_toggle,
@@ -223,15 +224,26 @@ module regs #(
     end
   end
 
-  // Snapshot the status at each fall of spi_cs_n. The select is synchronized active high,
-  // so a chip select that fell before the reset ended still takes a snapshot.
+  // Follow spi_cs_n through a synchronizer that the chip reset does not clear, so that it
+  // has seen the select high by the time the reset ends.
   sync_2ff u_select_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (~cs_n),
     .q     (select_sync)
   );
 
+  // Arm the SPI side once the select is seen high after the chip reset. A transaction that
+  // was under way when the reset ended is then ignored until spi_cs_n rises.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spi_armed <= 1'b0;
+    end else if (!select_sync) begin
+      spi_armed <= 1'b1;
+    end
+  end
+
+  // Snapshot the status at each fall of spi_cs_n
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_seen <= 1'b0;

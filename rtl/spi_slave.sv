@@ -6,6 +6,7 @@ module spi_slave (
   input  logic        mosi,
   output logic        miso,
   input  logic        rst_n,
+  input  logic        armed,
   output logic        session_rst_func_n,
   input  logic        session_rst_n,
   output logic [6:0]  read_addr,
@@ -22,7 +23,6 @@ module spi_slave (
   localparam logic [6:0] FIFO_ADDR = 7'h07;
   localparam logic [31:0] EMPTY_WORD = 32'h7FFF_FFFF;
 
-  logic        armed;
   logic [5:0]  count;
   logic [7:0]  command;
   logic [31:0] shifter;
@@ -34,16 +34,7 @@ module spi_slave (
   logic        commit;
   logic [31:0] word;
 
-  // Arm at a fall of spi_cs_n that comes after the chip reset, so a transaction that was
-  // under way when the reset ended stays ignored until spi_cs_n rises again.
-  always_ff @(negedge cs_n or negedge rst_n) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-    end else begin
-      armed <= 1'b1;
-    end
-  end
-
+  // Leave the transaction reset when spi_cs_n falls, once the main domain has armed the port
   assign session_rst_func_n = armed & ~cs_n;
 
   // Decode the command
