@@ -239,16 +239,22 @@ def saturated_steps(run, carrier):
 
 def command_levels(args):
     apply_overrides(args.set)
-    print("weak case at other levels: payload errors, error rms late in training and over the")
-    print("payload, services with a saturated step s and s_ff")
-    for level in (-6, -12, -18, -21, -24, -27, -30, -33, -36, -39, -42):
+    print("weak case at other levels: detector count, payload errors, error rms late in training")
+    print("and over the payload, services with a saturated step s and s_ff")
+    runs = [(level, -50.0) for level in (-6, -12, -18, -21, -24, -27, -30, -33, -36, -38, -42)]
+    runs += [(level, -70.0) for level in (-33, -36, -38)]
+    for level, noise in runs:
         case = make_cases.CASES["weak"]()
-        case.scenario.beacons[0].level = float(level)
-        carrier = case.scenario.beacons[0].carrier
-        _, run = make_cases.simulate(case, trace=True, every_burst=False)
+        beacon = case.scenario.beacons[0]
+        beacon.level = float(level)
+        case.scenario.noise = noise
+        carrier = beacon.carrier
+        sets, run = make_cases.simulate(case, trace=True, every_burst=False)
+        count, _ = burst_counts(case, beacon, beacon.bursts[0], sets)
         rows = [row for row in burst_report(case, run) if row["beacon"] is not None]
+        label = "%4d dBFS, noise %d dBFS: count %2d" % (level, noise, count)
         if not rows:
-            print("%4d dBFS: burst not found" % level, flush=True)
+            print("%s, burst not found" % label, flush=True)
             continue
         for row in rows:
             train = service_errors_for(run, row, "train")
@@ -257,9 +263,9 @@ def command_levels(args):
             plain, rotated = saturated_steps(run, carrier)
             lane = run.carriers[0][carrier]
             taps = int(np.max(np.abs(np.concatenate([lane.taps_i, lane.taps_q]))))
-            print("%4d dBFS: SER %2d/%d, training error %.2f, payload error %.2f, "
+            print("%s, SER %2d/%d, training error %.2f, payload error %.2f, "
                   "saturated s %d, s_ff %d, largest tap part %d" % (
-                      level, wrong, total, float(np.sqrt(np.mean(np.square(train[-16:])))),
+                      label, wrong, total, float(np.sqrt(np.mean(np.square(train[-16:])))),
                       float(np.sqrt(np.mean(np.square(payload)))), plain, rotated, taps), flush=True)
 
 
@@ -387,6 +393,21 @@ def command_bearing(args):
                 text += "azimuth %+5.1f..%+5.1f, " % (min(azimuths), max(azimuths))
             text += "elevation %+5.1f..%+5.1f" % (min(elevations), max(elevations))
             print(text, flush=True)
+
+    # the echo's phase against the direct path moves the bearing
+    print("echo_bearing with the echo's phase in steps of 30 degrees:")
+    for step in range(12):
+        case = make_cases.CASES["echo_bearing"]()
+        beacon = case.scenario.beacons[0]
+        beacon.echoes[0].phase = 30.0 * step
+        _, run = make_cases.simulate(case, trace=False, every_burst=False)
+        rows = [row for row in burst_report(case, run) if row["beacon"] is not None]
+        if not rows or rows[0]["bearing"] is None:
+            print("  echo phase %3d: burst not found" % (30 * step), flush=True)
+            continue
+        azimuth, elevation, _, _ = rows[0]["bearing"]
+        print("  echo phase %3d: azimuth %+5.1f, elevation %+5.1f" % (
+            30 * step, angle_error(azimuth, beacon.azimuth), elevation - beacon.elevation), flush=True)
 
 
 def main():
