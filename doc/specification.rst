@@ -265,21 +265,34 @@ detection since its last service of the carrier, and only while the carrier
 is idle.
 
 The QPSK symbol ``(a_I, a_Q)`` with each part +1 or -1 has quadrant 0 for
-(+,+), 1 for (-,+), 2 for (-,-), 3 for (+,-). The sync pattern is burst
-symbols 0..31 and ``delta_j = (Q(a_j) - Q(a_{j-1})) mod 4`` for ``j`` = 1..31.
+(+,+), 1 for (-,+), 2 for (-,-), 3 for (+,-). The sync pattern of carrier
+``c`` is its burst symbols 0..31 (see *Training sequence*) and
+``delta_j = (Q(a_j) - Q(a_{j-1})) mod 4`` for ``j`` = 1..31. While a lane is
+disabled its histories and previous samples are held, and they go on when it
+is enabled again. Samples below about -37 dBFS quantize to 0 or -1 and carry
+no phase, so bursts weaker than that are not detected.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
 
-Burst symbol ``j`` (from 0) of the sync and training parts comes from a 7-bit
-LFSR that starts at all ones for ``j`` = 0. One step outputs ``b = s[6]`` and
-sets ``s = {s[5:0], s[6] ^ s[5]}``. Symbol ``j`` takes two steps: the first
-output gives ``a_I`` (1 means -1), the second ``a_Q``. Symbols 0..31 are the
-sync pattern, symbols 32 to ``31 + train_len`` the training sequence, and the
-``14 x payload_words`` symbols after that are the payload. The LFSR repeats
-after 127 symbols, so a ``train_len`` above 95 acts as 95: a longer training
-would contain the sync pattern again and start a false burst on an idle
-carrier.
+Burst symbol ``j`` (from 0) of the sync and training parts comes from a
+10-bit LFSR (x^10 + x^7 + 1). One step outputs ``b = s[9]`` and sets
+``s = {s[8:0], s[9] ^ s[6]}``. Symbol ``j`` takes two steps: the first output
+gives ``a_I`` (1 means -1), the second ``a_Q``. The sequence repeats after
+1,023 symbols. Each carrier starts at its own place in it: at burst symbol 0
+carrier ``c`` holds the all-ones state advanced by ``400 c`` steps (200
+symbols a carrier). Symbols 0..31 are the carrier's sync pattern, symbols 32
+to ``31 + train_len`` its training sequence, and the ``14 x payload_words``
+symbols after that are the payload.
+
+Carrier frequencies sit on a 25 kHz grid, the symbol rate, so a neighbour
+that leaks through the decimator keeps its phase steps; with one pattern for
+all carriers an idle lane would start a false burst on a neighbour's sync.
+The carriers' patterns lie 200 symbols apart, and ``train_len`` above 95 acts
+as 95, so no sync and training section of one carrier contains the sync
+pattern of any carrier but at its own start. Over every 31-step window of one
+carrier's sync and training the best match with another carrier's pattern is
+17 steps, below every useful ``detect_level``.
 
 Decision unit
 -------------
@@ -335,9 +348,11 @@ amplitude 4,096 on each axis, whose power is the constant 2^18 in the units
 of ``span_power``, so their step is a plain scaling of the error. The output
 correction of one update is then ``mu / 256`` of the error from each half,
 ``mu / 128`` in all, which stays below 2 (the stability bound) for every
-``mu``, and a weak signal adapts as fast as a strong one. The saturation of
-``s`` and ``s_ff`` only shortens a step, at inputs below about -25 dBFS
-with a large error. The lane receives ``s_ff`` (the error rotated back into the
+``mu``, and a weak signal adapts as fast as a strong one down to the level
+where the step saturates. The saturation of ``s`` and ``s_ff`` shortens a
+step when the error times the gain leaves 16 bits; with the reset value of
+``mu`` that first happens near -30 dBFS, and with a larger ``mu`` at higher
+levels (about -24 dBFS at ``mu`` = 0xC0). The lane receives ``s_ff`` (the error rotated back into the
 feed-forward domain); the feedback engine receives ``s_fb``, unrotated,
 since the feedback taps work after the rotation. When the carrier does not
 adapt, both are 0.
@@ -354,7 +369,8 @@ Burst state
    * - idle
      - start, end of a burst
      - no loop update, no step, no output; on a detection reported since the
-       last service: ``theta = nu = 0``, LFSR to all ones, stepped 64 times,
+       last service: ``theta = nu = 0``, LFSR to the carrier's state at burst
+       symbol 32,
        ``j = 31 + floor((1 - parity - cursor) / 2)``, write the burst start
        word, go to wait and handle this service as wait
    * - wait
