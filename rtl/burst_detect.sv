@@ -2,7 +2,9 @@
 
 module burst_detect
   import conversano_pkg::*;
-(
+#(
+  parameter int CARRIER = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [4:0]  detect_level,
@@ -145,7 +147,7 @@ module burst_detect
   always_comb begin
     matched = '0;
     for (int m = 0; m < 31; m++) begin
-      matched = matched + 5'(history[parity][2*m +: 2] == SYNC_DELTAS[2*(31-m) +: 2]);
+      matched = matched + 5'(history[parity][2*m +: 2] == SYNC_DELTAS[CARRIER][2*(31-m) +: 2]);
     end
   end
 

@@ -7,8 +7,14 @@ package conversano_pkg;
   localparam int FRAME_CYCLES = 256;
   localparam int DECISION_AMPLITUDE = 4096;
 
-  // sync pattern differences, delta_j in bits [2j+1:2j] for j = 1..31
-  localparam logic [63:0] SYNC_DELTAS = 64'h3247a36fd3ec73c0;
+  // Each carrier's bursts start at its own place in the training LFSR's sequence.
+  localparam int MAX_CARRIERS = 5;
+
+  // LFSR state at the first training symbol (burst symbol 32) of each carrier
+  localparam logic [9:0] TRAINING_SEED [MAX_CARRIERS] = '{10'h2c9, 10'h0cd, 10'h253, 10'h02d, 10'h1c9};
+
+  // sync pattern steps of each carrier, delta_j in bits [2j+1:2j] for j = 1..31
+  localparam logic [63:0] SYNC_DELTAS [MAX_CARRIERS] = '{64'h932af27b422f0800, 64'h92734417e9e4e508, 64'h16fde674a4743aac, 64'h30564a2df36f483c, 64'h2df90eee0847d570};
 
   function automatic logic signed [15:0] sine_base(input logic [7:0] index);
     case (index)

@@ -66,11 +66,11 @@ module decision
   localparam logic [1:0] PAYLOAD = 2'd3;
 
   // Advance the training LFSR by a number of steps
-  function automatic logic [6:0] lfsr_advance(input logic [6:0] state, input int steps);
-    logic [6:0] value;
+  function automatic logic [9:0] lfsr_advance(input logic [9:0] state, input int steps);
+    logic [9:0] value;
     value = state;
     for (int index = 0; index < steps; index++) begin
-      value = {value[5:0], value[6] ^ value[5]};
+      value = {value[8:0], value[9] ^ value[6]};
     end
     return value;
   endfunction
@@ -84,7 +84,6 @@ module decision
     return mask;
   endfunction
 
-  localparam logic [6:0] LFSR_TRAINING = lfsr_advance(7'h7F, 2 * SYNC_SYMBOLS);
   localparam logic [NUM_LANES-1:0] LATE_LANES = late_lanes();
 
   // Per-carrier state
@@ -93,7 +92,7 @@ module decision
   logic [1:0]  burst_state    [NUM_LANES];
   logic [8:0]  burst_index    [NUM_LANES];
   logic [3:0]  word_fill      [NUM_LANES];
-  logic [6:0]  lfsr           [NUM_LANES];
+  logic [9:0]  lfsr           [NUM_LANES];
   logic [27:0] payload        [NUM_LANES];
   logic        pending        [NUM_LANES];
   logic [4:0]  pending_count  [NUM_LANES];
@@ -120,12 +119,13 @@ module decision
   logic [1:0]  select_state;
   logic [8:0]  select_index;
   logic [3:0]  select_fill;
-  logic [6:0]  select_lfsr;
+  logic [9:0]  select_lfsr;
   logic        select_pending;
   logic [4:0]  select_count;
   logic        select_parity;
   logic        select_late;
   logic [LANE_BITS-1:0] select_lane;
+  logic [9:0]  select_seed;
 
   always_comb begin
     select_phase   = '0;
@@ -138,6 +138,7 @@ module decision
     select_parity  = 1'b0;
     select_late    = 1'b0;
     select_lane    = '0;
+    select_seed    = '0;
     for (int c = 0; c < NUM_LANES; c++) begin
       if (comb_valid[c]) begin
         select_phase   = select_phase   | theta[c][31:22];
@@ -150,6 +151,7 @@ module decision
         select_parity  = select_parity  | pending_parity[c];
         select_late    = select_late    | LATE_LANES[c];
         select_lane    = select_lane    | LANE_BITS'(c);
+        select_seed    = select_seed    | TRAINING_SEED[c];
       end
     end
   end
@@ -167,14 +169,14 @@ module decision
   logic [1:0]  next_state;
   logic [8:0]  next_index;
   logic [3:0]  next_fill;
-  logic [6:0]  next_lfsr;
+  logic [9:0]  next_lfsr;
   logic [8:0]  index_plus;
   logic [19:0] pass_number;
 
   assign cursor_limited = (cursor > 5'd29) ? 5'd29 : cursor;
   assign cursor_half    = (cursor_limited >> 1) + 5'(cursor_limited[0] & select_parity);
 
-  // Keep the training shorter than the LFSR's repeat, so it never holds the sync pattern again
+  // Cap the training so that it never holds a carrier's sync pattern
   logic [8:0] train_clamped;
 
   assign train_clamped = (train_len == 8'd0) ? 9'd1 : (train_len > 8'd95) ? 9'd95 : 9'(train_len);
@@ -200,7 +202,7 @@ module decision
       next_state = WAIT;
       next_index = 9'(SYNC_SYMBOLS) - 9'(cursor_half);
       next_fill  = '0;
-      next_lfsr  = LFSR_TRAINING;
+      next_lfsr  = select_seed;
     end else if (train_now) begin
       next_lfsr  = lfsr_advance(select_lfsr, 2);
       next_index = index_plus;
@@ -294,7 +296,7 @@ module decision
       training      <= train_now;
       word_full     <= word_now;
       burst_end     <= (train_last && (payload_words == 8'd0)) || payload_last;
-      training_bits <= select_lfsr[6:5];
+      training_bits <= select_lfsr[9:8];
     end
   end
 

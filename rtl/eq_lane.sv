@@ -776,7 +776,9 @@ module eq_lane
   end
 
   // Burst detector on element 0
-  burst_detect u_detect (
+  burst_detect #(
+    .CARRIER (LANE)
+  ) u_detect (
     .clk               (clk),
     .rst_n             (dp_rst_n),
     .detect_level      (detect_level),
