@@ -77,8 +77,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Memory read registers are held at their pins through placement.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_reads.tcl
+# Memory read registers are held at their pins through placement, and the
+# down-converter is kept in the west band.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
 
 # Chains are stitched by location once the cells have places.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,10 +1,12 @@
-# Memory read registers at the pin edge
+# Placement setup
 
+set block [ord::get_db_block]
+
+# Memory read registers at the pin edge
 # Each memory's read data goes straight into a register, and the 6.7 ns
 # clock-to-data of the slow corner leaves about 1.1 ns for the wire. The
 # registers are placed in the first rows past the halo on the pin side,
 # under their pins, and held there through placement.
-set block [ord::get_db_block]
 
 # Registers loaded by a net, seen through buffers
 proc read_registers {net} {
@@ -96,3 +98,24 @@ foreach memory [$block getInsts] {
   }
 }
 puts "Placement: $held memory read registers held at their pins"
+
+# West band: the ADC interface and the down-converter stay beside the ADC
+# pads, between the core's west edge and the lane 0 and 2 memories
+set core [$block getCoreArea]
+set band_edge [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_edge [expr {min($band_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set region [odb::dbRegion_create $block west_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] $band_edge [$core yMax]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core[./]u_(ddc|adc)[./]} [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "Placement: $members cells of the ADC interface and down-converter in the west band"
