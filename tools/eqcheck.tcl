@@ -53,7 +53,8 @@ if {[catch {exec {*}$words >& $work/reference.log} message]} {
     exit 2
 }
 
-# Copy the netlist, with scan_out turned into a wire where the chains drive it.
+# Copy the netlist. Where the chains drive scan_out, the port becomes a wire and its pads are
+# tied low again on their core side, as in the RTL.
 if {$scan} {
     if {![regsub {(\mmodule\s+conversano_chip\s*\([^;]*?)\mscan_out\s*,\s*} $text {\1} text]
             && ![regsub {(\mmodule\s+conversano_chip\s*\([^;]*?),\s*scan_out\M} $text {\1} text]} {
@@ -64,7 +65,23 @@ if {$scan} {
         puts stderr "eqcheck: no 'output \[7:0\] scan_out;' in $netlist"
         exit 2
     }
+    set pads 0
+    foreach span [lreverse [regexp -all -indices -inline {\msg13g2_IOPadOut\w*\s+[^;]*?\.pad\s*\(\s*scan_out\[\d\]\s*\)[^;]*;} $text]] {
+        lassign $span first last
+        set cell [string range $text $first $last]
+        if {![regsub {\.c2p\s*\([^()]*\)} $cell {.c2p(1'b0)} cell]} { continue }
+        set text [string replace $text $first $last $cell]
+        incr pads
+    }
+    if {$pads != 8} {
+        puts stderr "eqcheck: found $pads of the 8 scan_out pads in $netlist"
+        exit 2
+    }
 }
+
+# Drop the bond pads that the layout puts on each I/O cell: they have no logic and no view.
+set bonds [regsub -all {\n\s*bondpad_\w+\s+[^;]*;} $text {} text]
+if {$bonds} { puts "eqcheck: $bonds bond pads left out" }
 set handle [open $work/in/net.v w]
 puts -nonewline $handle $text
 close $handle
