@@ -8,4 +8,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Join the supply pins of the cells that placement and repair added
+global_connect
+
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# Write the placed netlist for the equivalence check against the RTL
+write_verilog $::env(RESULTS_DIR)/3_place.v
