@@ -9,6 +9,7 @@ NETLIST = $(SYNTH_OUT)/conversano_chip.v
 # Simulation and equivalence
 SIM ?= poppy
 EQUIV ?= eqcheck
+EQUIV_RUN = tclsh tools/eqcheck.tcl
 
 # Layout: OpenROAD-flow-scripts, with the place-and-route tool standing in for
 # the OpenROAD executable. It passes layouts to OpenROAD as DEF only.
