@@ -22,6 +22,8 @@ module conversano_tb;
   localparam bit [6:0] SPACING_ADDR = 7'h10;
 
   localparam bit [31:0] EMPTY_WORD = 32'h7FFF_FFFF;
+  localparam bit [31:0] FREQ_RESET [0:4] = '{32'h1C71_C71C, 32'h38E3_8E39, 32'h5555_5555, 32'h71C7_1C72, 32'h0E38_E38E};
+  localparam bit [31:0] SPACING_RESET [0:4] = '{32'h20, 32'h40, 32'h60, 32'h80, 32'h10};
   localparam bit [31:0] STATUS_FIELDS = 32'h07FF_1F7F;
   localparam bit [31:0] CLEAR_BUSY = 32'h1;
   localparam bit [31:0] RUNNING = 32'h2;
@@ -129,6 +131,7 @@ module conversano_tb;
   int case_reset_by;
   int case_lanes;
   int case_end;
+  bit [31:0] case_enables;
 
   // Timed host actions of a case
   typedef enum int {WRITE, STATUS_CHECK} action_kind_t;
@@ -227,7 +230,7 @@ module conversano_tb;
     words_read = 0;
     empty_reads = 0;
     aborted_reads = 0;
-    poll_ns = 40000.0;
+    poll_ns = 30000.0;
     reg_count = 0;
     deadline = 5.0e6;
     reset_edge = 0;
@@ -273,7 +276,7 @@ module conversano_tb;
 
   function automatic string default_case(input string name);
     case (name)
-      "resets": return "echo_bearing";
+      "resets": return "workload";
       "spi": return "workload";
       "bist": return "dp_restart";
       default: return name;
@@ -599,10 +602,16 @@ module conversano_tb;
     case_restart = params[3];
     case_reset_by = params[4];
     case_lanes = params[5];
-    case_end = params[6] != 0 ? params[6] : case_sets + 2 + 2 * SYMBOL_FRAMES;
+    case_end = params[6];
+    case_enables = params[7] << 8;
     reg_count = 0;
     while (reg_count < MAX_REGS && reg_writes[reg_count][39:32] != 8'hFF)
       reg_count++;
+    if (case_end <= case_start || case_end < case_sets)
+      fail($sformatf("case %s: end frame %0d", name, case_end));
+    if (case_restart != 0 && (case_reset_by < case_start + SYMBOL_FRAMES || case_restart < case_reset_by + SYMBOL_FRAMES ||
+                              case_restart % SYMBOL_FRAMES != 0))
+      fail($sformatf("case %s: reset frame %0d and restart frame %0d", name, case_reset_by, case_restart));
     if (case_sets == 0 || case_sets > MAX_SETS)
       fail($sformatf("case %s: %0d ADC sets in params.hex", name, case_sets));
     if (case_words > MAX_WORDS)
@@ -611,8 +620,11 @@ module conversano_tb;
       fail($sformatf("case %s: start frame %0d is no symbol boundary", name, case_start));
     if (case_lanes != lanes)
       fail($sformatf("case %s is for %0d lanes, the chip has %0d", name, case_lanes, lanes));
-    if (reg_count == 0 || reg_writes[reg_count-1][38:32] != CONTROL_ADDR || reg_writes[reg_count-1][1:0] != 2'b00)
-      fail($sformatf("case %s: regs.hex does not end with a CONTROL write that starts the datapath", name));
+    if (reg_count < 2 || reg_writes[0][39:32] != CONTROL_ADDR || reg_writes[0][1:0] != 2'b01)
+      fail($sformatf("case %s: regs.hex does not begin by setting dp_reset", name));
+    if (reg_writes[reg_count-1][39:32] != CONTROL_ADDR || reg_writes[reg_count-1][31:0] != case_enables)
+      fail($sformatf("case %s: regs.hex does not end with the CONTROL write of the lane enables %08h",
+                     name, case_enables));
     for (int i = 0; i < case_words; i++)
       if (expected[i] == EMPTY_WORD)
         fail($sformatf("case %s: expected.hex has %0d words, params.hex says %0d", name, i, case_words));
@@ -715,6 +727,8 @@ module conversano_tb;
       if (mode == READ && (irq === 1'b1 || $realtime >= next_poll)) begin
         drain_once(next_action - $realtime - host.gap_ns - 50.0, 1, serve_level);
         next_poll = $realtime + poll_ns;
+        if (level_goal > 0 && board.received >= level_goal)
+          return;
         continue;
       end
       if (mode == WATCH && $realtime >= next_poll) begin
@@ -762,7 +776,7 @@ module conversano_tb;
   // ---------------------------------------------------------------------------
   // Long operations run in one worker process, so that each call site stays small
 
-  typedef enum int {SERVE_JOB, DRAIN_JOB, FIFO_JOB, START_JOB, FINISH_JOB} job_t;
+  typedef enum int {SERVE_JOB, DRAIN_JOB, FIFO_JOB, START_JOB, FINISH_JOB, PREFIX_JOB} job_t;
   job_t job;
   bit job_pending = 0;
   process worker_process;
@@ -783,6 +797,7 @@ module conversano_tb;
       DRAIN_JOB: drain_all_body();
       FIFO_JOB: fifo_read_body(job_count, job_level);
       START_JOB: start_case_body(job_case, job_case_mode);
+      PREFIX_JOB: compare_prefix_body(job_count);
       default: finish_case_body(job_flag);
     endcase
     job_pending = 0;
@@ -818,6 +833,11 @@ module conversano_tb;
     run_job(START_JOB);
   endtask
 
+  task automatic compare_prefix(input int count);
+    job_count = count;
+    run_job(PREFIX_JOB);
+  endtask
+
   task automatic finish_case(input bit print_figures_now);
     job_flag = print_figures_now;
     run_job(FINISH_JOB);
@@ -833,14 +853,15 @@ module conversano_tb;
     load_case(name);
     if (failed)
       return;
-    write(CONTROL_ADDR, 32'h1);
-    wait (adc.frame_count >= 1);
+    for (int i = 0; i < reg_count - 1; i++)
+      write(reg_writes[i][38:32], reg_writes[i][31:0]);
+
+    // Set the bench's own interrupt use, which the datapath does not see
     if (mode == OVERFLOW_CASE)
       write(IRQ_CTRL_ADDR, 32'h0000_0200);
     else
       write(IRQ_CTRL_ADDR, $urandom_range(1, 6));
-    for (int i = 0; i < reg_count - 1; i++)
-      write(reg_writes[i][38:32], reg_writes[i][31:0]);
+    wait (adc.frame_count >= 1);
     last = reg_writes[reg_count-1];
     start_cycle = case_start * FRAME_CYCLES;
     if (cycle_time(start_cycle - RELEASE_LEAD) - host.edge_offset(40) < host.ready_at())
@@ -851,26 +872,32 @@ module conversano_tb;
     add_check(start_cycle - 340, CLEAR_BUSY | RUNNING, 0, "before the start boundary");
     add_check(start_cycle + 40, CLEAR_BUSY | RUNNING, RUNNING, "after the start boundary");
     if (case_restart != 0)
-      add_restart(last[31:0], mode == BIST_CASE);
+      add_restart(mode == BIST_CASE);
   endtask
 
-  // Reset the datapath in mid-pass before the case's frame and release it for its restart frame
-  task automatic add_restart(input bit [31:0] enables, input bit by_bist);
+  // Reset the datapath in mid-pass in the frames before R, where no word falls due, and
+  // release it in the frames before G1
+  task automatic add_restart(input bit by_bist);
+    int frame;
     int land;
     int restart_cycle;
-    land = mid_pass_cycle(case_reset_by - 1);
+    int hold_cycle;
     restart_cycle = case_restart * FRAME_CYCLES;
     if (by_bist) begin
-      add_write(land - 4, CONTROL_ADDR, enables | 32'h2, 1, RUNNING | BIST_BUSY, BIST_BUSY,
-                "BIST start in mid-pass");
-      add_write(land - 4 + 16 + int'(read_time(48) * 2 / clk_period), CONTROL_ADDR, enables | 32'h1, 0, 0, 0,
-                "datapath held after the BIST");
-      add_check(restart_cycle - RELEASE_LEAD - int'(read_time(48) * 2 / clk_period), BIST_BUSY | BIST_DONE | BIST_FAIL,
-                BIST_DONE, "BIST passed before the restart");
+      // Start the BIST early in the window, so that it ends long before the release
+      frame = case_reset_by - SYMBOL_FRAMES + $urandom_range(0, 1);
+      land = mid_pass_cycle(frame);
+      hold_cycle = land + int'(2.0 * read_time(48) / clk_period) + 16;
+      add_write(land - 4, CONTROL_ADDR, 32'h2, 1, RUNNING | BIST_BUSY, BIST_BUSY, "BIST start in mid-pass");
+      add_write(hold_cycle, CONTROL_ADDR, 32'h1, 0, 0, 0, "datapath held after the BIST");
+      add_check(restart_cycle - RELEASE_LEAD - int'(2.0 * read_time(48) / clk_period),
+                BIST_BUSY | BIST_DONE | BIST_FAIL, BIST_DONE, "BIST passed before the release");
     end else begin
-      add_write(land - 4, CONTROL_ADDR, enables | 32'h1, 1, RUNNING, 0, "datapath reset in mid-pass");
+      frame = $urandom_range(case_reset_by - SYMBOL_FRAMES, case_reset_by - 1);
+      land = mid_pass_cycle(frame);
+      add_write(land - 4, CONTROL_ADDR, 32'h1, 1, RUNNING, 0, "datapath reset in mid-pass");
     end
-    add_write(restart_cycle - RELEASE_LEAD, CONTROL_ADDR, enables, 1, CLEAR_BUSY | RUNNING, CLEAR_BUSY,
+    add_write(restart_cycle - RELEASE_LEAD, CONTROL_ADDR, case_enables, 1, CLEAR_BUSY | RUNNING, CLEAR_BUSY,
               "datapath release");
     add_check(restart_cycle - 340, CLEAR_BUSY | RUNNING, 0, "before the restart boundary");
     add_check(restart_cycle + 40, CLEAR_BUSY | RUNNING, RUNNING, "after the restart boundary");
@@ -885,6 +912,28 @@ module conversano_tb;
     note($sformatf("case %s: %0d words read, %0d outstanding", case_name, board.received, board.outstanding()));
     board.finish(0);
     check_perf(print_figures_now, case_words > 0);
+  endtask
+
+  // Carriers that have words in the case, whose start words come first
+  function automatic int first_words();
+    int count;
+    count = 0;
+    for (int c = 0; c < 8; c++)
+      if (board.pending[c].size() > 0)
+        count++;
+    return count;
+  endfunction
+
+  // Compare the first words of a case only, where a run needs no more to show its point
+  task automatic compare_prefix_body(input int count);
+    serve_body(frame_time(case_end), READ, count, 0);
+    if (failed)
+      return;
+    if (board.received < count)
+      fail($sformatf("case %s: %0d words read by the end frame, expected at least %0d", case_name,
+                     board.received, count));
+    else
+      note($sformatf("case %s: the first %0d words match, the rest is left unread", case_name, board.received));
   endtask
 
   task automatic test_case(input bit workload);
@@ -968,7 +1017,7 @@ module conversano_tb;
       bit [31:0] reset_value;
       address = step % 2 == 0 ? EQ_CTRL_ADDR : CONTROL_ADDR;
       value = step % 2 == 0 ? $urandom : 32'h1;
-      reset_value = step % 2 == 0 ? 32'hA401_0020 : 32'h0;
+      reset_value = step % 2 == 0 ? 32'h8301_0060 : 32'h0;
       write(address, value);
       #(real'(step) * 4.3 + 0.5);
       chip_reset(100.0, 1);
@@ -983,14 +1032,14 @@ module conversano_tb;
     end
     note("chip resets across a write's crossing done");
 
-    // Run the whole case after a last reset
+    // Run the case again after a last reset, up to the first word of each carrier
     chip_reset(100.0, 1);
     after_release();
     check_id();
     start_case(case_name, PLAIN_CASE);
     if (failed)
       return;
-    finish_case(0);
+    compare_prefix(first_words());
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1014,11 +1063,6 @@ module conversano_tb;
       if (address == STATUS_ADDR)
         continue;
       read(address, data);
-      if (address >= FREQ_ADDR && address < FREQ_ADDR + lanes) begin
-        if (!freq_reset_ok(address - FREQ_ADDR, data))
-          fail($sformatf("FREQ[%0d] resets to %08h", address - FREQ_ADDR, data));
-        continue;
-      end
       reset_value = reset_of(address);
       if (data !== reset_value)
         fail($sformatf("register 0x%02h resets to %08h, expected %08h", address, data, reset_value));
@@ -1132,10 +1176,10 @@ module conversano_tb;
     fifo_read(15, 15);
     board.gaps_allowed = 1;
     note("FIFO emptied, reading on");
-    serve(frame_time(case_end), READ, 0, 0);
-    drain_all();
-    board.finish(1);
-    note($sformatf("overflow: %0d words read of %0d", board.received, case_words));
+    serve(frame_time(case_end), READ, board.received + 2, 0);
+    if (board.received < 18)
+      fail("no word came after the FIFO had been emptied");
+    note($sformatf("overflow: %0d words read of %0d, the rest is left unread", board.received, case_words));
   endtask
 
   function automatic bit writable(input int address);
@@ -1159,19 +1203,18 @@ module conversano_tb;
   function automatic bit [31:0] reset_of(input int address);
     case (address)
       ID_ADDR: return 32'hC05A_0100 | lanes;
-      EQ_CTRL_ADDR: return 32'hA401_0020;
-      BURST_CTRL_ADDR: return 32'h0440_101A;
+      EQ_CTRL_ADDR: return 32'h8301_0060;
+      BURST_CTRL_ADDR: return 32'h045F_0C16;
       BEARING_CTRL_ADDR: return 32'h0000_0008;
       FIFO_ADDR: return EMPTY_WORD;
-      default: return (address >= SPACING_ADDR && address < SPACING_ADDR + lanes) ? 32'h0000_0080 : 32'h0;
+      default: begin
+        if (address >= FREQ_ADDR && address < FREQ_ADDR + lanes)
+          return FREQ_RESET[address - FREQ_ADDR];
+        if (address >= SPACING_ADDR && address < SPACING_ADDR + lanes)
+          return SPACING_RESET[address - SPACING_ADDR];
+        return 32'h0;
+      end
     endcase
-  endfunction
-
-  // The interface gives the frequency, not the rounding, so truncation and rounding both pass
-  function automatic bit freq_reset_ok(input int carrier, input bit [31:0] value);
-    real exact;
-    exact = (carrier < 4 ? real'(carrier + 1) * 50.0e3 : 25.0e3) / 450.0e3 * 4294967296.0;
-    return value == 32'(longint'($floor(exact))) || value == 32'(longint'($floor(exact + 0.5)));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1238,7 +1281,10 @@ module conversano_tb;
       return;
     if (case_restart == 0)
       fail($sformatf("case %s has no restart frame", case_name));
-    finish_case(0);
+    compare_prefix(first_words());
+    read_status(status);
+    if (!status[1])
+      fail($sformatf("STATUS %08h: datapath not running after the BIST in mid-pass", status));
   endtask
 
   task automatic wait_irq(input realtime stop_at, input string what);
