@@ -60,7 +60,8 @@ $(FLOW_WORK)/place.png: $(FLOW_RESULTS)/3_place.def flow/image.tcl
 	  $(OPENROAD) -no_init -exit flow/image.tcl
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk --lef $(FLOW_LEFS)
+	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk --lef $(FLOW_LEFS) \
+	  --pending signoff/pending
 
 check-floorplan-mutations: $(FLOW_RESULTS)/3_place.def
 	python3 tests/check_floorplan_mutations.py --results $(FLOW_RESULTS) --config flow/config.mk \

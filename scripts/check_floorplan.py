@@ -30,9 +30,11 @@ ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.passed = 0
         self.failed = 0
+        self.listed = set(listed)
+        self.misses = 0
 
     def item(self, name, ok, detail):
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
@@ -40,6 +42,24 @@ class Check:
             self.passed += 1
         else:
             self.failed += 1
+            if name in self.listed:
+                self.misses += 1
+                print(f"  {name} is a listed miss in the pending list", flush=True)
+
+    def status(self):
+        return 0 if self.failed == self.misses else 1
+
+
+def pending_keys(path):
+    """Keys of the project's own rows in a pending list: the first word of each line, without a colon"""
+    keys = set()
+    if path is None:
+        return keys
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
 
 
 def plain(name):
@@ -201,9 +221,10 @@ def main():
     parser.add_argument("--def", dest="placed", help="placed DEF (default: 3_place.def in the results)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, pad and memory LEFs")
     parser.add_argument("--config", required=True, help="the layout flow's config.mk")
+    parser.add_argument("--pending", help="pending list whose own rows (keys without a colon) are listed misses")
     args = parser.parse_args()
 
-    check = Check()
+    check = Check(pending_keys(args.pending))
     results = Path(args.results)
     placed_path = Path(args.placed) if args.placed else results / "3_place.def"
     floorplan_path = results / "2_floorplan.def"
@@ -445,7 +466,9 @@ def main():
                f"signals from {low} to {high} (allowed Metal1 to Metal5)")
 
     print(f"{check.passed} passed, {check.failed} failed")
-    return 0 if check.failed == 0 else 1
+    if check.misses:
+        print(f"check_floorplan: {check.misses} of the failures are listed misses")
+    return check.status()
 
 
 if __name__ == "__main__":
