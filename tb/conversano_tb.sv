@@ -527,7 +527,8 @@ module conversano_tb;
     cut_word = -1;
     if (allow_cut && level > 0 && $urandom_range(0, 5) == 0) begin
       cut_word = $urandom_range(0, (count < level ? count : level) - 1);
-      cut_edge = 16 + 32 * cut_word + $urandom_range(1, 31);
+      // Stop one edge short of the pop in a third of the cuts, the edge that tells a late pop from an early one
+      cut_edge = 16 + 32 * cut_word + ($urandom_range(0, 2) == 0 ? 31 : $urandom_range(1, 31));
       host.stop_edge = cut_edge;
     end
     fifo_read_body(count, level);
@@ -727,7 +728,7 @@ module conversano_tb;
       if (mode == READ && (irq === 1'b1 || $realtime >= next_poll)) begin
         drain_once(next_action - $realtime - host.gap_ns - 50.0, 1, serve_level);
         next_poll = $realtime + poll_ns;
-        if (level_goal > 0 && board.received >= level_goal)
+        if (level_goal > 0 && board.received >= level_goal && actions.size() == 0)
           return;
         continue;
       end
