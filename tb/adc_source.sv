@@ -25,7 +25,7 @@ module adc_source #(
   realtime first_rise_time;
   realtime last_rise_time;
   realtime last_fall_time;
-  bit armed;
+  bit armed = 0;
 
   logic [31:0] shift [0:7];
   int bits_left;

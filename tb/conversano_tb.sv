@@ -105,19 +105,17 @@ module conversano_tb;
   string fail_reason;
   process main_process;
   realtime deadline = 5.0e6;
-  bit armed;
-  bit in_reset;
+  bit armed = 0;
+  bit in_reset = 1;
   int lanes;
   real period_ns;
   real clk_period;
 
   // Register shadows that the checks need
   bit [31:0] irq_ctrl;
-  bit [31:0] control;
   bit overflow_allowed;
-  bit fill_phase;
-  int reset_edge;
-  bit bist_done_seen;
+  bit fill_phase = 0;
+  int reset_edge = 0;
 
   // Case files
   bit [31:0] params [0:MAX_PARAMS-1];
@@ -177,7 +175,7 @@ module conversano_tb;
     clk_period = $realtime - first;
   end
 
-  // Pins at time 0; the test inputs stay low for the whole run
+  // Pins at time 0; the test inputs stay low for the whole run, as the board ties them
   initial begin
     rst_n = 1'b0;
     tclk = 1'b0;
@@ -221,9 +219,7 @@ module conversano_tb;
     in_reset = 1;
     lanes = 4;
     irq_ctrl = 0;
-    control = 0;
     overflow_allowed = 0;
-    bist_done_seen = 0;
     partial_pending = 0;
     partial_bits = 0;
     partial_value = 0;
@@ -369,7 +365,6 @@ module conversano_tb;
     host.release_bus();
     in_reset = 1;
     rst_n = 1'b0;
-    scan_in = 8'($urandom);
     #(low_ns);
     if (check_outputs && armed) begin
       if (adc_bclk !== 1'b0 || adc_frame !== 1'b0)
@@ -385,8 +380,6 @@ module conversano_tb;
     in_reset = 0;
     armed = 1;
     irq_ctrl = 0;
-    control = 0;
-    bist_done_seen = 0;
     partial_pending = 0;
     actions.delete();
   endtask
@@ -415,12 +408,6 @@ module conversano_tb;
     host.write_reg(address, data, extra);
     if (address == IRQ_CTRL_ADDR)
       irq_ctrl = data & 32'h0000_031F;
-    if (address == CONTROL_ADDR)
-      control = data;
-    if (address == STATUS_ADDR && data[3])
-      bist_done_seen = 0;
-    if (address == CONTROL_ADDR && data[1])
-      bist_done_seen = 0;
   endtask
 
   task automatic read(input bit [6:0] address, output bit [31:0] data, input int extra = 0);
@@ -467,8 +454,6 @@ module conversano_tb;
     // The host changes no irq source during the read, so the pin must be high by its end
     if (status[6] && irq !== 1'b1)
       fail($sformatf("STATUS %08h shows irq, but the irq pin is low", status));
-    if (status[3])
-      bist_done_seen = 1;
   endtask
 
   task automatic check_id();
@@ -524,8 +509,7 @@ module conversano_tb;
       count--;
     if (count == 0)
       return;
-    cut_word = -1;
-    if (allow_cut && level > 0 && $urandom_range(0, 5) == 0) begin
+    if (allow_cut && level > 0 && (aborted_reads == 0 || $urandom_range(0, 5) == 0)) begin
       cut_word = $urandom_range(0, (count < level ? count : level) - 1);
       // Stop one edge short of the pop in a third of the cuts, the edge that tells a late pop from an early one
       cut_edge = 16 + 32 * cut_word + ($urandom_range(0, 2) == 0 ? 31 : $urandom_range(1, 31));
