@@ -36,7 +36,7 @@ RESET_SPACING = [0x20, 0x40, 0x60, 0x80, 0x10]
 
 BASE = gen_tables.sine_base()
 ATAN = gen_tables.cordic_atan()
-DELTAS = gen_tables.sync_deltas()
+SYNC_DELTAS = [gen_tables.sync_deltas(c) for c in range(gen_tables.MAX_CARRIERS)]
 
 
 def _sin10_table():
@@ -161,13 +161,11 @@ def feedback_section(fb_i, fb_q, step, history):
 
 
 class Lfsr:
-    def __init__(self):
-        self.state = 0x7F
+    def __init__(self, state):
+        self.state = state
 
     def step(self):
-        out = (self.state >> 6) & 1
-        feedback = ((self.state >> 6) ^ (self.state >> 5)) & 1
-        self.state = ((self.state << 1) | feedback) & 0x7F
+        out, self.state = gen_tables.lfsr_step(self.state)
         return out
 
     def symbol(self):
@@ -176,9 +174,9 @@ class Lfsr:
         return (-1 if bit_i else 1, -1 if bit_q else 1)
 
 
-def burst_symbols(train_len, count=None):
-    """Sync and training symbols of a burst, (a_I, a_Q) with parts +1 or -1"""
-    lfsr = Lfsr()
+def burst_symbols(carrier, train_len, count=None):
+    """Sync and training symbols of a burst on a carrier, (a_I, a_Q) with parts +1 or -1"""
+    lfsr = Lfsr(gen_tables.sync_seed(carrier))
     total = 32 + min(max(train_len, 1), TRAIN_LIMIT) if count is None else count
     return [lfsr.symbol() for _ in range(total)]
 
@@ -314,8 +312,9 @@ def phase_step(sample, previous):
     return quadrant(v_i - v_q, v_i + v_q)
 
 
-def detect_bursts(dump_i, dump_q, parity_offset, detect_level):
-    """Detections on element 0, {dump index: (count, parity)}"""
+def detect_bursts(dump_i, dump_q, parity_offset, detect_level, carrier):
+    """Detections on element 0 against the carrier's sync pattern, {dump index: (count, parity)}"""
+    deltas = SYNC_DELTAS[carrier]
     previous = [(0, 0), (0, 0)]
     history = [[0] * 31, [0] * 31]
     detections = {}
@@ -324,7 +323,7 @@ def detect_bursts(dump_i, dump_q, parity_offset, detect_level):
         sample = (int(dump_i[k, 0]), int(dump_q[k, 0]))
         history[parity] = [phase_step(sample, previous[parity])] + history[parity][:30]
         previous[parity] = sample
-        count = sum(1 for m in range(31) if history[parity][m] == DELTAS[31 - m])
+        count = sum(1 for m in range(31) if history[parity][m] == deltas[31 - m])
         if count >= detect_level:
             detections[k] = (count, parity)
     return detections
@@ -461,7 +460,7 @@ class Carrier:
         self.nu = 0
         self.state = IDLE
         self.index = 0
-        self.lfsr = Lfsr()
+        self.lfsr = Lfsr(0)
         self.packed = []
         self.decided = 0
         self.step_fb = (0, 0)
@@ -556,9 +555,7 @@ class Carrier:
             count, parity = detection
             self.theta = 0
             self.nu = 0
-            self.lfsr = Lfsr()
-            for _ in range(64):
-                self.lfsr.step()
+            self.lfsr = Lfsr(gen_tables.training_seed(self.carrier))
             self.index = 31 + (1 - parity - regs.cursor_used) // 2
             self.correlation_i[:] = 0
             self.correlation_q[:] = 0
@@ -635,7 +632,7 @@ def run_datapath(sets, regs, start_frame, stop_frame, trace=False):
             continue
         timing = lane_timing(regs.num_lanes, c)
         dump_i, dump_q = down_convert(sets, start_frame, frame_count, regs.freq[c], timing)
-        detections = detect_bursts(dump_i, dump_q, timing.parity_offset, regs.detect_level)
+        detections = detect_bursts(dump_i, dump_q, timing.parity_offset, regs.detect_level, c)
         carrier = Carrier(timing, regs, dump_i, dump_q, detections, start_cycle, trace)
         n = 0
         while start_cycle + n * SYMBOL_CYCLES + timing.start + SERVICE_DELAY < stop_cycle:

@@ -288,7 +288,7 @@ def burst_counts(case, beacon, burst, sets):
             continue
         timing = model.lane_timing(case.regs.num_lanes, c)
         dump_i, dump_q = model.down_convert(sets, first, int(end) - first, case.regs.freq[c], timing)
-        detections = model.detect_bursts(dump_i, dump_q, timing.parity_offset, 0)
+        detections = model.detect_bursts(dump_i, dump_q, timing.parity_offset, 0, c)
         for k, (count, _) in detections.items():
             frame = first + timing.dump_frame + 9 * k
             if not sync_end - 18 <= frame <= sync_end + 45:

@@ -102,9 +102,9 @@ def generate(scenario):
     times = np.arange(scenario.set_count) / SAMPLE_RATE
     signal = np.zeros((scenario.set_count, 16))
     positions = element_positions()
-    preamble = model.burst_symbols(scenario.train_len)
 
     for beacon in scenario.beacons:
+        preamble = model.burst_symbols(beacon.carrier, scenario.train_len)
         amplitude = 32768.0 * 10 ** (beacon.level / 20.0)
         compression = 1.0 + beacon.velocity / SOUND_SPEED
         paths = [Path(0.0, 1.0, beacon.azimuth, beacon.elevation)] + beacon.echoes

@@ -38,10 +38,56 @@ def test_cordic_table():
 
 
 def test_sync_pattern():
-    # LFSR from all ones: seven ones, then 0
-    assert gen_tables.lfsr_bits(9) == [1, 1, 1, 1, 1, 1, 1, 0, 0]
-    assert model.burst_symbols(1, 4) == [(-1, -1), (-1, -1), (-1, -1), (-1, 1)]
-    assert model.DELTAS[1:4] == [0, 0, 3]
+    # LFSR from all ones: ten ones, then 0
+    assert gen_tables.lfsr_bits(12, 0) == [1] * 10 + [0, 0]
+    assert model.burst_symbols(0, 1, 6) == [(-1, -1)] * 5 + [(1, 1)]
+    assert model.SYNC_DELTAS[0][1:6] == [0, 0, 0, 0, 2]
+
+
+def test_lfsr_period():
+    state, seen = 0x3FF, set()
+    while state not in seen:
+        seen.add(state)
+        _, state = gen_tables.lfsr_step(state)
+    assert state == 0x3FF and len(seen) == 1023
+
+
+def quadrant_steps(symbols):
+    quadrants = [gen_tables.quadrant(int(a_i < 0), int(a_q < 0)) for a_i, a_q in symbols]
+    return [(quadrants[j] - quadrants[j - 1]) % 4 for j in range(1, len(quadrants))]
+
+
+def test_carrier_sequences():
+    for c in range(gen_tables.MAX_CARRIERS):
+        assert gen_tables.sync_seed(c) == gen_tables.lfsr_advance(0x3FF, 400 * c)
+        symbols = model.burst_symbols(c, 95)
+        assert quadrant_steps(symbols[:32]) == model.SYNC_DELTAS[c][1:]
+        lfsr = model.Lfsr(gen_tables.training_seed(c))
+        assert [lfsr.symbol() for _ in range(95)] == symbols[32:]
+        # the next carrier's sync begins 200 symbols on
+        if c + 1 < gen_tables.MAX_CARRIERS:
+            assert model.burst_symbols(c, 1, 232)[200:] == model.burst_symbols(c + 1, 1, 32)
+
+
+def test_cross_match():
+    # every 31-step window of a sync and training section, against every carrier's pattern
+    for c in range(gen_tables.MAX_CARRIERS):
+        steps = quadrant_steps(model.burst_symbols(c, 95))
+        for other in range(gen_tables.MAX_CARRIERS):
+            pattern = model.SYNC_DELTAS[other][1:]
+            for first in range(len(steps) - 30):
+                count = sum(1 for a, b in zip(steps[first:first + 31], pattern) if a == b)
+                if other == c and first == 0:
+                    assert count == 31
+                else:
+                    assert count <= 17, (c, other, first, count)
+
+            # windows that begin in the silence before a burst, whose steps are 0
+            if other != c:
+                for silent in range(1, 31):
+                    window = [0] * silent + steps[:31 - silent]
+                    count = sum(1 for a, b in zip(window, pattern) if a == b)
+                    assert count <= 18, (c, other, silent, count)
 
 
 def test_package_matches_generator():
@@ -76,15 +122,18 @@ def test_down_converter_dump():
 
 
 def test_detector():
-    symbols = model.burst_symbols(1, 32)
-    count = 2 * 40
-    dump_i = np.zeros((count, 16), dtype=np.int64)
-    dump_q = np.zeros((count, 16), dtype=np.int64)
-    for j, (a_i, a_q) in enumerate(symbols):
-        dump_i[10 + 2 * j, 0] = 500 * a_i
-        dump_q[10 + 2 * j, 0] = 500 * a_q
-    detections = model.detect_bursts(dump_i, dump_q, 0, 22)
-    assert detections == {10 + 2 * 31: (31, 0)}, detections
+    for c in range(gen_tables.MAX_CARRIERS):
+        dump_i = np.zeros((80, 16), dtype=np.int64)
+        dump_q = np.zeros((80, 16), dtype=np.int64)
+        for j, (a_i, a_q) in enumerate(model.burst_symbols(c, 1, 32)):
+            dump_i[10 + 2 * j, 0] = 500 * a_i
+            dump_q[10 + 2 * j, 0] = 500 * a_q
+        for lane in range(gen_tables.MAX_CARRIERS):
+            detections = model.detect_bursts(dump_i, dump_q, 0, 22, lane)
+            if lane == c:
+                assert detections == {10 + 2 * 31: (31, 0)}, (c, detections)
+            else:
+                assert detections == {}, (c, lane, detections)
 
 
 def test_phase_step():
@@ -103,7 +152,7 @@ def test_phase_step():
 
 
 def test_detector_any_phase():
-    symbols = model.burst_symbols(1, 32)
+    symbols = model.burst_symbols(3, 1, 32)
     for degrees in range(0, 360, 15):
         turn = complex(math.cos(math.radians(degrees)), math.sin(math.radians(degrees)))
         dump_i = np.zeros((80, 16), dtype=np.int64)
@@ -112,7 +161,7 @@ def test_detector_any_phase():
             value = 2000 * complex(a_i, a_q) * turn
             dump_i[11 + 2 * j, 0] = int(round(value.real))
             dump_q[11 + 2 * j, 0] = int(round(value.imag))
-        detections = model.detect_bursts(dump_i, dump_q, 1, 22)
+        detections = model.detect_bursts(dump_i, dump_q, 1, 22, 3)
         assert detections == {11 + 2 * 31: (31, 0)}, (degrees, detections)
 
 
@@ -197,9 +246,7 @@ def test_train_len_limit():
     assert model.Registers(train_len=0).train_len_used == 1
     assert model.Registers(train_len=95).train_len_used == 95
     assert model.Registers(train_len=0xC8).train_len_used == 95
-    assert len(model.burst_symbols(0xFF)) == 32 + 95
-    # symbol 127 repeats symbol 0, one symbol past the longest burst preamble
-    assert model.burst_symbols(1, 128)[127] == model.burst_symbols(1, 1)[0]
+    assert len(model.burst_symbols(0, 0xFF)) == 32 + 95
 
 
 def test_reset_values():
@@ -249,6 +296,29 @@ def test_committed_cases_current():
                 path = os.path.join(make_cases.CASES_DIR, name, file_name)
                 with open(os.path.join(folder, name, file_name)) as fresh, open(path) as committed:
                     assert fresh.read() == committed.read(), "%s differs from the generator" % path
+
+
+def starts_without_beacon(case, words):
+    """Burst start words on a carrier that has no beacon in the case"""
+    beacons = {beacon.carrier for beacon in case.scenario.beacons}
+    return [word for word in words
+            if not word >> 31 and (word >> 26) & 3 == 0 and (word >> 28) & 7 not in beacons]
+
+
+def test_no_start_without_beacon():
+    # check the check on a made-up start word on the idle 50 kHz lane of echo_bearing
+    case = make_cases.CASES["echo_bearing"]()
+    assert starts_without_beacon(case, [model.burst_start_word(0, 25, 1, 34)]) == [0x03300022]
+    assert starts_without_beacon(case, [model.burst_start_word(3, 31, 1, 34)]) == []
+    found = []
+    for name in sorted(make_cases.CASES):
+        case = make_cases.CASES[name]()
+        path = os.path.join(make_cases.CASES_DIR, name, "expected.hex")
+        with open(path) as handle:
+            words = [int(line, 16) for line in handle if not line.startswith("//")]
+        assert words, path
+        found += ["%s %08x" % (name, word) for word in starts_without_beacon(case, words)]
+    assert not found, "burst start on a carrier without a beacon: %s" % ", ".join(found)
 
 
 def test_echo_bearings():
