@@ -270,7 +270,8 @@ def command_levels(args):
 
 
 def burst_counts(case, beacon, burst, sets):
-    """Peak detector counts at the end of a burst's sync, on its own lane and on the idle lanes
+    """Peak detector counts of a burst: at the end of its sync on its own lane, and over the
+    whole burst on the idle lanes
 
     Idle lanes are the enabled lanes whose carrier has no beacon in the case
     (None if there is none).
@@ -289,24 +290,59 @@ def burst_counts(case, beacon, burst, sets):
         timing = model.lane_timing(case.regs.num_lanes, c)
         dump_i, dump_q = model.down_convert(sets, first, int(end) - first, case.regs.freq[c], timing)
         detections = model.detect_bursts(dump_i, dump_q, timing.parity_offset, 0, c)
+        if c != beacon.carrier:
+            other = other or 0
         for k, (count, _) in detections.items():
             frame = first + timing.dump_frame + 9 * k
-            if not sync_end - 18 <= frame <= sync_end + 45:
-                continue
-            if c == beacon.carrier:
+            if c == beacon.carrier and sync_end - 18 <= frame <= sync_end + 45:
                 own = max(own, count)
-            else:
-                other = max(other or 0, count)
+            elif c != beacon.carrier and frame >= arrival:
+                other = max(other, count)
     return own, other
 
 
+def false_starts(args, phases):
+    """Model runs of every case with all its bursts at one carrier phase: starts that belong to
+    no burst, and bursts missed"""
+    print("model runs with every burst of a case at one of %d carrier phases:" % phases)
+    total_runs = total_false = total_starts = total_missed = total_bursts = 0
+    for name in args.cases or make_cases.CASES:
+        runs = starts = missed = bursts = 0
+        carriers = set()
+        for step in range(phases):
+            case = make_cases.CASES[name]()
+            for beacon in case.scenario.beacons:
+                for burst in beacon.bursts:
+                    burst.phase = step * 360.0 / phases
+            _, run = make_cases.simulate(case, trace=False, every_burst=False)
+            matched, others = make_cases.match_starts(case, run)
+            runs += 1 if others else 0
+            starts += len(others)
+            carriers.update(e.carrier for e in others)
+            missed += sum(1 for m in matched if m[2] is None)
+            bursts += len(matched)
+        lanes = " on " + " ".join("c%d" % c for c in sorted(carriers)) if carriers else ""
+        print("  %-12s %2d of %d runs with a start on no burst (%d starts%s), %d of %d bursts missed"
+              % (name, runs, phases, starts, lanes, missed, bursts), flush=True)
+        total_runs += phases
+        total_false += runs
+        total_starts += starts
+        total_missed += missed
+        total_bursts += bursts
+    print("all cases at detect_level %d: %d of %d runs with a start on no burst (%.1f%%, %d starts), "
+          "%d of %d bursts missed" % (make_cases.registers().detect_level, total_false, total_runs,
+                                      100.0 * total_false / total_runs, total_starts, total_missed,
+                                      total_bursts))
+
+
 def command_detection(args):
+    apply_overrides(args.set)
     levels = (20, 22, 24, 26)
     phases = 36
     print("detector peaks over %d carrier phases of each burst (element 0, steps of %d degrees)" % (
         phases, 360 // phases))
     print("own: share of phases detected on the burst's carrier; idle lanes: share of phases")
-    print("with a count at the level on a lane whose carrier has no beacon")
+    print("with a count at the level during the burst on a lane whose carrier has no beacon")
     print("%-26s %-27s %s" % ("case, carrier, burst", "own " + " ".join("%5d" % v for v in levels),
                              "idle lanes " + " ".join("%5d" % v for v in levels)))
     totals = {"own": [0] * len(levels), "other": [0] * len(levels), "trials": 0, "idle": 0}
@@ -361,6 +397,7 @@ def command_detection(args):
     for level in levels:
         chance = sum(math.comb(31, k) * 0.25 ** k * 0.75 ** (31 - k) for k in range(level, 32))
         print("  detect_level %d: %.1e per dump, %.1e per second" % (level, chance, chance * 50000))
+    false_starts(args, phases)
 
 
 def command_bearing(args):
@@ -408,6 +445,35 @@ def command_bearing(args):
         azimuth, elevation, _, _ = rows[0]["bearing"]
         print("  echo phase %3d: azimuth %+5.1f, elevation %+5.1f" % (
             30 * step, angle_error(azimuth, beacon.azimuth), elevation - beacon.elevation), flush=True)
+
+    lanes3_first_burst(36)
+
+
+def lanes3_first_burst(phases):
+    """Bearing of the 50 kHz burst of lanes3 in steps of carrier phase, the other bursts at the
+    phases of the case"""
+    template = make_cases.CASES["lanes3"]()
+    sc.generate(template.scenario)
+    fixed = [beacon.bursts[0].carrier_phase for beacon in template.scenario.beacons]
+    print("lanes3 with the 50 kHz burst's phase in %d steps, the other bursts at the case's phases:"
+          % phases)
+    low = 0
+    for step in range(phases):
+        case = make_cases.CASES["lanes3"]()
+        for beacon, phase in zip(case.scenario.beacons, fixed):
+            beacon.bursts[0].phase = phase
+        beacon = case.scenario.beacons[0]
+        beacon.bursts[0].phase = step * 360.0 / phases
+        _, run = make_cases.simulate(case, trace=False, every_burst=False)
+        start = [e for e in run.events if e.kind == "start" and e.carrier == beacon.carrier][0]
+        row = [row for row in burst_report(case, run) if row["beacon"] is beacon][0]
+        azimuth, elevation, _, magnitude = row["bearing"]
+        low += 1 if magnitude < 20 else 0
+        print("  phase %3d: start parity %d count %2d, azimuth %+5.1f, elevation %+5.1f, "
+              "magnitude %d" % (step * 360 // phases, (start.word >> 20) & 1, (start.word >> 21) & 31,
+                                angle_error(azimuth, beacon.azimuth), elevation - beacon.elevation,
+                                magnitude), flush=True)
+    print("  %d of %d bearings with a magnitude below 20" % (low, phases))
 
 
 def main():
