@@ -342,7 +342,10 @@ of the largest pair-product sum component; ``valid`` is 1 when it is at least
 ``bearing_level``.
 
 For each carrier the words come in this order: burst start, the payload words
-in symbol order, then the bearing word of that burst. Words of different
+in symbol order, then the bearing word of that burst. The bearing word takes
+about 350 cycles after the burst's last symbol, so when the next burst of the
+same carrier is detected at the very next symbol its start word may come
+first; the order of those two words is free. Words of different
 carriers interleave in the order in which their events happen; a testbench
 should compare each carrier's words in order and leave the interleaving free.
 

@@ -288,11 +288,14 @@ symbols after that are the payload.
 Carrier frequencies sit on a 25 kHz grid, the symbol rate, so a neighbour
 that leaks through the decimator keeps its phase steps; with one pattern for
 all carriers an idle lane would start a false burst on a neighbour's sync.
-The carriers' patterns lie 200 symbols apart, and ``train_len`` above 95 acts
-as 95, so no sync and training section of one carrier contains the sync
-pattern of any carrier but at its own start. Over every 31-step window of one
-carrier's sync and training the best match with another carrier's pattern is
-17 steps, below every useful ``detect_level``.
+The carriers' patterns lie 200 symbols apart, so no sync and training section
+of one carrier holds the sync pattern of any carrier but at its own start;
+``train_len`` above 95 acts as 95, which keeps that true with a wide margin
+(up to 168 would). Over every 31-step window of one carrier's sync and
+training the best match with another carrier's pattern is 17 steps, and 18
+for a window that starts in silence, since silence gives steps of 0. With an
+echo and noise the reference model has seen an idle lane reach 20 of 31,
+two below the reset value of ``detect_level``.
 
 Decision unit
 -------------
@@ -452,6 +455,16 @@ again to ``az`` and a magnitude ``rk``::
 
 The bearing word carries ``az >>> 6`` (10 bits), ``el``, ``mag`` and
 ``valid = (mag >= bearing_level)``.
+
+In the reference model's echo cases (an echo of half the amplitude one
+symbol late from another azimuth, an echo 50 symbols late with a 60 degree
+step along each row, and a 200 Hz Doppler shift with an echo), azimuth and
+elevation lie within 3 degrees of the true direction over every carrier
+phase. The correlation uses one tap, so the bearing depends on which dump
+parity detected the burst: when the later dump detects, the main path sits
+one tap past the cursor and the bearing loses accuracy (the model has seen
+up to 14 degrees on a weak 50 kHz burst beside a strong neighbour) while
+``valid`` stays set.
 
 CORDIC
 ~~~~~~
