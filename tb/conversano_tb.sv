@@ -873,14 +873,15 @@ module conversano_tb;
       frame = case_reset_by - SYMBOL_FRAMES + $urandom_range(0, 1);
       land = mid_pass_cycle(frame);
       hold_cycle = land + int'(2.0 * read_time(48) / clk_period) + 16;
-      add_write(land - 4, CONTROL_ADDR, 32'h2, 1, RUNNING | BIST_BUSY, BIST_BUSY, "BIST start in mid-pass");
+      add_write(land - 4, CONTROL_ADDR, 32'h2, 1, CLEAR_BUSY | RUNNING | BIST_BUSY, CLEAR_BUSY | BIST_BUSY,
+                "BIST start in mid-pass");
       add_write(hold_cycle, CONTROL_ADDR, 32'h1, 0, 0, 0, "datapath held after the BIST");
       add_check(restart_cycle - RELEASE_LEAD - int'(2.0 * read_time(48) / clk_period),
                 BIST_BUSY | BIST_DONE | BIST_FAIL, BIST_DONE, "BIST passed before the release");
     end else begin
       frame = $urandom_range(case_reset_by - SYMBOL_FRAMES, case_reset_by - 1);
       land = mid_pass_cycle(frame);
-      add_write(land - 4, CONTROL_ADDR, 32'h1, 1, RUNNING, 0, "datapath reset in mid-pass");
+      add_write(land - 4, CONTROL_ADDR, 32'h1, 1, CLEAR_BUSY | RUNNING, CLEAR_BUSY, "datapath reset in mid-pass");
     end
     add_write(restart_cycle - RELEASE_LEAD, CONTROL_ADDR, case_enables, 1, CLEAR_BUSY | RUNNING, CLEAR_BUSY,
               "datapath release");
@@ -1219,14 +1220,17 @@ module conversano_tb;
     write(CONTROL_ADDR, 32'h2);
     expect_reg(CONTROL_ADDR, 32'h0, "bist_start reads 0");
     read_status(status);
-    if (!status[2] || status[1])
-      fail($sformatf("STATUS %08h while the BIST runs", status));
+    if ((status & (CLEAR_BUSY | RUNNING | BIST_BUSY)) != (CLEAR_BUSY | BIST_BUSY))
+      fail($sformatf("STATUS %08h while the BIST runs, expected clear_busy and bist_busy", status));
     allow_time(2.0e6);
     wait_irq(started + 2.0e6, "BIST done");
     first_length = $realtime - started;
+
+    // The memory clear follows the end of the BIST as it follows every datapath reset
     read_status(status);
-    if ((status & (BIST_BUSY | BIST_DONE | BIST_FAIL | IRQ_BIT)) != (BIST_DONE | IRQ_BIT) || status[26:16] != 0)
-      fail($sformatf("STATUS %08h after the BIST", status));
+    if ((status & (CLEAR_BUSY | RUNNING | BIST_BUSY | BIST_DONE | BIST_FAIL | IRQ_BIT)) !=
+        (CLEAR_BUSY | BIST_DONE | IRQ_BIT) || status[26:16] != 0)
+      fail($sformatf("STATUS %08h right after the BIST, expected bist_done, irq and the memory clear", status));
     note($sformatf("BIST done after %0.1f us, STATUS %08h", first_length / 1000.0, status));
     wait_frames(2 * SYMBOL_FRAMES + 3);
     read_status(status);
