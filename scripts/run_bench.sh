@@ -1,20 +1,24 @@
 #!/usr/bin/env bash
 # Build and run the chip testbench
-#
-# usage: scripts/run_bench.sh [options] [run ...]
-#   -b DIR    build folder (default build/bench)
-#   -f FILE   RTL file list (default rtl/files.f)
-#   -g N      build with NUM_LANES = N on the chip instance (own regression only)
-#   -s SEED   bench seed (default 1)
-#   -x START  start state of registers and memories: zero, ones or random (default zero)
-#   -n        run without rebuilding
-# A run is a test name (workload) or a full plusargs string ("+test=resets +seed=3").
-# With no run named, every sign-off run is made.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+
+usage() {
+  cat <<'TEXT'
+usage: scripts/run_bench.sh [options] [run ...]
+  -b DIR    build folder (default build/bench)
+  -f FILE   RTL file list (default rtl/files.f)
+  -g N      build with NUM_LANES = N on the chip instance (own regression only)
+  -s SEED   bench seed (default 1)
+  -x START  start state of registers and memories: zero, ones or random (default zero)
+  -n        run without rebuilding
+A run is a test name (workload) or a plusargs string ("+test=resets +seed=3").
+With no run named, every sign-off run is made.
+TEXT
+}
 
 build=build/bench
 file_list=rtl/files.f
@@ -22,7 +26,7 @@ lanes=""
 seed=1
 start=zero
 rebuild=1
-while getopts "b:f:g:s:x:n" option; do
+while getopts "b:f:g:s:x:nh" option; do
   case $option in
     b) build=$OPTARG ;;
     f) file_list=$OPTARG ;;
@@ -30,7 +34,8 @@ while getopts "b:f:g:s:x:n" option; do
     s) seed=$OPTARG ;;
     x) start=$OPTARG ;;
     n) rebuild=0 ;;
-    *) echo "usage: $0 [-b dir] [-f files] [-g lanes] [-s seed] [-x zero|ones|random] [-n] [run ...]"; exit 2 ;;
+    h) usage; exit 0 ;;
+    *) usage; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -144,7 +149,7 @@ for run in "${runs[@]}"; do
   total_cpu=$(echo "$total_cpu + $cpu" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
   last=$(grep -v -E "^- |^FIGURE |^$" "$log" | tail -1)
-  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|%Fatal|file not found" "$log"; then
     passed=$((passed + 1))
     printf "%-28s PASS  cpu %6.2f s  wall %6.2f s\n" "$name" "$cpu" "$wall"
   else

@@ -1,16 +1,13 @@
 #!/usr/bin/env bash
 # Regression of the sustained run at three and five lanes
-#
-# usage: scripts/run_lanes.sh [-s SEED]
-# Builds the chip with NUM_LANES = 3 and 5 and runs the model's lanes3 and lanes5
-# cases, with the symbol and loop limits checked. This is outside the sign-off bench,
-# which runs the chip as it is built, at four lanes.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# The chip is built with NUM_LANES = 3 and 5 for the model's lanes3 and lanes5 cases. The
+# sign-off bench runs the chip as it is built, at four lanes.
 seed=1
 while getopts "s:" option; do
   case $option in
