@@ -64,6 +64,11 @@ module regs #(
     end
   endfunction
 
+  // Half a wavelength at 200 kHz, in wavelengths of each carrier's reset frequency
+  function automatic logic [7:0] spacing_reset(input int carrier);
+    spacing_reset = (carrier < 4) ? 8'(32 * (carrier + 1)) : 8'h10;
+  endfunction
+
   logic                  toggle_sync;
   logic                  toggle_seen;
   logic                  write_strobe;
@@ -123,13 +128,13 @@ module regs #(
       irq_level <= '0;
       ien_bist <= 1'b0;
       ien_overflow <= 1'b0;
-      mu <= 8'h20;
+      mu <= 8'h60;
       power_floor <= 16'h0100;
-      kp_shift <= 4'h4;
-      ki_shift <= 4'hA;
-      detect_level <= 5'd26;
-      cursor <= 5'd16;
-      train_len <= 8'd64;
+      kp_shift <= 4'h3;
+      ki_shift <= 4'h8;
+      detect_level <= 5'd22;
+      cursor <= 5'd12;
+      train_len <= 8'd95;
       payload_words <= 8'd4;
       bearing_level <= 6'd8;
     end else if (write_strobe) begin
@@ -171,7 +176,7 @@ module regs #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         freq_value <= freq_reset(carrier);
-        spacing_value <= 8'h80;
+        spacing_value <= spacing_reset(carrier);
       end else if (write_strobe && hold_addr == ADDR_FREQ + 7'(carrier)) begin
         freq_value <= hold_data;
       end else if (write_strobe && hold_addr == ADDR_SPACING + 7'(carrier)) begin
