@@ -31,9 +31,18 @@ puts "eqcheck: $netlist against the RTL, NUM_LANES $lanes, in $work"
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+# The checker would take the pads for boxes, and an input held at a port would then not reach
+# the core. Model them as wires in both designs instead.
+set pads [open $work/in/pads.v w]
+puts $pads "module sg13g2_IOPadIn (input pad, output p2c);\n  assign p2c = pad;\nendmodule"
+puts $pads "module sg13g2_IOPadOut16mA (input c2p, output pad);\n  assign pad = c2p;\nendmodule"
+foreach supply {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss} {
+    puts $pads "module $supply ();\nendmodule"
+}
+close $pads
 
 # Look for scan flops: once the chains are stitched, the scan outputs are no part of the RTL's function.
 set handle [open $netlist r]
@@ -42,9 +51,9 @@ close $handle
 set scan [regexp {\msg13g2_sdf\w+} $text]
 puts "eqcheck: scan chains [expr {$scan ? "present" : "absent"}]"
 
-# Write the reference from the ordered source list, with every pad, as synthesis keeps them.
+# write the reference from the ordered source list
 set words [list gatesyn ref --top conversano_chip -G NUM_LANES=$lanes --threads 4 \
-    --all-boxes -o $work/in/ref.v --findings $work/in/ref.findings -f rtl/files.f]
+    -o $work/in/ref.v --findings $work/in/ref.findings -f rtl/files.f $work/in/pads.v]
 foreach lib $libs { lappend words --lib $lib }
 if {$scan} { lappend words --remove-port scan_out }
 puts "eqcheck: writing the reference"
@@ -79,9 +88,9 @@ if {$scan} {
     }
 }
 
-# Drop the bond pads that the layout puts on each I/O cell: they have no logic and no view.
-set bonds [regsub -all {\n\s*bondpad_\w+\s+[^;]*;} $text {} text]
-if {$bonds} { puts "eqcheck: $bonds bond pads left out" }
+# Drop the supply pads, and the bond pads that the layout puts on each I/O cell: they hold no logic.
+set bare [regsub -all {\n\s*(bondpad_\w+|sg13g2_IOPad(IO)?V(dd|ss))\s+[^;]*;} $text {} text]
+puts "eqcheck: $bare bond and supply pads left out"
 set handle [open $work/in/net.v w]
 puts -nonewline $handle $text
 close $handle
@@ -98,7 +107,7 @@ close $handle
 set job [open $work/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
-puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/net.v', 'in/pads.v', 'in/ref.v.boxes'\]"
 puts $job "verilog_design1_top: 'conversano_chip'"
 puts $job "verilog_design2_top: 'conversano_chip'"
 puts $job "liberty_files: \[[join [lmap lib $libs { string cat ' $lib ' }] {, }]\]"
