@@ -177,7 +177,7 @@ module conversano_tb;
 
   // Pins at time 0; the test inputs stay low for the whole run, as the board ties them
   initial begin
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     tclk = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -391,11 +391,16 @@ module conversano_tb;
     #1.0;
   endtask
 
-  // The first reset comes from an arbitrary start state: nothing before it is judged
+  // The first reset comes from an arbitrary start state: nothing before it is judged.
+  // The simulator applies an asynchronous reset only on a falling edge of its net, so rst_n
+  // starts high and falls after time 0, and chip select opens and closes once without a clock
+  // before the first transfer: the SPI side has no clock during reset, and its transaction reset
+  // then falls with chip select, as the level would clear it at power-up in silicon.
   task automatic power_on();
-    #(100.0 + real'($urandom_range(0, 1000)) / 1000.0 * clk_period);
-    chip_reset(0.0, 0);
+    #(1.0 + real'($urandom_range(0, 1000)) / 1000.0 * clk_period);
+    chip_reset(100.0, 0);
     after_release();
+    host.transfer(0);
     check_id();
   endtask
 
@@ -1070,8 +1075,9 @@ module conversano_tb;
       expect_reg(address, writable(address) ? 32'h0 : previous, "zero written");
       if (writable(address)) begin
         value = $urandom;
+        // Keep the datapath held, so that random lane enables and burst settings make no words
         if (address == CONTROL_ADDR)
-          value &= ~32'h2;
+          value = (value & ~32'h2) | 32'h1;
         write(address, value);
         expect_reg(address, value & mask_of(address), "random value written");
       end
