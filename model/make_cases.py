@@ -96,7 +96,7 @@ def case_lanes(num_lanes):
 
 
 def case_echo_bearing():
-    regs = registers()
+    regs = registers(payload_words=2)
     beacon = sc.Beacon(carrier=3, level=-10.0, azimuth=0.0, elevation=45.0,
                        bursts=[sc.Burst(at_symbol(2.4))],
                        echoes=[sc.Path(1.0, 0.5, 90.0, 45.0)])
@@ -107,7 +107,7 @@ def case_echo_bearing():
 
 def case_echo_far():
     # write a training length above the limit, which acts as 95
-    regs = registers(train_len=0xC8)
+    regs = registers(payload_words=2, train_len=0xC8)
     azimuth, elevation = sc.direction_from_steps(60.0, 0.0, sc.CARRIERS[3])
     beacon = sc.Beacon(carrier=3, level=-10.0, azimuth=0.0, elevation=90.0,
                        bursts=[sc.Burst(at_symbol(3.1))],
@@ -118,7 +118,7 @@ def case_echo_far():
 
 
 def case_doppler():
-    regs = registers()
+    regs = registers(payload_words=2)
     beacon = sc.Beacon(carrier=3, level=-10.0, azimuth=75.0, elevation=50.0,
                        bursts=[sc.Burst(at_symbol(1.8))],
                        echoes=[sc.Path(12.0, 0.4, 200.0, 30.0, 45.0)], velocity=1.5)
@@ -128,7 +128,7 @@ def case_doppler():
 
 
 def case_weak():
-    regs = registers()
+    regs = registers(payload_words=2)
     beacon = sc.Beacon(carrier=1, level=-24.0, azimuth=160.0, elevation=40.0,
                        bursts=[sc.Burst(at_symbol(2.9))])
     length = 2.9 + burst_symbols(regs) + TAIL_SYMBOLS

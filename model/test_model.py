@@ -280,7 +280,7 @@ def test_determinism():
     case = make_cases.CASES["doppler"]()
     second_sets, second = make_cases.simulate(case)
     assert np.array_equal(first_sets, second_sets)
-    assert first.words == second.words and len(first.words) == 6
+    assert first.words == second.words and len(first.words) == 4
 
 
 def test_committed_cases_current():
