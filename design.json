@@ -64,7 +64,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=dp_restart",
+      "+test=spi",
+      "+test=bist",
+      "+test=echo_bearing",
+      "+test=echo_far",
+      "+test=doppler",
+      "+test=weak",
+      "+test=repeated"
     ]
   },
   "spec": "doc/specification.rst",
