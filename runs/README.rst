@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something; each has a record beside this
+file. WNS and TNS are setup at the slow corner on ``clk``, in ns; hold is at
+the fast corner. A dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - r01 first synthesis
+     - dcc5a25
+     - synthesis
+     - -1.69 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 2.94 mm2 cells, SRAMs and pads
+   * - r02 first placement
+     - 245271f
+     - detailed placement
+     - -2.97
+     - -581
+     - -
+     - 3 tracks (trial global route)
+     - -
+     - die 2,807 x 2,807 um, 53.8% placed
