@@ -79,7 +79,7 @@ bench:
 	scripts/run_bench.sh
 
 regression:
-	scripts/run_regression.sh
+	scripts/run_lanes.sh
 
 # Reference model and its cases
 model:
