@@ -74,16 +74,16 @@ if {$scan} {
         puts stderr "eqcheck: no 'output \[7:0\] scan_out;' in $netlist"
         exit 2
     }
-    set pads 0
+    set tied 0
     foreach span [lreverse [regexp -all -indices -inline {\msg13g2_IOPadOut\w*\s+[^;]*?\.pad\s*\(\s*scan_out\[\d\]\s*\)[^;]*;} $text]] {
         lassign $span first last
         set cell [string range $text $first $last]
         if {![regsub {\.c2p\s*\([^()]*\)} $cell {.c2p(1'b0)} cell]} { continue }
         set text [string replace $text $first $last $cell]
-        incr pads
+        incr tied
     }
-    if {$pads != 8} {
-        puts stderr "eqcheck: found $pads of the 8 scan_out pads in $netlist"
+    if {$tied != 8} {
+        puts stderr "eqcheck: found $tied of the 8 scan_out pads in $netlist"
         exit 2
     }
 }
@@ -114,8 +114,7 @@ puts $job "liberty_files: \[[join [lmap lib $libs { string cat ' $lib ' }] {, }]
 puts $job "mode: replace"
 puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
-# spi_cs_n clocks the flop that arms the SPI side
-puts $job "clock: \['clk', 'spi_sck', 'tclk', 'spi_cs_n'\]"
+puts $job "clock: \['clk', 'spi_sck', 'tclk'\]"
 puts $job "control_rule: off"
 if {$scan} {
     # Compare in functional mode: the chains are the netlist's own.
