@@ -64,9 +64,13 @@ module regs #(
     end
   endfunction
 
-  // Half a wavelength at 200 kHz, in wavelengths of each carrier's reset frequency
+  // An array of half a wavelength at 200 kHz, in wavelengths of each carrier
   function automatic logic [7:0] spacing_reset(input int carrier);
-    spacing_reset = (carrier < 4) ? 8'(32 * (carrier + 1)) : 8'h10;
+    if (carrier < 4) begin
+      spacing_reset = 8'(32 * (carrier + 1));
+    end else begin
+      spacing_reset = 8'h10;
+    end
   endfunction
 
   logic                  toggle_sync;
