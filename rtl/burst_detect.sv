@@ -62,20 +62,24 @@ module burst_detect
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_i <= '0;
-      part_q <= '0;
       parity <= 1'b0;
     end else if (sample_valid) begin
+      parity <= sample_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
       part_i <= saturate_8(sample_i);
       part_q <= saturate_8(sample_q);
-      parity <= sample_parity;
     end else if (multiplying) begin
       part_i <= {part_i[6:0], part_i[7]};
       part_q <= {part_q[6:0], part_q[7]};
     end
   end
 
-  // Keep the previous sample of each parity turned by 45 degrees
+  // Keep the previous sample of each parity turned by 45 degrees, and load
+  // that of the sample's parity with the sample
   // With s = a' + b' and d = a' - b', the turned step is
   // u = x conj(x') (1 + j) = (a s - b d) + j (a d + b s).
   logic signed [8:0] previous_sum [2];
@@ -83,8 +87,12 @@ module burst_detect
   logic signed [8:0] sum;
   logic signed [8:0] difference;
 
-  assign sum = previous_sum[parity];
-  assign difference = previous_difference[parity];
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      sum <= previous_sum[sample_parity];
+      difference <= previous_difference[sample_parity];
+    end
+  end
 
   // Multiply bit-serially, sign bits first
   // The sign bit weighs negative, so the first step subtracts what the later
@@ -109,11 +117,8 @@ module burst_detect
   assign base_i = first ? 18'd1 : {step_i[16:0], 1'b1};
   assign base_q = first ? 18'd2 : {step_q[16:0], 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_i <= '0;
-      step_q <= '0;
-    end else if (multiplying) begin
+  always_ff @(posedge clk) begin
+    if (multiplying) begin
       step_i <= base_i + (sum_by_i ^ invert) + (difference_by_q ^ ~invert);
       step_q <= base_q + (difference_by_i ^ invert) + (sum_by_q ^ invert);
     end
@@ -122,8 +127,10 @@ module burst_detect
   // Quantize the step into the history of its parity, newest in entry 0
   logic [1:0]  quadrant;
   logic [61:0] history [2];
+  logic [61:0] history_next;
 
   assign quadrant = {step_q[17], step_i[17] ^ step_q[17]};
+  assign history_next = {history[parity][59:0], quadrant};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,27 +141,35 @@ module burst_detect
       previous_difference[0] <= '0;
       previous_difference[1] <= '0;
     end else if (phase == QUANTIZE) begin
-      history[parity] <= {history[parity][59:0], quadrant};
+      history[parity] <= history_next;
       previous_sum[parity] <= 9'(signed'(part_i)) + 9'(signed'(part_q));
       previous_difference[parity] <= 9'(signed'(part_i)) - 9'(signed'(part_q));
     end
   end
 
-  // Count entries m, the step m dumps of that parity ago, equal to delta 31 - m
-  logic [4:0] matched;
-  logic [4:0] count;
+  // Mark entries m, the step m dumps of that parity ago, equal to delta 31 - m,
+  // then count them
+  logic [30:0] step_matches;
+  logic [4:0]  matched;
+  logic [4:0]  count;
+
+  always_ff @(posedge clk) begin
+    if (phase == QUANTIZE) begin
+      for (int m = 0; m < 31; m++) begin
+        step_matches[m] <= history_next[2*m +: 2] == SYNC_DELTAS[CARRIER][2*(31-m) +: 2];
+      end
+    end
+  end
 
   always_comb begin
     matched = '0;
     for (int m = 0; m < 31; m++) begin
-      matched = matched + 5'(history[parity][2*m +: 2] == SYNC_DELTAS[CARRIER][2*(31-m) +: 2]);
+      matched = matched + 5'(step_matches[m]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else if (phase == COUNT) begin
+  always_ff @(posedge clk) begin
+    if (phase == COUNT) begin
       count <= matched;
     end
   end

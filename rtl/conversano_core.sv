@@ -45,14 +45,16 @@ module conversano_core #(
   logic       spi_rst_func_n;
 
   // Timing and start
-  logic [12:0]          cycle;
-  logic [255:0]         sample_set;
-  logic                 clear_busy;
-  logic [8:0]           clear_addr;
-  logic                 clearing;
-  logic                 running;
-  logic [19:0]          symbol_number;
-  logic [NUM_LANES-1:0] lane_active;
+  logic [12:0]            cycle;
+  logic [255:0]           sample_set;
+  logic                   clear_busy;
+  logic [8:0]             clear_addr;
+  logic [NUM_LANES-1:0]   lane_clear_busy;
+  logic [9*NUM_LANES-1:0] lane_clear_addr;
+  logic                   clearing;
+  logic                   running;
+  logic [19:0]            symbol_number;
+  logic [NUM_LANES-1:0]   lane_active;
 
   // Configuration
   logic                    dp_reset;
@@ -189,20 +191,22 @@ module conversano_core #(
   dp_ctrl #(
     .NUM_LANES (NUM_LANES)
   ) u_dp_ctrl (
-    .clk           (group_clk[GROUP_DP]),
-    .rst_n         (sys_rst_n),
-    .dp_rst_n      (dp_rst_n),
-    .dp_reset      (dp_reset),
-    .bist_busy     (bist_busy),
-    .cycle         (cycle),
-    .lane_en       (lane_en),
-    .dp_rst_func_n (dp_rst_func_n),
-    .clear_busy    (clear_busy),
-    .clear_addr    (clear_addr),
-    .clearing      (clearing),
-    .running       (running),
-    .symbol_number (symbol_number),
-    .lane_active   (lane_active)
+    .clk             (group_clk[GROUP_DP]),
+    .rst_n           (sys_rst_n),
+    .dp_rst_n        (dp_rst_n),
+    .dp_reset        (dp_reset),
+    .bist_busy       (bist_busy),
+    .cycle           (cycle),
+    .lane_en         (lane_en),
+    .dp_rst_func_n   (dp_rst_func_n),
+    .clear_busy      (clear_busy),
+    .clear_addr      (clear_addr),
+    .lane_clear_busy (lane_clear_busy),
+    .lane_clear_addr (lane_clear_addr),
+    .clearing        (clearing),
+    .running         (running),
+    .symbol_number   (symbol_number),
+    .lane_active     (lane_active)
   );
 
   ddc #(
@@ -236,8 +240,8 @@ module conversano_core #(
       .cycle          (cycle),
       .cursor         (cursor),
       .detect_level   (detect_level),
-      .clear_busy     (clear_busy),
-      .clear_addr     (clear_addr),
+      .clear_busy     (lane_clear_busy[lane]),
+      .clear_addr     (lane_clear_addr[9*lane +: 9]),
       .dump_valid     (dump_valid),
       .dump_carrier   (dump_carrier),
       .dump_elem      (dump_elem),

@@ -3,28 +3,32 @@
 module dp_ctrl #(
   parameter int NUM_LANES = 4
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 dp_rst_n,
-  input  logic                 dp_reset,
-  input  logic                 bist_busy,
-  input  logic [12:0]          cycle,
-  input  logic [NUM_LANES-1:0] lane_en,
-  output logic                 dp_rst_func_n,
-  output logic                 clear_busy,
-  output logic [8:0]           clear_addr,
-  output logic                 clearing,
-  output logic                 running,
-  output logic [19:0]          symbol_number,
-  output logic [NUM_LANES-1:0] lane_active
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   dp_rst_n,
+  input  logic                   dp_reset,
+  input  logic                   bist_busy,
+  input  logic [12:0]            cycle,
+  input  logic [NUM_LANES-1:0]   lane_en,
+  output logic                   dp_rst_func_n,
+  output logic                   clear_busy,
+  output logic [8:0]             clear_addr,
+  output logic [NUM_LANES-1:0]   lane_clear_busy,
+  output logic [9*NUM_LANES-1:0] lane_clear_addr,
+  output logic                   clearing,
+  output logic                   running,
+  output logic [19:0]            symbol_number,
+  output logic [NUM_LANES-1:0]   lane_active
 );
 
-  localparam logic [12:0] LAST_CYCLE = 13'd4607;
+  localparam logic [12:0] BEFORE_LAST_CYCLE = 13'd4606;
 
-  logic clear_done;
-  logic clear_last;
-  logic boundary_next;
-  logic running_next;
+  logic       clear_done;
+  logic       clear_last;
+  logic       clear_busy_next;
+  logic [8:0] clear_addr_next;
+  logic       boundary_next;
+  logic       running_next;
 
   // Hold the datapath while dp_reset is set or the BIST runs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,25 +41,45 @@ module dp_ctrl #(
 
   // Clear all 512 words, starting one cycle after the release
   assign clear_last = clear_busy & (clear_addr == 9'd511);
+  assign clear_busy_next = clear_busy ? ~clear_last : ~clear_done;
+  assign clear_addr_next = clear_busy ? clear_addr + 9'd1 : clear_addr;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       clear_busy <= 1'b0;
       clear_done <= 1'b0;
       clear_addr <= '0;
-    end else if (clear_busy) begin
-      clear_addr <= clear_addr + 9'd1;
-      clear_busy <= ~clear_last;
-      clear_done <= clear_last;
-    end else if (!clear_done) begin
-      clear_busy <= 1'b1;
+    end else begin
+      clear_busy <= clear_busy_next;
+      clear_done <= clear_done | clear_last;
+      clear_addr <= clear_addr_next;
+    end
+  end
+
+  // Give each lane its own copy of the clear, placed beside its memories, since one
+  // register cannot drive all nine memories' address and enable registers in a cycle
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lane_clear_busy <= '0;
+      lane_clear_addr <= '0;
+    end else begin
+      lane_clear_busy <= {NUM_LANES{clear_busy_next}};
+      lane_clear_addr <= {NUM_LANES{clear_addr_next}};
     end
   end
 
   assign clearing = ~clear_done;
 
-  // Start at the first symbol boundary with the clear done
-  assign boundary_next = cycle == LAST_CYCLE;
+  // Start at the first symbol boundary with the clear done. The last cycle of a symbol is
+  // decoded a cycle ahead.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      boundary_next <= 1'b0;
+    end else begin
+      boundary_next <= cycle == BEFORE_LAST_CYCLE;
+    end
+  end
+
   assign running_next = running | (boundary_next & (clear_done | clear_last));
 
   always_ff @(posedge clk or negedge dp_rst_n) begin

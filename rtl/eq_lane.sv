@@ -49,6 +49,7 @@ module eq_lane
 );
 
   localparam logic [12:0] START_CYCLE = 13'(LANE * (SYMBOL_CYCLES / NUM_LANES));
+  localparam logic [12:0] TWO_BEFORE_START = 13'((int'(START_CYCLE) + SYMBOL_CYCLES - 2) % SYMBOL_CYCLES);
 
   // Element e owns a 62-cycle frame of the tap store. Slot 0 reads tap 31,
   // slot 3 reads tap 30 and even slot 2 + 2k reads tap 29 - k, which is
@@ -62,7 +63,7 @@ module eq_lane
   localparam logic [5:0] LAST_SLOT = 6'd61;
   localparam logic [5:0] FIRST_SLOT = 6'd58;
   localparam logic [4:0] DONE_ELEMENT = 5'd17;
-  localparam logic [5:0] DONE_SLOT = 6'd7;
+  localparam logic [5:0] DONE_SLOT = 6'd10;
   localparam logic [6:0] TAIL_END = 7'd70;
 
   typedef enum logic [1:0] {
@@ -74,7 +75,10 @@ module eq_lane
 
   state_t state;
 
+  logic [12:0] cycle_seen;
+  logic at_start;
   logic start_now;
+  logic pass_started;
   logic pass_go;
   logic pass_done;
   logic tail_go;
@@ -86,12 +90,35 @@ module eq_lane
   logic [5:0] frame_slot;
   logic [6:0] tail_pos;
 
-  assign start_now = (cycle == START_CYCLE) && running && lane_active && ((state == IDLE) || (state == WAIT));
+  // Decode the start cycle from a copy of the cycle count taken beside the lane, since the
+  // count comes from the far side of the die
+  always_ff @(posedge clk) begin
+    cycle_seen <= cycle;
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      at_start <= 1'b0;
+    end else begin
+      at_start <= cycle_seen == TWO_BEFORE_START;
+    end
+  end
+
+  assign start_now = at_start && running && lane_active && ((state == IDLE) || (state == WAIT));
   assign pass_go = (state == PASS) || start_now;
   assign pass_done = (state == PASS) && (frame_elem == DONE_ELEMENT) && (frame_slot == DONE_SLOT);
   assign step_take = (state == WAIT) && step_valid && !start_now;
   assign tail_go = (state == TAIL) || step_take;
   assign tail_done = (state == TAIL) && (tail_pos == TAIL_END);
+
+  // Mark the cycle after the start, which clears the sums long before the first product
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      pass_started <= 1'b0;
+    end else begin
+      pass_started <= start_now;
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -222,7 +249,10 @@ module eq_lane
   assign tail_update = tail_even && (tail_pos >= 7'd2) && (tail_pos <= 7'd64);
   assign tail_tap_read = tail_even && (tail_pos >= 7'd4) && (tail_pos <= 7'd66);
 
-  // Merge the two sequencers
+  // Merge the two sequencers. The tap side follows the pass state alone: in the start
+  // cycle the pass counter is in its lead-in and the tail is idle, so neither reads a tap
+  // or issues an update, and the late start decode stays off the tap address.
+  logic       in_pass;
   logic       tap_read;
   logic [8:0] tap_read_addr;
   logic       tap_update;
@@ -233,24 +263,32 @@ module eq_lane
   logic [3:0] ring_elem;
   logic [4:0] ring_sample;
 
+  assign in_pass = state == PASS;
+
   always_comb begin
-    if (pass_go) begin
+    if (in_pass) begin
       tap_read = pass_tap_read;
       tap_read_addr = {elem_index, pass_tap};
       tap_update = slot_even && (frame_slot != 6'd0);
       tap_hold = (frame_slot >= 6'd2) && (frame_slot <= 6'd8) && slot_even;
       tap_filter = 1'b1;
       update_issue = pass_update;
-      ring_read = pass_ring_read;
-      ring_elem = pass_ring_elem;
-      ring_sample = pass_ring_sample;
     end else begin
-      tap_read = tail_go && tail_tap_read;
+      tap_read = (state == TAIL) && tail_tap_read;
       tap_read_addr = {tail_tap_index[4:1], 4'b1111, !tail_tap_index[0]};
       tap_update = 1'b1;
       tap_hold = 1'b0;
       tap_filter = 1'b0;
-      update_issue = tail_go && tail_update;
+      update_issue = (state == TAIL) && tail_update;
+    end
+  end
+
+  always_comb begin
+    if (pass_go) begin
+      ring_read = pass_ring_read;
+      ring_elem = pass_ring_elem;
+      ring_sample = pass_ring_sample;
+    end else begin
       ring_read = tail_go && tail_ring_read;
       ring_elem = tail_ring_index[4:1];
       ring_sample = {4'b1111, !tail_ring_index[0]};
@@ -281,54 +319,55 @@ module eq_lane
   logic [31:0] tap_q;
 
   typedef struct packed {
-    logic       valid;
     logic       update;
     logic       hold;
     logic       filter;
     logic [8:0] addr;
   } tap_tag_t;
 
-  tap_tag_t tap_tag_0;
-  tap_tag_t tap_tag_1;
-  tap_tag_t tap_tag_2;
-  logic     tap_write;
+  logic [2:0] tap_valid;
+  tap_tag_t   tap_tag_0;
+  tap_tag_t   tap_tag_1;
+  tap_tag_t   tap_tag_2;
+  logic       tap_write;
 
-  assign tap_write = tap_tag_2.valid && tap_tag_2.update;
+  assign tap_write = tap_valid[2] && tap_tag_2.update;
 
+  // Only the enables and the valid bits of the tags take the reset
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       tap_men <= 1'b0;
       tap_wen <= 1'b0;
       tap_ren <= 1'b0;
-      tap_addr <= '0;
-      tap_tag_0 <= '0;
-      tap_tag_1 <= '0;
-      tap_tag_2 <= '0;
+      tap_valid <= '0;
     end else begin
-      tap_tag_1 <= tap_tag_0;
-      tap_tag_2 <= tap_tag_1;
-      tap_tag_0 <= '0;
+      tap_valid <= {tap_valid[1:0], !clear_busy && tap_read};
       if (clear_busy) begin
         tap_men <= 1'b1;
         tap_wen <= 1'b1;
         tap_ren <= 1'b0;
-        tap_addr <= clear_addr;
       end else if (tap_read) begin
         tap_men <= 1'b1;
         tap_wen <= 1'b0;
         tap_ren <= 1'b1;
-        tap_addr <= tap_read_addr;
-        tap_tag_0.valid <= 1'b1;
-        tap_tag_0.update <= tap_update;
-        tap_tag_0.hold <= tap_hold;
-        tap_tag_0.filter <= tap_filter;
-        tap_tag_0.addr <= tap_read_addr;
       end else begin
         tap_men <= tap_write;
         tap_wen <= tap_write;
         tap_ren <= 1'b0;
-        tap_addr <= tap_tag_2.addr;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_tag_1 <= tap_tag_0;
+    tap_tag_2 <= tap_tag_1;
+    if (clear_busy) begin
+      tap_addr <= clear_addr;
+    end else if (tap_read) begin
+      tap_addr <= tap_read_addr;
+      tap_tag_0 <= '{update: tap_update, hold: tap_hold, filter: tap_filter, addr: tap_read_addr};
+    end else begin
+      tap_addr <= tap_tag_2.addr;
     end
   end
 
@@ -347,50 +386,47 @@ module eq_lane
   logic [31:0] ring_q;
 
   typedef struct packed {
-    logic       valid;
     logic       pass;
     logic [3:0] elem;
     logic [4:0] sample;
   } ring_tag_t;
 
-  ring_tag_t ring_tag_0;
-  ring_tag_t ring_tag_1;
+  logic [1:0] ring_valid;
+  ring_tag_t  ring_tag_0;
+  ring_tag_t  ring_tag_1;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       ring_men <= 1'b0;
       ring_wen <= 1'b0;
       ring_ren <= 1'b0;
-      ring_addr <= '0;
-      ring_din <= '0;
-      ring_tag_0 <= '0;
-      ring_tag_1 <= '0;
+      ring_valid <= '0;
     end else begin
-      ring_tag_1 <= ring_tag_0;
-      ring_tag_0 <= '0;
-      if (clear_busy) begin
+      ring_valid <= {ring_valid[0], !clear_busy && !dump_hit && ring_read};
+      if (clear_busy || dump_hit) begin
         ring_men <= 1'b1;
         ring_wen <= 1'b1;
         ring_ren <= 1'b0;
-        ring_addr <= clear_addr;
-        ring_din <= '0;
-      end else if (dump_hit) begin
-        ring_men <= 1'b1;
-        ring_wen <= 1'b1;
-        ring_ren <= 1'b0;
-        ring_addr <= {dump_elem, dump_count};
-        ring_din <= dump_data;
       end else begin
         ring_men <= ring_read;
         ring_wen <= 1'b0;
         ring_ren <= ring_read;
-        // Sample K - j sits at dump_count - 1 - j, that is dump_count + ~j
-        ring_addr <= {ring_elem, dump_count + ~ring_sample};
-        ring_tag_0.valid <= ring_read;
-        ring_tag_0.pass <= pass_go;
-        ring_tag_0.elem <= ring_elem;
-        ring_tag_0.sample <= ring_sample;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_tag_1 <= ring_tag_0;
+    if (clear_busy) begin
+      ring_addr <= clear_addr;
+      ring_din <= '0;
+    end else if (dump_hit) begin
+      ring_addr <= {dump_elem, dump_count};
+      ring_din <= dump_data;
+    end else begin
+      // Sample K - j sits at dump_count - 1 - j, that is dump_count + ~j
+      ring_addr <= {ring_elem, dump_count + ~ring_sample};
+      ring_tag_0 <= '{pass: pass_go, elem: ring_elem, sample: ring_sample};
     end
   end
 
@@ -449,9 +485,9 @@ module eq_lane
       ring_sample_31 <= 1'b0;
       ring_sample_30 <= 1'b0;
     end else begin
-      ring_pass_sample <= ring_tag_1.valid && ring_tag_1.pass;
-      ring_sample_31 <= ring_tag_1.valid && ring_tag_1.pass && (ring_tag_1.sample == 5'd31);
-      ring_sample_30 <= ring_tag_1.valid && ring_tag_1.pass && (ring_tag_1.sample == 5'd30);
+      ring_pass_sample <= ring_valid[1] && ring_tag_1.pass;
+      ring_sample_31 <= ring_valid[1] && ring_tag_1.pass && (ring_tag_1.sample == 5'd31);
+      ring_sample_30 <= ring_valid[1] && ring_tag_1.pass && (ring_tag_1.sample == 5'd30);
     end
   end
 
@@ -469,105 +505,87 @@ module eq_lane
     end
   end
 
-  // Select the multiplier operands
-  typedef enum logic [1:0] {
-    FROM_RING,
-    FROM_FIRST,
-    FROM_SECOND
-  } sample_source_t;
-
-  logic           present_update;
-  logic           present_filter;
-  sample_source_t present_source;
-  logic [4:0]     filter_tap;
+  // Select the multiplier operands. Each select has a copy for either half
+  // of the operand words (1 for I, 0 for Q), to halve its load.
+  logic       present_update;
+  logic       present_filter;
+  logic       first_sample;
+  logic       second_sample;
+  logic [1:0] take_step;
+  logic [1:0] take_ring;
+  logic [1:0] take_first;
+  logic [1:0] take_second;
+  logic [4:0] filter_tap;
 
   assign filter_tap = tap_tag_2.addr[4:0];
+  assign first_sample = (filter_tap == 5'd31) || (filter_tap == 5'd29);
+  assign second_sample = filter_tap == 5'd30;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       present_update <= 1'b0;
       present_filter <= 1'b0;
-      present_source <= FROM_RING;
       present_tap31 <= 1'b0;
     end else begin
       present_update <= update_issue;
-      present_filter <= tap_tag_2.valid && tap_tag_2.filter;
-      present_tap31 <= tap_tag_2.valid && tap_tag_2.filter && (filter_tap == 5'd31);
-      if ((filter_tap == 5'd31) || (filter_tap == 5'd29)) begin
-        present_source <= FROM_FIRST;
-      end else if (filter_tap == 5'd30) begin
-        present_source <= FROM_SECOND;
-      end else begin
-        present_source <= FROM_RING;
-      end
+      present_filter <= tap_valid[2] && tap_tag_2.filter;
+      present_tap31 <= tap_valid[2] && tap_tag_2.filter && (filter_tap == 5'd31);
     end
   end
 
-  // Share one complex multiplier between updates and filter
-  logic [15:0] step_i;
-  logic [15:0] step_q;
-  logic [31:0] filter_sample;
-  logic [15:0] mul_a_i;
-  logic [15:0] mul_a_q;
-  logic [15:0] mul_b_i;
-  logic [15:0] mul_b_q;
+  always_ff @(posedge clk) begin
+    take_step <= {2{update_issue}};
+    take_ring <= {2{update_issue || !(first_sample || second_sample)}};
+    take_first <= {2{!update_issue && first_sample}};
+    take_second <= {2{!update_issue && second_sample}};
+  end
+
+  // Share one complex multiplier between updates, s * conj(x), and filter, w * x
+  logic [31:0] step;
+  logic [31:0] mul_a;
+  logic [31:0] mul_b;
   logic [32:0] product_i;
   logic [32:0] product_q;
 
-  always_comb begin
-    case (present_source)
-      FROM_FIRST: filter_sample = hold_first;
-      FROM_SECOND: filter_sample = hold_second;
-      default: filter_sample = ring_q;
-    endcase
+  for (genvar half = 0; half < 2; half++) begin : g_operand
+    assign mul_b[16*half +: 16] = ({16{take_ring[half]}} & ring_q[16*half +: 16])
+                                | ({16{take_first[half]}} & hold_first[16*half +: 16])
+                                | ({16{take_second[half]}} & hold_second[16*half +: 16]);
+
+    assign mul_a[16*half +: 16] = take_step[half] ? step[16*half +: 16] : tap_din[16*half +: 16];
   end
 
-  // Multiply updates by (x_q + j x_i), so that s * conj(x) is (p_q, -p_i)
-  always_comb begin
-    if (present_update) begin
-      mul_a_i = step_i;
-      mul_a_q = step_q;
-      mul_b_i = ring_q[15:0];
-      mul_b_q = ring_q[31:16];
-    end else begin
-      mul_a_i = tap_din[31:16];
-      mul_a_q = tap_din[15:0];
-      mul_b_i = filter_sample[31:16];
-      mul_b_q = filter_sample[15:0];
-    end
-  end
-
-  cmul3 #(
-    .A_WIDTH (16),
-    .B_WIDTH (16)
-  ) u_mul (
-    .clk (clk),
-    .a_i (mul_a_i),
-    .a_q (mul_a_q),
-    .b_i (mul_b_i),
-    .b_q (mul_b_q),
-    .p_i (product_i),
-    .p_q (product_q)
+  cmul3 u_mul (
+    .clk  (clk),
+    .conj (present_update),
+    .a_i  (mul_a[31:16]),
+    .a_q  (mul_a[15:0]),
+    .b_i  (mul_b[31:16]),
+    .b_q  (mul_b[15:0]),
+    .p_i  (product_i),
+    .p_q  (product_q)
   );
 
-  // Tag the multiplier stages
+  // Tag the multiplier stages, with a copy of the last filter tag for each part of the
+  // accumulator
   logic [3:0] update_stage;
-  logic [3:0] filter_stage;
+  logic [2:0] filter_stage;
   logic       update_out;
-  logic       filter_out;
+  logic [1:0] filter_out;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       update_stage <= '0;
       filter_stage <= '0;
+      filter_out <= '0;
     end else begin
       update_stage <= {update_stage[2:0], present_update};
-      filter_stage <= {filter_stage[2:0], present_filter};
+      filter_stage <= {filter_stage[1:0], present_filter};
+      filter_out <= {2{filter_stage[2]}};
     end
   end
 
   assign update_out = update_stage[3];
-  assign filter_out = filter_stage[3];
 
   // Round the update as its upper bits plus a carry in
   typedef struct packed {
@@ -577,14 +595,16 @@ module eq_lane
     logic        carry_q;
   } update_t;
 
-  update_t update_now;
-  update_t update_hold;
-  update_t update_used;
+  update_t    update_now;
+  update_t    update_hold;
+  update_t    update_used;
+  logic [1:0] use_hold;
+  logic [1:0] use_now;
 
-  assign update_now.upper_i = product_q[32:16];
-  assign update_now.carry_i = product_q[15];
-  assign update_now.upper_q = ~product_i[32:16];
-  assign update_now.carry_q = !product_i[15] || (product_i[14:0] == 15'd0);
+  assign update_now.upper_i = product_i[32:16];
+  assign update_now.carry_i = product_i[15];
+  assign update_now.upper_q = product_q[32:16];
+  assign update_now.carry_q = product_q[15];
 
   always_ff @(posedge clk) begin
     if (update_out) begin
@@ -592,24 +612,32 @@ module eq_lane
     end
   end
 
+  // Decode the update of the tap in tap_q a cycle ahead, with a copy for each part
+  always_ff @(posedge clk) begin
+    use_hold <= {2{tap_tag_1.update && tap_tag_1.hold}};
+    use_now <= {2{tap_tag_1.update && !tap_tag_1.hold}};
+  end
+
   always_comb begin
-    if (!tap_tag_2.update) begin
-      update_used = '0;
-    end else if (tap_tag_2.hold) begin
-      update_used = update_hold;
-    end else begin
-      update_used = update_now;
+    update_used = '0;
+    if (use_hold[1]) begin
+      {update_used.upper_i, update_used.carry_i} = {update_hold.upper_i, update_hold.carry_i};
+    end else if (use_now[1]) begin
+      {update_used.upper_i, update_used.carry_i} = {update_now.upper_i, update_now.carry_i};
+    end
+    if (use_hold[0]) begin
+      {update_used.upper_q, update_used.carry_q} = {update_hold.upper_q, update_hold.carry_q};
+    end else if (use_now[0]) begin
+      {update_used.upper_q, update_used.carry_q} = {update_now.upper_q, update_now.carry_q};
     end
   end
 
   // Update the tap read two cycles ago; the result is the write data and the filter operand
-  function automatic logic [15:0] saturate_16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -18'sd32768) begin
-      return 16'h8000;
-    end else begin
+  function automatic logic [15:0] saturate_16(input logic [17:0] value);
+    if ((value[17:15] == 3'b000) || (value[17:15] == 3'b111)) begin
       return value[15:0];
+    end else begin
+      return {value[17], {15{!value[17]}}};
     end
   endfunction
 
@@ -619,10 +647,8 @@ module eq_lane
   assign updated_i = 18'($signed(tap_q[31:16])) + 18'($signed(update_used.upper_i)) + 18'(update_used.carry_i);
   assign updated_q = 18'($signed(tap_q[15:0])) + 18'($signed(update_used.upper_q)) + 18'(update_used.carry_q);
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      tap_din <= '0;
-    end else if (tap_tag_2.valid) begin
+  always_ff @(posedge clk) begin
+    if (tap_valid[2]) begin
       tap_din <= {saturate_16(updated_i), saturate_16(updated_q)};
     end else begin
       tap_din <= '0;
@@ -632,32 +658,46 @@ module eq_lane
   // Hold the step of the last service
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      step_i <= '0;
-      step_q <= '0;
+      step <= '0;
     end else if (step_take) begin
-      step_i <= step_ff_i;
-      step_q <= step_ff_q;
+      step <= {step_ff_i, step_ff_q};
     end
   end
 
-  // Accumulate the filter products
-  logic signed [42:0] acc_i;
-  logic signed [42:0] acc_q;
+  // Accumulate the filter products in pieces of about 11 bits. The carry out
+  // of a piece enters the next one a cycle later, and the pass ends three
+  // cycles after its last product, when they have all come in. The sum starts
+  // at 2^11 with each pass, so that dropping its 12 low bits rounds it.
+  typedef struct packed {
+    logic [42:0] sum;
+    logic [2:0]  carry;
+  } accumulator_t;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      acc_i <= '0;
-      acc_q <= '0;
-    end else if (comb_valid) begin
-      acc_i <= '0;
-      acc_q <= '0;
-    end else if (filter_out) begin
-      acc_i <= acc_i + 43'($signed(product_i));
-      acc_q <= acc_q + 43'($signed(product_q));
+  localparam accumulator_t ACC_START = '{sum: 43'h800, carry: '0};
+
+  function automatic accumulator_t accumulate(input accumulator_t acc, input logic [32:0] product, input logic add);
+    logic [42:0] term;
+    term = add ? 43'($signed(product)) : '0;
+    {accumulate.carry[0], accumulate.sum[10:0]} = 12'(acc.sum[10:0]) + 12'(term[10:0]);
+    {accumulate.carry[1], accumulate.sum[21:11]} = 12'(acc.sum[21:11]) + 12'(term[21:11]) + 12'(acc.carry[0]);
+    {accumulate.carry[2], accumulate.sum[32:22]} = 12'(acc.sum[32:22]) + 12'(term[32:22]) + 12'(acc.carry[1]);
+    accumulate.sum[42:33] = acc.sum[42:33] + term[42:33] + 10'(acc.carry[2]);
+  endfunction
+
+  accumulator_t acc_i;
+  accumulator_t acc_q;
+
+  always_ff @(posedge clk) begin
+    if (pass_started) begin
+      acc_i <= ACC_START;
+      acc_q <= ACC_START;
+    end else begin
+      acc_i <= accumulate(acc_i, product_i, filter_out[1]);
+      acc_q <= accumulate(acc_q, product_q, filter_out[0]);
     end
   end
 
-  // Accumulate the span power
+  // Accumulate the span power in two pieces, like the filter products
   function automatic logic signed [7:0] saturate_8(input logic signed [9:0] value);
     if (value > 10'sd127) begin
       return 8'sd127;
@@ -674,6 +714,7 @@ module eq_lane
   logic              power_square_valid;
   logic [15:0]       power_square;
   logic [24:0]       power_sum;
+  logic              power_carry;
   logic signed [15:0] wide_i;
   logic signed [15:0] wide_q;
   logic [15:0]       square_i;
@@ -684,38 +725,41 @@ module eq_lane
   assign square_i = wide_i * wide_i;
   assign square_q = wide_q * wide_q;
 
+  always_ff @(posedge clk) begin
+    power_sample_i <= saturate_8(ring_q[31:22]);
+    power_sample_q <= saturate_8(ring_q[15:6]);
+    power_square <= square_i + square_q;
+  end
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       power_sample_valid <= 1'b0;
-      power_sample_i <= '0;
-      power_sample_q <= '0;
       power_square_valid <= 1'b0;
-      power_square <= '0;
-      power_sum <= '0;
     end else begin
       power_sample_valid <= ring_pass_sample;
-      power_sample_i <= saturate_8(ring_q[31:22]);
-      power_sample_q <= saturate_8(ring_q[15:6]);
       power_square_valid <= power_sample_valid;
-      power_square <= square_i + square_q;
-      if (comb_valid) begin
-        power_sum <= '0;
-      end else if (power_square_valid) begin
-        power_sum <= power_sum + 25'(power_square);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_started) begin
+      power_sum <= '0;
+      power_carry <= 1'b0;
+    end else if (power_square_valid) begin
+      {power_carry, power_sum[12:0]} <= 14'(power_sum[12:0]) + 14'(power_square[12:0]);
+      power_sum[24:13] <= power_sum[24:13] + 12'(power_square[15:13]) + 12'(power_carry);
+    end else begin
+      power_carry <= 1'b0;
+      power_sum[24:13] <= power_sum[24:13] + 12'(power_carry);
     end
   end
 
   // Load the combiner register
-  function automatic logic [16:0] round_saturate_17(input logic signed [31:0] value);
-    logic signed [30:0] rounded;
-    rounded = value[31:1] + 31'(value[0]);
-    if (rounded > 31'sd65535) begin
-      return 17'h0ffff;
-    end else if (rounded < -31'sd65536) begin
-      return 17'h10000;
+  function automatic logic [16:0] saturate_17(input logic [42:0] sum);
+    if ((sum[42:28] == '0) || (sum[42:28] == '1)) begin
+      return sum[28:12];
     end else begin
-      return rounded[16:0];
+      return {sum[42], {16{!sum[42]}}};
     end
   endfunction
 
@@ -728,8 +772,8 @@ module eq_lane
     end else begin
       comb_valid <= pass_done;
       if (pass_done) begin
-        y_ff_i <= round_saturate_17(acc_i[42:11]);
-        y_ff_q <= round_saturate_17(acc_q[42:11]);
+        y_ff_i <= saturate_17(acc_i.sum);
+        y_ff_q <= saturate_17(acc_q.sum);
         span_power <= power_sum;
       end
     end
@@ -747,7 +791,7 @@ module eq_lane
       if (start_now) begin
         cursor_sample <= (cursor > 5'd29) ? 5'd31 : cursor + 5'd2;
       end
-      curs_valid <= ring_tag_1.valid && ring_tag_1.pass && (ring_tag_1.sample == cursor_sample);
+      curs_valid <= ring_valid[1] && ring_tag_1.pass && (ring_tag_1.sample == cursor_sample);
       curs_elem <= ring_tag_1.elem;
     end
   end
@@ -775,20 +819,40 @@ module eq_lane
     end
   end
 
-  // Burst detector on element 0
+  // Burst detector on element 0, fed from registers beside it, since the dump bus comes from
+  // the far side of the die and the sample's parity selects the detector's previous sample
+  logic       detect_sample;
+  logic [9:0] detect_i;
+  logic [9:0] detect_q;
+  logic       detect_parity;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      detect_sample <= 1'b0;
+    end else begin
+      detect_sample <= dump_hit && (dump_elem == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    detect_i <= dump_data[31:22];
+    detect_q <= dump_data[15:6];
+    detect_parity <= dump_parity;
+  end
+
   burst_detect #(
     .CARRIER (LANE)
   ) u_detect (
-    .clk               (clk),
-    .rst_n             (dp_rst_n),
-    .detect_level      (detect_level),
-    .sample_valid      (dump_hit && (dump_elem == 4'd0)),
-    .sample_i          (dump_data[31:22]),
-    .sample_q          (dump_data[15:6]),
-    .sample_parity     (dump_parity),
-    .det_valid         (det_valid),
-    .det_count         (det_count),
-    .det_parity        (det_parity)
+    .clk           (clk),
+    .rst_n         (dp_rst_n),
+    .detect_level  (detect_level),
+    .sample_valid  (detect_sample),
+    .sample_i      (detect_i),
+    .sample_q      (detect_q),
+    .sample_parity (detect_parity),
+    .det_valid     (det_valid),
+    .det_count     (det_count),
+    .det_parity    (det_parity)
   );
 
 endmodule
