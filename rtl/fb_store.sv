@@ -212,10 +212,16 @@ module fb_store
 
   assign history_word = 2'(count - 7'd2);
 
+  // Insert by mask and shift: a variable part-select written here reads back from synthesis's
+  // view as a select at a negative offset, which the simulator of the mutant runs mishandles.
+  logic [4:0] insert_bit;
+
+  assign insert_bit = {insert_slot[3:0], 1'b0};
+
   always_comb begin
     history_in = read_data;
     if (insert_slot[5:4] == history_word) begin
-      history_in[2*insert_slot[3:0] +: 2] = insert_bits;
+      history_in = (read_data & ~(32'h3 << insert_bit)) | (32'(insert_bits) << insert_bit);
     end
   end
 
@@ -223,7 +229,11 @@ module fb_store
     if (!dp_rst_n) begin
       history <= '0;
     end else if (busy && count >= 7'd2 && count <= 7'd4) begin
-      history[32*history_word +: 32] <= history_in;
+      case (history_word)
+        2'd0: history[31:0] <= history_in;
+        2'd1: history[63:32] <= history_in;
+        default: history[95:64] <= history_in;
+      endcase
     end
   end
 
