@@ -34,15 +34,30 @@ module conversano_core #(
   localparam int GROUP_DP = 3;
   localparam logic [3:0] SCK_GROUPS = 4'(1 << GROUP_SPI);
 
+  // Each unit takes its own copy of the chip and datapath resets, which drives its own tree
+  localparam int SYS_ADC = 0;
+  localparam int SYS_DP = 1;
+  localparam int SYS_FIFO = 2;
+  localparam int SYS_REGS = 3;
+  localparam int SYS_MBIST = 4;
+  localparam int SYS_COPIES = 5;
+  localparam int DP_CTRL = 0;
+  localparam int DP_DDC = 1;
+  localparam int DP_DECISION = 2;
+  localparam int DP_FB = 3;
+  localparam int DP_BEARING = 4;
+  localparam int DP_LANE = 5;
+  localparam int DP_COPIES = DP_LANE + NUM_LANES;
+
   // Clocks and resets
-  logic [3:0] group_clk;
-  logic [3:0] group_sck;
-  logic       scan_shift;
-  logic       sys_rst_n;
-  logic       dp_rst_n;
-  logic       dp_rst_func_n;
-  logic       spi_rst_n;
-  logic       spi_rst_func_n;
+  logic [3:0]            group_clk;
+  logic [3:0]            group_sck;
+  logic                  scan_shift;
+  logic [SYS_COPIES-1:0] sys_rst_n;
+  logic [DP_COPIES-1:0]  dp_rst_n;
+  logic [DP_COPIES-1:0]  dp_rst_func_n;
+  logic                  spi_rst_n;
+  logic                  spi_rst_func_n;
 
   // Timing and start
   logic [12:0]            cycle;
@@ -156,7 +171,9 @@ module conversano_core #(
   logic [31:0]             fb_dout;
 
   test_ctrl #(
-    .SCK_GROUPS (SCK_GROUPS)
+    .SCK_GROUPS (SCK_GROUPS),
+    .SYS_COPIES (SYS_COPIES),
+    .DP_COPIES  (DP_COPIES)
   ) u_test_ctrl (
     .clk            (clk),
     .spi_sck        (spi_sck),
@@ -179,7 +196,7 @@ module conversano_core #(
 
   adc_if u_adc (
     .clk        (group_clk[GROUP_ADC]),
-    .rst_n      (sys_rst_n),
+    .rst_n      (sys_rst_n[SYS_ADC]),
     .adc_data   (adc_data),
     .adc_bclk   (adc_bclk),
     .adc_frame  (adc_frame),
@@ -189,11 +206,12 @@ module conversano_core #(
   );
 
   dp_ctrl #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES    (NUM_LANES),
+    .RESET_COPIES (DP_COPIES)
   ) u_dp_ctrl (
     .clk             (group_clk[GROUP_DP]),
-    .rst_n           (sys_rst_n),
-    .dp_rst_n        (dp_rst_n),
+    .rst_n           (sys_rst_n[SYS_DP]),
+    .dp_rst_n        (dp_rst_n[DP_CTRL]),
     .dp_reset        (dp_reset),
     .bist_busy       (bist_busy),
     .cycle           (cycle),
@@ -213,7 +231,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_ddc (
     .clk          (group_clk[GROUP_DDC]),
-    .dp_rst_n     (dp_rst_n),
+    .dp_rst_n     (dp_rst_n[DP_DDC]),
     .running      (running),
     .cycle        (cycle),
     .sample_set   (sample_set),
@@ -234,7 +252,7 @@ module conversano_core #(
       .LANE      (lane)
     ) u_eq (
       .clk            (lane_clk[lane]),
-      .dp_rst_n       (dp_rst_n),
+      .dp_rst_n       (dp_rst_n[DP_LANE + lane]),
       .running        (running),
       .lane_active    (lane_active[lane]),
       .cycle          (cycle),
@@ -280,7 +298,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_decision (
     .clk           (group_clk[GROUP_DECISION]),
-    .dp_rst_n      (dp_rst_n),
+    .dp_rst_n      (dp_rst_n[DP_DECISION]),
     .running       (running),
     .symbol_number (symbol_number),
     .comb_valid    (comb_valid),
@@ -319,7 +337,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_fb (
     .clk           (group_clk[GROUP_FB]),
-    .dp_rst_n      (dp_rst_n),
+    .dp_rst_n      (dp_rst_n[DP_FB]),
     .running       (running),
     .cycle         (cycle),
     .symbol_number (symbol_number),
@@ -346,7 +364,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_bearing (
     .clk           (group_clk[GROUP_BEARING]),
-    .dp_rst_n      (dp_rst_n),
+    .dp_rst_n      (dp_rst_n[DP_BEARING]),
     .running       (running),
     .curs_valid    (curs_valid),
     .curs_elem     (curs_elem),
@@ -371,7 +389,7 @@ module conversano_core #(
 
   result_fifo u_fifo (
     .clk      (group_clk[GROUP_FIFO]),
-    .rst_n    (sys_rst_n),
+    .rst_n    (sys_rst_n[SYS_FIFO]),
     .push     (fifo_push),
     .wdata    (fifo_wdata),
     .full     (fifo_full),
@@ -410,7 +428,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_regs (
     .clk           (group_clk[GROUP_REGS]),
-    .rst_n         (sys_rst_n),
+    .rst_n         (sys_rst_n[SYS_REGS]),
     .cs_n          (spi_cs_n),
     .spi_armed     (spi_armed),
     .hold_addr     (hold_addr),
@@ -450,7 +468,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_mbist (
     .clk            (group_clk[GROUP_MBIST]),
-    .rst_n          (sys_rst_n),
+    .rst_n          (sys_rst_n[SYS_MBIST]),
     .lane_clk       (lane_clk),
     .fb_clk         (group_clk[GROUP_FB]),
     .start          (bist_start),

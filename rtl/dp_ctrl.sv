@@ -1,24 +1,25 @@
 // Datapath reset, memory clear and start
 
 module dp_ctrl #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 4,
+  parameter int RESET_COPIES = 1
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   dp_rst_n,
-  input  logic                   dp_reset,
-  input  logic                   bist_busy,
-  input  logic [12:0]            cycle,
-  input  logic [NUM_LANES-1:0]   lane_en,
-  output logic                   dp_rst_func_n,
-  output logic                   clear_busy,
-  output logic [8:0]             clear_addr,
-  output logic [NUM_LANES-1:0]   lane_clear_busy,
-  output logic [9*NUM_LANES-1:0] lane_clear_addr,
-  output logic                   clearing,
-  output logic                   running,
-  output logic [19:0]            symbol_number,
-  output logic [NUM_LANES-1:0]   lane_active
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    dp_rst_n,
+  input  logic                    dp_reset,
+  input  logic                    bist_busy,
+  input  logic [12:0]             cycle,
+  input  logic [NUM_LANES-1:0]    lane_en,
+  output logic [RESET_COPIES-1:0] dp_rst_func_n,
+  output logic                    clear_busy,
+  output logic [8:0]              clear_addr,
+  output logic [NUM_LANES-1:0]    lane_clear_busy,
+  output logic [9*NUM_LANES-1:0]  lane_clear_addr,
+  output logic                    clearing,
+  output logic                    running,
+  output logic [19:0]             symbol_number,
+  output logic [NUM_LANES-1:0]    lane_active
 );
 
   localparam logic [12:0] BEFORE_LAST_CYCLE = 13'd4606;
@@ -30,12 +31,13 @@ module dp_ctrl #(
   logic       boundary_next;
   logic       running_next;
 
-  // Hold the datapath while dp_reset is set or the BIST runs
+  // Hold the datapath while dp_reset is set or the BIST runs, with one copy of the reset for
+  // each unit's tree
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dp_rst_func_n <= 1'b0;
+      dp_rst_func_n <= '0;
     end else begin
-      dp_rst_func_n <= ~(dp_reset | bist_busy);
+      dp_rst_func_n <= {RESET_COPIES{~(dp_reset | bist_busy)}};
     end
   end
 

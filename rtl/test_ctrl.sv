@@ -1,28 +1,30 @@
 // Test clocks, scan enable and reset bypass
 
 module test_ctrl #(
-  parameter logic [3:0] SCK_GROUPS = 4'b1111
+  parameter logic [3:0] SCK_GROUPS = 4'b1111,
+  parameter int         SYS_COPIES = 1,
+  parameter int         DP_COPIES = 1
 ) (
-  input  logic       clk,
-  input  logic       spi_sck,
-  input  logic       tclk,
-  input  logic       test_mode,
-  input  logic       scan_en,
-  input  logic       rst_n,
-  input  logic       dp_rst_func_n,
-  input  logic       spi_rst_func_n,
-  output logic [3:0] group_clk,
-  output logic [3:0] group_sck,
-  output logic       scan_shift,
-  output logic       sys_rst_n,
-  output logic       dp_rst_n,
-  output logic       spi_rst_n
+  input  logic                  clk,
+  input  logic                  spi_sck,
+  input  logic                  tclk,
+  input  logic                  test_mode,
+  input  logic                  scan_en,
+  input  logic                  rst_n,
+  input  logic [DP_COPIES-1:0]  dp_rst_func_n,
+  input  logic                  spi_rst_func_n,
+  output logic [3:0]            group_clk,
+  output logic [3:0]            group_sck,
+  output logic                  scan_shift,
+  output logic [SYS_COPIES-1:0] sys_rst_n,
+  output logic [DP_COPIES-1:0]  dp_rst_n,
+  output logic                  spi_rst_n
 );
 
-  logic [1:0] stagger;
-  logic [3:0] shift_clk;
-  logic       scan_en_retimed;
-  logic       chip_rst_sync_n;
+  logic [1:0]            stagger;
+  logic [3:0]            shift_clk;
+  logic                  scan_en_retimed;
+  logic [SYS_COPIES-1:0] chip_rst_sync_n;
 
   // Count test clock cycles; held at zero in the field
   always_ff @(posedge tclk or negedge test_mode) begin
@@ -75,15 +77,24 @@ module test_ctrl #(
     end
   end
 
-  // Synchronize the chip reset, and take every reset straight from rst_n in test mode
-  reset_sync u_reset_sync (
+  // Synchronize the chip reset, and take every reset straight from rst_n in test mode. Each
+  // copy of a reset feeds the tree of one unit.
+  reset_sync #(
+    .COPIES (SYS_COPIES)
+  ) u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .rst_n_sync (chip_rst_sync_n)
   );
 
-  assign sys_rst_n = test_mode ? rst_n : chip_rst_sync_n;
-  assign dp_rst_n = test_mode ? rst_n : dp_rst_func_n;
+  for (genvar copy = 0; copy < SYS_COPIES; copy++) begin : g_sys_reset
+    assign sys_rst_n[copy] = test_mode ? rst_n : chip_rst_sync_n[copy];
+  end
+
+  for (genvar copy = 0; copy < DP_COPIES; copy++) begin : g_dp_reset
+    assign dp_rst_n[copy] = test_mode ? rst_n : dp_rst_func_n[copy];
+  end
+
   assign spi_rst_n = test_mode ? rst_n : spi_rst_func_n;
 
 endmodule
