@@ -159,7 +159,6 @@ module conversano_core #(
   logic [NUM_LANES-1:0]    lane_bist_ren;
   logic [9*NUM_LANES-1:0]  lane_bist_addr;
   logic [32*NUM_LANES-1:0] lane_bist_din;
-  logic [NUM_LANES-1:0]    lane_bist_sel;
   logic [32*NUM_LANES-1:0] taps_dout;
   logic [32*NUM_LANES-1:0] ring_dout;
   logic                    fb_bist_en;
@@ -286,7 +285,6 @@ module conversano_core #(
       .bist_ren       (lane_bist_ren[lane]),
       .bist_addr      (lane_bist_addr[9*lane +: 9]),
       .bist_din       (lane_bist_din[32*lane +: 32]),
-      .bist_sel       (lane_bist_sel[lane]),
       .bist_dout_taps (taps_dout[32*lane +: 32]),
       .bist_dout_ring (ring_dout[32*lane +: 32]),
       .test_mode      (test_mode),
@@ -481,7 +479,6 @@ module conversano_core #(
     .lane_bist_ren  (lane_bist_ren),
     .lane_bist_addr (lane_bist_addr),
     .lane_bist_din  (lane_bist_din),
-    .lane_bist_sel  (lane_bist_sel),
     .taps_dout      (taps_dout),
     .ring_dout      (ring_dout),
     .fb_bist_en     (fb_bist_en),

@@ -17,7 +17,6 @@ module mbist #(
   output logic [NUM_LANES-1:0]    lane_bist_ren,
   output logic [9*NUM_LANES-1:0]  lane_bist_addr,
   output logic [32*NUM_LANES-1:0] lane_bist_din,
-  output logic [NUM_LANES-1:0]    lane_bist_sel,
   input  logic [32*NUM_LANES-1:0] taps_dout,
   input  logic [32*NUM_LANES-1:0] ring_dout,
   output logic                    fb_bist_en,
@@ -36,7 +35,6 @@ module mbist #(
   logic [2:0] element;
   logic [8:0] address;
   logic       second;
-  logic       sel;
   logic [2:0] drain;
   logic       two_ops;
   logic       descending;
@@ -58,14 +56,13 @@ module mbist #(
   assign address_last = descending ? (address == 9'd0) : (address == 9'd511);
   assign element_last = element == LAST_ELEMENT;
 
-  // Step through the elements; each operation goes to the tap stores, then to the rings
+  // Step through the elements, one operation a cycle on all memories at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stepping <= 1'b0;
       element <= '0;
       address <= '0;
       second <= 1'b0;
-      sel <= 1'b0;
       drain <= '0;
       busy <= 1'b0;
       done <= 1'b0;
@@ -76,21 +73,17 @@ module mbist #(
         element <= '0;
         address <= '0;
         second <= 1'b0;
-        sel <= 1'b0;
         busy <= 1'b1;
       end else if (stepping) begin
-        sel <= ~sel;
-        if (sel) begin
-          second <= ~op_last;
-          if (op_last) begin
-            address <= descending ? address - 9'd1 : address + 9'd1;
-            if (address_last) begin
-              element <= element + 3'd1;
-              address <= next_descending ? 9'd511 : 9'd0;
-              if (element_last) begin
-                stepping <= 1'b0;
-                drain <= DRAIN_CYCLES;
-              end
+        second <= ~op_last;
+        if (op_last) begin
+          address <= descending ? address - 9'd1 : address + 9'd1;
+          if (address_last) begin
+            element <= element + 3'd1;
+            address <= next_descending ? 9'd511 : 9'd0;
+            if (element_last) begin
+              stepping <= 1'b0;
+              drain <= DRAIN_CYCLES;
             end
           end
         end
@@ -114,13 +107,10 @@ module mbist #(
     logic        ren_stage;
     logic [8:0]  addr_stage;
     logic        value_stage;
-    logic        sel_stage;
     logic        clear_stage;
-    logic        check_taps_read;
-    logic        check_ring_read;
+    logic        check_read;
     logic        expect_read;
-    logic        check_taps;
-    logic        check_ring;
+    logic        check;
     logic        expect_value;
     logic [31:0] taps_word;
     logic [31:0] ring_word;
@@ -133,20 +123,19 @@ module mbist #(
         men_stage <= 1'b0;
         wen_stage <= 1'b0;
         ren_stage <= 1'b0;
-        addr_stage <= '0;
-        value_stage <= 1'b0;
-        sel_stage <= 1'b0;
         clear_stage <= 1'b0;
       end else begin
         en_stage <= busy;
         men_stage <= stepping;
         wen_stage <= write_op;
         ren_stage <= ~write_op;
-        addr_stage <= address;
-        value_stage <= value;
-        sel_stage <= sel;
         clear_stage <= clear_fail;
       end
+    end
+
+    always_ff @(posedge lane_clk[lane]) begin
+      addr_stage <= address;
+      value_stage <= value;
     end
 
     assign lane_bist_en[lane] = en_stage;
@@ -155,29 +144,22 @@ module mbist #(
     assign lane_bist_ren[lane] = ren_stage;
     assign lane_bist_addr[9*lane +: 9] = addr_stage;
     assign lane_bist_din[32*lane +: 32] = {32{value_stage}};
-    assign lane_bist_sel[lane] = sel_stage;
 
     // Follow each read through the macro's output register
     always_ff @(posedge lane_clk[lane] or negedge rst_n) begin
       if (!rst_n) begin
-        check_taps_read <= 1'b0;
-        check_ring_read <= 1'b0;
-        expect_read <= 1'b0;
-        check_taps <= 1'b0;
-        check_ring <= 1'b0;
-        expect_value <= 1'b0;
+        check_read <= 1'b0;
+        check <= 1'b0;
       end else begin
-        check_taps_read <= men_stage & ren_stage & ~sel_stage;
-        check_ring_read <= men_stage & ren_stage & sel_stage;
-        expect_read <= value_stage;
-        check_taps <= check_taps_read;
-        check_ring <= check_ring_read;
-        expect_value <= expect_read;
+        check_read <= men_stage & ren_stage;
+        check <= check_read;
       end
     end
 
-    // Capture the read data at the macro pins
+    // Carry the expected value along, and capture the read data at the macro pins
     always_ff @(posedge lane_clk[lane]) begin
+      expect_read <= value_stage;
+      expect_value <= expect_read;
       taps_word <= taps_dout[32*lane +: 32];
       ring_word <= ring_dout[32*lane +: 32];
     end
@@ -190,8 +172,8 @@ module mbist #(
         fail_taps <= 1'b0;
         fail_ring <= 1'b0;
       end else begin
-        fail_taps <= fail_taps | (check_taps & (taps_word != {32{expect_value}}));
-        fail_ring <= fail_ring | (check_ring & (ring_word != {32{expect_value}}));
+        fail_taps <= fail_taps | (check & (taps_word != {32{expect_value}}));
+        fail_ring <= fail_ring | (check & (ring_word != {32{expect_value}}));
       end
     end
 
@@ -199,7 +181,7 @@ module mbist #(
     assign fail_map[2*lane+1] = fail_ring;
   end
 
-  // The feedback store takes the tap store's operations on its 256 words
+  // The feedback store takes the same operations on its 256 words
   logic        fb_en_stage;
   logic        fb_men_stage;
   logic        fb_wen_stage;
@@ -220,18 +202,19 @@ module mbist #(
       fb_men_stage <= 1'b0;
       fb_wen_stage <= 1'b0;
       fb_ren_stage <= 1'b0;
-      fb_addr_stage <= '0;
-      fb_value_stage <= 1'b0;
       fb_clear_stage <= 1'b0;
     end else begin
       fb_en_stage <= busy;
-      fb_men_stage <= stepping & ~sel & ~address[8];
+      fb_men_stage <= stepping & ~address[8];
       fb_wen_stage <= write_op;
       fb_ren_stage <= ~write_op;
-      fb_addr_stage <= address[7:0];
-      fb_value_stage <= value;
       fb_clear_stage <= clear_fail;
     end
+  end
+
+  always_ff @(posedge fb_clk) begin
+    fb_addr_stage <= address[7:0];
+    fb_value_stage <= value;
   end
 
   assign fb_bist_en = fb_en_stage;
@@ -244,18 +227,16 @@ module mbist #(
   always_ff @(posedge fb_clk or negedge rst_n) begin
     if (!rst_n) begin
       fb_check_read <= 1'b0;
-      fb_expect_read <= 1'b0;
       fb_check <= 1'b0;
-      fb_expect <= 1'b0;
     end else begin
       fb_check_read <= fb_men_stage & fb_ren_stage;
-      fb_expect_read <= fb_value_stage;
       fb_check <= fb_check_read;
-      fb_expect <= fb_expect_read;
     end
   end
 
   always_ff @(posedge fb_clk) begin
+    fb_expect_read <= fb_value_stage;
+    fb_expect <= fb_expect_read;
     fb_word <= fb_dout;
   end
 
