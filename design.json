@@ -41,7 +41,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 12.5,
       "target_ns": 12.5
     }
   ],
@@ -73,7 +73,8 @@
       "+test=echo_far",
       "+test=doppler",
       "+test=weak",
-      "+test=repeated"
+      "+test=repeated",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

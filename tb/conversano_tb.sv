@@ -45,6 +45,8 @@ module conversano_tb;
 
   // Pins
   logic clk;
+  logic clk_stopped = 1'b0;
+  logic tclk_running = 1'b0;
   logic rst_n;
   logic tclk;
   logic test_mode;
@@ -70,7 +72,7 @@ module conversano_tb;
     .spi_miso  (spi_miso),
     .irq       (irq),
     .rst_n     (rst_n),
-    .clk       (clk),
+    .clk       (clk & ~clk_stopped),
     .tclk      (tclk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -164,6 +166,14 @@ module conversano_tb;
       period_ns = 1000.0 / 115.2;
     clk_period = period_ns;
     forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Test clock, 80 MHz, only while a test-mode run asks for it
+  always begin
+    wait (tclk_running);
+    #6.25 tclk = ~tclk;
+    if (!tclk_running)
+      tclk = 1'b0;
   end
 
   // Measure the period that the simulator applies
@@ -275,6 +285,7 @@ module conversano_tb;
       "resets": return "workload";
       "spi": return "workload";
       "bist": return "dp_restart";
+      "test_mode": return "workload";
       default: return name;
     endcase
   endfunction
@@ -326,6 +337,7 @@ module conversano_tb;
       "dp_restart": test_case(0);
       "spi": test_spi();
       "bist": test_bist();
+      "test_mode": test_test_mode();
       default: test_case(0);
     endcase
     finished = 1;
@@ -1211,6 +1223,57 @@ module conversano_tb;
 
   // ---------------------------------------------------------------------------
   // Memory BIST
+
+  // Count rising edges of adc_bclk over a time
+  task automatic count_bclk(input real ns, output int edges);
+    realtime stop;
+    edges = 0;
+    stop = $realtime + ns;
+    while ($realtime < stop) begin
+      @(posedge adc_bclk or posedge clk or posedge tclk);
+      if (adc_bclk === 1'b1 && $realtime < stop) begin
+        edges++;
+        @(negedge adc_bclk);
+      end
+    end
+  endtask
+
+  // Test mode: with scan_en low every shift group runs from clk; while shifting, clk held low
+  // and tclk at 80 MHz, every group runs from its own 20 MHz shift clock, so the ADC port's
+  // counter advances once per 50 ns and adc_bclk has a period of 400 ns.
+  task automatic test_test_mode();
+    int edges;
+    power_on();
+    // The ADC model's clock checks hold for functional mode; they are armed again by the reset
+    adc.armed = 0;
+    test_mode = 1'b1;
+    #(10.0 * clk_period);
+    count_bclk(64.0 * clk_period, edges);
+    if (edges < 7 || edges > 9)
+      fail($sformatf("%0d adc_bclk edges in 64 clk cycles with test_mode high and scan_en low", edges));
+    note($sformatf("test mode, scan_en low: %0d adc_bclk edges in 64 clk cycles", edges));
+
+    @(negedge clk);
+    clk_stopped = 1'b1;
+    tclk_running = 1'b1;
+    scan_en = 1'b1;
+    #(1000.0);
+    count_bclk(3200.0, edges);
+    if (edges < 7 || edges > 9)
+      fail($sformatf("%0d adc_bclk edges in 3.2 us while shifting, 8 expected", edges));
+    note($sformatf("shift: %0d adc_bclk edges in 3.2 us", edges));
+
+    scan_en = 1'b0;
+    #(200.0);
+    tclk_running = 1'b0;
+    #(20.0);
+    clk_stopped = 1'b0;
+    test_mode = 1'b0;
+    chip_reset(100.0, 1);
+    after_release();
+    check_id();
+    note("functional mode again after a chip reset");
+  endtask
 
   task automatic test_bist();
     bit [31:0] status;
