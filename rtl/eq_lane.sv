@@ -319,7 +319,6 @@ module eq_lane
 
   typedef struct packed {
     logic       update;
-    logic       hold;
     logic       filter;
     logic [8:0] addr;
   } tap_tag_t;
@@ -328,6 +327,8 @@ module eq_lane
   tap_tag_t   tap_tag_0;
   tap_tag_t   tap_tag_1;
   tap_tag_t   tap_tag_2;
+  logic       tap_hold_0;
+  logic       tap_hold_1;
   logic       tap_write;
 
   assign tap_write = tap_valid[2] && tap_tag_2.update;
@@ -360,11 +361,13 @@ module eq_lane
   always_ff @(posedge clk) begin
     tap_tag_1 <= tap_tag_0;
     tap_tag_2 <= tap_tag_1;
+    tap_hold_1 <= tap_hold_0;
     if (clear_busy) begin
       tap_addr <= clear_addr;
     end else if (tap_read) begin
       tap_addr <= tap_read_addr;
-      tap_tag_0 <= '{update: tap_update, hold: tap_hold, filter: tap_filter, addr: tap_read_addr};
+      tap_tag_0 <= '{update: tap_update, filter: tap_filter, addr: tap_read_addr};
+      tap_hold_0 <= tap_hold;
     end else begin
       tap_addr <= tap_tag_2.addr;
     end
@@ -613,8 +616,8 @@ module eq_lane
 
   // Decode the update of the tap in tap_q a cycle ahead, with a copy for each part
   always_ff @(posedge clk) begin
-    use_hold <= {2{tap_tag_1.update && tap_tag_1.hold}};
-    use_now <= {2{tap_tag_1.update && !tap_tag_1.hold}};
+    use_hold <= {2{tap_tag_1.update && tap_hold_1}};
+    use_now <= {2{tap_tag_1.update && !tap_hold_1}};
   end
 
   always_comb begin
@@ -754,11 +757,11 @@ module eq_lane
   end
 
   // Load the combiner register
-  function automatic logic [16:0] saturate_17(input logic [42:0] sum);
-    if ((sum[42:28] == '0) || (sum[42:28] == '1)) begin
-      return sum[28:12];
+  function automatic logic [16:0] saturate_17(input logic [30:0] value);
+    if ((value[30:16] == '0) || (value[30:16] == '1)) begin
+      return value[16:0];
     end else begin
-      return {sum[42], {16{!sum[42]}}};
+      return {value[30], {16{!value[30]}}};
     end
   endfunction
 
@@ -771,8 +774,8 @@ module eq_lane
     end else begin
       comb_valid <= pass_done;
       if (pass_done) begin
-        y_ff_i <= saturate_17(acc_i.sum);
-        y_ff_q <= saturate_17(acc_q.sum);
+        y_ff_i <= saturate_17(acc_i.sum[42:12]);
+        y_ff_q <= saturate_17(acc_q.sum[42:12]);
         span_power <= power_sum;
       end
     end
