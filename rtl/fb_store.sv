@@ -45,43 +45,61 @@ module fb_store
   localparam logic [6:0] SLOT_FIRST_WRITE   = 7'd8;
   localparam logic [6:0] SLOT_LAST          = 7'd70;
 
-  // Find the carrier whose section starts in the next cycle
+  // Find the carrier whose section starts two cycles ahead, so that the section's registers
+  // and the first store address are loaded before it starts
   logic [NUM_LANES-1:0] section_cycle;
   logic [NUM_LANES-1:0] served;
+  logic [NUM_LANES-1:0] start_hot;
+  logic                 starting;
   logic                 trigger;
-  logic [NUM_LANES-1:0] trigger_hot;
-  logic [7:0]           trigger_base;
-  logic                 trigger_served;
-  logic [1:0]           trigger_decision;
+  logic [7:0]           start_base;
+  logic                 start_served;
+  logic [1:0]           start_decision;
+  logic [15:0]          start_step_i;
+  logic [15:0]          start_step_q;
 
-  // Decode the section one cycle early; lane_active and running change only at the boundary.
+  // Decode the section early; lane_active and running change only at the boundary.
+  function automatic logic section_start(input logic [12:0] now, input int carrier);
+    return now == 13'((carrier * LANE_SPACING + SECTION_DELAY - 2) % SYMBOL_CYCLES);
+  endfunction
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       section_cycle <= '0;
-      trigger_hot   <= '0;
+      start_hot     <= '0;
+      starting      <= 1'b0;
+      trigger       <= 1'b0;
     end else begin
+      starting <= 1'b0;
       for (int c = 0; c < NUM_LANES; c++) begin
-        section_cycle[c] <= (cycle == 13'((c * LANE_SPACING + SECTION_DELAY - 1) % SYMBOL_CYCLES));
-        trigger_hot[c]   <= (cycle == 13'((c * LANE_SPACING + SECTION_DELAY - 1) % SYMBOL_CYCLES)) &&
-                            lane_active[c] && running;
+        section_cycle[c] <= section_start(cycle, c);
+        start_hot[c]     <= section_start(cycle, c) && lane_active[c] && running;
+        if (section_start(cycle, c) && lane_active[c] && running) begin
+          starting <= 1'b1;
+        end
       end
+      trigger <= starting;
     end
   end
 
   always_comb begin
-    trigger_base     = '0;
-    trigger_served   = 1'b0;
-    trigger_decision = '0;
+    start_base     = '0;
+    start_served   = 1'b0;
+    start_decision = '0;
+    start_step_i   = '0;
+    start_step_q   = '0;
     for (int c = 0; c < NUM_LANES; c++) begin
-      if (trigger_hot[c]) begin
-        trigger_base     = trigger_base | 8'(CARRIER_WORDS * c);
-        trigger_served   = trigger_served | served[c];
-        trigger_decision = trigger_decision | last_dec[2*c +: 2];
+      if (start_hot[c]) begin
+        start_base     = start_base | 8'(CARRIER_WORDS * c);
+        start_served   = start_served | served[c];
+        start_decision = start_decision | last_dec[2*c +: 2];
+      end
+      if (start_hot[c] && served[c]) begin
+        start_step_i = start_step_i | fb_step_i[16*c +: 16];
+        start_step_q = start_step_q | fb_step_q[16*c +: 16];
       end
     end
   end
-
-  assign trigger = (trigger_hot != '0);
 
   // Reduce n modulo 48 through base-4 digit sums
   function automatic logic [5:0] history_slot(input logic [19:0] number);
@@ -119,7 +137,7 @@ module fb_store
     end else begin
       for (int c = 0; c < NUM_LANES; c++) begin
         if (section_cycle[c]) begin
-          served[c] <= trigger_hot[c];
+          served[c] <= start_hot[c];
         end
       end
     end
@@ -128,37 +146,61 @@ module fb_store
   // Section sequencer
   logic                 busy;
   logic [6:0]           count;
-  logic [6:0]           next_slot;
+  logic [6:0]           slot;
+  logic                 port_on;
   logic [NUM_LANES-1:0] lane_hot;
   logic [7:0]           base;
-  logic                 use_step;
+  logic signed [15:0]   step_i;
+  logic signed [15:0]   step_q;
   logic [5:0]           insert_slot;
   logic [1:0]           insert_bits;
   logic [5:0]           pointer;
 
-  assign next_slot = trigger ? 7'd0 : count + 7'd1;
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lane_hot    <= '0;
+      base        <= '0;
+      step_i      <= '0;
+      step_q      <= '0;
+      insert_slot <= '0;
+      insert_bits <= '0;
+    end else if (starting) begin
+      lane_hot    <= start_hot;
+      base        <= start_base;
+      step_i      <= start_step_i;
+      step_q      <= start_step_q;
+      insert_slot <= slot_previous;
+      insert_bits <= start_served ? start_decision : 2'b00;
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      busy        <= 1'b0;
-      count       <= '0;
-      lane_hot    <= '0;
-      base        <= '0;
-      use_step    <= 1'b0;
-      insert_slot <= '0;
-      insert_bits <= '0;
+      busy  <= 1'b0;
+      count <= '0;
     end else if (trigger) begin
-      busy        <= 1'b1;
-      count       <= '0;
-      lane_hot    <= trigger_hot;
-      base        <= trigger_base;
-      use_step    <= trigger_served;
-      insert_slot <= slot_previous;
-      insert_bits <= trigger_served ? trigger_decision : 2'b00;
+      busy  <= 1'b1;
+      count <= '0;
     end else if (busy) begin
-      count <= next_slot;
+      count <= count + 7'd1;
       if (count == SLOT_LAST) begin
         busy <= 1'b0;
+      end
+    end
+  end
+
+  // Count the store slots a cycle ahead of the section count, as the port registers load
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      slot    <= '0;
+      port_on <= 1'b0;
+    end else if (starting) begin
+      slot    <= '0;
+      port_on <= 1'b1;
+    end else if (port_on) begin
+      slot <= slot + 7'd1;
+      if (slot == SLOT_LAST) begin
+        port_on <= 1'b0;
       end
     end
   end
@@ -185,20 +227,6 @@ module fb_store
   assign bist_dout = memory_out;
 
   // Round the step times the conjugate of a decision
-  logic signed [15:0] step_i;
-  logic signed [15:0] step_q;
-
-  always_comb begin
-    step_i = '0;
-    step_q = '0;
-    for (int c = 0; c < NUM_LANES; c++) begin
-      if (lane_hot[c] && use_step) begin
-        step_i = step_i | fb_step_i[16*c +: 16];
-        step_q = step_q | fb_step_q[16*c +: 16];
-      end
-    end
-  end
-
   function automatic logic signed [13:0] round4(input logic signed [17:0] value);
     logic signed [17:0] biased;
     biased = value + 18'sd8;
@@ -261,9 +289,9 @@ module fb_store
       update_i    <= '0;
       update_q    <= '0;
     end else begin
-      if (trigger) begin
+      if (starting) begin
         pointer     <= slot_before;
-        filter_bits <= trigger_served ? trigger_decision : 2'b00;
+        filter_bits <= start_served ? start_decision : 2'b00;
       end
       if (fetch) begin
         fetched <= pointer[5] ? history[64 + 2*pointer[3:0] +: 2] : history[2*pointer[4:0] +: 2];
@@ -303,8 +331,7 @@ module fb_store
   // Drive the store port
   logic [6:0] tap_index;
 
-  assign tap_index = next_slot[0] ? (next_slot - SLOT_FIRST_READ) >> 1
-                                  : (next_slot - SLOT_FIRST_WRITE) >> 1;
+  assign tap_index = slot[0] ? (slot - SLOT_FIRST_READ) >> 1 : (slot - SLOT_FIRST_WRITE) >> 1;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -322,21 +349,20 @@ module fb_store
         write_enable  <= 1'b1;
         address       <= clear_addr[7:0];
         write_data    <= '0;
-      end else if (trigger || (busy && count != SLOT_LAST)) begin
+      end else if (port_on) begin
         memory_enable <= 1'b1;
-        if (next_slot <= 7'd2) begin
+        if (slot <= 7'd2) begin
           read_enable <= 1'b1;
-          address     <= (trigger ? trigger_base : base) +
-                         8'(HISTORY_BASE) + 8'(next_slot);
-        end else if (next_slot == SLOT_HISTORY_WRITE) begin
+          address     <= base + 8'(HISTORY_BASE) + 8'(slot);
+        end else if (slot == SLOT_HISTORY_WRITE) begin
           write_enable <= 1'b1;
           address      <= base + 8'(HISTORY_BASE) + 8'(insert_slot[5:4]);
           write_data   <= insert_slot[5] ? history[95:64] :
                           insert_slot[4] ? history[63:32] : history[31:0];
-        end else if (next_slot[0] && next_slot >= SLOT_FIRST_READ && next_slot <= SLOT_LAST_READ) begin
+        end else if (slot[0] && slot >= SLOT_FIRST_READ && slot <= SLOT_LAST_READ) begin
           read_enable <= 1'b1;
           address     <= base + 8'(tap_index);
-        end else if (!next_slot[0] && next_slot >= SLOT_FIRST_WRITE) begin
+        end else if (!slot[0] && slot >= SLOT_FIRST_WRITE) begin
           write_enable <= 1'b1;
           address      <= base + 8'(tap_index);
           write_data   <= {new_tap_i, new_tap_q};
@@ -347,24 +373,43 @@ module fb_store
     end
   end
 
-  // Accumulate the feedback sum and hold it per carrier
-  logic signed [21:0] sum_i;
-  logic signed [21:0] sum_q;
+  // Form each tap's product with its decision, then accumulate it a cycle later
   logic signed [15:0] written_i;
   logic signed [15:0] written_q;
-  logic signed [21:0] term_i;
-  logic signed [21:0] term_q;
-  logic signed [21:0] total_i;
-  logic signed [21:0] total_q;
+  logic signed [17:0] term_i;
+  logic signed [17:0] term_q;
+  logic               term_valid;
+  logic               term_last;
 
   assign written_i = write_data[31:16];
   assign written_q = write_data[15:0];
-  assign term_i    = (filter_bits[1] ? -22'(written_i) : 22'(written_i)) -
-                     (filter_bits[0] ? -22'(written_q) : 22'(written_q));
-  assign term_q    = (filter_bits[0] ? -22'(written_i) : 22'(written_i)) +
-                     (filter_bits[1] ? -22'(written_q) : 22'(written_q));
-  assign total_i   = sum_i + term_i;
-  assign total_q   = sum_q + term_q;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      term_i     <= '0;
+      term_q     <= '0;
+      term_valid <= 1'b0;
+      term_last  <= 1'b0;
+    end else begin
+      term_valid <= accumulate;
+      term_last  <= accumulate && count == SLOT_LAST;
+      if (accumulate) begin
+        term_i <= (filter_bits[1] ? -18'(written_i) : 18'(written_i)) -
+                  (filter_bits[0] ? -18'(written_q) : 18'(written_q));
+        term_q <= (filter_bits[0] ? -18'(written_i) : 18'(written_i)) +
+                  (filter_bits[1] ? -18'(written_q) : 18'(written_q));
+      end
+    end
+  end
+
+  // Sum the feedback and hold it per carrier
+  logic signed [21:0] sum_i;
+  logic signed [21:0] sum_q;
+  logic signed [21:0] total_i;
+  logic signed [21:0] total_q;
+
+  assign total_i = sum_i + 22'(term_i);
+  assign total_q = sum_q + 22'(term_q);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -376,12 +421,12 @@ module fb_store
       if (trigger) begin
         sum_i <= '0;
         sum_q <= '0;
-      end else if (accumulate) begin
+      end else if (term_valid) begin
         sum_i <= total_i;
         sum_q <= total_q;
       end
       for (int c = 0; c < NUM_LANES; c++) begin
-        if (accumulate && count == SLOT_LAST && lane_hot[c]) begin
+        if (term_last && lane_hot[c]) begin
           y_fb_i[22*c +: 22] <= total_i;
           y_fb_q[22*c +: 22] <= total_q;
         end
