@@ -50,15 +50,19 @@ module decision
   localparam int SYNC_SYMBOLS = 32;
   localparam int WORD_DECISIONS = 14;
 
-  // Service stages, counted in cycles from comb_valid
-  localparam logic [4:0] STAGE_OPERANDS = 5'd1;
-  localparam logic [4:0] STAGE_SLICE    = 5'd4;
-  localparam logic [4:0] STAGE_INTEGRAL = 5'd5;
-  localparam logic [4:0] STAGE_PHASE    = 5'd6;
-  localparam logic [4:0] STAGE_FB_STEP  = 5'd8;
-  localparam logic [4:0] STAGE_GAIN     = 5'd20;
-  localparam logic [4:0] STAGE_BACK     = 5'd22;
-  localparam logic [4:0] STAGE_COMMIT   = 5'd24;
+  // Service stages, counted in cycles from comb_valid. The reciprocal is done 18 cycles after
+  // STAGE_POWER, and each pass through the multipliers takes three cycles.
+  localparam logic [5:0] STAGE_STATE    = 6'd1;
+  localparam logic [5:0] STAGE_ROTATE   = 6'd2;
+  localparam logic [5:0] STAGE_POWER    = 6'd3;
+  localparam logic [5:0] STAGE_SLICE    = 6'd6;
+  localparam logic [5:0] STAGE_INTEGRAL = 6'd7;
+  localparam logic [5:0] STAGE_PHASE    = 6'd8;
+  localparam logic [5:0] STAGE_FEEDBACK = 6'd11;
+  localparam logic [5:0] STAGE_GAIN     = 6'd23;
+  localparam logic [5:0] STAGE_STEP     = 6'd27;
+  localparam logic [5:0] STAGE_BACK     = 6'd28;
+  localparam logic [5:0] STAGE_COMMIT   = 6'd32;
 
   localparam logic [1:0] IDLE    = 2'd0;
   localparam logic [1:0] WAIT    = 2'd1;
@@ -101,57 +105,112 @@ module decision
   // Service sequencer
   logic                 service_start;
   logic                 active;
-  logic [4:0]           stage;
+  logic [5:0]           stage;
   logic [LANE_BITS-1:0] lane;
   logic [NUM_LANES-1:0] lane_hot;
 
   assign service_start = running && (comb_valid != '0);
 
-  // Service flags
-  logic burst_begin;
-  logic adapting;
-  logic training;
-  logic word_full;
-  logic burst_end;
+  // Take the detection of the lane that starts
+  logic                 start_pending;
+  logic [4:0]           start_count;
+  logic                 start_parity;
+  logic [LANE_BITS-1:0] start_lane;
 
-  // Select the serviced lane's state
-  logic [9:0]  select_phase;
+  always_comb begin
+    start_pending = 1'b0;
+    start_count   = '0;
+    start_parity  = 1'b0;
+    start_lane    = '0;
+    for (int c = 0; c < NUM_LANES; c++) begin
+      if (comb_valid[c]) begin
+        start_pending = start_pending | pending[c];
+        start_count   = start_count   | pending_count[c];
+        start_parity  = start_parity  | pending_parity[c];
+        start_lane    = start_lane    | LANE_BITS'(c);
+      end
+    end
+  end
+
+  // Count service stages
+  logic       detected;
+  logic [4:0] detect_count;
+  logic       detect_parity;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      active        <= 1'b0;
+      stage         <= '0;
+      lane          <= '0;
+      lane_hot      <= '0;
+      detected      <= 1'b0;
+      detect_count  <= '0;
+      detect_parity <= 1'b0;
+    end else if (service_start) begin
+      active        <= 1'b1;
+      stage         <= 6'd1;
+      lane          <= start_lane;
+      lane_hot      <= comb_valid;
+      detected      <= start_pending;
+      detect_count  <= start_count;
+      detect_parity <= start_parity;
+    end else if (active) begin
+      stage <= stage + 6'd1;
+      if (stage == STAGE_COMMIT) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // Latch detections; one in the cycle of a service counts for the next
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      for (int c = 0; c < NUM_LANES; c++) begin
+        pending[c]        <= 1'b0;
+        pending_count[c]  <= '0;
+        pending_parity[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < NUM_LANES; c++) begin
+        if (service_start && comb_valid[c]) begin
+          pending[c] <= det_valid[c];
+        end else if (det_valid[c] && !pending[c]) begin
+          pending[c] <= 1'b1;
+        end
+        if (det_valid[c] && (!pending[c] || (service_start && comb_valid[c]))) begin
+          pending_count[c]  <= det_count[5*c +: 5];
+          pending_parity[c] <= det_parity[c];
+        end
+      end
+    end
+  end
+
+  // Read the serviced lane's burst state
   logic [1:0]  select_state;
   logic [8:0]  select_index;
   logic [3:0]  select_fill;
   logic [9:0]  select_lfsr;
-  logic        select_pending;
-  logic [4:0]  select_count;
-  logic        select_parity;
-  logic        select_late;
-  logic [LANE_BITS-1:0] select_lane;
   logic [9:0]  select_seed;
+  logic        select_late;
+  logic [9:0]  select_phase;
 
   always_comb begin
-    select_phase   = '0;
-    select_state   = '0;
-    select_index   = '0;
-    select_fill    = '0;
-    select_lfsr    = '0;
-    select_pending = 1'b0;
-    select_count   = '0;
-    select_parity  = 1'b0;
-    select_late    = 1'b0;
-    select_lane    = '0;
-    select_seed    = '0;
+    select_state = '0;
+    select_index = '0;
+    select_fill  = '0;
+    select_lfsr  = '0;
+    select_seed  = '0;
+    select_late  = 1'b0;
+    select_phase = '0;
     for (int c = 0; c < NUM_LANES; c++) begin
-      if (comb_valid[c]) begin
-        select_phase   = select_phase   | theta[c][31:22];
-        select_state   = select_state   | burst_state[c];
-        select_index   = select_index   | burst_index[c];
-        select_fill    = select_fill    | word_fill[c];
-        select_lfsr    = select_lfsr    | lfsr[c];
-        select_pending = select_pending | pending[c];
-        select_count   = select_count   | pending_count[c];
-        select_parity  = select_parity  | pending_parity[c];
-        select_late    = select_late    | LATE_LANES[c];
-        select_lane    = select_lane    | LANE_BITS'(c);
-        select_seed    = select_seed    | TRAINING_SEED[c];
+      if (lane_hot[c]) begin
+        select_state = select_state | burst_state[c];
+        select_index = select_index | burst_index[c];
+        select_fill  = select_fill  | word_fill[c];
+        select_lfsr  = select_lfsr  | lfsr[c];
+        select_seed  = select_seed  | TRAINING_SEED[c];
+        select_late  = select_late  | LATE_LANES[c];
+        select_phase = select_phase | theta[c][31:22];
       end
     end
   end
@@ -174,7 +233,7 @@ module decision
   logic [19:0] pass_number;
 
   assign cursor_limited = (cursor > 5'd29) ? 5'd29 : cursor;
-  assign cursor_half    = (cursor_limited >> 1) + 5'(cursor_limited[0] & select_parity);
+  assign cursor_half    = (cursor_limited >> 1) + 5'(cursor_limited[0] & detect_parity);
 
   // Cap the training so that it never holds a carrier's sync pattern
   logic [8:0] train_clamped;
@@ -183,7 +242,7 @@ module decision
   assign train_end      = 9'(SYNC_SYMBOLS) + train_clamped;
 
   assign index_plus     = select_index + 9'd1;
-  assign begin_now      = (select_state == IDLE) && select_pending;
+  assign begin_now      = (select_state == IDLE) && detected;
   assign train_now      = (select_state == TRAIN) ||
                           ((select_state == WAIT) && (select_index >= 9'(SYNC_SYMBOLS)));
   assign payload_now    = (select_state == PAYLOAD);
@@ -225,72 +284,44 @@ module decision
     end
   end
 
-  // Count service stages
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      active   <= 1'b0;
-      stage    <= '0;
-      lane     <= '0;
-      lane_hot <= '0;
-    end else if (service_start) begin
-      active   <= 1'b1;
-      stage    <= 5'd1;
-      lane     <= select_lane;
-      lane_hot <= comb_valid;
-    end else if (active) begin
-      stage <= stage + 5'd1;
-      if (stage == STAGE_COMMIT) begin
-        active <= 1'b0;
-      end
-    end
-  end
-
-  // Update burst state and latch detections
+  // Update the burst state
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       for (int c = 0; c < NUM_LANES; c++) begin
-        burst_state[c]    <= IDLE;
-        burst_index[c]    <= '0;
-        word_fill[c]      <= '0;
-        lfsr[c]           <= '0;
-        pending[c]        <= 1'b0;
-        pending_count[c]  <= '0;
-        pending_parity[c] <= 1'b0;
+        burst_state[c] <= IDLE;
+        burst_index[c] <= '0;
+        word_fill[c]   <= '0;
+        lfsr[c]        <= '0;
       end
-    end else begin
+    end else if (active && stage == STAGE_STATE) begin
       for (int c = 0; c < NUM_LANES; c++) begin
-        if (service_start && comb_valid[c]) begin
+        if (lane_hot[c]) begin
           burst_state[c] <= next_state;
           burst_index[c] <= next_index;
           word_fill[c]   <= next_fill;
           lfsr[c]        <= next_lfsr;
-          pending[c]     <= det_valid[c];
-        end else if (det_valid[c] && !pending[c]) begin
-          pending[c] <= 1'b1;
-        end
-        if (det_valid[c] && (!pending[c] || (service_start && comb_valid[c]))) begin
-          pending_count[c]  <= det_count[5*c +: 5];
-          pending_parity[c] <= det_parity[c];
         end
       end
     end
   end
 
   // Capture the service flags
-  logic [9:0] phase_index;
+  logic       burst_begin;
+  logic       adapting;
+  logic       training;
+  logic       word_full;
+  logic       burst_end;
   logic [1:0] training_bits;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      phase_index   <= '0;
       burst_begin   <= 1'b0;
       adapting      <= 1'b0;
       training      <= 1'b0;
       word_full     <= 1'b0;
       burst_end     <= 1'b0;
       training_bits <= '0;
-    end else if (service_start) begin
-      phase_index   <= select_phase;
+    end else if (active && stage == STAGE_STATE) begin
       burst_begin   <= begin_now;
       adapting      <= train_now || payload_now;
       training      <= train_now;
@@ -306,7 +337,6 @@ module decision
   logic signed [21:0] fb_i;
   logic signed [21:0] fb_q;
   logic        [24:0] lane_power;
-  logic        [24:0] power;
   logic        [31:0] lane_theta;
   logic        [31:0] lane_nu;
   logic        [27:0] lane_payload;
@@ -334,22 +364,41 @@ module decision
     end
   end
 
-  assign power = lane_power + 25'(power_floor) + 25'(256);
-
-  // Sample the equalizer settings with the span power
-  logic [7:0] mu_held;
-  logic [3:0] kp_held;
-  logic [3:0] ki_held;
+  // Hold the lane's operands and the equalizer settings for the service
+  logic        [24:0] span;
+  logic        [24:0] power;
+  logic signed [21:0] feedback_i;
+  logic signed [21:0] feedback_q;
+  logic        [31:0] theta_work;
+  logic        [31:0] nu_work;
+  logic        [7:0]  mu_held;
+  logic        [3:0]  kp_held;
+  logic        [3:0]  ki_held;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      mu_held <= '0;
-      kp_held <= '0;
-      ki_held <= '0;
-    end else if (active && stage == STAGE_OPERANDS) begin
-      mu_held <= mu;
-      kp_held <= kp_shift;
-      ki_held <= ki_shift;
+      span       <= '0;
+      power      <= '0;
+      feedback_i <= '0;
+      feedback_q <= '0;
+      theta_work <= '0;
+      mu_held    <= '0;
+      kp_held    <= '0;
+      ki_held    <= '0;
+    end else if (active && stage == STAGE_STATE) begin
+      span       <= lane_power;
+      feedback_i <= fb_i;
+      feedback_q <= fb_q;
+      theta_work <= lane_theta;
+      mu_held    <= mu;
+      kp_held    <= kp_shift;
+      ki_held    <= ki_shift;
+    end else if (active && stage == STAGE_ROTATE) begin
+      power <= span + 25'(power_floor) + 25'(256);
+    end else if (active && stage == STAGE_SLICE) begin
+      // Clear the feedback sum, which the forward rotation alone takes
+      feedback_i <= '0;
+      feedback_q <= '0;
     end
   end
 
@@ -361,53 +410,146 @@ module decision
   recip u_recip (
     .clk        (clk),
     .rst_n      (dp_rst_n),
-    .start      (active && (stage == STAGE_OPERANDS)),
+    .start      (active && (stage == STAGE_POWER)),
     .power      (power),
     .done       (recip_done),
     .reciprocal (reciprocal),
     .exponent   (exponent)
   );
 
-  // Look up sine and cosine magnitudes in turn from one quarter-wave table
-  logic        [14:0] table_value;
-  logic        [8:0]  table_phase;
-  logic               cosine_turn;
-  logic        [14:0] table_out;
-  logic signed [15:0] cosine;
-  logic signed [15:0] sine;
-
-  assign table_phase = service_start ? select_phase[8:0] : phase_index[8:0];
-  assign cosine_turn = active && (stage == STAGE_OPERANDS || stage == STAGE_BACK);
-  assign table_out   = 15'(sine_base(table_phase[7:0] ^ {8{table_phase[8] ^ cosine_turn}}));
-  assign cosine      = (phase_index[9] ^ phase_index[8]) ? -16'(table_out) : 16'(table_out);
-  assign sine        = phase_index[9] ? -16'(table_value) : 16'(table_value);
+  // Take the phase index of the service
+  logic [9:0] phase_index;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      table_value <= '0;
-    end else begin
-      table_value <= table_out;
+      phase_index <= '0;
+    end else if (active && stage == STAGE_STATE) begin
+      phase_index <= select_phase;
     end
   end
 
+  // Look up the cosine and sine of the angle within the quadrant: with q = p[9:8],
+  // cos10(p) + j sin10(p) = j^q (u + jv), u = base(255 - p[7:0]), v = base(p[7:0]).
+  // The forward rotation needs u - v at once, so it has a table of its own.
+  typedef logic signed [16:0] difference_table_t [256];
+
+  function automatic difference_table_t difference_table();
+    difference_table_t values;
+    for (int index = 0; index < 256; index++) begin
+      values[index] = 17'(sine_base(8'(255 - index))) - 17'(sine_base(8'(index)));
+    end
+    return values;
+  endfunction
+
+  localparam difference_table_t DIFFERENCE = difference_table();
+
+  logic        [14:0] table_cosine;
+  logic        [14:0] table_sine;
+  logic signed [16:0] table_difference;
+  logic        [14:0] cosine_magnitude;
+  logic        [14:0] sine_magnitude;
+
+  assign table_cosine     = 15'(sine_base(~phase_index[7:0]));
+  assign table_sine       = 15'(sine_base(phase_index[7:0]));
+  assign table_difference = DIFFERENCE[phase_index[7:0]];
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      cosine_magnitude <= '0;
+      sine_magnitude   <= '0;
+    end else if (active && stage == STAGE_ROTATE) begin
+      cosine_magnitude <= table_cosine;
+      sine_magnitude   <= table_sine;
+    end
+  end
+
+  // Choose the signs of the operand sums. The forward rotation multiplies by (-j)^q (u - jv)
+  // and the back rotation by j^q (u + jv), so the quadrant turns the operands instead of
+  // the table values, and the multipliers see no signs on that side.
+  function automatic logic [5:0] operand_signs(input logic [1:0] quadrant, input logic forward);
+    logic swap;
+    logic negate0;
+    logic negate1_i;
+    logic negate1_q;
+    logic negate2_i;
+    logic negate2_q;
+    swap      = quadrant[0];
+    negate0   = quadrant[1];
+    negate1_i = quadrant[1] ^ quadrant[0] ^ forward;
+    negate1_q = quadrant[1] ^ forward;
+    negate2_i = ~quadrant[1];
+    negate2_q = quadrant[1] ^ quadrant[0];
+    return {swap, negate0, negate1_i, negate1_q, negate2_i, negate2_q};
+  endfunction
+
+  logic       turn_swap;
+  logic       turn_negate0;
+  logic       turn_negate1_i;
+  logic       turn_negate1_q;
+  logic       turn_negate2_i;
+  logic       turn_negate2_q;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      {turn_swap, turn_negate0, turn_negate1_i, turn_negate1_q, turn_negate2_i, turn_negate2_q} <= '0;
+    end else if (active && stage == STAGE_STATE) begin
+      {turn_swap, turn_negate0, turn_negate1_i, turn_negate1_q, turn_negate2_i, turn_negate2_q} <=
+          operand_signs(select_phase[9:8], 1'b1);
+    end else if (active && stage == STAGE_STEP) begin
+      {turn_swap, turn_negate0, turn_negate1_i, turn_negate1_q, turn_negate2_i, turn_negate2_q} <=
+          operand_signs(-phase_index[9:8], 1'b0);
+    end
+  end
+
+  // Add two values, each negated on request, in one carry chain
+  function automatic logic signed [18:0] signed_sum(input logic signed [18:0] first,
+                                                     input logic signed [18:0] second,
+                                                     input logic negate_first,
+                                                     input logic negate_second);
+    return (first ^ {19{negate_first}}) + (second ^ {19{negate_second}}) +
+           19'(negate_first) + 19'(negate_second);
+  endfunction
+
   // Load the three multipliers. A complex product (a + jb)(c + jd) takes k0 = a(c + d),
   // k1 = d(a + b) and k2 = c(b - a), with real part k0 - k1 and imaginary part k0 + k2.
-  logic signed [16:0] operand_a0;
+  // The forward rotation takes d = -v as k1 = v(-(a + b)).
+  logic signed [17:0] operand_a0;
   logic signed [16:0] operand_b0;
-  logic signed [17:0] operand_a1;
-  logic signed [15:0] operand_b1;
-  logic signed [17:0] operand_a2;
-  logic signed [15:0] operand_b2;
-  logic signed [33:0] product0;
-  logic signed [33:0] product1;
-  logic signed [33:0] product2;
+  logic signed [18:0] operand_a1;
+  logic        [14:0] operand_b1;
+  logic signed [18:0] operand_a2;
+  logic        [14:0] operand_b2;
   logic signed [16:0] error_i;
   logic signed [16:0] error_q;
   logic signed [15:0] step_i;
   logic signed [15:0] step_q;
   logic        [14:0] gain;
 
-  assign gain = product0[22:8];
+  // Decode the operand loads a cycle ahead, as each selects the inputs of some fifty registers
+  logic load_state;
+  logic load_rotate;
+  logic load_back;
+  logic load_integral;
+  logic load_gain;
+  logic load_step;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      load_state    <= 1'b0;
+      load_rotate   <= 1'b0;
+      load_back     <= 1'b0;
+      load_integral <= 1'b0;
+      load_gain     <= 1'b0;
+      load_step     <= 1'b0;
+    end else begin
+      load_state    <= service_start;
+      load_rotate   <= !service_start && active && stage == STAGE_ROTATE - 6'd1;
+      load_back     <= !service_start && active && stage == STAGE_BACK - 6'd1;
+      load_integral <= !service_start && active && stage == STAGE_INTEGRAL - 6'd1;
+      load_gain     <= !service_start && active && stage == STAGE_GAIN - 6'd1;
+      load_step     <= !service_start && active && stage == STAGE_STEP - 6'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -417,64 +559,204 @@ module decision
       operand_b1 <= '0;
       operand_a2 <= '0;
       operand_b2 <= '0;
-    end else if (active) begin
-      if (stage == STAGE_OPERANDS || stage == STAGE_BACK) begin
-        operand_b0 <= 17'(cosine) - 17'(sine);
-        operand_b1 <= -sine;
-        operand_b2 <= cosine;
+    end else begin
+      if (load_state) begin
+        operand_a0 <= 18'(y_i);
+        operand_a1 <= 19'(y_i);
+        operand_a2 <= 19'(y_q);
       end
-      if (stage == STAGE_OPERANDS) begin
-        operand_a0 <= y_i;
-        operand_a1 <= 18'(y_i) + 18'(y_q);
-        operand_a2 <= 18'(y_q) - 18'(y_i);
+      // Turn the loaded pair by the quadrant and form the sums
+      if (load_rotate || load_back) begin
+        operand_a0 <= 18'(signed_sum(turn_swap ? operand_a2 : 19'(operand_a0), '0, turn_negate0, 1'b0));
+        operand_a1 <= signed_sum(operand_a1, operand_a2, turn_negate1_i, turn_negate1_q);
+        operand_a2 <= signed_sum(operand_a1, operand_a2, turn_negate2_i, turn_negate2_q);
+      end
+      if (load_rotate) begin
+        operand_b0 <= table_difference;
+        operand_b1 <= table_sine;
+        operand_b2 <= table_cosine;
+      end
+      if (load_back) begin
+        operand_b0 <= 17'(cosine_magnitude) + 17'(sine_magnitude);
+        operand_b1 <= sine_magnitude;
+        operand_b2 <= cosine_magnitude;
       end
       if (recip_done) begin
-        operand_a0 <= {1'b0, reciprocal};
-        operand_b0 <= {9'd0, mu_held};
+        operand_a0 <= 18'(reciprocal);
+        operand_b0 <= 17'(mu_held);
       end
-      if (stage == STAGE_GAIN) begin
-        operand_a1 <= 18'(error_i);
-        operand_b1 <= {1'b0, gain};
-        operand_a2 <= 18'(error_q);
-        operand_b2 <= {1'b0, gain};
+      // Take the products alone: k0 is 0 and k1 is negated
+      if (load_integral) begin
+        operand_a0 <= '0;
+        operand_a1 <= -19'(error_i);
+        operand_b1 <= 15'(mu_held);
+        operand_a2 <= 19'(error_q);
+        operand_b2 <= 15'(mu_held);
       end
-      // Rotate the conjugate step so that the operands of the forward rotation serve again
-      if (stage == STAGE_BACK) begin
-        operand_a0 <= 17'(step_i);
-        operand_a1 <= 18'(step_i) - 18'(step_q);
-        operand_a2 <= -18'(step_q) - 18'(step_i);
+      if (load_gain) begin
+        operand_a0 <= '0;
+        operand_a1 <= -19'(error_i);
+        operand_b1 <= gain;
+        operand_a2 <= 19'(error_q);
+        operand_b2 <= gain;
+      end
+      if (load_step) begin
+        operand_a0 <= 18'(step_i);
+        operand_a1 <= 19'(step_i);
+        operand_a2 <= 19'(step_q);
       end
     end
+  end
+
+  // Multiply by the nibbles of the second operand and its top bits, each part registered
+  // before the final sum. The second operands of k1 and k2 are never negative. The parts of
+  // k0 are held twice, one copy for each sum, so that the two sums share no logic and are
+  // placed apart.
+  logic signed [20:0] product0 [3];
+  logic signed [21:0] product0_top;
+  logic signed [20:0] part0 [3];
+  logic signed [21:0] part0_top;
+  logic signed [20:0] copy0 [3];
+  logic signed [21:0] copy0_top;
+  logic signed [21:0] part1 [3];
+  logic signed [20:0] part1_top;
+  logic signed [21:0] part2 [3];
+  logic signed [20:0] part2_top;
+
+  always_comb begin
+    for (int nibble = 0; nibble < 3; nibble++) begin
+      product0[nibble] = operand_a0 * $signed({1'b0, operand_b0[4*nibble +: 4]});
+    end
+    product0_top = operand_a0 * $signed(operand_b0[16:12]);
   end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      product0 <= '0;
-      product1 <= '0;
-      product2 <= '0;
+      for (int nibble = 0; nibble < 3; nibble++) begin
+        part0[nibble] <= '0;
+        copy0[nibble] <= '0;
+        part1[nibble] <= '0;
+        part2[nibble] <= '0;
+      end
+      part0_top <= '0;
+      copy0_top <= '0;
+      part1_top <= '0;
+      part2_top <= '0;
     end else begin
-      product0 <= operand_a0 * operand_b0;
-      product1 <= operand_a1 * operand_b1;
-      product2 <= operand_a2 * operand_b2;
+      for (int nibble = 0; nibble < 3; nibble++) begin
+        part0[nibble] <= product0[nibble];
+        copy0[nibble] <= product0[nibble];
+        part1[nibble] <= operand_a1 * $signed({1'b0, operand_b1[4*nibble +: 4]});
+        part2[nibble] <= operand_a2 * $signed({1'b0, operand_b2[4*nibble +: 4]});
+      end
+      part0_top <= product0_top;
+      copy0_top <= product0_top;
+      part1_top <= operand_a1 * $signed({1'b0, operand_b1[14:12]});
+      part2_top <= operand_a2 * $signed({1'b0, operand_b2[14:12]});
     end
   end
 
-  // Join the rotated sum and the feedback sum
+  // The reciprocal times mu has no upper parts, since mu fills the low byte alone
+  assign gain = 15'((23'(part0[0]) + (23'(part0[1]) <<< 4)) >>> 8);
+
+  // Add k0 - k1 and k0 + k2 with the bias, in two halves: each half sums the bits of its
+  // own operands, and the carries of the lower half and the upper bits of the bias are
+  // added on in the next cycle. The bias rounds the rotation, or the step, or carries the
+  // feedback sum; it holds over both cycles.
+  logic [22:6] bias_low;
+  logic [37:0] bias_i;
+  logic [37:0] bias_q;
+
+  // Round by 2^14 for the rotations, 2^9 for the feedback step and 2^(L-2) for the step. The
+  // feedback sum is 0 whenever the bias reaches bit 15.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      bias_low <= '0;
+    end else if (active && (stage == STAGE_STATE || stage == STAGE_STEP)) begin
+      bias_low <= 17'h100;
+    end else if (active && stage == STAGE_INTEGRAL) begin
+      bias_low <= 17'h8;
+    end else if (active && stage == STAGE_GAIN) begin
+      bias_low <= 17'd1 << (exponent - 5'd8);
+    end
+  end
+
+  assign bias_i = {feedback_i[21], feedback_i, 15'd0} | 38'({bias_low, 6'd0});
+  assign bias_q = {feedback_q[21], feedback_q, 15'd0} | 38'({bias_low, 6'd0});
+
+  function automatic logic [37:0] widen(input logic signed [21:0] part, input int shift);
+    return 38'(part) << shift;
+  endfunction
+
+  logic [37:0] sum_terms_i [8];
+  logic [37:0] sum_terms_q [8];
+  logic [20:0] lower_i;
+  logic [20:0] lower_q;
+  logic [20:0] upper_i;
+  logic [20:0] upper_q;
+
+  // Negate k1 as its inverse plus one, and add the four ones to the lower half
+  always_comb begin
+    for (int nibble = 0; nibble < 3; nibble++) begin
+      sum_terms_i[nibble]     = widen(22'(part0[nibble]), 4 * nibble);
+      sum_terms_i[nibble + 4] = ~widen(part1[nibble], 4 * nibble);
+      sum_terms_q[nibble]     = widen(22'(copy0[nibble]), 4 * nibble);
+      sum_terms_q[nibble + 4] = widen(part2[nibble], 4 * nibble);
+    end
+    sum_terms_i[3] = widen(part0_top, 12);
+    sum_terms_i[7] = ~widen(22'(part1_top), 12);
+    sum_terms_q[3] = widen(copy0_top, 12);
+    sum_terms_q[7] = widen(22'(part2_top), 12);
+    lower_i = 21'(bias_i[16:0]) + 21'd4;
+    lower_q = 21'(bias_q[16:0]);
+    upper_i = '0;
+    upper_q = '0;
+    for (int term = 0; term < 8; term++) begin
+      lower_i = lower_i + 21'(sum_terms_i[term][16:0]);
+      lower_q = lower_q + 21'(sum_terms_q[term][16:0]);
+      upper_i = upper_i + sum_terms_i[term][37:17];
+      upper_q = upper_q + sum_terms_q[term][37:17];
+    end
+  end
+
+  logic [20:7] lower_sum_i;
+  logic [20:7] lower_sum_q;
+  logic [20:0] upper_sum_i;
+  logic [20:0] upper_sum_q;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lower_sum_i <= '0;
+      lower_sum_q <= '0;
+      upper_sum_i <= '0;
+      upper_sum_q <= '0;
+    end else begin
+      lower_sum_i <= lower_i[20:7];
+      lower_sum_q <= lower_q[20:7];
+      upper_sum_i <= upper_i;
+      upper_sum_q <= upper_q;
+    end
+  end
+
+  // Hold the sums from bit 7 up, which is all that their readers take
+  logic signed [30:0] total_i;
+  logic signed [30:0] total_q;
   logic signed [22:0] joined_i;
   logic signed [22:0] joined_q;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      joined_i <= '0;
-      joined_q <= '0;
+      total_i <= '0;
+      total_q <= '0;
     end else begin
-      joined_i <= 23'((38'(product0) - 38'(product1) + 38'(1 << 14) + (38'(fb_i) <<< 15)) >>> 15);
-      joined_q <= 23'((38'(product0) + 38'(product2) + 38'(1 << 14) + (38'(fb_q) <<< 15)) >>> 15);
+      total_i <= {upper_sum_i + bias_i[37:17] + 21'(lower_sum_i[20:17]), lower_sum_i[16:7]};
+      total_q <= {upper_sum_q + bias_q[37:17] + 21'(lower_sum_q[20:17]), lower_sum_q[16:7]};
     end
   end
 
-  // The rotation products stay in the multiplier registers until the reciprocal is done, so
-  // the joined sum, and with it z, the decision and the error, hold from stage 4 to stage 20.
+  assign joined_i = total_i[30:8];
+  assign joined_q = total_q[30:8];
+
   function automatic logic signed [15:0] saturate16(input logic signed [22:0] value);
     if (value[22:15] == {8{value[22]}}) begin
       return value[15:0];
@@ -482,48 +764,78 @@ module decision
     return value[22] ? 16'sh8000 : 16'sh7FFF;
   endfunction
 
+  // Slice, and form the error and the phase detector output
   logic signed [15:0] z_i;
   logic signed [15:0] z_q;
   logic        [1:0]  decision_now;
   logic        [1:0]  decision_bits;
   logic signed [16:0] reference_i;
   logic signed [16:0] reference_q;
+  logic signed [17:0] phase_error;
 
   assign z_i          = saturate16(joined_i);
   assign z_q          = saturate16(joined_q);
   assign decision_now = training ? training_bits : {joined_i[22], joined_q[22]};
   assign reference_i  = decision_now[1] ? -17'(DECISION_AMPLITUDE) : 17'(DECISION_AMPLITUDE);
   assign reference_q  = decision_now[0] ? -17'(DECISION_AMPLITUDE) : 17'(DECISION_AMPLITUDE);
-  assign error_i      = reference_i - 17'(z_i);
-  assign error_q      = reference_q - 17'(z_q);
-
-  // Slice and form the phase detector output
-  logic signed [17:0] phase_error;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       decision_bits <= '0;
+      error_i       <= '0;
+      error_q       <= '0;
       phase_error   <= '0;
-    end else begin
-      if (active && stage == STAGE_SLICE) begin
-        decision_bits <= decision_now;
-      end
-      phase_error <= (decision_now[1] ? -18'(z_q) : 18'(z_q)) -
-                     (decision_now[0] ? -18'(z_i) : 18'(z_i));
+    end else if (active && stage == STAGE_SLICE) begin
+      decision_bits <= decision_now;
+      error_i       <= reference_i - 17'(z_i);
+      error_q       <= reference_q - 17'(z_q);
+      phase_error   <= (decision_now[1] ? -18'(z_q) : 18'(z_q)) -
+                       (decision_now[0] ? -18'(z_i) : 18'(z_i));
     end
   end
 
-  // Run the loop filter and the phase accumulator through one shifter
+  // Scale the phase detector output for the loop filter and the phase accumulator
   logic signed [33:0] phase_scaled;
-  logic        [3:0]  loop_shift;
-  logic        [31:0] loop_term;
+  logic        [31:0] integral_term;
+  logic        [31:0] proportional_term;
 
-  assign phase_scaled = 34'(phase_error) <<< 16;
-  assign loop_shift   = (stage == STAGE_INTEGRAL) ? ki_held : kp_held;
-  assign loop_term    = 32'(phase_scaled >>> loop_shift);
+  assign phase_scaled      = 34'(phase_error) <<< 16;
+  assign integral_term     = 32'(phase_scaled >>> ki_held);
+  assign proportional_term = 32'(phase_scaled >>> kp_held);
+
+  // Add the lower halves a cycle ahead of the upper halves. The operands hold from the
+  // slice on, so these registers run free.
+  logic [16:0] nu_low;
+  logic [17:0] theta_low;
+  logic [15:0] integral_high;
+  logic [15:0] proportional_high;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
+      nu_low            <= '0;
+      theta_low         <= '0;
+      integral_high     <= '0;
+      proportional_high <= '0;
+    end else begin
+      nu_low            <= 17'(nu_work[15:0]) + 17'(integral_term[15:0]);
+      theta_low         <= 18'(theta_work[15:0]) + 18'(nu_work[15:0]) + 18'(proportional_term[15:0]) +
+                           18'(integral_term[15:0]);
+      integral_high     <= integral_term[31:16];
+      proportional_high <= proportional_term[31:16];
+    end
+  end
+
+  // Update nu and theta
+  logic [15:0] nu_high;
+  logic [15:0] theta_high;
+
+  assign nu_high    = nu_work[31:16] + integral_high + 16'(nu_low[16]);
+  assign theta_high = theta_work[31:16] + nu_work[31:16] + proportional_high + integral_high +
+                      16'(theta_low[17:16]);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      nu_work     <= '0;
       loop_cycles <= '0;
       loop_done   <= 1'b0;
       for (int c = 0; c < NUM_LANES; c++) begin
@@ -532,68 +844,33 @@ module decision
       end
     end else begin
       loop_done <= 1'b0;
+      if (active && stage == STAGE_STATE) begin
+        nu_work <= lane_nu;
+      end
       for (int c = 0; c < NUM_LANES; c++) begin
-        if (active && stage == STAGE_INTEGRAL && lane_hot[c]) begin
-          if (burst_begin) begin
-            nu[c] <= '0;
-          end else if (adapting) begin
-            nu[c] <= lane_nu + loop_term;
-          end
-        end
         if (active && stage == STAGE_PHASE && lane_hot[c]) begin
           if (burst_begin) begin
             theta[c] <= '0;
+            nu[c]    <= '0;
           end else if (adapting) begin
-            theta[c] <= lane_theta + loop_term + lane_nu;
+            theta[c] <= {theta_high, theta_low[15:0]};
+            nu[c]    <= {nu_high, nu_low[15:0]};
           end
         end
       end
       if (active && stage == STAGE_PHASE) begin
-        loop_cycles <= 4'(stage + 5'd1);
+        loop_cycles <= 4'(stage + 6'd1);
         loop_done   <= 1'b1;
       end
     end
   end
 
-  // Scale the error into the step
-  logic signed [33:0] round_bit;
-  logic signed [33:0] rounded_i;
-  logic signed [33:0] rounded_q;
-  logic        [4:0]  step_shift;
-
-  assign step_shift = exponent - 5'd1;
-  assign round_bit  = 34'sd1 <<< (exponent - 5'd2);
-  assign rounded_i  = (product1 + round_bit) >>> step_shift;
-  assign rounded_q  = (product2 + round_bit) >>> step_shift;
-
-  function automatic logic signed [15:0] saturate_step(input logic signed [33:0] value);
-    if (value[33:15] == {19{value[33]}}) begin
-      return value[15:0];
-    end
-    return value[33] ? 16'sh8000 : 16'sh7FFF;
-  endfunction
-
-  assign step_i = adapting ? saturate_step(rounded_i) : 16'sd0;
-  assign step_q = adapting ? saturate_step(rounded_q) : 16'sd0;
-
   // Scale the error into the feedback step, whose regressor power is constant
-  logic signed [24:0] fb_product_i;
-  logic signed [24:0] fb_product_q;
   logic signed [15:0] fb_scaled_i;
   logic signed [15:0] fb_scaled_q;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      fb_product_i <= '0;
-      fb_product_q <= '0;
-    end else if (active && stage == STAGE_FB_STEP) begin
-      fb_product_i <= error_i * $signed({1'b0, mu_held});
-      fb_product_q <= error_q * $signed({1'b0, mu_held});
-    end
-  end
-
-  assign fb_scaled_i = 16'((fb_product_i + 25'sd512) >>> 10);
-  assign fb_scaled_q = 16'((fb_product_q + 25'sd512) >>> 10);
+  assign fb_scaled_i = total_i[18:3];
+  assign fb_scaled_q = total_q[18:3];
 
   // Hold the feedback step for the feedback engine
   logic signed [15:0] held_step_i [NUM_LANES];
@@ -607,7 +884,7 @@ module decision
       end
     end else begin
       for (int c = 0; c < NUM_LANES; c++) begin
-        if (active && stage == STAGE_BACK && lane_hot[c]) begin
+        if (active && stage == STAGE_FEEDBACK && lane_hot[c]) begin
           held_step_i[c] <= adapting ? fb_scaled_i : 16'sd0;
           held_step_q[c] <= adapting ? fb_scaled_q : 16'sd0;
         end
@@ -622,19 +899,30 @@ module decision
     end
   end
 
-  // Round the back-rotated step
-  logic signed [34:0] back_i;
-  logic signed [34:0] back_q;
+  // Shift and saturate the rounded error times the gain into the step
+  logic        [4:0]  step_shift;
+  logic signed [24:0] shifted_i;
+  logic signed [24:0] shifted_q;
 
-  function automatic logic signed [15:0] saturate_back(input logic signed [34:0] value);
-    if (value[34:30] == {5{value[34]}}) begin
-      return value[30:15];
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      step_shift <= '0;
+    end else if (active && stage == STAGE_GAIN) begin
+      step_shift <= exponent - 5'd8;
     end
-    return value[34] ? 16'sh8000 : 16'sh7FFF;
+  end
+
+  function automatic logic signed [15:0] saturate_step(input logic signed [24:0] value);
+    if (value[24:15] == {10{value[24]}}) begin
+      return value[15:0];
+    end
+    return value[24] ? 16'sh8000 : 16'sh7FFF;
   endfunction
 
-  assign back_i = 35'(product0) - 35'(product1) + 35'(1 << 14);
-  assign back_q = 35'(1 << 14) - 35'(product0) - 35'(product2);
+  assign shifted_i = $signed(total_i[24:0]) >>> step_shift;
+  assign shifted_q = $signed(total_q[24:0]) >>> step_shift;
+  assign step_i    = adapting ? saturate_step(shifted_i) : 16'sd0;
+  assign step_q    = adapting ? saturate_step(shifted_q) : 16'sd0;
 
   // Pack payload decisions and the burst start word
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -644,17 +932,17 @@ module decision
         payload[c] <= '0;
       end
     end else begin
-      if (service_start && begin_now) begin
-        word <= {1'b0, 3'(select_lane), 2'b00, select_count, select_parity, pass_number};
+      if (active && stage == STAGE_STATE && begin_now) begin
+        word <= {1'b0, 3'(lane), 2'b00, detect_count, detect_parity, pass_number};
       end
-      if (active && stage == STAGE_SLICE && adapting && !training) begin
+      if (active && stage == STAGE_INTEGRAL && adapting && !training) begin
         for (int c = 0; c < NUM_LANES; c++) begin
           if (lane_hot[c]) begin
-            payload[c] <= {lane_payload[25:0], decision_now};
+            payload[c] <= {lane_payload[25:0], decision_bits};
           end
         end
         if (word_full) begin
-          word <= {1'b1, 3'(lane), lane_payload[25:0], decision_now};
+          word <= {1'b1, 3'(lane), lane_payload[25:0], decision_bits};
         end
       end
     end
@@ -680,8 +968,8 @@ module decision
       burst_start <= '0;
       word_valid  <= 1'b0;
       if (active && stage == STAGE_COMMIT) begin
-        step_out_i  <= saturate_back(back_i);
-        step_out_q  <= saturate_back(back_q);
+        step_out_i  <= saturate16(joined_i);
+        step_out_q  <= saturate16(joined_q);
         step_valid  <= lane_hot;
         burst_start <= burst_begin ? lane_hot : '0;
         word_valid  <= burst_begin || word_full;

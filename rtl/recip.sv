@@ -16,10 +16,10 @@ module recip (
   logic [23:0] divisor;
   logic [25:0] remainder;
   logic [3:0]  count;
+  logic        normalize;
   logic        busy;
 
   logic [4:0]  start_exponent;
-  logic [23:0] normalized;
   logic [25:0] difference;
 
   // Find the leading one of power (bit 8 or above)
@@ -32,15 +32,16 @@ module recip (
     end
   end
 
-  assign normalized = power[23:0] << (5'd24 - start_exponent);
   assign difference = remainder - {1'b0, 1'b1, divisor};
 
-  // Divide 2^39 by the normalized power, one quotient bit a cycle
+  // Normalize in the cycle after the start, then divide 2^39 by the normalized power, one
+  // quotient bit a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divisor    <= '0;
       remainder  <= '0;
       count      <= '0;
+      normalize  <= 1'b0;
       busy       <= 1'b0;
       done       <= 1'b0;
       reciprocal <= '0;
@@ -48,11 +49,16 @@ module recip (
     end else begin
       done <= 1'b0;
       if (start) begin
-        exponent   <= start_exponent;
-        divisor    <= normalized;
+        exponent  <= start_exponent;
+        divisor   <= power[23:0];
+        normalize <= 1'b1;
+        busy      <= 1'b0;
+      end else if (normalize) begin
+        divisor    <= divisor << (5'd24 - exponent);
         remainder  <= 26'd1 << 24;
         reciprocal <= '0;
         count      <= '0;
+        normalize  <= 1'b0;
         busy       <= 1'b1;
       end else if (busy) begin
         if (!difference[25]) begin
