@@ -20,5 +20,6 @@ set_case_analysis 0 [get_pins -of_objects [get_cells {u_core.u_test_ctrl.scan_en
 source $constraints/pads.sdc
 source $constraints/adc.sdc
 source $constraints/spi.sdc
+source $constraints/scan_out_functional.sdc
 source $constraints/static.sdc
 source $constraints/margins.sdc

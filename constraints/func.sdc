@@ -17,5 +17,6 @@ set_case_analysis 0 [get_ports scan_in*]
 source $constraints/pads.sdc
 source $constraints/adc.sdc
 source $constraints/spi.sdc
+source $constraints/scan_out_functional.sdc
 source $constraints/static.sdc
 source $constraints/margins.sdc
