@@ -43,87 +43,150 @@ module ddc
     return ((first_dump - mixer_slot(c) - 8 + SYMBOL_CYCLES) % SYMBOL_CYCLES) / FRAME_CYCLES;
   endfunction
 
+  // Add three words into a sum word and a carry word
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // Reduce the partial products of a signed 16 x 16 product to two words
+  // The rows follow Baugh and Wooley: the products with one sign bit are
+  // inverted, and a constant row restores the sum modulo 2^32.
+  function automatic logic [63:0] product_terms(input logic [15:0] a, input logic [15:0] b);
+    logic [31:0] row [17];
+    logic [31:0] level1 [12];
+    logic [31:0] level2 [8];
+    logic [31:0] level3 [6];
+    logic [31:0] level4 [4];
+    logic [31:0] level5 [3];
+    for (int j = 0; j < 16; j++) begin
+      row[j] = '0;
+      for (int i = 0; i < 16; i++) begin
+        row[j][i + j] = (a[i] & b[j]) ^ ((i == 15) != (j == 15));
+      end
+    end
+    row[16] = (32'd1 << 16) | (32'd1 << 31);
+    for (int k = 0; k < 5; k++) begin
+      {level1[2 * k], level1[2 * k + 1]} = carry_save(row[3 * k], row[3 * k + 1], row[3 * k + 2]);
+    end
+    level1[10] = row[15];
+    level1[11] = row[16];
+    for (int k = 0; k < 4; k++) begin
+      {level2[2 * k], level2[2 * k + 1]} = carry_save(level1[3 * k], level1[3 * k + 1], level1[3 * k + 2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      {level3[2 * k], level3[2 * k + 1]} = carry_save(level2[3 * k], level2[3 * k + 1], level2[3 * k + 2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int k = 0; k < 2; k++) begin
+      {level4[2 * k], level4[2 * k + 1]} = carry_save(level3[3 * k], level3[3 * k + 1], level3[3 * k + 2]);
+    end
+    {level5[0], level5[1]} = carry_save(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return carry_save(level5[0], level5[1], level5[2]);
+  endfunction
+
   logic [7:0]  frame_cycle;
   logic [4:0]  frame;
 
   assign frame_cycle = cycle[7:0];
   assign frame = cycle[12:8];
 
-  // Decode the mixer schedule
-  logic       mix_now;
-  logic [3:0] elem_now;
-  logic [2:0] carrier_now;
-  logic       dump_now;
-  logic       parity_now;
-  logic       lookup_now;
-  logic [2:0] lookup_carrier;
+  // Decode the mixer schedule three cycles ahead
+  // A carrier's 16 mixes start 8 cycles into the frame, so the frame and the
+  // running flag three cycles earlier are those of the mix.
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] elem;
+    logic [2:0] carrier;
+    logic       dump;
+    logic       parity;
+  } mix_control_t;
+
+  mix_control_t control_next;
+  logic [C-1:0] lookup_next;
 
   always_comb begin
     logic [7:0] offset;
-    mix_now = 1'b0;
-    elem_now = '0;
-    carrier_now = '0;
-    dump_now = 1'b0;
-    parity_now = 1'b0;
-    lookup_now = 1'b0;
-    lookup_carrier = '0;
+    control_next = '0;
     for (int c = 0; c < C; c++) begin
-      offset = frame_cycle - 8'(mixer_slot(c) + 8);
+      offset = frame_cycle - 8'(mixer_slot(c) + 5);
       if (offset < 8'd16) begin
-        mix_now = running;
-        elem_now = offset[3:0];
-        carrier_now = 3'(c);
-        dump_now = (frame == 5'(dump_frame(c))) || (frame == 5'(dump_frame(c) + 9));
-        parity_now = (frame != 5'(parity_frame(c)));
+        control_next.valid = running;
+        control_next.elem = offset[3:0];
+        control_next.carrier = 3'(c);
+        control_next.dump = (frame == 5'(dump_frame(c))) || (frame == 5'(dump_frame(c) + 9));
+        control_next.parity = (frame != 5'(parity_frame(c)));
       end
-      if (frame_cycle == 8'(mixer_slot(c) + 1)) begin
-        lookup_now = running;
-        lookup_carrier = 3'(c);
-      end
+      lookup_next[c] = running && (frame_cycle == 8'(mixer_slot(c) + 1));
     end
   end
 
   // Advance the NCO of the carrier whose slot comes up
-  // The phase is taken for the coefficients first, so the advance counts as
-  // coming after the frame's 16 mixes.
-  logic [31:0] phase [C];
-  logic [9:0]  coef_phase;
-  logic        lookup_hit;
-  logic [2:0]  lookup_hit_carrier;
-  logic [2:0]  lookup_stage;
+  // The phase and the frequency are taken at the slot, so the advance counts
+  // as coming after the frame's 16 mixes. The lower half of the sum is
+  // written a cycle after the slot and the upper half a cycle later, long
+  // before the carrier's next slot.
+  logic [31:0]  phase [C];
+  logic [31:0]  base_phase;
+  logic [31:0]  advance;
+  logic [C-1:0] lookup_select;
+  logic [2:0]   lookup_stage;
+  logic [C-1:0] low_select;
+  logic [C-1:0] high_select;
+  logic         advance_carry;
+  logic [16:0]  low_sum;
+  logic [15:0]  high_sum;
+
+  assign low_sum = {1'b0, base_phase[15:0]} + {1'b0, advance[15:0]};
+  assign high_sum = base_phase[31:16] + advance[31:16] + 16'(advance_carry);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       for (int c = 0; c < C; c++) begin
         phase[c] <= '0;
       end
-      coef_phase <= '0;
-      lookup_hit <= 1'b0;
-      lookup_hit_carrier <= '0;
+      base_phase <= '0;
+      advance <= '0;
+      lookup_select <= '0;
       lookup_stage <= '0;
+      low_select <= '0;
+      high_select <= '0;
+      advance_carry <= 1'b0;
     end else begin
-      lookup_hit <= lookup_now;
-      lookup_hit_carrier <= lookup_carrier;
-      lookup_stage <= {lookup_stage[1:0], lookup_hit};
+      lookup_select <= lookup_next;
+      lookup_stage <= {lookup_stage[1:0], (lookup_select != '0)};
+      low_select <= lookup_select;
+      high_select <= low_select;
       for (int c = 0; c < C; c++) begin
-        if (lookup_hit && (lookup_hit_carrier == 3'(c))) begin
-          coef_phase <= phase[c][31:22];
-          phase[c] <= phase[c] + freq[32 * c +: 32];
+        if (lookup_select[c]) begin
+          base_phase <= phase[c];
+          advance <= freq[32 * c +: 32];
+        end
+        if (low_select[c]) begin
+          phase[c][15:0] <= low_sum[15:0];
+        end
+        if (high_select[c]) begin
+          phase[c][31:16] <= high_sum;
         end
       end
+      advance_carry <= low_sum[16];
     end
   end
 
   // Look up cos10 and -sin10 in turn
-  // The coefficients change 5 and 6 cycles after a carrier's slot. The last
-  // product of the carrier before it is taken 25 cycles after its own slot,
-  // and the slots of 3 to 5 lanes lie at least 28 cycles apart.
+  // The coefficients change 5 and 6 cycles after a carrier's slot. The
+  // products of a carrier take them from 7 to 22 cycles after its slot, and
+  // the slots of 3 to 5 lanes lie at least 28 cycles apart.
+  logic [9:0]         coef_phase;
   logic [7:0]         rom_index;
   logic               rom_negative_next;
   logic [14:0]        rom_value;
   logic               rom_negative;
   logic signed [15:0] cos_coef;
   logic signed [15:0] nsin_coef;
+
+  assign coef_phase = base_phase[31:22];
 
   always_comb begin
     if (lookup_stage[0]) begin
@@ -156,55 +219,25 @@ module ddc
   end
 
   // Carry the mix control down the pipeline
-  logic       s1_valid;
-  logic [3:0] s1_elem;
-  logic [2:0] s1_carrier;
-  logic       s1_dump;
-  logic       s1_parity;
-  logic       s2_valid;
-  logic [3:0] s2_elem;
-  logic [2:0] s2_carrier;
-  logic       s2_dump;
-  logic       s2_parity;
-  logic       s3_valid;
-  logic [3:0] s3_elem;
-  logic [2:0] s3_carrier;
-  logic       s3_dump;
-  logic       s3_parity;
+  // Stage 0 selects the sample, 1 forms the product terms, 2 the carry out
+  // of their lower halves, 3 the mix, 4 and 5 the sum, which 5 writes back.
+  mix_control_t control [6];
+  logic [C-1:0] write_select;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      s1_valid <= 1'b0;
-      s1_elem <= '0;
-      s1_carrier <= '0;
-      s1_dump <= 1'b0;
-      s1_parity <= 1'b0;
-      s2_valid <= 1'b0;
-      s2_elem <= '0;
-      s2_carrier <= '0;
-      s2_dump <= 1'b0;
-      s2_parity <= 1'b0;
-      s3_valid <= 1'b0;
-      s3_elem <= '0;
-      s3_carrier <= '0;
-      s3_dump <= 1'b0;
-      s3_parity <= 1'b0;
+      for (int k = 0; k < 6; k++) begin
+        control[k] <= '0;
+      end
+      write_select <= '0;
     end else begin
-      s1_valid <= mix_now;
-      s1_elem <= elem_now;
-      s1_carrier <= carrier_now;
-      s1_dump <= dump_now;
-      s1_parity <= parity_now;
-      s2_valid <= s1_valid;
-      s2_elem <= s1_elem;
-      s2_carrier <= s1_carrier;
-      s2_dump <= s1_dump;
-      s2_parity <= s1_parity;
-      s3_valid <= s2_valid;
-      s3_elem <= s2_elem;
-      s3_carrier <= s2_carrier;
-      s3_dump <= s2_dump;
-      s3_parity <= s2_parity;
+      control[0] <= control_next;
+      for (int k = 1; k < 6; k++) begin
+        control[k] <= control[k - 1];
+      end
+      for (int c = 0; c < C; c++) begin
+        write_select[c] <= control[4].valid && (control[4].carrier == 3'(c));
+      end
     end
   end
 
@@ -215,52 +248,106 @@ module ddc
     if (!dp_rst_n) begin
       sample <= '0;
     end else begin
-      sample <= sample_set[16 * s1_elem +: 16];
+      sample <= sample_set[16 * control[0].elem +: 16];
     end
   end
 
   // Mix with the carrier
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
+  // The product is kept as a sum word and a carry word. Only the carry out of
+  // their lower halves is taken on, and the upper halves give the mix.
+  logic [31:0]        terms_sum_i;
+  logic [31:0]        terms_carry_i;
+  logic [31:0]        terms_sum_q;
+  logic [31:0]        terms_carry_q;
+  logic [16:0]        low_i;
+  logic [16:0]        low_q;
+  logic [15:0]        upper_sum_i;
+  logic [15:0]        upper_carry_i;
+  logic               low_carry_i;
+  logic [15:0]        upper_sum_q;
+  logic [15:0]        upper_carry_q;
+  logic               low_carry_q;
   logic signed [15:0] mix_i;
   logic signed [15:0] mix_q;
 
-  assign product_i = sample * cos_coef;
-  assign product_q = sample * nsin_coef;
+  assign low_i = {1'b0, terms_sum_i[15:0]} + {1'b0, terms_carry_i[15:0]};
+  assign low_q = {1'b0, terms_sum_q[15:0]} + {1'b0, terms_carry_q[15:0]};
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
+      terms_sum_i <= '0;
+      terms_carry_i <= '0;
+      terms_sum_q <= '0;
+      terms_carry_q <= '0;
+      upper_sum_i <= '0;
+      upper_carry_i <= '0;
+      low_carry_i <= 1'b0;
+      upper_sum_q <= '0;
+      upper_carry_q <= '0;
+      low_carry_q <= 1'b0;
       mix_i <= '0;
       mix_q <= '0;
     end else begin
-      mix_i <= 16'(product_i >>> 16);
-      mix_q <= 16'(product_q >>> 16);
+      {terms_sum_i, terms_carry_i} <= product_terms(sample, cos_coef);
+      {terms_sum_q, terms_carry_q} <= product_terms(sample, nsin_coef);
+      upper_sum_i <= terms_sum_i[31:16];
+      upper_carry_i <= terms_carry_i[31:16];
+      low_carry_i <= low_i[16];
+      upper_sum_q <= terms_sum_q[31:16];
+      upper_carry_q <= terms_carry_q[31:16];
+      low_carry_q <= low_q[16];
+      mix_i <= upper_sum_i + upper_carry_i + 16'(low_carry_i);
+      mix_q <= upper_sum_q + upper_carry_q + 16'(low_carry_q);
     end
   end
 
   // Integrate and dump
   // Each carrier's accumulators circulate one place every cycle. A frame is a
   // whole number of turns, so an element's accumulator is at the head each
-  // time its mix arrives, with no read or write multiplexer.
+  // time its mix arrives, with no write multiplexer. The head is read two
+  // places early. The lower 10 bits of the sum are formed the cycle before it
+  // is written, and the upper 10 in the cycle of the write.
   logic signed [19:0] acc_i [C][16];
   logic signed [19:0] acc_q [C][16];
   logic signed [19:0] head_i;
   logic signed [19:0] head_q;
+  logic [10:0]        low_sum_i;
+  logic [10:0]        low_sum_q;
+  logic [9:0]         high_head_i;
+  logic [9:0]         high_head_q;
+  logic [5:0]         high_mix_i;
+  logic [5:0]         high_mix_q;
   logic signed [19:0] sum_i;
   logic signed [19:0] sum_q;
 
-  always_comb begin
-    head_i = '0;
-    head_q = '0;
-    for (int c = 0; c < C; c++) begin
-      if (s3_carrier == 3'(c)) begin
-        head_i = acc_i[c][0];
-        head_q = acc_q[c][0];
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      head_i <= '0;
+      head_q <= '0;
+      low_sum_i <= '0;
+      low_sum_q <= '0;
+      high_head_i <= '0;
+      high_head_q <= '0;
+      high_mix_i <= '0;
+      high_mix_q <= '0;
+    end else begin
+      for (int c = 0; c < C; c++) begin
+        if (control[3].carrier == 3'(c)) begin
+          head_i <= acc_i[c][2];
+          head_q <= acc_q[c][2];
+        end
       end
+      low_sum_i <= {1'b0, head_i[9:0]} + {1'b0, mix_i[9:0]};
+      low_sum_q <= {1'b0, head_q[9:0]} + {1'b0, mix_q[9:0]};
+      high_head_i <= head_i[19:10];
+      high_head_q <= head_q[19:10];
+      high_mix_i <= mix_i[15:10];
+      high_mix_q <= mix_q[15:10];
     end
-    sum_i = head_i + 20'(mix_i);
-    sum_q = head_q + 20'(mix_q);
   end
+
+  assign sum_i = {high_head_i + 10'(signed'(high_mix_i)) + 10'(low_sum_i[10]), low_sum_i[9:0]};
+  assign sum_q = {high_head_q + 10'(signed'(high_mix_q)) + 10'(low_sum_q[10]), low_sum_q[9:0]};
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -276,9 +363,9 @@ module ddc
           acc_i[c][k] <= acc_i[c][k + 1];
           acc_q[c][k] <= acc_q[c][k + 1];
         end
-        if (s3_valid && (s3_carrier == 3'(c))) begin
-          acc_i[c][15] <= s3_dump ? 20'sd0 : sum_i;
-          acc_q[c][15] <= s3_dump ? 20'sd0 : sum_q;
+        if (write_select[c]) begin
+          acc_i[c][15] <= control[5].dump ? 20'sd0 : sum_i;
+          acc_q[c][15] <= control[5].dump ? 20'sd0 : sum_q;
         end else begin
           acc_i[c][15] <= acc_i[c][0];
           acc_q[c][15] <= acc_q[c][0];
@@ -296,12 +383,12 @@ module ddc
       dump_data <= '0;
       dump_parity <= 1'b0;
     end else begin
-      dump_valid <= s3_valid && s3_dump;
-      if (s3_valid && s3_dump) begin
-        dump_carrier <= s3_carrier;
-        dump_elem <= s3_elem;
+      dump_valid <= control[5].valid && control[5].dump;
+      if (control[5].valid && control[5].dump) begin
+        dump_carrier <= control[5].carrier;
+        dump_elem <= control[5].elem;
         dump_data <= {sum_i[19:4], sum_q[19:4]};
-        dump_parity <= s3_parity;
+        dump_parity <= control[5].parity;
       end
     end
   end
