@@ -73,13 +73,64 @@ module bearing
     return length;
   endfunction
 
+  // Add three words into a sum word and a carry word
+  function automatic logic [71:0] carry_save(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // Reduce the partial products of a signed 18 x 17 product to two words
+  // The rows follow Baugh and Wooley: the products with one sign bit are
+  // inverted, and a constant row restores the sum modulo 2^36.
+  function automatic logic [71:0] product_terms(input logic [17:0] a, input logic [16:0] b);
+    logic [35:0] row [18];
+    logic [35:0] level1 [12];
+    logic [35:0] level2 [8];
+    logic [35:0] level3 [6];
+    logic [35:0] level4 [4];
+    logic [35:0] level5 [3];
+    for (int j = 0; j < 17; j++) begin
+      row[j] = '0;
+      for (int i = 0; i < 18; i++) begin
+        row[j][i + j] = (a[i] & b[j]) ^ ((i == 17) != (j == 16));
+      end
+    end
+    row[17] = (36'd1 << 16) | (36'd1 << 17) | (36'd3 << 34);
+    for (int k = 0; k < 6; k++) begin
+      {level1[2 * k], level1[2 * k + 1]} = carry_save(row[3 * k], row[3 * k + 1], row[3 * k + 2]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      {level2[2 * k], level2[2 * k + 1]} = carry_save(level1[3 * k], level1[3 * k + 1], level1[3 * k + 2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      {level3[2 * k], level3[2 * k + 1]} = carry_save(level2[3 * k], level2[3 * k + 1], level2[3 * k + 2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int k = 0; k < 2; k++) begin
+      {level4[2 * k], level4[2 * k + 1]} = carry_save(level3[3 * k], level3[3 * k + 1], level3[3 * k + 2]);
+    end
+    {level5[0], level5[1]} = carry_save(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return carry_save(level5[0], level5[1], level5[2]);
+  endfunction
+
+  // Add a 9-bit slice of a base, a sum word and a carry word
+  // Two carries come in, and the two going out are in the top bits.
+  function automatic logic [10:0] add_slice(input logic [8:0] base, input logic [8:0] sum, input logic [8:0] carry,
+                                            input logic carry_a, input logic carry_b);
+    logic [10:0] total;
+    total = 11'(base ^ sum ^ carry) + 11'({(base & sum) | (base & carry) | (sum & carry), carry_a}) + 11'(carry_b);
+    return {total[10] | total[9], total[10], total[8:0]};
+  endfunction
+
   // Hold each cursor sample with its symbol's decision and phase
   // A burst start clears the carrier's correlations lazily. The samples of the
   // next pass are marked, and their write-backs start from 0, so a bearing
   // still being computed from the old burst reads its own values.
   logic [C-1:0]       held_valid;
-  logic signed [17:0] held_v_i [C];
-  logic signed [17:0] held_v_q [C];
+  logic signed [15:0] held_x_i [C];
+  logic signed [15:0] held_x_q [C];
+  logic [1:0]         held_dec [C];
   logic [3:0]         held_elem [C];
   logic [9:0]         held_phase [C];
   logic [C-1:0]       held_add;
@@ -87,11 +138,13 @@ module bearing
   logic [C-1:0]       held_clear;
   logic [C-1:0]       clear_pending;
 
-  logic       job_active;
-  logic [2:0] job_step;
-  logic [2:0] job_carrier;
-  logic       job_done;
-  logic [3:0] ring_position;
+  logic         job_active;
+  logic [3:0]   job_step;
+  logic         job_busy;
+  logic         job_issue;
+  logic [C-1:0] job_select;
+  logic         job_done;
+  logic [3:0]   ring_position;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -101,31 +154,25 @@ module bearing
       held_clear <= '0;
       clear_pending <= '0;
       for (int c = 0; c < C; c++) begin
-        held_v_i[c] <= '0;
-        held_v_q[c] <= '0;
+        held_x_i[c] <= '0;
+        held_x_q[c] <= '0;
+        held_dec[c] <= '0;
         held_elem[c] <= '0;
         held_phase[c] <= '0;
       end
     end else begin
       for (int c = 0; c < C; c++) begin
-        logic signed [17:0] x_i;
-        logic signed [17:0] x_q;
-        logic signed [17:0] d_x_i;
-        logic signed [17:0] d_x_q;
-        x_i = 18'(signed'(curs_data[32 * c + 16 +: 16]));
-        x_q = 18'(signed'(curs_data[32 * c +: 16]));
-        d_x_i = last_dec[2 * c + 1] ? -x_i : x_i;
-        d_x_q = last_dec[2 * c + 1] ? -x_q : x_q;
         if (running && curs_valid[c]) begin
           held_valid[c] <= 1'b1;
-          held_v_i[c] <= d_x_i + (last_dec[2 * c] ? -x_q : x_q);
-          held_v_q[c] <= d_x_q - (last_dec[2 * c] ? -x_i : x_i);
+          held_x_i[c] <= curs_data[32 * c + 16 +: 16];
+          held_x_q[c] <= curs_data[32 * c +: 16];
+          held_dec[c] <= last_dec[2 * c +: 2];
           held_elem[c] <= curs_elem[4 * c +: 4];
           held_phase[c] <= rot_index[10 * c +: 10];
           held_add[c] <= bear_add[c];
           held_last[c] <= bear_last[c];
           held_clear[c] <= clear_pending[c];
-        end else if (job_done && (job_carrier == 3'(c))) begin
+        end else if (job_done && job_select[c]) begin
           held_valid[c] <= 1'b0;
         end
         if (burst_start[c]) begin
@@ -153,65 +200,107 @@ module bearing
   end
 
   // Read the job's sample
-  logic signed [17:0] job_v_i;
-  logic signed [17:0] job_v_q;
-  logic [3:0]         job_elem;
+  // The held sample is copied when its job starts. Step 0 turns it by the
+  // conjugate decision. Steps 1 to 4 multiply v_I, v_Q, v_Q and v_I, so the
+  // operand is swapped with the other part after steps 1 and 3 and always
+  // comes from one register.
+  logic signed [15:0] job_x_i;
+  logic signed [15:0] job_x_q;
+  logic [1:0]         job_dec;
   logic [9:0]         job_phase;
+  logic [3:0]         job_elem;
   logic               job_add;
   logic               job_last;
+  logic               job_clear;
+  logic signed [17:0] job_operand;
+  logic signed [17:0] job_other;
 
-  always_comb begin
-    job_v_i = '0;
-    job_v_q = '0;
-    job_elem = '0;
-    job_phase = '0;
-    job_add = 1'b0;
-    job_last = 1'b0;
-    for (int c = 0; c < C; c++) begin
-      if (job_carrier == 3'(c)) begin
-        job_v_i = held_v_i[c];
-        job_v_q = held_v_q[c];
-        job_elem = held_elem[c];
-        job_phase = held_phase[c];
-        job_add = held_add[c];
-        job_last = held_last[c];
+  // Add two 16-bit values, each negated where asked
+  function automatic logic [17:0] turned_sum(input logic signed [15:0] a, input logic signed [15:0] b,
+                                             input logic negate_a, input logic negate_b);
+    return (18'(a) ^ {18{negate_a}}) + (18'(b) ^ {18{negate_b}}) + 18'(negate_a) + 18'(negate_b);
+  endfunction
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      job_x_i <= '0;
+      job_x_q <= '0;
+      job_dec <= '0;
+      job_phase <= '0;
+      job_elem <= '0;
+      job_add <= 1'b0;
+      job_last <= 1'b0;
+      job_clear <= 1'b0;
+      job_operand <= '0;
+      job_other <= '0;
+    end else begin
+      if (!job_active) begin
+        for (int c = 0; c < C; c++) begin
+          if (pick == 3'(c)) begin
+            job_x_i <= held_x_i[c];
+            job_x_q <= held_x_q[c];
+            job_dec <= held_dec[c];
+            job_phase <= held_phase[c];
+            job_elem <= held_elem[c];
+            job_add <= held_add[c];
+            job_last <= held_last[c];
+            job_clear <= held_clear[c];
+          end
+        end
+      end
+      if (job_active && (job_step == 4'd0)) begin
+        job_operand <= turned_sum(job_x_i, job_x_q, job_dec[1], job_dec[0]);
+        job_other <= turned_sum(job_x_q, job_x_i, job_dec[1], !job_dec[0]);
+      end else if (job_active && ((job_step == 4'd1) || (job_step == 4'd3))) begin
+        job_operand <= job_other;
+        job_other <= job_operand;
       end
     end
   end
 
   // Step through a sample job
-  // Steps 0 to 4 use the table and the multiplier. Step 7 waits until the
-  // sample's element reaches the head of the rings, then writes it back.
+  // Steps 0 to 4 use the table and the multiplier, and their last product is
+  // summed by step 10. Step 11 waits until the sample's element reaches the
+  // head of the rings, then writes it back.
   logic grant;
 
-  assign job_done = job_active && (job_step == 3'd7) && (ring_position == job_elem);
-  assign grant = !(job_active && (job_step <= 3'd4));
+  assign job_done = job_active && (job_step == 4'd11) && (ring_position == job_elem);
+  assign grant = !job_busy;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       job_active <= 1'b0;
       job_step <= '0;
-      job_carrier <= '0;
+      job_busy <= 1'b0;
+      job_issue <= 1'b0;
+      job_select <= '0;
       rr_pointer <= '0;
     end else if (job_active) begin
-      if (job_step != 3'd7) begin
-        job_step <= job_step + 3'd1;
+      if (job_step != 4'd11) begin
+        job_step <= job_step + 4'd1;
       end
+      job_busy <= (job_step <= 4'd3);
+      job_issue <= (job_step <= 4'd3);
       if (job_done) begin
         job_active <= 1'b0;
       end
     end else if (held_valid != '0) begin
       job_active <= 1'b1;
       job_step <= '0;
-      job_carrier <= pick;
+      job_busy <= 1'b1;
+      for (int c = 0; c < C; c++) begin
+        job_select[c] <= (pick == 3'(c));
+      end
       rr_pointer <= (pick == 3'(C - 1)) ? 3'd0 : pick + 3'd1;
     end
   end
 
   // Hold the computation state
   calc_state_t        calc_state;
+  logic               pairs_source;
+  logic               rho_source;
   calc_state_t        wait_next;
-  logic [1:0]         wait_count;
+  logic [2:0]         wait_count;
   logic [2:0]         calc_carrier;
   logic [7:0]         calc_spacing;
   logic [5:0]         calc_level;
@@ -248,6 +337,8 @@ module bearing
   end
 
   // Read the computed carrier's head and its row and column neighbours
+  // They are read one place early, so the carrier must be chosen a cycle
+  // before the products start.
   logic signed [15:0] head_i;
   logic signed [15:0] head_q;
   logic signed [15:0] next_i;
@@ -255,21 +346,24 @@ module bearing
   logic signed [15:0] below_i;
   logic signed [15:0] below_q;
 
-  always_comb begin
-    head_i = '0;
-    head_q = '0;
-    next_i = '0;
-    next_q = '0;
-    below_i = '0;
-    below_q = '0;
-    for (int c = 0; c < C; c++) begin
-      if (calc_carrier == 3'(c)) begin
-        head_i = corr_i[c][0][21:6];
-        head_q = corr_q[c][0][21:6];
-        next_i = corr_i[c][1][21:6];
-        next_q = corr_q[c][1][21:6];
-        below_i = corr_i[c][4][21:6];
-        below_q = corr_q[c][4][21:6];
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      head_i <= '0;
+      head_q <= '0;
+      next_i <= '0;
+      next_q <= '0;
+      below_i <= '0;
+      below_q <= '0;
+    end else begin
+      for (int c = 0; c < C; c++) begin
+        if (calc_carrier == 3'(c)) begin
+          head_i <= corr_i[c][1][21:6];
+          head_q <= corr_q[c][1][21:6];
+          next_i <= corr_i[c][2][21:6];
+          next_q <= corr_q[c][2][21:6];
+          below_i <= corr_i[c][5][21:6];
+          below_q <= corr_q[c][5][21:6];
+        end
       end
     end
   end
@@ -345,8 +439,8 @@ module bearing
   assign sin_negative = job_phase[9];
   assign search_span = 9'd256 >> search_step;
   assign probe_index = 8'(search_count + search_span - 9'd1);
-  assign rom_load = (job_active && ((job_step == 3'd0) || (job_step == 3'd2))) || ((calc_state == CALC_ROM) && grant);
-  assign rom_index = grant ? probe_index : ((job_step == 3'd0) ? cos_index : sin_index);
+  assign rom_load = (job_active && ((job_step == 4'd0) || (job_step == 4'd2))) || ((calc_state == CALC_ROM) && grant);
+  assign rom_index = grant ? probe_index : ((job_step == 4'd0) ? cos_index : sin_index);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -394,151 +488,262 @@ module bearing
   );
 
   // Issue one product a cycle
-  logic               sample_issue;
+  // The operands are chosen by flags that follow the job's steps and the
+  // pair and rho states, so they need no decoding. A product is valid only
+  // where its target is set.
   logic               rho_issue;
   logic               probe_issue;
-  logic               op_valid;
-  target_t            op_target;
+  logic               sample_sub;
+  logic [7:0]         issue_to;
+  logic signed [17:0] calc_a;
+  logic signed [16:0] calc_b;
+  logic               calc_sub;
+  logic [7:0]         op_to;
   logic               op_init;
   logic               op_sub;
   logic signed [17:0] op_a;
   logic signed [16:0] op_b;
 
-  assign sample_issue = job_active && (job_step >= 3'd1) && (job_step <= 3'd4);
   assign rho_issue = (calc_state == CALC_RHO) && grant;
   assign probe_issue = (calc_state == CALC_PROBE) && grant;
 
+  always_comb begin
+    if (job_step <= 4'd2) begin
+      sample_sub = cos_negative;
+    end else begin
+      sample_sub = sin_negative ^ (job_step == 4'd4);
+    end
+    issue_to = '0;
+    if (job_issue) begin
+      issue_to[job_step[0] ? TO_U_I : TO_U_Q] = 1'b1;
+    end else if (pair_issue) begin
+      issue_to[pair_target] = 1'b1;
+    end else if (rho_issue) begin
+      issue_to[TO_RHO] = 1'b1;
+    end else if (probe_issue) begin
+      issue_to[TO_FLAG] = 1'b1;
+    end
+    calc_a = 18'(calc_spacing);
+    calc_b = 17'(rom_value);
+    calc_sub = 1'b0;
+    if (pairs_source) begin
+      calc_a = 18'(pair_a);
+      calc_b = 17'(pair_b);
+      calc_sub = pair_sub;
+    end else if (rho_source) begin
+      calc_a = cordic_magnitude;
+      calc_b = GAIN_INVERSE;
+    end
+  end
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      op_valid <= 1'b0;
-      op_target <= TO_U_I;
+      op_to <= '0;
       op_init <= 1'b0;
       op_sub <= 1'b0;
       op_a <= '0;
       op_b <= '0;
     end else begin
-      op_valid <= sample_issue || pair_issue || rho_issue || probe_issue;
-      op_init <= sample_issue && (job_step <= 3'd2);
-      if (sample_issue) begin
-        op_b <= 17'(rom_value);
-        case (job_step)
-          3'd1: begin
-            op_a <= job_v_i;
-            op_target <= TO_U_I;
-            op_sub <= cos_negative;
-          end
-          3'd2: begin
-            op_a <= job_v_q;
-            op_target <= TO_U_Q;
-            op_sub <= cos_negative;
-          end
-          3'd3: begin
-            op_a <= job_v_q;
-            op_target <= TO_U_I;
-            op_sub <= sin_negative;
-          end
-          default: begin
-            op_a <= job_v_i;
-            op_target <= TO_U_Q;
-            op_sub <= !sin_negative;
-          end
-        endcase
-      end else if (pair_issue) begin
-        op_a <= 18'(pair_a);
-        op_b <= 17'(pair_b);
-        op_target <= pair_target;
-        op_sub <= pair_sub;
-      end else if (rho_issue) begin
-        op_a <= cordic_magnitude;
-        op_b <= GAIN_INVERSE;
-        op_target <= TO_RHO;
-        op_sub <= 1'b0;
-      end else if (probe_issue) begin
-        op_a <= 18'(calc_spacing);
-        op_b <= 17'(rom_value);
-        op_target <= TO_FLAG;
-        op_sub <= 1'b0;
-      end
+      op_to <= issue_to;
+      op_init <= job_issue && (job_step <= 4'd2);
+      op_sub <= job_issue ? sample_sub : calc_sub;
+      op_a <= job_issue ? job_operand : calc_a;
+      op_b <= job_issue ? 17'(rom_value) : calc_b;
     end
   end
 
-  // Multiply the operands
-  logic               product_valid;
-  target_t            product_target;
-  logic               product_init;
-  logic               product_sub;
-  logic signed [34:0] product;
+  // Multiply the operands into a sum word and a carry word
+  logic [35:0] terms_sum;
+  logic [35:0] terms_carry;
+  logic [7:0]  terms_to;
+  logic        terms_init;
+  logic        terms_sub;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      product_valid <= 1'b0;
-      product_target <= TO_U_I;
-      product_init <= 1'b0;
-      product_sub <= 1'b0;
-      product <= '0;
+      terms_sum <= '0;
+      terms_carry <= '0;
+      terms_to <= '0;
+      terms_init <= 1'b0;
+      terms_sub <= 1'b0;
     end else begin
-      product_valid <= op_valid;
-      product_target <= op_target;
-      product_init <= op_init;
-      product_sub <= op_sub;
-      product <= op_a * op_b;
+      {terms_sum, terms_carry} <= product_terms(op_a, op_b);
+      terms_to <= op_to;
+      terms_init <= op_init;
+      terms_sub <= op_sub;
     end
   end
 
-  // Add the product to its target
-  logic signed [35:0] acc_base;
-  logic signed [35:0] acc_sum;
+  // Add the product to its target, 9 bits a cycle
+  // A subtracted product enters as both words inverted, plus two. Slice k of
+  // one product is added in the same cycle as slice k - 1 of the next, so
+  // back-to-back products to one target see each other's sums.
+  logic [35:0] signed_sum;
+  logic [35:0] signed_carry;
+  logic [26:0] upper_sum_1;
+  logic [26:0] upper_carry_1;
+  logic [17:0] upper_sum_2;
+  logic [17:0] upper_carry_2;
+  logic [8:0]  upper_sum_3;
+  logic [8:0]  upper_carry_3;
+  logic [7:0]  stage_to [3];
+  logic        stage_init [3];
+  logic [1:0]  stage_in [3];
+  logic [7:0]  slice_to [4];
+  logic        slice_init [4];
+  logic [10:0] slice_result [4];
+
+  assign signed_sum = terms_sum ^ {36{terms_sub}};
+  assign signed_carry = terms_carry ^ {36{terms_sub}};
 
   always_comb begin
-    case (product_target)
-      TO_U_I: acc_base = 36'(u_i);
-      TO_U_Q: acc_base = 36'(u_q);
-      TO_H_I: acc_base = h_i;
-      TO_H_Q: acc_base = h_q;
-      TO_V_I: acc_base = v_i;
-      default: acc_base = v_q;
-    endcase
-    if (product_init) begin
-      acc_base = ROTATE_OFFSET;
+    logic [35:0] base;
+    logic [8:0]  slice_sum [4];
+    logic [8:0]  slice_carry [4];
+    logic [1:0]  slice_in [4];
+    slice_to[0] = terms_to;
+    slice_init[0] = terms_init;
+    slice_in[0] = {terms_sub, terms_sub};
+    for (int k = 1; k < 4; k++) begin
+      slice_to[k] = stage_to[k - 1];
+      slice_init[k] = stage_init[k - 1];
+      slice_in[k] = stage_in[k - 1];
     end
-    acc_sum = product_sub ? acc_base - 36'(product) : acc_base + 36'(product);
+    slice_sum[0] = signed_sum[8:0];
+    slice_carry[0] = signed_carry[8:0];
+    slice_sum[1] = upper_sum_1[8:0];
+    slice_carry[1] = upper_carry_1[8:0];
+    slice_sum[2] = upper_sum_2[8:0];
+    slice_carry[2] = upper_carry_2[8:0];
+    slice_sum[3] = upper_sum_3;
+    slice_carry[3] = upper_carry_3;
+    for (int k = 0; k < 4; k++) begin
+      base = ({36{slice_to[k][TO_U_I]}} & 36'(u_i))
+           | ({36{slice_to[k][TO_U_Q]}} & 36'(u_q))
+           | ({36{slice_to[k][TO_H_I]}} & h_i)
+           | ({36{slice_to[k][TO_H_Q]}} & h_q)
+           | ({36{slice_to[k][TO_V_I]}} & v_i)
+           | ({36{slice_to[k][TO_V_Q]}} & v_q)
+           | ({36{slice_to[k][TO_FLAG]}} & ~(36'(rho) << 7));
+      if (slice_init[k]) begin
+        base = ROTATE_OFFSET;
+      end
+      slice_result[k] = add_slice(base[9 * k +: 9], slice_sum[k], slice_carry[k], slice_in[k][0], slice_in[k][1]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      upper_sum_1 <= '0;
+      upper_carry_1 <= '0;
+      upper_sum_2 <= '0;
+      upper_carry_2 <= '0;
+      upper_sum_3 <= '0;
+      upper_carry_3 <= '0;
+      for (int k = 0; k < 3; k++) begin
+        stage_to[k] <= '0;
+        stage_init[k] <= 1'b0;
+        stage_in[k] <= '0;
+      end
+    end else begin
+      upper_sum_1 <= signed_sum[35:9];
+      upper_carry_1 <= signed_carry[35:9];
+      upper_sum_2 <= upper_sum_1[26:9];
+      upper_carry_2 <= upper_carry_1[26:9];
+      upper_sum_3 <= upper_sum_2[17:9];
+      upper_carry_3 <= upper_carry_2[17:9];
+      stage_to[0] <= terms_to;
+      stage_init[0] <= terms_init;
+      for (int k = 1; k < 3; k++) begin
+        stage_to[k] <= stage_to[k - 1];
+        stage_init[k] <= stage_init[k - 1];
+      end
+      for (int k = 0; k < 3; k++) begin
+        stage_in[k] <= slice_result[k][10:9];
+      end
+    end
   end
 
   // Add the rotated sample to the carrier's head
-  logic signed [21:0] ring_head_i;
-  logic signed [21:0] ring_head_q;
-  logic               job_clearing;
-  logic signed [22:0] update_i;
-  logic signed [22:0] update_q;
-  logic signed [21:0] updated_i;
-  logic signed [21:0] updated_q;
+  // The head is read one place early, as 0 for a cleared carrier, and the
+  // rotated sample a cycle before the job ends, as 0 outside a burst. The
+  // lower 17 bits of the sum are formed as the job ends and the rest with
+  // the saturation a cycle later. The sum is written a cycle after that,
+  // into the place the element has moved on to.
+  logic signed [21:0] job_head_i;
+  logic signed [21:0] job_head_q;
+  logic [16:0]        addend_i;
+  logic [16:0]        addend_q;
+  logic [C-1:0]       write_select;
+  logic [17:0]        write_low_i;
+  logic [17:0]        write_low_q;
+  logic [4:0]         write_head_i;
+  logic [4:0]         write_head_q;
+  logic               write_sign_i;
+  logic               write_sign_q;
+  logic [C-1:0]       update_select;
+  logic [22:0]        update_i;
+  logic [22:0]        update_q;
+  logic signed [21:0] write_i;
+  logic signed [21:0] write_q;
+
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      job_head_i <= '0;
+      job_head_q <= '0;
+      addend_i <= '0;
+      addend_q <= '0;
+      update_select <= '0;
+      write_select <= '0;
+      write_low_i <= '0;
+      write_low_q <= '0;
+      write_head_i <= '0;
+      write_head_q <= '0;
+      write_sign_i <= 1'b0;
+      write_sign_q <= 1'b0;
+    end else begin
+      for (int c = 0; c < C; c++) begin
+        if (job_select[c]) begin
+          job_head_i <= job_clear ? 22'sd0 : corr_i[c][1];
+          job_head_q <= job_clear ? 22'sd0 : corr_q[c][1];
+        end
+      end
+      addend_i <= job_add ? u_i[33:17] : 17'd0;
+      addend_q <= job_add ? u_q[33:17] : 17'd0;
+      update_select <= job_done ? job_select : '0;
+      write_select <= update_select;
+      write_low_i <= {1'b0, job_head_i[16:0]} + {1'b0, addend_i};
+      write_low_q <= {1'b0, job_head_q[16:0]} + {1'b0, addend_q};
+      write_head_i <= job_head_i[21:17];
+      write_head_q <= job_head_q[21:17];
+      write_sign_i <= addend_i[16];
+      write_sign_q <= addend_q[16];
+    end
+  end
 
   always_comb begin
-    ring_head_i = '0;
-    ring_head_q = '0;
-    job_clearing = 1'b0;
-    for (int c = 0; c < C; c++) begin
-      if (job_carrier == 3'(c)) begin
-        ring_head_i = corr_i[c][0];
-        ring_head_q = corr_q[c][0];
-        job_clearing = held_clear[c];
+    update_i[16:0] = write_low_i[16:0];
+    update_q[16:0] = write_low_q[16:0];
+    update_i[22:17] = {write_head_i[4], write_head_i} + {6{write_sign_i}} + 6'(write_low_i[17]);
+    update_q[22:17] = {write_head_q[4], write_head_q} + {6{write_sign_q}} + 6'(write_low_q[17]);
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      write_i <= '0;
+      write_q <= '0;
+    end else begin
+      if (update_i[22] != update_i[21]) begin
+        write_i <= update_i[22] ? -22'sd2097152 : 22'sd2097151;
+      end else begin
+        write_i <= update_i[21:0];
       end
-    end
-    update_i = job_clearing ? 23'sd0 : 23'(ring_head_i);
-    update_q = job_clearing ? 23'sd0 : 23'(ring_head_q);
-    if (job_add) begin
-      update_i = update_i + 23'(signed'(u_i[33:17]));
-      update_q = update_q + 23'(signed'(u_q[33:17]));
-    end
-    if (update_i[22] != update_i[21]) begin
-      updated_i = update_i[22] ? -22'sd2097152 : 22'sd2097151;
-    end else begin
-      updated_i = update_i[21:0];
-    end
-    if (update_q[22] != update_q[21]) begin
-      updated_q = update_q[22] ? -22'sd2097152 : 22'sd2097151;
-    end else begin
-      updated_q = update_q[21:0];
+      if (update_q[22] != update_q[21]) begin
+        write_q <= update_q[22] ? -22'sd2097152 : 22'sd2097151;
+      end else begin
+        write_q <= update_q[21:0];
+      end
     end
   end
 
@@ -552,17 +757,21 @@ module bearing
       end
     end else begin
       for (int c = 0; c < C; c++) begin
-        for (int k = 0; k < 15; k++) begin
+        for (int k = 0; k < 13; k++) begin
           corr_i[c][k] <= corr_i[c][k + 1];
           corr_q[c][k] <= corr_q[c][k + 1];
         end
-        if (job_done && (job_carrier == 3'(c))) begin
-          corr_i[c][15] <= updated_i;
-          corr_q[c][15] <= updated_q;
+        if (write_select[c]) begin
+          corr_i[c][13] <= write_i;
+          corr_q[c][13] <= write_q;
         end else begin
-          corr_i[c][15] <= corr_i[c][0];
-          corr_q[c][15] <= corr_q[c][0];
+          corr_i[c][13] <= corr_i[c][14];
+          corr_q[c][13] <= corr_q[c][14];
         end
+        corr_i[c][14] <= corr_i[c][15];
+        corr_q[c][14] <= corr_q[c][15];
+        corr_i[c][15] <= corr_i[c][0];
+        corr_q[c][15] <= corr_q[c][0];
       end
     end
   end
@@ -584,7 +793,7 @@ module bearing
       calc_request <= '0;
     end else begin
       for (int c = 0; c < C; c++) begin
-        if (job_done && (job_carrier == 3'(c)) && (job_elem == 4'd15) && job_last) begin
+        if (job_done && job_select[c] && (job_elem == 4'd15) && job_last) begin
           calc_request[c] <= 1'b1;
         end else if ((calc_state == CALC_IDLE) && (calc_carrier_next == 3'(c))) begin
           calc_request[c] <= 1'b0;
@@ -597,7 +806,7 @@ module bearing
   logic               fit_h;
   logic               fit_v;
   logic signed [35:0] mag_source;
-  logic [34:0]        mag_absolute;
+  logic [34:0]        mag_word;
 
   assign fit_h = fits16(h_i[35:15]) && fits16(h_q[35:15]);
   assign fit_v = fits16(v_i[35:15]) && fits16(v_q[35:15]);
@@ -613,17 +822,45 @@ module bearing
       rho <= '0;
       flag <= 1'b0;
     end else begin
-      if (product_valid) begin
-        case (product_target)
-          TO_U_I: u_i <= acc_sum[33:0];
-          TO_U_Q: u_q <= acc_sum[33:0];
-          TO_H_I: h_i <= acc_sum;
-          TO_H_Q: h_q <= acc_sum;
-          TO_V_I: v_i <= acc_sum;
-          TO_V_Q: v_q <= acc_sum;
-          TO_RHO: rho <= product[30:15];
-          default: flag <= (product <= 35'({rho, 7'd0}));
-        endcase
+      for (int k = 0; k < 4; k++) begin
+        if (slice_to[k][TO_H_I]) begin
+          h_i[9 * k +: 9] <= slice_result[k][8:0];
+        end
+        if (slice_to[k][TO_H_Q]) begin
+          h_q[9 * k +: 9] <= slice_result[k][8:0];
+        end
+        if (slice_to[k][TO_V_I]) begin
+          v_i[9 * k +: 9] <= slice_result[k][8:0];
+        end
+        if (slice_to[k][TO_V_Q]) begin
+          v_q[9 * k +: 9] <= slice_result[k][8:0];
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (slice_to[k][TO_U_I]) begin
+          u_i[9 * k +: 9] <= slice_result[k][8:0];
+        end
+        if (slice_to[k][TO_U_Q]) begin
+          u_q[9 * k +: 9] <= slice_result[k][8:0];
+        end
+      end
+      if (slice_to[3][TO_U_I]) begin
+        u_i[33:27] <= slice_result[3][6:0];
+      end
+      if (slice_to[3][TO_U_Q]) begin
+        u_q[33:27] <= slice_result[3][6:0];
+      end
+      if (slice_to[1][TO_RHO]) begin
+        rho[2:0] <= slice_result[1][8:6];
+      end
+      if (slice_to[2][TO_RHO]) begin
+        rho[11:3] <= slice_result[2][8:0];
+      end
+      if (slice_to[3][TO_RHO]) begin
+        rho[15:12] <= slice_result[3][3:0];
+      end
+      if (slice_to[3][TO_FLAG]) begin
+        flag <= slice_result[3][8];
       end
       if (calc_state == CALC_IDLE) begin
         h_i <= '0;
@@ -649,19 +886,33 @@ module bearing
 
   assign elevation = (search_count == 9'd0) ? 8'd255 : 8'(9'd256 - search_count);
 
+  // Take a word as long as the magnitude of each sum
+  // A negative sum x gives ~x, which is |x| - 1 and as long as |x| unless
+  // |x| is a power of two. That is where ~x has no zero below its top one,
+  // and ~x is then lengthened by a one below it. No carry chain is needed.
   always_comb begin
+    logic [35:0] ones;
     case (mag_index)
       2'd0: mag_source = h_i;
       2'd1: mag_source = h_q;
       2'd2: mag_source = v_i;
       default: mag_source = v_q;
     endcase
-    mag_absolute = 35'(mag_source[35] ? -mag_source : mag_source);
+    ones = ~mag_source;
+    if (!mag_source[35]) begin
+      mag_word = mag_source[34:0];
+    end else if ((ones[35:1] & mag_source[34:0]) == '0) begin
+      mag_word = {ones[33:0], 1'b1};
+    end else begin
+      mag_word = ones[34:0];
+    end
   end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       calc_state <= CALC_IDLE;
+      pairs_source <= 1'b0;
+      rho_source <= 1'b0;
       wait_next <= CALC_IDLE;
       wait_count <= '0;
       calc_carrier <= '0;
@@ -689,7 +940,9 @@ module bearing
             calc_level <= bearing_level;
             pair_done <= '0;
             pair_op <= '0;
-            calc_state <= CALC_PAIRS;
+            wait_count <= 3'd0;
+            wait_next <= CALC_PAIRS;
+            calc_state <= CALC_WAIT;
           end
         end
         CALC_PAIRS: begin
@@ -700,23 +953,25 @@ module bearing
             pair_done <= '0;
             pair_op <= pair_op + 3'd1;
             if (pair_op == 3'd7) begin
-              wait_count <= 2'd2;
+              wait_count <= 3'd3;
               wait_next <= CALC_MAG;
               mag_index <= '0;
               mag_bits <= '0;
+              pairs_source <= 1'b0;
               calc_state <= CALC_WAIT;
             end
           end
         end
         CALC_WAIT: begin
-          if (wait_count == 2'd0) begin
+          if (wait_count == 3'd0) begin
+            pairs_source <= (wait_next == CALC_PAIRS);
             calc_state <= wait_next;
           end else begin
-            wait_count <= wait_count - 2'd1;
+            wait_count <= wait_count - 3'd1;
           end
         end
         CALC_MAG: begin
-          mag_bits <= mag_bits | mag_absolute;
+          mag_bits <= mag_bits | mag_word;
           mag_index <= mag_index + 2'd1;
           if (mag_index == 2'd3) begin
             calc_state <= CALC_NORM;
@@ -747,6 +1002,7 @@ module bearing
         end
         CALC_CORDIC_A: begin
           if (cordic_done) begin
+            rho_source <= 1'b1;
             calc_state <= CALC_RHO;
           end
         end
@@ -754,8 +1010,9 @@ module bearing
           if (grant) begin
             search_count <= '0;
             search_step <= '0;
-            wait_count <= 2'd1;
+            wait_count <= 3'd1;
             wait_next <= CALC_ROM;
+            rho_source <= 1'b0;
             calc_state <= CALC_WAIT;
           end
         end
@@ -766,7 +1023,7 @@ module bearing
         end
         CALC_PROBE: begin
           if (grant) begin
-            wait_count <= 2'd1;
+            wait_count <= 3'd4;
             wait_next <= CALC_SEARCH;
             calc_state <= CALC_WAIT;
           end else begin
