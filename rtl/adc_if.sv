@@ -84,6 +84,15 @@ module adc_if (
     end
   end
 
+  // Check the facts that the ADC port's multicycle constraints rest on: the lines are taken
+  // only at the clk edge that raises adc_bclk, and adc_frame changes only at edges that lower it.
+  for (genvar line = 0; line < 8; line++) begin : g_load_check
+    assert property (@(posedge clk) disable iff (!rst_n) $changed(line_shift[line]) |-> $rose(adc_bclk));
+    assert property (@(posedge clk) disable iff (!rst_n) $changed(line_word[line]) |-> $rose(adc_bclk));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(adc_frame) |-> $fell(adc_bclk));
+
   // Map lines to elements
   always_comb begin
     for (int line = 0; line < 8; line++) begin
