@@ -6,6 +6,7 @@ module bearing
   parameter int NUM_LANES = 4
 ) (
   input  logic                    clk,
+  input  logic [NUM_LANES-1:0]    carrier_clk,
   input  logic                    dp_rst_n,
   input  logic                    running,
   input  logic [NUM_LANES-1:0]    curs_valid,
@@ -323,10 +324,16 @@ module bearing
   logic signed [35:0] v_q;
 
   // Turn the correlation rings
-  // Every ring turns one place each cycle, all in step, so the head of each
-  // ring holds element ring_position.
-  logic signed [21:0] corr_i [C][16];
-  logic signed [21:0] corr_q [C][16];
+  // Every ring turns one place each cycle, all in step and each on its
+  // carrier's own clock, so the head of each ring holds element
+  // ring_position. They are read one place early: the head, the next element
+  // and the one below.
+  logic signed [21:0] ring_head_i [C];
+  logic signed [21:0] ring_head_q [C];
+  logic signed [15:0] ring_next_i [C];
+  logic signed [15:0] ring_next_q [C];
+  logic signed [15:0] ring_below_i [C];
+  logic signed [15:0] ring_below_q [C];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -357,12 +364,12 @@ module bearing
     end else begin
       for (int c = 0; c < C; c++) begin
         if (calc_carrier == 3'(c)) begin
-          head_i <= corr_i[c][1][21:6];
-          head_q <= corr_q[c][1][21:6];
-          next_i <= corr_i[c][2][21:6];
-          next_q <= corr_q[c][2][21:6];
-          below_i <= corr_i[c][5][21:6];
-          below_q <= corr_q[c][5][21:6];
+          head_i <= ring_head_i[c][21:6];
+          head_q <= ring_head_q[c][21:6];
+          next_i <= ring_next_i[c];
+          next_q <= ring_next_q[c];
+          below_i <= ring_below_i[c];
+          below_q <= ring_below_q[c];
         end
       end
     end
@@ -705,8 +712,8 @@ module bearing
     end else begin
       for (int c = 0; c < C; c++) begin
         if (job_select[c]) begin
-          job_head_i <= job_clear ? 22'sd0 : corr_i[c][1];
-          job_head_q <= job_clear ? 22'sd0 : corr_q[c][1];
+          job_head_i <= job_clear ? 22'sd0 : ring_head_i[c];
+          job_head_q <= job_clear ? 22'sd0 : ring_head_q[c];
         end
       end
       addend_i <= job_add ? u_i[33:17] : 17'd0;
@@ -747,31 +754,39 @@ module bearing
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      for (int c = 0; c < C; c++) begin
+  for (genvar c = 0; c < C; c++) begin : g_ring
+    logic signed [21:0] corr_i [16];
+    logic signed [21:0] corr_q [16];
+
+    assign ring_head_i[c] = corr_i[1];
+    assign ring_head_q[c] = corr_q[1];
+    assign ring_next_i[c] = corr_i[2][21:6];
+    assign ring_next_q[c] = corr_q[2][21:6];
+    assign ring_below_i[c] = corr_i[5][21:6];
+    assign ring_below_q[c] = corr_q[5][21:6];
+
+    always_ff @(posedge carrier_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
         for (int k = 0; k < 16; k++) begin
-          corr_i[c][k] <= '0;
-          corr_q[c][k] <= '0;
+          corr_i[k] <= '0;
+          corr_q[k] <= '0;
         end
-      end
-    end else begin
-      for (int c = 0; c < C; c++) begin
+      end else begin
         for (int k = 0; k < 13; k++) begin
-          corr_i[c][k] <= corr_i[c][k + 1];
-          corr_q[c][k] <= corr_q[c][k + 1];
+          corr_i[k] <= corr_i[k + 1];
+          corr_q[k] <= corr_q[k + 1];
         end
         if (write_select[c]) begin
-          corr_i[c][13] <= write_i;
-          corr_q[c][13] <= write_q;
+          corr_i[13] <= write_i;
+          corr_q[13] <= write_q;
         end else begin
-          corr_i[c][13] <= corr_i[c][14];
-          corr_q[c][13] <= corr_q[c][14];
+          corr_i[13] <= corr_i[14];
+          corr_q[13] <= corr_q[14];
         end
-        corr_i[c][14] <= corr_i[c][15];
-        corr_q[c][14] <= corr_q[c][15];
-        corr_i[c][15] <= corr_i[c][0];
-        corr_q[c][15] <= corr_q[c][0];
+        corr_i[14] <= corr_i[15];
+        corr_q[14] <= corr_q[15];
+        corr_i[15] <= corr_i[0];
+        corr_q[15] <= corr_q[0];
       end
     end
   end

@@ -6,6 +6,7 @@ module ddc
   parameter int NUM_LANES = 4
 ) (
   input  logic                   clk,
+  input  logic [NUM_LANES-1:0]   carrier_clk,
   input  logic                   dp_rst_n,
   input  logic                   running,
   input  logic [12:0]            cycle,
@@ -302,13 +303,14 @@ module ddc
   end
 
   // Integrate and dump
-  // Each carrier's accumulators circulate one place every cycle. A frame is a
-  // whole number of turns, so an element's accumulator is at the head each
-  // time its mix arrives, with no write multiplexer. The head is read two
-  // places early. The lower 10 bits of the sum are formed the cycle before it
-  // is written, and the upper 10 in the cycle of the write.
-  logic signed [19:0] acc_i [C][16];
-  logic signed [19:0] acc_q [C][16];
+  // Each carrier's accumulators circulate one place every cycle, on the
+  // carrier's own clock. A frame is a whole number of turns, so an element's
+  // accumulator is at the head each time its mix arrives, with no write
+  // multiplexer. The head is read two places early. The lower 10 bits of the
+  // sum are formed the cycle before it is written, and the upper 10 in the
+  // cycle of the write.
+  logic signed [19:0] ring_head_i [C];
+  logic signed [19:0] ring_head_q [C];
   logic signed [19:0] head_i;
   logic signed [19:0] head_q;
   logic [10:0]        low_sum_i;
@@ -333,8 +335,8 @@ module ddc
     end else begin
       for (int c = 0; c < C; c++) begin
         if (control[3].carrier == 3'(c)) begin
-          head_i <= acc_i[c][2];
-          head_q <= acc_q[c][2];
+          head_i <= ring_head_i[c];
+          head_q <= ring_head_q[c];
         end
       end
       low_sum_i <= {1'b0, head_i[9:0]} + {1'b0, mix_i[9:0]};
@@ -349,26 +351,30 @@ module ddc
   assign sum_i = {high_head_i + 10'(signed'(high_mix_i)) + 10'(low_sum_i[10]), low_sum_i[9:0]};
   assign sum_q = {high_head_q + 10'(signed'(high_mix_q)) + 10'(low_sum_q[10]), low_sum_q[9:0]};
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      for (int c = 0; c < C; c++) begin
+  for (genvar c = 0; c < C; c++) begin : g_ring
+    logic signed [19:0] acc_i [16];
+    logic signed [19:0] acc_q [16];
+
+    assign ring_head_i[c] = acc_i[2];
+    assign ring_head_q[c] = acc_q[2];
+
+    always_ff @(posedge carrier_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
         for (int k = 0; k < 16; k++) begin
-          acc_i[c][k] <= '0;
-          acc_q[c][k] <= '0;
+          acc_i[k] <= '0;
+          acc_q[k] <= '0;
         end
-      end
-    end else begin
-      for (int c = 0; c < C; c++) begin
+      end else begin
         for (int k = 0; k < 15; k++) begin
-          acc_i[c][k] <= acc_i[c][k + 1];
-          acc_q[c][k] <= acc_q[c][k + 1];
+          acc_i[k] <= acc_i[k + 1];
+          acc_q[k] <= acc_q[k + 1];
         end
         if (write_select[c]) begin
-          acc_i[c][15] <= control[5].dump ? 20'sd0 : sum_i;
-          acc_q[c][15] <= control[5].dump ? 20'sd0 : sum_q;
+          acc_i[15] <= control[5].dump ? 20'sd0 : sum_i;
+          acc_q[15] <= control[5].dump ? 20'sd0 : sum_q;
         end else begin
-          acc_i[c][15] <= acc_i[c][0];
-          acc_q[c][15] <= acc_q[c][0];
+          acc_i[15] <= acc_i[0];
+          acc_q[15] <= acc_q[0];
         end
       end
     end
