@@ -230,6 +230,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_ddc (
     .clk          (group_clk[GROUP_DDC]),
+    .carrier_clk  (lane_clk),
     .dp_rst_n     (dp_rst_n[DP_DDC]),
     .running      (running),
     .cycle        (cycle),
@@ -362,6 +363,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_bearing (
     .clk           (group_clk[GROUP_BEARING]),
+    .carrier_clk   (lane_clk),
     .dp_rst_n      (dp_rst_n[DP_BEARING]),
     .running       (running),
     .curs_valid    (curs_valid),
