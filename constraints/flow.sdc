@@ -20,6 +20,11 @@ set_clock_groups -logically_exclusive -group {clk adc_bclk spi_sck} -group {shif
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
+# test_mode also reaches the group clock muxes' selects. The tester switches it with the
+# clocks stopped, so its way through the muxes into the clock nets is no data path; without
+# this the bound above ends on the memories' clock pins, which have no tree yet.
+set_false_path -from [get_ports test_mode] -through [get_pins {*u_clk_mux.u_cell/X *u_sck_mux.u_cell/X}]
+
 # The timer lists adc_bclk, the source of its own forwarded clock, as an endpoint without a
 # constraint. Bound it so that the flow's count of unconstrained endpoints stays at zero.
 set_max_delay 8.68 -ignore_clock_latency -to [get_ports adc_bclk]
