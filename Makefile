@@ -5,7 +5,7 @@ include tools/tools.mk
 NUM_LANES ?= 4
 export NUM_LANES
 
-.PHONY: all synth floorplan place place-report layout-image check-floorplan \
+.PHONY: all synth floorplan place place-report layout-image doc-image check-floorplan \
         check-floorplan-mutations eqcheck-synth eqcheck-place bench regression \
         model cases early signoff-function signoff check check-place FORCE
 
@@ -58,6 +58,11 @@ layout-image: $(FLOW_WORK)/place.png
 $(FLOW_WORK)/place.png: $(FLOW_RESULTS)/3_place.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl
+
+# The README's picture, made from the placed layout
+doc-image: $(FLOW_RESULTS)/3_place.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$(abspath doc/layout.png) IMAGE_PIXELS=640 IMAGE_LEFS="$(FLOW_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk --lef $(FLOW_LEFS) \

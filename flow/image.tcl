@@ -12,4 +12,6 @@ foreach layer {TopMetal1 TopMetal2 TopVia1 TopVia2} {
   lappend options -display_option [list Layers/$layer false]
 }
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 1200.0}] {*}$options $::env(IMAGE_PNG)
+set pixels 1200
+if {[info exists ::env(IMAGE_PIXELS)]} { set pixels $::env(IMAGE_PIXELS) }
+save_image -resolution [expr {$width / double($pixels)}] {*}$options $::env(IMAGE_PNG)
