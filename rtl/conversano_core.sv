@@ -20,17 +20,19 @@ module conversano_core #(
   output logic [7:0] scan_out
 );
 
-  // Shift group of each shared unit, taken from its place in the floorplan and its flop count.
-  // Lane g sits in group g, and a fifth lane in group 0.
+  // Shift group of each shared unit. Lane g and carrier g's rings in the down-converter and the
+  // bearing unit sit in group g (a fifth carrier in group 0). The shared units fill the groups
+  // to even flop counts, each in or beside its group's quadrant: the decision unit alone in
+  // group 1, the rest of the bearing unit in group 3 with its own lane.
   localparam int GROUP_ADC = 0;
-  localparam int GROUP_DDC = 2;
-  localparam int GROUP_DECISION = 3;
-  localparam int GROUP_FB = 3;
-  localparam int GROUP_BEARING = 1;
-  localparam int GROUP_REGS = 0;
   localparam int GROUP_FIFO = 0;
-  localparam int GROUP_SPI = 0;
-  localparam int GROUP_MBIST = 3;
+  localparam int GROUP_REGS = 0;
+  localparam int GROUP_MBIST = 0;
+  localparam int GROUP_DECISION = 1;
+  localparam int GROUP_DDC = 2;
+  localparam int GROUP_FB = 2;
+  localparam int GROUP_SPI = 2;
+  localparam int GROUP_BEARING = 3;
   localparam int GROUP_DP = 3;
   localparam logic [3:0] SCK_GROUPS = 4'(1 << GROUP_SPI);
 
