@@ -405,12 +405,13 @@ module conversano_tb;
 
   // The first reset comes from an arbitrary start state: nothing before it is judged.
   // The simulator applies an asynchronous reset only on a falling edge of its net, so rst_n
-  // starts high and falls after time 0, and chip select opens and closes once without a clock
-  // before the first transfer: the SPI side has no clock during reset, and its transaction reset
-  // then falls with chip select, as the level would clear it at power-up in silicon.
+  // starts high and falls 1 ns later, before the first clock edge (the design's assertions hold
+  // only once it has been reset), and rises at a random clock phase. Chip select opens and closes
+  // once without a clock before the first transfer: the SPI side has no clock during reset, and
+  // its transaction reset then falls with chip select, as the level would clear it at power-up.
   task automatic power_on();
-    #(1.0 + real'($urandom_range(0, 1000)) / 1000.0 * clk_period);
-    chip_reset(100.0, 0);
+    #(1.0);
+    chip_reset(100.0 + real'($urandom_range(0, 1000)) / 1000.0 * clk_period, 0);
     after_release();
     host.transfer(0);
     check_id();
