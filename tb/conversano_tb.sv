@@ -1225,17 +1225,16 @@ module conversano_tb;
   // ---------------------------------------------------------------------------
   // Memory BIST
 
-  // Count rising edges of adc_bclk over a time
+  // Count rising edges of adc_bclk over a time, sampling it every nanosecond
   task automatic count_bclk(input real ns, output int edges);
-    realtime stop;
+    logic previous;
     edges = 0;
-    stop = $realtime + ns;
-    while ($realtime < stop) begin
-      @(posedge adc_bclk or posedge clk or posedge tclk);
-      if (adc_bclk === 1'b1 && $realtime < stop) begin
+    previous = adc_bclk;
+    for (int step = 0; step < int'(ns); step++) begin
+      #1.0;
+      if (adc_bclk === 1'b1 && previous !== 1'b1)
         edges++;
-        @(negedge adc_bclk);
-      end
+      previous = adc_bclk;
     end
   endtask
 
@@ -1247,6 +1246,15 @@ module conversano_tb;
     power_on();
     // The ADC model's clock checks hold for functional mode; they are armed again by the reset
     adc.armed = 0;
+    // The retiming flop of scan_en is cleared while test_mode is low, but the simulator applies
+    // an asynchronous clear only on a falling edge: from a random start the flop may still hold
+    // a 1, so test_mode pulses once first, at a falling clk edge, as the low level would have
+    // cleared it in silicon.
+    @(negedge clk);
+    test_mode = 1'b1;
+    #(0.5);
+    test_mode = 1'b0;
+    #(0.5);
     test_mode = 1'b1;
     #(10.0 * clk_period);
     count_bclk(64.0 * clk_period, edges);
