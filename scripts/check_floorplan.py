@@ -53,7 +53,7 @@ class Check:
 def pending_keys(path):
     """Keys of the project's own rows in a pending list: the first word of each line, without a colon"""
     keys = set()
-    if path is None:
+    if path is None or not Path(path).is_file():
         return keys
     for line in Path(path).read_text().splitlines():
         words = line.split()
