@@ -48,8 +48,8 @@ First review
      - serious
      - MISO launched on the rising edge, one turnaround byte after a read
        command.
-     - sign-off timing of ``spi_miso`` in func and capture; the bench reads
-       at 20 MHz
+     - sign-off timing of ``spi_miso`` in func and capture (not run yet: no
+       routed layout); the bench reads at 20 MHz
    * - R5
      - An SPI reset synchronized on ``spi_sck`` releases two edges into the
        first transaction, which then fails.
@@ -65,15 +65,16 @@ First review
      - serious
      - All nine memories cleared after every chip and datapath reset, before
        the first dump or pass, with a status bit.
-     - four-state simulation after reset; bench datapath reset in mid-pass
-       against the model
+     - four-state simulation after reset (not written yet); bench
+       ``+test=dp_restart``, a datapath reset in mid-pass, against the model
    * - R7
      - ``scan_en`` timed against four staggered clocks misses by 8 ns and can
        change inside group 1's pulse.
      - serious
      - ``scan_en`` retimed on the falling edge of ``shift_clk3``; only the
        retimed enable reaches the scan pins and group muxes.
-     - shift-mode sign-off timing; the shift simulation
+     - shift-mode sign-off timing and the shift simulation (neither run yet:
+       no routed layout); bench ``+test=test_mode`` checks the clocking
    * - R8
      - Bearing from raw cursor samples moves 0/45 degrees to 6.6/50.4 under
        a 0.5 echo one symbol late from 90 degrees.
@@ -88,26 +89,29 @@ First review
      - serious
      - SRAM clock pins balanced with their registers, at most 0.2 ns early;
        delay cells for the SRAM input hold.
-     - own skew and hold-buffer scripts on the routed layout
+     - own skew and hold-buffer scripts on the routed layout (not written
+       yet: no clock tree)
    * - R10
      - The cell estimate was low, so the lane-count rule could drop to three
        lanes.
      - serious
      - Lean datapaths (three-multiplier complex products, shared
        multipliers, 8-bit power), lane count chosen from the first synthesis.
-     - first synthesis, counted by unit, in a run record
+     - run r01, the first synthesis counted by unit
    * - R11
      - A 2,150 um die leaves no room for the pad ring around the core.
      - serious
      - Die about core + 700 um.
-     - floorplan with the pad ring, held by the floorplan check in CI
+     - floorplan with the pad ring (run r02), held by the floorplan check in
+       CI
    * - R12
      - Two lane rows plus the shared store left no pin channel, and the DDC
        band was too thin.
      - serious
      - Lane channels sized from the synthesized lane area, a centre band
        near 400 um, a DDC band near 250 um.
-     - placed trial layout, its picture and utilization
+     - runs r02 and r03, the placed layouts with their pictures and
+       utilization
    * - m1
      - Fifteen decisions and the tags make 34 bits.
      - minor
@@ -125,7 +129,7 @@ First review
        func and capture.
      - minor
      - ``tclk`` is defined in every mode.
-     - sign-off ``constrained`` in every mode
+     - sign-off's early ``constrained`` check in every mode, in CI
    * - m4
      - Status read raw by the SPI side can tear.
      - minor
@@ -164,7 +168,8 @@ Second review
      - The retiming flop is cleared while ``test_mode`` is 0 and its output
        is gated by ``test_mode``.
      - every bench run holds ``tclk``, ``test_mode`` and ``scan_en`` low from
-       time 0 and starts from random state
+       time 0, and sign-off's gate-level runs start from random states;
+       bench ``+test=test_mode``
    * - S2
      - Bursts arrive at unknown times; training started at enable has ended
        before the burst, so the payload has no known start.

@@ -245,7 +245,10 @@ Field notes:
 
 * ``dp_reset`` holds the datapath in reset while it is 1 (see *Resets*).
 * Writing 1 to ``bist_start`` starts the memory BIST unless it is already
-  running; see the integration notes for its use.
+  running; see the integration notes for its use. A BIST started while the
+  datapath runs resets the datapath at once, as ``dp_reset`` does: a pass
+  under way is lost, the FIFO keeps its words, and the datapath starts again
+  after the BIST and a memory clear.
 * ``lane_en[c]`` enables lane ``c``; a change takes effect at the next symbol
   boundary. A disabled lane runs no pass, writes no samples, detects nothing
   and sends nothing.

@@ -524,3 +524,76 @@ Memories
 Read data is registered at the macro's pin edge with no logic in between.
 ``A_DLY`` is tied high and ``A_BIST_CLK`` takes the same clock as ``A_CLK``.
 Memory enables are held low during scan shift and reset.
+
+Clocking
+--------
+
+``clk`` enters at the south pad and feeds four clock muxes, one at the root
+of each shift group's quadrant. In functional and capture mode every mux
+passes ``clk``; while shifting, mux ``g`` passes ``shift_clk<g>``, which a
+clock gate on ``tclk`` opens on every fourth ``tclk`` cycle, one cycle after
+group ``g - 1``. ``scan_en`` is retimed on the falling edge of
+``shift_clk3``, when every shift clock is low; the retiming flop is cleared
+while ``test_mode`` is low and its output is gated by ``test_mode``, so a
+part whose flop powers up set still runs from ``clk`` in the field.
+``spi_sck`` has its own mux in the group that holds the SPI side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift group
+     - Contents
+   * - 0
+     - lane 0 with its memories and its carrier's accumulator rings, ADC
+       interface, FIFO write side, registers, BIST control
+   * - 1
+     - lane 1 and its carrier's rings, decision unit
+   * - 2
+     - lane 2 and its carrier's rings, down-converter common part, feedback
+       store, SPI side with the FIFO read side
+   * - 3
+     - lane 3 and its carrier's rings, bearing unit common part, datapath
+       control
+
+Each group has two scan chains, stitched by location inside the group, so
+that the eight chains come out within 10% of each other in length. A
+carrier's accumulator rings in the down-converter and the bearing unit take
+the clock of that carrier's lane, which is ``clk`` outside shift, so they stay
+in one clock domain with the rest of the datapath.
+
+The SRAM read path binds: the macros' clock-to-data is 6.4 to 6.6 ns at the
+slow corner, which leaves about 1.1 ns after the 0.3 ns setup uncertainty and
+the flop's setup time, so read data goes straight into a register at the
+macro's pins. For the same reason the SRAM clock pins are balanced with
+their lane's registers (at most 0.2 ns early) rather than advanced.
+
+Floorplan
+---------
+
+The core is square and sized so that the standard cells of the netlist after
+scan insertion, plus the nine SRAMs, fill 52% of the core less the reserved
+250 um northeast corner. Scan flops are counted at their scan twins' size.
+The die adds on each side 70 um of bond pad, 70 um of seal-ring offset,
+180 um of I/O cell and about 30 um to the core ring (350 um). The layout
+record of each run gives the figures; for the first placement (2,270,659
+um2 of cells after scan and SRAMs) the core was sqrt(2,270,659 / 0.52 +
+250^2) = 2,105 um and the die 2,807 um.
+
+The ADC interface and the down-converter sit in a band along the west edge,
+beside the ADC pads, held there by a placement region. The four lanes stand
+in two columns, lanes 0 and 1 above, 2 and 3 below; each lane has its tap
+store at the top (R0, pins down) and its sample ring at the bottom (MX, pins
+up), with its datapath in the channel between, so that both pin edges face
+the logic that uses them every cycle. The channel height follows from the
+synthesized lane area at about 60% density, capped so that the centre band
+keeps 400 um. The shared feedback store sits in the centre band with its
+pins toward the decision unit, where the four lanes meet. The reserved
+corner is a hard placement blockage and a routing blockage on Metal1 to
+Metal5; only the TopMetal1 and TopMetal2 grid crosses it.
+
+Signals route on Metal2 to Metal5 (Metal1 holds the rails and cell pins).
+The grid has Metal1 rails, a Metal5 grid across the SRAMs' Metal4 supply
+pins, and TopMetal1 and TopMetal2 straps and a core ring joined to the core
+supply pads, denser in the west band, which is farthest from the supply pads
+and holds the busy down-converter. TopMetal2 lines wider than 5 um keep 5 um
+apart wherever they run side by side for over 50 um.
