@@ -11,13 +11,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Hold every group's clock muxes on its shift clock, as the retimed enable does through the
 # shift. The enable's own path to the scan-enable pins stays timed.
-set_case_analysis 1 [get_pins {
-    u_core.u_test_ctrl.g_group[0].u_clk_mux.u_cell/S
-    u_core.u_test_ctrl.g_group[1].u_clk_mux.u_cell/S
-    u_core.u_test_ctrl.g_group[2].u_clk_mux.u_cell/S
-    u_core.u_test_ctrl.g_group[3].u_clk_mux.u_cell/S
-    u_core.u_test_ctrl.g_group[0].g_sck.u_sck_mux.u_cell/S
-}]
+set_case_analysis 1 [get_pins {*.u_test_ctrl.*.u_clk_mux.u_cell/S *.u_test_ctrl.*.u_sck_mux.u_cell/S}]
 
 source $constraints/pads.sdc
 source $constraints/scan.sdc
