@@ -35,3 +35,12 @@ the fast corner. A dash means the run did not reach that stage.
      - 3 tracks (trial global route)
      - -
      - die 2,807 x 2,807 um, 53.8% placed
+   * - r03 placed timing met
+     - 39f6753
+     - detailed placement
+     - +0.97 (+0.40 all groups)
+     - 0.00
+     - -
+     - 6 tracks (trial global route)
+     - -
+     - die 2,891 x 2,891 um, 53.6% placed
