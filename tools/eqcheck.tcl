@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Equivalence of a netlist with the RTL
 
-# Take a setting from the environment: NUM_LANES, EQCHECK_OUT.
+# Take a setting from the environment: NUM_LANES, EQUIV_OUT.
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -20,7 +20,7 @@ cd $root
 
 # The checker refuses a path through a link and inputs in its own folder, so it works in the
 # real folder with its inputs one below.
-set work [file normalize [setting EQCHECK_OUT build/eqcheck/$name]]
+set work [file normalize [setting EQUIV_OUT build/eqcheck/$name]]
 file mkdir $work
 set work [file normalize $work/.]
 file delete -force $work/in $work/report.json $work/eqcheck.log $work/verdict.txt
