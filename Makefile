@@ -6,7 +6,7 @@ NUM_LANES ?= 4
 export NUM_LANES
 
 .PHONY: all synth floorplan place place-report layout-image doc-image check-floorplan \
-        check-floorplan-mutations eqcheck-synth eqcheck-place bench regression \
+        check-floorplan-mutations equiv-synth equiv-place bench regression \
         model cases early signoff-function signoff check check-place FORCE
 
 all: synth place layout-image
@@ -73,11 +73,11 @@ check-floorplan-mutations: $(FLOW_RESULTS)/3_place.def
 	  --work $(FLOW_WORK)/mutations --lef $(FLOW_LEFS)
 
 # Equivalence of the synthesized and the placed netlists with the RTL
-eqcheck-synth: $(NETLIST)
-	EQCHECK_OUT=build/eqcheck/synth $(EQUIV_RUN) $(NETLIST) $(SYNTH_OUT)/stages
+equiv-synth: $(NETLIST)
+	EQUIV_OUT=build/equiv/synth $(EQUIV_RUN) $(NETLIST) $(SYNTH_OUT)/stages
 
-eqcheck-place: $(FLOW_RESULTS)/3_place.def
-	EQCHECK_OUT=build/eqcheck/place $(EQUIV_RUN) $(FLOW_RESULTS)/3_place.v $(SYNTH_OUT)/stages
+equiv-place: $(FLOW_RESULTS)/3_place.def
+	EQUIV_OUT=build/equiv/place $(EQUIV_RUN) $(FLOW_RESULTS)/3_place.v $(SYNTH_OUT)/stages
 
 # Simulation
 bench:

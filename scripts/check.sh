@@ -13,7 +13,7 @@ steps=(
   "place_checks:make check-place"
   "floorplan_targets:make check-floorplan"
   "floorplan_check_mutations:make check-floorplan-mutations"
-  "equivalence:make eqcheck-place"
+  "equivalence:make equiv-place"
   "early_signoff:make early"
 )
 

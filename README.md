@@ -84,7 +84,7 @@ installed sign-off command `signoff`, which is the project's sign-off.
 | `make bench` | every testbench run on the RTL |
 | `make regression` | the bench at 3 and 5 lanes against the model |
 | `make model`, `make cases` | the model's self-test, and the test cases from the model |
-| `make eqcheck-place` | equivalence of the placed netlist with the RTL |
+| `make equiv-place` | equivalence of the placed netlist with the RTL |
 | `make early` | the sign-off command's early checks on the placed layout |
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the
