@@ -44,3 +44,12 @@ the fast corner. A dash means the run did not reach that stage.
      - 6 tracks (trial global route)
      - -
      - die 2,891 x 2,891 um, 53.6% placed
+   * - r04 stock clock tree (trial)
+     - 39f6753
+     - clock tree
+     - -1.67 (adc_bclk port only; registers met)
+     - -1.7
+     - +0.02
+     - -
+     - -
+     - 4,452 clock buffers, skew 1.28 ns, insertion 4.1 ns
