@@ -44,7 +44,9 @@ Open items:
 * The clock tree, routing, GDS, the full sign-off run and the project's own
   checks on the routed layout (insertion and skew, hold buffers, IR drop, the
   TopMetal2 spacing rule), the scan shift simulation, the four-state check
-  after reset and BIST on the final netlist are not done yet.
+  after reset and BIST on the final netlist are not done yet. A trial of the
+  stock clock-tree step (run r04) gave 4.1 ns of insertion and 1.28 ns of
+  skew on clk, so the project's own clock script comes first.
 * Mutants that survive the bench, listed by sign-off's mutant check (the bar
   is met): a stuck test-mode select of one reset copy, an inverted enable of
   shift clock 3's gate, an inverted bit of one down-converter accumulator,
