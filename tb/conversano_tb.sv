@@ -1352,6 +1352,15 @@ module conversano_tb;
     read_status(status);
     if (!status[1])
       fail($sformatf("STATUS %08h: datapath not running after the BIST in mid-pass", status));
+    if (!status[3])
+      fail($sformatf("STATUS %08h: bist_done not set after the BIST in mid-pass", status));
+
+    // A chip reset clears the BIST results with everything else
+    chip_reset(100.0, 1);
+    after_release();
+    read_status(status);
+    if (status[4:3] != 0 || status[26:16] != 0)
+      fail($sformatf("STATUS %08h: BIST results not cleared by the chip reset", status));
   endtask
 
   task automatic wait_irq(input realtime stop_at, input string what);
