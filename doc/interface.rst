@@ -105,6 +105,12 @@ In the field ``test_mode``, ``scan_en`` and ``tclk`` are tied low. With
 ``test_mode`` low the chip ignores ``tclk`` and ``scan_en`` entirely, whatever
 state its test logic powered up in.
 
+While the chains shift (``test_mode`` and the retimed ``scan_en`` high, ``clk``
+held low) every flop moves chain data on its group's shift clock. The outputs
+driven by flops (``adc_bclk``, ``adc_frame``, ``spi_miso``, ``irq``) then carry
+chain data, and each changes only at rising edges of one shift clock, 50 ns
+apart. Their functional values return after the capture and a chip reset.
+
 ADC port
 --------
 

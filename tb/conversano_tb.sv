@@ -1240,11 +1240,40 @@ module conversano_tb;
     end
   endtask
 
-  // Test mode: with scan_en low every shift group runs from clk; while shifting, clk held low
-  // and tclk at 80 MHz, every group runs from its own 20 MHz shift clock, so the ADC port's
-  // counter advances once per 50 ns and adc_bclk has a period of 400 ns.
+  // Watch adc_bclk over a time and count its changes, and those that fall off a 50 ns grid
+  // started by the first change
+  task automatic watch_bclk(input real ns, output int changes, output int misplaced);
+    realtime first;
+    realtime offset;
+    int seen;
+    int off_grid;
+    seen = 0;
+    off_grid = 0;
+    fork
+      #(ns);
+      forever begin
+        @(adc_bclk);
+        if (seen == 0)
+          first = $realtime;
+        offset = $realtime - first;
+        offset = offset - 50.0 * $floor(offset / 50.0 + 0.5);
+        if (offset > 1.0 || offset < -1.0)
+          off_grid++;
+        seen++;
+      end
+    join_any
+    disable fork;
+    changes = seen;
+    misplaced = off_grid;
+  endtask
+
+  // Test mode: with scan_en low every shift group runs from clk. While shifting, with clk held
+  // low and tclk at 80 MHz, every group runs from its own 20 MHz shift clock, so adc_bclk may
+  // carry the ADC counter or chain data but changes only on one shift clock, 50 ns apart.
   task automatic test_test_mode();
     int edges;
+    int changes;
+    int misplaced;
     power_on();
     // The ADC model's clock checks hold for functional mode; they are armed again by the reset
     adc.armed = 0;
@@ -1269,10 +1298,11 @@ module conversano_tb;
     tclk_running = 1'b1;
     scan_en = 1'b1;
     #(1000.0);
-    count_bclk(3200.0, edges);
-    if (edges < 7 || edges > 9)
-      fail($sformatf("%0d adc_bclk edges in 3.2 us while shifting, 8 expected", edges));
-    note($sformatf("shift: %0d adc_bclk edges in 3.2 us", edges));
+    watch_bclk(3200.0, changes, misplaced);
+    if (misplaced != 0)
+      fail($sformatf("%0d of %0d adc_bclk changes in 3.2 us of shift fell off the 50 ns grid of one shift clock", misplaced, changes));
+    else
+      note($sformatf("shift: %0d adc_bclk changes in 3.2 us, all on one shift clock", changes));
 
     scan_en = 1'b0;
     #(200.0);
