@@ -25,9 +25,9 @@ echo "gds: seal ring"
 klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$width" -rd height="$height" \
   -rd input="$merged" -rd output="$work/sealed.gds" > "$work/sealring.log" 2>&1
 
-# Fill metal and top metal with the kit's fill. Its Activ and poly step takes
-# over half an hour on a die of this size, so it is left out here.
+# Fill Activ, GatPoly and Metal1 to Metal5 in tiles. The kit's own fill
+# takes over half an hour for Activ on this die and leaves Metal2 under its
+# density limit.
 echo "gds: fill"
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$final" -rd no_activ \
-  "$work/sealed.gds" > "$work/fill.log" 2>&1
+"${PYTHON_EXE:-python3}" "$(dirname "$0")/fill.py" "$work/sealed.gds" "$final" "$def" > "$work/fill.log" 2>&1
 echo "gds: wrote $final"

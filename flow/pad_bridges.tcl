@@ -5,8 +5,8 @@
 # 970 um of bus away from their first strap. On those sides the ring runs on
 # TopMetal2, VDD's line outside VSS's, and each VDD pad has its vdd bus on
 # TopMetal2 with nothing of that layer between the bus and the core edge of
-# the pad. A TopMetal2 bridge as wide as the bus therefore joins the two
-# directly, crossing nothing.
+# the pad. TopMetal2 strips across the width of the bus therefore join the
+# two directly, crossing nothing.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -58,8 +58,15 @@ foreach inst [$block getInsts] {
     utl::error FLW 950 "Pad [$inst getName] has no vdd shape on TopMetal2"
   }
 
-  # Bridge from the ring line on that side to the middle of the bus
+  # Split the bridge into strips of at most 30 um, since wider TopMetal2
+  # needs slits (Slt.c.TM2); the gaps keep the 5 um wide-line spacing
   lassign $pin px0 py0 px1 py1
+  set slit [expr {6 * $dbu}]
+  set strips [expr {int(ceil(double($px1 - $px0 + $slit) / (30 * $dbu + $slit)))}]
+  set grid [expr {$dbu / 100}]
+  set strip_width [expr {(($px1 - $px0 - ($strips - 1) * $slit) / $strips / $grid) * $grid}]
+
+  # Bridge from the ring line on that side to the middle of the bus
   set middle [expr {($py0 + $py1) / 2}]
   set joined 0
   foreach line $lines {
@@ -70,7 +77,11 @@ foreach inst [$block getInsts] {
     set y0 [expr {$north ? $ly0 : $middle}]
     set y1 [expr {$north ? $middle : $ly1}]
     set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire $layer $px0 $y0 $px1 $y1 STRIPE
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set x0 [expr {$px0 + $strip * ($strip_width + $slit)}]
+      set x1 [expr {$strip == $strips - 1 ? $px1 : $x0 + $strip_width}]
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+    }
     set joined 1
   }
   if {!$joined} {
@@ -78,4 +89,4 @@ foreach inst [$block getInsts] {
   }
   incr bridges
 }
-puts "Grid: $bridges VDD pads on the north and south bridged to the core ring"
+puts "Grid: $bridges VDD pads on the north and south bridged to the core ring in $strips strips"
