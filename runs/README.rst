@@ -5,6 +5,11 @@ One row for each run that decided something; each has a record beside this
 file. WNS and TNS are setup at the slow corner on ``clk``, in ns; hold is at
 the fast corner. A dash means the run did not reach that stage.
 
+``signoff.csv`` is generated: the sign-off command writes it with
+``signoff run signoff/conversano.toml --record``, and it holds the main
+figures of the last whole run (run r07), against which later runs are
+compared.
+
 .. list-table::
    :header-rows: 1
 
@@ -71,4 +76,12 @@ the fast corner. A dash means the run did not reach that stage.
      - none
      - 0 router violations; density and 3 slit markers, two rule decks unfinished
      - 51.73% after scan, core 2,184.96 x 2,188.62 um, die 2,891 um
-
+   * - r07 filled chip
+     - 96d0207
+     - GDS, whole sign-off
+     - +1.11 (sign-off, func)
+     - 0.00
+     - +0.036 (sign-off, func)
+     - none
+     - 0 router violations; no marker from the main and density decks (extra decks not run)
+     - 51.73% after scan, core 2,184.96 x 2,188.62 um, die 2,891 um
