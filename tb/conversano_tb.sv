@@ -1151,6 +1151,19 @@ module conversano_tb;
     serve(cycle_time(boundary + 100), IDLE, 0, 0);
     note("status snapshot and datapath restart checked");
 
+    // Release the datapath half a memory clear before a boundary: the clear still runs there,
+    // so the datapath must wait for the boundary after
+    boundary += SYMBOL_CYCLES;
+    write(CONTROL_ADDR, 32'h1);
+    edge_cycle = boundary - CLEAR_CYCLES / 2;
+    wait_until(cycle_time(edge_cycle) - host.edge_offset(40));
+    write(CONTROL_ADDR, 32'h0);
+    add_check(boundary + 40, CLEAR_BUSY | RUNNING, CLEAR_BUSY, "at a boundary during the memory clear");
+    add_check(boundary + SYMBOL_CYCLES - 340, CLEAR_BUSY | RUNNING, 0, "before the boundary after the memory clear");
+    add_check(boundary + SYMBOL_CYCLES + 40, CLEAR_BUSY | RUNNING, RUNNING, "after the boundary after the memory clear");
+    serve(cycle_time(boundary + SYMBOL_CYCLES + 100), IDLE, 0, 0);
+    note("late release starts the datapath one boundary later");
+
     // Overflow: read nothing until 16 words wait, then check the flag, irq and the order kept
     chip_reset(100.0, 1);
     after_release();
