@@ -1255,13 +1255,15 @@ module conversano_tb;
 
   // Watch adc_bclk over a time and count its changes, and those that fall off a 50 ns grid
   // started by the first change
-  task automatic watch_bclk(input real ns, output int changes, output int misplaced);
+  task automatic watch_bclk(input real ns, output int changes, output int misplaced, output realtime last);
     realtime first;
     realtime offset;
+    realtime latest;
     int seen;
     int off_grid;
     seen = 0;
     off_grid = 0;
+    latest = 0.0;
     fork
       #(ns);
       forever begin
@@ -1273,20 +1275,43 @@ module conversano_tb;
         if (offset > 1.0 || offset < -1.0)
           off_grid++;
         seen++;
+        latest = $realtime;
       end
     join_any
     disable fork;
     changes = seen;
     misplaced = off_grid;
+    last = latest;
+  endtask
+
+  // Count changes of the flop-driven outputs over a time
+  task automatic watch_outputs(input real ns, output int changes);
+    int seen;
+    seen = 0;
+    fork
+      #(ns);
+      forever begin
+        @(adc_bclk or adc_frame or spi_miso or irq);
+        seen++;
+      end
+    join_any
+    disable fork;
+    changes = seen;
   endtask
 
   // Test mode: with scan_en low every shift group runs from clk. While shifting, with clk held
   // low and tclk at 80 MHz, every group runs from its own 20 MHz shift clock, so adc_bclk may
   // carry the ADC counter or chain data but changes only on one shift clock, 50 ns apart.
+  // Shifting ends after a whole round of the four shift clocks, and the outputs then hold.
   task automatic test_test_mode();
     int edges;
     int changes;
     int misplaced;
+    realtime round_start;
+    realtime last_change;
+    realtime anchor;
+    real spacing;
+    realtime next_round;
     power_on();
     // The ADC model's clock checks hold for functional mode; they are armed again by the reset
     adc.armed = 0;
@@ -1310,15 +1335,30 @@ module conversano_tb;
     clk_stopped = 1'b1;
     tclk_running = 1'b1;
     scan_en = 1'b1;
+    @(posedge tclk);
+    round_start = $realtime;
     #(1000.0);
-    watch_bclk(3200.0, changes, misplaced);
+    watch_bclk(3200.0, changes, misplaced, last_change);
     if (misplaced != 0)
       fail($sformatf("%0d of %0d adc_bclk changes in 3.2 us of shift fell off the 50 ns grid of one shift clock", misplaced, changes));
     else
       note($sformatf("shift: %0d adc_bclk changes in 3.2 us, all on one shift clock", changes));
 
+    // Lower scan_en 1 ns after a pulse of shift_clk2. The first tclk edge was a pulse of
+    // shift_clk0, so rounds start every 50 ns from it. The round is picked from the last change
+    // of adc_bclk, four rounds on, where the RTL's ADC counter would change it once more.
+    anchor = changes > 0 ? last_change : round_start;
+    spacing = changes > 0 ? 200.0 : 50.0;
+    next_round = anchor + spacing * $ceil(($realtime + 50.0 - anchor) / spacing);
+    wait_until(next_round - 17.75);
     scan_en = 1'b0;
-    #(200.0);
+    wait_until(next_round - 6.0);
+    watch_outputs(300.0, changes);
+    if (changes != 0)
+      fail($sformatf("adc_bclk, adc_frame, spi_miso or irq changed %0d times in 300 ns after the shift_clk3 pulse that took scan_en low",
+                     changes));
+    else
+      note("shift ended with its round, outputs held");
     tclk_running = 1'b0;
     #(20.0);
     clk_stopped = 1'b0;
