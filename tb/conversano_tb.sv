@@ -119,6 +119,12 @@ module conversano_tb;
   bit fill_phase = 0;
   int reset_edge = 0;
 
+  // Time of the last rising edge of irq
+  realtime irq_rose_at = 0.0;
+
+  always @(posedge irq)
+    irq_rose_at = $realtime;
+
   // Case files
   bit [31:0] params [0:MAX_PARAMS-1];
   bit [39:0] reg_writes [0:MAX_REGS-1];
@@ -1374,11 +1380,15 @@ module conversano_tb;
     realtime started;
     realtime first_length;
     realtime second_length;
+    realtime irq_delay;
     power_on();
     wait (adc.frame_count >= SYMBOL_FRAMES + 1);
 
-    // BIST from idle, waited for by interrupt
+    // BIST from idle, waited for by interrupt; the start is taken at a falling clk edge, so
+    // that a later start at the same phase ends in the same cycle
     write(IRQ_CTRL_ADDR, 32'h0000_0100);
+    wait_until(host.ready_at());
+    @(negedge clk);
     started = $realtime;
     write(CONTROL_ADDR, 32'h2);
     expect_reg(CONTROL_ADDR, 32'h0, "bist_start reads 0");
@@ -1388,6 +1398,7 @@ module conversano_tb;
     allow_time(2.0e6);
     wait_irq(started + 2.0e6, "BIST done");
     first_length = $realtime - started;
+    irq_delay = irq_rose_at - started;
 
     // The memory clear follows the end of the BIST as it follows every datapath reset
     read_status(status);
@@ -1446,6 +1457,24 @@ module conversano_tb;
     read_status(status);
     if (status[4:3] != 0 || status[26:16] != 0)
       fail($sformatf("STATUS %08h: BIST results not cleared by the chip reset", status));
+
+    // A chip reset in each of the last cycles of a BIST, up to the interrupt's, clears its results
+    for (int step = 0; step < 4 && !failed; step++) begin
+      realtime reset_at;
+      wait_until(host.ready_at());
+      @(negedge clk);
+      started = $realtime;
+      write(CONTROL_ADDR, 32'h2);
+      reset_at = started + irq_delay - (real'(step) + 0.5) * clk_period;
+      wait_until(reset_at);
+      chip_reset(100.0, 1);
+      after_release();
+      read_status(status);
+      if (status != CLEAR_BUSY)
+        fail($sformatf("STATUS %08h after a chip reset %0.1f clk cycles before the BIST's interrupt was due, expected 00000001",
+                       status, real'(step) + 0.5));
+    end
+    note("chip resets in the last cycles of a BIST checked");
   endtask
 
   task automatic wait_irq(input realtime stop_at, input string what);
