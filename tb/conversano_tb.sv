@@ -296,6 +296,7 @@ module conversano_tb;
   function automatic string case_folder(input string name);
     case (name)
       "limits": return "tb/cases";
+      "before_start": return "tb/cases";
       default: return "tests/cases";
     endcase
   endfunction
@@ -348,6 +349,7 @@ module conversano_tb;
       "spi": test_spi();
       "bist": test_bist();
       "test_mode": test_test_mode();
+      "limits": test_limits();
       default: test_case(0);
     endcase
     finished = 1;
@@ -954,6 +956,23 @@ module conversano_tb;
     if (failed)
       return;
     finish_case(workload);
+  endtask
+
+  // The limits case, then the start word of a burst whose sync began before the datapath
+  // started, which counts the step from the first dump after the start
+  task automatic test_limits();
+    test_case(0);
+    if (failed)
+      return;
+    chip_reset(100.0, 1);
+    after_release();
+    check_id();
+    case_name = "before_start";
+    case_root = case_folder(case_name);
+    start_case(case_name, PLAIN_CASE);
+    if (failed)
+      return;
+    compare_prefix(first_words());
   endtask
 
   // ---------------------------------------------------------------------------

@@ -25,6 +25,12 @@ CASE_FILES = ["adc.hex", "regs.hex", "expected.hex", "params.hex"]
 LIMITS_SEED = 470
 CUT_SEED = 7
 
+# The before_start burst arrives 1.5 symbols before the start, at a phase that leaves the
+# first dump of element 0 (one frame of mixing) well away from the positive real axis.
+BEFORE_START_SEED = 5
+BEFORE_START_AT = -1.5
+BEFORE_START_PHASE = 135.0
+
 
 def pair_sums(correlation_i, correlation_q):
     """H and V of the bearing unit, from the 16 element correlations"""
@@ -126,8 +132,52 @@ def make_limits():
     return case, sets, run, summary
 
 
+def first_detection(sets, regs, carrier, start_frame, frame_count, moved=0):
+    """(dump, count, parity) of a carrier's first detection, with the I part of the first dump
+    of element 0 moved by a given amount"""
+    timing = model.lane_timing(regs.num_lanes, carrier)
+    dump_i, dump_q = model.down_convert(sets, start_frame, frame_count, regs.freq[carrier], timing)
+    dump_i[0, 0] = model.to_signed16((int(dump_i[0, 0]) + moved) & 0xFFFF)
+    detections = model.detect_bursts(dump_i, dump_q, timing.parity_offset, regs.detect_level, carrier)
+    if not detections:
+        return None
+    first = min(detections)
+    return (first,) + detections[first]
+
+
+def make_before_start():
+    regs = model_cases.registers(train_len=16, payload_words=0)
+    beacon = sc.Beacon(carrier=1, level=-6.0, azimuth=60.0, elevation=50.0,
+                       bursts=[sc.Burst(model_cases.at_symbol(BEFORE_START_AT), phase=BEFORE_START_PHASE)])
+    length = BEFORE_START_AT + 32 + regs.train_len_used + model_cases.TAIL_SYMBOLS
+    scenario = model_cases.scenario_for(regs, [beacon], length, -50.0, BEFORE_START_SEED)
+    case = model_cases.Case("before_start", "a burst whose sync began before the datapath started",
+                            scenario, regs)
+    sets = sc.generate(scenario)
+    stop = case.stop_frame + model_cases.QUIET_FRAMES
+    run = model.run_case(sets, regs, case.start_frame, stop)
+
+    # check that the end is quiet and that the burst gives its start and bearing words alone
+    quiet = (case.stop_frame - model_cases.QUIET_FRAMES) * model.FRAME_CYCLES
+    assert not [e for e in run.events if e.time >= quiet], "before_start: a word falls due near the end"
+    assert start_carriers(run) == [1], "before_start: start words on carriers %s" % start_carriers(run)
+    assert len(run.words) == 2, "before_start: %d words, expected a start and a bearing" % len(run.words)
+
+    # check that the start word counts the step from the first dump after the start, whose
+    # accumulation began with the start: moved by half of full scale, it gives another count
+    frames = stop - case.start_frame
+    found = first_detection(sets, regs, 1, case.start_frame, frames)
+    moved = first_detection(sets, regs, 1, case.start_frame, frames, 16384)
+    assert found != moved, "before_start: the start word %s does not depend on the first dump" % (found,)
+
+    summary = "detected at dump %d with count %d on parity %d, count %s with the first dump moved" % (
+        found + (moved[1] if moved else None,))
+    return case, sets, run, summary
+
+
 CASES = {
     "limits": make_limits,
+    "before_start": make_before_start,
 }
 
 
@@ -154,12 +204,12 @@ def main():
                 model_cases.write_case(case, sets, run, fresh)
                 same = os.path.isdir(folder) and all(os.path.exists(os.path.join(folder, f))
                                                      for f in CASE_FILES) and same_files(fresh, folder)
-            print("%-8s %s" % (name, "matches its generator" if same else "DIFFERS from its generator"),
+            print("%-12s %s" % (name, "matches its generator" if same else "DIFFERS from its generator"),
                   flush=True)
             failed += 0 if same else 1
             continue
         model_cases.write_case(case, sets, run, folder)
-        print("%-8s %5d sets (%.0f symbols) %d words, %s" % (
+        print("%-12s %5d sets (%.0f symbols) %d words, %s" % (
             name, len(sets), len(sets) / sc.SETS_PER_SYMBOL, len(run.words), summary), flush=True)
     if args.check:
         print("%d passed, %d failed" % (len(names) - failed, failed))
