@@ -146,7 +146,7 @@ def first_detection(sets, regs, carrier, start_frame, frame_count, moved=0):
 
 
 def make_before_start():
-    regs = model_cases.registers(train_len=16, payload_words=0)
+    regs = model_cases.registers(train_len=16, payload_words=0, lane_enable=0b0010)
     beacon = sc.Beacon(carrier=1, level=-6.0, azimuth=60.0, elevation=50.0,
                        bursts=[sc.Burst(model_cases.at_symbol(BEFORE_START_AT), phase=BEFORE_START_PHASE)])
     length = BEFORE_START_AT + 32 + regs.train_len_used + model_cases.TAIL_SYMBOLS
