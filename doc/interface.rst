@@ -105,11 +105,11 @@ In the field ``test_mode``, ``scan_en`` and ``tclk`` are tied low. With
 ``test_mode`` low the chip ignores ``tclk`` and ``scan_en`` entirely, whatever
 state its test logic powered up in.
 
-While the chains shift (``test_mode`` and the retimed ``scan_en`` high, ``clk``
-held low) every flop moves chain data on its group's shift clock. The outputs
-driven by flops (``adc_bclk``, ``adc_frame``, ``spi_miso``, ``irq``) then carry
-chain data, and each changes only at rising edges of one shift clock, 50 ns
-apart. Shifting runs in whole rounds of the four shift clocks: the first
+While the chains shift (``test_mode`` and the retimed ``scan_en`` high) every
+flop moves chain data on its group's shift clock, and ``clk`` has no effect
+even if it runs. The outputs driven by flops (``adc_bclk``, ``adc_frame``,
+``spi_miso``, ``irq``) then carry chain data, and each changes only at rising
+edges of one shift clock, 50 ns apart. Shifting runs in whole rounds of the four shift clocks: the first
 rising edge of ``tclk`` after ``test_mode`` rises is a pulse of
 ``shift_clk0``, and ``scan_en`` is sampled at the end of each ``shift_clk3``
 pulse. Once it has been sampled low, the outputs hold until ``clk`` runs

@@ -1369,6 +1369,19 @@ module conversano_tb;
     else
       note($sformatf("shift: %0d adc_bclk changes in 3.2 us, all on one shift clock", changes));
 
+    // Run clk while still shifting: every group mux must keep its shift clock, so adc_bclk
+    // stays on the 50 ns grid; a group left on clk would move it every 34.7 ns
+    @(negedge clk);
+    clk_stopped = 1'b0;
+    #(200.0);
+    watch_bclk(800.0, changes, misplaced, last_change);
+    if (misplaced != 0)
+      fail($sformatf("%0d of %0d adc_bclk changes in 0.8 us of shift with clk running fell off the 50 ns grid of one shift clock", misplaced, changes));
+    else
+      note($sformatf("shift with clk running: %0d adc_bclk changes in 0.8 us, all on one shift clock", changes));
+    @(negedge clk);
+    clk_stopped = 1'b1;
+
     // Lower scan_en 1 ns after a pulse of shift_clk2. The first tclk edge was a pulse of
     // shift_clk0, so rounds start every 50 ns from it. The round is picked from the last change
     // of adc_bclk, four rounds on, where the RTL's ADC counter would change it once more.
