@@ -109,11 +109,12 @@ While the chains shift (``test_mode`` and the retimed ``scan_en`` high) every
 flop moves chain data on its group's shift clock, and ``clk`` has no effect
 even if it runs. The outputs driven by flops (``adc_bclk``, ``adc_frame``,
 ``spi_miso``, ``irq``) then carry chain data, and each changes only at rising
-edges of one shift clock, 50 ns apart. Shifting runs in whole rounds of the four shift clocks: the first
-rising edge of ``tclk`` after ``test_mode`` rises is a pulse of
-``shift_clk0``, and ``scan_en`` is sampled at the end of each ``shift_clk3``
-pulse. Once it has been sampled low, the outputs hold until ``clk`` runs
-again. Their functional values return after the capture and a chip reset.
+edges of one shift clock, 50 ns apart. Shifting runs in whole rounds of the
+four shift clocks: the first rising edge of ``tclk`` after ``test_mode`` rises
+is a pulse of ``shift_clk0``, and ``scan_en`` is sampled at the end of each
+``shift_clk3`` pulse. Once it has been sampled low, the outputs hold until
+``clk`` runs again. Their functional values return after the capture and a chip
+reset.
 
 ADC port
 --------
