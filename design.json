@@ -61,8 +61,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tb/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -285,8 +285,9 @@ def test_determinism():
 
 def test_committed_cases_current():
     names = sorted(make_cases.CASES)
+    # The bench's own cases stand apart in bench/, checked by tb/make_cases.py --check
     assert sorted(name for name in os.listdir(make_cases.CASES_DIR)
-                  if os.path.isdir(os.path.join(make_cases.CASES_DIR, name))) == names
+                  if os.path.isdir(os.path.join(make_cases.CASES_DIR, name)) and name != "bench") == names
     with tempfile.TemporaryDirectory() as folder:
         for name in names:
             case = make_cases.CASES[name]()

@@ -292,11 +292,11 @@ module conversano_tb;
     endcase
   endfunction
 
-  // The model's cases are in tests/cases, the bench's own in tb/cases
+  // The model's cases are in tests/cases, the bench's own in tests/cases/bench
   function automatic string case_folder(input string name);
     case (name)
-      "limits": return "tb/cases";
-      "before_start": return "tb/cases";
+      "limits": return "tests/cases/bench";
+      "before_start": return "tests/cases/bench";
       default: return "tests/cases";
     endcase
   endfunction
