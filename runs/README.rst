@@ -7,8 +7,8 @@ the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/conversano.toml --record``, and it holds the main
-figures of the last whole run (run r07), against which later runs are
-compared.
+figures of the last whole run (run r07, ``final6``), against which later
+runs are compared.
 
 .. list-table::
    :header-rows: 1

@@ -132,3 +132,36 @@ again with ``--record`` (49 minutes) on the same layout:
 Every check passes but the top-layer item, which counts the 36 signal ports
 on their TopMetal2 bond pads as nets above Metal5 and stands as a fault of
 the check; ``make check-corner`` finds no signal wire above Metal5.
+
+Bench after the run
+-------------------
+
+The mutant check of ``final4`` and ``final5`` left six survivors, so the bench
+gained checks that the interface specification states: a shift ends with a
+whole round of the shift clocks and the outputs then hold; ``clk`` running
+during a shift moves nothing (which catches a ``tclk`` input stuck at 0);
+chip resets in the last cycles of a BIST leave STATUS at 00000001; a datapath
+released half a memory clear before a symbol boundary starts one boundary
+later; and a new bench case (``before_start``) whose start word depends on
+the first dump after the start. The bench's own cases moved to
+``tests/cases/bench``. ``final6`` then ran whole with ``--record`` on the
+same layout:
+
+::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 90 (control): rtl/mbist.sv:60: u_core.u_mbist.done is never reset
+           note: survivor 92 (control): rtl/bearing.sv:166: 'running && curs_valid[c]' stuck at 1 ...
+
+Mutants: 30 of 30 caught in the whole design (one equivalent), 18 of 20 in
+control logic (three equivalent). The two survivors are not visible within
+the specification: the BIST done flop is cleared by the first ``clk`` edge
+of any chip reset, which must last 100 ns with ``clk`` running, and a
+cursor sample never waits for the bearing unit with four lanes.
+
+The verdict of ``final6`` is the same as that of ``final5``:
+
+::
+
+   SIGNOFF OPEN conversano (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record

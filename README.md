@@ -71,12 +71,15 @@ Open items:
   ties) against the sheet's estimate of about 31,000 (sign-off's size
   check, against 1.5 times its ceiling of 62,000, passes); 3 lanes would give about 68,600 but only three carriers
   and seven SRAMs (run r01 explains why the lane count stays at 4).
-* Mutants that survive the bench, listed by sign-off's mutant check in run
-  r07 (the bar is met): the `tclk` pad input stuck at 0, an inverted enable
-  of shift clock 3's gate, an inverted bit of one down-converter
-  accumulator, and three in control logic (BIST done never reset, a bearing
-  capture condition, the memory clear's last flag). Each still needs a
-  better test.
+* Two mutants survive the bench in sign-off's mutant check (the bar is
+  met, 18 of 20 control mutants caught). A BIST done flop without its reset
+  is cleared by the first `clk` edge of any chip reset, and the interface
+  asks for 100 ns of reset with `clk` running, so no reset within the
+  specification shows it. A bearing capture condition stuck at 1 matters
+  only when a cursor sample waits for the bearing unit, which never happens
+  with four lanes (a copy of the RTL that logged the bearing unit's jobs
+  over five bench runs saw each of 61,355 jobs start the cycle after its
+  sample was held).
 * Weaknesses the reference model shows: the bearing can lose accuracy when
   a burst is detected on the later dump parity; an idle lane has reached 20
   of 31 sync steps on a neighbour's echo, against a detect level of 22; a
@@ -88,7 +91,7 @@ Open items:
 * A transaction whose chip select falls within two `clk` cycles after
   `rst_n` rises can be decoded from a later edge; the interface forbids that
   window.
-* The bench's twelve runs take 60 to 90 s of CPU on this machine, over
+* The bench's twelve runs take 80 to 110 s of CPU on this machine, over
   sign-off's 40 s note, which slows its mutant and netlist runs.
 
 ## Using the repository
