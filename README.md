@@ -65,12 +65,14 @@ Open items:
   chip.
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
-  listed as a fault of the check (a `tool:` row); the project's own
+  listed as a fault of the check (a `tool:` row), and it fails the same way
+  with the command's version 1.6d in run r07; the project's own
   `make check-corner` stands in and finds no signal wire above Metal5.
 * The chip has 86,876 instances at 4 lanes (81,621 without buffers and
   ties) against the sheet's estimate of about 31,000 (sign-off's size
-  check, against 1.5 times its ceiling of 62,000, passes); 3 lanes would give about 68,600 but only three carriers
-  and seven SRAMs (run r01 explains why the lane count stays at 4).
+  check, against 1.5 times its ceiling of 62,000, passes); 3 lanes would
+  give about 68,600 but only three carriers and seven SRAMs (run r01
+  explains why the lane count stays at 4).
 * Two mutants survive the bench in sign-off's mutant check (the bar is
   met, 18 of 20 control mutants caught). A BIST done flop without its reset
   is cleared by the first `clk` edge of any chip reset, and the interface
