@@ -165,3 +165,18 @@ The verdict of ``final6`` is the same as that of ``final5``:
 ::
 
    SIGNOFF OPEN conversano (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Rebuilt from a clean clone
+--------------------------
+
+``make signoff`` in a fresh clone of commit 2df2fe3, whose synthesis and
+placement came from its continuous-integration run, built the clock trees,
+routing and GDS, ran the project's own checks and simulations, the hand-off
+views and the sign-off command in 72 minutes. Its DEF and netlist equal
+those judged above by checksum, every own check gave the same figures, and
+the sign-off command compared its figures with ``runs/signoff.csv``:
+
+::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN conversano (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
