@@ -11,7 +11,7 @@ export NUM_LANES
         check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
         check-ir-mutations equiv-synth equiv-place bench regression \
-        model cases early signoff-function signoff check check-place FORCE
+        model cases early drc-extra signoff-function signoff check check-place FORCE
 
 all: synth place layout-image
 
@@ -182,6 +182,12 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run signoff/conversano.toml --out build/signoff/conversano || status=1; \
 	exit $$status
+
+# The kit's extra DRC rule decks on the final GDS, on every core. A release
+# leaves them out, so they run once, apart from the whole sign-off.
+DRC_CORES ?= $(shell nproc)
+drc-extra: $(FLOW_RESULTS)/6_final.gds
+	signoff run signoff/extra_drc/conversano.toml --only drc -j $(DRC_CORES) --out build/signoff/extra_drc -v
 
 signoff-function:
 	signoff run signoff/conversano.toml --only lock,design,bench,mutants,coverage --out build/signoff/function

@@ -95,3 +95,8 @@ max = 1152
 [[goal]]
 figure = "bench_loop_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 52% utilization gives a 2,891 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 8357881
