@@ -11,7 +11,7 @@ export NUM_LANES
         check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
         check-ir-mutations equiv-synth equiv-place bench regression \
-        model cases early drc-extra signoff-function signoff check check-place FORCE
+        model cases early drc-extra memory-hold signoff-function signoff check check-place FORCE
 
 all: synth place layout-image
 
@@ -181,7 +181,14 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run signoff/conversano.toml --out build/signoff/conversano || status=1; \
+	$(MAKE) --no-print-directory memory-hold || status=1; \
 	exit $$status
+
+# Worst hold slack at each memory's pin groups, at the fast corner of a
+# sign-off run
+SIGNOFF_RUN ?= build/signoff/conversano
+memory-hold:
+	python3 scripts/memory_hold.py --run $(SIGNOFF_RUN) --out build/memory_hold.rst
 
 # The kit's extra DRC rule decks on the final GDS, on every core. A release
 # leaves them out, so they run once, apart from the whole sign-off.

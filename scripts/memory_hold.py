@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Worst hold slack at the SRAM pins, by memory and pin group"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+MEMORIES = {
+    "u_core.u_lane[0].u_eq.u_taps.u_macro": "lane 0 taps",
+    "u_core.u_lane[0].u_eq.u_ring.u_macro": "lane 0 ring",
+    "u_core.u_lane[1].u_eq.u_taps.u_macro": "lane 1 taps",
+    "u_core.u_lane[1].u_eq.u_ring.u_macro": "lane 1 ring",
+    "u_core.u_lane[2].u_eq.u_taps.u_macro": "lane 2 taps",
+    "u_core.u_lane[2].u_eq.u_ring.u_macro": "lane 2 ring",
+    "u_core.u_lane[3].u_eq.u_taps.u_macro": "lane 3 taps",
+    "u_core.u_lane[3].u_eq.u_ring.u_macro": "lane 3 ring",
+    "u_core.u_fb.u_store.u_macro": "feedback store",
+}
+
+# pin groups, in the order of the table's columns
+GROUPS = [
+    ("address", ["A_ADDR"]),
+    ("data", ["A_DIN"]),
+    ("enables", ["A_MEN", "A_WEN", "A_REN"]),
+    ("BIST address", ["A_BIST_ADDR"]),
+    ("BIST data", ["A_BIST_DIN"]),
+    ("BIST enables", ["A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN"]),
+]
+GROUP_OF = {pin: name for name, pins in GROUPS for pin in pins}
+MODES = ["func", "capture", "shift"]
+
+
+def fail(message):
+    print(f"memory_hold: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_slacks(path):
+    """Hold slacks at memory pins from one timing view's table of facts"""
+    worst = {}
+    endpoints = 0
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack" or fields[1] != "min":
+                continue
+            if len(fields) != 7:
+                fail(f"{path}:{number}: a slack line with {len(fields)} fields")
+            check, value, endpoint, startpoint = fields[2], fields[4], fields[5], fields[6]
+            instance, _, pin = endpoint.rpartition("/")
+            if instance not in MEMORIES:
+                continue
+            if check != "hold":
+                fail(f"{path}:{number}: a {check} check at memory pin {endpoint}")
+            try:
+                slack = float(value)
+            except ValueError:
+                fail(f"{path}:{number}: slack '{value}' is not a number")
+            base = re.sub(r"\[\d+\]$", "", pin)
+            if base not in GROUP_OF:
+                fail(f"{path}:{number}: memory pin {pin} belongs to no pin group")
+            endpoints += 1
+            key = (instance, GROUP_OF[base])
+            if key not in worst or slack < worst[key][0]:
+                worst[key] = (slack, pin, startpoint)
+    if endpoints == 0:
+        fail(f"{path}: no hold slack at any memory pin")
+    return worst, endpoints
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--run", required=True, help="a sign-off run's folder")
+    parser.add_argument("--out", required=True, help="the table, reStructuredText")
+    args = parser.parse_args()
+
+    worst = {}
+    mode_worst = {}
+    counts = {}
+    for mode in MODES:
+        views = glob.glob(os.path.join(args.run, "timing", mode, "fast_*", "sta.tsv"))
+        if len(views) != 1:
+            fail(f"expected one fast-corner timing view of mode {mode} under {args.run}, found {len(views)}")
+        print(f"memory_hold: reading {views[0]}")
+        corner = os.path.basename(os.path.dirname(views[0]))
+        slacks, counts[mode] = read_slacks(views[0])
+        print(f"memory_hold: {mode}: {counts[mode]} memory input pins timed for hold")
+
+        # an untimed pin group is listed as such, an untimed memory is an error
+        for instance in MEMORIES:
+            if not any(key[0] == instance for key in slacks):
+                fail(f"mode {mode}: no hold slack at any pin of {instance}")
+
+        for key, (slack, pin, startpoint) in slacks.items():
+            if key not in worst or slack < worst[key][0]:
+                worst[key] = (slack, pin, startpoint, mode)
+            if mode not in mode_worst or slack < mode_worst[mode][0]:
+                mode_worst[mode] = (slack, f"{key[0]}/{pin}", startpoint)
+
+    lines = [f"Worst hold slack in ns at the memory pins, fast corner ({corner}), "
+             f"over the modes {', '.join(MODES)}", ""]
+    lines += [".. list-table::", "   :header-rows: 1", "", "   * - Memory"]
+    lines += [f"     - {name}" for name, _ in GROUPS]
+    for instance, label in MEMORIES.items():
+        lines.append(f"   * - {label}")
+        for name, _ in GROUPS:
+            if (instance, name) in worst:
+                lines.append(f"     - {worst[(instance, name)][0]:.3f}")
+            else:
+                lines.append("     - untimed")
+    lines.append("")
+    for mode in MODES:
+        slack, endpoint, startpoint = mode_worst[mode]
+        lines.append(f"Mode {mode}: {counts[mode]} memory pins, worst {slack:.3f} ns, "
+                     f"{startpoint} to {endpoint}.")
+        lines.append("")
+    text = "\n".join(lines) + "\n"
+    with open(args.out + ".new", "w") as out:
+        out.write(f".. Generated by scripts/memory_hold.py from {os.path.normpath(args.run)}\n\n")
+        out.write(text)
+    os.replace(args.out + ".new", args.out)
+    print(text)
+    print(f"memory_hold: table written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
