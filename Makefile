@@ -7,7 +7,8 @@ export NUM_LANES
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route finish gds handoff place-report layout-image doc-image check-floorplan \
+.PHONY: all synth floorplan place cts route finish gds handoff place-report layout-image doc-image unit-map \
+        doc-unit-map check-floorplan \
         check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
         check-ir-mutations equiv-synth equiv-place bench regression \
@@ -117,6 +118,18 @@ $(FLOW_WORK)/place.png: $(FLOW_RESULTS)/3_place.def flow/image.tcl
 doc-image: $(FLOW_RESULTS)/6_final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$(abspath doc/layout.png) IMAGE_PIXELS=560 IMAGE_ROUTED=1 IMAGE_LEFS="$(FLOW_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
+
+# Cells by unit and routing density of the routed layout. The final DEF is
+# deliberately no prerequisite, so that these never start the flow: the
+# script fails if the DEF is missing.
+UNIT_MAP = python3 scripts/unit_map.py --def $(FLOW_RESULTS)/6_final.def --lef $(FLOW_LEFS)
+unit-map:
+	$(UNIT_MAP) --units-png build/unit_map/units.png --routing-png build/unit_map/routing.png \
+	  --summary build/unit_map/summary.txt
+
+# The specification's copies
+doc-unit-map:
+	$(UNIT_MAP) --units-png doc/units.png --routing-png doc/routing.png --width 1000
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --config flow/config.mk --lef $(FLOW_LEFS) \
