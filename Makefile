@@ -122,7 +122,7 @@ doc-image: $(FLOW_RESULTS)/6_final.def flow/image.tcl
 # Cells by unit and routing density of the routed layout. The final DEF is
 # deliberately no prerequisite, so that these never start the flow: the
 # script fails if the DEF is missing.
-UNIT_MAP = python3 scripts/unit_map.py --def $(FLOW_RESULTS)/6_final.def --lef $(FLOW_LEFS)
+UNIT_MAP = $(or $(PYTHON_EXE),python3) scripts/unit_map.py --def $(FLOW_RESULTS)/6_final.def --lef $(FLOW_LEFS)
 unit-map:
 	$(UNIT_MAP) --units-png build/unit_map/units.png --routing-png build/unit_map/routing.png \
 	  --summary build/unit_map/summary.txt

@@ -605,13 +605,60 @@ The ADC interface and the down-converter sit in a band along the west edge,
 beside the ADC pads, held there by a placement region. The four lanes stand
 in two columns, lanes 0 and 1 above, 2 and 3 below; each lane has its tap
 store at the top (R0, pins down) and its sample ring at the bottom (MX, pins
-up), with its datapath in the channel between, so that both pin edges face
-the logic that uses them every cycle. The channel height follows from the
+up), with a channel between for its datapath, so that both pin edges face
+the logic that uses them every cycle. Only the west band is a placement
+region, so the placer is free to move a lane's logic out of its channel
+(see the placement by unit below). The channel height follows from the
 synthesized lane area at about 60% density, capped so that the centre band
 keeps 400 um. The shared feedback store sits in the centre band with its
 pins toward the decision unit, where the four lanes meet. The reserved
 corner is a hard placement blockage and a routing blockage on Metal1 to
 Metal5; only the TopMetal1 and TopMetal2 grid crosses it.
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. figure:: units.png
+   :width: 100%
+
+   Cells of the routed layout by unit (``make doc-unit-map``). Buffers,
+   tree and repair cells take the colour of the unit they drive when it is
+   one unit, and are grey otherwise.
+
+The picture shows where the placer put each unit in the final layout (run
+r07).
+Lanes 1 and 2 keep most of their logic in their own channels, between
+their sample ring and tap store, and spill east toward the centre column.
+Lane 0's logic lies east of its memories, in the upper part of the centre
+column (x 930 to 1,440 um, y 1,760 to 2,480 um), and lane 3's lies above
+its tap store, in the centre band east of the feedback store (y 1,080 to
+1,530 um). Their own channels are taken by other units: lane 0's holds the
+burst detectors of lanes 1 and 3 and part of the down-converter, and lane
+3's holds most of the bearing unit. Each lane's burst detector (about
+1,540 cells) sits in the west memory column. Timing is met with this
+placement (run r07), but the channels do not hold their lanes as the
+floorplan intends.
+
+The centre column holds the decision unit above the feedback store, the
+feedback store logic east of it, the registers, FIFO and SPI west of it,
+and the bearing unit in the lower half. The down-converter and the ADC
+interface fill the west band.
+
+.. figure:: routing.png
+   :width: 100%
+
+   Signal wire on Metal2 to Metal5 per 100 um tile, as a share of the
+   tracks left free by the grid, the memories and the reserved corner.
+
+Signal wire uses 15% of the free tracks over the core. The routing is
+densest along the east edge of the west band (x 550 to 650 um), in the
+down-converter and ADC interface where the band meets the west memory
+column, with 38 to 46% of the free tracks in six tiles and up to 61% on
+Metal3. The next densest tiles lie on both sides of the feedback store,
+mostly on Metal4. No tile comes near its capacity.
+
+Power grid
+~~~~~~~~~~
 
 Signals route on Metal2 to Metal5 (Metal1 holds the rails and cell pins).
 The grid has Metal1 rails, a Metal5 grid across the SRAMs' Metal4 supply
