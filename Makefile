@@ -91,20 +91,6 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def flow/gds_finish.sh
 	$(FLOW) do-gds
 	flow/gds_finish.sh $(FLOW_RESULTS)/6_1_merged.gds $< $@
 
-# Hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF, the
-# constraints of every mode and the chain order
-HANDOFF = build/handoff
-handoff: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_OUT=$(abspath $(HANDOFF)) HANDOFF_CORNER=$$corner \
-	    $(FLOW) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/conversano_chip.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/conversano_chip.spef
-	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt
-	cp constraints/*.sdc $(HANDOFF)/
-
 place-report: $(FLOW_RESULTS)/3_place.def
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report
 
@@ -134,9 +120,20 @@ equiv-place: $(FLOW_RESULTS)/3_place.def
 	EQUIV_OUT=build/equiv/place $(EQUIV_RUN) $(FLOW_RESULTS)/3_place.v $(SYNTH_OUT)/stages
 
 # Gate-level simulations of the final netlist: the chain flush through every
-# chain, the four-state check after reset and the memory BIST
-shift-sim: $(FLOW_RESULTS)/6_final.def
-	SIM=$(SIM) python3 scripts/shift_sim.py --results $(FLOW_RESULTS) --simulator $(SHIFT_SIM_RUN) --out build/shift_sim
+# chain, the four-state check after reset and the memory BIST. The flush and
+# the BIST write their results as files, so that the hand-off takes them
+# without running them again.
+SHIFT_SIM_OUT ?= build/shift_sim
+GATE_SIM_OUT ?= build/gatesim
+SHIFT_RESULTS = $(SHIFT_SIM_OUT)/shift_results.txt
+BIST_RESULTS = $(GATE_SIM_OUT)/bist_netlist.md
+GATE_SIM_BENCH = tb/adc_source.sv tb/spi_host.sv tb/bench_hooks.sv tb/gate_tb.sv tb/bondpad_70x70.sv
+
+shift-sim: $(SHIFT_RESULTS)
+$(SHIFT_RESULTS): $(FLOW_RESULTS)/6_final.def scripts/shift_sim.py tb/shift_tb.sv tb/bondpad_70x70.sv \
+                  $(SHIFT_SIM_RUN)
+	SIM=$(SIM) python3 scripts/shift_sim.py --results $(FLOW_RESULTS) --simulator $(SHIFT_SIM_RUN) \
+	  --out $(SHIFT_SIM_OUT)
 
 shift-sim-place: $(FLOW_RESULTS)/3_place.def
 	SIM=$(SIM) python3 scripts/shift_sim.py --results $(FLOW_RESULTS) --netlist $(FLOW_RESULTS)/3_place.v \
@@ -147,13 +144,71 @@ shift-sim-mutations: $(FLOW_RESULTS)/6_final.def
 	  --work build/shift_sim/mutations
 
 xcheck: $(FLOW_RESULTS)/6_final.def
-	python3 scripts/gate_sim.py xcheck --netlist $(FLOW_RESULTS)/6_final.v
+	python3 scripts/gate_sim.py xcheck --netlist $(FLOW_RESULTS)/6_final.v --out $(GATE_SIM_OUT)
 
 xcheck-rtl:
 	python3 scripts/gate_sim.py xcheck --rtl rtl/files.f
 
-bist-netlist: $(FLOW_RESULTS)/6_final.def
-	python3 scripts/gate_sim.py bist --netlist $(FLOW_RESULTS)/6_final.v
+bist-netlist: $(BIST_RESULTS)
+$(BIST_RESULTS): $(FLOW_RESULTS)/6_final.def scripts/gate_sim.py tools/gate_sim.sh $(GATE_SIM_BENCH)
+	python3 scripts/gate_sim.py bist --netlist $(FLOW_RESULTS)/6_final.v --out $(GATE_SIM_OUT)
+
+# Hand-off views of the final layout, with the manifest of their checksums
+HANDOFF ?= build/handoff
+HANDOFF_WORK = $(HANDOFF)_work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift capture
+HANDOFF_LAYOUT_VIEWS = $(HANDOFF_CORNERS:%=conversano_chip_%.lib) conversano_chip.lef conversano_chip.v \
+                       conversano_chip_pg.v
+HANDOFF_FILES = conversano_chip.gds $(HANDOFF_LAYOUT_VIEWS) conversano_chip.spef conversano_chip_spef.txt \
+                $(HANDOFF_MODES:%=%.sdc) scan_chains.csv pads.csv shift_results.txt bist_netlist.md
+
+handoff: $(addprefix $(HANDOFF)/, $(HANDOFF_FILES))
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) $(HANDOFF_FILES)
+
+$(HANDOFF)/conversano_chip.gds: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One session of the layout tool for each corner: with several corners loaded,
+# the fast corner's model took the slow delays. The slow session also writes
+# the LEF and both netlists.
+$(addprefix $(HANDOFF)/, $(HANDOFF_LAYOUT_VIEWS)) &: $(FLOW_RESULTS)/6_final.def flow/handoff.tcl $(SYNTH_SDC)
+	@mkdir -p $(HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_OUT=$(abspath $(HANDOFF)) HANDOFF_CORNER=$$corner \
+	    $(FLOW) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+
+$(HANDOFF)/conversano_chip.spef: $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.spef $@
+
+$(HANDOFF)/conversano_chip_spef.txt: $(FLOW_RESULTS)/6_final.def scripts/spef_note.py flow/config.mk
+	@mkdir -p $(@D)
+	python3 scripts/spef_note.py --spef $(FLOW_RESULTS)/6_final.spef --log $(FLOW_LOGS)/6_report.log \
+	  --step-script $(FLOW_HOME)/scripts/final_report.tcl --corners $(HANDOFF_CORNERS) --out $@ \
+	  --rules "$$($(FLOW) print-RCX_RULES | sed -n 's/^RCX_RULES: //p')"
+
+# Each mode's constraints as one file, read back with the hand-off netlist
+$(HANDOFF_MODES:%=$(HANDOFF)/%.sdc) &: $(wildcard constraints/*.sdc) scripts/flatten_sdc.py flow/sdc_read.tcl \
+                                       $(HANDOFF)/conversano_chip.v
+	python3 scripts/flatten_sdc.py $(HANDOFF_MODES) --out $(HANDOFF) --work $(HANDOFF_WORK) \
+	  --netlist $(HANDOFF)/conversano_chip.v --lef $(FLOW_LEFS) --openroad $(OPENROAD)
+
+$(HANDOFF)/scan_chains.csv $(HANDOFF)/pads.csv &: $(FLOW_RESULTS)/6_final.def scripts/layout_tables.py \
+                                                  constraints/shift_clocks.sdc
+	@mkdir -p $(HANDOFF)
+	python3 scripts/layout_tables.py --def $(FLOW_RESULTS)/6_final.def --chains $(FLOW_RESULTS)/scan_chains.txt \
+	  --clocks constraints/shift_clocks.sdc --lef $(FLOW_LEFS) --out $(HANDOFF)
+
+$(HANDOFF)/shift_results.txt: $(SHIFT_RESULTS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bist_netlist.md: $(BIST_RESULTS)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Simulation
 bench:

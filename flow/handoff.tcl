@@ -1,5 +1,8 @@
 # Hand-off views of one corner
 
+# The flow's helpers, for find_physical_only_masters
+source $::env(SCRIPTS_DIR)/util.tcl
+
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set results $::env(HANDOFF_RESULTS)
@@ -25,10 +28,22 @@ read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
 
-# Write the timing view; the layout views come with the slow corner's run
-write_timing_model -library_name conversano_chip_$corner $out/conversano_chip_$corner.lib
+# Write each view under a temporary name and rename it once the session has
+# written them all, so that a session that stops halfway leaves no view that
+# looks complete.
+set views [list conversano_chip_$corner.lib]
+write_timing_model -library_name conversano_chip_$corner $out/conversano_chip_$corner.lib.partial
+
+# Take the layout views and the netlists from the slow corner's session. The
+# netlist for simulation leaves out the cells without function, as the flow's
+# own 6_final.v does; the one with supplies keeps every cell for LVS.
 if {$corner eq "slow"} {
-  write_abstract_lef $out/conversano_chip.lef
-  write_verilog $out/conversano_chip.v
+  write_abstract_lef $out/conversano_chip.lef.partial
+  write_verilog -remove_cells [find_physical_only_masters] $out/conversano_chip.v.partial
+  write_verilog -include_pwr_gnd $out/conversano_chip_pg.v.partial
+  lappend views conversano_chip.lef conversano_chip.v conversano_chip_pg.v
 }
-puts "Hand-off: $corner views in $out"
+foreach view $views {
+  file rename -force $out/$view.partial $out/$view
+}
+puts "Hand-off: $corner views in $out: [join $views {, }]"

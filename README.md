@@ -122,9 +122,9 @@ the project's sign-off.
 | `make place` | floorplan, pad ring, SRAMs, power grid, scan insertion and placement into `build/flow/` |
 | `make gds` | clock trees, routing and the GDS with seal ring and fill |
 | `make signoff` | the whole sign-off: the layout to the GDS, the project's own checks and simulations, the hand-off views and the sign-off command |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of each corner, netlist, SPEF, the constraints and the chain order |
+| `make handoff` | the hand-off views in `build/handoff/` (`HANDOFF=` moves them): GDS, LEF, functional Liberty of each corner, netlist with and without supplies, SPEF and its extraction note, one self-contained SDC for each mode, chain order, pad list, the chain flush and BIST results, and a manifest of checksums and the commit |
 | `make check-layout`, `check-corner`, `check-ir` | the project's own checks of the final layout (each has a `-mutations` target that shows it failing on broken inputs) |
-| `make shift-sim`, `xcheck`, `bist-netlist` | the chain flush, the four-state check after reset and the memory BIST on the final netlist |
+| `make shift-sim`, `xcheck`, `bist-netlist` | the chain flush, the four-state check after reset and the memory BIST on the final netlist (the flush and the BIST run again only when the layout or their bench has changed) |
 | `make layout-image`, `make doc-image` | the pictures of the placed and the routed layout |
 | `make bench` | every testbench run on the RTL |
 | `make regression` | the bench at 3 and 5 lanes against the model |
