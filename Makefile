@@ -87,8 +87,14 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW) do-finish
 
 # The flow's merged GDS gets the kit's seal ring and fill
+GDS_INPUTS = flow/gds_finish.sh flow/fill.py
+
+$(FLOW_WORK)/gds.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(GDS_INPUTS) > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
 gds: $(FLOW_RESULTS)/6_final.gds
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def flow/gds_finish.sh
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/gds.sum
 	$(FLOW) do-gds
 	flow/gds_finish.sh $(FLOW_RESULTS)/6_1_merged.gds $< $@
 
