@@ -95,9 +95,7 @@ Capture (launch on capture)
    pulses at 115.2 MHz (launch and capture), hold ``clk`` low again, and shift
    out.
 
-The chain order of every chain (the flop instance of each position from
-``scan_in`` to ``scan_out``) is written by the layout flow as a hand-off file
-so that a failing chain can be located on silicon. The shift simulation uses
+The shift simulation uses
 the chain flush pattern (0011 repeated), the usual first test of scan-chain
 diagnosis as in *Generation of Transparent-Scan Sequences for Diagnosis of
 Scan Chain Faults*; the pattern shows a stuck, inverted or hold-failing
@@ -108,15 +106,205 @@ synchronizers, so that the tester controls them. Change ``rst_n`` in test
 mode only while ``clk``, ``tclk`` and ``spi_sck`` are stopped, because nothing
 then synchronizes its release.
 
-The chain order is written by ``make handoff`` to
-``build/handoff/scan_chains.txt``, one block for each chain::
+The chain order of every chain is part of the hand-off
+(``scan_chains.csv``, below), so that a failing position can be found on
+the die. A lockup latch adds no shift: a chain of ``length`` flops takes
+exactly ``length`` shifts of its group's clock to pass a bit from ``scan_in``
+to ``scan_out``.
 
-   chain 0 group 0 length 2111 scan_in scan_in[0] scan_out scan_out[0]
-     flop u_core.u_ddc.g_ring[0].acc_q[8][1]$_DFF_PP0_
-     flop u_core.u_ddc.g_ring[0].acc_q[7][1]$_DFF_PP0_
-     ...
+Hand-off files
+--------------
 
-Each line after the header names the instance at that position, counted from
-``scan_in``. A lockup latch adds no shift: a chain of ``length`` flops takes
-exactly ``length`` shifts of its group's clock to pass a bit from
-``scan_in`` to ``scan_out``.
+``make handoff`` builds the hand-off set into ``build/handoff/`` (or the
+folder given by ``HANDOFF=``) from the final routed layout and the committed
+sources. None of these files is committed. Each file has its own make rule,
+so a second call redoes only what changed, and the manifest is written on
+every call.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - File
+     - Contents and use
+     - Limits
+   * - ``conversano_chip.gds``
+     - The chip with the kit's seal ring and the chip's own fill, exactly the
+       GDS that sign-off judged. For the tape-out merge.
+     - Fill covers Activ, GatPoly and Metal1 to Metal5, in tiles, off the
+       memories, the bond pads and the reserved corner.
+   * - ``conversano_chip.v``
+     - The final netlist after scan insertion, clock trees and repair, with
+       no supply ports. For gate-level simulation with the kit's cell
+       models.
+     - Leaves out fill, antenna diodes, I/O fillers, corner cells and bond
+       pads, as cells with no function.
+   * - ``conversano_chip_pg.v``
+     - The same netlist with ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
+       connected, and every placed instance. For your LVS.
+     - The project runs LVS through sign-off on the GDS, not with this
+       file.
+   * - ``conversano_chip.lef``
+     - Abstract of the 2,891 x 2,891 um die: 40 pins, each a 70 um square
+       on TopMetal2 at its bond pad, and obstructions on Metal1 to
+       TopMetal2.
+     - Antenna data gives metal area only, with no gate or diffusion area.
+   * - ``conversano_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models in functional mode at the slow (1.08 V, 125 C),
+       typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each
+       written in a session of its own, with propagated clocks and the
+       routed parasitics. For timing the chip on its board or in a
+       package model.
+     - See the list below the table. Figures that depend on the SRAMs use
+       the kit's SRAM Liberty of each corner.
+   * - ``conversano_chip.spef``
+     - Parasitics of the routed chip. With the netlist and an SDC, for
+       timing at the gate level.
+     - One RC corner: the kit's single nominal extraction model, used
+       for every timing corner.
+   * - ``conversano_chip_spef.txt``
+     - How the SPEF was extracted: the rules file and its checksum, the
+       extraction commands of the flow and its net count.
+     -
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - One self-contained constraints file for each mode, read back with
+       the netlist when it is written. For timing the netlist in each mode.
+     - The reason for each exception is given as a comment in the file, and
+       in full in the project's ``constraints/``. ``shift.sdc`` holds a
+       Tcl loop, so the reader must run Tcl (OpenSTA does).
+   * - ``scan_chains.csv``
+     - The order of the eight chains, with the cell and place of every flop
+       (format below).
+     -
+   * - ``pads.csv``
+     - The 60 pads from the final layout: side, order, instance, cell,
+       signal or supply, direction and bond-pad centre, and the die size.
+     - Bond-pad centres are in um from the die's lower-left corner.
+   * - ``shift_results.txt``
+     - The chain flush (0011) through every chain of the final netlist, as
+       ``make shift-sim`` writes it.
+     - Zero-delay simulation with the kit's cell models.
+   * - ``bist_netlist.md``
+     - The memory BIST of the final netlist: a clean run, and one run with
+       one stuck cell in each of the nine SRAMs, each shown in its own
+       ``bist_map`` bit, as ``make bist-netlist`` writes it.
+     - Functional SRAM models, no timing.
+   * - ``manifest.txt``
+     - SHA-256 of every other file, and the commit the set was built from
+       (marked when the checkout had uncommitted changes). Check a copy
+       with ``grep -v '^#' manifest.txt | sha256sum -c``.
+     -
+
+The timing models leave out the following, so use the netlist with the SPEF
+and the mode's SDC wherever these matter:
+
+* Shift and capture modes. ``test_mode``, ``scan_en`` and ``scan_in`` carry
+  no arcs.
+* Exceptions given with ``-through`` or ``-to``: the multicycle path to
+  ``adc_frame``, the delay bounds and dropped hold checks to ``irq`` and
+  ``scan_out``, and the bound from ``spi_cs_n`` to ``clk``. Apply them from
+  ``func.sdc``.
+* Power. The models carry no leakage or internal power.
+* The 10 pF board load. Outputs carry the pad cell's own capacitance limit
+  (2.1 pF slow, 4.2 pF typical, 6.5 pF fast), so a check with a 10 pF load
+  reports every output.
+* The I/O supply. The voltage map gives ``IOVDD`` the core voltage of the
+  corner, although the pad models are the 3.0, 3.3 and 3.6 V I/O corners.
+* The SRAMs' fast corner is characterized at -55 C, the cells and pads at
+  -40 C. The SRAM models are the kit's, so their figures are as good as the
+  kit's Liberty.
+
+Chain order format
+------------------
+
+``scan_chains.csv`` begins with comment lines (``#``) that give each chain's
+group, shift clock, ``scan_in`` and ``scan_out`` pads, flop count and lockup
+latches. Then comes one header line and one row for each element, in order
+from the ``scan_in`` pad to the ``scan_out`` pad:
+
+.. code-block:: text
+
+   chain,group,shift_clock,kind,position,unload_shift,instance,cell,x_um,y_um,orientation,centre_x_um,centre_y_um
+   0,0,shift_clk0,scan_in,,,u_east_06_scan_in_0,sg13g2_IOPadIn,2571.000,1706.000,W,2661.000,1746.000
+   0,0,shift_clk0,flop,0,2118,u_core.u_adc.line_shift[6][18]$_DFFE_PN0P_,sg13g2_sdfrbpq_1,368.160,359.100,FN,376.560,360.990
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``chain``, ``group``, ``shift_clock``
+     - chain 0 to 7, its shift group (chain / 2) and the clock it shifts on
+   * - ``kind``
+     - ``scan_in`` (the input pad), ``flop``, ``lockup`` (a latch) or
+       ``scan_out`` (the output pad)
+   * - ``position``
+     - flops only: 0 next to ``scan_in``, length - 1 next to ``scan_out``;
+       a lockup latch takes no position
+   * - ``unload_shift``
+     - flops only: length - 1 - position, the number of shifts after which
+       the value this flop holds appears on ``scan_out``
+   * - ``instance``, ``cell``
+     - the flat instance name as in the netlist, and its cell in the final
+       layout (after repair)
+   * - ``x_um``, ``y_um``, ``orientation``
+     - the placement: the lower-left corner of the placed cell, in um on
+       the die
+   * - ``centre_x_um``, ``centre_y_um``
+     - the centre of the placed cell
+
+The chains hold 2,119, 2,119, 2,326, 2,327, 2,134, 2,135, 2,130 and 2,131
+flops. Chains 4 and 5 each pass one lockup latch
+(``scan_lockup_4_1`` and ``scan_lockup_5_1``).
+
+Finding a failing position on the die
+-------------------------------------
+
+The flush pattern tells you which chain fails and the value it is stuck at.
+To find the position, unload the chain after a known load and note the shift
+count after which ``scan_out`` takes the stuck value for good: that count is
+the ``unload_shift`` of the faulty position. Look it up in the chain order,
+which gives the flop, its cell and its place.
+
+As an example, the shift simulation of the final netlist was run with the
+output of one flop of lane 1 forced to 1 (run r07's layout, with the flush
+of ``make shift-sim`` unchanged). Only chain 3 failed:
+
+.. code-block:: text
+
+   chain 3: scan_out 1 after shift 2327, expected 0
+   stuck: scan_out[3] last changed after shift 826, to 1
+
+Chain 3 is group 1, clocked by ``shift_clk1``, from ``scan_in[3]`` to
+``scan_out[3]``, 2,327 flops long. The first wrong flush bit comes out at
+shift 2,327, the chain's length, because every bit that leaves the chain
+has passed the stuck flop. ``scan_out[3]`` took the value 1 for good after
+shift 826, so the ``unload_shift`` is 826 and the position is 2,327 - 1 -
+826 = 1,500:
+
+.. code-block:: text
+
+   $ awk -F, '$1==3 && $6==826' scan_chains.csv
+   3,1,shift_clk1,flop,1500,826,u_core.u_lane[1].u_eq.u_mul.s2_k1[14]$_DFF_P_,sg13g2_sdfrbpq_1,2418.720,2007.180,FN,2427.120,2009.070
+
+The stuck flop is ``u_core.u_lane[1].u_eq.u_mul.s2_k1[14]$_DFF_P_``, an
+``sg13g2_sdfrbpq_1`` centred at 2,427.1, 2,009.1 um, east of lane 1's
+memories near the east edge of the core. For a position stuck at 0, the count
+is the shift after which ``scan_out`` stays at 0. The count is exact only
+when the flops between the fault and ``scan_out`` held the opposite value
+before the unload, which a load or a capture of known data gives.
+
+Bond pads
+---------
+
+``pads.csv`` gives each pad's bond-pad centre in die coordinates, in the
+order of the pad ring table above:
+
+.. code-block:: text
+
+   side,order,instance,cell,signal,direction,bond_pad,bond_x_um,bond_y_um
+   north,1,u_north_01_iovss,sg13g2_IOPadIOVss,IOVSS,ground,IO_BOND_u_north_01_iovss,395.000,2786.000
+   north,2,u_north_02_rst_n,sg13g2_IOPadIn,rst_n,input,IO_BOND_u_north_02_rst_n,545.000,2786.000
+
+The die is 2,891 x 2,891 um with its lower-left corner at 0, 0. The bond
+pads are 70 um squares on TopMetal2, 150 um apart along each side.
