@@ -121,11 +121,14 @@ the project's sign-off.
 | `make synth` | synthesis into `build/synth/`, with cell counts by unit |
 | `make place` | floorplan, pad ring, SRAMs, power grid, scan insertion and placement into `build/flow/` |
 | `make gds` | clock trees, routing and the GDS with seal ring and fill |
-| `make signoff` | the whole sign-off: the layout to the GDS, the project's own checks and simulations, the hand-off views and the sign-off command |
+| `make signoff` | the whole sign-off: the layout to the GDS, the project's own checks and simulations, the hand-off set, the sign-off command and the memory hold table |
 | `make handoff` | the hand-off views in `build/handoff/` (`HANDOFF=` moves them): GDS, LEF, functional Liberty of each corner, netlist with and without supplies, SPEF and its extraction note, one self-contained SDC for each mode, chain order, pad list, the chain flush and BIST results, and a manifest of checksums and the commit |
 | `make check-layout`, `check-corner`, `check-ir` | the project's own checks of the final layout (each has a `-mutations` target that shows it failing on broken inputs) |
 | `make shift-sim`, `xcheck`, `bist-netlist` | the chain flush, the four-state check after reset and the memory BIST on the final netlist (the flush and the BIST run again only when the layout or their bench has changed) |
 | `make layout-image`, `make doc-image` | the pictures of the placed and the routed layout |
+| `make unit-map`, `make doc-unit-map` | the routed layout's cells by unit and its routing density per 100 um tile (the specification's copies are `doc/units.png` and `doc/routing.png`) |
+| `make drc-extra` | the kit's extra DRC rule decks on the final GDS through the sign-off command, on every core (`signoff/extra_drc/`) |
+| `make memory-hold` | the worst hold slack at each memory's pin groups at the fast corner, from a sign-off run (`SIGNOFF_RUN=`) |
 | `make bench` | every testbench run on the RTL |
 | `make regression` | the bench at 3 and 5 lanes against the model |
 | `make model`, `make cases` | the model's self-test, and the test cases from the model |
