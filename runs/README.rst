@@ -7,8 +7,9 @@ the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/conversano.toml --record``, and it holds the main
-figures of the last whole run (run r07, ``final6``), against which later
-runs are compared.
+figures of run r07 (``final6``), against which later runs are compared;
+run r09 matched them (18 of 18 within tolerance), so the file was not
+written again.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +86,21 @@ runs are compared.
      - none
      - 0 router violations; no marker from the main and density decks (extra decks not run)
      - 51.73% after scan, core 2,184.96 x 2,188.62 um, die 2,891 um
+   * - r08 extra DRC decks
+     - 00c14b0 (layout of 96d0207)
+     - DRC with the extra decks (``--only drc``)
+     - -
+     - -
+     - -
+     - -
+     - no marker in five of the six extra parts; the sixth not ended
+     - layout of run r07
+   * - r09 release 1.0
+     - cdee80a (layout of run r07, rebuilt)
+     - GDS, whole sign-off, hand-off set
+     - +1.11 (sign-off, func)
+     - 0.00
+     - +0.036 (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes
+     - die 8,357,881 um2 (outline goal met), 51.73% after scan

@@ -15,41 +15,68 @@ The picture is the routed chip of run r07 (`runs/`, made by `make doc-image`,
 with the rails, the memories' Metal5 grid and the fill cells hidden): the pad
 ring, the ADC interface and down-converter band on the west, the four lanes
 with their tap stores and sample rings, the shared feedback store in the
-centre, and the reserved northeast corner. The die is 2,891 um square.
+centre, and the reserved northeast corner. The die is 2,891 um square. The
+specification's floorplan section shows the cells of each unit in their own
+colour (`doc/units.png`) and the routing density (`doc/routing.png`).
 
-**Status: not signed off.** The chip is placed, clock-tree built, routed and
-streamed to GDS with seal ring and fill by `make gds`. In the last whole
-sign-off run (run r07) every check passed except one item, which is listed
-in `signoff/pending` as a fault of the check: the top-layer item counts the
-signal ports on their TopMetal2 bond pads as nets above Metal5. The verdict
-is therefore SIGNOFF OPEN, not PASS. DRC ran the kit's main rules and its
-density rules, not its extra rule decks (see below). The chip is one flat
-level, so its sign-off timing is its flat timing. The RTL is frozen (see
-below).
+**Status: Release 1.0, commit cdee80a. Not signed off.** The release's
+whole sign-off run (run r09: `make signoff` in a fresh clone of cdee80a)
+gives SIGNOFF OPEN, not PASS: 29 checks passed and one item is open. That
+item, the routing check's top-layer item, is listed in `signoff/pending` as
+a fault of the check: it counts the 36 signal ports on their TopMetal2 bond
+pads as nets above Metal5, while no wire of the router lies above Metal5
+(`make check-corner` stands in). Every target of the hand-off sheet and
+every goal of the locked limits, the outline included, is met on the final
+routed chip. The kit's extra DRC rule decks are not part of the whole
+sign-off; they ran once on the same GDS (run r08, see the open items). The
+chip is one flat level, so its sign-off timing is its flat timing.
+
+### Release notes
+
+Release 1.0 contains the frozen RTL (commit 534989e) with its testbench and
+reference model, the constraints of the three modes, the layout flow from
+synthesis to the GDS with seal ring and fill, the sign-off configuration,
+the own checks and simulations, and `make handoff`, which builds the
+hand-off set (GDS, netlist with and without supplies, LEF, Liberty at three
+corners, SPEF, one SDC for each mode, chain order, pad list, the flush and
+BIST results and a manifest of checksums). `doc/integration.rst` describes
+each hand-off file and its limits.
+
+* Closed in this release: the outline goal (die area at most 8,357,881 um2,
+  met exactly by the 2,891 um die, run r09); the kit's extra DRC rule
+  decks, run once through the sign-off command (run r08); the hand-off set
+  and its integration notes; the table of hold slack at the memory pins
+  (run r08).
+* Open: the top-layer item (a fault of the check, above); the items listed
+  below.
+* Figures: the targets table below, from run r09 unless it names another
+  run. Run r09 reproduces every figure of run r07 on the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +1.11 ns (func, capture) and +1.51 ns (shift) at the slow corner, `adc_frame` output +0.47 ns, worst hold +0.036 ns at the fast corner; all 57 slack items met | r07, sign-off |
-| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r07, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 2.50 ns (func), 2.53 ns (shift) | r07, `make check-layout` |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.38 ns (clk), 0.32 ns (worst group) | r07, `make check-layout` |
-| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.14 ns early at most | r07, `make check-layout` |
-| Hold buffers | under 8% of cell area | 0.88% (1,489 cells) | r07, `make check-layout` |
-| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func 0.64% (VDD), 1.25% (VSS) at 247.6 mW; shift 0.21%, 0.35% | r07, `make check-ir` |
-| Static IR drop at the workload's power (sign-off) | 1.6% | 0.45% (VDD), 0.85% (VSS) at 172.6 mW | r07, sign-off |
-| Chain lengths | within 10% | 2,119 to 2,327 flops, 8.9% apart | r07, `make check-layout` |
-| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r07, `make bist-netlist` |
-| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r07, `make shift-sim` |
-| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r07, `make xcheck` |
-| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r07, `make check-layout` |
-| Reserved corner | no cell, no Metal1 to Metal5 | none | r07, `make check-corner` |
-| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r07 sign-off |
-| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r07 sign-off |
-| Utilization at freeze | 52% of the core less the reserved corner | 51.73% after scan insertion | r06, r07 |
-| Coverage | 90% of lines and branches | 99.75% of lines, 98.73% of branches | r07, sign-off, and in CI |
-| Instances | about 31,000 planned | 86,876 at 4 lanes, 81,621 without buffers and ties (open, see below) | r07, sign-off |
-| DRC and LVS | clean | no marker from the kit's main rules and density rules (extra rule decks not run); LVS passes | r07, sign-off |
-| Fill density | the kit's minimums | Activ 37.87%, GatPoly 16.85%, Metal1 to Metal5 38.9 to 51.4%, no local window under 25% | r07, sign-off `drc` |
+| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +1.11 ns (func, capture) and +1.51 ns (shift) at the slow corner, `adc_frame` output +0.47 ns, worst hold +0.036 ns at the fast corner; all 57 slack items met | r09, sign-off |
+| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r09, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 2.50 ns (func), 2.53 ns (shift) | r09, `make check-layout` |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.38 ns (clk), 0.32 ns (worst group) | r09, `make check-layout` |
+| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.14 ns early at most | r09, `make check-layout` |
+| Hold buffers | under 8% of cell area | 0.88% (1,489 cells) | r09, `make check-layout` |
+| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func 0.64% (VDD), 1.25% (VSS) at 247.6 mW; shift 0.21%, 0.35% | r09, `make check-ir` |
+| Static IR drop at the workload's power (sign-off) | 1.6% | 0.45% (VDD), 0.85% (VSS) at 172.6 mW | r09, sign-off |
+| Chain lengths | within 10% | 2,119 to 2,327 flops, 8.9% apart | r09, `make check-layout` |
+| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.036 ns (lane 0 tap store, BIST address), table in run r08 | r09, `make memory-hold` |
+| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r09, `make bist-netlist` |
+| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r09, `make shift-sim` |
+| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r09, `make xcheck` |
+| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r09, `make check-layout` |
+| Reserved corner | no cell, no Metal1 to Metal5 | none | r09, `make check-corner` |
+| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r09 sign-off |
+| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r09 sign-off |
+| Die area (locked outline) | at most 8,357,881 um2 | 8,357,881 um2, 2,891 x 2,891 um | r09, sign-off `goals` |
+| Utilization at freeze | 52% of the core less the reserved corner | 51.73% after scan insertion | r06, r09 |
+| Coverage | 90% of lines and branches | 99.75% of lines, 98.73% of branches | r09, sign-off, and in CI |
+| Instances | about 31,000 planned | 86,876 at 4 lanes, 81,621 without buffers and ties (open, see below) | r09, sign-off |
+| DRC and LVS | clean | no marker from the kit's main rules and density rules, LVS passes (r09); the extra rule decks: no marker in five of their six parts, the sixth (front-end, pad, seal-ring and device rules) not ended (r08) | r09 and r08, sign-off |
+| Fill density | the kit's minimums | Activ 37.87%, GatPoly 16.85%, Metal1 to Metal5 38.9 to 51.4%, no local window under 25% | r09, sign-off `drc` |
 
 RTL freeze: the RTL is frozen at commit 534989e. Its netlist after scan
 insertion fills 51.73% of a core of 2,184.96 x 2,188.62 um less the reserved
@@ -58,15 +85,19 @@ reason from a report, a review or a failing test.
 
 Open items:
 
-* DRC runs without the kit's extra rule decks (`decks.extra_rules = false`
-  in `signoff/conversano.toml`). Run flat on one thread, one of them had
-  not ended after two hours on this die (run r06), and a release of over
-  10,000 cells leaves them out as well. They have not been run on this
-  chip.
+* The kit's extra DRC rule decks are left out of the whole sign-off
+  (`decks.extra_rules = false` in `signoff/conversano.toml`, as a release
+  of over 10,000 cells leaves them out too). They ran once through the
+  sign-off command on the final GDS (`make drc-extra`, run r08):
+  five of their six parts ended with no marker (the latch-up rules and
+  the metal, fill, slit and via rules). The sixth, 179 front-end, pad,
+  seal-ring and device rules in one flat single-thread run, had not ended
+  after 137 minutes when this was written, so those rules have not been
+  judged on this chip.
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row), and it fails the same way
-  with the command's version 1.6d in run r07; the project's own
+  with the command's version 1.6d in runs r07 and r09; the project's own
   `make check-corner` stands in and finds no signal wire above Metal5.
 * The chip has 86,876 instances at 4 lanes (81,621 without buffers and
   ties) against the sheet's estimate of about 31,000 (sign-off's size
@@ -87,6 +118,16 @@ Open items:
   of 31 sync steps on a neighbour's echo, against a detect level of 22; a
   modulated neighbour 50 kHz away is rejected by only about 11 dB; a fifth
   carrier's 25 kHz reset frequency lies off the decimator's nulls.
+* The floorplan's lane channels hold only lanes 1 and 2. Only the west
+  band is a placement region, and the placer put lane 0's logic in the
+  upper centre column and lane 3's in the centre band, with every lane's
+  burst detector in the west memory column (specification, floorplan
+  section; `make unit-map`). Timing and routing are met with this
+  placement, so the layout was not changed.
+* The hand-off SPEF and the Liberty models made from it rest on the kit's
+  single nominal extraction model; no RC-worst or RC-best extraction
+  exists for them (sign-off scales that model itself). What the Liberty
+  models leave out is listed in `doc/integration.rst`.
 * In functional mode the ends of chains 0 and 1 hold X for 10,514 cycles
   after reset in the four-state run of the final netlist. `scan_out` has no
   function outside shift, so the check reports this apart.
