@@ -44,7 +44,8 @@ each hand-off file and its limits.
 
 * Closed in this release: the outline goal (die area at most 8,357,881 um2,
   met exactly by the 2,891 um die, run r09); the kit's extra DRC rule
-  decks, run once through the sign-off command (run r08); the hand-off set
+  decks, run once through the sign-off command (run r08; five of six parts
+  clean, one not ended, see below); the hand-off set
   and its integration notes; the table of hold slack at the memory pins
   (run r08).
 * Open: the top-layer item (a fault of the check, above); the items listed
