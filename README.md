@@ -17,7 +17,9 @@ ring, the ADC interface and down-converter band on the west, the four lanes
 with their tap stores and sample rings, the shared feedback store in the
 centre, and the reserved northeast corner. The die is 2,891 um square. The
 specification's floorplan section shows the cells of each unit in their own
-colour (`doc/units.png`) and the routing density (`doc/routing.png`).
+colour (`doc/units.png`) and the routing density (`doc/routing.png`); the
+unit map's legend cannot be read at this picture's size, so the README
+keeps the routed picture.
 
 **Status: Release 1.0, commit cdee80a. Not signed off.** The release's
 whole sign-off run (run r09: `make signoff` in a fresh clone of cdee80a)
