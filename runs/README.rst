@@ -93,7 +93,7 @@ written again.
      - -
      - -
      - -
-     - no marker in five of the six extra parts; the sixth not ended
+     - no marker from the main, density and extra decks (863 rules)
      - layout of run r07
    * - r09 release 1.0
      - cdee80a (layout of run r07, rebuilt)

@@ -32,8 +32,8 @@ results are from the parts' own logs (``drc/extraN.log``):
    * - extra0
      - 179 front-end, pad, seal-ring and device rules (Act, AFil, Cnt,
        CntB, Gat, GFil, NW, pSD, Pad, Seal, TGO and others)
-     - over 137 min, still running at 19:28
-     - none reported yet
+     - 11,370 s
+     - 0
    * - extra1
      - LU.a (latch-up: P+ Activ in NWell to its tie)
      - 867 s
@@ -60,10 +60,22 @@ The main rules ran in the same run and found nothing, as in run r07
 (``front``, 536 s; ``wells``, 545 s; ``back``, 710 s), and the density deck
 gave the figures of run r07 in 1,186 s.
 
-Five of the six extra parts ended with no marker. Part extra0, the front-end,
-pad, seal-ring and device rules, reports its rules only when it ends, and
-it was still running when this record was written. Its rules have
-therefore not been judged, and the README lists them as not run.
+Every part ended with no marker. The whole run took 11,747 s (3 h 16 min),
+almost all of it in part extra0, and the command passed the deck::
+
+   PASS  drc          3 of 3 items passed, 11747 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 863 KLayout rules, density; markers in .../extra_drc/drc
+           note: not counted: 816 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   figures: drc_violations=0
+   SIGNOFF PARTIAL conversano (not signed off): 1 passed; not run: lock, design, ...
+
+The verdict is PARTIAL because ``--only`` ran the DRC check alone. The
+816 Pad.fR markers are the same ones that every whole run notes inside the
+kit's pad cells. No marker needed a fix, so the layout and the GDS of run
+r07 stand, and the release's whole sign-off (run r09) judged the same
+layout.
 
 Hold at the memory pins
 -----------------------

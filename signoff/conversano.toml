@@ -77,8 +77,9 @@ reason = "a chain passes from one clock branch to another inside a shift group t
 name = ["u_*_adc_bclk/pad", "u_*_adc_frame/pad", "u_*_spi_miso/pad", "u_*_irq/pad", "u_*_scan_out_*/pad"]
 reason = "the 10 pF board load of every output lies beyond the output pads' own Liberty limits of slew and capacitance, though inside the range of their delay tables"
 
-# The kit's extra rule decks run flat on one thread: on this 2.9 mm die one of
-# them had not ended after two hours (run r06). A release of over 10,000 cells
-# leaves them out as well, so every run is judged on the main rules and density.
+# The kit's extra rule decks run flat on one thread: on this 2.9 mm die they
+# took 3 h 16 min with one part over three hours (make drc-extra, run r08). A
+# release of over 10,000 cells leaves them out as well, so every whole run is
+# judged on the main rules and density.
 [decks]
 extra_rules = false

@@ -30,7 +30,7 @@ pads as nets above Metal5, while no wire of the router lies above Metal5
 (`make check-corner` stands in). Every target of the hand-off sheet and
 every goal of the locked limits, the outline included, is met on the final
 routed chip. The kit's extra DRC rule decks are not part of the whole
-sign-off; they ran once on the same GDS (run r08, see the open items). The
+sign-off; they ran once on the same GDS and found no marker (run r08). The
 chip is one flat level, so its sign-off timing is its flat timing.
 
 ### Release notes
@@ -46,8 +46,8 @@ each hand-off file and its limits.
 
 * Closed in this release: the outline goal (die area at most 8,357,881 um2,
   met exactly by the 2,891 um die, run r09); the kit's extra DRC rule
-  decks, run once through the sign-off command (run r08; five of six parts
-  clean, one not ended, see below); the hand-off set
+  decks, run once through the sign-off command with no marker (run r08);
+  the hand-off set
   and its integration notes; the table of hold slack at the memory pins
   (run r08).
 * Open: the top-layer item (a fault of the check, above); the items listed
@@ -78,7 +78,7 @@ each hand-off file and its limits.
 | Utilization at freeze | 52% of the core less the reserved corner | 51.73% after scan insertion | r06, r09 |
 | Coverage | 90% of lines and branches | 99.75% of lines, 98.73% of branches | r09, sign-off, and in CI |
 | Instances | about 31,000 planned | 86,876 at 4 lanes, 81,621 without buffers and ties (open, see below) | r09, sign-off |
-| DRC and LVS | clean | no marker from the kit's main rules and density rules, LVS passes (r09); the extra rule decks: no marker in five of their six parts, the sixth (front-end, pad, seal-ring and device rules) not ended (r08) | r09 and r08, sign-off |
+| DRC and LVS | clean | no marker from the kit's main rules and density rules, LVS passes (r09); no marker from the kit's extra rule decks either (863 rules with the main ones, r08) | r09 and r08, sign-off |
 | Fill density | the kit's minimums | Activ 37.87%, GatPoly 16.85%, Metal1 to Metal5 38.9 to 51.4%, no local window under 25% | r09, sign-off `drc` |
 
 RTL freeze: the RTL is frozen at commit 534989e. Its netlist after scan
@@ -90,13 +90,9 @@ Open items:
 
 * The kit's extra DRC rule decks are left out of the whole sign-off
   (`decks.extra_rules = false` in `signoff/conversano.toml`, as a release
-  of over 10,000 cells leaves them out too). They ran once through the
-  sign-off command on the final GDS (`make drc-extra`, run r08):
-  five of their six parts ended with no marker (the latch-up rules and
-  the metal, fill, slit and via rules). The sixth, 179 front-end, pad,
-  seal-ring and device rules in one flat single-thread run, had not ended
-  after 137 minutes when this was written, so those rules have not been
-  judged on this chip.
+  of over 10,000 cells leaves them out too), so the release's verdict does
+  not include them. They ran once through the sign-off command on the same
+  GDS (`make drc-extra`, run r08) and found no marker, in 3 h 16 min.
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row), and it fails the same way
