@@ -8,7 +8,8 @@ build: the clock trees, routing and GDS from the placement of that CI run,
 the project's own checks and simulations, ``make handoff``, the sign-off
 command and ``make memory-hold``. It started at 18:23 and ended at 19:25 (62
 minutes, 15 of them for the layout, the own checks and the hand-off set),
-and exited 0. ``make handoff`` was called once more in the same build and
+and exited 0. The extra DRC run of run r08 was running beside it on the
+same machine. ``make handoff`` was called once more in the same build and
 only wrote the manifest again.
 
 The layout is run r07's. The final DEF and netlist equal those of the
