@@ -8,7 +8,8 @@ module adc_if (
   output logic         adc_frame,
   output logic [12:0]  cycle,
   output logic [255:0] sample_set,
-  output logic         set_valid
+  output logic         set_valid,
+  input  logic         scan_shift
 );
 
   localparam logic [12:0] LAST_CYCLE = 13'd4607;

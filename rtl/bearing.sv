@@ -21,7 +21,8 @@ module bearing
   input  logic [5:0]              bearing_level,
   output logic                    word_valid,
   output logic [31:0]             word,
-  input  logic                    word_ready
+  input  logic                    word_ready,
+  input  logic                    scan_shift
 );
 
   localparam int C = NUM_LANES;

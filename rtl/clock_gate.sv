@@ -1,15 +1,17 @@
-// Integrated clock gate
+// Integrated clock gate with test enable
 
 module clock_gate (
   input  logic clk,
   input  logic enable,
+  input  logic test_enable,
   output logic gated_clk
 );
 
-  sg13g2_lgcp_1 u_cell (
+  sg13g2_slgcp_1 u_cell (
     .GCLK (gated_clk),
     .CLK  (clk),
-    .GATE (enable)
+    .GATE (enable),
+    .SCE  (test_enable)
   );
 
 endmodule

@@ -203,7 +203,8 @@ module conversano_core #(
     .adc_frame  (adc_frame),
     .cycle      (cycle),
     .sample_set (sample_set),
-    .set_valid  ()
+    .set_valid  (),
+    .scan_shift (scan_shift)
   );
 
   dp_ctrl #(
@@ -225,7 +226,8 @@ module conversano_core #(
     .clearing        (clearing),
     .running         (running),
     .symbol_number   (symbol_number),
-    .lane_active     (lane_active)
+    .lane_active     (lane_active),
+    .scan_shift      (scan_shift)
   );
 
   ddc #(
@@ -242,7 +244,8 @@ module conversano_core #(
     .dump_carrier (dump_carrier),
     .dump_elem    (dump_elem),
     .dump_data    (dump_data),
-    .dump_parity  (dump_parity)
+    .dump_parity  (dump_parity),
+    .scan_shift   (scan_shift)
   );
 
   // Equalizer lanes
@@ -331,7 +334,8 @@ module conversano_core #(
     .word_valid    (decision_word_valid),
     .word          (decision_word),
     .loop_cycles   (loop_cycles),
-    .loop_done     (loop_done)
+    .loop_done     (loop_done),
+    .scan_shift    (scan_shift)
   );
 
   fb_store #(
@@ -380,7 +384,8 @@ module conversano_core #(
     .bearing_level (bearing_level),
     .word_valid    (bearing_word_valid),
     .word          (bearing_word),
-    .word_ready    (bearing_word_ready)
+    .word_ready    (bearing_word_ready),
+    .scan_shift    (scan_shift)
   );
 
   // Let the decision unit's word go first; the bearing unit holds its word for a cycle
@@ -390,18 +395,19 @@ module conversano_core #(
   assign fifo_overflow = fifo_push & fifo_full;
 
   result_fifo u_fifo (
-    .clk      (group_clk[GROUP_FIFO]),
-    .rst_n    (sys_rst_n[SYS_FIFO]),
-    .push     (fifo_push),
-    .wdata    (fifo_wdata),
-    .full     (fifo_full),
-    .level    (fifo_level),
-    .sck      (group_sck[GROUP_SPI]),
-    .rd_rst_n (rst_n),
-    .pop      (fifo_pop),
-    .ahead    (fifo_ahead),
-    .rdata    (fifo_rdata),
-    .empty    (fifo_empty)
+    .clk        (group_clk[GROUP_FIFO]),
+    .rst_n      (sys_rst_n[SYS_FIFO]),
+    .push       (fifo_push),
+    .wdata      (fifo_wdata),
+    .full       (fifo_full),
+    .level      (fifo_level),
+    .sck        (group_sck[GROUP_SPI]),
+    .rd_rst_n   (rst_n),
+    .pop        (fifo_pop),
+    .ahead      (fifo_ahead),
+    .rdata      (fifo_rdata),
+    .empty      (fifo_empty),
+    .scan_shift (scan_shift)
   );
 
   // The SPI holding register and the FIFO read side take the pad reset, since spi_sck is idle
@@ -463,7 +469,8 @@ module conversano_core #(
     .symbol_cycles (symbol_cycles),
     .loop_done     (loop_done),
     .loop_cycles   (loop_cycles),
-    .irq           (irq)
+    .irq           (irq),
+    .scan_shift    (scan_shift)
   );
 
   mbist #(
@@ -491,7 +498,8 @@ module conversano_core #(
     .fb_bist_ren    (fb_bist_ren),
     .fb_bist_addr   (fb_bist_addr),
     .fb_bist_din    (fb_bist_din),
-    .fb_dout        (fb_dout)
+    .fb_dout        (fb_dout),
+    .scan_shift     (scan_shift)
   );
 
 endmodule

@@ -16,7 +16,8 @@ module ddc
   output logic [2:0]             dump_carrier,
   output logic [3:0]             dump_elem,
   output logic [31:0]            dump_data,
-  output logic                   dump_parity
+  output logic                   dump_parity,
+  input  logic                   scan_shift
 );
 
   localparam int C = NUM_LANES;

@@ -41,7 +41,8 @@ module decision
   output logic                      word_valid,
   output logic [31:0]               word,
   output logic [3:0]                loop_cycles,
-  output logic                      loop_done
+  output logic                      loop_done,
+  input  logic                      scan_shift
 );
 
   localparam int LANE_BITS = (NUM_LANES > 1) ? $clog2(NUM_LANES) : 1;

@@ -19,7 +19,8 @@ module dp_ctrl #(
   output logic                    clearing,
   output logic                    running,
   output logic [19:0]             symbol_number,
-  output logic [NUM_LANES-1:0]    lane_active
+  output logic [NUM_LANES-1:0]    lane_active,
+  input  logic                    scan_shift
 );
 
   localparam logic [12:0] BEFORE_LAST_CYCLE = 13'd4606;

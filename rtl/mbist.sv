@@ -25,7 +25,8 @@ module mbist #(
   output logic                    fb_bist_ren,
   output logic [7:0]              fb_bist_addr,
   output logic [31:0]             fb_bist_din,
-  input  logic [31:0]             fb_dout
+  input  logic [31:0]             fb_dout,
+  input  logic                    scan_shift
 );
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;

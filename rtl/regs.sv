@@ -37,7 +37,8 @@ module regs #(
   input  logic [11*NUM_LANES-1:0]  symbol_cycles,
   input  logic                     loop_done,
   input  logic [3:0]               loop_cycles,
-  output logic                     irq
+  output logic                     irq,
+  input  logic                     scan_shift
 );
 
   localparam logic [6:0] ADDR_ID = 7'h00;

@@ -12,7 +12,8 @@ module result_fifo (
   input  logic        pop,
   input  logic        ahead,
   output logic [31:0] rdata,
-  output logic        empty
+  output logic        empty,
+  input  logic        scan_shift
 );
 
   logic [31:0] words [16];

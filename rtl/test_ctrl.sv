@@ -37,7 +37,7 @@ module test_ctrl #(
 
   // Let group g's shift clock through on every fourth test clock pulse, one pulse after group g-1
   for (genvar group = 0; group < 4; group++) begin : g_shift
-    clock_gate u_gate (
+    stagger_gate u_gate (
       .clk       (tclk),
       .enable    (stagger == 2'(group)),
       .gated_clk (shift_clk[group])
