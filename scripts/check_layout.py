@@ -49,6 +49,7 @@ LIBERTY = {
 # Cells that repair puts into scan and clock nets
 BUFFER_CELLS = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
 INVERTER_CELLS = re.compile(r"sg13g2_inv")
+GATE_CELLS = re.compile(r"sg13g2_s?lgcp")
 SYNC_FIRST_STAGE = re.compile(r"sync[^.]*\.meta\b")
 HOLD_BUFFER = re.compile(r"hold\d+$")
 GROUP_MUX = re.compile(r"u_core\.u_test_ctrl\.g_group\[(\d+)\]\.(?:\S+\.)?u_(clk|sck)_mux\.u_cell$")
@@ -268,8 +269,13 @@ class Netlist:
             return 0
         return None
 
-    def fanout(self, net):
-        """Load pins reached from net through buffers and inverters, each with its inversion."""
+    def is_gate(self, name):
+        return bool(GATE_CELLS.match(self.instances.get(name, {}).get("master", "")))
+
+    def fanout(self, net, through_gates=False, gates=None):
+        """Load pins reached from net through buffers and inverters, each with its inversion. With
+        through_gates, the search also passes clock gates from their clock pin to their output, and
+        adds each gate passed to the set gates."""
         reached = []
         nets = [(net, 0)]
         seen = {net}
@@ -277,6 +283,10 @@ class Netlist:
             current, inverted = nets.pop()
             for name, pin in self.loads.get(current, []):
                 kind = self.repeater(name)
+                if kind is None and through_gates and pin == "CLK" and self.is_gate(name):
+                    kind = 0
+                    if gates is not None:
+                        gates.add(name)
                 if kind is None:
                     reached.append((name, pin, inverted))
                     continue
@@ -438,18 +448,22 @@ def check_utilization(check, args, macros, final):
 
 def check_clocks(check, tables, netlist, macros):
     """Insertion, skew by domain and by shift group, memory clock pins, and hold between groups."""
-    # Find each group's clock pins below its muxes
+    # Find each group's clock pins below its muxes, through the functional clock gates
     group_of = {}
     muxes = defaultdict(list)
+    gates = set()
     for name in netlist.instances:
         match = GROUP_MUX.match(name)
         if match:
             group = int(match.group(1))
             muxes[group].append(match.group(2))
             for net in netlist.output_net(name):
-                for load, pin, _ in netlist.fanout(net):
+                for load, pin, _ in netlist.fanout(net, through_gates=True, gates=gates):
                     group_of[f"{load}/{pin}"] = group
     say("group clock muxes: " + ", ".join(f"group {g} {'+'.join(sorted(muxes[g]))}" for g in sorted(muxes)))
+    gated = sum(1 for name in gates for net in netlist.output_net(name) for _ in netlist.fanout(net))
+    say(f"{len(gates)} clock gates below the group muxes clock {gated} pins; insertion and skew count "
+        "register and memory clock pins only, so the gates' own clock pins are left out")
     timing_faults = []
     insertion = []
     domain_skews = []
@@ -464,7 +478,8 @@ def check_clocks(check, tables, netlist, macros):
         if table["annotation"] == "placement":
             timing_faults.append(f"{mode}: wires estimated from the placement, not extracted")
         timing_faults += [f"{mode}: {driver} unannotated" for driver in table["unannotated"]]
-        pins = latencies(table)
+        pins = {key: value for key, value in latencies(table).items()
+                if not netlist.is_gate(key[0].rsplit("/", 1)[0])}
         if not pins:
             timing_faults.append(f"{mode}: no register clock pin has a clock")
             continue
@@ -691,6 +706,48 @@ def check_chains(check, args, netlist):
     check.item("chain_lengths", len(values) == CHAINS and spread_share <= CHAIN_SPREAD,
                f"lengths {values} flops traced in the final netlist, spread {100 * spread_share:.1f}% "
                f"(limit {100 * CHAIN_SPREAD:.0f}%)")
+
+    # Lockup latches stand only where a chain passes between a group's main and SPI clock muxes
+    root_of = {}
+    for name in netlist.instances:
+        match = GROUP_MUX.match(name)
+        if match:
+            for net in netlist.output_net(name):
+                for load, pin, _ in netlist.fanout(net, through_gates=True):
+                    if pin == "CLK":
+                        root_of[load] = (int(match.group(1)), match.group(2))
+    misplaced = []
+    latches = 0
+    for port, found in sorted(traced.items()):
+        if found["fault"]:
+            misplaced.append(f"{port}: chain not traced")
+            continue
+        previous = None
+        latch = None
+        for kind, name in found["members"]:
+            if kind == "lockup":
+                latches += 1
+                latch = name
+                continue
+            root = root_of.get(name)
+            if root is None:
+                misplaced.append(f"{name} has no group clock mux")
+            elif previous is not None:
+                changed = root != previous[1]
+                if changed and latch is None:
+                    misplaced.append(f"{port}: no lockup latch from {previous[0]} ({previous[1][1]} mux of "
+                                     f"group {previous[1][0]}) to {name} ({root[1]} mux of group {root[0]})")
+                elif not changed and latch is not None:
+                    misplaced.append(f"{port}: lockup latch {latch} between two flops of the {root[1]} mux of "
+                                     f"group {root[0]}")
+                elif changed and root[0] != previous[1][0]:
+                    misplaced.append(f"{port}: passes from group {previous[1][0]} to group {root[0]} at {name}")
+            previous = (name, root)
+            latch = None
+    check.item("chain_lockups", bool(traced) and not misplaced,
+               f"{latches} lockup latches, each between the main and SPI clock muxes of one group, and none "
+               "where a chain passes between gated and free registers" if not misplaced
+               else "; ".join(misplaced[:4]) + (f" and {len(misplaced) - 4} more" if len(misplaced) > 4 else ""))
 
     # Keep the ends off synchronizer first stages
     ends = []

@@ -160,6 +160,21 @@ def main():
     mutations.append(("chain 0 ending on a synchronizer first stage", ["chain_ends"],
                       ["--only", "chains", "--netlist", str(path)], True))
 
+    # Bypass the first lockup latch, so that the chain passes from one clock mux to the other directly
+    lines = (results / "scan_chains.txt").read_text().splitlines()
+    lockup = next((index for index, line in enumerate(lines) if line.split()[:1] == ["lockup"]), None)
+    if lockup is not None and lockup + 1 < len(lines) and lines[lockup + 1].split()[:1] == ["flop"]:
+        latch = lines[lockup].split()[1]
+        after = lines[lockup + 1].split()[1]
+        bypassed = reconnect(netlist_text, after, "SCD", connection(netlist_text, latch, "D"))
+        bypassed = reconnect(bypassed, latch, "D", "mutation_open")
+        path = work / "6_final_no_lockup.v"
+        path.write_text(bypassed)
+        mutations.append((f"lockup latch {latch} bypassed", ["chain_lockups"],
+                          ["--only", "chains", "--netlist", str(path)], True))
+    else:
+        mutations.append(("a lockup latch bypassed", ["chain_lockups"], [], False))
+
     # Add 20,000 hold buffers, a fifth of the cell count
     extra = [f"    - hold{9000000 + index} {DELAY_CELL} + SOURCE TIMING + PLACED ( 400000 400000 ) N ;"
              for index in range(20000)]
