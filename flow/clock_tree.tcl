@@ -43,7 +43,7 @@ proc clock_pad_net {port} {
 }
 
 # Register and memory clock pins below a net, through the tree's buffers and
-# inverters
+# inverters and through the functional clock gates
 proc clock_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -54,7 +54,7 @@ proc clock_sinks {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]]} {
         lappend nets [clock_output_net $inst]
       } else {
         lappend sinks $iterm
@@ -187,11 +187,21 @@ foreach inst $root_cells {
 }
 detailed_placement
 
-# Build one tree below each group mux, and one below each SPI clock mux
+# Build one tree below each group mux, and one below each SPI clock mux. The
+# nets behind the functional clock gates are listed too, so that each gate
+# gets its own subtree and the group's tree takes the gate as a leaf,
+# balanced with the group's free registers.
 set group_nets [lmap mux $group_muxes {clock_output_net $mux}]
 set sck_group_nets [lmap mux $sck_muxes {clock_output_net $mux}]
+set gated_nets {}
+foreach inst [$::clock_block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gated_nets [clock_output_net $inst]
+  }
+}
+puts "Clock: [llength $gated_nets] functional clock gates"
 clock_tree_synthesis {*}$::clock_tree_args \
-  -clk_nets [lmap net [concat $group_nets $sck_group_nets] {$net getName}]
+  -clk_nets [lmap net [concat $group_nets $sck_group_nets $gated_nets] {$net getName}]
 
 # Build the trunks from the pads to the root. The tree builder balances the
 # clk trunk's branches into the four group trees against each other.

@@ -25,7 +25,10 @@ proc is_synchronizer {inst} {
 }
 
 # Clock root of a register: walk back through buffers, inverters and clock
-# gates. Returns the root cell, and the gates and inversions on the way.
+# gates. Returns the root cell and the inversions on the way. A gate does not
+# start a branch of its own: gated subtrees are balanced with the rest of the
+# group's tree, so a chain passes between gated and free registers of one
+# group without a lockup latch.
 proc clock_root {inst} {
   set branch {}
   set pin [$inst findITerm CLK]
@@ -51,7 +54,6 @@ proc clock_root {inst} {
       }
       set pin [$cell findITerm A]
     } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
-      lappend branch [$cell getName]
       set pin [$cell findITerm CLK]
     } else {
       return [list $cell $branch]
