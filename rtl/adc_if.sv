@@ -22,6 +22,8 @@ module adc_if (
   logic        first_set_seen;
   logic [30:0] line_shift [8];
   logic [31:0] line_word [8];
+  logic        shift_clk;
+  logic        load_clk;
 
   // Count cycles of the symbol period
   // The counter leaves reset at its last value, so the first edge after reset
@@ -54,8 +56,8 @@ module adc_if (
 
   // Shift in the lines at each bit clock rise
   // The last bit of a frame goes straight into the held word, so the set is
-  // complete in frame cycle 0. The enables of the 504 flops are decoded a
-  // cycle early and come from flops of their own. They are set in reset,
+  // complete in frame cycle 0. The clock gates of the 504 flops take enables
+  // decoded a cycle early in flops of their own. These are set in reset,
   // where the counter stands at its last value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,20 +69,40 @@ module adc_if (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (shift_clk)
+  );
+
+  clock_gate u_gate_load (
+    .clk         (clk),
+    .enable      (load_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int line = 0; line < 8; line++) begin
         line_shift[line] <= '0;
+      end
+    end else begin
+      for (int line = 0; line < 8; line++) begin
+        line_shift[line] <= {line_shift[line][29:0], adc_data[line]};
+      end
+    end
+  end
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int line = 0; line < 8; line++) begin
         line_word[line] <= '0;
       end
     end else begin
       for (int line = 0; line < 8; line++) begin
-        if (shift_enable) begin
-          line_shift[line] <= {line_shift[line][29:0], adc_data[line]};
-        end
-        if (load_enable) begin
-          line_word[line] <= {line_shift[line], adc_data[line]};
-        end
+        line_word[line] <= {line_shift[line], adc_data[line]};
       end
     end
   end

@@ -138,6 +138,7 @@ module bearing
   logic [C-1:0]       held_add;
   logic [C-1:0]       held_last;
   logic [C-1:0]       held_clear;
+  logic [C-1:0]       early_next;
   logic [C-1:0]       clear_pending;
 
   logic         job_active;
@@ -151,29 +152,11 @@ module bearing
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       held_valid <= '0;
-      held_add <= '0;
-      held_last <= '0;
-      held_clear <= '0;
       clear_pending <= '0;
-      for (int c = 0; c < C; c++) begin
-        held_x_i[c] <= '0;
-        held_x_q[c] <= '0;
-        held_dec[c] <= '0;
-        held_elem[c] <= '0;
-        held_phase[c] <= '0;
-      end
     end else begin
       for (int c = 0; c < C; c++) begin
         if (running && curs_valid[c]) begin
           held_valid[c] <= 1'b1;
-          held_x_i[c] <= curs_data[32 * c + 16 +: 16];
-          held_x_q[c] <= curs_data[32 * c +: 16];
-          held_dec[c] <= last_dec[2 * c +: 2];
-          held_elem[c] <= curs_elem[4 * c +: 4];
-          held_phase[c] <= rot_index[10 * c +: 10];
-          held_add[c] <= bear_add[c];
-          held_last[c] <= bear_last[c];
-          held_clear[c] <= clear_pending[c];
         end else if (job_done && job_select[c]) begin
           held_valid[c] <= 1'b0;
         end
@@ -182,6 +165,66 @@ module bearing
         end else if (running && curs_valid[c] && (curs_elem[4 * c +: 4] == 4'd15)) begin
           clear_pending[c] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Hold each carrier's sample on its own gate
+  // early_next is set by elements 0 to 3, because the sample after them can
+  // come too soon after a ring stop to restart the ring itself.
+  for (genvar c = 0; c < C; c++) begin : g_held
+    logic signed [15:0] x_i;
+    logic signed [15:0] x_q;
+    logic [1:0]         dec;
+    logic [3:0]         elem;
+    logic [9:0]         phase;
+    logic               add;
+    logic               last;
+    logic               clear;
+    logic               early;
+    logic               held_enable;
+    logic               held_clk;
+
+    assign held_x_i[c] = x_i;
+    assign held_x_q[c] = x_q;
+    assign held_dec[c] = dec;
+    assign held_elem[c] = elem;
+    assign held_phase[c] = phase;
+    assign held_add[c] = add;
+    assign held_last[c] = last;
+    assign held_clear[c] = clear;
+    assign early_next[c] = early;
+
+    assign held_enable = running && curs_valid[c];
+
+    clock_gate u_gate_held (
+      .clk         (clk),
+      .enable      (held_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        x_i <= '0;
+        x_q <= '0;
+        dec <= '0;
+        elem <= '0;
+        phase <= '0;
+        add <= 1'b0;
+        last <= 1'b0;
+        clear <= 1'b0;
+        early <= 1'b0;
+      end else begin
+        x_i <= curs_data[32 * c + 16 +: 16];
+        x_q <= curs_data[32 * c +: 16];
+        dec <= last_dec[2 * c +: 2];
+        elem <= curs_elem[4 * c +: 4];
+        phase <= rot_index[10 * c +: 10];
+        add <= bear_add[c];
+        last <= bear_last[c];
+        clear <= clear_pending[c];
+        early <= (curs_elem[4 * c + 2 +: 2] == 2'd0);
       end
     end
   end
@@ -223,7 +266,21 @@ module bearing
     return (18'(a) ^ {18{negate_a}}) + (18'(b) ^ {18{negate_b}}) + 18'(negate_a) + 18'(negate_b);
   endfunction
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Copy the picked sample
+  // It is loaded only as a job starts, since no step reads it between jobs.
+  logic job_enable;
+  logic job_clk;
+
+  assign job_enable = !job_active && (held_valid != '0);
+
+  clock_gate u_gate_job (
+    .clk         (clk),
+    .enable      (job_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       job_x_i <= '0;
       job_x_q <= '0;
@@ -233,30 +290,45 @@ module bearing
       job_add <= 1'b0;
       job_last <= 1'b0;
       job_clear <= 1'b0;
-      job_operand <= '0;
-      job_other <= '0;
     end else begin
-      if (!job_active) begin
-        for (int c = 0; c < C; c++) begin
-          if (pick == 3'(c)) begin
-            job_x_i <= held_x_i[c];
-            job_x_q <= held_x_q[c];
-            job_dec <= held_dec[c];
-            job_phase <= held_phase[c];
-            job_elem <= held_elem[c];
-            job_add <= held_add[c];
-            job_last <= held_last[c];
-            job_clear <= held_clear[c];
-          end
+      for (int c = 0; c < C; c++) begin
+        if ((c == 0) || (pick == 3'(c))) begin
+          job_x_i <= held_x_i[c];
+          job_x_q <= held_x_q[c];
+          job_dec <= held_dec[c];
+          job_phase <= held_phase[c];
+          job_elem <= held_elem[c];
+          job_add <= held_add[c];
+          job_last <= held_last[c];
+          job_clear <= held_clear[c];
         end
       end
-      if (job_active && (job_step == 4'd0)) begin
-        job_operand <= turned_sum(job_x_i, job_x_q, job_dec[1], job_dec[0]);
-        job_other <= turned_sum(job_x_q, job_x_i, job_dec[1], !job_dec[0]);
-      end else if (job_active && ((job_step == 4'd1) || (job_step == 4'd3))) begin
-        job_operand <= job_other;
-        job_other <= job_operand;
-      end
+    end
+  end
+
+  // Turn and swap the operand
+  logic operand_enable;
+  logic operand_clk;
+
+  assign operand_enable = job_active && ((job_step == 4'd0) || (job_step == 4'd1) || (job_step == 4'd3));
+
+  clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      job_operand <= '0;
+      job_other <= '0;
+    end else if (job_step == 4'd0) begin
+      job_operand <= turned_sum(job_x_i, job_x_q, job_dec[1], job_dec[0]);
+      job_other <= turned_sum(job_x_q, job_x_i, job_dec[1], !job_dec[0]);
+    end else begin
+      job_operand <= job_other;
+      job_other <= job_operand;
     end
   end
 
@@ -269,7 +341,19 @@ module bearing
   assign job_done = job_active && (job_step == 4'd11) && (ring_position == job_elem);
   assign grant = !job_busy;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = job_active || (held_valid != '0);
+
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       job_active <= 1'b0;
       job_step <= '0;
@@ -286,7 +370,7 @@ module bearing
       if (job_done) begin
         job_active <= 1'b0;
       end
-    end else if (held_valid != '0) begin
+    end else begin
       job_active <= 1'b1;
       job_step <= '0;
       job_busy <= 1'b1;
@@ -307,6 +391,7 @@ module bearing
   logic [7:0]         calc_spacing;
   logic [5:0]         calc_level;
   logic [C-1:0]       calc_request;
+  logic               burst_enable;
   logic [15:0]        pair_done;
   logic [2:0]         pair_op;
   logic [1:0]         mag_index;
@@ -325,8 +410,8 @@ module bearing
   logic signed [35:0] v_q;
 
   // Turn the correlation rings
-  // Every ring turns one place each cycle, all in step and each on its
-  // carrier's own clock, so the head of each ring holds element
+  // A running ring turns one place each cycle, in step with the others and
+  // on its carrier's own clock, so the head of each ring holds element
   // ring_position. They are read one place early: the head, the next element
   // and the one below.
   logic signed [21:0] ring_head_i [C];
@@ -354,7 +439,20 @@ module bearing
   logic signed [15:0] below_i;
   logic signed [15:0] below_q;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic head_enable;
+  logic head_clk;
+
+  // Clock these only for the pair products, which are their only readers.
+  assign head_enable = (calc_state == CALC_PAIRS) || ((calc_state == CALC_WAIT) && (wait_next == CALC_PAIRS));
+
+  clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       head_i <= '0;
       head_q <= '0;
@@ -364,7 +462,7 @@ module bearing
       below_q <= '0;
     end else begin
       for (int c = 0; c < C; c++) begin
-        if (calc_carrier == 3'(c)) begin
+        if ((c == 0) || (calc_carrier == 3'(c))) begin
           head_i <= ring_head_i[c][21:6];
           head_q <= ring_head_q[c][21:6];
           next_i <= ring_next_i[c];
@@ -437,7 +535,7 @@ module bearing
   logic        sin_negative;
   logic [7:0]  probe_index;
   logic [8:0]  search_span;
-  logic        rom_load;
+  logic        rom_enable;
   logic [7:0]  rom_index;
   logic [14:0] rom_value;
 
@@ -447,13 +545,22 @@ module bearing
   assign sin_negative = job_phase[9];
   assign search_span = 9'd256 >> search_step;
   assign probe_index = 8'(search_count + search_span - 9'd1);
-  assign rom_load = (job_active && ((job_step == 4'd0) || (job_step == 4'd2))) || ((calc_state == CALC_ROM) && grant);
+  assign rom_enable = (job_active && ((job_step == 4'd0) || (job_step == 4'd2))) || ((calc_state == CALC_ROM) && grant);
   assign rom_index = grant ? probe_index : ((job_step == 4'd0) ? cos_index : sin_index);
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic rom_clk;
+
+  clock_gate u_gate_rom (
+    .clk         (clk),
+    .enable      (rom_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (rom_clk)
+  );
+
+  always_ff @(posedge rom_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       rom_value <= '0;
-    end else if (rom_load) begin
+    end else begin
       rom_value <= 15'(sine_base(rom_index));
     end
   end
@@ -485,14 +592,15 @@ module bearing
   end
 
   cordic u_cordic (
-    .clk       (clk),
-    .rst_n     (dp_rst_n),
-    .start     (cordic_start),
-    .x_in      (cordic_x),
-    .y_in      (cordic_y),
-    .done      (cordic_done),
-    .angle     (cordic_angle),
-    .magnitude (cordic_magnitude)
+    .clk        (clk),
+    .rst_n      (dp_rst_n),
+    .start      (cordic_start),
+    .x_in       (cordic_x),
+    .y_in       (cordic_y),
+    .done       (cordic_done),
+    .angle      (cordic_angle),
+    .magnitude  (cordic_magnitude),
+    .scan_shift (scan_shift)
   );
 
   // Issue one product a cycle
@@ -544,7 +652,21 @@ module bearing
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Clock the operands while a product can issue, and once more to clear
+  // op_to. Between products no target reads them.
+  logic issue_enable;
+  logic issue_clk;
+
+  assign issue_enable = job_issue || pairs_source || rho_source || (calc_state == CALC_PROBE) || (op_to != '0);
+
+  clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       op_to <= '0;
       op_init <= 1'b0;
@@ -567,7 +689,21 @@ module bearing
   logic        terms_init;
   logic        terms_sub;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Clock the product words only behind a target, because a word without
+  // one is never written.
+  logic terms_enable;
+  logic terms_clk;
+
+  assign terms_enable = (op_to != '0) || (terms_to != '0);
+
+  clock_gate u_gate_terms (
+    .clk         (clk),
+    .enable      (terms_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (terms_clk)
+  );
+
+  always_ff @(posedge terms_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       terms_sum <= '0;
       terms_carry <= '0;
@@ -640,7 +776,19 @@ module bearing
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = (terms_to != '0) || (stage_to[0] != '0) || (stage_to[1] != '0) || (stage_to[2] != '0);
+
+  clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       upper_sum_1 <= '0;
       upper_carry_1 <= '0;
@@ -694,16 +842,51 @@ module bearing
   logic [22:0]        update_q;
   logic signed [21:0] write_i;
   logic signed [21:0] write_q;
+  logic signed [21:0] picked_head_i;
+  logic signed [21:0] picked_head_q;
+  logic               accumulate_enable;
+  logic               accumulate_clk;
+  logic               write_enable;
+  logic               write_clk;
 
+  always_comb begin
+    picked_head_i = '0;
+    picked_head_q = '0;
+    for (int c = 0; c < C; c++) begin
+      if (job_select[c]) begin
+        picked_head_i = ring_head_i[c];
+        picked_head_q = ring_head_q[c];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      update_select <= '0;
+      write_select <= '0;
+    end else begin
+      update_select <= job_done ? job_select : '0;
+      write_select <= update_select;
+    end
+  end
+
+  // Load the sum only in steps 10 and 11. Only the loads of the job's last
+  // cycles reach a write.
+  assign accumulate_enable = job_active && job_step[3] && job_step[1];
+
+  clock_gate u_gate_accumulate (
+    .clk         (clk),
+    .enable      (accumulate_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       job_head_i <= '0;
       job_head_q <= '0;
       addend_i <= '0;
       addend_q <= '0;
-      update_select <= '0;
-      write_select <= '0;
       write_low_i <= '0;
       write_low_q <= '0;
       write_head_i <= '0;
@@ -711,16 +894,10 @@ module bearing
       write_sign_i <= 1'b0;
       write_sign_q <= 1'b0;
     end else begin
-      for (int c = 0; c < C; c++) begin
-        if (job_select[c]) begin
-          job_head_i <= job_clear ? 22'sd0 : ring_head_i[c];
-          job_head_q <= job_clear ? 22'sd0 : ring_head_q[c];
-        end
-      end
+      job_head_i <= job_clear ? 22'sd0 : picked_head_i;
+      job_head_q <= job_clear ? 22'sd0 : picked_head_q;
       addend_i <= job_add ? u_i[33:17] : 17'd0;
       addend_q <= job_add ? u_q[33:17] : 17'd0;
-      update_select <= job_done ? job_select : '0;
-      write_select <= update_select;
       write_low_i <= {1'b0, job_head_i[16:0]} + {1'b0, addend_i};
       write_low_q <= {1'b0, job_head_q[16:0]} + {1'b0, addend_q};
       write_head_i <= job_head_i[21:17];
@@ -737,7 +914,17 @@ module bearing
     update_q[22:17] = {write_head_q[4], write_head_q} + {6{write_sign_q}} + 6'(write_low_q[17]);
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Saturate the sum for its write
+  assign write_enable = (update_select != '0);
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       write_i <= '0;
       write_q <= '0;
@@ -755,9 +942,25 @@ module bearing
     end
   end
 
+  // Stop each ring for whole turns while its carrier has no use for it
+  // The choice is made only where ring_position is 3, so a stopped ring is
+  // back in step when it restarts. A sample of element 0 or 5 to 15 that
+  // arrives after the choice is written back at least a turn later, and one
+  // of elements 1 to 4 follows a sample that sets early_next.
+  logic [C-1:0] ring_need;
+
+  always_comb begin
+    for (int c = 0; c < C; c++) begin
+      ring_need[c] = early_next[c] || (running && curs_valid[c]) || held_valid[c] || update_select[c]
+                   || calc_request[c] || (head_enable && (calc_carrier == 3'(c)));
+    end
+  end
+
   for (genvar c = 0; c < C; c++) begin : g_ring
     logic signed [21:0] corr_i [16];
     logic signed [21:0] corr_q [16];
+    logic               ring_enable;
+    logic               ring_clk;
 
     assign ring_head_i[c] = corr_i[1];
     assign ring_head_q[c] = corr_q[1];
@@ -767,6 +970,21 @@ module bearing
     assign ring_below_q[c] = corr_q[5][21:6];
 
     always_ff @(posedge carrier_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        ring_enable <= 1'b1;
+      end else if (ring_position == 4'd3) begin
+        ring_enable <= ring_need[c];
+      end
+    end
+
+    clock_gate u_gate_ring (
+      .clk         (carrier_clk[c]),
+      .enable      (ring_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
         for (int k = 0; k < 16; k++) begin
           corr_i[k] <= '0;
@@ -827,72 +1045,133 @@ module bearing
   assign fit_h = fits16(h_i[35:15]) && fits16(h_q[35:15]);
   assign fit_v = fits16(v_i[35:15]) && fits16(v_q[35:15]);
 
+  // Write each 9-bit slice of a sum on its own gate
+  // The pair sums are cleared as a computation starts. They keep the last
+  // burst's values while idle, when nothing reads them.
+  logic [8:0]         rotated_part [2][3];
+  logic [6:0]         rotated_top [2];
+  logic [8:0]         pair_part [4][4];
+  logic signed [35:0] pair_sum [4];
+  logic signed [35:0] pair_normal [4];
+  logic [2:0]         rho_low;
+  logic [8:0]         rho_middle;
+  logic [3:0]         rho_high;
+  logic               rho_enable;
+  logic               rho_clk;
+
+  assign u_i = {rotated_top[0], rotated_part[0][2], rotated_part[0][1], rotated_part[0][0]};
+  assign u_q = {rotated_top[1], rotated_part[1][2], rotated_part[1][1], rotated_part[1][0]};
+  assign h_i = {pair_part[0][3], pair_part[0][2], pair_part[0][1], pair_part[0][0]};
+  assign h_q = {pair_part[1][3], pair_part[1][2], pair_part[1][1], pair_part[1][0]};
+  assign v_i = {pair_part[2][3], pair_part[2][2], pair_part[2][1], pair_part[2][0]};
+  assign v_q = {pair_part[3][3], pair_part[3][2], pair_part[3][1], pair_part[3][0]};
+  assign rho = {rho_high, rho_middle, rho_low};
+
+  assign pair_sum[0] = h_i;
+  assign pair_sum[1] = h_q;
+  assign pair_sum[2] = v_i;
+  assign pair_sum[3] = v_q;
+
+  for (genvar sum = 0; sum < 4; sum++) begin : g_pair
+    assign pair_normal[sum] = ((sum < 2) ? fit_h : fit_v) ? pair_sum[sum] : (pair_sum[sum] >>> 1);
+
+    for (genvar k = 0; k < 4; k++) begin : g_slice
+      logic [8:0] part;
+      logic       pair_enable;
+      logic       pair_clk;
+
+      assign pair_part[sum][k] = part;
+
+      assign pair_enable = slice_to[k][int'(TO_H_I) + sum] || burst_enable || (calc_state == CALC_NORM);
+
+      clock_gate u_gate_pair (
+        .clk         (clk),
+        .enable      (pair_enable),
+        .test_enable (scan_shift),
+        .gated_clk   (pair_clk)
+      );
+
+      always_ff @(posedge pair_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          part <= '0;
+        end else if (burst_enable) begin
+          part <= '0;
+        end else if (calc_state == CALC_NORM) begin
+          part <= pair_normal[sum][9 * k +: 9];
+        end else begin
+          part <= slice_result[k][8:0];
+        end
+      end
+    end
+  end
+
+  for (genvar sum = 0; sum < 2; sum++) begin : g_rotated
+    for (genvar k = 0; k < 3; k++) begin : g_slice
+      logic [8:0] part;
+      logic       rotated_enable;
+      logic       rotated_clk;
+
+      assign rotated_part[sum][k] = part;
+
+      assign rotated_enable = slice_to[k][int'(TO_U_I) + sum];
+
+      clock_gate u_gate_rotated (
+        .clk         (clk),
+        .enable      (rotated_enable),
+        .test_enable (scan_shift),
+        .gated_clk   (rotated_clk)
+      );
+
+      always_ff @(posedge rotated_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+          part <= '0;
+        end else begin
+          part <= slice_result[k][8:0];
+        end
+      end
+    end
+  end
+
+  assign rho_enable = slice_to[2][TO_RHO];
+
+  clock_gate u_gate_rho (
+    .clk         (clk),
+    .enable      (rho_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (rho_clk)
+  );
+
+  always_ff @(posedge rho_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      rho_middle <= '0;
+    end else begin
+      rho_middle <= slice_result[2][8:0];
+    end
+  end
+
+  // Write the narrow slices
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      u_i <= '0;
-      u_q <= '0;
-      h_i <= '0;
-      h_q <= '0;
-      v_i <= '0;
-      v_q <= '0;
-      rho <= '0;
+      rotated_top[0] <= '0;
+      rotated_top[1] <= '0;
+      rho_low <= '0;
+      rho_high <= '0;
       flag <= 1'b0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (slice_to[k][TO_H_I]) begin
-          h_i[9 * k +: 9] <= slice_result[k][8:0];
-        end
-        if (slice_to[k][TO_H_Q]) begin
-          h_q[9 * k +: 9] <= slice_result[k][8:0];
-        end
-        if (slice_to[k][TO_V_I]) begin
-          v_i[9 * k +: 9] <= slice_result[k][8:0];
-        end
-        if (slice_to[k][TO_V_Q]) begin
-          v_q[9 * k +: 9] <= slice_result[k][8:0];
-        end
-      end
-      for (int k = 0; k < 3; k++) begin
-        if (slice_to[k][TO_U_I]) begin
-          u_i[9 * k +: 9] <= slice_result[k][8:0];
-        end
-        if (slice_to[k][TO_U_Q]) begin
-          u_q[9 * k +: 9] <= slice_result[k][8:0];
-        end
-      end
       if (slice_to[3][TO_U_I]) begin
-        u_i[33:27] <= slice_result[3][6:0];
+        rotated_top[0] <= slice_result[3][6:0];
       end
       if (slice_to[3][TO_U_Q]) begin
-        u_q[33:27] <= slice_result[3][6:0];
+        rotated_top[1] <= slice_result[3][6:0];
       end
       if (slice_to[1][TO_RHO]) begin
-        rho[2:0] <= slice_result[1][8:6];
-      end
-      if (slice_to[2][TO_RHO]) begin
-        rho[11:3] <= slice_result[2][8:0];
+        rho_low <= slice_result[1][8:6];
       end
       if (slice_to[3][TO_RHO]) begin
-        rho[15:12] <= slice_result[3][3:0];
+        rho_high <= slice_result[3][3:0];
       end
       if (slice_to[3][TO_FLAG]) begin
         flag <= slice_result[3][8];
-      end
-      if (calc_state == CALC_IDLE) begin
-        h_i <= '0;
-        h_q <= '0;
-        v_i <= '0;
-        v_q <= '0;
-      end
-      if (calc_state == CALC_NORM) begin
-        if (!fit_h) begin
-          h_i <= h_i >>> 1;
-          h_q <= h_q >>> 1;
-        end
-        if (!fit_v) begin
-          v_i <= v_i >>> 1;
-          v_q <= v_q >>> 1;
-        end
       end
     end
   end
@@ -924,36 +1203,98 @@ module bearing
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Clock the sequence while a computation runs or is queued
+  logic calc_enable;
+  logic calc_clk;
+  logic burst_clk;
+  logic psi_x_enable;
+  logic psi_x_clk;
+  logic word_enable;
+  logic word_clk;
+
+  assign calc_enable = (calc_state != CALC_IDLE) || (calc_request != '0);
+  assign burst_enable = (calc_state == CALC_IDLE) && (calc_request != '0);
+  assign psi_x_enable = (calc_state == CALC_CORDIC_H) && cordic_done;
+  assign word_enable = (calc_state == CALC_WORD);
+
+  clock_gate u_gate_calc (
+    .clk         (clk),
+    .enable      (calc_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (calc_clk)
+  );
+
+  clock_gate u_gate_burst (
+    .clk         (clk),
+    .enable      (burst_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (burst_clk)
+  );
+
+  clock_gate u_gate_psi_x (
+    .clk         (clk),
+    .enable      (psi_x_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (psi_x_clk)
+  );
+
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      calc_carrier <= '0;
+      calc_spacing <= '0;
+      calc_level <= '0;
+    end else begin
+      calc_carrier <= calc_carrier_next;
+      calc_spacing <= spacing[8 * calc_carrier_next +: 8];
+      calc_level <= bearing_level;
+    end
+  end
+
+  always_ff @(posedge psi_x_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      psi_x <= '0;
+    end else begin
+      psi_x <= cordic_angle;
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      word <= '0;
+    end else begin
+      word <= {1'b0, calc_carrier, 2'b01, (mag >= calc_level), cordic_angle[15:6], elevation, 1'b0, mag};
+    end
+  end
+
+  always_ff @(posedge calc_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       calc_state <= CALC_IDLE;
       pairs_source <= 1'b0;
       rho_source <= 1'b0;
       wait_next <= CALC_IDLE;
       wait_count <= '0;
-      calc_carrier <= '0;
-      calc_spacing <= '0;
-      calc_level <= '0;
       pair_done <= '0;
       pair_op <= '0;
       mag_index <= '0;
       mag_bits <= '0;
       mag <= '0;
-      psi_x <= '0;
       search_count <= '0;
       search_step <= '0;
       cordic_start <= 1'b0;
       cordic_source <= '0;
       word_valid <= 1'b0;
-      word <= '0;
     end else begin
       cordic_start <= 1'b0;
       case (calc_state)
         CALC_IDLE: begin
           if (calc_request != '0) begin
-            calc_carrier <= calc_carrier_next;
-            calc_spacing <= spacing[8 * calc_carrier_next +: 8];
-            calc_level <= bearing_level;
             pair_done <= '0;
             pair_op <= '0;
             wait_count <= 3'd0;
@@ -1003,7 +1344,6 @@ module bearing
         end
         CALC_CORDIC_H: begin
           if (cordic_done) begin
-            psi_x <= cordic_angle;
             cordic_start <= 1'b1;
             cordic_source <= 2'd1;
             calc_state <= CALC_CORDIC_V;
@@ -1058,7 +1398,6 @@ module bearing
           end
         end
         CALC_WORD: begin
-          word <= {1'b0, calc_carrier, 2'b01, (mag >= calc_level), cordic_angle[15:6], elevation, 1'b0, mag};
           word_valid <= 1'b1;
           calc_state <= CALC_OUT;
         end

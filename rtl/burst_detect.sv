@@ -14,7 +14,8 @@ module burst_detect
   input  logic        sample_parity,
   output logic        det_valid,
   output logic [4:0]  det_count,
-  output logic        det_parity
+  output logic        det_parity,
+  input  logic        scan_shift
 );
 
   // Sequence the phases of a sample
@@ -28,9 +29,11 @@ module burst_detect
 
   logic [3:0] phase;
   logic       multiplying;
+  logic       quantizing;
   logic       first;
 
   assign multiplying = !phase[3];
+  assign quantizing = phase == QUANTIZE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,11 +71,18 @@ module burst_detect
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic part_enable;
+  logic part_clk;
+
+  assign part_enable = sample_valid || multiplying;
+
+  clock_gate u_gate_part (.clk (clk), .enable (part_enable), .test_enable (scan_shift), .gated_clk (part_clk));
+
+  always_ff @(posedge part_clk) begin
     if (sample_valid) begin
       part_i <= saturate_8(sample_i);
       part_q <= saturate_8(sample_q);
-    end else if (multiplying) begin
+    end else begin
       part_i <= {part_i[6:0], part_i[7]};
       part_q <= {part_q[6:0], part_q[7]};
     end
@@ -86,12 +96,16 @@ module burst_detect
   logic signed [8:0] previous_difference [2];
   logic signed [8:0] sum;
   logic signed [8:0] difference;
+  logic              sum_enable;
+  logic              sum_clk;
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      sum <= previous_sum[sample_parity];
-      difference <= previous_difference[sample_parity];
-    end
+  assign sum_enable = sample_valid;
+
+  clock_gate u_gate_sum (.clk (clk), .enable (sum_enable), .test_enable (scan_shift), .gated_clk (sum_clk));
+
+  always_ff @(posedge sum_clk) begin
+    sum <= previous_sum[sample_parity];
+    difference <= previous_difference[sample_parity];
   end
 
   // Multiply bit-serially, sign bits first
@@ -117,11 +131,16 @@ module burst_detect
   assign base_i = first ? 18'd1 : {step_i[16:0], 1'b1};
   assign base_q = first ? 18'd2 : {step_q[16:0], 1'b0};
 
-  always_ff @(posedge clk) begin
-    if (multiplying) begin
-      step_i <= base_i + (sum_by_i ^ invert) + (difference_by_q ^ ~invert);
-      step_q <= base_q + (difference_by_i ^ invert) + (sum_by_q ^ invert);
-    end
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = multiplying;
+
+  clock_gate u_gate_step (.clk (clk), .enable (step_enable), .test_enable (scan_shift), .gated_clk (step_clk));
+
+  always_ff @(posedge step_clk) begin
+    step_i <= base_i + (sum_by_i ^ invert) + (difference_by_q ^ ~invert);
+    step_q <= base_q + (difference_by_i ^ invert) + (sum_by_q ^ invert);
   end
 
   // Quantize the step into the history of its parity, newest in entry 0
@@ -132,18 +151,25 @@ module burst_detect
   assign quadrant = {step_q[17], step_i[17] ^ step_q[17]};
   assign history_next = {history[parity][59:0], quadrant};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history[0] <= '0;
-      history[1] <= '0;
-      previous_sum[0] <= '0;
-      previous_sum[1] <= '0;
-      previous_difference[0] <= '0;
-      previous_difference[1] <= '0;
-    end else if (phase == QUANTIZE) begin
-      history[parity] <= history_next;
-      previous_sum[parity] <= 9'(signed'(part_i)) + 9'(signed'(part_q));
-      previous_difference[parity] <= 9'(signed'(part_i)) - 9'(signed'(part_q));
+  // Gate each parity's history on its own
+  logic [1:0] history_enable;
+  logic [1:0] history_clk;
+
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    assign history_enable[p] = quantizing && (parity == 1'(p));
+
+    clock_gate u_gate_history (.clk (clk), .enable (history_enable[p]), .test_enable (scan_shift), .gated_clk (history_clk[p]));
+
+    always_ff @(posedge history_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        history[p] <= '0;
+        previous_sum[p] <= '0;
+        previous_difference[p] <= '0;
+      end else begin
+        history[p] <= history_next;
+        previous_sum[p] <= 9'(signed'(part_i)) + 9'(signed'(part_q));
+        previous_difference[p] <= 9'(signed'(part_i)) - 9'(signed'(part_q));
+      end
     end
   end
 
@@ -153,11 +179,16 @@ module burst_detect
   logic [4:0]  matched;
   logic [4:0]  count;
 
-  always_ff @(posedge clk) begin
-    if (phase == QUANTIZE) begin
-      for (int m = 0; m < 31; m++) begin
-        step_matches[m] <= history_next[2*m +: 2] == SYNC_DELTAS[CARRIER][2*(31-m) +: 2];
-      end
+  logic step_matches_enable;
+  logic step_matches_clk;
+
+  assign step_matches_enable = quantizing;
+
+  clock_gate u_gate_step_matches (.clk (clk), .enable (step_matches_enable), .test_enable (scan_shift), .gated_clk (step_matches_clk));
+
+  always_ff @(posedge step_matches_clk) begin
+    for (int m = 0; m < 31; m++) begin
+      step_matches[m] <= history_next[2*m +: 2] == SYNC_DELTAS[CARRIER][2*(31-m) +: 2];
     end
   end
 

@@ -132,6 +132,8 @@ module ddc
   logic [31:0]  phase [C];
   logic [31:0]  base_phase;
   logic [31:0]  advance;
+  logic [31:0]  selected_phase;
+  logic [31:0]  selected_freq;
   logic [C-1:0] lookup_select;
   logic [2:0]   lookup_stage;
   logic [C-1:0] low_select;
@@ -139,17 +141,16 @@ module ddc
   logic         advance_carry;
   logic [16:0]  low_sum;
   logic [15:0]  high_sum;
+  logic         lookup_enable;
+  logic         lookup_clk;
+  logic [C-1:0] phase_low_enable;
+  logic [C-1:0] phase_high_enable;
 
   assign low_sum = {1'b0, base_phase[15:0]} + {1'b0, advance[15:0]};
   assign high_sum = base_phase[31:16] + advance[31:16] + 16'(advance_carry);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      for (int c = 0; c < C; c++) begin
-        phase[c] <= '0;
-      end
-      base_phase <= '0;
-      advance <= '0;
       lookup_select <= '0;
       lookup_stage <= '0;
       low_select <= '0;
@@ -160,20 +161,82 @@ module ddc
       lookup_stage <= {lookup_stage[1:0], (lookup_select != '0)};
       low_select <= lookup_select;
       high_select <= low_select;
-      for (int c = 0; c < C; c++) begin
-        if (lookup_select[c]) begin
-          base_phase <= phase[c];
-          advance <= freq[32 * c +: 32];
-        end
-        if (low_select[c]) begin
-          phase[c][15:0] <= low_sum[15:0];
-        end
-        if (high_select[c]) begin
-          phase[c][31:16] <= high_sum;
-        end
-      end
       advance_carry <= low_sum[16];
     end
+  end
+
+  // Take the phase and frequency of the selected carrier
+  always_comb begin
+    selected_phase = '0;
+    selected_freq = '0;
+    for (int c = 0; c < C; c++) begin
+      if (lookup_select[c]) begin
+        selected_phase = phase[c];
+        selected_freq = freq[32 * c +: 32];
+      end
+    end
+  end
+
+  assign lookup_enable = lookup_select != '0;
+
+  clock_gate u_gate_lookup (
+    .clk         (clk),
+    .enable      (lookup_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      base_phase <= '0;
+      advance <= '0;
+    end else begin
+      base_phase <= selected_phase;
+      advance <= selected_freq;
+    end
+  end
+
+  // Write back each half of the phase through a gate of its own
+  assign phase_low_enable = low_select;
+  assign phase_high_enable = high_select;
+
+  for (genvar c = 0; c < C; c++) begin : g_nco
+    logic [15:0] phase_low;
+    logic [15:0] phase_high;
+    logic        phase_low_clk;
+    logic        phase_high_clk;
+
+    clock_gate u_gate_phase_low (
+      .clk         (clk),
+      .enable      (phase_low_enable[c]),
+      .test_enable (scan_shift),
+      .gated_clk   (phase_low_clk)
+    );
+
+    clock_gate u_gate_phase_high (
+      .clk         (clk),
+      .enable      (phase_high_enable[c]),
+      .test_enable (scan_shift),
+      .gated_clk   (phase_high_clk)
+    );
+
+    always_ff @(posedge phase_low_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        phase_low <= '0;
+      end else begin
+        phase_low <= low_sum[15:0];
+      end
+    end
+
+    always_ff @(posedge phase_high_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        phase_high <= '0;
+      end else begin
+        phase_high <= high_sum;
+      end
+    end
+
+    assign phase[c] = {phase_high, phase_low};
   end
 
   // Look up cos10 and -sin10 in turn
@@ -187,6 +250,12 @@ module ddc
   logic               rom_negative;
   logic signed [15:0] cos_coef;
   logic signed [15:0] nsin_coef;
+  logic               rom_enable;
+  logic               rom_clk;
+  logic               cos_coef_enable;
+  logic               cos_coef_clk;
+  logic               nsin_coef_enable;
+  logic               nsin_coef_clk;
 
   assign coef_phase = base_phase[31:22];
 
@@ -200,31 +269,67 @@ module ddc
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  assign rom_enable = lookup_stage[0] | lookup_stage[1];
+  assign cos_coef_enable = lookup_stage[1];
+  assign nsin_coef_enable = lookup_stage[2];
+
+  clock_gate u_gate_rom (
+    .clk         (clk),
+    .enable      (rom_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (rom_clk)
+  );
+
+  clock_gate u_gate_cos_coef (
+    .clk         (clk),
+    .enable      (cos_coef_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (cos_coef_clk)
+  );
+
+  clock_gate u_gate_nsin_coef (
+    .clk         (clk),
+    .enable      (nsin_coef_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (nsin_coef_clk)
+  );
+
+  always_ff @(posedge rom_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       rom_value <= '0;
       rom_negative <= 1'b0;
+    end else begin
+      rom_value <= 15'(sine_base(rom_index));
+      rom_negative <= rom_negative_next;
+    end
+  end
+
+  always_ff @(posedge cos_coef_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       cos_coef <= '0;
+    end else begin
+      cos_coef <= rom_negative ? -signed'({1'b0, rom_value}) : signed'({1'b0, rom_value});
+    end
+  end
+
+  always_ff @(posedge nsin_coef_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       nsin_coef <= '0;
     end else begin
-      if (lookup_stage[0] || lookup_stage[1]) begin
-        rom_value <= 15'(sine_base(rom_index));
-        rom_negative <= rom_negative_next;
-      end
-      if (lookup_stage[1]) begin
-        cos_coef <= rom_negative ? -signed'({1'b0, rom_value}) : signed'({1'b0, rom_value});
-      end
-      if (lookup_stage[2]) begin
-        nsin_coef <= rom_negative ? -signed'({1'b0, rom_value}) : signed'({1'b0, rom_value});
-      end
+      nsin_coef <= rom_negative ? -signed'({1'b0, rom_value}) : signed'({1'b0, rom_value});
     end
   end
 
   // Carry the mix control down the pipeline
   // Stage 0 selects the sample, 1 forms the product terms, 2 the carry out
   // of their lower halves, 3 the mix, 4 and 5 the sum, which 5 writes back.
+  // The data of each stage is clocked only in the cycles that bring it a mix,
+  // which are the only cycles in which the next stage, the rings and the dump
+  // read it.
   mix_control_t control [6];
   logic [C-1:0] write_select;
+  logic [4:0]   stage_enable;
+  logic [4:0]   stage_clk;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -243,10 +348,21 @@ module ddc
     end
   end
 
+  for (genvar k = 0; k < 5; k++) begin : g_stage
+    assign stage_enable[k] = control[k].valid;
+
+    clock_gate u_gate_stage (
+      .clk         (clk),
+      .enable      (stage_enable[k]),
+      .test_enable (scan_shift),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
   // Select the element sample
   logic signed [15:0] sample;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge stage_clk[0] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       sample <= '0;
     end else begin
@@ -275,43 +391,59 @@ module ddc
   assign low_i = {1'b0, terms_sum_i[15:0]} + {1'b0, terms_carry_i[15:0]};
   assign low_q = {1'b0, terms_sum_q[15:0]} + {1'b0, terms_carry_q[15:0]};
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge stage_clk[1] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       terms_sum_i <= '0;
       terms_carry_i <= '0;
       terms_sum_q <= '0;
       terms_carry_q <= '0;
+    end else begin
+      {terms_sum_i, terms_carry_i} <= product_terms(sample, cos_coef);
+      {terms_sum_q, terms_carry_q} <= product_terms(sample, nsin_coef);
+    end
+  end
+
+  always_ff @(posedge stage_clk[2] or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       upper_sum_i <= '0;
       upper_carry_i <= '0;
       low_carry_i <= 1'b0;
       upper_sum_q <= '0;
       upper_carry_q <= '0;
       low_carry_q <= 1'b0;
-      mix_i <= '0;
-      mix_q <= '0;
     end else begin
-      {terms_sum_i, terms_carry_i} <= product_terms(sample, cos_coef);
-      {terms_sum_q, terms_carry_q} <= product_terms(sample, nsin_coef);
       upper_sum_i <= terms_sum_i[31:16];
       upper_carry_i <= terms_carry_i[31:16];
       low_carry_i <= low_i[16];
       upper_sum_q <= terms_sum_q[31:16];
       upper_carry_q <= terms_carry_q[31:16];
       low_carry_q <= low_q[16];
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      mix_i <= '0;
+      mix_q <= '0;
+    end else begin
       mix_i <= upper_sum_i + upper_carry_i + 16'(low_carry_i);
       mix_q <= upper_sum_q + upper_carry_q + 16'(low_carry_q);
     end
   end
 
   // Integrate and dump
-  // Each carrier's accumulators circulate one place every cycle, on the
-  // carrier's own clock. A frame is a whole number of turns, so an element's
-  // accumulator is at the head each time its mix arrives, with no write
-  // multiplexer. The head is read two places early. The lower 10 bits of the
-  // sum are formed the cycle before it is written, and the upper 10 in the
-  // cycle of the write.
+  // Each carrier's accumulators move one place at each of the carrier's 16
+  // writes in a frame, on the carrier's own clock, so they make one turn a
+  // frame and stand still between bursts. An element's accumulator is at the
+  // head when its sum is written, with no write multiplexer. Its read comes
+  // two cycles earlier, when the ring has not yet moved for the first two
+  // elements of a burst, so these are read at places 0 and 1 and the rest at
+  // place 2. The lower 10 bits of the sum are formed the cycle before it is
+  // written, and the upper 10 in the cycle of the write.
   logic signed [19:0] ring_head_i [C];
   logic signed [19:0] ring_head_q [C];
+  logic signed [19:0] selected_head_i;
+  logic signed [19:0] selected_head_q;
   logic signed [19:0] head_i;
   logic signed [19:0] head_q;
   logic [10:0]        low_sum_i;
@@ -322,11 +454,33 @@ module ddc
   logic [5:0]         high_mix_q;
   logic signed [19:0] sum_i;
   logic signed [19:0] sum_q;
+  logic [1:0]         head_place;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  assign head_place = (control[3].elem < 4'd2) ? control[3].elem[1:0] : 2'd2;
+
+  always_comb begin
+    selected_head_i = '0;
+    selected_head_q = '0;
+    for (int c = 0; c < C; c++) begin
+      if (control[3].carrier == 3'(c)) begin
+        selected_head_i = ring_head_i[c];
+        selected_head_q = ring_head_q[c];
+      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       head_i <= '0;
       head_q <= '0;
+    end else begin
+      head_i <= selected_head_i;
+      head_q <= selected_head_q;
+    end
+  end
+
+  always_ff @(posedge stage_clk[4] or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       low_sum_i <= '0;
       low_sum_q <= '0;
       high_head_i <= '0;
@@ -334,12 +488,6 @@ module ddc
       high_mix_i <= '0;
       high_mix_q <= '0;
     end else begin
-      for (int c = 0; c < C; c++) begin
-        if (control[3].carrier == 3'(c)) begin
-          head_i <= ring_head_i[c];
-          head_q <= ring_head_q[c];
-        end
-      end
       low_sum_i <= {1'b0, head_i[9:0]} + {1'b0, mix_i[9:0]};
       low_sum_q <= {1'b0, head_q[9:0]} + {1'b0, mix_q[9:0]};
       high_head_i <= head_i[19:10];
@@ -355,11 +503,22 @@ module ddc
   for (genvar c = 0; c < C; c++) begin : g_ring
     logic signed [19:0] acc_i [16];
     logic signed [19:0] acc_q [16];
+    logic               ring_enable;
+    logic               ring_clk;
 
-    assign ring_head_i[c] = acc_i[2];
-    assign ring_head_q[c] = acc_q[2];
+    assign ring_head_i[c] = acc_i[head_place];
+    assign ring_head_q[c] = acc_q[head_place];
 
-    always_ff @(posedge carrier_clk[c] or negedge dp_rst_n) begin
+    assign ring_enable = write_select[c];
+
+    clock_gate u_gate_ring (
+      .clk         (carrier_clk[c]),
+      .enable      (ring_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
         for (int k = 0; k < 16; k++) begin
           acc_i[k] <= '0;
@@ -370,33 +529,44 @@ module ddc
           acc_i[k] <= acc_i[k + 1];
           acc_q[k] <= acc_q[k + 1];
         end
-        if (write_select[c]) begin
-          acc_i[15] <= control[5].dump ? 20'sd0 : sum_i;
-          acc_q[15] <= control[5].dump ? 20'sd0 : sum_q;
-        end else begin
-          acc_i[15] <= acc_i[0];
-          acc_q[15] <= acc_q[0];
-        end
+        acc_i[15] <= control[5].dump ? 20'sd0 : sum_i;
+        acc_q[15] <= control[5].dump ? 20'sd0 : sum_q;
       end
     end
   end
 
   // Send the dump to the lanes
+  logic dump_enable;
+  logic dump_clk;
+
+  assign dump_enable = control[5].valid && control[5].dump;
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       dump_valid <= 1'b0;
+    end else begin
+      dump_valid <= dump_enable;
+    end
+  end
+
+  clock_gate u_gate_dump (
+    .clk         (clk),
+    .enable      (dump_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       dump_carrier <= '0;
       dump_elem <= '0;
       dump_data <= '0;
       dump_parity <= 1'b0;
     end else begin
-      dump_valid <= control[5].valid && control[5].dump;
-      if (control[5].valid && control[5].dump) begin
-        dump_carrier <= control[5].carrier;
-        dump_elem <= control[5].elem;
-        dump_data <= {sum_i[19:4], sum_q[19:4]};
-        dump_parity <= control[5].parity;
-      end
+      dump_carrier <= control[5].carrier;
+      dump_elem <= control[5].elem;
+      dump_data <= {sum_i[19:4], sum_q[19:4]};
+      dump_parity <= control[5].parity;
     end
   end
 

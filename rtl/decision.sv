@@ -134,27 +134,13 @@ module decision
   end
 
   // Count service stages
-  logic       detected;
-  logic [4:0] detect_count;
-  logic       detect_parity;
-
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      active        <= 1'b0;
-      stage         <= '0;
-      lane          <= '0;
-      lane_hot      <= '0;
-      detected      <= 1'b0;
-      detect_count  <= '0;
-      detect_parity <= 1'b0;
+      active <= 1'b0;
+      stage  <= '0;
     end else if (service_start) begin
-      active        <= 1'b1;
-      stage         <= 6'd1;
-      lane          <= start_lane;
-      lane_hot      <= comb_valid;
-      detected      <= start_pending;
-      detect_count  <= start_count;
-      detect_parity <= start_parity;
+      active <= 1'b1;
+      stage  <= 6'd1;
     end else if (active) begin
       stage <= stage + 6'd1;
       if (stage == STAGE_COMMIT) begin
@@ -162,6 +148,76 @@ module decision
       end
     end
   end
+
+  // Take the lane and its detection at the start
+  logic       detected;
+  logic [4:0] detect_count;
+  logic       detect_parity;
+  logic       start_enable;
+  logic       start_clk;
+
+  assign start_enable = service_start;
+
+  clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      (start_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lane          <= '0;
+      lane_hot      <= '0;
+      detected      <= 1'b0;
+      detect_count  <= '0;
+      detect_parity <= 1'b0;
+    end else begin
+      lane          <= start_lane;
+      lane_hot      <= comb_valid;
+      detected      <= start_pending;
+      detect_count  <= start_count;
+      detect_parity <= start_parity;
+    end
+  end
+
+  // Decode the operand loads a cycle ahead, as each selects the inputs of some fifty registers.
+  // Each is high in its own stage alone and also serves as a clock gate enable.
+  logic load_state;
+  logic load_rotate;
+  logic load_back;
+  logic load_integral;
+  logic load_gain;
+  logic load_step;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      load_state    <= 1'b0;
+      load_rotate   <= 1'b0;
+      load_back     <= 1'b0;
+      load_integral <= 1'b0;
+      load_gain     <= 1'b0;
+      load_step     <= 1'b0;
+    end else begin
+      load_state    <= service_start;
+      load_rotate   <= !service_start && active && stage == STAGE_ROTATE - 6'd1;
+      load_back     <= !service_start && active && stage == STAGE_BACK - 6'd1;
+      load_integral <= !service_start && active && stage == STAGE_INTEGRAL - 6'd1;
+      load_gain     <= !service_start && active && stage == STAGE_GAIN - 6'd1;
+      load_step     <= !service_start && active && stage == STAGE_STEP - 6'd1;
+    end
+  end
+
+  // Decode the other stages that load banks
+  logic slice_stage;
+  logic phase_stage;
+  logic feedback_stage;
+  logic commit_stage;
+
+  assign slice_stage    = active && (stage == STAGE_SLICE);
+  assign phase_stage    = active && (stage == STAGE_PHASE);
+  assign feedback_stage = active && (stage == STAGE_FEEDBACK);
+  assign commit_stage   = active && (stage == STAGE_COMMIT);
 
   // Latch detections; one in the cycle of a service counts for the next
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -286,25 +342,46 @@ module decision
   end
 
   // Update the burst state
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      for (int c = 0; c < NUM_LANES; c++) begin
+  logic [NUM_LANES-1:0] burst_enable;
+  logic [NUM_LANES-1:0] burst_clk;
+
+  for (genvar c = 0; c < NUM_LANES; c++) begin : burst_bank
+    assign burst_enable[c] = load_state && lane_hot[c];
+
+    clock_gate u_gate_burst (
+      .clk         (clk),
+      .enable      (burst_enable[c]),
+      .test_enable (scan_shift),
+      .gated_clk   (burst_clk[c])
+    );
+
+    always_ff @(posedge burst_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
         burst_state[c] <= IDLE;
         burst_index[c] <= '0;
         word_fill[c]   <= '0;
         lfsr[c]        <= '0;
-      end
-    end else if (active && stage == STAGE_STATE) begin
-      for (int c = 0; c < NUM_LANES; c++) begin
-        if (lane_hot[c]) begin
-          burst_state[c] <= next_state;
-          burst_index[c] <= next_index;
-          word_fill[c]   <= next_fill;
-          lfsr[c]        <= next_lfsr;
-        end
+      end else begin
+        burst_state[c] <= next_state;
+        burst_index[c] <= next_index;
+        word_fill[c]   <= next_fill;
+        lfsr[c]        <= next_lfsr;
       end
     end
   end
+
+  // Gate the registers that load in the state stage
+  logic service_enable;
+  logic service_clk;
+
+  assign service_enable = load_state;
+
+  clock_gate u_gate_service (
+    .clk         (clk),
+    .enable      (service_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (service_clk)
+  );
 
   // Capture the service flags
   logic       burst_begin;
@@ -314,7 +391,7 @@ module decision
   logic       burst_end;
   logic [1:0] training_bits;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge service_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       burst_begin   <= 1'b0;
       adapting      <= 1'b0;
@@ -322,7 +399,7 @@ module decision
       word_full     <= 1'b0;
       burst_end     <= 1'b0;
       training_bits <= '0;
-    end else if (active && stage == STAGE_STATE) begin
+    end else begin
       burst_begin   <= begin_now;
       adapting      <= train_now || payload_now;
       training      <= train_now;
@@ -376,28 +453,66 @@ module decision
   logic        [3:0]  kp_held;
   logic        [3:0]  ki_held;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge service_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       span       <= '0;
-      power      <= '0;
-      feedback_i <= '0;
-      feedback_q <= '0;
       theta_work <= '0;
+      nu_work    <= '0;
       mu_held    <= '0;
       kp_held    <= '0;
       ki_held    <= '0;
-    end else if (active && stage == STAGE_STATE) begin
+    end else begin
       span       <= lane_power;
-      feedback_i <= fb_i;
-      feedback_q <= fb_q;
       theta_work <= lane_theta;
+      nu_work    <= lane_nu;
       mu_held    <= mu;
       kp_held    <= kp_shift;
       ki_held    <= ki_shift;
-    end else if (active && stage == STAGE_ROTATE) begin
+    end
+  end
+
+  // Gate the registers that load in the rotate stage
+  logic rotate_enable;
+  logic rotate_clk;
+
+  assign rotate_enable = load_rotate;
+
+  clock_gate u_gate_rotate (
+    .clk         (clk),
+    .enable      (rotate_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      power <= '0;
+    end else begin
       power <= span + 25'(power_floor) + 25'(256);
-    end else if (active && stage == STAGE_SLICE) begin
-      // Clear the feedback sum, which the forward rotation alone takes
+    end
+  end
+
+  // Take the feedback sum, and clear it after the slice, since the forward rotation alone takes it
+  logic feedback_enable;
+  logic feedback_clk;
+
+  assign feedback_enable = load_state || slice_stage;
+
+  clock_gate u_gate_feedback (
+    .clk         (clk),
+    .enable      (feedback_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (feedback_clk)
+  );
+
+  always_ff @(posedge feedback_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      feedback_i <= '0;
+      feedback_q <= '0;
+    end else if (load_state) begin
+      feedback_i <= fb_i;
+      feedback_q <= fb_q;
+    end else begin
       feedback_i <= '0;
       feedback_q <= '0;
     end
@@ -415,16 +530,17 @@ module decision
     .power      (power),
     .done       (recip_done),
     .reciprocal (reciprocal),
-    .exponent   (exponent)
+    .exponent   (exponent),
+    .scan_shift (scan_shift)
   );
 
   // Take the phase index of the service
   logic [9:0] phase_index;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge service_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       phase_index <= '0;
-    end else if (active && stage == STAGE_STATE) begin
+    end else begin
       phase_index <= select_phase;
     end
   end
@@ -454,11 +570,11 @@ module decision
   assign table_sine       = 15'(sine_base(phase_index[7:0]));
   assign table_difference = DIFFERENCE[phase_index[7:0]];
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge rotate_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       cosine_magnitude <= '0;
       sine_magnitude   <= '0;
-    end else if (active && stage == STAGE_ROTATE) begin
+    end else begin
       cosine_magnitude <= table_cosine;
       sine_magnitude   <= table_sine;
     end
@@ -526,86 +642,116 @@ module decision
   logic signed [15:0] step_q;
   logic        [14:0] gain;
 
-  // Decode the operand loads a cycle ahead, as each selects the inputs of some fifty registers
-  logic load_state;
-  logic load_rotate;
-  logic load_back;
-  logic load_integral;
-  logic load_gain;
-  logic load_step;
+  // Gate the operands by the loads that each one takes
+  logic operand_a0_enable;
+  logic operand_a12_enable;
+  logic operand_b0_enable;
+  logic operand_b12_enable;
+  logic operand_a0_clk;
+  logic operand_a12_clk;
+  logic operand_b0_clk;
+  logic operand_b12_clk;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  assign operand_a12_enable = load_state || load_rotate || load_back || load_integral ||
+                              load_gain || load_step;
+  assign operand_a0_enable  = operand_a12_enable || recip_done;
+  assign operand_b0_enable  = load_rotate || load_back || recip_done;
+  assign operand_b12_enable = load_rotate || load_back || load_integral || load_gain;
+
+  clock_gate u_gate_operand_a0 (
+    .clk         (clk),
+    .enable      (operand_a0_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (operand_a0_clk)
+  );
+
+  clock_gate u_gate_operand_a12 (
+    .clk         (clk),
+    .enable      (operand_a12_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (operand_a12_clk)
+  );
+
+  clock_gate u_gate_operand_b0 (
+    .clk         (clk),
+    .enable      (operand_b0_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (operand_b0_clk)
+  );
+
+  clock_gate u_gate_operand_b12 (
+    .clk         (clk),
+    .enable      (operand_b12_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (operand_b12_clk)
+  );
+
+  // Load the first operands. The rotations turn the loaded pair by the quadrant and form the
+  // sums, and the products alone take k0 as 0 and k1 negated.
+  always_ff @(posedge operand_a0_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      load_state    <= 1'b0;
-      load_rotate   <= 1'b0;
-      load_back     <= 1'b0;
-      load_integral <= 1'b0;
-      load_gain     <= 1'b0;
-      load_step     <= 1'b0;
+      operand_a0 <= '0;
+    end else if (load_step) begin
+      operand_a0 <= 18'(step_i);
+    end else if (load_gain || load_integral) begin
+      operand_a0 <= '0;
+    end else if (recip_done) begin
+      operand_a0 <= 18'(reciprocal);
+    end else if (load_rotate || load_back) begin
+      operand_a0 <= 18'(signed_sum(turn_swap ? operand_a2 : 19'(operand_a0), '0, turn_negate0, 1'b0));
     end else begin
-      load_state    <= service_start;
-      load_rotate   <= !service_start && active && stage == STAGE_ROTATE - 6'd1;
-      load_back     <= !service_start && active && stage == STAGE_BACK - 6'd1;
-      load_integral <= !service_start && active && stage == STAGE_INTEGRAL - 6'd1;
-      load_gain     <= !service_start && active && stage == STAGE_GAIN - 6'd1;
-      load_step     <= !service_start && active && stage == STAGE_STEP - 6'd1;
+      operand_a0 <= 18'(y_i);
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge operand_a12_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      operand_a0 <= '0;
-      operand_b0 <= '0;
       operand_a1 <= '0;
-      operand_b1 <= '0;
       operand_a2 <= '0;
-      operand_b2 <= '0;
+    end else if (load_step) begin
+      operand_a1 <= 19'(step_i);
+      operand_a2 <= 19'(step_q);
+    end else if (load_gain || load_integral) begin
+      operand_a1 <= -19'(error_i);
+      operand_a2 <= 19'(error_q);
+    end else if (load_rotate || load_back) begin
+      operand_a1 <= signed_sum(operand_a1, operand_a2, turn_negate1_i, turn_negate1_q);
+      operand_a2 <= signed_sum(operand_a1, operand_a2, turn_negate2_i, turn_negate2_q);
     end else begin
-      if (load_state) begin
-        operand_a0 <= 18'(y_i);
-        operand_a1 <= 19'(y_i);
-        operand_a2 <= 19'(y_q);
-      end
-      // Turn the loaded pair by the quadrant and form the sums
-      if (load_rotate || load_back) begin
-        operand_a0 <= 18'(signed_sum(turn_swap ? operand_a2 : 19'(operand_a0), '0, turn_negate0, 1'b0));
-        operand_a1 <= signed_sum(operand_a1, operand_a2, turn_negate1_i, turn_negate1_q);
-        operand_a2 <= signed_sum(operand_a1, operand_a2, turn_negate2_i, turn_negate2_q);
-      end
-      if (load_rotate) begin
-        operand_b0 <= table_difference;
-        operand_b1 <= table_sine;
-        operand_b2 <= table_cosine;
-      end
-      if (load_back) begin
-        operand_b0 <= 17'(cosine_magnitude) + 17'(sine_magnitude);
-        operand_b1 <= sine_magnitude;
-        operand_b2 <= cosine_magnitude;
-      end
-      if (recip_done) begin
-        operand_a0 <= 18'(reciprocal);
-        operand_b0 <= 17'(mu_held);
-      end
-      // Take the products alone: k0 is 0 and k1 is negated
-      if (load_integral) begin
-        operand_a0 <= '0;
-        operand_a1 <= -19'(error_i);
-        operand_b1 <= 15'(mu_held);
-        operand_a2 <= 19'(error_q);
-        operand_b2 <= 15'(mu_held);
-      end
-      if (load_gain) begin
-        operand_a0 <= '0;
-        operand_a1 <= -19'(error_i);
-        operand_b1 <= gain;
-        operand_a2 <= 19'(error_q);
-        operand_b2 <= gain;
-      end
-      if (load_step) begin
-        operand_a0 <= 18'(step_i);
-        operand_a1 <= 19'(step_i);
-        operand_a2 <= 19'(step_q);
-      end
+      operand_a1 <= 19'(y_i);
+      operand_a2 <= 19'(y_q);
+    end
+  end
+
+  // Load the second operands: the table, mu or the gain
+  always_ff @(posedge operand_b0_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      operand_b0 <= '0;
+    end else if (recip_done) begin
+      operand_b0 <= 17'(mu_held);
+    end else if (load_back) begin
+      operand_b0 <= 17'(cosine_magnitude) + 17'(sine_magnitude);
+    end else begin
+      operand_b0 <= table_difference;
+    end
+  end
+
+  always_ff @(posedge operand_b12_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      operand_b1 <= '0;
+      operand_b2 <= '0;
+    end else if (load_gain) begin
+      operand_b1 <= gain;
+      operand_b2 <= gain;
+    end else if (load_integral) begin
+      operand_b1 <= 15'(mu_held);
+      operand_b2 <= 15'(mu_held);
+    end else if (load_back) begin
+      operand_b1 <= sine_magnitude;
+      operand_b2 <= cosine_magnitude;
+    end else begin
+      operand_b1 <= table_sine;
+      operand_b2 <= table_cosine;
     end
   end
 
@@ -631,7 +777,23 @@ module decision
     product0_top = operand_a0 * $signed(operand_b0[16:12]);
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Clock the parts, sums and totals only during a service. Their operands and bias last change
+  // five cycles before the service ends, and between services every register already holds its
+  // settled value. After a reset the sums and totals stay at 0 until the first service, which
+  // reads none of them before its own loads have passed through.
+  logic product_enable;
+  logic product_clk;
+
+  assign product_enable = active;
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       for (int nibble = 0; nibble < 3; nibble++) begin
         part0[nibble] <= '0;
@@ -670,15 +832,27 @@ module decision
 
   // Round by 2^14 for the rotations, 2^9 for the feedback step and 2^(L-2) for the step. The
   // feedback sum is 0 whenever the bias reaches bit 15.
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic bias_enable;
+  logic bias_clk;
+
+  assign bias_enable = load_state || load_step || load_integral || load_gain;
+
+  clock_gate u_gate_bias (
+    .clk         (clk),
+    .enable      (bias_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (bias_clk)
+  );
+
+  always_ff @(posedge bias_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       bias_low <= '0;
-    end else if (active && (stage == STAGE_STATE || stage == STAGE_STEP)) begin
-      bias_low <= 17'h100;
-    end else if (active && stage == STAGE_INTEGRAL) begin
-      bias_low <= 17'h8;
-    end else if (active && stage == STAGE_GAIN) begin
+    end else if (load_gain) begin
       bias_low <= 17'd1 << (exponent - 5'd8);
+    end else if (load_integral) begin
+      bias_low <= 17'h8;
+    end else begin
+      bias_low <= 17'h100;
     end
   end
 
@@ -725,7 +899,7 @@ module decision
   logic [20:0] upper_sum_i;
   logic [20:0] upper_sum_q;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge product_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       lower_sum_i <= '0;
       lower_sum_q <= '0;
@@ -745,7 +919,7 @@ module decision
   logic signed [22:0] joined_i;
   logic signed [22:0] joined_q;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(posedge product_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       total_i <= '0;
       total_q <= '0;
@@ -780,13 +954,25 @@ module decision
   assign reference_i  = decision_now[1] ? -17'(DECISION_AMPLITUDE) : 17'(DECISION_AMPLITUDE);
   assign reference_q  = decision_now[0] ? -17'(DECISION_AMPLITUDE) : 17'(DECISION_AMPLITUDE);
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic slice_enable;
+  logic slice_clk;
+
+  assign slice_enable = slice_stage;
+
+  clock_gate u_gate_slice (
+    .clk         (clk),
+    .enable      (slice_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       decision_bits <= '0;
       error_i       <= '0;
       error_q       <= '0;
       phase_error   <= '0;
-    end else if (active && stage == STAGE_SLICE) begin
+    end else begin
       decision_bits <= decision_now;
       error_i       <= reference_i - 17'(z_i);
       error_q       <= reference_q - 17'(z_q);
@@ -804,14 +990,25 @@ module decision
   assign integral_term     = 32'(phase_scaled >>> ki_held);
   assign proportional_term = 32'(phase_scaled >>> kp_held);
 
-  // Add the lower halves a cycle ahead of the upper halves. The operands hold from the
-  // slice on, so these registers run free.
+  // Add the lower halves a cycle ahead of the upper halves. The operands change only in the
+  // state and slice stages, so these registers are clocked only during a service.
   logic [16:0] nu_low;
   logic [17:0] theta_low;
   logic [15:0] integral_high;
   logic [15:0] proportional_high;
+  logic        loop_sum_enable;
+  logic        loop_sum_clk;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  assign loop_sum_enable = active;
+
+  clock_gate u_gate_loop_sum (
+    .clk         (clk),
+    .enable      (loop_sum_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (loop_sum_clk)
+  );
+
+  always_ff @(posedge loop_sum_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       nu_low            <= '0;
       theta_low         <= '0;
@@ -834,34 +1031,42 @@ module decision
   assign theta_high = theta_work[31:16] + nu_work[31:16] + proportional_high + integral_high +
                       16'(theta_low[17:16]);
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      nu_work     <= '0;
-      loop_cycles <= '0;
-      loop_done   <= 1'b0;
-      for (int c = 0; c < NUM_LANES; c++) begin
+  logic [NUM_LANES-1:0] phase_enable;
+  logic [NUM_LANES-1:0] phase_clk;
+
+  for (genvar c = 0; c < NUM_LANES; c++) begin : phase_bank
+    assign phase_enable[c] = phase_stage && lane_hot[c] && (burst_begin || adapting);
+
+    clock_gate u_gate_phase (
+      .clk         (clk),
+      .enable      (phase_enable[c]),
+      .test_enable (scan_shift),
+      .gated_clk   (phase_clk[c])
+    );
+
+    always_ff @(posedge phase_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
         theta[c] <= '0;
         nu[c]    <= '0;
+      end else if (burst_begin) begin
+        theta[c] <= '0;
+        nu[c]    <= '0;
+      end else begin
+        theta[c] <= {theta_high, theta_low[15:0]};
+        nu[c]    <= {nu_high, nu_low[15:0]};
       end
+    end
+  end
+
+  // Report the loop length
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      loop_cycles <= '0;
+      loop_done   <= 1'b0;
     end else begin
-      loop_done <= 1'b0;
-      if (active && stage == STAGE_STATE) begin
-        nu_work <= lane_nu;
-      end
-      for (int c = 0; c < NUM_LANES; c++) begin
-        if (active && stage == STAGE_PHASE && lane_hot[c]) begin
-          if (burst_begin) begin
-            theta[c] <= '0;
-            nu[c]    <= '0;
-          end else if (adapting) begin
-            theta[c] <= {theta_high, theta_low[15:0]};
-            nu[c]    <= {nu_high, nu_low[15:0]};
-          end
-        end
-      end
-      if (active && stage == STAGE_PHASE) begin
+      loop_done <= phase_stage;
+      if (phase_stage) begin
         loop_cycles <= 4'(stage + 6'd1);
-        loop_done   <= 1'b1;
       end
     end
   end
@@ -874,21 +1079,28 @@ module decision
   assign fb_scaled_q = total_q[18:3];
 
   // Hold the feedback step for the feedback engine
-  logic signed [15:0] held_step_i [NUM_LANES];
-  logic signed [15:0] held_step_q [NUM_LANES];
+  logic signed [15:0]   held_step_i [NUM_LANES];
+  logic signed [15:0]   held_step_q [NUM_LANES];
+  logic [NUM_LANES-1:0] held_step_enable;
+  logic [NUM_LANES-1:0] held_step_clk;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      for (int c = 0; c < NUM_LANES; c++) begin
+  for (genvar c = 0; c < NUM_LANES; c++) begin : held_step_bank
+    assign held_step_enable[c] = feedback_stage && lane_hot[c];
+
+    clock_gate u_gate_held_step (
+      .clk         (clk),
+      .enable      (held_step_enable[c]),
+      .test_enable (scan_shift),
+      .gated_clk   (held_step_clk[c])
+    );
+
+    always_ff @(posedge held_step_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
         held_step_i[c] <= '0;
         held_step_q[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < NUM_LANES; c++) begin
-        if (active && stage == STAGE_FEEDBACK && lane_hot[c]) begin
-          held_step_i[c] <= adapting ? fb_scaled_i : 16'sd0;
-          held_step_q[c] <= adapting ? fb_scaled_q : 16'sd0;
-        end
+      end else begin
+        held_step_i[c] <= adapting ? fb_scaled_i : 16'sd0;
+        held_step_q[c] <= adapting ? fb_scaled_q : 16'sd0;
       end
     end
   end
@@ -925,27 +1137,50 @@ module decision
   assign step_i    = adapting ? saturate_step(shifted_i) : 16'sd0;
   assign step_q    = adapting ? saturate_step(shifted_q) : 16'sd0;
 
-  // Pack payload decisions and the burst start word
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Pack payload decisions
+  logic [NUM_LANES-1:0] payload_enable;
+  logic [NUM_LANES-1:0] payload_clk;
+
+  for (genvar c = 0; c < NUM_LANES; c++) begin : payload_bank
+    assign payload_enable[c] = load_integral && adapting && !training && lane_hot[c];
+
+    clock_gate u_gate_payload (
+      .clk         (clk),
+      .enable      (payload_enable[c]),
+      .test_enable (scan_shift),
+      .gated_clk   (payload_clk[c])
+    );
+
+    always_ff @(posedge payload_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        payload[c] <= '0;
+      end else begin
+        payload[c] <= {lane_payload[25:0], decision_bits};
+      end
+    end
+  end
+
+  // Write the burst start word and the payload words
+  logic word_enable;
+  logic word_clk;
+
+  assign word_enable = (load_state && begin_now) ||
+                       (load_integral && adapting && !training && word_full);
+
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       word <= '0;
-      for (int c = 0; c < NUM_LANES; c++) begin
-        payload[c] <= '0;
-      end
+    end else if (load_integral) begin
+      word <= {1'b1, 3'(lane), lane_payload[25:0], decision_bits};
     end else begin
-      if (active && stage == STAGE_STATE && begin_now) begin
-        word <= {1'b0, 3'(lane), 2'b00, detect_count, detect_parity, pass_number};
-      end
-      if (active && stage == STAGE_INTEGRAL && adapting && !training) begin
-        for (int c = 0; c < NUM_LANES; c++) begin
-          if (lane_hot[c]) begin
-            payload[c] <= {lane_payload[25:0], decision_bits};
-          end
-        end
-        if (word_full) begin
-          word <= {1'b1, 3'(lane), lane_payload[25:0], decision_bits};
-        end
-      end
+      word <= {1'b0, 3'(lane), 2'b00, detect_count, detect_parity, pass_number};
     end
   end
 
@@ -955,33 +1190,69 @@ module decision
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      step_out_i  <= '0;
-      step_out_q  <= '0;
       step_valid  <= '0;
       burst_start <= '0;
       word_valid  <= 1'b0;
-      last_dec    <= '0;
-      rot_index   <= '0;
-      bear_add    <= '0;
-      bear_last   <= '0;
     end else begin
       step_valid  <= '0;
       burst_start <= '0;
       word_valid  <= 1'b0;
-      if (active && stage == STAGE_COMMIT) begin
-        step_out_i  <= saturate16(joined_i);
-        step_out_q  <= saturate16(joined_q);
+      if (commit_stage) begin
         step_valid  <= lane_hot;
         burst_start <= burst_begin ? lane_hot : '0;
         word_valid  <= burst_begin || word_full;
-        for (int c = 0; c < NUM_LANES; c++) begin
-          if (lane_hot[c]) begin
-            last_dec[2*c +: 2]    <= decision_bits;
-            rot_index[10*c +: 10] <= phase_index;
-            bear_add[c]           <= adapting;
-            bear_last[c]          <= burst_end;
-          end
-        end
+      end
+    end
+  end
+
+  // Hold the step for the lanes
+  logic step_out_enable;
+  logic step_out_clk;
+
+  assign step_out_enable = commit_stage;
+
+  clock_gate u_gate_step_out (
+    .clk         (clk),
+    .enable      (step_out_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (step_out_clk)
+  );
+
+  always_ff @(posedge step_out_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      step_out_i <= '0;
+      step_out_q <= '0;
+    end else begin
+      step_out_i <= saturate16(joined_i);
+      step_out_q <= saturate16(joined_q);
+    end
+  end
+
+  // Hold each carrier's results
+  logic [NUM_LANES-1:0] result_enable;
+  logic [NUM_LANES-1:0] result_clk;
+
+  for (genvar c = 0; c < NUM_LANES; c++) begin : result_bank
+    assign result_enable[c] = commit_stage && lane_hot[c];
+
+    clock_gate u_gate_result (
+      .clk         (clk),
+      .enable      (result_enable[c]),
+      .test_enable (scan_shift),
+      .gated_clk   (result_clk[c])
+    );
+
+    always_ff @(posedge result_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        last_dec[2*c +: 2]    <= '0;
+        rot_index[10*c +: 10] <= '0;
+        bear_add[c]           <= 1'b0;
+        bear_last[c]          <= 1'b0;
+      end else begin
+        last_dec[2*c +: 2]    <= decision_bits;
+        rot_index[10*c +: 10] <= phase_index;
+        bear_add[c]           <= adapting;
+        bear_last[c]          <= burst_end;
       end
     end
   end

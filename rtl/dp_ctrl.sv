@@ -25,12 +25,16 @@ module dp_ctrl #(
 
   localparam logic [12:0] BEFORE_LAST_CYCLE = 13'd4606;
 
-  logic       clear_done;
-  logic       clear_last;
-  logic       clear_busy_next;
-  logic [8:0] clear_addr_next;
-  logic       boundary_next;
-  logic       running_next;
+  logic                 clear_done;
+  logic                 clear_last;
+  logic                 clear_busy_next;
+  logic                 clear_addr_enable;
+  logic                 clear_addr_clk;
+  logic                 lane_clear_addr_clk;
+  logic                 boundary_next;
+  logic                 running_next;
+  logic                 symbol_number_enable;
+  logic                 symbol_number_clk;
 
   // Hold the datapath while dp_reset is set or the BIST runs, with one copy of the reset for
   // each unit's tree
@@ -45,17 +49,32 @@ module dp_ctrl #(
   // Clear all 512 words, starting one cycle after the release
   assign clear_last = clear_busy & (clear_addr == 9'd511);
   assign clear_busy_next = clear_busy ? ~clear_last : ~clear_done;
-  assign clear_addr_next = clear_busy ? clear_addr + 9'd1 : clear_addr;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       clear_busy <= 1'b0;
       clear_done <= 1'b0;
-      clear_addr <= '0;
     end else begin
       clear_busy <= clear_busy_next;
       clear_done <= clear_done | clear_last;
-      clear_addr <= clear_addr_next;
+    end
+  end
+
+  // Step the address while the clear runs
+  assign clear_addr_enable = clear_busy;
+
+  clock_gate u_gate_clear_addr (
+    .clk         (clk),
+    .enable      (clear_addr_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (clear_addr_clk)
+  );
+
+  always_ff @(posedge clear_addr_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      clear_addr <= '0;
+    end else begin
+      clear_addr <= clear_addr + 9'd1;
     end
   end
 
@@ -64,10 +83,25 @@ module dp_ctrl #(
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       lane_clear_busy <= '0;
-      lane_clear_addr <= '0;
     end else begin
       lane_clear_busy <= {NUM_LANES{clear_busy_next}};
-      lane_clear_addr <= {NUM_LANES{clear_addr_next}};
+    end
+  end
+
+  // Gate the copies apart from clear_addr, which sits far from them. They equal clear_addr in
+  // every cycle, so they take its enable.
+  clock_gate u_gate_lane_clear_addr (
+    .clk         (clk),
+    .enable      (clear_addr_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (lane_clear_addr_clk)
+  );
+
+  always_ff @(posedge lane_clear_addr_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      lane_clear_addr <= '0;
+    end else begin
+      lane_clear_addr <= {NUM_LANES{clear_addr + 9'd1}};
     end
   end
 
@@ -88,16 +122,30 @@ module dp_ctrl #(
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       running <= 1'b0;
-      symbol_number <= '0;
       lane_active <= '0;
     end else begin
       running <= running_next;
-      if (running && boundary_next) begin
-        symbol_number <= symbol_number + 20'd1;
-      end
       if (boundary_next) begin
         lane_active <= lane_en & {NUM_LANES{running_next}};
       end
+    end
+  end
+
+  // Count symbols
+  assign symbol_number_enable = running & boundary_next;
+
+  clock_gate u_gate_symbol_number (
+    .clk         (clk),
+    .enable      (symbol_number_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (symbol_number_clk)
+  );
+
+  always_ff @(posedge symbol_number_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      symbol_number <= '0;
+    end else begin
+      symbol_number <= symbol_number + 20'd1;
     end
   end
 

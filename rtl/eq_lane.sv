@@ -133,20 +133,25 @@ module eq_lane
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic frame_enable;
+  logic frame_clk;
+
+  assign frame_enable = pass_go;
+
+  clock_gate u_gate_frame (.clk (clk), .enable (frame_enable), .test_enable (scan_shift), .gated_clk (frame_clk));
+
+  always_ff @(posedge frame_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       frame_elem <= '0;
       frame_slot <= FIRST_SLOT;
     end else if (pass_done) begin
       frame_elem <= '0;
       frame_slot <= FIRST_SLOT;
-    end else if (pass_go) begin
-      if (frame_slot == LAST_SLOT) begin
-        frame_elem <= frame_elem + 5'd1;
-        frame_slot <= '0;
-      end else begin
-        frame_slot <= frame_slot + 6'd1;
-      end
+    end else if (frame_slot == LAST_SLOT) begin
+      frame_elem <= frame_elem + 5'd1;
+      frame_slot <= '0;
+    end else begin
+      frame_slot <= frame_slot + 6'd1;
     end
   end
 
@@ -373,8 +378,16 @@ module eq_lane
     end
   end
 
-  // Capture read data at the macro pins
-  always_ff @(posedge clk) begin
+  // Capture read data at the macro pins. tap_q is used only with tap_valid[2], so it takes the
+  // valid reads alone.
+  logic tap_q_enable;
+  logic tap_q_clk;
+
+  assign tap_q_enable = tap_valid[1];
+
+  clock_gate u_gate_tap_q (.clk (clk), .enable (tap_q_enable), .test_enable (scan_shift), .gated_clk (tap_q_clk));
+
+  always_ff @(posedge tap_q_clk) begin
     tap_q <= tap_dout;
   end
 
@@ -421,10 +434,8 @@ module eq_lane
     ring_tag_1 <= ring_tag_0;
     if (clear_busy) begin
       ring_addr <= clear_addr;
-      ring_din <= '0;
     end else if (dump_hit) begin
       ring_addr <= {dump_elem, dump_count};
-      ring_din <= dump_data;
     end else begin
       // Sample K - j sits at dump_count - 1 - j, that is dump_count + ~j
       ring_addr <= {ring_elem, dump_count + ~ring_sample};
@@ -432,7 +443,27 @@ module eq_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic ring_din_enable;
+  logic ring_din_clk;
+
+  assign ring_din_enable = clear_busy || dump_hit;
+
+  clock_gate u_gate_ring_din (.clk (clk), .enable (ring_din_enable), .test_enable (scan_shift), .gated_clk (ring_din_clk));
+
+  always_ff @(posedge ring_din_clk) begin
+    ring_din <= clear_busy ? '0 : dump_data;
+  end
+
+  // Capture only the valid reads. The macro output changes only on a read, and every use of
+  // ring_q follows a valid read.
+  logic ring_q_enable;
+  logic ring_q_clk;
+
+  assign ring_q_enable = ring_valid[1];
+
+  clock_gate u_gate_ring_q (.clk (clk), .enable (ring_q_enable), .test_enable (scan_shift), .gated_clk (ring_q_clk));
+
+  always_ff @(posedge ring_q_clk) begin
     ring_q <= ring_dout;
   end
 
@@ -498,13 +529,23 @@ module eq_lane
   logic [31:0] hold_second;
   logic        present_tap31;
 
-  always_ff @(posedge clk) begin
-    if (ring_sample_31 || present_tap31) begin
-      hold_first <= ring_q;
-    end
-    if (ring_sample_30) begin
-      hold_second <= ring_q;
-    end
+  logic hold_first_enable;
+  logic hold_first_clk;
+  logic hold_second_enable;
+  logic hold_second_clk;
+
+  assign hold_first_enable = ring_sample_31 || present_tap31;
+  assign hold_second_enable = ring_sample_30;
+
+  clock_gate u_gate_hold_first (.clk (clk), .enable (hold_first_enable), .test_enable (scan_shift), .gated_clk (hold_first_clk));
+  clock_gate u_gate_hold_second (.clk (clk), .enable (hold_second_enable), .test_enable (scan_shift), .gated_clk (hold_second_clk));
+
+  always_ff @(posedge hold_first_clk) begin
+    hold_first <= ring_q;
+  end
+
+  always_ff @(posedge hold_second_clk) begin
+    hold_second <= ring_q;
   end
 
   // Select the multiplier operands. Each select has a copy for either half
@@ -557,8 +598,17 @@ module eq_lane
     assign mul_a[16*half +: 16] = take_step[half] ? step[16*half +: 16] : tap_din[16*half +: 16];
   end
 
+  // Clock the multiplier in the pass and the tail only. Every product that is used comes from
+  // operands presented at least one cycle into either, and leaves the pipeline before it ends.
+  logic multiplier_enable;
+  logic multiplier_clk;
+
+  assign multiplier_enable = (state == PASS) || (state == TAIL);
+
+  clock_gate u_gate_multiplier (.clk (clk), .enable (multiplier_enable), .test_enable (scan_shift), .gated_clk (multiplier_clk));
+
   cmul3 u_mul (
-    .clk  (clk),
+    .clk  (multiplier_clk),
     .conj (present_update),
     .a_i  (mul_a[31:16]),
     .a_q  (mul_a[15:0]),
@@ -608,10 +658,15 @@ module eq_lane
   assign update_now.upper_q = product_q[32:16];
   assign update_now.carry_q = product_q[15];
 
-  always_ff @(posedge clk) begin
-    if (update_out) begin
-      update_hold <= update_now;
-    end
+  logic update_hold_enable;
+  logic update_hold_clk;
+
+  assign update_hold_enable = update_out;
+
+  clock_gate u_gate_update_hold (.clk (clk), .enable (update_hold_enable), .test_enable (scan_shift), .gated_clk (update_hold_clk));
+
+  always_ff @(posedge update_hold_clk) begin
+    update_hold <= update_now;
   end
 
   // Decode the update of the tap in tap_q a cycle ahead, with a copy for each part
@@ -649,7 +704,25 @@ module eq_lane
   assign updated_i = 18'($signed(tap_q[31:16])) + 18'($signed(update_used.upper_i)) + 18'(update_used.carry_i);
   assign updated_q = 18'($signed(tap_q[15:0])) + 18'($signed(update_used.upper_q)) + 18'(update_used.carry_q);
 
-  always_ff @(posedge clk) begin
+  // Load tap_din when a tap comes in and once after it to return to 0, which the memory clear
+  // writes. The flag is reset low, so that the first edge after any reset clears tap_din.
+  logic tap_din_cleared;
+  logic tap_din_enable;
+  logic tap_din_clk;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      tap_din_cleared <= 1'b0;
+    end else begin
+      tap_din_cleared <= !tap_valid[2];
+    end
+  end
+
+  assign tap_din_enable = tap_valid[2] || !tap_din_cleared;
+
+  clock_gate u_gate_tap_din (.clk (clk), .enable (tap_din_enable), .test_enable (scan_shift), .gated_clk (tap_din_clk));
+
+  always_ff @(posedge tap_din_clk) begin
     if (tap_valid[2]) begin
       tap_din <= {saturate_16(updated_i), saturate_16(updated_q)};
     end else begin
@@ -658,10 +731,17 @@ module eq_lane
   end
 
   // Hold the step of the last service
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = step_take;
+
+  clock_gate u_gate_step (.clk (clk), .enable (step_enable), .test_enable (scan_shift), .gated_clk (step_clk));
+
+  always_ff @(posedge step_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       step <= '0;
-    end else if (step_take) begin
+    end else begin
       step <= {step_ff_i, step_ff_q};
     end
   end
@@ -689,7 +769,16 @@ module eq_lane
   accumulator_t acc_i;
   accumulator_t acc_q;
 
-  always_ff @(posedge clk) begin
+  // Clock the sums and the power pipeline in the pass only. Each pass starts them again, and
+  // the combiner register takes them at the end of the pass, when every product is in.
+  logic accumulator_enable;
+  logic accumulator_clk;
+
+  assign accumulator_enable = state == PASS;
+
+  clock_gate u_gate_accumulator (.clk (clk), .enable (accumulator_enable), .test_enable (scan_shift), .gated_clk (accumulator_clk));
+
+  always_ff @(posedge accumulator_clk) begin
     if (pass_started) begin
       acc_i <= ACC_START;
       acc_q <= ACC_START;
@@ -727,7 +816,7 @@ module eq_lane
   assign square_i = wide_i * wide_i;
   assign square_q = wide_q * wide_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulator_clk) begin
     power_sample_i <= saturate_8(ring_q[31:22]);
     power_sample_q <= saturate_8(ring_q[15:6]);
     power_square <= square_i + square_q;
@@ -743,7 +832,7 @@ module eq_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulator_clk) begin
     if (pass_started) begin
       power_sum <= '0;
       power_carry <= 1'b0;
@@ -765,19 +854,30 @@ module eq_lane
     end
   endfunction
 
+  logic combiner_enable;
+  logic combiner_clk;
+
+  assign combiner_enable = pass_done;
+
+  clock_gate u_gate_combiner (.clk (clk), .enable (combiner_enable), .test_enable (scan_shift), .gated_clk (combiner_clk));
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       comb_valid <= 1'b0;
+    end else begin
+      comb_valid <= pass_done;
+    end
+  end
+
+  always_ff @(posedge combiner_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       y_ff_i <= '0;
       y_ff_q <= '0;
       span_power <= '0;
     end else begin
-      comb_valid <= pass_done;
-      if (pass_done) begin
-        y_ff_i <= saturate_17(acc_i.sum[42:12]);
-        y_ff_q <= saturate_17(acc_q.sum[42:12]);
-        span_power <= power_sum;
-      end
+      y_ff_i <= saturate_17(acc_i.sum[42:12]);
+      y_ff_q <= saturate_17(acc_q.sum[42:12]);
+      span_power <= power_sum;
     end
   end
 
@@ -802,41 +902,66 @@ module eq_lane
 
   // Measure the symbol from the pass start to the last tail write, both counted
   logic [10:0] elapsed;
+  logic        elapsed_enable;
+  logic        elapsed_clk;
+  logic        symbol_cycles_enable;
+  logic        symbol_cycles_clk;
+
+  assign elapsed_enable = start_now || ((state != IDLE) && (elapsed != 11'h7ff));
+  assign symbol_cycles_enable = tail_done;
+
+  clock_gate u_gate_elapsed (.clk (clk), .enable (elapsed_enable), .test_enable (scan_shift), .gated_clk (elapsed_clk));
+  clock_gate u_gate_symbol_cycles (.clk (clk), .enable (symbol_cycles_enable), .test_enable (scan_shift), .gated_clk (symbol_cycles_clk));
+
+  always_ff @(posedge elapsed_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      elapsed <= '0;
+    end else if (start_now) begin
+      elapsed <= 11'd2;
+    end else begin
+      elapsed <= elapsed + 11'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      elapsed <= '0;
-      symbol_cycles <= '0;
       symbol_done <= 1'b0;
     end else begin
-      if (start_now) begin
-        elapsed <= 11'd2;
-      end else if ((state != IDLE) && (elapsed != 11'h7ff)) begin
-        elapsed <= elapsed + 11'd1;
-      end
       symbol_done <= tail_done;
-      if (tail_done) begin
-        symbol_cycles <= elapsed;
-      end
+    end
+  end
+
+  always_ff @(posedge symbol_cycles_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      symbol_cycles <= '0;
+    end else begin
+      symbol_cycles <= elapsed;
     end
   end
 
   // Burst detector on element 0, fed from registers beside it, since the dump bus comes from
   // the far side of the die and the sample's parity selects the detector's previous sample
+  logic       detect_enable;
+  logic       detect_clk;
   logic       detect_sample;
   logic [9:0] detect_i;
   logic [9:0] detect_q;
   logic       detect_parity;
 
+  assign detect_enable = dump_hit && (dump_elem == 4'd0);
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       detect_sample <= 1'b0;
     end else begin
-      detect_sample <= dump_hit && (dump_elem == 4'd0);
+      detect_sample <= detect_enable;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the dump bus only with a dump of element 0, since the detector reads nothing else
+  clock_gate u_gate_detect (.clk (clk), .enable (detect_enable), .test_enable (scan_shift), .gated_clk (detect_clk));
+
+  always_ff @(posedge detect_clk) begin
     detect_i <= dump_data[31:22];
     detect_q <= dump_data[15:6];
     detect_parity <= dump_parity;
@@ -854,7 +979,8 @@ module eq_lane
     .sample_parity (detect_parity),
     .det_valid     (det_valid),
     .det_count     (det_count),
-    .det_parity    (det_parity)
+    .det_parity    (det_parity),
+    .scan_shift    (scan_shift)
   );
 
 endmodule

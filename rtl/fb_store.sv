@@ -45,6 +45,13 @@ module fb_store
   localparam logic [6:0] SLOT_FIRST_WRITE   = 7'd8;
   localparam logic [6:0] SLOT_LAST          = 7'd70;
 
+  // Open every gate while the datapath reset is asserted. The simulator applies an asynchronous
+  // reset only on an edge, and the reset can start low without one, so the registers then take
+  // their reset on the clock edges as they did without gates.
+  logic in_reset;
+
+  assign in_reset = ~dp_rst_n;
+
   // Find the carrier whose section starts two cycles ahead, so that the section's registers
   // and the first store address are loaded before it starts
   logic [NUM_LANES-1:0] section_cycle;
@@ -155,8 +162,24 @@ module fb_store
   logic [5:0]           insert_slot;
   logic [1:0]           insert_bits;
   logic [5:0]           pointer;
+  logic                 section_enable;
+  logic                 section_clk;
+  logic                 count_enable;
+  logic                 count_clk;
+  logic                 slot_enable;
+  logic                 slot_clk;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Take the section's settings at its start
+  assign section_enable = in_reset | starting;
+
+  clock_gate u_gate_section (
+    .clk         (clk),
+    .enable      (section_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (section_clk)
+  );
+
+  always_ff @(posedge section_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       lane_hot    <= '0;
       base        <= '0;
@@ -164,7 +187,7 @@ module fb_store
       step_q      <= '0;
       insert_slot <= '0;
       insert_bits <= '0;
-    end else if (starting) begin
+    end else begin
       lane_hot    <= start_hot;
       base        <= start_base;
       step_i      <= start_step_i;
@@ -174,14 +197,24 @@ module fb_store
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Count the section's cycles
+  assign count_enable = in_reset | trigger | busy;
+
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       busy  <= 1'b0;
       count <= '0;
     end else if (trigger) begin
       busy  <= 1'b1;
       count <= '0;
-    end else if (busy) begin
+    end else begin
       count <= count + 7'd1;
       if (count == SLOT_LAST) begin
         busy <= 1'b0;
@@ -190,14 +223,23 @@ module fb_store
   end
 
   // Count the store slots a cycle ahead of the section count, as the port registers load
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  assign slot_enable = in_reset | starting | port_on;
+
+  clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       slot    <= '0;
       port_on <= 1'b0;
     end else if (starting) begin
       slot    <= '0;
       port_on <= 1'b1;
-    end else if (port_on) begin
+    end else begin
       slot <= slot + 7'd1;
       if (slot == SLOT_LAST) begin
         port_on <= 1'b0;
@@ -213,9 +255,23 @@ module fb_store
   logic [31:0] write_data;
   logic [31:0] read_data;
   logic [31:0] memory_out;
+  logic        read_data_enable;
+  logic        read_data_clk;
+  logic        port_enable;
+  logic        port_clk;
 
-  // Keep the store's read data in a register at its pins
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Keep the store's read data in a register at its pins. It is clocked only in a section,
+  // where every read lands two cycles after its slot, and is used nowhere else.
+  assign read_data_enable = in_reset | busy;
+
+  clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (read_data_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       read_data <= '0;
     end else begin
@@ -253,16 +309,30 @@ module fb_store
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      history <= '0;
-    end else if (busy && count >= 7'd2 && count <= 7'd4) begin
-      case (history_word)
-        2'd0: history[31:0] <= history_in;
-        2'd1: history[63:32] <= history_in;
-        default: history[95:64] <= history_in;
-      endcase
+  // Load history word k from the read of slot k
+  for (genvar word = 0; word < 3; word++) begin : g_history
+    logic        history_enable;
+    logic        history_clk;
+    logic [31:0] history_bits;
+
+    assign history_enable = in_reset | (busy & (count == 7'(word + 2)));
+
+    clock_gate u_gate_history (
+      .clk         (clk),
+      .enable      (history_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        history_bits <= '0;
+      end else begin
+        history_bits <= history_in;
+      end
     end
+
+    assign history[32*word +: 32] = history_bits;
   end
 
   // Fetch each tap's update decision two cycles ahead of its read data, and round the step
@@ -275,6 +345,8 @@ module fb_store
   logic [1:0]  filter_bits;
   logic signed [13:0] update_i;
   logic signed [13:0] update_q;
+  logic               update_enable;
+  logic               update_clk;
 
   assign fetch      = busy && count[0] && count >= 7'd5 && count <= 7'd67;
   assign round      = busy && !count[0] && count >= 7'd6 && count <= 7'd68;
@@ -284,10 +356,7 @@ module fb_store
     if (!dp_rst_n) begin
       pointer     <= '0;
       fetched     <= '0;
-      update_bits <= '0;
       filter_bits <= '0;
-      update_i    <= '0;
-      update_q    <= '0;
     end else begin
       if (starting) begin
         pointer     <= slot_before;
@@ -297,16 +366,32 @@ module fb_store
         fetched <= pointer[5] ? history[64 + 2*pointer[3:0] +: 2] : history[2*pointer[4:0] +: 2];
         pointer <= (pointer == 6'd0) ? 6'd47 : pointer - 6'd1;
       end
-      if (round) begin
-        update_bits <= fetched;
-        update_i    <= round4((fetched[1] ? -18'(step_i) : 18'(step_i)) +
-                              (fetched[0] ? -18'(step_q) : 18'(step_q)));
-        update_q    <= round4((fetched[1] ? -18'(step_q) : 18'(step_q)) -
-                              (fetched[0] ? -18'(step_i) : 18'(step_i)));
-      end
       if (accumulate) begin
         filter_bits <= update_bits;
       end
+    end
+  end
+
+  assign update_enable = in_reset | round;
+
+  clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (update_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      update_bits <= '0;
+      update_i    <= '0;
+      update_q    <= '0;
+    end else begin
+      update_bits <= fetched;
+      update_i    <= round4((fetched[1] ? -18'(step_i) : 18'(step_i)) +
+                            (fetched[0] ? -18'(step_q) : 18'(step_q)));
+      update_q    <= round4((fetched[1] ? -18'(step_q) : 18'(step_q)) -
+                            (fetched[0] ? -18'(step_i) : 18'(step_i)));
     end
   end
 
@@ -330,16 +415,22 @@ module fb_store
 
   // Drive the store port
   logic [6:0] tap_index;
+  logic       history_slot_read;
+  logic       history_slot_write;
+  logic       tap_slot_read;
+  logic       tap_slot_write;
 
-  assign tap_index = slot[0] ? (slot - SLOT_FIRST_READ) >> 1 : (slot - SLOT_FIRST_WRITE) >> 1;
+  assign tap_index          = slot[0] ? (slot - SLOT_FIRST_READ) >> 1 : (slot - SLOT_FIRST_WRITE) >> 1;
+  assign history_slot_read  = slot <= 7'd2;
+  assign history_slot_write = slot == SLOT_HISTORY_WRITE;
+  assign tap_slot_read      = slot[0] && slot >= SLOT_FIRST_READ && slot <= SLOT_LAST_READ;
+  assign tap_slot_write     = !slot[0] && slot >= SLOT_FIRST_WRITE;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       memory_enable <= 1'b0;
       write_enable  <= 1'b0;
       read_enable   <= 1'b0;
-      address       <= '0;
-      write_data    <= '0;
     end else begin
       memory_enable <= 1'b0;
       write_enable  <= 1'b0;
@@ -347,29 +438,51 @@ module fb_store
       if (clear_busy) begin
         memory_enable <= !clear_addr[8];
         write_enable  <= 1'b1;
-        address       <= clear_addr[7:0];
-        write_data    <= '0;
       end else if (port_on) begin
         memory_enable <= 1'b1;
-        if (slot <= 7'd2) begin
+        if (history_slot_read) begin
           read_enable <= 1'b1;
-          address     <= base + 8'(HISTORY_BASE) + 8'(slot);
-        end else if (slot == SLOT_HISTORY_WRITE) begin
+        end else if (history_slot_write) begin
           write_enable <= 1'b1;
-          address      <= base + 8'(HISTORY_BASE) + 8'(insert_slot[5:4]);
-          write_data   <= insert_slot[5] ? history[95:64] :
-                          insert_slot[4] ? history[63:32] : history[31:0];
-        end else if (slot[0] && slot >= SLOT_FIRST_READ && slot <= SLOT_LAST_READ) begin
+        end else if (tap_slot_read) begin
           read_enable <= 1'b1;
-          address     <= base + 8'(tap_index);
-        end else if (!slot[0] && slot >= SLOT_FIRST_WRITE) begin
+        end else if (tap_slot_write) begin
           write_enable <= 1'b1;
-          address      <= base + 8'(tap_index);
-          write_data   <= {new_tap_i, new_tap_q};
         end else begin
           memory_enable <= 1'b0;
         end
       end
+    end
+  end
+
+  // Load the address and data in the memory clear and in a section
+  assign port_enable = in_reset | clear_busy | port_on;
+
+  clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      address    <= '0;
+      write_data <= '0;
+    end else if (clear_busy) begin
+      address    <= clear_addr[7:0];
+      write_data <= '0;
+    end else if (history_slot_read) begin
+      address <= base + 8'(HISTORY_BASE) + 8'(slot);
+    end else if (history_slot_write) begin
+      address    <= base + 8'(HISTORY_BASE) + 8'(insert_slot[5:4]);
+      write_data <= insert_slot[5] ? history[95:64] :
+                    insert_slot[4] ? history[63:32] : history[31:0];
+    end else if (tap_slot_read) begin
+      address <= base + 8'(tap_index);
+    end else if (tap_slot_write) begin
+      address    <= base + 8'(tap_index);
+      write_data <= {new_tap_i, new_tap_q};
     end
   end
 
@@ -380,25 +493,40 @@ module fb_store
   logic signed [17:0] term_q;
   logic               term_valid;
   logic               term_last;
+  logic               term_enable;
+  logic               term_clk;
 
   assign written_i = write_data[31:16];
   assign written_q = write_data[15:0];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      term_i     <= '0;
-      term_q     <= '0;
       term_valid <= 1'b0;
       term_last  <= 1'b0;
     end else begin
       term_valid <= accumulate;
       term_last  <= accumulate && count == SLOT_LAST;
-      if (accumulate) begin
-        term_i <= (filter_bits[1] ? -18'(written_i) : 18'(written_i)) -
-                  (filter_bits[0] ? -18'(written_q) : 18'(written_q));
-        term_q <= (filter_bits[0] ? -18'(written_i) : 18'(written_i)) +
-                  (filter_bits[1] ? -18'(written_q) : 18'(written_q));
-      end
+    end
+  end
+
+  assign term_enable = in_reset | accumulate;
+
+  clock_gate u_gate_term (
+    .clk         (clk),
+    .enable      (term_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      term_i <= '0;
+      term_q <= '0;
+    end else begin
+      term_i <= (filter_bits[1] ? -18'(written_i) : 18'(written_i)) -
+                (filter_bits[0] ? -18'(written_q) : 18'(written_q));
+      term_q <= (filter_bits[0] ? -18'(written_i) : 18'(written_i)) +
+                (filter_bits[1] ? -18'(written_q) : 18'(written_q));
     end
   end
 
@@ -407,31 +535,62 @@ module fb_store
   logic signed [21:0] sum_q;
   logic signed [21:0] total_i;
   logic signed [21:0] total_q;
+  logic               sum_enable;
+  logic               sum_clk;
 
   assign total_i = sum_i + 22'(term_i);
   assign total_q = sum_q + 22'(term_q);
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  assign sum_enable = in_reset | trigger | term_valid;
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      sum_i  <= '0;
-      sum_q  <= '0;
-      y_fb_i <= '0;
-      y_fb_q <= '0;
+      sum_i <= '0;
+      sum_q <= '0;
+    end else if (trigger) begin
+      sum_i <= '0;
+      sum_q <= '0;
     end else begin
-      if (trigger) begin
-        sum_i <= '0;
-        sum_q <= '0;
-      end else if (term_valid) begin
-        sum_i <= total_i;
-        sum_q <= total_q;
-      end
-      for (int c = 0; c < NUM_LANES; c++) begin
-        if (term_last && lane_hot[c]) begin
-          y_fb_i[22*c +: 22] <= total_i;
-          y_fb_q[22*c +: 22] <= total_q;
-        end
+      sum_i <= total_i;
+      sum_q <= total_q;
+    end
+  end
+
+  // Hold each carrier's sum at the end of its section
+  for (genvar carrier = 0; carrier < NUM_LANES; carrier++) begin : g_carrier
+    logic        feedback_enable;
+    logic        feedback_clk;
+    logic [21:0] feedback_i;
+    logic [21:0] feedback_q;
+
+    assign feedback_enable = in_reset | (term_last & lane_hot[carrier]);
+
+    clock_gate u_gate_feedback (
+      .clk         (clk),
+      .enable      (feedback_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (feedback_clk)
+    );
+
+    always_ff @(posedge feedback_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        feedback_i <= '0;
+        feedback_q <= '0;
+      end else begin
+        feedback_i <= total_i;
+        feedback_q <= total_q;
       end
     end
+
+    assign y_fb_i[22*carrier +: 22] = feedback_i;
+    assign y_fb_q[22*carrier +: 22] = feedback_q;
   end
 
   sram_256x32 u_store (

@@ -46,6 +46,11 @@ module mbist #(
   logic       element_last;
   logic       next_descending;
   logic       clear_fail;
+  logic       in_reset;
+  logic       primed;
+  logic       sequence_enable;
+  logic       sequence_clk;
+  logic       stage_enable;
 
   // March C-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   assign two_ops = (element != 3'd0) && (element != LAST_ELEMENT);
@@ -57,36 +62,60 @@ module mbist #(
   assign address_last = descending ? (address == 9'd0) : (address == 9'd511);
   assign element_last = element == LAST_ELEMENT;
 
+  // Open every gate while the reset is asserted. The simulator applies an asynchronous reset
+  // only on an edge, and the synchronized reset can start low without one, so the registers
+  // then take their reset on the clock edges as they did without gates.
+  assign in_reset = ~rst_n;
+
   // Step through the elements, one operation a cycle on all memories at once
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sequence_enable = in_reset | (start & ~busy) | stepping;
+
+  clock_gate u_gate_sequence (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       stepping <= 1'b0;
       element <= '0;
       address <= '0;
       second <= 1'b0;
+    end else if (start && !busy) begin
+      stepping <= 1'b1;
+      element <= '0;
+      address <= '0;
+      second <= 1'b0;
+    end else begin
+      second <= ~op_last;
+      if (op_last) begin
+        address <= descending ? address - 9'd1 : address + 9'd1;
+        if (address_last) begin
+          element <= element + 3'd1;
+          address <= next_descending ? 9'd511 : 9'd0;
+          if (element_last) begin
+            stepping <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Drain the pipelines after the last operation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       drain <= '0;
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start && !busy) begin
-        stepping <= 1'b1;
-        element <= '0;
-        address <= '0;
-        second <= 1'b0;
         busy <= 1'b1;
       end else if (stepping) begin
-        second <= ~op_last;
-        if (op_last) begin
-          address <= descending ? address - 9'd1 : address + 9'd1;
-          if (address_last) begin
-            element <= element + 3'd1;
-            address <= next_descending ? 9'd511 : 9'd0;
-            if (element_last) begin
-              stepping <= 1'b0;
-              drain <= DRAIN_CYCLES;
-            end
-          end
+        if (op_last && address_last && element_last) begin
+          drain <= DRAIN_CYCLES;
         end
       end else if (drain != 3'd0) begin
         drain <= drain - 3'd1;
@@ -97,6 +126,18 @@ module mbist #(
       end
     end
   end
+
+  // Clock the data stages while busy, which lasts until the last compare is done, and through
+  // the reset and one cycle after it, so that they start from the idle values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      primed <= 1'b0;
+    end else begin
+      primed <= 1'b1;
+    end
+  end
+
+  assign stage_enable = busy | ~primed;
 
   assign clear_fail = start & ~busy;
 
@@ -117,6 +158,7 @@ module mbist #(
     logic [31:0] ring_word;
     logic        fail_taps;
     logic        fail_ring;
+    logic        stage_clk;
 
     always_ff @(posedge lane_clk[lane] or negedge rst_n) begin
       if (!rst_n) begin
@@ -134,7 +176,14 @@ module mbist #(
       end
     end
 
-    always_ff @(posedge lane_clk[lane]) begin
+    clock_gate u_gate_stage (
+      .clk         (lane_clk[lane]),
+      .enable      (stage_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       addr_stage <= address;
       value_stage <= value;
     end
@@ -158,7 +207,7 @@ module mbist #(
     end
 
     // Carry the expected value along, and capture the read data at the macro pins
-    always_ff @(posedge lane_clk[lane]) begin
+    always_ff @(posedge stage_clk) begin
       expect_read <= value_stage;
       expect_value <= expect_read;
       taps_word <= taps_dout[32*lane +: 32];
@@ -196,6 +245,7 @@ module mbist #(
   logic        fb_expect;
   logic [31:0] fb_word;
   logic        fb_fail;
+  logic        fb_stage_clk;
 
   always_ff @(posedge fb_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,7 +263,14 @@ module mbist #(
     end
   end
 
-  always_ff @(posedge fb_clk) begin
+  clock_gate u_gate_fb_stage (
+    .clk         (fb_clk),
+    .enable      (stage_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (fb_stage_clk)
+  );
+
+  always_ff @(posedge fb_stage_clk) begin
     fb_addr_stage <= address[7:0];
     fb_value_stage <= value;
   end
@@ -235,7 +292,7 @@ module mbist #(
     end
   end
 
-  always_ff @(posedge fb_clk) begin
+  always_ff @(posedge fb_stage_clk) begin
     fb_expect_read <= fb_value_stage;
     fb_expect <= fb_expect_read;
     fb_word <= fb_dout;

@@ -74,12 +74,14 @@ module regs #(
     end
   endfunction
 
+  logic                  in_reset;
   logic                  toggle_sync;
   logic                  toggle_seen;
   logic                  write_strobe;
   logic                  select_sync;
   logic                  select_seen;
-  logic                  snapshot_take;
+  logic                  snapshot_enable;
+  logic                  snapshot_clk;
   logic [4:0]            irq_level;
   logic                  ien_bist;
   logic                  ien_overflow;
@@ -101,11 +103,24 @@ module regs #(
   logic [10:0]           lane_cycles;
   logic                  merged_done;
   logic [10:0]           merged_cycles;
+  logic                  merged_cycles_enable;
+  logic                  merged_cycles_clk;
   logic [10:0]           symbol_max;
+  logic                  symbol_max_enable;
+  logic                  symbol_max_clk;
   logic [3:0]            loop_max;
   logic                  write_control;
   logic                  write_status;
+  logic                  equalizer_enable;
+  logic                  equalizer_clk;
+  logic                  burst_enable;
+  logic                  burst_clk;
   logic [31:0]           status_word;
+
+  // Open every gate while the reset is asserted. The simulator applies an asynchronous reset
+  // only on an edge, and the synchronized reset can start low without one, so the registers
+  // then take their reset on the clock edges as they did without gates.
+  assign in_reset = ~rst_n;
 
   // Take a committed SPI write
   sync_2ff u_toggle_sync (
@@ -135,14 +150,6 @@ module regs #(
       irq_level <= '0;
       ien_bist <= 1'b0;
       ien_overflow <= 1'b0;
-      mu <= 8'h60;
-      power_floor <= 16'h0100;
-      kp_shift <= 4'h3;
-      ki_shift <= 4'h8;
-      detect_level <= 5'd22;
-      cursor <= 5'd12;
-      train_len <= 8'd95;
-      payload_words <= 8'd4;
       bearing_level <= 6'd8;
     end else if (write_strobe) begin
       case (hold_addr)
@@ -155,18 +162,6 @@ module regs #(
           ien_bist <= hold_data[8];
           ien_overflow <= hold_data[9];
         end
-        ADDR_EQ_CTRL: begin
-          mu <= hold_data[7:0];
-          power_floor <= hold_data[23:8];
-          kp_shift <= hold_data[27:24];
-          ki_shift <= hold_data[31:28];
-        end
-        ADDR_BURST_CTRL: begin
-          detect_level <= hold_data[4:0];
-          cursor <= hold_data[12:8];
-          train_len <= hold_data[23:16];
-          payload_words <= hold_data[31:24];
-        end
         ADDR_BEARING_CTRL: begin
           bearing_level <= hold_data[5:0];
         end
@@ -176,17 +171,89 @@ module regs #(
     end
   end
 
+  // Clock the wider settings only on a write to their own address
+  assign equalizer_enable = in_reset | (write_strobe & (hold_addr == ADDR_EQ_CTRL));
+  assign burst_enable = in_reset | (write_strobe & (hold_addr == ADDR_BURST_CTRL));
+
+  clock_gate u_gate_equalizer (
+    .clk         (clk),
+    .enable      (equalizer_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (equalizer_clk)
+  );
+
+  always_ff @(posedge equalizer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mu <= 8'h60;
+      power_floor <= 16'h0100;
+      kp_shift <= 4'h3;
+      ki_shift <= 4'h8;
+    end else begin
+      mu <= hold_data[7:0];
+      power_floor <= hold_data[23:8];
+      kp_shift <= hold_data[27:24];
+      ki_shift <= hold_data[31:28];
+    end
+  end
+
+  clock_gate u_gate_burst (
+    .clk         (clk),
+    .enable      (burst_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_level <= 5'd22;
+      cursor <= 5'd12;
+      train_len <= 8'd95;
+      payload_words <= 8'd4;
+    end else begin
+      detect_level <= hold_data[4:0];
+      cursor <= hold_data[12:8];
+      train_len <= hold_data[23:16];
+      payload_words <= hold_data[31:24];
+    end
+  end
+
   for (genvar carrier = 0; carrier < NUM_LANES; carrier++) begin : g_carrier
     logic [31:0] freq_value;
     logic [7:0]  spacing_value;
+    logic        frequency_enable;
+    logic        frequency_clk;
+    logic        spacing_enable;
+    logic        spacing_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign frequency_enable = in_reset | (write_strobe & (hold_addr == ADDR_FREQ + 7'(carrier)));
+    assign spacing_enable = in_reset | (write_strobe & (hold_addr == ADDR_SPACING + 7'(carrier)));
+
+    clock_gate u_gate_frequency (
+      .clk         (clk),
+      .enable      (frequency_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (frequency_clk)
+    );
+
+    always_ff @(posedge frequency_clk or negedge rst_n) begin
       if (!rst_n) begin
         freq_value <= freq_reset(carrier);
-        spacing_value <= spacing_reset(carrier);
-      end else if (write_strobe && hold_addr == ADDR_FREQ + 7'(carrier)) begin
+      end else begin
         freq_value <= hold_data;
-      end else if (write_strobe && hold_addr == ADDR_SPACING + 7'(carrier)) begin
+      end
+    end
+
+    clock_gate u_gate_spacing (
+      .clk         (clk),
+      .enable      (spacing_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (spacing_clk)
+    );
+
+    always_ff @(posedge spacing_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        spacing_value <= spacing_reset(carrier);
+      end else begin
         spacing_value <= hold_data[7:0];
       end
     end
@@ -264,9 +331,16 @@ module regs #(
     end
   end
 
-  assign snapshot_take = select_sync & ~select_seen;
+  assign snapshot_enable = in_reset | (select_sync & ~select_seen);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_snapshot (
+    .clk         (clk),
+    .enable      (snapshot_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_clear_busy <= 1'b0;
       snap_running <= 1'b0;
@@ -279,7 +353,7 @@ module regs #(
       snap_bist_map <= '0;
       snap_symbol_max <= '0;
       snap_loop_max <= '0;
-    end else if (snapshot_take) begin
+    end else begin
       snap_clear_busy <= clear_busy;
       snap_running <= running;
       snap_bist_busy <= bist_busy;
@@ -307,28 +381,57 @@ module regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merged_done <= 1'b0;
-      merged_cycles <= '0;
     end else begin
       merged_done <= lane_done;
+    end
+  end
+
+  // Load the merged time only with a lane's end, because it is compared only in the cycle
+  // after one and holds a stale time otherwise.
+  assign merged_cycles_enable = in_reset | lane_done;
+
+  clock_gate u_gate_merged_cycles (
+    .clk         (clk),
+    .enable      (merged_cycles_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (merged_cycles_clk)
+  );
+
+  always_ff @(posedge merged_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merged_cycles <= '0;
+    end else begin
       merged_cycles <= lane_cycles;
     end
   end
 
   // Keep the longest times since the start
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign symbol_max_enable = in_reset | ~running | merged_done;
+
+  clock_gate u_gate_symbol_max (
+    .clk         (clk),
+    .enable      (symbol_max_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (symbol_max_clk)
+  );
+
+  always_ff @(posedge symbol_max_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_max <= '0;
-      loop_max <= '0;
     end else if (!running) begin
       symbol_max <= '0;
+    end else if (merged_cycles > symbol_max) begin
+      symbol_max <= merged_cycles;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       loop_max <= '0;
-    end else begin
-      if (merged_done && merged_cycles > symbol_max) begin
-        symbol_max <= merged_cycles;
-      end
-      if (loop_done && loop_cycles > loop_max) begin
-        loop_max <= loop_cycles;
-      end
+    end else if (!running) begin
+      loop_max <= '0;
+    end else if (loop_done && loop_cycles > loop_max) begin
+      loop_max <= loop_cycles;
     end
   end
 

@@ -23,6 +23,8 @@ module result_fifo (
   logic [4:0]  read_bin_sync;
   logic [4:0]  write_bin_next;
   logic        accept;
+  logic        write_pointer_enable;
+  logic        write_pointer_clk;
   logic [4:0]  read_bin;
   logic [4:0]  read_gray;
   logic [4:0]  read_bin_next;
@@ -31,21 +33,47 @@ module result_fifo (
   logic [4:0]  read_address;
 
   // Write side
-  assign full = (write_bin[4] != read_bin_sync[4]) && (write_bin[3:0] == read_bin_sync[3:0]);
+
+  // Compare full on the Gray pointers, where a pointer 16 words ahead differs in the two top
+  // bits only. This needs no conversion and keeps the enables of the word gates shallow.
+  assign full = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
   assign accept = push & ~full;
   assign write_bin_next = write_bin + 5'd1;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      words[write_bin[3:0]] <= wdata;
+  for (genvar index = 0; index < 16; index++) begin : g_word
+    logic word_enable;
+    logic word_clk;
+
+    assign word_enable = accept & (write_bin[3:0] == 4'(index));
+
+    clock_gate u_gate_word (
+      .clk         (clk),
+      .enable      (word_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      words[index] <= wdata;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the pointer's gate in reset too, since the simulator applies the reset only on an
+  // edge and the synchronized reset can start low without one.
+  assign write_pointer_enable = ~rst_n | accept;
+
+  clock_gate u_gate_write_pointer (
+    .clk         (clk),
+    .enable      (write_pointer_enable),
+    .test_enable (scan_shift),
+    .gated_clk   (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bin <= '0;
       write_gray <= '0;
-    end else if (accept) begin
+    end else begin
       write_bin <= write_bin_next;
       write_gray <= write_bin_next ^ (write_bin_next >> 1);
     end
