@@ -236,6 +236,23 @@ bench:
 regression:
 	scripts/run_lanes.sh
 
+# Share of rising clk edges at which each functional clock gate is enabled, over the
+# workload run of the RTL
+GATE_DUTY_RTL ?= rtl/files.f
+GATE_DUTY_OUT ?= build/gate_duty
+GATE_DUTY_LOG = $(GATE_DUTY_OUT)/run.test=workload,gate_duty.log
+GATE_DUTY_ROW = printf "%-72s %10s %10s %8s\n"
+
+.PHONY: gate-duty
+gate-duty:
+	@mkdir -p $(GATE_DUTY_OUT)
+	{ cat $(GATE_DUTY_RTL); echo tb/bound_checks.sv; } > $(GATE_DUTY_OUT)/files.f
+	scripts/run_bench.sh -f $(GATE_DUTY_OUT)/files.f -b $(GATE_DUTY_OUT) "+test=workload +gate_duty"
+	{ $(GATE_DUTY_ROW) gate high edges percent; \
+	  grep "^GATE_DUTY " $(GATE_DUTY_LOG) | sort | while read -r tag gate high edges percent; do \
+	    $(GATE_DUTY_ROW) $$gate $$high $$edges $$percent; done; } > $(GATE_DUTY_OUT)/gate_duty.txt
+	@echo "$$(grep -c "^GATE_DUTY " $(GATE_DUTY_LOG)) functional clock gates in $(GATE_DUTY_OUT)/gate_duty.txt"
+
 # Reference model and its cases
 model:
 	python3 model/test_model.py

@@ -66,6 +66,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
+# The memory clear and clock gate checks look inside the design, which the
+# main bench never does, so they stand in a second bench of the same top
+[[extra_bench]]
+top = "conversano_tb"
+files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/result_board.sv", "tb/conversano_tb.sv", "tb/bound_checks.sv"]
+plusargs = ["+test=dp_restart", "+test=resets"]
+
 # lockup latches of the scan chains
 [[allow]]
 what = "latch"
