@@ -187,12 +187,11 @@ foreach inst $root_cells {
 }
 detailed_placement
 
-# Build one tree below each group mux, and one below each SPI clock mux. The
-# nets behind the functional clock gates are listed too, so that each gate
-# gets its own subtree and the group's tree takes the gate as a leaf,
-# balanced with the group's free registers.
-set group_nets [lmap mux $group_muxes {clock_output_net $mux}]
-set sck_group_nets [lmap mux $sck_muxes {clock_output_net $mux}]
+# Build a subtree below each functional clock gate first. The group trees
+# are built after them, so that each gate is a leaf whose insertion below it
+# the group's tree balances against the group's free registers; built in
+# one call, the gates were balanced as plain sinks and their registers came
+# 0.6 to 1.0 ns late.
 set gated_nets {}
 foreach inst [$::clock_block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -200,8 +199,13 @@ foreach inst [$::clock_block getInsts] {
   }
 }
 puts "Clock: [llength $gated_nets] functional clock gates"
+clock_tree_synthesis {*}$::clock_tree_args -clk_nets [lmap net $gated_nets {$net getName}]
+
+# Build one tree below each group mux, and one below each SPI clock mux
+set group_nets [lmap mux $group_muxes {clock_output_net $mux}]
+set sck_group_nets [lmap mux $sck_muxes {clock_output_net $mux}]
 clock_tree_synthesis {*}$::clock_tree_args \
-  -clk_nets [lmap net [concat $group_nets $sck_group_nets $gated_nets] {$net getName}]
+  -clk_nets [lmap net [concat $group_nets $sck_group_nets] {$net getName}]
 
 # Build the trunks from the pads to the root. The tree builder balances the
 # clk trunk's branches into the four group trees against each other.
