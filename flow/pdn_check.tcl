@@ -1,6 +1,6 @@
 # Grid check and floorplan database
 
-# Bridge the north and south VDD pads to the core ring
+# Join the north and south supply pads to the core ring
 source [file join [file dirname [info script]] pad_bridges.tcl]
 
 # Stop on a supply net with loose shapes or pins off the grid
