@@ -203,11 +203,6 @@ if {$::env(IR_STEP) eq "power"} {
     estimate_parasitics -placement
   }
 
-  if {$mode eq "func"} {
-    source $::env(IR_ACTIVITY)
-  }
-  report_power -digits 4
-
   # Count the register clock pins whose slew is too slow to carry the clock. A net can switch
   # at most once per slew, so a layout without its clock tree under-counts the clock's power.
   if {$mode eq "func"} {
@@ -227,17 +222,46 @@ if {$::env(IR_STEP) eq "power"} {
   }
   puts "final_ir: $slow of $clock_pins register clock pins too slow for the clock"
 
-  # Write each instance's power
-  set out [open $::env(IR_POWER) w]
-  set scene [sta::cmd_scene]
-  set total 0.0
-  foreach cell [get_cells *] {
-    set power [lindex [sta::instance_power $cell $scene] 3]
-    puts $out "[get_full_name $cell]\t$power"
-    set total [expr {$total + $power}]
+  # Find the instances in the west half of the core
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set west [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= [$core xMin] && $x < $middle && $y >= [$core yMin] && $y <= [$core yMax]} {
+      dict set west [plain [$inst getName]] 1
+    }
   }
-  close $out
-  puts [format "final_ir: %s power %.4f mW in %s" $mode [expr {$total * 1e3}] $::env(IR_POWER)]
+
+  # Write each instance's power, once for each activity file in func mode (IR_ACTIVITY and
+  # IR_POWER are then lists of equal length). The windows' files set the same pins, so each
+  # replaces the one before it whole.
+  set scene [sta::cmd_scene]
+  set cells [get_cells *]
+  set activities [expr {$mode eq "func" ? $::env(IR_ACTIVITY) : {none}}]
+  foreach activity $activities power_file $::env(IR_POWER) {
+    if {$mode eq "func"} {
+      source $activity
+    }
+    report_power -digits 4
+    set out [open $power_file w]
+    set total 0.0
+    set west_total 0.0
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      set power [lindex [sta::instance_power $cell $scene] 3]
+      puts $out "$name\t$power"
+      set total [expr {$total + $power}]
+      if {[dict exists $west $name]} {
+        set west_total [expr {$west_total + $power}]
+      }
+    }
+    close $out
+    puts [format "final_ir: %s power %.4f mW in %s, west half of the core %.4f mW" \
+      $mode [expr {$total * 1e3}] $power_file [expr {$west_total * 1e3}]]
+  }
 
 } else {
 

@@ -2,8 +2,10 @@
 """Static IR drop of the core rails"""
 
 import argparse
+import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -34,23 +36,49 @@ MODELS = [
 ]
 SAIF_SCOPE = "ir_trace/bench/dut"
 SUPPLY_PADS = 5
+SYMBOL_FRAMES = 18
 FLOP_MATCH = 0.95
 CLOCK_SLOW = 0.01
 
 # Dump the bench's activity once every carrier has sent its burst start word, so that the
-# window holds only the four carriers adapting
+# span holds only the four carriers adapting. With +frames=N the dump starts at the next frame
+# boundary instead and the run stops N frames later, before the bench ends.
 TRACE_TOP = """// Workload activity of the chip testbench, written by scripts/check_ir.py
 module ir_trace;
   conversano_tb bench ();
   string path;
+  int frames;
+  int frames_begun;
+
+  // Count the frames that the chip's cycle counter has begun since the chip reset
+  always @(negedge bench.rst_n)
+    frames_begun = 0;
+  always @(negedge bench.clk)
+    if (bench.dut.u_core.u_adc.cycle[7:0] == 8'd0)
+      frames_begun++;
+
   initial begin
     if (!$value$plusargs("saif=%s", path))
       path = "workload.saif";
     wait (bench.board.received_by_carrier[0] > 0 && bench.board.received_by_carrier[1] > 0
           && bench.board.received_by_carrier[2] > 0 && bench.board.received_by_carrier[3] > 0);
-    $display("ir_trace: activity from %0.3f ns", $realtime);
-    $dumpfile(path);
-    $dumpvars(0, bench.dut);
+    if ($value$plusargs("frames=%d", frames)) begin
+      @(negedge bench.clk iff bench.dut.u_core.u_adc.cycle[7:0] == 8'd255);
+      $display("ir_trace: activity from %0.3f ns, frame %0d after the reset, frame %0d of the symbol",
+               $realtime, frames_begun, ((bench.dut.u_core.u_adc.cycle + 1) % 4608) / 256);
+      $dumpfile(path);
+      $dumpvars(0, bench.dut);
+      repeat (256 * frames)
+        @(negedge bench.clk);
+      $display("ir_trace: activity to %0.3f ns, cycle %0d, bench %s", $realtime,
+               bench.dut.u_core.u_adc.cycle, bench.failed ? "failed" : "running");
+      #1 $finish;
+    end
+    else begin
+      $display("ir_trace: activity from %0.3f ns", $realtime);
+      $dumpfile(path);
+      $dumpvars(0, bench.dut);
+    end
   end
 endmodule
 """
@@ -161,29 +189,33 @@ def read_chains(path):
 
 
 def read_saif(path):
-    """Time at one and toggle count of every net, by its path"""
+    """Time at one and toggle count of every net, by its path; any line not understood is an error"""
     nets = {}
     duration = None
     stack = []
     kinds = []
-    net = re.compile(r"\((\S+) \(T0 \d+\) \(T1 (\d+)\).*?\(TC (\d+)\)\)")
+    net = re.compile(r"\((\S+) \(T0 \d+\) \(T1 (\d+)\).*?\(TC (\d+)\)\)$")
+    header = re.compile(r'\((SAIFVERSION|DIRECTION|PROGRAM_NAME|DIVIDER) .*\)$')
     with open(path) as stream:
-        for line in stream:
+        for number, line in enumerate(stream, 1):
             text = line.strip()
-            if text.startswith("(INSTANCE"):
+            found = net.match(text)
+            if found and kinds:
+                nets["/".join(stack + [plain(found.group(1))])] = (int(found.group(2)), int(found.group(3)))
+            elif text.startswith("(INSTANCE ") and kinds:
                 stack.append(plain(text.split()[1]))
                 kinds.append("instance")
             elif text in ("(SAIFILE", "(NET", "(PORT"):
                 kinds.append("group")
-            elif text.startswith("(DURATION"):
+            elif text.startswith("(DURATION "):
                 duration = int(text.split()[1].rstrip(")"))
-            elif text == ")":
+            elif text == ")" and kinds:
                 if kinds.pop() == "instance":
                     stack.pop()
+            elif text == "(TIMESCALE 1ps)" or header.match(text) or text.startswith("//") or not text:
+                continue
             else:
-                found = net.match(text)
-                if found:
-                    nets["/".join(stack + [plain(found.group(1))])] = (int(found.group(2)), int(found.group(3)))
+                raise InputError(f"{path}:{number}: line not understood: {text[:80]}")
     if duration is None or kinds:
         raise InputError(f"{path} is not a complete SAIF file")
     return nets, duration
@@ -194,8 +226,8 @@ def run(command, log, env=None, cwd=ROOT):
         return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, cwd=cwd).returncode
 
 
-def trace_workload(work, jobs, period):
-    """Run the bench's workload with a SAIF dump, and return the file and the window start in ns"""
+def build_bench(work, jobs):
+    """Build the bench under the trace top, once for the workload run and its frames"""
     bench = work / "bench"
     bench.mkdir(parents=True, exist_ok=True)
     top = bench / "ir_trace.sv"
@@ -211,32 +243,68 @@ def trace_workload(work, jobs, period):
     print(f"check_ir: building the traced bench in {bench}", flush=True)
     if run(command, bench / "build.log") != 0:
         raise InputError(f"the traced bench did not build, see {bench / 'build.log'}")
-    saif = bench / "workload.saif"
+    return bench
+
+
+def bench_run(bench, name, period, extra=()):
+    """Run the workload with a SAIF dump and return the SAIF and the log's text"""
+    saif = bench / f"{name}.saif"
     saif.unlink(missing_ok=True)
+    log = bench / f"{name}.log"
+    code = run([str(bench / "obj/bench"), "+test=workload", "+seed=1", f"+period_ns={period}", f"+saif={saif}",
+                *extra], log)
+    return saif, code, log.read_text()
+
+
+def trace_workload(bench, period):
+    """Run the whole workload, and return its SAIF and the start of its span in ns"""
     print("check_ir: running the workload (+test=workload) with a SAIF dump", flush=True)
+    saif, code, text = bench_run(bench, "workload", period)
     log = bench / "workload.log"
-    code = run([str(bench / "obj/bench"), "+test=workload", "+seed=1", f"+period_ns={period}", f"+saif={saif}"], log)
-    text = log.read_text()
     if code != 0 or not re.search(r"^BENCH PASS$", text, re.M) or not saif.is_file():
         raise InputError(f"the workload run did not pass or wrote no SAIF, see {log}")
-    start = re.search(r"^ir_trace: activity from ([0-9.]+) ns", text, re.M)
+    start = re.search(r"^ir_trace: activity from ([0-9.]+) ns$", text, re.M)
     if not start:
         raise InputError(f"the workload run never had all four carriers running, see {log}")
     return saif, float(start.group(1))
 
 
-def write_activity(path, saif, start_ns, components, inputs, macros, sequential):
-    """Activity of the registers, memory outputs and input ports from the workload, as power commands"""
-    nets, duration = read_saif(saif)
-    window_ns = duration / 1000.0 - start_ns
-    if window_ns < 1000.0:
-        raise InputError(f"the activity window of {saif} is only {window_ns:.0f} ns")
+def frame_runs(bench, frames, period):
+    """The SAIF and start of each frame run, each checked to end a whole number of frames after the first's start"""
+    runs = []
+    for count in range(1, frames + 2):
+        saif = bench / f"frames_{count}.saif"
+        log = bench / f"frames_{count}.log"
+        if not log.is_file():
+            raise InputError(f"no log of the run over {count} frames, {log}")
+        text = log.read_text()
+        start = re.search(r"^ir_trace: activity from ([0-9.]+) ns, frame (\d+) after the reset, "
+                          r"frame (\d+) of the symbol$", text, re.M)
+        end = re.search(r"^ir_trace: activity to ([0-9.]+) ns, cycle (\d+), bench (\w+)$", text, re.M)
+        if not start or not end:
+            raise InputError(f"the run over {count} frames did not reach its end, see {log}")
+        if end.group(3) != "running" or re.search(r"^\[.*\] error: |%Error|%Fatal", text, re.M):
+            raise InputError(f"the bench failed in the run over {count} frames, see {log}")
+        if int(end.group(2)) % 256 != 255:
+            raise InputError(f"the run over {count} frames ended in frame cycle {int(end.group(2)) % 256}, see {log}")
+        if not saif.is_file():
+            raise InputError(f"the run over {count} frames wrote no SAIF, see {log}")
+        expected = float(start.group(1)) + count * 256 * period
+        if abs(float(end.group(1)) - expected) > 0.01:
+            raise InputError(f"the run over {count} frames ended at {end.group(1)} ns, not {expected:.3f} ns")
+        if runs and start.groups() != runs[0]["start"]:
+            raise InputError(f"the runs over 1 and {count} frames started apart, see {log}")
+        runs.append({"saif": saif, "start": start.groups()})
+    return runs
 
+
+def write_activity(path, nets, window_ns, source, components, inputs, macros, sequential):
+    """Activity of the registers, memory outputs and input ports from the workload, as power commands"""
     def activity(key):
         high, toggles = nets[key]
         return toggles / window_ns, min(1.0, high / 1000.0 / window_ns)
 
-    lines = ["# Workload activity, written by scripts/check_ir.py from " + str(saif),
+    lines = ["# Workload activity, written by scripts/check_ir.py from " + source,
              "set_power_activity -input -density 0.0 -duty 0.5"]
     for port in inputs:
         key = f"{SAIF_SCOPE}/{port}"
@@ -244,7 +312,7 @@ def write_activity(path, saif, start_ns, components, inputs, macros, sequential)
             density, duty = activity(key)
             lines.append(f"set_power_activity -input_ports [get_ports {{{escaped(port)}}}] "
                          f"-density {density:.6g} -duty {duty:.4f}")
-    flops = matched = memories = 0
+    flops = matched = memories = toggles = 0
     for name, master in components.items():
         outputs = macros.get(master, {}).get("outputs", [])
         if master in sequential:
@@ -253,6 +321,7 @@ def write_activity(path, saif, start_ns, components, inputs, macros, sequential)
             if key not in nets:
                 continue
             matched += 1
+            toggles += nets[key][1]
             density, duty = activity(key)
             for pin in outputs:
                 pin_duty = 1.0 - duty if pin.endswith("_N") else duty
@@ -267,7 +336,59 @@ def write_activity(path, saif, start_ns, components, inputs, macros, sequential)
                     lines.append(f"set_power_activity -pins [get_pins {{{escaped(name)}/{pin}}}] "
                                  f"-density {density:.6g} -duty {duty:.4f}")
     path.write_text("\n".join(lines) + "\n")
+    return flops, matched, memories, toggles
+
+
+def workload_activity(path, saif, start_ns, components, inputs, macros, sequential):
+    """Activity of the workload's whole span"""
+    nets, duration = read_saif(saif)
+    window_ns = duration / 1000.0 - start_ns
+    if window_ns < 1000.0:
+        raise InputError(f"the activity span of {saif} is only {window_ns:.0f} ns")
+    flops, matched, memories, _ = write_activity(path, nets, window_ns, str(saif), components, inputs, macros,
+                                                 sequential)
     return flops, matched, memories, window_ns
+
+
+def frame_activity(work, runs, period, components, inputs, macros, sequential):
+    """Activity of each frame, as the difference of the runs that end either side of it"""
+    frame_ns = 256 * period
+    windows = []
+    earlier, earlier_duration = read_saif(runs[0]["saif"])
+    start_ns = float(runs[0]["start"][0])
+    after_reset = int(runs[0]["start"][1])
+    of_symbol = int(runs[0]["start"][2])
+    for number, run in enumerate(runs[1:], 1):
+        later, later_duration = read_saif(run["saif"])
+        window_ns = (later_duration - earlier_duration) / 1000.0
+        if abs(window_ns - frame_ns) > 2.0:
+            raise InputError(f"window {number} spans {window_ns:.3f} ns, not one frame of {frame_ns:.3f} ns "
+                             f"({run['saif']})")
+        if later.keys() != earlier.keys():
+            raise InputError(f"{run['saif']} and the run before it dump different nets")
+
+        # Compare the chip's nets only, since the trace top's own count of frames differs by run
+        nets = {}
+        for key, (high, count) in later.items():
+            if not key.startswith(SAIF_SCOPE + "/"):
+                continue
+            high_before, count_before = earlier[key]
+            if high < high_before or count < count_before:
+                raise InputError(f"{key} has less activity in {run['saif']} than in the run before it, "
+                                 f"so the runs differ")
+            nets[key] = (high - high_before, count - count_before)
+        path = work / f"activity_window{number}.tcl"
+        flops, matched, memories, toggles = write_activity(path, nets, window_ns, f"{run['saif']} less the run "
+                                                           f"before it", components, inputs, macros, sequential)
+        if matched < FLOP_MATCH * flops:
+            raise InputError(f"only {matched} of {flops} registers found in {run['saif']}")
+        if toggles == 0:
+            raise InputError(f"window {number} has no register activity ({run['saif']})")
+        windows.append({"number": number, "activity": path, "toggles": toggles,
+                        "start_ns": start_ns + number * frame_ns, "after_reset": after_reset + number,
+                        "of_symbol": (of_symbol + number) % SYMBOL_FRAMES})
+        earlier, earlier_duration = later, later_duration
+    return windows
 
 
 def power_step(work, mode, env_common, extra, threads):
@@ -294,6 +415,38 @@ def power_step(work, mode, env_common, extra, threads):
     print(f"check_ir: {mode} power {float(total.group(1)):.2f} mW before scaling ({time.time() - started:.0f} s)",
           flush=True)
     return power, int(clocks.group(1)), int(clocks.group(2))
+
+
+def window_name(window):
+    return (f"window {window['number']}, frame {window['after_reset']} after the reset (frame {window['of_symbol']} "
+            f"of its symbol) from {window['start_ns'] / 1000.0:.3f} us")
+
+
+def window_session(work, index, windows, env_common, period):
+    """Power of several windows in one session of the flow script"""
+    files = [work / f"power_window{window['number']}.tsv" for window in windows]
+    for path in files:
+        path.unlink(missing_ok=True)
+    env = dict(os.environ, **env_common, IR_STEP="power", IR_MODE="func", IR_PERIOD=str(period),
+               IR_ACTIVITY=" ".join(str(window["activity"]) for window in windows),
+               IR_POWER=" ".join(str(path) for path in files))
+    log = work / f"power_windows{index}.log"
+    code = run([OPENROAD, "-no_init", "-threads", "1", "-exit", str(SCRIPT)], log, env=env)
+    text = log.read_text()
+    if code != 0:
+        errors = [line for line in text.splitlines() if "ERROR" in line or line.startswith("Error")]
+        raise InputError(f"power of windows failed: {(errors or ['exit ' + str(code)])[0]}, see {log}")
+    missing = len(re.findall(r"STA-0363", text))
+    if missing:
+        raise InputError(f"{missing} pins of the window activity are not in the layout, see {log}")
+    for window, path in zip(windows, files):
+        found = re.search(rf"^final_ir: func power ([0-9.]+) mW in {re.escape(str(path))}, "
+                          rf"west half of the core ([0-9.]+) mW$", text, re.M)
+        if not found or not path.is_file():
+            raise InputError(f"no power of window {window['number']}, see {log}")
+        window.update(power=path, power_mw=float(found.group(1)), west_mw=float(found.group(2)))
+        if window["west_mw"] <= 0.0:
+            raise InputError(f"window {window['number']} has no power in the west half, see {log}")
 
 
 def grid_step(work, rail, scenarios, env_common, args):
@@ -352,6 +505,9 @@ def main():
     parser.add_argument("--saif", type=Path, help="workload SAIF to use instead of running the bench")
     parser.add_argument("--saif-start-ns", type=float, default=0.0, help="start of the SAIF's activity window")
     parser.add_argument("--power-from", type=Path, help="folder with power files of an earlier run to reuse")
+    parser.add_argument("--frames", type=int, default=18, help="frames of the workload, each a window of func mode")
+    parser.add_argument("--windows-from", type=Path,
+                        help="bench folder of an earlier run whose frame runs to use instead of running them")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--groups", nargs="+", type=int, default=[0, 1, 2, 3], help="shift groups, each in turn")
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"], choices=["VDD", "VSS"])
@@ -361,8 +517,10 @@ def main():
     parser.add_argument("--supply", type=float, default=1.2, help="core supply of the typical corner, V")
     parser.add_argument("--period", type=float, default=8.68, help="main clock period, ns")
     parser.add_argument("--shift-period", type=float, default=12.5, help="test clock period, ns")
-    parser.add_argument("--jobs", type=int, default=4, help="power runs at once, one thread each")
+    parser.add_argument("--jobs", type=int, default=4, help="simulations and power runs at once, one thread each")
     args = parser.parse_args()
+    if args.frames < 1:
+        parser.error("--frames must be at least 1")
 
     started = time.time()
     listed = pending_keys(args.pending)
@@ -419,9 +577,17 @@ def main():
                   "IR_WORK": str(work), "IR_LIBS": " ".join(str(path) for path in libs),
                   "IR_SPEF": str(spef.resolve()) if spef else "", "IR_WIRE_RC": str(WIRE_RC)}
 
-    # Power of each mode
+    # Power of each mode, and of each frame of the workload in func mode
     scenarios = []
     clocks = {}
+    windows = []
+    worst = None
+    window_error = None
+    with_windows = "func" in args.modes
+    reuse_window = with_windows and args.power_from and not args.windows_from
+    if not reuse_window:
+        (work / "window.json").unlink(missing_ok=True)
+        (work / "power_window.tsv").unlink(missing_ok=True)
     try:
         if args.power_from:
             for mode in args.modes:
@@ -432,38 +598,104 @@ def main():
                         raise InputError(f"no power file {power}")
                     scenarios.append((name, power))
             print(f"check_ir: power files from {args.power_from}", flush=True)
-        else:
-            tasks = []
-            if "func" in args.modes:
-                if args.saif:
-                    saif, start_ns = args.saif, args.saif_start_ns
-                else:
-                    saif, start_ns = trace_workload(work, args.jobs, args.period)
-                activity = work / "activity_func.tcl"
-                flops, matched, outputs, window_ns = write_activity(activity, saif, start_ns, components, inputs,
-                                                                    macros, sequential)
-                print(f"check_ir: workload activity over {window_ns / 1e6:.3f} ms from {start_ns / 1e6:.3f} ms: "
-                      f"{matched} of {flops} registers matched by name, {outputs} memory outputs", flush=True)
-                if matched < FLOP_MATCH * flops:
-                    raise InputError(f"only {matched} of {flops} registers found in {saif}")
-                tasks.append(("func", {"IR_MODE": "func", "IR_PERIOD": str(args.period),
-                                       "IR_ACTIVITY": str(activity)}))
-            if "shift" in args.modes:
-                for group in args.groups:
-                    cells = work / f"group{group}.txt"
-                    cells.write_text("\n".join(groups[group]) + "\n")
-                    tasks.append((f"shift{group}", {"IR_MODE": "shift", "IR_PERIOD": str(args.shift_period),
-                                                    "IR_GROUP": str(group), "IR_GROUP_CELLS": str(cells)}))
-            print(f"check_ir: power of {', '.join(name for name, _ in tasks)}, {args.jobs} at once", flush=True)
-            with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-                runs = [pool.submit(power_step, work, name, env_common, extra, 1) for name, extra in tasks]
-                results = [job.result() for job in runs]
-            for (name, _), (power, slow, count) in zip(tasks, results):
-                scenarios.append((name, power))
-                clocks.setdefault(name.rstrip("0123456789"), []).append((name, slow, count))
+        run_average = "func" in args.modes and not args.power_from and not args.saif
+        run_frames = with_windows and not args.power_from and not args.windows_from
+        bench = build_bench(work, args.jobs) if run_average or run_frames else None
+
+        # Run the workload and its frames side by side
+        if run_frames:
+            print(f"check_ir: running the workload {args.frames + 1} times more, dumping 1 to {args.frames + 1} "
+                  f"frames from one frame boundary", flush=True)
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            average = pool.submit(trace_workload, bench, args.period) if run_average else None
+            frame_jobs = [pool.submit(bench_run, bench, f"frames_{count}", args.period, [f"+frames={count}"])
+                          for count in range(1, args.frames + 2)] if run_frames else []
+            failed_runs = [count for count, job in enumerate(frame_jobs, 1) if job.result()[1] != 0]
+            if average:
+                saif, start_ns = average.result()
+            elif "func" in args.modes and not args.power_from:
+                saif, start_ns = args.saif, args.saif_start_ns
+
+        tasks = []
+        if "func" in args.modes and not args.power_from:
+            activity = work / "activity_func.tcl"
+            flops, matched, outputs, span_ns = workload_activity(activity, saif, start_ns, components, inputs,
+                                                                 macros, sequential)
+            print(f"check_ir: workload activity over {span_ns / 1e6:.3f} ms from {start_ns / 1e6:.3f} ms: "
+                  f"{matched} of {flops} registers matched by name, {outputs} memory outputs", flush=True)
+            if matched < FLOP_MATCH * flops:
+                raise InputError(f"only {matched} of {flops} registers found in {saif}")
+            tasks.append(("func", {"IR_MODE": "func", "IR_PERIOD": str(args.period),
+                                   "IR_ACTIVITY": str(activity)}))
+        if "shift" in args.modes and not args.power_from:
+            for group in args.groups:
+                cells = work / f"group{group}.txt"
+                cells.write_text("\n".join(groups[group]) + "\n")
+                tasks.append((f"shift{group}", {"IR_MODE": "shift", "IR_PERIOD": str(args.shift_period),
+                                                "IR_GROUP": str(group), "IR_GROUP_CELLS": str(cells)}))
+
+        # Form the windows: a frame's activity is the run that ends after it less the run before
+        if with_windows and not reuse_window:
+            try:
+                if failed_runs:
+                    raise InputError(f"the runs over {', '.join(map(str, failed_runs))} frames exited with an error, "
+                                     f"see {bench}")
+                runs = frame_runs(args.windows_from or bench, args.frames, args.period)
+                windows = frame_activity(work, runs, args.period, components, inputs, macros, sequential)
+                print(f"check_ir: {len(windows)} windows of one frame from {windows[0]['start_ns'] / 1e6:.6f} ms",
+                      flush=True)
+            except InputError as error:
+                window_error = str(error)
+
+        # Take the power of each mode and window, the windows in as many sessions as jobs
+        sessions = max(1, min(args.jobs, len(windows)))
+        names = [name for name, _ in tasks] + ([f"{len(windows)} windows in {sessions} sessions"] if windows else [])
+        if names:
+            print(f"check_ir: power of {', '.join(names)}, {args.jobs} at once", flush=True)
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            runs = [pool.submit(power_step, work, name, env_common, extra, 1) for name, extra in tasks]
+            window_jobs = [pool.submit(window_session, work, index, windows[index::sessions], env_common, args.period)
+                           for index in range(sessions)] if windows else []
+            results = [job.result() for job in runs]
+            for job in window_jobs:
+                try:
+                    job.result()
+                except InputError as error:
+                    window_error = window_error or str(error)
+        for (name, _), (power, slow, count) in zip(tasks, results):
+            scenarios.append((name, power))
+            clocks.setdefault(name.rstrip("0123456789"), []).append((name, slow, count))
     except InputError as error:
         item("power", False, str(error))
         return finish()
+
+    # Pick the window with the most power in the west half of the core
+    if windows and not window_error:
+        for window in windows:
+            print(f"check_ir: {window_name(window)}: {window['power_mw']:.2f} mW, west half {window['west_mw']:.2f} mW",
+                  flush=True)
+        worst = max(windows, key=lambda window: window["west_mw"])
+        shutil.copyfile(worst["power"], work / "power_window.tsv")
+        record = {key: worst[key] for key in ("number", "start_ns", "after_reset", "of_symbol", "power_mw", "west_mw")}
+        (work / "window.json").write_text(json.dumps(record, indent=1) + "\n")
+    elif reuse_window:
+        try:
+            record = args.power_from / "window.json"
+            if not record.is_file() or not (args.power_from / "power_window.tsv").is_file():
+                raise InputError(f"no window power in {args.power_from}")
+            worst = json.loads(record.read_text())
+            if not {"number", "start_ns", "after_reset", "of_symbol", "power_mw", "west_mw"} <= set(worst):
+                raise InputError(f"{record} does not name a window")
+            if args.power_from.resolve() != work:
+                shutil.copyfile(args.power_from / "power_window.tsv", work / "power_window.tsv")
+                shutil.copyfile(record, work / "window.json")
+        except (InputError, ValueError) as error:
+            worst = None
+            window_error = str(error)
+    if worst:
+        scenarios.append(("window", work / "power_window.tsv"))
+        print(f"check_ir: worst {window_name(worst)}, {worst['power_mw']:.2f} mW before scaling, "
+              f"west half {worst['west_mw']:.2f} mW", flush=True)
 
     # A clock net too slow for its clock caps its activity, as on a layout without its tree
     for mode, counts in clocks.items():
@@ -495,8 +727,11 @@ def main():
             item(f"ir_grid_{rail.lower()}", False,
                  f"the solver failed: {(errors or ['exit ' + str(code)])[0]}, see {log}")
             continue
-        for mode in args.modes:
+        for mode in (["func", "window"] if with_windows else []) + (["shift"] if "shift" in args.modes else []):
             key = f"ir_{mode}_{rail.lower()}"
+            if mode == "window" and not worst:
+                item(key, False, f"no worst window: {window_error or 'no window was formed'}")
+                continue
             cases = []
             for name, _ in scenarios:
                 if name != mode and not (mode == "shift" and name.startswith("shift")):
@@ -516,9 +751,10 @@ def main():
                 continue
             drop_mv, name, result, pin = max(cases, key=lambda case: case[0])
             where = f"at ({pin[2]:.1f}, {pin[3]:.1f}) um, {pin[1]}" if pin else "at no instance pin"
+            named = f"the worst {window_name(worst)}" if mode == "window" else name
             item(key, drop_mv <= args.limit / 100.0 * args.supply * 1000.0,
                  f"{drop_mv:.2f} mV = {drop_mv / 10.0 / args.supply:.3f}% of {args.supply:.2f} V "
-                 f"(limit {args.limit:g}%) {where}; {name} at {result['power_mw']:.2f} mW ({args.scale:g} x)")
+                 f"(limit {args.limit:g}%) {where}; {named} at {result['power_mw']:.2f} mW ({args.scale:g} x)")
 
     # Every case
     if rows:

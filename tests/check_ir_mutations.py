@@ -13,16 +13,38 @@ ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts/check_ir.py"
 RESULTS = ROOT / "build/flow/results/ihp-sg13g2/conversano/base"
 KEY = "ir_func_vdd"
+WINDOW_KEY = "ir_window_vdd"
 
 
-def run_check(arguments, log):
+def run_check(arguments, log, key=KEY):
     command = [sys.executable, str(CHECK), *map(str, arguments)]
     with open(log, "w") as stream:
         code = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=ROOT).returncode
     text = Path(log).read_text()
     verdicts = {name: verdict for verdict, name in re.findall(r"^(PASS|FAIL) (\w+):", text, re.M)}
-    figure = re.search(rf"^(?:PASS|FAIL) {KEY}: ([0-9.]+ mV = [0-9.]+%)", text, re.M)
-    return code, verdicts, figure.group(1) if figure else "no figure", text
+    return code, verdicts, run_check_figure(text, key), text
+
+
+def run_check_figure(text, key):
+    """The item's drop, or the start of its message when it has none"""
+    found = re.search(rf"^(?:PASS|FAIL) {key}: (.*)$", text, re.M)
+    if not found:
+        return "no figure"
+    figure = re.match(r"[0-9.]+ mV = [0-9.]+%", found.group(1))
+    return figure.group(0) if figure else found.group(1)[:120]
+
+
+def frames_copy(source, folder, broken, text):
+    """The frame runs of a bench folder, linked, with one SAIF replaced by the given text"""
+    folder.mkdir(parents=True, exist_ok=True)
+    for path in sorted(source.glob("frames_*.*")):
+        target = folder / path.name
+        target.unlink(missing_ok=True)
+        if path.name == broken:
+            target.write_text(text)
+        else:
+            target.symlink_to(path)
+    return folder
 
 
 def cut_ring_sides(text, rail):
@@ -69,18 +91,21 @@ def main():
     print(f"check_ir_mutations: functional mode on VDD of {layout}", flush=True)
     arguments = [*check_of(layout), "--work", real] + (["--power-from", args.power_from] if args.power_from else [])
     code, verdicts, figure, text = run_check(arguments, work / "real.log")
-    print(f"check_ir_mutations: real layout {verdicts.get(KEY)} ({figure}), exit {code}", flush=True)
-    if verdicts.get(KEY) not in ("PASS", "FAIL") or figure == "no figure":
-        print(text[-3000:])
-        print(f"FAIL real layout: no {KEY} figure")
-        return 1
+    window_figure = run_check_figure(text, WINDOW_KEY)
+    print(f"check_ir_mutations: real layout {verdicts.get(KEY)} ({figure}), worst window "
+          f"{verdicts.get(WINDOW_KEY)} ({window_figure}), exit {code}", flush=True)
+    for key, found in ((KEY, figure), (WINDOW_KEY, window_figure)):
+        if verdicts.get(key) not in ("PASS", "FAIL") or not re.match(r"[0-9.]+ mV = [0-9.]+%", found):
+            print(text[-3000:])
+            print(f"FAIL real layout: no {key} figure")
+            return 1
     power = args.power_from or real
 
     # Judge a layout that already misses against a limit just above its own drop, so that
     # the mutations still have to raise it
     limit = []
-    if verdicts[KEY] == "FAIL":
-        real_percent = float(re.search(r"= ([0-9.]+)%", figure).group(1))
+    if "FAIL" in (verdicts[KEY], verdicts[WINDOW_KEY]):
+        real_percent = max(float(re.search(r"= ([0-9.]+)%", found).group(1)) for found in (figure, window_figure))
         limit = ["--limit", f"{1.2 * real_percent:.3f}"]
         print(f"check_ir_mutations: the real layout misses the limit, so the mutations are judged at "
               f"{1.2 * real_percent:.3f}%", flush=True)
@@ -101,28 +126,45 @@ def main():
     cut_layout = work / "ring_sides.def"
     cut_layout.write_text(cut)
 
+    # Break one frame run of the real check: cut its SAIF short, or give it the activity
+    # of the run one frame shorter, so that its window has none
+    frames = (args.power_from or real) / "bench"
+    middle = frames / "frames_10.saif"
+    if not middle.is_file() or not (frames / "frames_9.saif").is_file():
+        print(f"FAIL mutations window_*: no frame runs in {frames}")
+        return 1
+    whole = middle.read_text()
+    cut_frames = frames_copy(frames, work / "window_cut_frames", middle.name, whole[:len(whole) // 2])
+    duration = re.search(r"^\(DURATION \d+\)$", whole, re.M).group(0)
+    silent = re.sub(r"^\(DURATION \d+\)$", duration, (frames / "frames_9.saif").read_text(), flags=re.M)
+    silent_frames = frames_copy(frames, work / "window_silent_frames", middle.name, silent)
+
     mutations = [
         ("one_pad", f"VDD fed from {lone_pad} alone",
-         [*check_of(layout), *limit, "--power-from", power, "--feed", lone_pad]),
+         [*check_of(layout), *limit, "--power-from", power, "--feed", lone_pad], KEY),
         ("ring_sides", f"{removed} upright sides of the VDD ring removed",
-         [*check_of(cut_layout), *limit, "--power-from", power]),
-        ("tenfold", "ten times the power", [*check_of(layout), *limit, "--power-from", power, "--scale", "12.5"]),
+         [*check_of(cut_layout), *limit, "--power-from", power], KEY),
+        ("tenfold", "ten times the power", [*check_of(layout), *limit, "--power-from", power, "--scale", "12.5"], KEY),
+        ("window_cut", "the SAIF of the run over 10 frames cut in half",
+         [*check_of(layout), *limit, "--power-from", power, "--windows-from", cut_frames], WINDOW_KEY),
+        ("window_silent", "the run over 10 frames with the activity of the run over 9, so window 9 has none",
+         [*check_of(layout), *limit, "--power-from", power, "--windows-from", silent_frames], WINDOW_KEY),
     ]
-    for name, what, _ in mutations:
+    for name, what, _, _ in mutations:
         print(f"check_ir_mutations: {name}: {what}", flush=True)
 
     # Two at a time, since each solve takes two threads
     with ThreadPoolExecutor(max_workers=2) as pool:
-        runs = {name: pool.submit(run_check, [*mutated, "--work", work / name], work / f"{name}.log")
-                for name, _, mutated in mutations}
+        runs = {name: pool.submit(run_check, [*mutated, "--work", work / name], work / f"{name}.log", key)
+                for name, _, mutated, key in mutations}
     failed = 0
-    for name, what, _ in mutations:
+    for name, what, _, key in mutations:
         code, verdicts, figure, text = runs[name].result()
-        ok = verdicts.get(KEY) == "FAIL" and code != 0
+        ok = verdicts.get(key) == "FAIL" and code != 0
         if not ok:
             failed += 1
             print(text[-3000:])
-        print(f"{'PASS' if ok else 'FAIL'} mutation {name}: {what}; {KEY} {verdicts.get(KEY)} ({figure}), exit {code}",
+        print(f"{'PASS' if ok else 'FAIL'} mutation {name}: {what}; {key} {verdicts.get(key)} ({figure}), exit {code}",
               flush=True)
     print(f"{len(mutations) - failed} passed, {failed} failed ({time.time() - started:.0f} s)")
     return 1 if failed else 0
