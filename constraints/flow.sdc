@@ -9,6 +9,16 @@ source $constraints/pads.sdc
 source $constraints/adc.sdc
 source $constraints/spi.sdc
 source $constraints/scan.sdc
+
+# A scan input reaches its chain's first flop over a long wire from the east pads. On one
+# such path (scan_in[0]) the flow's own timing of the routed layout read +0.14 ns of hold
+# at the fast corner and sign-off, with its own extraction, -0.031 ns. The flow therefore
+# holds the scan inputs to a minimum delay 0.3 ns below the tester's.
+foreach group {0 1 2 3} {
+    set chains [list "scan_in\[[expr {2 * $group}]\]" "scan_in\[[expr {2 * $group + 1}]\]"]
+    set_input_delay -clock shift_clk$group -min -0.3 [get_ports $chains]
+}
+
 source $constraints/static.sdc
 
 # test_mode and scan_en stay free here, so that placement and repair see the shift paths and
