@@ -12,7 +12,7 @@ export NUM_LANES
         check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
         check-ir-mutations equiv-synth equiv-place bench regression \
-        model cases early drc-extra memory-hold signoff-function signoff check check-place FORCE
+        model cases early drc-extra memory-hold gate-timing signoff-function signoff check check-place FORCE
 
 all: synth place layout-image
 
@@ -273,6 +273,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run signoff/conversano.toml --out build/signoff/conversano || status=1; \
 	$(MAKE) --no-print-directory memory-hold || status=1; \
+	$(MAKE) --no-print-directory gate-timing || status=1; \
 	exit $$status
 
 # Worst hold slack at each memory's pin groups, at the fast corner of a
@@ -280,6 +281,11 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 SIGNOFF_RUN ?= build/signoff/conversano
 memory-hold:
 	python3 scripts/memory_hold.py --run $(SIGNOFF_RUN) --out build/memory_hold.rst
+
+# Worst setup and hold slack at the clock gates' enable and test pins, by
+# mode and corner, from a sign-off run
+gate-timing:
+	python3 scripts/gate_timing.py --run $(SIGNOFF_RUN) --out build/gate_timing.rst
 
 # The kit's extra DRC rule decks on the final GDS, on every core. A release
 # leaves them out, so they run once, apart from the whole sign-off.
