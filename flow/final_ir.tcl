@@ -40,6 +40,10 @@ if {$::env(IR_STEP) eq "power"} {
     }
   }
 
+  # The functional clock gates pass the shift clock too, since their test input holds them
+  # open while the chains shift
+  dict set passes_by_master sg13g2_slgcp_1 1
+
   # Instances that a clock reaches from a net through buffers, inverters and the given cells
   proc clock_network {start_nets through} {
     global passes_by_master
