@@ -9,6 +9,7 @@ steps=(
   "model:make model"
   "function:make signoff-function"
   "bench_cases:python3 tb/make_cases.py --check"
+  "lane_cases:python3 tb/make_lane_cases.py --check"
   "synth:make synth"
   "place:make place"
   "place_checks:make check-place"

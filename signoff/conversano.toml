@@ -67,11 +67,14 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
 # The memory clear and clock gate checks look inside the design, which the
-# main bench never does, so they stand in a second bench of the same top
+# main bench never does, so they stand in a second bench of the same top. The
+# schedule checks read PERF against the lanes' symbol time, with lane 0 alone
+# in lane0_idle, and time the shift of group 0 against tclk.
 [[extra_bench]]
 top = "conversano_tb"
-files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/result_board.sv", "tb/conversano_tb.sv", "tb/bound_checks.sv"]
-plusargs = ["+test=dp_restart", "+test=resets"]
+files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/result_board.sv", "tb/conversano_tb.sv", "tb/bound_checks.sv",
+         "tb/schedule_checks.sv"]
+plusargs = ["+test=dp_restart", "+test=resets", "+test=test_mode", "+test=lane0_idle"]
 
 # lockup latches of the scan chains
 [[allow]]
