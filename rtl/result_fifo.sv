@@ -40,9 +40,12 @@ module result_fifo (
   assign accept = push & ~full;
   assign write_bin_next = write_bin + 5'd1;
 
+  // Give each word a register of its own, so that the words form no memory with sixteen
+  // write clocks
   for (genvar index = 0; index < 16; index++) begin : g_word
-    logic word_enable;
-    logic word_clk;
+    logic        word_enable;
+    logic        word_clk;
+    logic [31:0] word;
 
     assign word_enable = accept & (write_bin[3:0] == 4'(index));
 
@@ -54,8 +57,10 @@ module result_fifo (
     );
 
     always_ff @(posedge word_clk) begin
-      words[index] <= wdata;
+      word <= wdata;
     end
+
+    assign words[index] = word;
   end
 
   // Open the pointer's gate in reset too, since the simulator applies the reset only on an

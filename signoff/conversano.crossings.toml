@@ -70,7 +70,7 @@ reason = "the write holding register is loaded on edge 40 and then held until th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_fifo.words"]
+from = ["u_core.u_fifo.g_word*.word"]
 reason = "a FIFO word is read only once the write pointer that covers it has come through the Gray pointer synchronizer, and is not written again until its pop has come back through the read pointer synchronizer"
 
 [[crossing]]
