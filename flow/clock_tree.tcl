@@ -229,9 +229,11 @@ foreach iterm [clock_sinks $clk_net] {
 }
 clock_pad_branch $sync_pins $sync_pins $clk_mean reset_sync_clock
 
-# Bring each memory's clock pins to within 0.1 ns of its unit's registers.
+# Bring each memory's clock pins to within 0.05 ns of its unit's registers.
 # The tree builder may clock a memory early, and the memories' input hold
-# and the skew limit both count against that.
+# and the skew limit both count against that. With the gated subtrees the
+# routed layout read up to 0.11 ns more than this estimate (lane 3's ring
+# 0.209 ns early against the limit of 0.2 ns with an aim of 0.1 ns).
 foreach sinks $group_sinks {
   set memories [dict create]
   foreach iterm $sinks {
@@ -248,7 +250,7 @@ foreach sinks $group_sinks {
         lappend registers $iterm
       }
     }
-    set target [expr {[lindex [clock_arrivals $registers] 0] - 0.1}]
+    set target [expr {[lindex [clock_arrivals $registers] 0] - 0.05}]
     clock_pad_branch $pins $pins $target [string map {. _ \\ "" [ "" ] ""} $unit]_memory_clock earliest
   }
 }
