@@ -182,12 +182,17 @@ every call.
      - Bond-pad centres are in um from the die's lower-left corner.
    * - ``shift_results.txt``
      - The chain flush (0011) through every chain of the final netlist, as
-       ``make shift-sim`` writes it.
+       ``make shift-sim`` writes it. It names the netlist and chain order
+       that it simulated by file name and SHA-256: ``6_final.v`` is
+       ``conversano_chip.v`` with one more first line, the layout tool's
+       header, and ``scan_chains.txt`` is the flow's chain file from which
+       ``scan_chains.csv`` is made.
      - Zero-delay simulation with the kit's cell models.
    * - ``bist_netlist.md``
      - The memory BIST of the final netlist: a clean run, and one run with
        one stuck cell in each of the nine SRAMs, each shown in its own
-       ``bist_map`` bit, as ``make bist-netlist`` writes it.
+       ``bist_map`` bit, as ``make bist-netlist`` writes it. It names the
+       netlist as ``shift_results.txt`` does.
      - Functional SRAM models, no timing.
    * - ``manifest.txt``
      - SHA-256 of every other file, and the commit the set was built from

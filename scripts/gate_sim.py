@@ -2,6 +2,7 @@
 """Gate-level X check and memory BIST"""
 
 import argparse
+import hashlib
 import os
 import re
 import shutil
@@ -463,8 +464,20 @@ def census_table(run):
     return rows
 
 
+def named(path):
+    """A file by its name and SHA-256, as the hand-off manifest names it"""
+    path = Path(path)
+    if not path.is_file():
+        return f"`{path.name}`"
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return f"`{path.name}` (SHA-256 {digest.hexdigest()})"
+
+
 def write_results(path, title, design, source, runs, extra):
-    lines = [f"# {title}", "", f"Design under test: {design}, `{source}`.", "",
+    lines = [f"# {title}", "", f"Design under test: {design}, {named(source)}.", "",
              "| Run | Result | Simulated cycles | Wall time |", "|---|---|---|---|"]
     for run in runs:
         verdict = "passed" if run.verdict == "PASS" else f"failed ({run.reason})"

@@ -198,8 +198,8 @@ def write_probes(path, chains, source):
     return lockups
 
 
-def md5(path):
-    digest = hashlib.md5()
+def sha256(path):
+    digest = hashlib.sha256()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
@@ -310,12 +310,13 @@ def main():
         return 2
 
     # Read both inputs and hold them to each other
-    header = [f"Netlist      {netlist}", f"Chain order  {chains_file}"]
+    header = [f"Netlist      {netlist.name}", f"Chain order  {chains_file.name}"]
     try:
         for path in (netlist, chains_file, BENCH, *MODELS):
             if not path.is_file():
                 raise InputError(f"missing file {path}")
-        header = [f"Netlist      {netlist} (md5 {md5(netlist)})", f"Chain order  {chains_file} (md5 {md5(chains_file)})"]
+        header = [f"Netlist      {netlist.name} (SHA-256 {sha256(netlist)})",
+                  f"Chain order  {chains_file.name} (SHA-256 {sha256(chains_file)})"]
         print(f"shift_sim: reading {chains_file}", flush=True)
         chains = read_chains(chains_file)
         print(f"shift_sim: reading {netlist}", flush=True)
