@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
   set branch [property $inst scan_branch]
   dict lappend groups $group [list $inst \
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    $branch [expr {[property $inst scan_sync] eq "1"}] [property $inst scan_gate]]
+    $branch [expr {[property $inst scan_sync] eq "1"}]]
   lappend roots [property $inst scan_root]
 }
 if {[dict size $groups] != 4} {
@@ -116,22 +116,7 @@ foreach root [lsort -unique $roots] {
 }
 puts "Scan: enable net [$enable getName]"
 
-# Serpentine through points {x y ...} in strips of the given height
-proc serpentine {points strip} {
-  set y0 [tcl::mathfunc::min {*}[lmap point $points {lindex $point 2}]]
-  set keyed {}
-  foreach point $points {
-    set row [expr {int(([lindex $point 2] - $y0) / $strip)}]
-    set x [lindex $point 1]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $point]
-  }
-  return [lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {lindex $item 2}]
-}
-
-# Order one chain: branch by branch, and inside a branch the flops of each
-# clock gate together, the gates in a serpentine of their centres and each
-# gate's flops in strips of 50 um. A hop between two flops of one gate meets
-# little skew, and hold repair on the chain stays small.
+# Order one chain: branch by branch, each in strips of 50 um, serpentine
 proc order_chain {flops strip} {
   set by_branch [dict create]
   foreach flop $flops {
@@ -141,21 +126,15 @@ proc order_chain {flops strip} {
     [lmap {key value} $by_branch {list $key $value}]]
   set segments {}
   foreach branch $branches {
-    set by_gate [dict create]
-    foreach flop [lindex $branch 1] {
-      dict lappend by_gate [lindex $flop 5] $flop
+    set members [lindex $branch 1]
+    set y0 [tcl::mathfunc::min {*}[lmap flop $members {lindex $flop 2}]]
+    set keyed {}
+    foreach flop $members {
+      set row [expr {([lindex $flop 2] - $y0) / $strip}]
+      set x [lindex $flop 1]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
     }
-    set centres {}
-    dict for {gate members} $by_gate {
-      set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / double([llength $members])}]
-      set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / double([llength $members])}]
-      lappend centres [list $gate $x $y]
-    }
-    set ordered {}
-    foreach centre [serpentine $centres [expr {4 * $strip}]] {
-      set ordered [concat $ordered [serpentine [dict get $by_gate [lindex $centre 0]] $strip]]
-    }
-    lappend segments $ordered
+    lappend segments [lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $item 2}]
   }
   return $segments
 }

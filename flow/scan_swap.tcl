@@ -25,11 +25,10 @@ proc is_synchronizer {inst} {
 }
 
 # Clock root of a register: walk back through buffers, inverters and clock
-# gates. Returns the root cell and the inversions on the way, and leaves the
-# gate nearest the register in ::scan_gate, which orders the chains. A gate
-# does not start a branch of its own: gated subtrees are balanced with the
-# rest of the group's tree, so a chain passes between gated and free
-# registers of one group without a lockup latch.
+# gates. Returns the root cell and the inversions on the way. A gate does not
+# start a branch of its own: gated subtrees are balanced with the rest of the
+# group's tree, so a chain passes between gated and free registers of one
+# group without a lockup latch.
 proc clock_root {inst} {
   set branch {}
   set pin [$inst findITerm CLK]
@@ -55,9 +54,6 @@ proc clock_root {inst} {
       }
       set pin [$cell findITerm A]
     } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
-      if {$::scan_gate eq ""} {
-        set ::scan_gate [$cell getName]
-      }
       set pin [$cell findITerm CLK]
     } else {
       return [list $cell $branch]
@@ -74,7 +70,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set twin [$db findMaster [regsub {^sg13g2_d} $name sg13g2_sd]]
-  set ::scan_gate ""
   lassign [clock_root $inst] root branch
   set group [expr {$root == "NULL" ? -1 : [mux_group $root]}]
   if {$twin == "NULL" || $group < 0} {
@@ -98,7 +93,6 @@ foreach inst [$block getInsts] {
   odb::dbIntProperty_create $inst scan_group $group
   odb::dbStringProperty_create $inst scan_root [$root getName]
   odb::dbStringProperty_create $inst scan_branch [join [linsert $branch 0 [$root getName]] " "]
-  odb::dbStringProperty_create $inst scan_gate $::scan_gate
   if {[is_synchronizer $inst]} {
     odb::dbBoolProperty_create $inst scan_sync 1
   }
