@@ -205,3 +205,109 @@ Second review
      - Bearing from each element's cursor samples correlated with the
        rotated decisions over the burst.
      - bench ``+test=echo_far`` against the model and the true angle
+
+Review of the clock-gating change
+---------------------------------
+
+The change to clock gating in release 1.1 was reviewed twice. The first
+review read the requirements and the plan of the change and found G1 to G4.
+The second reviewer saw only the hand-off sheet, the revised specification
+and the interface, worked cases through them and found C1 to C5. C1 is the
+case of G1 found again, and C2 and C3 were answered by the RTL as it stands,
+so for those the specification's wording was the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With gating a lane's banks and the clock below their gates draw
+       current only in its pass, about 1,111 of every 4,608 cycles, so an
+       IR check on the run's average credits the lane 0 quadrant on the west
+       edge with about a quarter of the load that the grid sees as steady
+       for 9.6 us.
+     - serious
+     - The own IR check also takes the worst 256-cycle window of the
+       sustained run in the west half, scaled by 1.25, against 2% per rail.
+     - ``make check-ir``, items ``ir_window_vdd`` and ``ir_window_vss``, on
+       the final layout of 1.1 and on 1.0's (run r11)
+   * - G2
+     - The enable multiplexers removed by gating are near 0.13 mm2, so the
+       1.0 core would read near 49% for the 1.1 netlist, outside the CI
+       floorplan check's 52 +/- 1%.
+     - minor
+     - The core is sized again from the 1.1 netlist; pads keep their order
+       and sides.
+     - ``make check-floorplan`` in CI and ``make check-layout`` item
+       ``utilization`` (52.13%, run r11)
+   * - G3
+     - The gate samples its test input at its own clock pin, earlier than
+       its registers by the tree below it, and adds its own setup, so the
+       test input has less than the 6.25 ns that the retimed scan enable
+       has at the registers.
+     - minor
+     - The budget is stated at the gate pins and timed as the gate's check
+       in shift at both corners. Group 0's gates have no early branch of
+       their own; the scan-enable net is buffered by load.
+     - sign-off ``slack`` in shift at both corners; ``make gate-timing``
+       (run r11)
+   * - G4
+     - The 1.0 rule puts a lockup latch wherever a chain passes between
+       clock branches of a group, and every gate starts a branch, so the
+       chains would gain a latch at every gate.
+     - minor
+     - Gated subtrees are leaves of the group's balanced tree; lockup
+       latches stand only between a group's main and SPI clock muxes.
+     - ``make check-layout`` item ``chain_lockups`` (2 latches), hold in
+       shift at the fast corner, ``make shift-sim`` (run r11)
+   * - C1
+     - A lane's gated banks run at about 22% duty in the run's average,
+       so the average understates their current in the pass by about 4.5
+       times, beyond the 1.25 margin.
+     - serious
+     - As G1.
+     - as G1
+   * - C2
+     - A datapath reset closes the enables of the per-carrier banks of the
+       down-converter, the decision unit and the bearing unit; if their
+       start values came from a synchronous clear, no edge would reach
+       them, and a carrier would restart in payload with a stale phase.
+     - serious
+     - Every gated bank keeps its asynchronous reset, which clears it with
+       the gate closed; no bank relies on a synchronous clear at a reset.
+       The specification now says so, and why the register file, FIFO and
+       feedback store also open their gates in reset.
+     - bench ``+test=dp_restart`` (a datapath reset in mid-pass, then every
+       FIFO word against the model) and ``+test=bist``; the extra bench's
+       memory clear check
+   * - C3
+     - The PERF maxima would survive a datapath reset if the symbol maximum
+       loaded only on a symbol's result.
+     - minor
+     - The bank's enable also has the datapath-not-running term, which
+       clears it at each start; the specification's table left the term
+       out and now lists it.
+     - not covered: no run reads PERF right after a datapath restart
+       (listed as open)
+   * - C4
+     - The shift budget of the test input left out the launch arrival, the
+       scan-enable net and the 0.3 ns uncertainty, and the group mux selects
+       on the same net are not timed.
+     - minor
+     - The budget is written in full. The mux selects sit beside the
+       retiming flop at the clock root and are held by case analysis in
+       shift timing, so their own path stays untimed (listed as open).
+     - sign-off ``slack`` in shift; ``make gate-timing``; the select path
+       is not covered
+   * - C5
+     - The tap write data's duty (23.4%) did not fit its listed enable, a
+       write-back slot (about 11%).
+     - minor
+     - The register loads after every tap read, written back or not; the
+       table now says so.
+     - ``make gate-duty``
