@@ -103,8 +103,8 @@ Data flow
      - shift-clock stagger and gates, group clock muxes, scan-enable
        retiming, reset bypass
    * - wrappers
-     - ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``clock_mux``,
-       ``sync_2ff``, ``reset_sync``
+     - ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``stagger_gate``,
+       ``clock_mux``, ``sync_2ff``, ``reset_sync``
      - every SRAM, clock gate, clock mux and synchronizer sits behind one
 
 Samples arrive every frame. The down-converter mixes each carrier's 16
@@ -569,7 +569,8 @@ in the west band and the shared units spread every group over most of the
 core. The group muxes, the shift clock gates, the stagger counter and the
 reset synchronizer therefore sit together at one root, at the middle of the
 core just below the shared store, and each group gets one tree of its own
-below its mux. The trees are buffers only, with leaves of at most eight pins
+below its mux, with the subtrees of its clock gates as leaves (see the
+clock trees through the gates below). The trees are buffers only, with leaves of at most eight pins
 (the library's fanout limit) and a leaf slew aim of 70 ps. The trunks from
 the ``clk``, ``tclk`` and ``spi_sck`` pads to the root are built after the
 group trees, so that the ``clk`` trunk's branches into the four muxes are
@@ -589,6 +590,445 @@ the flop's setup time, so read data goes straight into a register at the
 macro's pins. For the same reason the SRAM clock pins are balanced with
 their lane's registers (at most 0.2 ns early) rather than advanced.
 
+Clock gating
+~~~~~~~~~~~~
+
+Most registers hold most of the time: a lane is busy for about 1,111 of
+every 4,608 cycles, the decision and bearing units serve one lane at a
+time, and the down-converter mixes in bursts. Every register bank of at
+least 8 bits whose load is rare in the sustained workload therefore sits
+behind a clock gate (``clock_gate``, the kit's latch gate with test input
+``sg13g2_slgcp_1``), and loads on every edge of its gated clock with no
+hold multiplexer. Banks that load in most cycles, and the small control
+registers, stay on the group clock with their multiplexer. The chip has 244
+gates. The four shift-clock gates of the test control are a different cell
+(``sg13g2_lgcp_1``, behind ``stagger_gate``) and are not counted here.
+
+A gate's enable is the OR of every condition that loads its bank: the
+datapath's own load, the memory clear after each chip and datapath reset
+for the banks that feed the SRAMs, MBIST for the BIST stages, and any
+synchronous clear. The enable comes from a register or from a few gates of
+logic on registers, because the gate samples it at its own clock pin, which
+lies earlier than its registers by the subtree below the gate.
+
+Every bank keeps the asynchronous reset it had before gating, which clears
+it with its gate closed: the chip reset for the ADC interface, the register
+file, the FIFO write side and the BIST, and the datapath reset for the
+down-converter, the lanes, the decision and bearing units and the feedback
+store. No bank relies on a synchronous clear at a reset. The gates of the
+register file, the FIFO and the feedback store also open while their
+unit's reset is asserted. This changes nothing in the chip, but a
+simulator without delays applies an asynchronous reset only at an edge,
+and the synchronized reset can start low without one. The test input of every gate is the retimed
+scan enable, the same net that drives the scan-enable pins, so every gate
+is open while the chains shift. In capture the functional enable drives the
+gate, and launch-on-capture also tests the enable logic.
+
+Each gate clocks one bank of one unit, and sits in that unit's shift group.
+Where a unit's registers take a carrier's lane clock (the per-carrier rings
+of the down-converter and the bearing unit, and the MBIST stages of each
+lane), the gate takes that clock too. The duty in the table is the share of
+rising ``clk`` edges at which the enable is high over the sustained
+workload run of the RTL (``make gate-duty``, 980,365 edges). Rows marked
+"each" repeat once per lane or carrier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 28 6 12
+
+   * - Unit
+     - Bank
+     - Bits
+     - Enable
+     - Gates
+     - Duty (%)
+   * - each lane
+     - multiplier pipeline (u_mul, four stages)
+     - 468
+     - pass or tail
+     - 1
+     - 23.1
+   * - each lane
+     - filter sums and span power (acc_i, acc_q, power_*)
+     - 150
+     - pass
+     - 1
+     - 21.6
+   * - each lane
+     - tap write data (tap_din)
+     - 32
+     - a tap read two cycles earlier, or the memory clear
+     - 1
+     - 23.4
+   * - each lane
+     - tap read data (tap_q)
+     - 32
+     - tap read one cycle earlier
+     - 1
+     - 11.7
+   * - each lane
+     - ring read data (ring_q)
+     - 32
+     - ring read one cycle earlier
+     - 1
+     - 11.7
+   * - each lane
+     - update operands (update_hold)
+     - 36
+     - update issued
+     - 1
+     - 11.0
+   * - each lane
+     - late samples (hold_first, hold_second)
+     - 32 + 32
+     - ring read of sample 31, of sample 30
+     - 2
+     - 0.69, 0.34
+   * - each lane
+     - ring write data (ring_din)
+     - 32
+     - the lane's dump, or the memory clear
+     - 1
+     - 0.79
+   * - each lane
+     - pass slot counters (frame_elem, frame_slot)
+     - 11
+     - pass start or pass
+     - 1
+     - 21.6
+   * - each lane
+     - symbol cycle counter (elapsed)
+     - 11
+     - pass start, or a symbol under way
+     - 1
+     - 23.9
+   * - each lane
+     - symbol cycle result (symbol_cycles)
+     - 11
+     - tail done
+     - 1
+     - 0.02
+   * - each lane
+     - combiner output (y_ff_i, y_ff_q, span_power)
+     - 59
+     - pass done
+     - 1
+     - 0.02
+   * - each lane
+     - step (step_ff)
+     - 32
+     - step taken
+     - 1
+     - 0.02
+   * - each lane
+     - detector input (detect_i, detect_q, detect_parity)
+     - 21
+     - dump of element 0 to the lane
+     - 1
+     - 0.04
+   * - each lane
+     - burst detector product, sum, step, matches
+     - 16, 18, 36, 31
+     - sample or multiply, sample, multiply, quantize
+     - 4
+     - 0.04 to 0.39
+   * - each lane
+     - burst detector history by parity
+     - 80 each
+     - quantize of that parity
+     - 2
+     - 0.02
+   * - decision
+     - service state and held settings (span, theta_work, mu_held, ...)
+     - 122
+     - state stage
+     - 1
+     - 0.09
+   * - decision
+     - service start (lane, detect count)
+     - 13
+     - service start
+     - 1
+     - 0.09
+   * - decision
+     - rotation inputs, slice, step out
+     - 55, 54, 32
+     - rotate stage, slice stage, commit stage
+     - 3
+     - 0.09
+   * - decision
+     - feedback sum, bias
+     - 44, 17
+     - state or slice stage, state, step, integral or gain stage
+     - 2
+     - 0.17, 0.34
+   * - decision
+     - multiplier operands
+     - 18, 38, 17, 30
+     - their operand loads, the reciprocal's result
+     - 4
+     - 0.26 to 0.60
+   * - decision
+     - multiplier pipeline (product)
+     - 476
+     - service active
+     - 1
+     - 2.75
+   * - decision
+     - loop sums (loop_sum)
+     - 67
+     - service active
+     - 1
+     - 2.75
+   * - decision
+     - reciprocal divisor, division
+     - 24, 46
+     - start or normalize, normalize or busy
+     - 2
+     - 0.17, 1.46
+   * - decision, each carrier
+     - burst state, phase and frequency, held step, payload, result
+     - 25, 64, 32, 28, 14
+     - the carrier's stage of its own service
+     - 5
+     - 0.006 to 0.022
+   * - decision
+     - result word
+     - 32
+     - burst start or a full payload word
+     - 1
+     - 0.002
+   * - bearing, each carrier
+     - held cursor sample (g_held)
+     - 52
+     - cursor sample of the carrier
+     - 1
+     - 0.34
+   * - bearing, each carrier
+     - correlation ring (corr_i, corr_q)
+     - 704
+     - ring run flag, changed only at ring position 3
+     - 1
+     - 12.0
+   * - bearing
+     - job, operands, step, head
+     - 51, 36, 14, 96
+     - job start, operand steps, job active or waiting, pair read
+     - 4
+     - 0.06 to 28.2
+   * - bearing
+     - product issue, terms, stages
+     - 45, 82, 141
+     - a product in that stage
+     - 3
+     - 6.9 to 9.7
+   * - bearing
+     - accumulate, write-back
+     - 126, 44
+     - job steps 10 and 11, ring update
+     - 2
+     - 13.1, 1.38
+   * - bearing
+     - pair sums (16 slices), rotated sums (6 slices), rho
+     - 9 each, 9
+     - their slice targets or the burst start
+     - 23
+     - 0.01 to 2.75
+   * - bearing
+     - arctangent table, calculation state, burst settings
+     - 15, 92, 17
+     - table load, calculation under way, burst start
+     - 3
+     - 0.01 to 2.76
+   * - bearing
+     - CORDIC vector, psi_x, word
+     - 77, 16, 32
+     - CORDIC start or busy, its result, word stage
+     - 3
+     - 0.02 or less
+   * - down-converter
+     - mixer stages 0 to 4
+     - 16, 128, 66, 72, 54
+     - the stage holds a mix
+     - 5
+     - 24.8
+   * - down-converter, each carrier
+     - accumulator ring (acc_i, acc_q)
+     - 640
+     - mix write of the carrier
+     - 1
+     - 6.19
+   * - down-converter, each carrier
+     - NCO phase, low and high halves
+     - 16 + 16
+     - phase update of the carrier
+     - 2
+     - 0.39
+   * - down-converter
+     - phase lookup, table value, cosine, sine
+     - 64, 16, 16, 16
+     - lookup stages
+     - 4
+     - 1.55 to 3.10
+   * - down-converter
+     - dump word
+     - 40
+     - dump stage
+     - 1
+     - 2.75
+   * - ADC interface
+     - line shift registers, sample words
+     - 248, 256
+     - bit clock enable, frame load
+     - 2
+     - 12.5, 0.39
+   * - datapath control
+     - clear address and its lane copies, symbol number
+     - 9, 36, 20
+     - memory clear, symbol boundary
+     - 3
+     - 0.10, 0.02
+   * - registers
+     - equalizer and burst settings, each carrier's frequency and spacing
+     - 32, 26, 32, 8
+     - write to the register, or reset
+     - 10
+     - under 0.01
+   * - registers
+     - status snapshot, merged cycles, symbol maximum
+     - 36, 11, 11
+     - fall of spi_cs_n, symbol done, merged result or datapath not
+       running; or reset
+     - 3
+     - 0.04 to 1.03
+   * - result FIFO
+     - each of 16 words, write pointer
+     - 32, 10
+     - push to that word, push; or reset
+     - 17
+     - under 0.01
+   * - memory BIST
+     - sequence, each lane's stages, feedback store's stages
+     - 14, 76, 43
+     - BIST busy or not yet primed, or reset
+     - 6
+     - 0.00
+   * - feedback store
+     - section, count, slot, read data, port
+     - 52, 8, 8, 32, 40
+     - section start, section busy, memory clear; or reset
+     - 5
+     - 0.79 to 6.91
+   * - feedback store
+     - update, term, sum, history words (3)
+     - 30, 36, 44, 32
+     - their section cycles; or reset
+     - 6
+     - 0.79 to 3.54
+   * - feedback store, each carrier
+     - feedback output (y_fb)
+     - 44
+     - last term of the carrier's section; or reset
+     - 1
+     - 0.72
+
+The enable is timed as the gate's clock-gating check in every mode at the
+slow and fast corners, with the 5% derates and the 0.3 ns setup and 0.05 ns
+hold uncertainty (``make gate-timing`` tables it from a sign-off run). In
+func and capture the enable has the 8.68 ns period, plus the gate's clock
+arrival, less the launching register's clock arrival, clock-to-output and
+logic, less the gate's setup and the uncertainty. In shift the test input
+is launched by the retiming flop on the fall of ``shift_clk3`` and must
+reach the gate before the next rise of ``shift_clk0``, 6.25 ns later: the
+budget is 6.25 ns, plus the gate's ``shift_clk0`` arrival, less the flop's
+``shift_clk3`` arrival and clock-to-output, less the scan-enable net, less
+the gate's setup and the uncertainty. The scan-enable net is the largest
+term: it reaches every scan flop, every gate's test input and the four
+group mux selects, and the layout's repair buffers it by load, so group 0's
+gates have no branch of their own. The mux selects sit beside the retiming
+flop at the clock root. Shift-mode timing holds them by case analysis, so
+their own path is not timed. The final layout's worst slacks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pin
+     - Check
+     - Worst slack (ns)
+     - Corner
+     - Path
+   * - func
+     - GATE
+     - setup
+     - +2.557
+     - slow
+     - ``u_core.u_ddc.dump_carrier[0]$_DFF_PN0_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_ring_din.u_cell/GATE``
+   * - func
+     - GATE
+     - hold
+     - +0.297
+     - fast
+     - ``u_core.u_ddc.lookup_stage[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.u_gate_nsin_coef.u_cell/GATE``
+   * - capture
+     - GATE
+     - setup
+     - +2.029
+     - slow
+     - ``rst_n`` to ``u_core.u_fb.g_carrier[3].u_gate_feedback.u_cell/GATE``
+   * - capture
+     - GATE
+     - hold
+     - +0.297
+     - fast
+     - ``u_core.u_ddc.lookup_stage[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.u_gate_nsin_coef.u_cell/GATE``
+   * - shift
+     - GATE
+     - setup
+     - +2.029
+     - slow
+     - ``rst_n`` to ``u_core.u_fb.g_carrier[3].u_gate_feedback.u_cell/GATE``
+   * - shift
+     - GATE
+     - hold
+     - +0.297
+     - fast
+     - ``u_core.u_ddc.lookup_stage[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.u_gate_nsin_coef.u_cell/GATE``
+   * - shift
+     - SCE
+     - setup
+     - +2.159
+     - slow
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_adc.u_gate_shift.u_cell/SCE``
+   * - shift
+     - SCE
+     - hold
+     - +7.217
+     - fast
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_bearing.u_gate_burst.u_cell/SCE``
+
+The figures are those of run r11 (``make gate-timing``).
+
+Clock trees through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock script builds a subtree below every gate first, and then each
+group's tree below its clock mux, so that each gate is a leaf of its group's
+tree and the tree balances the gate's own insertion against the group's
+free registers. Built in one step, the gates were balanced as plain sinks,
+and their registers came 0.6 to 1.0 ns late (group skew 1.5 to 1.6 ns at
+placement, run r10). Insertion delay and skew are measured at the register
+and SRAM clock pins through the gates, and the gates' own clock pins are
+left out. SRAM clock pins are held within 0.2 ns early of their unit's
+registers, gated ones among them.
+
+A gated subtree belongs to its group's balanced tree, and hold between
+gated and free registers of a group is repaired in shift like any other
+path, so a chain that passes between them needs no lockup latch. Lockup
+latches stand only where a chain passes between the outputs of a group's
+main and SPI clock muxes, which happens twice (chains 4 and 5 of group 2).
+The layout check ``chain_lockups`` holds the chains to this rule.
+
 Floorplan
 ---------
 
@@ -597,9 +1037,12 @@ scan insertion, plus the nine SRAMs, fill 52% of the core less the reserved
 250 um northeast corner. Scan flops are counted at their scan twins' size.
 The die adds on each side 70 um of bond pad, 70 um of seal-ring offset,
 180 um of I/O cell and about 30 um to the core ring (350 um). The layout
-record of each run gives the figures; for the first placement (2,270,659
-um2 of cells after scan and SRAMs) the core was sqrt(2,270,659 / 0.52 +
-250^2) = 2,105 um and the die 2,807 um.
+record of each run gives the figures. At the RTL freeze of release 1.1 the
+netlist after scan insertion and the SRAMs take 2,353,535 um2 (1,412,924 um2
+of cells, 253,363 um2 more for their scan twins, 687,248 um2 of SRAMs), so
+the core is sqrt(2,353,535 / 0.52 + 250^2) = 2,142 um square and the die
+2,845 um (run r10). Release 1.0's netlist, without clock gating, took a core
+of 2,185 um in a die of 2,891 um.
 
 The ADC interface and the down-converter sit in a band along the west edge,
 beside the ADC pads, held there by a placement region. The four lanes stand
@@ -625,24 +1068,25 @@ Placement by unit
    tree and repair cells take the colour of the unit they drive when it is
    one unit, and are grey otherwise.
 
-The picture shows where the placer put each unit in the final layout (run
-r07).
-Lanes 1 and 2 keep most of their logic in their own channels, between
-their sample ring and tap store, and spill east toward the centre column.
-Lane 0's logic lies east of its memories, in the upper part of the centre
-column (x 930 to 1,440 um, y 1,760 to 2,480 um), and lane 3's lies above
-its tap store, in the centre band east of the feedback store (y 1,080 to
-1,530 um). Their own channels are taken by other units: lane 0's holds the
-burst detectors of lanes 1 and 3 and part of the down-converter, and lane
-3's holds most of the bearing unit. Each lane's burst detector (about
-1,540 cells) sits in the west memory column. Timing is met with this
-placement (run r07), but the channels do not hold their lanes as the
-floorplan intends.
+The picture shows where the placer put each unit in the final layout of
+release 1.1 (run r11). Only the west band is a placement region, and the
+placer keeps 42% of lane 1's cells and 19% of lane 2's in their own
+channels, but only 8% of lane 0's and 1% of lane 3's: lane 0's logic has
+its centre at (1,449, 1,999) um, east of its memories next to the decision
+unit, and lane 3's at (2,001, 1,330) um, in the centre band above its tap
+store. Each lane exchanges data every cycle with the decision unit, the
+bearing unit and the feedback store in the centre, and the placer puts its
+logic between its memories and those units. Holding the lanes in their
+channels by placement regions was tried at placement (run r10): with all
+four lanes held, the wire length after detailed placement rose by 38% and
+global routing overflowed by 112,516 tracks, and with lanes 0 and 3 alone
+it rose by 25%. The channels therefore stay free, and timing and routing
+are met with the placement as it is.
 
-The centre column holds the decision unit above the feedback store, the
-feedback store logic east of it, the registers, FIFO and SPI west of it,
-and the bearing unit in the lower half. The down-converter and the ADC
-interface fill the west band.
+The down-converter and the ADC interface fill the west band. The decision
+unit lies in the upper centre, the feedback store logic around the shared
+store, the registers, FIFO and SPI west of it, and the bearing unit in the
+lower centre and east.
 
 .. figure:: routing.png
    :width: 100%
@@ -650,12 +1094,11 @@ interface fill the west band.
    Signal wire on Metal2 to Metal5 per 100 um tile, as a share of the
    tracks left free by the grid, the memories and the reserved corner.
 
-Signal wire uses 15% of the free tracks over the core. The routing is
-densest along the east edge of the west band (x 550 to 650 um), in the
-down-converter and ADC interface where the band meets the west memory
-column, with 38 to 46% of the free tracks in six tiles and up to 61% on
-Metal3. The next densest tiles lie on both sides of the feedback store,
-mostly on Metal4. No tile comes near its capacity.
+Signal wire uses 16% of the free tracks over the core (run r11). The
+routing is densest along the east edge of the west band (x 550 to 650 um),
+in the down-converter and ADC interface where the band meets the west
+memory column, with 44 to 46% of the free tracks in five tiles and up to 62%
+on Metal3. No tile comes near its capacity.
 
 Power grid
 ~~~~~~~~~~
@@ -671,3 +1114,101 @@ straps are dense everywhere: TopMetal1 6 um wide every 30 um and TopMetal2
 buffers, dropped 2.05% on VDD at the workload's power against the sign-off
 limit of 1.6%. TopMetal2 lines wider than 5 um keep 5 um apart wherever they
 run side by side for over 50 um.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The workload power is sign-off's figure: the sustained workload run
+(``+test=workload``) simulated on the final netlist without delays, every
+net annotated over the whole run, timed in func mode at the typical corner
+with the extracted parasitics. It counts the clock tree, the registers, the
+logic, the SRAMs and the pads driving their 10 pF loads, and leaves out
+glitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - 1.0 (run r09's layout)
+     - 1.1 (run r11)
+   * - clock tree
+     - 65.9
+     - 23.1
+   * - registers (sequential)
+     - 91.7
+     - 16.0
+   * - logic (combinational)
+     - 4.5
+     - 3.9
+   * - SRAMs
+     - 1.9
+     - 1.9
+   * - pads
+     - 8.6
+     - 2.5
+   * - total (``power_mw``)
+     - 172.6
+     - 47.5
+
+The 1.0 parts come from sign-off's power check run again on 1.0's final
+layout; its total equals the release run's. The pads draw less in 1.1
+because the scan outputs, which follow the last flop of each chain in
+functional mode, toggle less.
+
+The project's own IR check (``make check-ir``) reads the same workload
+differently, so its power is higher. It simulates the RTL, takes the
+activity of the register outputs, memory outputs and input ports over the
+span after all four carriers have started, and lets the power analysis
+propagate it through the logic. Propagation treats each gate's inputs as
+independent, which overstates the logic's power, and the registers toggle
+more often in the adapting span than over the whole run, reset and start-up
+included. For release 1.0 this gave 200.8 mW against sign-off's 172.6 mW
+(21.9 mW against 4.5 mW in the logic, 103.5 mW against 91.8 mW in the
+registers, with the clock tree and the SRAMs nearly equal). The gated
+clocks' activity is derived by the power analysis from their enables, not
+taken from the simulation. The check's drops rest on its own power less
+the pads, times 1.25, so they lie on the safe side of sign-off's.
+
+The check judges each rail at 2% in three cases, fed from the five VDD and
+five VSS pads:
+
+- func, the average of the adapting span at 1.25 times;
+- func, the worst window at 1.25 times: the ADC frame of 256 cycles with the
+  most power in the west half of the core, out of the 18 frames of one
+  symbol, each frame simulated and analysed on its own. Gating concentrates
+  a lane's power into its own pass (9.6 us of every 40 us) and the
+  down-converter's into its bursts, and the grid sees a load of that length
+  as steady, so the average alone would credit the west edge, farthest from
+  the supply pads, with a fraction of its real load;
+- shift, the worst single test-clock cycle of each group with half of the
+  group's flops toggling, at 1.25 times. Every gate is open while the chains
+  shift, so gating does not lower this case.
+
+Sign-off's own IR check uses its power figure unscaled, held to 1.6%, which
+is the 2% limit at 1.25 times.
+
+The own check's figures, each rail at 1.25 times the case's power, fed
+from the pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 1.0 (final layout of run r09)
+     - 1.1 (run r11)
+   * - func, average of the adapting span
+     - 0.638% VDD, 1.251% VSS at 247.6 mW
+     - 0.372% VDD, 0.325% VSS at 128.5 mW
+   * - func, worst window
+     - 0.967% VDD, 1.709% VSS at 262.5 mW (frame 2 of the symbol)
+     - 0.442% VDD, 0.389% VSS at 110.7 mW (frame 9 of the symbol, 54.3 mW
+       in the west half before scaling)
+   * - shift, worst cycle
+     - 0.209% VDD, 0.353% VSS at 54.7 mW
+     - 0.253% VDD, 0.246% VSS at 59.6 mW
+
+In 1.0 the VSS pads reached the core ring through 216 to 534 um of the pad
+ring's bus, and VSS dropped twice as much as VDD. In 1.1 every VSS pad is
+joined to the ring on TopMetal1 as every VDD pad is on TopMetal2. In 1.1 the
+worst window is not the frame of most total power but the one with most in
+the west half, where lane 2's pass meets a down-converter burst.

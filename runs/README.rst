@@ -6,10 +6,11 @@ file. WNS and TNS are setup at the slow corner on ``clk``, in ns; hold is at
 the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``signoff run signoff/conversano.toml --record``, and it holds the main
-figures of run r07 (``final6``), against which later runs are compared;
-run r09 matched them (18 of 18 within tolerance), so the file was not
-written again.
+``signoff run signoff/conversano.toml --record``. It holds the main figures
+of run r11, the final layout of release 1.1 in the working build, against
+which later runs are compared; release 1.0's figures (run r07, matched by
+run r09) were replaced, since clock gating moved the power, the instance
+count and the outline.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +105,21 @@ written again.
      - none
      - no marker from the main and density decks; LVS passes
      - die 8,357,881 um2 (outline goal met), 51.73% after scan
+   * - r10 clock gating, first layouts
+     - 1b1c01e to 493b2c1
+     - GDS; trials of lane channels at placement and global route
+     - +1.12 (sign-off, func)
+     - 0.00
+     - -0.031 (sign-off, shift, fast; mended in the flow)
+     - 347 tracks over the adjusted capacity (free); 112,516 with the lanes held in their channels
+     - none (router)
+     - 74,815 instances after synthesis, die 2,845 um
+   * - r11 release 1.1, working build
+     - c7a928c (RTL frozen at 1fccc55)
+     - GDS, whole sign-off with --record, hand-off set
+     - +0.99 (sign-off, func)
+     - 0.00
+     - +0.030 (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 52.14% after scan, 2,026,269 um2 of cells

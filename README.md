@@ -11,132 +11,157 @@ memory BIST, in a 60-pad ring.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of run r07 (`runs/`, made by `make doc-image`,
+The picture is the routed chip of run r11 (`runs/`, made by `make doc-image`,
 with the rails, the memories' Metal5 grid and the fill cells hidden): the pad
 ring, the ADC interface and down-converter band on the west, the four lanes
 with their tap stores and sample rings, the shared feedback store in the
-centre, and the reserved northeast corner. The die is 2,891 um square. The
+centre, and the reserved northeast corner. The die is 2,845 um square. The
 specification's floorplan section shows the cells of each unit in their own
 colour (`doc/units.png`) and the routing density (`doc/routing.png`); the
 unit map's legend cannot be read at this picture's size, so the README
 keeps the routed picture.
 
-**Status: Release 1.0, commit cdee80a. Not signed off.** The release's
-whole sign-off run (run r09: `make signoff` in a fresh clone of cdee80a)
-gives SIGNOFF OPEN, not PASS: 29 checks passed and one item is open. That
-item, the routing check's top-layer item, is listed in `signoff/pending` as
-a fault of the check: it counts the 36 signal ports on their TopMetal2 bond
-pads as nets above Metal5, while no wire of the router lies above Metal5
-(`make check-corner` stands in). Every target of the hand-off sheet and
-every goal of the locked limits, the outline included, is met on the final
-routed chip. The kit's extra DRC rule decks are not part of the whole
-sign-off; they ran once on the same GDS and found no marker (run r08). The
-chip is one flat level, so its sign-off timing is its flat timing.
+**Status: Release 1.0, commit cdee80a, is the current release. Not signed
+off.** Release 1.0 is rebuilt from that commit with `make signoff` (run r09:
+SIGNOFF OPEN, 29 checks passed, the routing check's top-layer item open as a
+fault of the check).
 
-### Release notes
+**Release 1.1, clock gating, is frozen but not yet released.** Its RTL is
+frozen at commit 1fccc55. The whole sign-off of its final layout in the
+working build (run r11, commit c7a928c) gives SIGNOFF OPEN: 28 checks passed, the same top-layer item open, and every own check passed. The
+release run of 1.1, `make signoff` in a fresh clone started first thing in
+a session, has not been made yet, so the figures below are those of the
+working build and the chip is not signed off.
 
-Release 1.0 contains the frozen RTL (commit 534989e) with its testbench and
-reference model, the constraints of the three modes, the layout flow from
-synthesis to the GDS with seal ring and fill, the sign-off configuration,
-the own checks and simulations, and `make handoff`, which builds the
-hand-off set (GDS, netlist with and without supplies, LEF, Liberty at three
-corners, SPEF, one SDC for each mode, chain order, pad list, the flush and
-BIST results and a manifest of checksums). `doc/integration.rst` describes
-each hand-off file and its limits.
+### Changes in release 1.1
 
-* Closed in this release: the outline goal (die area at most 8,357,881 um2,
-  met exactly by the 2,891 um die, run r09); the kit's extra DRC rule
-  decks, run once through the sign-off command with no marker (run r08);
-  the hand-off set
-  and its integration notes; the table of hold slack at the memory pins
-  (run r08).
-* Open: the top-layer item (a fault of the check, above); the items listed
-  below.
-* Figures: the targets table below, from run r09 unless it names another
-  run. Run r09 reproduces every figure of run r07 on the same layout.
+* 244 latch clock gates with a test input clock the register banks of at
+  least 8 bits that load rarely (the specification's clocking section lists
+  each bank, its enable and its duty in the workload run). Function, ports,
+  pads, modes, clocks and constraints are as in 1.0, and the testbench of 1.0
+  passes unchanged, bit-exact against the model.
+* The clock trees are built through the gates, each gated subtree a leaf of
+  its group's tree; the chains are ordered gate by gate, and lockup latches
+  stand only between a group's main and SPI clock muxes (2 latches).
+* The core is sized again from the 1.1 netlist (2,142 um square, die 2,845
+  um against 2,185 and 2,891 um in 1.0), and the VSS pads now join the core
+  ring as the VDD pads do.
+* The own IR check adds the worst 256-cycle window of the sustained run.
+* A second bench checks the memory clear after every reset, the clock gates'
+  inputs after reset and in shift, and the lanes' symbol time in PERF.
+
+| Figure | Release 1.0 (run r09) | 1.1, working build (run r11) |
+|---|---|---|
+| Workload power (sign-off `power_mw`, func, typical) | 172.6 mW | 47.5 mW (72.5% less; target at most 120.8 mW) |
+| Power parts: clock tree, registers, logic, SRAMs, pads | 65.9, 91.7, 4.5, 1.9, 8.6 mW | 23.1, 16.0, 3.9, 1.9, 2.5 mW |
+| Instances after synthesis | 86,876 | 74,842 |
+| Cells in the routed layout | 102,322 | 97,223 |
+| Cell area in the routed layout | 1,974,904 um2 | 2,026,269 um2 (+2.6%, open) |
+| Core and die | 2,185 x 2,189 um, die 2,891 um | 2,142 x 2,143 um, die 2,845 um |
+| Worst setup (func and capture, shift), slow corner | +1.106 ns, +1.513 ns | +0.986 ns, +0.771 ns |
+| Worst hold, fast corner | +0.036 ns | +0.030 ns |
+| Clock insertion (func, shift) and worst skew | 2.50, 2.53 ns; 0.38 ns | 2.92, 3.18 ns; 0.50 ns |
+| Hold buffers | 0.88% | 2.17% |
+| IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.64/1.25%, 0.97/1.71%, 0.21/0.35% | 0.37/0.33%, 0.44/0.39%, 0.25/0.25% |
+| Sign-off verdict | SIGNOFF OPEN, 29 passed | SIGNOFF OPEN, 28 passed |
+
+Targets of the hand-off sheet, on the final routed chip of 1.1 (run r11):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +1.11 ns (func, capture) and +1.51 ns (shift) at the slow corner, `adc_frame` output +0.47 ns, worst hold +0.036 ns at the fast corner; all 57 slack items met | r09, sign-off |
-| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r09, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 2.50 ns (func), 2.53 ns (shift) | r09, `make check-layout` |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.38 ns (clk), 0.32 ns (worst group) | r09, `make check-layout` |
-| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.14 ns early at most | r09, `make check-layout` |
-| Hold buffers | under 8% of cell area | 0.88% (1,489 cells) | r09, `make check-layout` |
-| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func 0.64% (VDD), 1.25% (VSS) at 247.6 mW; shift 0.21%, 0.35% | r09, `make check-ir` |
-| Static IR drop at the workload's power (sign-off) | 1.6% | 0.45% (VDD), 0.85% (VSS) at 172.6 mW | r09, sign-off |
-| Chain lengths | within 10% | 2,119 to 2,327 flops, 8.9% apart | r09, `make check-layout` |
-| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.036 ns (lane 0 tap store, BIST address), table in run r08 | r09, `make memory-hold` |
-| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r09, `make bist-netlist` |
-| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r09, `make shift-sim` |
-| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r09, `make xcheck` |
-| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r09, `make check-layout` |
-| Reserved corner | no cell, no Metal1 to Metal5 | none | r09, `make check-corner` |
-| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r09 sign-off |
-| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r09 sign-off |
-| Die area (locked outline) | at most 8,357,881 um2 | 8,357,881 um2, 2,891 x 2,891 um | r09, sign-off `goals` |
-| Utilization at freeze | 52% of the core less the reserved corner | 51.73% after scan insertion | r06, r09 |
-| Coverage | 90% of lines and branches | 99.75% of lines, 98.73% of branches | r09, sign-off, and in CI |
-| Instances | about 31,000 planned | 86,876 at 4 lanes, 81,621 without buffers and ties (open, see below) | r09, sign-off |
-| DRC and LVS | clean | no marker from the kit's main rules and density rules, LVS passes (r09); no marker from the kit's extra rule decks either (863 rules with the main ones, r08) | r09 and r08, sign-off |
-| Fill density | the kit's minimums | Activ 37.87%, GatPoly 16.85%, Metal1 to Metal5 38.9 to 51.4%, no local window under 25% | r09, sign-off `drc` |
+| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.99 ns (func, capture) and +0.77 ns (shift) at the slow corner, worst output setup +1.51 ns, worst hold +0.030 ns at the fast corner; all 57 slack items met | r11, sign-off |
+| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.03 ns, hold +0.30 ns; test input in shift +2.16 ns setup | r11, `make gate-timing` |
+| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r11, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 2.92 ns (func), 3.18 ns (shift) | r11, `make check-layout` |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.50 ns (worst domain and worst group) | r11, `make check-layout` |
+| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.094 ns early at most | r11, `make check-layout` |
+| Hold buffers | under 8% of cell area | 2.17% (4,298 cells) | r11, `make check-layout` |
+| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.37% (VDD), 0.33% (VSS) at 128.5 mW; worst window 0.44%, 0.39% at 110.7 mW; shift 0.25%, 0.25% | r11, `make check-ir` |
+| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2) at 47.5 mW | r11, sign-off |
+| Chain lengths | within 10% | 2,120 to 2,328 flops, 8.9% apart; 2 lockup latches | r11, `make check-layout` |
+| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.030 ns (lane 3 sample ring, BIST address) | r11, `make memory-hold` |
+| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r11, `make bist-netlist` |
+| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r11, `make shift-sim` |
+| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r11, `make xcheck` |
+| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r11, `make check-layout` |
+| Reserved corner | no cell, no Metal1 to Metal5 | none | r11, `make check-corner` |
+| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r11 sign-off |
+| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r11 sign-off |
+| Die area (locked outline) | at most 8,357,881 um2 | 8,094,025 um2, 2,845 x 2,845 um | r11, sign-off `goals` |
+| Utilization at freeze | 52% of the core less the reserved corner | 52.14% after scan insertion | r11 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r11, sign-off, and in CI |
+| Mutants | sign-off's bars | met; 6 survivors, each with its reason below | r11, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks not run on 1.1 | r11, sign-off |
 
-RTL freeze: the RTL is frozen at commit 534989e. Its netlist after scan
-insertion fills 51.73% of a core of 2,184.96 x 2,188.62 um less the reserved
-corner, in a die of 2,891 x 2,891 um (run r06). Any later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL of release 1.1 is frozen at commit 1fccc55. Its netlist
+after scan insertion fills 52.13% of a core of 2,142.24 x 2,143.26 um less
+the reserved corner, in a die of 2,845 um square (runs r10 and r11). Any
+later RTL change needs a reason from a report, a review or a failing test.
 
 Open items:
 
-* The kit's extra DRC rule decks are left out of the whole sign-off
-  (`decks.extra_rules = false` in `signoff/conversano.toml`, as a release
-  of over 10,000 cells leaves them out too), so the release's verdict does
-  not include them. They ran once through the sign-off command on the same
-  GDS (`make drc-extra`, run r08) and found no marker, in 3 h 16 min.
+* Release 1.1 has no release run yet: `make signoff` in a fresh clone of
+  the release commit, started first thing in a session, and `make handoff`
+  in the same build. Its figures are those of the working build (run r11).
+* The routed cell area of 1.1 is 2,026,269 um2 against 1,974,904 um2 in
+  1.0 (+2.6%), so the job's target of less cell area than 1.0 is missed on
+  the routed chip, although synthesis gives 97,158 um2 less and the routed
+  chip has 5,099 fewer cells (97,223 against 102,322). The logic is 69,000
+  um2 smaller, but the clock tree is 83,700 um2 larger (each of the 244
+  gates has a subtree of its own, and the tree delays the free registers to
+  the gates' insertion) and the hold buffers 26,600 um2 larger, on chain hops
+  between gated and free registers. Ordering the chains gate by gate cut the
+  hold buffers to 1,573, but put `adc_frame`'s flop before `adc_bclk`'s and
+  failed the test_mode run of the final netlist, and smaller leaf cells for
+  the tree made it larger or raised its skew to 0.57 ns (run r11).
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
-  listed as a fault of the check (a `tool:` row), and it fails the same way
-  with the command's version 1.6d in runs r07 and r09; the project's own
+  listed as a fault of the check (a `tool:` row). It fails the same way with
+  the command's version 1.6d in runs r07, r09 and r11, and the project's own
   `make check-corner` stands in and finds no signal wire above Metal5.
-* The chip has 86,876 instances at 4 lanes (81,621 without buffers and
-  ties) against the sheet's estimate of about 31,000 (sign-off's size
-  check, against 1.5 times its ceiling of 62,000, passes); 3 lanes would
-  give about 68,600 but only three carriers and seven SRAMs (run r01
-  explains why the lane count stays at 4).
-* Two mutants survive the bench in sign-off's mutant check (the bar is
-  met, 18 of 20 control mutants caught). A BIST done flop without its reset
-  is cleared by the first `clk` edge of any chip reset, and the interface
-  asks for 100 ns of reset with `clk` running, so no reset within the
-  specification shows it. A bearing capture condition stuck at 1 matters
-  only when a cursor sample waits for the bearing unit, which never happens
-  with four lanes (a copy of the RTL that logged the bearing unit's jobs
-  over five bench runs saw each of 61,355 jobs start the cycle after its
-  sample was held).
+* The kit's extra DRC rule decks are left out of the whole sign-off
+  (`decks.extra_rules = false`), as a release of over 10,000 cells leaves
+  them out too. They ran once on release 1.0's GDS (run r08) with no marker,
+  and have not run on the layout of 1.1.
+* The group clock muxes' selects are held by case analysis in shift-mode
+  timing, so the path from the scan-enable retiming flop to them is not
+  timed. They sit beside that flop at the clock root (review finding C4).
+* No run reads PERF right after a datapath restart, so the clearing of the
+  symbol and loop maxima at a restart (review finding C3) is not covered by
+  a test.
+* Six mutants survive sign-off's mutant check (its bars are met). Survivor 1
+  needs 32,752 symbols (1.31 s of chip time) before it shows. Survivors 5,
+  93, 95 and 101 change no output, by the schedule or because the values
+  are never read. Survivor 90 needs a reset shorter than the interface
+  allows. A lane's tap write data gate without its clear term is not caught
+  by any run either: the clear then writes stale data only if a lane wrote a
+  nonzero tap just before a datapath reset.
+* Lanes 0 and 3 lie outside their floorplan channels (8% and 1% of their
+  cells inside). Holding the lanes there raised the wire length by 25 to
+  38% and overflowed global routing (run r10), so the placement stays free.
+* The chip has 74,842 synthesized instances at 4 lanes (97,223 cells in
+  the routed chip) against the sheet's estimate of about 31,000; 3 lanes would
+  give about 68,600 at 1.0's size but only three carriers and seven SRAMs
+  (run r01 explains why the lane count stays at 4).
+* The bench's twelve runs take about 330 s of CPU on this machine with the
+  gated clocks (80 to 110 s in 1.0), far over sign-off's 40 s note, which
+  slows its mutant and netlist runs.
+* The hand-off SPEF and the Liberty models made from it rest on the kit's
+  single nominal extraction model, and the Liberty models leave out what
+  `doc/integration.rst` lists.
 * Weaknesses the reference model shows: the bearing can lose accuracy when
   a burst is detected on the later dump parity; an idle lane has reached 20
   of 31 sync steps on a neighbour's echo, against a detect level of 22; a
   modulated neighbour 50 kHz away is rejected by only about 11 dB; a fifth
   carrier's 25 kHz reset frequency lies off the decimator's nulls.
-* The floorplan's lane channels hold only lanes 1 and 2. Only the west
-  band is a placement region, and the placer put lane 0's logic in the
-  upper centre column and lane 3's in the centre band, with every lane's
-  burst detector in the west memory column (specification, floorplan
-  section; `make unit-map`). Timing and routing are met with this
-  placement, so the layout was not changed.
-* The hand-off SPEF and the Liberty models made from it rest on the kit's
-  single nominal extraction model; no RC-worst or RC-best extraction
-  exists for them (sign-off scales that model itself). What the Liberty
-  models leave out is listed in `doc/integration.rst`.
-* In functional mode the ends of chains 0 and 1 hold X for 10,514 cycles
-  after reset in the four-state run of the final netlist. `scan_out` has no
-  function outside shift, so the check reports this apart.
+* In functional mode the ends of chains 0 and 1 hold X until cycle 9,324
+  after reset in the four-state run of the final netlist; `scan_out`
+  has no function outside shift, so the check reports this apart.
 * A transaction whose chip select falls within two `clk` cycles after
   `rst_n` rises can be decoded from a later edge; the interface forbids that
   window.
-* The bench's twelve runs take 80 to 110 s of CPU on this machine, over
-  sign-off's 40 s note, which slows its mutant and netlist runs.
 
-## Using the repository
+## Using the repository## Using the repository
 
 The design is specified in `doc/` (reStructuredText): the specification with
 its floorplan and clocking, the interface (pins, registers, SPI, FIFO words,
@@ -161,7 +186,7 @@ the project's sign-off.
 | `make synth` | synthesis into `build/synth/`, with cell counts by unit |
 | `make place` | floorplan, pad ring, SRAMs, power grid, scan insertion and placement into `build/flow/` |
 | `make gds` | clock trees, routing and the GDS with seal ring and fill |
-| `make signoff` | the whole sign-off: the layout to the GDS, the project's own checks and simulations, the hand-off set, the sign-off command and the memory hold table |
+| `make signoff` | the whole sign-off: the layout to the GDS, the project's own checks and simulations, the hand-off set, the sign-off command, the memory hold table and the clock gates' timing table |
 | `make handoff` | the hand-off views in `build/handoff/` (`HANDOFF=` moves them): GDS, LEF, functional Liberty of each corner, netlist with and without supplies, SPEF and its extraction note, one self-contained SDC for each mode, chain order, pad list, the chain flush and BIST results, and a manifest of checksums and the commit |
 | `make check-layout`, `check-corner`, `check-ir` | the project's own checks of the final layout (each has a `-mutations` target that shows it failing on broken inputs) |
 | `make shift-sim`, `xcheck`, `bist-netlist` | the chain flush, the four-state check after reset and the memory BIST on the final netlist (the flush and the BIST run again only when the layout or their bench has changed) |
@@ -169,6 +194,8 @@ the project's sign-off.
 | `make unit-map`, `make doc-unit-map` | the routed layout's cells by unit and its routing density per 100 um tile (the specification's copies are `doc/units.png` and `doc/routing.png`) |
 | `make drc-extra` | the kit's extra DRC rule decks on the final GDS through the sign-off command, on every core (`signoff/extra_drc/`) |
 | `make memory-hold` | the worst hold slack at each memory's pin groups at the fast corner, from a sign-off run (`SIGNOFF_RUN=`) |
+| `make gate-timing` | the worst setup and hold slack at the clock gates' enable and test pins by mode and corner, from a sign-off run |
+| `make gate-duty` | each clock gate's enable duty over the workload run of the RTL |
 | `make bench` | every testbench run on the RTL |
 | `make regression` | the bench at 3 and 5 lanes against the model |
 | `make model`, `make cases` | the model's self-test, and the test cases from the model |
