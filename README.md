@@ -41,14 +41,18 @@ working build and the chip is not signed off.
   pads, modes, clocks and constraints are as in 1.0, and the testbench of 1.0
   passes unchanged, bit-exact against the model.
 * The clock trees are built through the gates, each gated subtree a leaf of
-  its group's tree; the chains are ordered gate by gate, and lockup latches
-  stand only between a group's main and SPI clock muxes (2 latches).
+  its group's tree. The chains pass between gated and free registers of a
+  group without lockup latches, which stand only between a group's main and
+  SPI clock muxes (2 latches).
 * The core is sized again from the 1.1 netlist (2,142 um square, die 2,845
   um against 2,185 and 2,891 um in 1.0), and the VSS pads now join the core
   ring as the VDD pads do.
 * The own IR check adds the worst 256-cycle window of the sustained run.
 * A second bench checks the memory clear after every reset, the clock gates'
   inputs after reset and in shift, and the lanes' symbol time in PERF.
+
+The 1.0 power parts and windowed IR drop come from sign-off's power check
+and the own IR check run again on 1.0's final layout (run r11's record).
 
 | Figure | Release 1.0 (run r09) | 1.1, working build (run r11) |
 |---|---|---|
