@@ -145,7 +145,7 @@ every call.
      - The project runs LVS through sign-off on the GDS, not with this
        file.
    * - ``conversano_chip.lef``
-     - Abstract of the 2,891 x 2,891 um die: 40 pins, each a 70 um square
+     - Abstract of the 2,845 x 2,845 um die: 40 pins, each a 70 um square
        on TopMetal2 at its bond pad, and obstructions on Metal1 to
        TopMetal2.
      - Antenna data gives metal area only, with no gate or diffusion area.
@@ -258,8 +258,8 @@ from the ``scan_in`` pad to the ``scan_out`` pad:
    * - ``centre_x_um``, ``centre_y_um``
      - the centre of the placed cell
 
-The chains hold 2,119, 2,119, 2,326, 2,327, 2,134, 2,135, 2,130 and 2,131
-flops. Chains 4 and 5 each pass one lockup latch
+The chains hold 2,120, 2,121, 2,327, 2,328, 2,135, 2,136, 2,141 and 2,142
+flops in the final layout of release 1.1 (run r11). Chains 4 and 5 each pass one lockup latch
 (``scan_lockup_4_1`` and ``scan_lockup_5_1``).
 
 Finding a failing position on the die
@@ -308,8 +308,8 @@ order of the pad ring table above:
 .. code-block:: text
 
    side,order,instance,cell,signal,direction,bond_pad,bond_x_um,bond_y_um
-   north,1,u_north_01_iovss,sg13g2_IOPadIOVss,IOVSS,ground,IO_BOND_u_north_01_iovss,395.000,2786.000
-   north,2,u_north_02_rst_n,sg13g2_IOPadIn,rst_n,input,IO_BOND_u_north_02_rst_n,545.000,2786.000
+   north,1,u_north_01_iovss,sg13g2_IOPadIOVss,IOVSS,ground,IO_BOND_u_north_01_iovss,394.000,2740.000
+   north,2,u_north_02_rst_n,sg13g2_IOPadIn,rst_n,input,IO_BOND_u_north_02_rst_n,541.000,2740.000
 
-The die is 2,891 x 2,891 um with its lower-left corner at 0, 0. The bond
-pads are 70 um squares on TopMetal2, 150 um apart along each side.
+The die is 2,845 x 2,845 um with its lower-left corner at 0, 0 (release 1.1, run r11). The bond
+pads are 70 um squares on TopMetal2, 147 um apart along each side.
