@@ -272,7 +272,7 @@ the ``unload_shift`` of the faulty position. Look it up in the chain order,
 which gives the flop, its cell and its place.
 
 As an example, the shift simulation of the final netlist was run with the
-output of one flop of lane 1 forced to 1 (run r07's layout, with the flush
+output of one flop of lane 1 forced to 1 (run r07's layout of release 1.0, with the flush
 of ``make shift-sim`` unchanged). Only chain 3 failed:
 
 .. code-block:: text
