@@ -8,7 +8,7 @@ the fast corner. A dash means the run did not reach that stage.
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/conversano.toml --record``. It holds the main figures
 of run r11, the final layout of release 1.1 in the working build, against
-which later runs are compared; release 1.0's figures (run r07, matched by
+which later runs are compared (the release run r12 matched all 18); release 1.0's figures (run r07, matched by
 run r09) were replaced, since clock gating moved the power, the instance
 count and the outline.
 
@@ -117,6 +117,15 @@ count and the outline.
    * - r11 release 1.1, working build
      - c7a928c (RTL frozen at 1fccc55)
      - GDS, whole sign-off with --record, hand-off set
+     - +0.99 (sign-off, func)
+     - 0.00
+     - +0.030 (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 52.14% after scan, 2,026,269 um2 of cells
+   * - r12 release 1.1
+     - 549ba39 (layout of run r11, rebuilt)
+     - GDS, whole sign-off, hand-off set
      - +0.99 (sign-off, func)
      - 0.00
      - +0.030 (sign-off, fast)

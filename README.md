@@ -11,8 +11,9 @@ memory BIST, in a 60-pad ring.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of run r11 (`runs/`, made by `make doc-image`,
-with the rails, the memories' Metal5 grid and the fill cells hidden): the pad
+The picture is the routed chip of release 1.1 (runs r11 and r12 give the
+same layout; made by `make doc-image`, with the rails, the memories' Metal5
+grid and the fill cells hidden): the pad
 ring, the ADC interface and down-converter band on the west, the four lanes
 with their tap stores and sample rings, the shared feedback store in the
 centre, and the reserved northeast corner. The die is 2,845 um square. The
@@ -21,17 +22,16 @@ colour (`doc/units.png`) and the routing density (`doc/routing.png`); the
 unit map's legend cannot be read at this picture's size, so the README
 keeps the routed picture.
 
-**Status: Release 1.0, commit cdee80a, is the current release. Not signed
-off.** Release 1.0 is rebuilt from that commit with `make signoff` (run r09:
-SIGNOFF OPEN, 29 checks passed, the routing check's top-layer item open as a
-fault of the check).
+**Status: Release 1.1, commit 549ba39, is the current release. It is not
+signed off.** Its release run (run r12: `make signoff` in a fresh clone of
+that commit after its CI run, then `make handoff` in the same build) gives
+SIGNOFF OPEN: 29 checks passed, and the routing check's top-layer item is
+open as a fault of the check (a `tool:` row of `signoff/pending`). Every
+own check passed. The RTL of 1.1 is frozen at commit 1fccc55.
 
-**Release 1.1, clock gating, is frozen but not yet released.** Its RTL is
-frozen at commit 1fccc55. The whole sign-off of its final layout in the
-working build (run r11, commit c7a928c) gives SIGNOFF OPEN: 28 checks passed, the same top-layer item open, and every own check passed. The
-release run of 1.1, `make signoff` in a fresh clone started first thing in
-a session, has not been made yet, so the figures below are those of the
-working build and the chip is not signed off.
+Release 1.0 is commit cdee80a, and `make signoff` in a clone of that commit
+rebuilds it (run r09: SIGNOFF OPEN, 29 checks passed, the same top-layer
+item open).
 
 ### Changes in release 1.1
 
@@ -50,11 +50,16 @@ working build and the chip is not signed off.
 * The own IR check adds the worst 256-cycle window of the sustained run.
 * A second bench checks the memory clear after every reset, the clock gates'
   inputs after reset and in shift, and the lanes' symbol time in PERF.
+* The hand-off's chain flush and BIST summaries name the netlist and the
+  chain file by file name and SHA-256, and the specification's power
+  section says why the own IR check's power differs from sign-off's.
 
-The 1.0 power parts and windowed IR drop come from sign-off's power check
-and the own IR check run again on 1.0's final layout (run r11's record).
+The table gives the main figures of both release runs; run r12's record
+has the full table, and run r11's the instances and cell area by unit. The
+1.0 power parts and windowed IR drop come from sign-off's power check and
+the own IR check run again on 1.0's final layout (run r11's record).
 
-| Figure | Release 1.0 (run r09) | 1.1, working build (run r11) |
+| Figure | Release 1.0 (run r09) | Release 1.1 (run r12) |
 |---|---|---|
 | Workload power (sign-off `power_mw`, func, typical) | 172.6 mW | 47.5 mW (72.5% less; target at most 120.8 mW) |
 | Power parts: clock tree, registers, logic, SRAMs, pads | 65.9, 91.7, 4.5, 1.9, 8.6 mW | 23.1, 16.0, 3.9, 1.9, 2.5 mW |
@@ -62,40 +67,43 @@ and the own IR check run again on 1.0's final layout (run r11's record).
 | Cells in the routed layout | 102,322 | 97,223 |
 | Cell area in the routed layout | 1,974,904 um2 | 2,026,269 um2 (+2.6%, open) |
 | Core and die | 2,185 x 2,189 um, die 2,891 um | 2,142 x 2,143 um, die 2,845 um |
+| Utilization at freeze, after scan | 51.73% | 52.14% |
 | Worst setup (func and capture, shift), slow corner | +1.106 ns, +1.513 ns | +0.986 ns, +0.771 ns |
 | Worst hold, fast corner | +0.036 ns | +0.030 ns |
 | Clock insertion (func, shift) and worst skew | 2.50, 2.53 ns; 0.38 ns | 2.92, 3.18 ns; 0.50 ns |
 | Hold buffers | 0.88% | 2.17% |
 | IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.64/1.25%, 0.97/1.71%, 0.21/0.35% | 0.37/0.33%, 0.44/0.39%, 0.25/0.25% |
-| Sign-off verdict | SIGNOFF OPEN, 29 passed | SIGNOFF OPEN, 28 passed |
+| Chain lengths | 2,119 to 2,327 flops | 2,120 to 2,328 flops |
+| Signal wire length | 5.63 m | 5.66 m |
+| Sign-off verdict | SIGNOFF OPEN, 29 passed | SIGNOFF OPEN, 29 passed |
 
-Targets of the hand-off sheet, on the final routed chip of 1.1 (run r11):
+Targets of the hand-off sheet, on the final routed chip of release 1.1 (run r12):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.99 ns (func, capture) and +0.77 ns (shift) at the slow corner, worst output setup +1.51 ns, worst hold +0.030 ns at the fast corner; all 57 slack items met | r11, sign-off |
-| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.03 ns, hold +0.30 ns; test input in shift +2.16 ns setup | r11, `make gate-timing` |
-| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r11, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 2.92 ns (func), 3.18 ns (shift) | r11, `make check-layout` |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.50 ns (worst domain and worst group) | r11, `make check-layout` |
-| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.094 ns early at most | r11, `make check-layout` |
-| Hold buffers | under 8% of cell area | 2.17% (4,298 cells) | r11, `make check-layout` |
-| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.37% (VDD), 0.33% (VSS) at 128.5 mW; worst window 0.44%, 0.39% at 110.7 mW; shift 0.25%, 0.25% | r11, `make check-ir` |
-| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2) at 47.5 mW | r11, sign-off |
-| Chain lengths | within 10% | 2,120 to 2,328 flops, 8.9% apart; 2 lockup latches | r11, `make check-layout` |
-| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.030 ns (lane 3 sample ring, BIST address) | r11, `make memory-hold` |
-| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r11, `make bist-netlist` |
-| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r11, `make shift-sim` |
-| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r11, `make xcheck` |
-| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r11, `make check-layout` |
-| Reserved corner | no cell, no Metal1 to Metal5 | none | r11, `make check-corner` |
-| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r11 sign-off |
-| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r11 sign-off |
-| Die area (locked outline) | at most 8,357,881 um2 | 8,094,025 um2, 2,845 x 2,845 um | r11, sign-off `goals` |
-| Utilization at freeze | 52% of the core less the reserved corner | 52.14% after scan insertion | r11 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r11, sign-off, and in CI |
-| Mutants | sign-off's bars | met; 6 survivors, each with its reason below | r11, sign-off |
-| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks not run on 1.1 | r11, sign-off |
+| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.99 ns (func, capture) and +0.77 ns (shift) at the slow corner, worst output setup +1.51 ns, worst hold +0.030 ns at the fast corner; all 57 slack items met | r12, sign-off |
+| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.03 ns, hold +0.30 ns; test input in shift +2.16 ns setup | r12, `make gate-timing` |
+| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r12, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 2.92 ns (func), 3.18 ns (shift) | r12, `make check-layout` |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.50 ns (worst domain and worst group) | r12, `make check-layout` |
+| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.094 ns early at most | r12, `make check-layout` |
+| Hold buffers | under 8% of cell area | 2.17% (4,298 cells) | r12, `make check-layout` |
+| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.37% (VDD), 0.33% (VSS) at 128.5 mW; worst window 0.44%, 0.39% at 110.7 mW; shift 0.25%, 0.25% | r12, `make check-ir` |
+| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2) at 47.5 mW | r12, sign-off |
+| Chain lengths | within 10% | 2,120 to 2,328 flops, 8.9% apart; 2 lockup latches | r12, `make check-layout` |
+| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.030 ns (lane 3 sample ring, BIST address) | r12, `make memory-hold` |
+| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r12, `make bist-netlist` |
+| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r12, `make shift-sim` |
+| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r12, `make xcheck` |
+| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r12, `make check-layout` |
+| Reserved corner | no cell, no Metal1 to Metal5 | none | r12, `make check-corner` |
+| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r12 sign-off |
+| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r12 sign-off |
+| Die area (locked outline) | at most 8,357,881 um2 | 8,094,025 um2, 2,845 x 2,845 um | r12, sign-off `goals` |
+| Utilization at freeze | 52% of the core less the reserved corner | 52.14% after scan insertion | r12, `make check-layout` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r12, sign-off, and in CI |
+| Mutants | sign-off's bars | met (96.7% and 85%); 4 survivors, each with its reason below | r12, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks not run on 1.1 | r12, sign-off |
 
 RTL freeze: the RTL of release 1.1 is frozen at commit 1fccc55. Its netlist
 after scan insertion fills 52.13% of a core of 2,142.24 x 2,143.26 um less
@@ -104,9 +112,6 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 Open items:
 
-* Release 1.1 has no release run yet: `make signoff` in a fresh clone of
-  the release commit, started first thing in a session, and `make handoff`
-  in the same build. Its figures are those of the working build (run r11).
 * The routed cell area of 1.1 is 2,026,269 um2 against 1,974,904 um2 in
   1.0 (+2.6%), so the job's target of less cell area than 1.0 is missed on
   the routed chip, although synthesis gives 97,158 um2 less and the routed
@@ -117,11 +122,12 @@ Open items:
   between gated and free registers. Ordering the chains gate by gate cut the
   hold buffers to 1,573, but put `adc_frame`'s flop before `adc_bclk`'s and
   failed the test_mode run of the final netlist, and smaller leaf cells for
-  the tree made it larger or raised its skew to 0.57 ns (run r11).
+  the tree made it larger or raised its skew to 0.57 ns (run r11). The
+  release run gives the same figures (run r12).
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
-  the command's version 1.6d in runs r07, r09 and r11, and the project's own
+  the command's version 1.6d in runs r07, r09, r11 and r12, and the project's own
   `make check-corner` stands in and finds no signal wire above Metal5.
 * The kit's extra DRC rule decks are left out of the whole sign-off
   (`decks.extra_rules = false`), as a release of over 10,000 cells leaves
@@ -133,13 +139,14 @@ Open items:
 * No run reads PERF right after a datapath restart, so the clearing of the
   symbol and loop maxima at a restart (review finding C3) is not covered by
   a test.
-* Six mutants survive sign-off's mutant check (its bars are met). Survivor 1
-  needs 32,752 symbols (1.31 s of chip time) before it shows. Survivors 5,
-  93, 95 and 101 change no output, by the schedule or because the values
-  are never read. Survivor 90 needs a reset shorter than the interface
-  allows. A lane's tap write data gate without its clear term is not caught
-  by any run either: the clear then writes stale data only if a lane wrote a
-  nonzero tap just before a datapath reset.
+* Four mutants survive sign-off's mutant check in run r12 (its bars are
+  met). Survivors 5 and 93 (a term of a clock gate's enable in the bearing
+  unit stuck at 1) and 101 (a term of an operand load in the decision unit
+  stuck at 1) change no output, by the schedule or because the extra loads
+  are never read. Survivor 90 needs a reset shorter than the interface allows. A lane's tap
+  write data gate without its clear term is not caught by any run either:
+  the clear then writes stale data only if a lane has trained nonzero taps
+  before a datapath reset, and no run resets the datapath that late.
 * Lanes 0 and 3 lie outside their floorplan channels (8% and 1% of their
   cells inside). Holding the lanes there raised the wire length by 25 to
   38% and overflowed global routing (run r10), so the placement stays free.
@@ -147,9 +154,8 @@ Open items:
   the routed chip) against the sheet's estimate of about 31,000; 3 lanes would
   give about 68,600 at 1.0's size but only three carriers and seven SRAMs
   (run r01 explains why the lane count stays at 4).
-* The bench's twelve runs take about 330 s of CPU on this machine with the
-  gated clocks (80 to 110 s in 1.0), far over sign-off's 40 s note, which
-  slows its mutant and netlist runs.
+* The bench's twelve runs take 133 s in sign-off's bench check (run r12),
+  over its 40 s note, which slows its mutant and netlist runs.
 * The hand-off SPEF and the Liberty models made from it rest on the kit's
   single nominal extraction model, and the Liberty models leave out what
   `doc/integration.rst` lists.
@@ -165,7 +171,7 @@ Open items:
   `rst_n` rises can be decoded from a later edge; the interface forbids that
   window.
 
-## Using the repository## Using the repository
+## Using the repository
 
 The design is specified in `doc/` (reStructuredText): the specification with
 its floorplan and clocking, the interface (pins, registers, SPI, FIFO words,
