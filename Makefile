@@ -11,7 +11,7 @@ export NUM_LANES
         doc-unit-map check-floorplan \
         check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
-        check-ir-mutations equiv-synth equiv-place bench regression \
+        check-ir-mutations equiv-synth equiv-place bench regression restart-check \
         model cases early drc-extra memory-hold gate-timing signoff-function signoff check check-place FORCE
 
 all: synth place layout-image
@@ -235,6 +235,10 @@ bench:
 
 regression:
 	scripts/run_lanes.sh
+
+# The PERF maxima cleared at a datapath restart, on the RTL and on a copy without the clear
+restart-check:
+	tests/check_restart.sh build/restart_check
 
 # Share of rising clk edges at which each functional clock gate is enabled, over the
 # workload run of the RTL

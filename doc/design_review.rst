@@ -292,8 +292,10 @@ so for those the specification's wording was the fault.
      - The bank's enable also has the datapath-not-running term, which
        clears it at each start; the specification's table left the term
        out and now lists it.
-     - not covered: no run reads PERF right after a datapath restart
-       (listed as open)
+     - ``make restart-check`` (in CI): a check bound into the register
+       file holds the maxima at 0 from each restart of ``+test=dp_restart``
+       to the first symbol end, and fails on a copy of the RTL without the
+       term; PERF itself is not read over SPI right after a restart
    * - C4
      - The shift budget of the test input left out the launch arrival, the
        scan-enable net and the 0.3 ns uncertainty, and the group mux selects

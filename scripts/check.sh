@@ -10,6 +10,7 @@ steps=(
   "function:make signoff-function"
   "bench_cases:python3 tb/make_cases.py --check"
   "lane_cases:python3 tb/make_lane_cases.py --check"
+  "restart_check:make restart-check"
   "synth:make synth"
   "place:make place"
   "place_checks:make check-place"

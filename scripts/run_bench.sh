@@ -10,6 +10,7 @@ usage() {
   cat <<'TEXT'
 usage: scripts/run_bench.sh [options] [run ...]
   -b DIR    build folder (default build/bench)
+  -e FILE   another bench file to build in, such as bound checks (repeatable)
   -f FILE   RTL file list (default rtl/files.f)
   -g N      build with NUM_LANES = N on the chip instance (own regression only)
   -s SEED   bench seed (default 1)
@@ -26,9 +27,11 @@ lanes=""
 seed=1
 start=zero
 rebuild=1
-while getopts "b:f:g:s:x:nh" option; do
+extra_files=()
+while getopts "b:e:f:g:s:x:nh" option; do
   case $option in
     b) build=$OPTARG ;;
+    e) extra_files+=("$OPTARG") ;;
     f) file_list=$OPTARG ;;
     g) lanes=$OPTARG ;;
     s) seed=$OPTARG ;;
@@ -112,7 +115,7 @@ if [ $rebuild -eq 1 ]; then
       -DFUNCTIONAL --x-initial unique --x-assign unique \
       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
       -Irtl --top-module conversano_tb --Mdir "$build/obj" -o bench \
-      "${rtl_files[@]}" "${models[@]}" "${bench_files[@]}" > "$build/build.log" 2>&1; then
+      "${rtl_files[@]}" "${models[@]}" "${bench_files[@]}" "${extra_files[@]}" > "$build/build.log" 2>&1; then
     grep -m 5 "%Error" "$build/build.log"
     echo "BUILD FAILED, see $build/build.log"
     echo "0 passed, ${#runs[@]} failed"

@@ -136,9 +136,11 @@ Open items:
 * The group clock muxes' selects are held by case analysis in shift-mode
   timing, so the path from the scan-enable retiming flop to them is not
   timed. They sit beside that flop at the clock root (review finding C4).
-* No run reads PERF right after a datapath restart, so the clearing of the
-  symbol and loop maxima at a restart (review finding C3) is not covered by
-  a test.
+* The clearing of the PERF maxima at a datapath restart (review finding C3)
+  is checked on the registers behind PERF (`make restart-check`), but no run
+  reads PERF over SPI right after a restart. The check is bound into the
+  RTL's register file, so it runs on the RTL alone and not in sign-off's
+  mutant runs, which read the RTL flattened.
 * Four mutants survive sign-off's mutant check in run r12 (its bars are
   met). Survivors 5 and 93 (a term of a clock gate's enable in the bearing
   unit stuck at 1) and 101 (a term of an operand load in the decision unit
@@ -208,6 +210,7 @@ the project's sign-off.
 | `make gate-duty` | each clock gate's enable duty over the workload run of the RTL |
 | `make bench` | every testbench run on the RTL |
 | `make regression` | the bench at 3 and 5 lanes against the model |
+| `make restart-check` | the PERF maxima cleared at a datapath restart, on the RTL and on a copy without the clear, which must fail |
 | `make model`, `make cases` | the model's self-test, and the test cases from the model |
 | `make equiv-place` | equivalence of the placed netlist with the RTL |
 | `make early` | the sign-off command's early checks on the placed layout |
