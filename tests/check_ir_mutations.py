@@ -110,6 +110,14 @@ def main():
         print(f"check_ir_mutations: the real layout misses the limit, so the mutations are judged at "
               f"{1.2 * real_percent:.3f}%", flush=True)
 
+    # Judge the broken layouts and powers at 5% above the real layout's own functional drop.
+    # Against the 2% limit alone a layout far under it can lose a pad or its ring sides and
+    # still pass, so the check would show nothing of the fault.
+    real_func = float(re.search(r"= ([0-9.]+)%", figure).group(1))
+    layout_limit = ["--limit", f"{1.05 * real_func:.3f}"]
+    print(f"check_ir_mutations: broken layouts and powers are judged at {1.05 * real_func:.3f}%, 5% above the real "
+          f"layout's {real_func:.3f}%", flush=True)
+
     # Pick the supply pad farthest along the pad ring from a strap to the core ring
     gaps = re.search(r"^check_ir: VDD pads reach the core ring .*?strap: (.*)$", text, re.M)
     pads = re.findall(r"(\S+) ([0-9]+) um", gaps.group(1)) if gaps else []
@@ -141,10 +149,10 @@ def main():
 
     mutations = [
         ("one_pad", f"VDD fed from {lone_pad} alone",
-         [*check_of(layout), *limit, "--power-from", power, "--feed", lone_pad], KEY),
+         [*check_of(layout), *layout_limit, "--power-from", power, "--feed", lone_pad], KEY),
         ("ring_sides", f"{removed} upright sides of the VDD ring removed",
-         [*check_of(cut_layout), *limit, "--power-from", power], KEY),
-        ("tenfold", "ten times the power", [*check_of(layout), *limit, "--power-from", power, "--scale", "12.5"], KEY),
+         [*check_of(cut_layout), *layout_limit, "--power-from", power], KEY),
+        ("tenfold", "ten times the power", [*check_of(layout), *layout_limit, "--power-from", power, "--scale", "12.5"], KEY),
         ("window_cut", "the SAIF of the run over 10 frames cut in half",
          [*check_of(layout), *limit, "--power-from", power, "--windows-from", cut_frames], WINDOW_KEY),
         ("window_silent", "the run over 10 frames with the activity of the run over 9, so window 9 has none",
