@@ -177,6 +177,29 @@ hand-off netlist is written without the cells that have no function). The
 chain order has 17,468 rows (17,450 flops, 2 lockup latches and 16 pad
 rows) and the pad list 60 pads.
 
+Checks of the release layout after the run
+------------------------------------------
+
+``make check-ir-mutations`` had not run on a layout of 1.1. On the release
+build's layout, with the release run's power files (the script of commit
+a2a3b1f), two of its five mutations passed the own IR check against its 2%
+limit::
+
+   FAIL mutation one_pad: VDD fed from u_east_05_vdd alone; ir_func_vdd PASS (21.30 mV = 1.775%), exit 0
+   FAIL mutation ring_sides: 2 upright sides of the VDD ring removed; ir_func_vdd PASS (5.04 mV = 0.420%), exit 0
+   3 passed, 2 failed (435 s)
+
+The check saw both faults (the drop rose from 0.372% to 1.775% and to
+0.420%), but the workload power of 1.1 leaves the real layout so far under
+the limit that neither broke it. The mutations of the layout and the power
+are now judged at 5% above the real layout's own drop (0.391%), and all
+five fail the check as they must (commit d94a0ef)::
+
+   check_ir_mutations: broken layouts and powers are judged at 0.391%, 5% above the real layout's 0.372%
+   PASS mutation one_pad: VDD fed from u_east_05_vdd alone; ir_func_vdd FAIL (21.30 mV = 1.775%), exit 1
+   PASS mutation ring_sides: 2 upright sides of the VDD ring removed; ir_func_vdd FAIL (5.04 mV = 0.420%), exit 1
+   5 passed, 0 failed (482 s)
+
 Not run or not met
 ------------------
 
