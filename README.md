@@ -13,10 +13,10 @@ memory BIST, in a 60-pad ring.
 
 The picture is the routed chip of release 1.1 (runs r11 and r12 give the
 same layout; made by `make doc-image`, with the rails, the memories' Metal5
-grid and the fill cells hidden): the pad
-ring, the ADC interface and down-converter band on the west, the four lanes
-with their tap stores and sample rings, the shared feedback store in the
-centre, and the reserved northeast corner. The die is 2,845 um square. The
+grid and the fill cells hidden): the pad ring, the ADC interface and
+down-converter band on the west, the four lanes with their tap stores and
+sample rings, the shared feedback store in the centre, and the reserved
+northeast corner. The die is 2,845 um square. The
 specification's floorplan section shows the cells of each unit in their own
 colour (`doc/units.png`) and the routing density (`doc/routing.png`); the
 unit map's legend cannot be read at this picture's size, so the README
@@ -27,7 +27,9 @@ signed off.** Its release run (run r12: `make signoff` in a fresh clone of
 that commit after its CI run, then `make handoff` in the same build) gives
 SIGNOFF OPEN: 29 checks passed, and the routing check's top-layer item is
 open as a fault of the check (a `tool:` row of `signoff/pending`). Every
-own check passed. The RTL of 1.1 is frozen at commit 1fccc55.
+own check passed. The RTL of 1.1 is frozen at commit 1fccc55. Commits
+after 549ba39 add checks and records only; the RTL, constraints and layout
+scripts are those of the release.
 
 Release 1.0 is commit cdee80a, and `make signoff` in a clone of that commit
 rebuilds it (run r09: SIGNOFF OPEN, 29 checks passed, the same top-layer
