@@ -145,7 +145,14 @@ The workload power falls by 72.5%, against the job's target of at least
 count falls after synthesis and in the routed layout, so the job's target
 of less cell area is missed on the routed chip (an open item of the
 README). The clock tree's cells grow by 83,700 um2 and the hold buffers by
-26,600 um2, against 69,000 um2 less logic.
+26,600 um2, against 69,000 um2 less logic. Counted by cell in the final
+netlists of this run and of release 1.0, the tree has 1,089 16x buffers
+(49,397 um2) against 129, of which 873 are driven by another 16x buffer:
+chains that delay the free registers to the insertion of the gated ones.
+It also has 4,612 16x inverters (158,992 um2) against 3,549, since the
+registers of each gate fill leaf clusters of their own: 4,332 leaf nets
+clock 4.0 registers each on average, against 3,092 nets with 5.6 in 1.0
+(the fanout limit is 8).
 
 Mutants
 -------

@@ -125,7 +125,13 @@ Open items:
   hold buffers to 1,573, but put `adc_frame`'s flop before `adc_bclk`'s and
   failed the test_mode run of the final netlist, and smaller leaf cells for
   the tree made it larger or raised its skew to 0.57 ns (run r11). The
-  release run gives the same figures (run r12).
+  release run gives the same figures. Its tree has 1,089 16x clock buffers
+  (129 in 1.0), 873 of them in chains behind another, which delay the free
+  registers; and 4,612 16x inverters (3,549 in 1.0), since each gate's
+  registers fill leaf clusters of their own (4.0 registers a leaf net on
+  average, 5.6 in 1.0; run r12). Feeding the gates
+  from a higher level of their group's tree, so that the free branches need
+  no delay chains, is the next step; it is not tried yet.
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
