@@ -132,3 +132,12 @@ count and the outline.
      - none
      - no marker from the main and density decks; LVS passes
      - die 8,094,025 um2, 52.14% after scan, 2,026,269 um2 of cells
+   * - r13 clock gates cloned by location (trial)
+     - b85a6a4 (tree script changed, not kept)
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tree 276,981 um2 against 213,421 (1,106 gate clones); not kept

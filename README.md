@@ -129,9 +129,10 @@ Open items:
   (129 in 1.0), 873 of them in chains behind another, which delay the free
   registers; and 4,612 16x inverters (3,549 in 1.0), since each gate's
   registers fill leaf clusters of their own (4.0 registers a leaf net on
-  average, 5.6 in 1.0; run r12). Feeding the gates
-  from a higher level of their group's tree, so that the free branches need
-  no delay chains, is the next step; it is not tried yet.
+  average, 5.6 in 1.0; run r12). Cloning the gates by location made the
+  tree larger still (run r13). Feeding the gates from a higher level of
+  their group's tree, so that the free branches need no delay chains, is
+  the next step; it is not tried yet.
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
