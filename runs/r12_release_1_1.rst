@@ -10,10 +10,10 @@ simulations, the hand-off set, the sign-off command, ``make memory-hold``
 and ``make gate-timing``. It took 3,704 s and exited 0. ``make handoff``
 ran once more in the same build (1 s) and only wrote the manifest again.
 The kit's extra DRC decks on the working build's GDS and a few short
-bench runs ran beside it until about 04:40. The DRC decks were then stopped,
-since their six KLayout runs held 17 GB and the sign-off command's own
-decks and LVS were still to come, and they were started again on the release GDS
-once the release run had ended.
+bench runs ran beside it until about 04:40. The DRC decks were then
+stopped, since their six KLayout runs held 17 GB and the sign-off
+command's own decks and LVS were still to come, and they were started
+again on the release GDS once the release run had ended.
 
 The layout is that of the working build (run r11). The final DEF and the
 netlist equal run r11's by checksum, and the GDS differs from it only in
