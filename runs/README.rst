@@ -125,12 +125,12 @@ count and the outline.
      - die 8,094,025 um2, 52.14% after scan, 2,026,269 um2 of cells
    * - r12 release 1.1
      - 549ba39 (layout of run r11, rebuilt)
-     - GDS, whole sign-off, hand-off set
+     - GDS, whole sign-off, hand-off set, extra DRC decks
      - +0.99 (sign-off, func)
      - 0.00
      - +0.030 (sign-off, fast)
      - none
-     - no marker from the main and density decks; LVS passes
+     - no marker from the main, density and extra decks; LVS passes
      - die 8,094,025 um2, 52.14% after scan, 2,026,269 um2 of cells
    * - r13 clock gates cloned by location (trial)
      - b85a6a4 (tree script changed, not kept)

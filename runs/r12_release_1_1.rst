@@ -187,6 +187,23 @@ rows) and the pad list 60 pads.
 Checks of the release layout after the run
 ------------------------------------------
 
+The kit's extra DRC rule decks ran on the release GDS through the sign-off
+command (``signoff run signoff/extra_drc/conversano.toml --only drc -j 10``
+in the release build, from 05:22 to 08:05, 9,753 s), as run r08 ran them on
+1.0's GDS::
+
+   PASS  drc          3 of 3 items passed, 9749 s
+           pass deck: ran 863 KLayout rules, density; markers in build/signoff/extra_drc/drc
+           note: not counted: 816 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   figures: drc_violations=0
+
+Each part's own log gives no marker: extra0 (179 front-end, pad, seal-ring
+and device rules) 9,364 s, extra1 to extra3 (LU.a, LU.d, LU.d1) 737, 1,353
+and 1,292 s, extra4 (LU.c, LU.c1) 3,932 s, extra5 (88 metal rules) 731 s,
+and the main decks and the density deck as in the whole sign-off. The 816
+markers where a bond pad meets its I/O cell lie inside the kit's pad cells,
+as in the whole sign-off's own DRC.
+
 ``make check-ir-mutations`` had not run on a layout of 1.1. On the release
 build's layout, with the release run's power files (the script of commit
 a2a3b1f), two of its five mutations passed the own IR check against its 2%
@@ -212,8 +229,8 @@ Not run or not met
 
 * The routing check's top-layer item is open, as above.
 * The routed cell area is 2.6% over 1.0's, as above.
-* The kit's extra DRC rule decks are not part of the whole sign-off; their
-  run on the release GDS had not ended when this record was written.
+* The kit's extra DRC rule decks are not part of the whole sign-off; they
+  ran apart from it on the release GDS (above).
 * The SPEF of the hand-off is the kit's single nominal extraction, as in
   release 1.0.
 * The netlist with supplies was not run through an LVS of its own; LVS ran

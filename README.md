@@ -105,7 +105,7 @@ Targets of the hand-off sheet, on the final routed chip of release 1.1 (run r12)
 | Utilization at freeze | 52% of the core less the reserved corner | 52.14% after scan insertion | r12, `make check-layout` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r12, sign-off, and in CI |
 | Mutants | sign-off's bars | met (96.7% and 85%); 4 survivors, each with its reason below | r12, sign-off |
-| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks not run on 1.1 | r12, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; no marker from the extra rule decks either, run apart on the release GDS | r12, sign-off |
 
 RTL freeze: the RTL of release 1.1 is frozen at commit 1fccc55. Its netlist
 after scan insertion fills 52.13% of a core of 2,142.24 x 2,143.26 um less
@@ -140,8 +140,9 @@ Open items:
   `make check-corner` stands in and finds no signal wire above Metal5.
 * The kit's extra DRC rule decks are left out of the whole sign-off
   (`decks.extra_rules = false`), as a release of over 10,000 cells leaves
-  them out too. They ran once on release 1.0's GDS (run r08) with no marker,
-  and have not run on the layout of 1.1.
+  them out too. They ran apart from it through `make drc-extra`'s sign-off
+  configuration on the GDS of each release, with no marker (runs r08 and
+  r12, 2.7 hours on this machine for 1.1).
 * The group clock muxes' selects are held by case analysis in shift-mode
   timing, so the path from the scan-enable retiming flop to them is not
   timed. They sit beside that flop at the clock root (review finding C4).
