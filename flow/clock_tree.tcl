@@ -10,6 +10,13 @@ set ::clock_dbu [$::clock_block getDbUnitsPerMicron]
 set ::clock_tree_args {-sink_clustering_size 8 -sink_clustering_max_diameter 60
                        -max_skew 0.15 -max_slew 0.1}
 
+# A gate's registers lie spread over its unit, so leaves of at most 60 um
+# clocked four registers on average. Leaves of up to 120 um below the gates
+# clock near six, for a quarter less leaf area, and the tighter skew aim
+# keeps the gated subtrees within the spread of the free registers.
+set ::gated_tree_args {-sink_clustering_size 8 -sink_clustering_max_diameter 120
+                       -max_skew 0.08 -max_slew 0.1}
+
 # Instances whose names, without escapes, match a pattern
 proc clock_insts {pattern} {
   set found {}
@@ -199,7 +206,7 @@ foreach inst [$::clock_block getInsts] {
   }
 }
 puts "Clock: [llength $gated_nets] functional clock gates"
-clock_tree_synthesis {*}$::clock_tree_args -clk_nets [lmap net $gated_nets {$net getName}]
+clock_tree_synthesis {*}$::gated_tree_args -clk_nets [lmap net $gated_nets {$net getName}]
 
 # Build one tree below each group mux, and one below each SPI clock mux
 set group_nets [lmap mux $group_muxes {clock_output_net $mux}]
