@@ -141,3 +141,12 @@ count and the outline.
      - -
      - -
      - tree 276,981 um2 against 213,421 (1,106 gate clones); not kept
+   * - r14 release 1.1, started first thing in a session
+     - 549ba39 (layout of runs r11 and r12, rebuilt)
+     - GDS, whole sign-off, hand-off set
+     - +0.99 (sign-off, func)
+     - 0.00
+     - +0.030 (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 52.14% after scan, 2,026,269 um2 of cells
