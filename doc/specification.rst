@@ -570,8 +570,10 @@ core. The group muxes, the shift clock gates, the stagger counter and the
 reset synchronizer therefore sit together at one root, at the middle of the
 core just below the shared store, and each group gets one tree of its own
 below its mux, with the subtrees of its clock gates as leaves (see the
-clock trees through the gates below). The trees are buffers only, with leaves of at most eight pins
-(the library's fanout limit) and a leaf slew aim of 70 ps. The trunks from
+clock trees through the gates below). The trees are built of buffers and
+inverters, mostly of the 16x size, with leaves of at most eight pins (the
+library's fanout limit) within 60 um, and a slew aim of 100 ps at the slow
+corner. The trunks from
 the ``clk``, ``tclk`` and ``spi_sck`` pads to the root are built after the
 group trees, so that the ``clk`` trunk's branches into the four muxes are
 balanced against each other. Two delays are then added by the clock script:
@@ -1017,10 +1019,19 @@ group's tree below its clock mux, so that each gate is a leaf of its group's
 tree and the tree balances the gate's own insertion against the group's
 free registers. Built in one step, the gates were balanced as plain sinks,
 and their registers came 0.6 to 1.0 ns late (group skew 1.5 to 1.6 ns at
-placement, run r10). Insertion delay and skew are measured at the register
-and SRAM clock pins through the gates, and the gates' own clock pins are
-left out. SRAM clock pins are held within 0.2 ns early of their unit's
-registers, gated ones among them.
+placement, run r10).
+
+The leaves below a gate may span 120 um, twice the free tree's, with a skew
+aim of 0.08 ns in place of 0.15 ns. A gate's registers lie spread over its
+unit, so with leaves of 60 um the tree's leaves clocked 4.1 registers on
+average, against 5.6 in the ungated tree of release 1.0, and the leaf cells
+took 151,332 um2. With 120 um below the gates they clock 5.7 registers and
+take 112,732 um2, and the routed cell area falls by 3.8% (run r15).
+
+Insertion delay and skew are measured at the register and SRAM clock pins
+through the gates, and the gates' own clock pins are left out. SRAM clock
+pins are held within 0.2 ns early of their unit's registers, gated ones
+among them.
 
 A gated subtree belongs to its group's balanced tree, and hold between
 gated and free registers of a group is repaired in shift like any other
