@@ -7,9 +7,11 @@ the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/conversano.toml --record``. It holds the main figures
-of run r11, the final layout of release 1.1 in the working build, against
-which later runs are compared (the release run r12 matched all 18); release 1.0's figures (run r07, matched by
-run r09) were replaced, since clock gating moved the power, the instance
+of run r15, the head's layout with wider leaves below the clock gates,
+against which later runs are compared. At the release commit of 1.1 it
+held those of run r11, which the release runs r12 and r14 matched in all
+18 figures; release 1.0's figures (run r07, matched by run r09) were
+replaced before that, since clock gating moved the power, the instance
 count and the outline.
 
 .. list-table::
@@ -150,3 +152,12 @@ count and the outline.
      - none
      - no marker from the main and density decks; LVS passes
      - die 8,094,025 um2, 52.14% after scan, 2,026,269 um2 of cells
+   * - r15 wider leaves below the clock gates
+     - 5ea6515 (head, not released)
+     - GDS, whole sign-off with --record, hand-off set
+     - +1.06 (sign-off, func)
+     - 0.00
+     - +0.078 (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 52.14% after scan, 1,949,331 um2 of cells, tree 169,810 um2
