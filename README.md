@@ -11,8 +11,8 @@ memory BIST, in a 60-pad ring.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of release 1.1 (runs r11 and r12 give the
-same layout; made by `make doc-image`, with the rails, the memories' Metal5
+The picture is the routed chip of release 1.1 (runs r11, r12 and r14 give
+the same layout; made by `make doc-image`, with the rails, the memories' Metal5
 grid and the fill cells hidden): the pad ring, the ADC interface and
 down-converter band on the west, the four lanes with their tap stores and
 sample rings, the shared feedback store in the centre, and the reserved
@@ -23,13 +23,22 @@ unit map's legend cannot be read at this picture's size, so the README
 keeps the routed picture.
 
 **Status: Release 1.1, commit 549ba39, is the current release. It is not
-signed off.** Its release run (run r12: `make signoff` in a fresh clone of
-that commit after its CI run, then `make handoff` in the same build) gives
-SIGNOFF OPEN: 29 checks passed, and the routing check's top-layer item is
-open as a fault of the check (a `tool:` row of `signoff/pending`). Every
-own check passed. The RTL of 1.1 is frozen at commit 1fccc55. Commits
-after 549ba39 add checks and records only; the RTL, constraints and layout
-scripts are those of the release.
+signed off.** Its release run (run r14: `make signoff` in a fresh clone of
+that commit, started first thing in a session after its CI run, then `make
+handoff` in the same build) gives SIGNOFF OPEN: 29 checks passed, and the
+routing check's top-layer item is open as a fault of the check (a `tool:`
+row of `signoff/pending`). Every own check passed. Run r12, the first
+release run of the same commit, gave the same layout and verdict. The RTL
+of 1.1 is frozen at commit 1fccc55.
+
+After the release, the head changes one layout script and nothing else in
+the design: the clock script builds the gated subtrees with leaves of up to
+120 um (run r15). This is not released. The head's layout has 1,949,331
+um2 of cells, 1.3% under 1.0's and 3.8% under 1.1's, 45.2 mW of workload
+power against 47.5 mW, and a worst skew of 0.551 ns against 0.502 ns; all
+57 slack items are met, every own check passes, and the sign-off command
+gives SIGNOFF OPEN with the same `tool:` row open. `make signoff` at the
+head builds this layout, and `runs/signoff.csv` holds its figures.
 
 Release 1.0 is commit cdee80a, and `make signoff` in a clone of that commit
 rebuilds it (run r09: SIGNOFF OPEN, 29 checks passed, the same top-layer
@@ -57,11 +66,11 @@ item open).
   section says why the own IR check's power differs from sign-off's.
 
 The table gives the main figures of both release runs; run r12's record
-has the full table, and run r11's the instances and cell area by unit. The
+has the full table (run r14 repeats its figures), and run r11's the instances and cell area by unit. The
 1.0 power parts and windowed IR drop come from sign-off's power check and
 the own IR check run again on 1.0's final layout (run r11's record).
 
-| Figure | Release 1.0 (run r09) | Release 1.1 (run r12) |
+| Figure | Release 1.0 (run r09) | Release 1.1 (run r14) |
 |---|---|---|
 | Workload power (sign-off `power_mw`, func, typical) | 172.6 mW | 47.5 mW (72.5% less; target at most 120.8 mW) |
 | Power parts: clock tree, registers, logic, SRAMs, pads | 65.9, 91.7, 4.5, 1.9, 8.6 mW | 23.1, 16.0, 3.9, 1.9, 2.5 mW |
@@ -79,33 +88,33 @@ the own IR check run again on 1.0's final layout (run r11's record).
 | Signal wire length | 5.63 m | 5.66 m |
 | Sign-off verdict | SIGNOFF OPEN, 29 passed | SIGNOFF OPEN, 29 passed |
 
-Targets of the hand-off sheet, on the final routed chip of release 1.1 (run r12):
+Targets of the hand-off sheet, on the final routed chip of release 1.1 (run r14):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.99 ns (func, capture) and +0.77 ns (shift) at the slow corner, worst output setup +1.51 ns, worst hold +0.030 ns at the fast corner; all 57 slack items met | r12, sign-off |
-| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.03 ns, hold +0.30 ns; test input in shift +2.16 ns setup | r12, `make gate-timing` |
-| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r12, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 2.92 ns (func), 3.18 ns (shift) | r12, `make check-layout` |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.50 ns (worst domain and worst group) | r12, `make check-layout` |
-| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.094 ns early at most | r12, `make check-layout` |
-| Hold buffers | under 8% of cell area | 2.17% (4,298 cells) | r12, `make check-layout` |
-| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.37% (VDD), 0.33% (VSS) at 128.5 mW; worst window 0.44%, 0.39% at 110.7 mW; shift 0.25%, 0.25% | r12, `make check-ir` |
-| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2) at 47.5 mW | r12, sign-off |
-| Chain lengths | within 10% | 2,120 to 2,328 flops, 8.9% apart; 2 lockup latches | r12, `make check-layout` |
-| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.030 ns (lane 3 sample ring, BIST address) | r12, `make memory-hold` |
-| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r12, `make bist-netlist` |
-| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r12, `make shift-sim` |
-| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r12, `make xcheck` |
-| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r12, `make check-layout` |
-| Reserved corner | no cell, no Metal1 to Metal5 | none | r12, `make check-corner` |
-| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r12 sign-off |
-| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r12 sign-off |
-| Die area (locked outline) | at most 8,357,881 um2 | 8,094,025 um2, 2,845 x 2,845 um | r12, sign-off `goals` |
-| Utilization at freeze | 52% of the core less the reserved corner | 52.14% after scan insertion | r12, `make check-layout` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r12, sign-off, and in CI |
-| Mutants | sign-off's bars | met (96.7% and 85%); 4 survivors, each with its reason below | r12, sign-off |
-| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; no marker from the extra rule decks either, run apart on the release GDS | r12, sign-off |
+| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.99 ns (func, capture) and +0.77 ns (shift) at the slow corner, worst output setup +1.51 ns, worst hold +0.030 ns at the fast corner; all 57 slack items met | r14, sign-off |
+| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.03 ns, hold +0.30 ns; test input in shift +2.16 ns setup | r14, `make gate-timing` |
+| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r14, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 2.92 ns (func), 3.18 ns (shift) | r14, `make check-layout` |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.50 ns (worst domain and worst group) | r14, `make check-layout` |
+| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.094 ns early at most | r14, `make check-layout` |
+| Hold buffers | under 8% of cell area | 2.17% (4,298 cells) | r14, `make check-layout` |
+| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.37% (VDD), 0.33% (VSS) at 128.5 mW; worst window 0.44%, 0.39% at 110.7 mW; shift 0.25%, 0.25% | r14, `make check-ir` |
+| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2) at 47.5 mW | r14, sign-off |
+| Chain lengths | within 10% | 2,120 to 2,328 flops, 8.9% apart; 2 lockup latches | r14, `make check-layout` |
+| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.030 ns (lane 3 sample ring, BIST address) | r14, `make memory-hold` |
+| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r14, `make bist-netlist` |
+| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r14, `make shift-sim` |
+| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r14, `make xcheck` |
+| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r14, `make check-layout` |
+| Reserved corner | no cell, no Metal1 to Metal5 | none | r14, `make check-corner` |
+| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r14 sign-off |
+| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r14 sign-off |
+| Die area (locked outline) | at most 8,357,881 um2 | 8,094,025 um2, 2,845 x 2,845 um | r14, sign-off `goals` |
+| Utilization at freeze | 52% of the core less the reserved corner | 52.14% after scan insertion | r14, `make check-layout` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r14, sign-off, and in CI |
+| Mutants | sign-off's bars | met (96.7% and 85%); 4 survivors, each with its reason below | r14, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; no marker from the extra rule decks either, run apart on the release GDS | r14, sign-off; extra decks r12 |
 
 RTL freeze: the RTL of release 1.1 is frozen at commit 1fccc55. Its netlist
 after scan insertion fills 52.13% of a core of 2,142.24 x 2,143.26 um less
@@ -114,30 +123,24 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 Open items:
 
-* The routed cell area of 1.1 is 2,026,269 um2 against 1,974,904 um2 in
-  1.0 (+2.6%), so the job's target of less cell area than 1.0 is missed on
-  the routed chip, although synthesis gives 97,158 um2 less and the routed
-  chip has 5,099 fewer cells (97,223 against 102,322). The logic is 69,000
-  um2 smaller, but the clock tree is 83,700 um2 larger (each of the 244
-  gates has a subtree of its own, and the tree delays the free registers to
-  the gates' insertion) and the hold buffers 26,600 um2 larger, on chain hops
-  between gated and free registers. Ordering the chains gate by gate cut the
-  hold buffers to 1,573, but put `adc_frame`'s flop before `adc_bclk`'s and
-  failed the test_mode run of the final netlist, and smaller leaf cells for
-  the tree made it larger or raised its skew to 0.57 ns (run r11). The
-  release run gives the same figures. Its tree has 1,089 16x clock buffers
-  (129 in 1.0), 873 of them in chains behind another, which delay the free
-  registers; and 4,612 16x inverters (3,549 in 1.0), since each gate's
-  registers fill leaf clusters of their own (4.0 registers a leaf net on
-  average, 5.6 in 1.0; run r12). Cloning the gates by location made the
-  tree larger still (run r13). Feeding the gates from a higher level of
-  their group's tree, so that the free branches need no delay chains, is
-  the next step; it is not tried yet.
+* The routed cell area of release 1.1 is 2,026,269 um2 against 1,974,904
+  um2 in 1.0 (+2.6%), so the job's target of less cell area than 1.0 is
+  missed on the released chip, although synthesis gives 97,158 um2 less
+  and the routed chip has 5,099 fewer cells (97,223 against 102,322). Its
+  clock tree is 83,700 um2 larger than 1.0's and its hold buffers 26,600
+  um2 larger, against 69,000 um2 less logic (runs r11 and r12). The tree's
+  size came from its leaves: the gates' registers lie spread over their
+  units, so the release's 4,358 leaf nets clock 4.1 pins each, against 5.6
+  in 1.0. Cloning the gates by location (run r13) and feeding them from
+  their group's root (run r15) did not help; leaves of up to 120 um below
+  the gates did, and the head's layout has 1,949,331 um2 of cells, 1.3%
+  under 1.0 (run r15). That layout waits for the next release run.
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
-  the command's version 1.6d in runs r07, r09, r11 and r12, and the project's own
-  `make check-corner` stands in and finds no signal wire above Metal5.
+  the command's version 1.6d in runs r07, r09, r11, r12, r14 and r15, and
+  the project's own `make check-corner` stands in and finds no signal wire
+  above Metal5.
 * The kit's extra DRC rule decks are left out of the whole sign-off
   (`decks.extra_rules = false`), as a release of over 10,000 cells leaves
   them out too. They ran apart from it through `make drc-extra`'s sign-off
@@ -151,14 +154,15 @@ Open items:
   reads PERF over SPI right after a restart. The check is bound into the
   RTL's register file, so it runs on the RTL alone and not in sign-off's
   mutant runs, which read the RTL flattened.
-* Four mutants survive sign-off's mutant check in run r12 (its bars are
+* Four mutants survive sign-off's mutant check in run r14 (its bars are
   met). Survivors 5 and 93 (a term of a clock gate's enable in the bearing
   unit stuck at 1) and 101 (a term of an operand load in the decision unit
   stuck at 1) change no output, by the schedule or because the extra loads
-  are never read. Survivor 90 needs a reset shorter than the interface allows. A lane's tap
-  write data gate without its clear term is not caught by any run either:
-  the clear then writes stale data only if a lane has trained nonzero taps
-  before a datapath reset, and no run resets the datapath that late.
+  are never read. Survivor 90 needs a reset shorter than the interface
+  allows. A lane's tap write data gate without its clear term is not caught
+  by any run either: the clear then writes stale data only if a lane has
+  trained nonzero taps before a datapath reset, and no run resets the
+  datapath that late.
 * Lanes 0 and 3 lie outside their floorplan channels (8% and 1% of their
   cells inside). Holding the lanes there raised the wire length by 25 to
   38% and overflowed global routing (run r10), so the placement stays free.
@@ -166,7 +170,7 @@ Open items:
   the routed chip) against the sheet's estimate of about 31,000; 3 lanes would
   give about 68,600 at 1.0's size but only three carriers and seven SRAMs
   (run r01 explains why the lane count stays at 4).
-* The bench's twelve runs take 133 s in sign-off's bench check (run r12),
+* The bench's twelve runs take 140 s in sign-off's bench check (run r14),
   over its 40 s note, which slows its mutant and netlist runs.
 * The hand-off SPEF and the Liberty models made from it rest on the kit's
   single nominal extraction model, and the Liberty models leave out what
