@@ -47,4 +47,5 @@ levels below it, and the group tree balances every free register against
 that. The trial was stopped at the tree step and is not kept. The change
 that follows from it is to feed each gate from a higher level of its group
 tree, early by its own latency, so that the free registers need no delay.
-It is not tried yet.
+Run r15 tried it, found that it did not help either, and found the cause in
+the tree's leaves.
