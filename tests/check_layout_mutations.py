@@ -210,14 +210,27 @@ def main():
     mutations.append(("a TopMetal2 line 2 um beside a strap in the GDS", ["topmetal2_spacing"],
                       ["--only", "topmetal2", "--gds", str(path)], strap is not None))
 
-    # Load lane 0's leaf clock nets, away from its memories, with a hundred times their wire
+    # Load lane 0's leaf clock nets with a hundred times their wire, leaving out every net on
+    # the way to its memories' clock pins, so that the memories alone keep their arrival
     macros = read_lef(args.lef)
     netlist = Netlist(read_netlist(results / "6_final.v"), macros)
+    memory_paths = set()
+    nets = [net for name, instance in netlist.instances.items()
+            if name.startswith("u_core.u_lane[0].") and netlist.master(name).get("class") == "BLOCK"
+            for pin, net in instance["pins"].items() if pin.endswith("CLK") and net]
+    while nets:
+        net = nets.pop()
+        if net in memory_paths:
+            continue
+        memory_paths.add(net)
+        for driver, _ in netlist.drivers.get(net, []):
+            if netlist.repeater(driver) is not None or netlist.is_gate(driver):
+                nets.extend(net for pin, net in netlist.instances[driver]["pins"].items()
+                            if net and net not in netlist.output_net(driver))
     leaves = set()
     for name, instance in netlist.instances.items():
         net = instance["pins"].get("CLK")
-        if name.startswith("u_core.u_lane[0].") and net is not None and not any(
-                netlist.master(load).get("class") == "BLOCK" for load, _ in netlist.loads[net]):
+        if name.startswith("u_core.u_lane[0].") and net is not None and net not in memory_paths:
             leaves.add(net)
     path = work / "6_final_slow_lane0.spef"
     scaled = scale_parasitics(results / "6_final.spef", path, leaves, PARASITIC_FACTOR)
