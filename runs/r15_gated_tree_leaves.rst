@@ -202,12 +202,31 @@ worst skew rises from 0.502 to 0.551 ns (shift group 2, limit 0.6 ns),
 between early free registers of lane 2 (2.35 ns) and the late gated banks of
 the down-converter's oscillators (2.90 ns in func).
 
+Mutations of the own checks
+---------------------------
+
+The own checks' mutation targets then ran on this layout.
+``make check-ir-mutations`` (5 of 5, 828 s) and ``make
+check-corner-mutations`` (4 of 4) failed every broken input as they must.
+``make check-layout-mutations`` did not at first::
+
+   FAIL mutation memory_clock (251 leaf clock nets of lane 0 with 100 times their wire): real PASS, mutated PASS, exit 1
+   14 passed, 1 failed
+
+The mutation slows lane 0's register clocks and leaves out the nets that
+clock its memories, so that the memories come early. In this tree four of
+the slowed nets clock lane 0's gates and also feed the buffers toward its
+memories, so the memories were slowed with the registers. The mutation now
+leaves out every net on the way to the memories' clock pins (commit
+b98c0b5), and all 15 mutations fail as they must (247 nets slowed). On
+release 1.1's layout the changed mutation also fails all 15 (337 nets
+slowed).
+
 Not run or not met
 ------------------
 
 * The routing check's top-layer item stays open, as in every run (a
   ``tool:`` row).
 * The kit's extra DRC rule decks were not run on this layout.
-* The mutation targets of the own checks were not run on this layout.
 * This layout is not released: release 1.1 keeps the tree of runs r12 and
   r14, and the next release run takes this one.
