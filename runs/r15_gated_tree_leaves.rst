@@ -202,6 +202,13 @@ worst skew rises from 0.502 to 0.551 ns (shift group 2, limit 0.6 ns),
 between early free registers of lane 2 (2.35 ns) and the late gated banks of
 the down-converter's oscillators (2.90 ns in func).
 
+A fresh clone of the head with these records (commit 597b4dc) then passed
+``.ci/run`` with an empty HOME ("14 passed, 0 failed", 11:05 to 11:26), and
+``make signoff`` in the same build (11:26 to 12:34, 4,097 s, exit 0) built
+the same final DEF and netlist by SHA-256 and gave SIGNOFF OPEN with 29
+checks passed, the record check 18 of 18 against the renewed
+``runs/signoff.csv``, and every own check passed.
+
 Mutations of the own checks
 ---------------------------
 

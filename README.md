@@ -37,8 +37,9 @@ the design: the clock script builds the gated subtrees with leaves of up to
 um2 of cells, 1.3% under 1.0's and 3.8% under 1.1's, 45.2 mW of workload
 power against 47.5 mW, and a worst skew of 0.551 ns against 0.502 ns; all
 57 slack items are met, every own check passes, and the sign-off command
-gives SIGNOFF OPEN with the same `tool:` row open. `make signoff` at the
-head builds this layout, and `runs/signoff.csv` holds its figures.
+gives SIGNOFF OPEN with the same `tool:` row open. `runs/signoff.csv`
+holds its figures, and `make signoff` in a fresh clone of the head rebuilt
+the same layout and matched all 18 (run r15).
 
 Release 1.0 is commit cdee80a, and `make signoff` in a clone of that commit
 rebuilds it (run r09: SIGNOFF OPEN, 29 checks passed, the same top-layer
