@@ -32,7 +32,7 @@ filled. The fix is a cluster span of 120 um for the gated subtrees alone,
 with a skew aim of 0.08 ns in place of 0.15 ns, so that the wider leaves do
 not add to the group's spread.
 
-Both settings were judged at the tree step on the release placement
+The trials were judged at the tree step on the release placement
 (clock tree cells counted in the database, with the gates and clock muxes;
 cell area without fill, taps, pads and SRAMs; skew is the clock script's
 estimate over all of ``clk``):
