@@ -96,7 +96,7 @@ max = 1152
 figure = "bench_loop_cycles"
 max = 10
 
-# outline fixed at RTL freeze: 52% utilization gives a 2,891 um square die
+# outline fixed at the RTL freeze of release 1.1: 52% utilization gives a 2,845 um square die
 [[goal]]
 figure = "die_area_um2"
-max = 8357881
+max = 8094025
