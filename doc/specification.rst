@@ -1069,6 +1069,57 @@ pins toward the decision unit, where the four lanes meet. The reserved
 corner is a hard placement blockage and a routing blockage on Metal1 to
 Metal5; only the TopMetal1 and TopMetal2 grid crosses it.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of generic spare cells are spread over the rows, so that a later fix
+finds a full kit of gates, a buffer, a delay cell, a diode and a scan flop
+close to any point of the logic. The rows are divided into a grid of squares
+of about 200 um, and every square whose centre lies outside the reserved
+corner and outside each SRAM with its 40 um halo holds one group. The group
+is placed at the free spot on the site grid nearest the square's centre,
+clear of the memory read registers, and fixed before global placement, so
+that placement, the clock trees, repair and fill work around it. Repair may
+not remove, resize or buffer a spare cell or a spare net.
+
+Each group fills two abutting rows over 35.5 um and contains these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_antennanp``
+     - 1 each
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 1
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5, 1
+
+Every input but the flop's reset is tied low by one of the group's own
+``sg13g2_tielo`` cells, each with at most 8 loads, and the ``sg13g2_tiehi``
+holds the reset inactive. The flop's clock is therefore tied low, and the
+flop is on no scan chain. Outputs are left open. A group takes
+266.7 um2. The base layout of release 1.2 (run r16) holds 81 groups on a grid of
+11 x 11 squares of 194.7 x 194.8 um, which is 1,863 cells and 21,604 um2,
+1.3% of the standard cells after scan insertion and 0.9% of the cells and
+SRAMs together. The 52% utilization above leaves the spare cells out.
+
+The cells are named ``spare_<column>_<row>_<cell>``, with columns counted
+from the west and rows from the south, starting at 0. The flop is ``flop``,
+the tie cells are ``tielo_0`` to ``tielo_4`` and ``tiehi_0``, and a cell that
+a group holds twice gets an index (``spare_3_5_nand2_1_1``). The tie nets are
+``spare_<column>_<row>_tie_0`` to ``tie_4`` and ``tie_high``, so you can find
+every spare cell and net by the prefix ``spare_``. The floorplan check
+(``make check-floorplan``) holds the groups to their grid, cell mix, ties and
+keep-outs.
+
 Placement by unit
 ~~~~~~~~~~~~~~~~~
 

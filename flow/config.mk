@@ -50,7 +50,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
-export MACRO_PLACE_HALO = 40 40
+# The spare cells keep out of the memories' halo too. The flow drops
+# MACRO_PLACE_HALO after the floorplan, so placement reads MEMORY_HALO.
+export MEMORY_HALO = 40
+export MACRO_PLACE_HALO = $(MEMORY_HALO) $(MEMORY_HALO)
 export DONT_BUFFER_PORTS = 1
 
 # Scan flops replace plain flops before the grid exists, because a swap after

@@ -119,3 +119,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Placement: $members cells of the ADC interface and down-converter in the west band"
+
+# Spare cell groups, fixed around the read registers before placement
+source [file join [file dirname [info script]] spares.tcl]

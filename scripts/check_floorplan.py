@@ -15,6 +15,19 @@ CHAINS = 8
 GROUPS = 4
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
+# Spare cell groups: one on each square of a grid of about this pitch over the rows, named
+# spare_<column>_<row>_<cell>
+SPARE_PITCH = 200.0
+SPARE = re.compile(r"spare_(\d+)_(\d+)_\w+$")
+SPARE_KIT = {"sg13g2_inv_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_and2_1": 1, "sg13g2_or2_1": 1,
+             "sg13g2_xor2_1": 1, "sg13g2_xnor2_1": 1, "sg13g2_mux2_1": 1, "sg13g2_a21oi_1": 1,
+             "sg13g2_o21ai_1": 1, "sg13g2_buf_4": 1, "sg13g2_dlygate4sd3_1": 1, "sg13g2_antennanp": 1,
+             "sg13g2_sdfrbpq_1": 1}
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
+TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+TIE_LOADS = 8
+SPARE_ROWS = 3
+
 PORT_SIDES = {
     "west": ["adc_data", "adc_bclk", "adc_frame"],
     "north": ["spi_sck", "spi_cs_n", "spi_mosi", "spi_miso", "irq", "rst_n"],
@@ -67,17 +80,18 @@ def plain(name):
 
 
 def read_lef(paths):
-    """Macros by name: class, size, and signal pin rectangles."""
+    """Macros by name: class, size, signal pin rectangles, and the direction of each signal pin."""
     macros = {}
     for path in paths:
         macro = pin = None
         use = ""
+        direction = ""
         for line in Path(path).read_text().splitlines():
-            words = line.split()
+            words = line.replace(";", " ").split()
             if not words:
                 continue
             if words[0] == "MACRO":
-                macro = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                macro = {"class": "", "size": (0.0, 0.0), "pins": {}, "directions": {}}
                 macros[words[1]] = macro
             elif macro is None:
                 continue
@@ -88,11 +102,16 @@ def read_lef(paths):
             elif words[0] == "PIN":
                 pin = words[1]
                 use = "SIGNAL"
+                direction = "INPUT"
             elif words[0] == "USE" and pin is not None:
                 use = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                direction = words[1]
             elif words[0] == "RECT" and pin is not None and use == "SIGNAL":
                 macro["pins"].setdefault(pin, []).append(tuple(float(v) for v in words[1:5]))
             elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
+                if use == "SIGNAL":
+                    macro["directions"][pin] = direction
                 pin = None
     return macros
 
@@ -124,7 +143,7 @@ def read_def(path, macros):
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         name, master = match.groups()
         width, height = macros.get(master, {"size": (0.0, 0.0)})["size"]
-        entry = {"master": master, "placed": place is not None}
+        entry = {"master": master, "placed": place is not None, "status": place.group(1) if place else ""}
         if place:
             x, y = int(place.group(2)) / units, int(place.group(3)) / units
             orient = place.group(4)
@@ -215,6 +234,192 @@ def pin_edge(macro, orient):
     return flip[turn].get(edge, edge)
 
 
+def spare_grid(core, keepouts):
+    """Squares of the spare grid by (column, row), and those whose centre lies in no keep-out."""
+    columns = max(1, round((core[2] - core[0]) / SPARE_PITCH))
+    rows = max(1, round((core[3] - core[1]) / SPARE_PITCH))
+    step_x = (core[2] - core[0]) / columns
+    step_y = (core[3] - core[1]) / rows
+    squares = {}
+    expected = set()
+    for row in range(rows):
+        for column in range(columns):
+            square = (core[0] + column * step_x, core[1] + row * step_y,
+                      core[0] + (column + 1) * step_x, core[1] + (row + 1) * step_y)
+            squares[(column, row)] = square
+            x, y = (square[0] + square[2]) / 2, (square[1] + square[3]) / 2
+            if not any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in keepouts):
+                expected.add((column, row))
+    return squares, expected, (columns, rows, step_x, step_y)
+
+
+def check_spares(check, layout, macros, core, row_height, corner, halo_setting, chained):
+    """Spare groups on their grid, each a full kit, tied, open and off the chains, clear of the
+    corner and of every memory's halo."""
+    components = layout["components"]
+    try:
+        halo = float(halo_setting)
+    except (TypeError, ValueError):
+        for item in ("spare_groups", "spare_cells", "spare_keepout", "spare_ties", "spare_flops"):
+            check.item(item, False, f"no MEMORY_HALO in the flow's config ({halo_setting!r})")
+        return
+    memories = [entry["box"] for entry in components.values() if entry["placed"]
+                and macros.get(entry["master"], {}).get("class") == "BLOCK"]
+    keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in memories]
+    squares, expected, (columns, rows, step_x, step_y) = spare_grid(core, keepouts + [corner])
+
+    groups = defaultdict(dict)
+    for name, entry in components.items():
+        match = SPARE.match(name)
+        if match:
+            groups[(int(match.group(1)), int(match.group(2)))][name] = entry
+    found = set(groups)
+    missing = sorted(expected - found)
+    extra = sorted(found - expected)
+    cells = sum(len(group) for group in groups.values())
+    print(f"check_floorplan: {len(found)} spare groups of {cells} cells, {len(memories)} memories "
+          f"with a {halo:g} um halo", flush=True)
+    check.item("spare_groups", len(memories) > 0 and bool(expected) and not missing and not extra,
+               f"{len(found)} groups on {len(expected)} of the {columns} x {rows} squares of "
+               f"{step_x:.1f} x {step_y:.1f} um whose centre lies outside the memories' halos and the corner"
+               + (f"; missing {', '.join(f'{c}_{r}' for c, r in missing[:6])}" if missing else "")
+               + (f"; unexpected {', '.join(f'{c}_{r}' for c, r in extra[:6])}" if extra else "")
+               + ("" if memories else "; no memory placed"))
+    if not groups:
+        for item in ("spare_cells", "spare_keepout", "spare_ties", "spare_flops"):
+            check.item(item, False, "no spare group in the layout")
+        return
+
+    # Check each group's cell mix, placement and compactness
+    faults = []
+    areas = set()
+    for key, members in sorted(groups.items()):
+        label = f"group {key[0]}_{key[1]}"
+        kit = defaultdict(int)
+        ties = defaultdict(int)
+        for name, entry in members.items():
+            if entry["master"] in TIE_OUTPUTS:
+                ties[entry["master"]] += 1
+            else:
+                kit[entry["master"]] += 1
+        if dict(kit) != SPARE_KIT:
+            wrong = sorted(set(kit) | set(SPARE_KIT))
+            faults.append(f"{label} has " + ", ".join(f"{kit[m]} {m} (kit {SPARE_KIT.get(m, 0)})" for m in wrong
+                                                      if kit[m] != SPARE_KIT.get(m, 0)))
+        if not ties["sg13g2_tielo"] or not ties["sg13g2_tiehi"]:
+            faults.append(f"{label} lacks a tielo or tiehi cell")
+        unplaced = [name for name, entry in members.items() if entry["status"] != "FIXED"]
+        if unplaced:
+            faults.append(f"{unplaced[0]} is {components[unplaced[0]]['status'] or 'unplaced'}, not FIXED")
+            continue
+        boxes = [entry["box"] for entry in members.values()]
+        bounds = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                  max(b[2] for b in boxes), max(b[3] for b in boxes))
+        square = squares.get(key)
+        if square is None or not covers(square, bounds):
+            faults.append(f"{label} lies outside its grid square")
+        if bounds[3] - bounds[1] > SPARE_ROWS * row_height + 1e-3:
+            faults.append(f"{label} spans {(bounds[3] - bounds[1]) / row_height:.1f} rows")
+        areas.add(round(sum(macros[e["master"]]["size"][0] * macros[e["master"]]["size"][1]
+                            for e in members.values() if e["master"] in macros), 2))
+    area = sum(macros[e["master"]]["size"][0] * macros[e["master"]]["size"][1]
+               for group in groups.values() for e in group.values() if e["master"] in macros)
+    check.item("spare_cells", not faults,
+               f"{len(groups)} groups of {cells} cells, {area:.0f} um2 (per group "
+               f"{', '.join(f'{a:.1f}' for a in sorted(areas))} um2), each the full kit and tie cells, FIXED "
+               f"within its square on at most {SPARE_ROWS} rows" if not faults
+               else "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
+
+    # Keep out of the corner, the memories' halos and the pad ring
+    intruders = []
+    for members in groups.values():
+        for name, entry in members.items():
+            box = entry.get("box")
+            if box is None:
+                continue
+            if overlaps(box, corner):
+                intruders.append(f"{name} in the corner")
+            elif any(overlaps(box, keepout) for keepout in keepouts):
+                intruders.append(f"{name} in a memory's halo")
+            elif not covers(core, box):
+                intruders.append(f"{name} outside the rows")
+    check.item("spare_keepout", not intruders,
+               f"no spare cell in the corner, in a memory's {halo:g} um halo or outside the rows"
+               if not intruders else "; ".join(intruders[:4]) + (f" and {len(intruders) - 4} more"
+                                                                 if len(intruders) > 4 else ""))
+
+    # Check that every input hangs on a tie cell of its own group and every output is open
+    pins_of_net = layout["pins_of_net"]
+    net_of_pin = layout["net_of_pin"]
+    faults = []
+    loads_by_tie = {}
+    for key, members in sorted(groups.items()):
+        prefix = f"spare_{key[0]}_{key[1]}_"
+        for name, entry in sorted(members.items()):
+            macro = macros.get(entry["master"])
+            if macro is None:
+                faults.append(f"{name}: no LEF for {entry['master']}")
+                continue
+            if entry["master"] in TIE_OUTPUTS:
+                output = (name, TIE_OUTPUTS[entry["master"]])
+                net = net_of_pin.get(output)
+                loads = [member for member in pins_of_net.get(net, []) if member != output]
+                loads_by_tie[name] = len(loads)
+                strangers = [f"{inst}/{pin}" for inst, pin in loads if not inst.startswith(prefix)]
+                if net is None or not loads:
+                    faults.append(f"{name} drives nothing")
+                elif len(loads) > TIE_LOADS:
+                    faults.append(f"{name} drives {len(loads)} loads")
+                if strangers:
+                    faults.append(f"{name} drives {strangers[0]}, outside its group")
+                continue
+            for pin, direction in sorted(macro["directions"].items()):
+                net = net_of_pin.get((name, pin))
+                if direction == "OUTPUT":
+                    others = [member for member in pins_of_net.get(net, []) if member != (name, pin)]
+                    if others:
+                        faults.append(f"{name}/{pin} drives {others[0][0]}/{others[0][1]}")
+                    continue
+                drivers = [inst for inst, _ in pins_of_net.get(net, [])
+                           if components.get(inst, {}).get("master") in TIE_OUTPUTS
+                           and (inst, TIE_OUTPUTS[components[inst]["master"]]) in pins_of_net.get(net, [])]
+                if net is None or len(drivers) != 1 or not drivers[0].startswith(prefix):
+                    faults.append(f"{name}/{pin} is on {net or 'no net'}, not on a tie cell of its group")
+    worst = max(loads_by_tie.values(), default=0)
+    check.item("spare_ties", bool(loads_by_tie) and not faults,
+               f"every input of {cells - len(loads_by_tie)} spare cells on one of {len(loads_by_tie)} tie cells of "
+               f"its group, at most {worst} loads each (limit {TIE_LOADS}), every output open" if not faults
+               else "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
+
+    # Keep the spare flops off the clocks and the chains
+    faults = []
+    flops = 0
+    for key, members in sorted(groups.items()):
+        for name, entry in members.items():
+            if entry["master"] != SPARE_FLOP:
+                continue
+            flops += 1
+
+            def tie_of(pin):
+                members_of_net = pins_of_net.get(net_of_pin.get((name, pin)), [])
+                return {components[inst]["master"] for inst, tie_pin in members_of_net
+                        if components.get(inst, {}).get("master") in TIE_OUTPUTS
+                        and tie_pin == TIE_OUTPUTS[components[inst]["master"]]}
+
+            if tie_of("CLK") != {"sg13g2_tielo"}:
+                faults.append(f"{name} clock not tied low")
+            if tie_of("RESET_B") != {"sg13g2_tiehi"}:
+                faults.append(f"{name} reset not tied inactive")
+            if len(tie_of("SCE")) != 1 or len(tie_of("SCD")) != 1:
+                faults.append(f"{name} scan enable or scan input not tied")
+            if name in chained:
+                faults.append(f"{name} is on a scan chain")
+    check.item("spare_flops", flops == len(groups) and not faults,
+               f"{flops} spare flops with the clock tied low, the reset tied high, scan enable and input tied, "
+               "on no chain" if not faults else "; ".join(faults[:4]) + (f" and {len(faults) - 4} more"
+                                                                        if len(faults) > 4 else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", required=True, help="the layout flow's results folder")
@@ -258,12 +463,12 @@ def main():
     corner = (core[2] - CORNER, core[3] - CORNER, core[2], core[3])
     free_core = (core[2] - core[0]) * (core[3] - core[1]) - CORNER * CORNER
 
-    # Utilization of the netlist after scan insertion plus the memories
-    def area(layout, kinds):
+    # Utilization of the netlist after scan insertion plus the memories, with the spare cells apart
+    def area(layout, kinds, spares=False):
         total = 0.0
-        for entry in layout["components"].values():
+        for name, entry in layout["components"].items():
             macro = macros.get(entry["master"])
-            if macro and macro["class"] in kinds:
+            if macro and macro["class"] in kinds and bool(SPARE.match(name)) == spares:
                 total += macro["size"][0] * macro["size"][1]
         return total
 
@@ -278,8 +483,10 @@ def main():
                f"core less corner {free_core:.0f} um2; target {TARGET_UTILIZATION:.0f} "
                f"+/- {UTILIZATION_TOLERANCE:.0f})")
     placed_cells = area(placed, {"CORE"})
+    spare_area = area(placed, {"CORE"}, spares=True)
     print(f"check_floorplan: placed utilization {100.0 * (placed_cells + memories) / free_core:.2f}% "
-          f"(cells {placed_cells:.0f} um2)", flush=True)
+          f"(cells {placed_cells:.0f} um2), spare cells {spare_area:.0f} um2 apart "
+          f"({100.0 * spare_area / free_core:.2f}% of the core less corner)", flush=True)
 
     # Everything placed
     unplaced = [name for name, entry in components.items() if not entry["placed"]]
@@ -455,12 +662,16 @@ def main():
     check.item("chain_wiring", bool(chains) and not broken,
                f"{sum(lengths)} flops from scan_in to scan_out" if not broken else "; ".join(broken[:4]))
 
-    # Routing layers for signals
+    # Spare cell groups
     settings = {}
     for line in Path(args.config).read_text().splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    chained = {name for chain in chains for kind, name in chain["cells"]}
+    check_spares(check, placed, macros, core, row_height, corner, settings.get("MEMORY_HALO"), chained)
+
+    # Routing layers for signals
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     check.item("routing_layers", low in SIGNAL_LAYERS and high == "Metal5",
                f"signals from {low} to {high} (allowed Metal1 to Metal5)")

@@ -12,7 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import (CHAIN_SPREAD, CHAINS, CORNER, TARGET_UTILIZATION,  # noqa: E402
+from check_floorplan import (CHAIN_SPREAD, CHAINS, CORNER, SPARE, TARGET_UTILIZATION,  # noqa: E402
                              UTILIZATION_TOLERANCE, Check, pending_keys)
 
 PROJECT = Path(__file__).resolve().parent.parent
@@ -202,13 +202,16 @@ def core_box(layout):
             max(r[2] for r in rows) / units, (rows[-1][1] + heights[0]) / units)
 
 
-def cell_area(layout, macros, kinds, repaired=True):
-    """Area of the components whose LEF class is one of kinds, fill, decap and taps aside."""
+def cell_area(layout, macros, kinds, repaired=True, spares=False):
+    """Area of the components whose LEF class is one of kinds, fill, decap and taps aside. The spare
+    cells count on their own: with spares, only they are counted, else they are left out."""
     total = 0.0
     count = 0
-    for entry in layout["components"].values():
+    for name, entry in layout["components"].items():
         macro = macros.get(entry["master"])
         if not repaired and entry["source"] == "TIMING":
+            continue
+        if bool(SPARE.match(name)) != spares:
             continue
         if macro and macro["class"] in kinds and macro["subclass"] not in SKIPPED_CLASSES:
             total += macro["size"][0] * macro["size"][1]
@@ -425,15 +428,18 @@ def check_utilization(check, args, macros, final):
                       if entry["master"] not in macros})
     free_core = (core[2] - core[0]) * (core[3] - core[1]) - CORNER * CORNER
 
-    # Leave out the cells that the placement's timing repair added, which the DEF marks
+    # Leave out the cells that the placement's timing repair added, which the DEF marks, and the
+    # spare cells
     cells, count = cell_area(placed, macros, {"CORE"}, repaired=False)
     memories, memory_count = cell_area(placed, macros, {"BLOCK"})
+    spares, spare_count = cell_area(placed, macros, {"CORE"}, spares=True)
     utilization = 100.0 * (cells + memories) / free_core
     check.item("utilization", not unknown and memory_count == MEMORIES and count > 0
                and abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                f"{utilization:.2f}% of the core less the corner after scan insertion ({count} cells of "
                f"{cells:,.0f} um2, {memory_count} memories of {memories:,.0f} um2, core less corner "
-               f"{free_core:,.0f} um2; target {TARGET_UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f})"
+               f"{free_core:,.0f} um2; target {TARGET_UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}); "
+               f"{spare_count} spare cells of {spares:,.0f} um2 apart"
                + (f"; no LEF for {', '.join(unknown[:3])}" if unknown else ""))
 
     # Report the placed and final figures, which repair and the tree raise
@@ -442,8 +448,10 @@ def check_utilization(check, args, macros, final):
         f"{placed_count - count} cells of the placement's repair ({placed_cells:,.0f} um2), for information")
     final_cells, final_count = cell_area(final, macros, {"CORE"})
     final_memories, _ = cell_area(final, macros, {"BLOCK"})
+    final_spares, final_spare_count = cell_area(final, macros, {"CORE"}, spares=True)
     say(f"final layout utilization {100.0 * (final_cells + final_memories) / free_core:.2f}% "
-        f"({final_count} cells of {final_cells:,.0f} um2), for information")
+        f"({final_count} cells of {final_cells:,.0f} um2, with {final_spare_count} spare cells of "
+        f"{final_spares:,.0f} um2 apart), for information")
 
 
 def check_clocks(check, tables, netlist, macros):
@@ -766,7 +774,7 @@ def check_hold_buffers(check, args, macros, final):
     total, count = cell_area(final, macros, {"CORE"})
     hold = {}
     for name, entry in final["components"].items():
-        if HOLD_BUFFER.match(name):
+        if HOLD_BUFFER.match(name) and not SPARE.match(name):
             hold[name] = entry
     masters = defaultdict(int)
     hold_area = 0.0
@@ -781,7 +789,7 @@ def check_hold_buffers(check, args, macros, final):
     say("hold buffers by cell: " + ", ".join(f"{master} {n}" for master, n in sorted(masters.items())))
     check.item("hold_buffers", bool(hold) and total > 0 and share < HOLD_SHARE_LIMIT,
                f"{len(hold)} hold buffers of {hold_area:,.0f} um2, {share:.2f}% of {count} cells of "
-               f"{total:,.0f} um2 (limit {HOLD_SHARE_LIMIT:.0f}%)"
+               f"{total:,.0f} um2 without the spare cells (limit {HOLD_SHARE_LIMIT:.0f}%)"
                + (f"; {untimed} of them not marked as added by timing repair" if untimed else "")
                + ("" if hold else "; no instance named as the repair names its hold buffers"))
 

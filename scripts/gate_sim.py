@@ -98,6 +98,8 @@ OUTPUT_PINS = ["adc_bclk", "adc_frame", "irq", "spi_miso"]
 
 # Flops and latches of the kit, but not its delay cells (dlygate)
 FLOP_CELL = re.compile(r"sg13g2_(s?df|dl[hl])\w*$")
+# Spare cells, which the census leaves out: their flops are never clocked
+SPARE = re.compile(r"spare_\d+_\d+_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
@@ -212,7 +214,7 @@ def census_registers(instances):
     """Every flop of the netlist by register, for the count of unknown bits at the end of the X check"""
     registers = defaultdict(list)
     for instance, cell in sorted(instances.items()):
-        if FLOP_CELL.match(cell):
+        if FLOP_CELL.match(cell) and not SPARE.match(instance):
             registers[re.sub(r"(\[\d+\])+$", "", register_name(instance))].append(netlist_ref(instance, "Q"))
     return registers
 

@@ -32,6 +32,9 @@ MODELS = [
 # Cells without function that may lack a model: fill, decap, tap and bond pads
 PHYSICAL_ONLY = re.compile(r"fill|decap|tap|bondpad", re.I)
 
+# Spare cells, whose flops belong to no chain
+SPARE = re.compile(r"spare_\d+_\d+_\w+$")
+
 NOT_INSTANCES = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
                  "supply0", "supply1", "tri", "wand", "wor", "parameter", "localparam", "defparam"}
 
@@ -134,7 +137,7 @@ def check_inputs(chains, instances):
             if missing:
                 errors.append(f"line {line}: {kind} {name} ({cell}) has no {', '.join(missing)}")
     for name, (cell, pins) in instances.items():
-        if "SCD" in pins and name not in seen:
+        if "SCD" in pins and name not in seen and not SPARE.match(name):
             errors.append(f"scan flop {name} ({cell}) of the netlist is in no chain")
     return errors
 
