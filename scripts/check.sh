@@ -20,6 +20,8 @@ steps=(
   "four_state_rtl:make xcheck-rtl"
   "equivalence:make equiv-place"
   "early_signoff:make early"
+  "eco_patch:make eco-patch-check"
+  "eco_copy:make eco-copy"
 )
 
 passed=0
