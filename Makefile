@@ -371,6 +371,7 @@ eco-copy:
 	mkdir -p $(ECO_STAGE) $(ECO_COPY)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_STAGE)
 	patch -d $(ECO_STAGE) -p1 --forward --batch < $(ECO_PATCH)
+	diff -r tb $(ECO_STAGE)/tb || { echo "eco-copy: the patch changes the testbench"; exit 1; }
 	rm -rf build/eco/cases_patched
 	cp -r $(ECO_STAGE)/tests/cases build/eco/cases_patched
 	cd $(ECO_STAGE) && python3 model/make_cases.py && python3 tb/make_cases.py && python3 tb/make_lane_cases.py
