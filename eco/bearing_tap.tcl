@@ -1,34 +1,58 @@
 # Bearing tap on spare cells
 
-# Buffer the service parity once for the four lanes' parity registers
-set parity_register [lindex [register u_core.u_decision.detect_parity] 0]
-set service_parity [gate eco_service_parity sg13g2_buf_4 [centre $parity_register] \
-                      [list A [pin_net $parity_register Q]] X]
+# Registers of the decision unit that the map reads, each held in its true polarity
+proc true_register {name} {
+  lassign [register $name] inst inverted
+  if {$inverted} {
+    error "ECO: $name is held inverted, which the map does not expect"
+  }
+  return $inst
+}
 
 set decision_registers {}
 foreach lane {0 1 2 3} {
   lappend decision_registers "u_core.u_decision.burst_start\[$lane\]" "u_core.u_decision.step_valid\[$lane\]"
 }
 
+# Hold the start parity of each lane's burst
+# The spare flop joins a leaf of the decision unit's ungated clock and its
+# reset net, where each has room below the fanout limit of 8. It loads the
+# service parity when the lane's burst start pulse comes.
+set parity_loads {}
 foreach lane {0 1 2 3} {
-
-  # Hold the start parity of the lane's burst
-  # The spare flop joins a leaf of the decision unit's ungated clock and its
-  # reset net, where each has room below the fanout limit of 8.
-  set start [lindex [register "u_core.u_decision.burst_start\[$lane\]"] 0]
-  set point [centre $start]
-  set flop [take_spare sg13g2_sdfrbpq_1 $point]
-  set parity [odb::dbNet_create $block eco_lane${lane}_burst_parity]
-  lappend new_nets $parity
-  set load [gate eco_lane${lane}_parity_load sg13g2_mux2_1 [centre $flop] \
-              [list A0 $parity A1 $service_parity S [pin_net $start Q]] X]
+  set start [true_register "u_core.u_decision.burst_start\[$lane\]"]
+  set flop [take_spare sg13g2_sdfrbpq_1 [centre $start]]
+  set parity($lane) [odb::dbNet_create $block eco_lane${lane}_burst_parity]
+  lappend new_nets $parity($lane)
+  set mux [take_spare sg13g2_mux2_1 [centre $flop]]
+  lappend parity_loads $mux
+  join_pin $mux A0 $parity($lane)
+  join_pin $mux S [pin_net $start Q]
+  set load [odb::dbNet_create $block eco_lane${lane}_parity_load]
+  lappend new_nets $load
+  join_pin $mux X $load
   join_pin $flop D $load
   join_pin $flop CLK [nearest_net $decision_registers CLK 7 [centre $flop]]
   join_pin $flop RESET_B [nearest_net $decision_registers RESET_B 7 [centre $flop]]
-  join_pin $flop Q $parity
+  join_pin $flop Q $parity($lane)
   if {[driver_master [pin_net $flop SCE]] ne "sg13g2_tielo"} {
     error "ECO: the scan enable of [$flop getName] is not tied low"
   }
+}
+
+# Buffer the service parity once for the four lanes, among their loads
+set point {0 0}
+foreach mux $parity_loads {
+  lassign [centre $mux] x y
+  set point [list [expr {[lindex $point 0] + $x / 4}] [expr {[lindex $point 1] + $y / 4}]]
+}
+set parity_register [true_register u_core.u_decision.detect_parity]
+set service_parity [gate eco_service_parity sg13g2_buf_4 $point [list A [pin_net $parity_register Q]] X]
+foreach mux $parity_loads {
+  join_pin $mux A1 $service_parity
+}
+
+foreach lane {0 1 2 3} {
 
   # Bits of the cursor-sample register, of which bit 1 is held inverted
   set eq "u_core.u_lane\[$lane\].u_eq"
@@ -36,7 +60,7 @@ foreach lane {0 1 2 3} {
   for {set bit 0} {$bit < 5} {incr bit} {
     lassign [register "$eq.cursor_sample\[$bit\]"] inst inverted
     if {$inverted != ($bit == 1)} {
-      error "ECO: bit $bit of $eq.cursor_sample has another polarity than the patch assumes"
+      error "ECO: bit $bit of $eq.cursor_sample has another polarity than the map assumes"
     }
     set s$bit [pin_net $inst Q]
     lassign [centre $inst] x y
@@ -44,7 +68,7 @@ foreach lane {0 1 2 3} {
   }
 
   # Add one to the tap where the start parity equals the cursor's parity, up to tap 31
-  set p $parity
+  set p $parity($lane)
   set name eco_lane$lane
   set nq0 [gate ${name}_nq0 sg13g2_inv_1 $point [list A $s0] Y]
   set n34 [gate ${name}_n34 sg13g2_nand2_1 $point [list A $s3 B $s4] Y]
@@ -63,7 +87,7 @@ foreach lane {0 1 2 3} {
   set e4 [gate ${name}_tap4 sg13g2_xor2_1 $point [list A $s4 B $c4] X]
 
   # Feed the tap comparator from the new bits
-  set valid "[lindex [register $eq.curs_valid] 0]"
+  set valid [lindex [register $eq.curs_valid] 0]
   set valid_name [string map {\\ {}} [$valid getName]]
   foreach bit {0 1 2 3 4} tap [list $e0 $e1 $e2 $e3 $e4] {
     move_loads [set s$bit] $tap $valid_name

@@ -301,10 +301,19 @@ if {$faults > 0} {
   error "ECO: $faults wiring faults"
 }
 
-# Time the new paths
+# Time every path through a touched net
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-foreach net $new_nets {
-  report_checks -through [get_nets [$net getName]] -path_delay min_max -format end
+foreach net [dict values $touched] {
+  set name [$net getName]
+  if {[string match spare_*_tie_* $name] || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set timing_net [get_nets -quiet $name]
+  if {[llength $timing_net] == 0} {
+    error "ECO: timing does not know the net $name"
+  }
+  puts "ECO: paths through $name"
+  report_checks -through $timing_net -path_delay min_max -format end
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

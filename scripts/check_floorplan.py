@@ -26,7 +26,7 @@ SPARE_KIT = {"sg13g2_inv_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
 TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 TIE_LOADS = 8
-SPARE_ROWS = 3
+SPARE_ROWS = 2
 
 PORT_SIDES = {
     "west": ["adc_data", "adc_bclk", "adc_frame"],

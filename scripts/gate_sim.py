@@ -98,8 +98,11 @@ OUTPUT_PINS = ["adc_bclk", "adc_frame", "irq", "spi_miso"]
 
 # Flops and latches of the kit, but not its delay cells (dlygate)
 FLOP_CELL = re.compile(r"sg13g2_(s?df|dl[hl])\w*$")
-# Spare cells, which the census leaves out: their flops are never clocked
+# Spare cells, which the census leaves out unless an ECO has joined a spare
+# flop's clock pin to a clock net: the others are never clocked
 SPARE = re.compile(r"spare_\d+_\d+_\w+$")
+SPARE_TIE = re.compile(r"spare_\d+_\d+_tie_\w+$")
+CLOCK_PIN = re.compile(r"\.CLK\(\s*(\\\S+|[\w$]+)\s*\)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
@@ -110,13 +113,21 @@ def fail(message):
 
 
 def read_netlist(path):
-    """Instances by name, without the escape, with their cell"""
+    """Instances by name, without the escape, with their cell, and the spare flops whose clock pin is on a clock"""
     instances = {}
+    clocked_spares = set()
+    spare = None
     with open(path) as netlist:
         for line in netlist:
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
-                instances[match.group(2).lstrip("\\")] = match.group(1)
+                name = match.group(2).lstrip("\\")
+                instances[name] = match.group(1)
+                spare = name if SPARE.match(name) and FLOP_CELL.match(match.group(1)) else None
+            clock = CLOCK_PIN.search(line) if spare else None
+            if clock and not SPARE_TIE.match(clock.group(1).lstrip("\\")):
+                clocked_spares.add(spare)
+    read_netlist.clocked_spares = clocked_spares
     return instances
 
 
@@ -214,7 +225,7 @@ def census_registers(instances):
     """Every flop of the netlist by register, for the count of unknown bits at the end of the X check"""
     registers = defaultdict(list)
     for instance, cell in sorted(instances.items()):
-        if FLOP_CELL.match(cell) and not SPARE.match(instance):
+        if FLOP_CELL.match(cell) and (not SPARE.match(instance) or instance in read_netlist.clocked_spares):
             registers[re.sub(r"(\[\d+\])+$", "", register_name(instance))].append(netlist_ref(instance, "Q"))
     return registers
 

@@ -29,7 +29,7 @@ plusargs = ["+test=bearing_even0", "+test=bearing_odd1", "+test=bearing_cursor28
 start = "$base/6_final.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["spare_*"]
+except = ["spare_*_flop"]
 reason = "the start parity of each lane's burst is held in a spare flop, whose clock pin joins a leaf net of the decision unit's ungated clock by metal"
 
 # The bearing error of the new cases
