@@ -425,10 +425,29 @@ value.
 Bearing unit
 ------------
 
-In pass ``n``, when lane ``c`` reads the sample at tap ``cursor + 2`` of
-element ``e``, it sends that sample, ``x_e[K - cursor - 2]`` (the cursor sample
-of symbol ``n - 1``), to the bearing unit. If symbol ``n - 1`` was trained or
-decided in a burst, the unit adds::
+In pass ``n``, when lane ``c`` reads the sample at its bearing tap ``t`` of
+element ``e``, it sends that sample, ``x_e[K - t]`` (the cursor sample of
+symbol ``n - 1``), to the bearing unit. The tap follows the cursor and the
+start parity ``p`` of the lane's burst, the parity in its burst start word::
+
+   t = cursor + 3   where p + cursor is even and cursor <= 28
+   t = cursor + 2   otherwise (cursor used as at most 29, so t <= 31)
+
+The training starts at index ``31 + floor((1 - p - cursor) / 2)``, so
+where ``p + cursor`` is even the equalizer settles with the main path one
+tap later than where it is odd, and tap ``cursor + 2`` then holds little of
+the burst. The model's sweep below shows ``cursor + 3`` as the best single
+tap for that class and ``cursor + 2`` for the other. A pass reads no tap
+beyond 31, so a cursor of 29 and above takes tap 31. The decision unit holds
+``p`` for each lane from the burst start to the next one, since its own
+service parity is loaded again at every service. The tap follows the cursor
+as it is now and the start parity of the burst, so you should write the
+cursor only while no burst is open: in the model, writing 12 in place of 13
+in the middle of ``bearing_odd1`` moves the tap two taps off the main path
+and the bearing of carrier 1 then errs by 44 degrees with ``valid`` set.
+Releases 1.1 and 1.2 read the same ID word (0xC05A0104), so a host cannot
+tell the tap rules apart from the chip. If symbol ``n - 1`` was
+trained or decided in a burst, the unit adds::
 
    v   = x * conj(d[n-1])                        (17 bits a part)
    u_I = round15(v_I * co + v_Q * si)            (co, si of that symbol's p)
@@ -456,15 +475,73 @@ again to ``az`` and a magnitude ``rk``::
 The bearing word carries ``az >>> 6`` (10 bits), ``el``, ``mag`` and
 ``valid = (mag >= bearing_level)``.
 
-In the reference model's echo cases (an echo of half the amplitude one
-symbol late from another azimuth, an echo 50 symbols late with a 60 degree
-step along each row, and a 200 Hz Doppler shift with an echo), azimuth and
-elevation lie within 3 degrees of the true direction over every carrier
-phase. The correlation uses one tap, so the bearing depends on which dump
-parity detected the burst: when the later dump detects, the main path sits
-one tap past the cursor and the bearing loses accuracy (the model has seen
-up to 14 degrees on a weak 50 kHz burst beside a strong neighbour) while
-``valid`` stays set.
+This tap rule is the function of release 1.2's chip. Release 1.1, and the
+base layout of 1.2, which carries 1.1's RTL, send tap ``cursor + 2`` in every
+case. The table gives the worst azimuth and elevation errors in degrees that
+the reference model reaches with each rule, over every committed case with
+bursts, its carrier phases, the cursor of the case and 13, and arrivals as
+committed and half a symbol earlier (``model/measure.py bearing``). A class
+is the parity of ``p + cursor``; a dash marks a broadside burst, whose
+azimuth is not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - even, tap ``cursor + 2``
+     - even, rule above
+     - odd (both rules)
+   * - ``echo_bearing``
+     - 2.5 / 2.8
+     - 0.4 / 0.0
+     - 0.4 / 0.0
+   * - ``echo_far``
+     - \- / 0.4
+     - \- / 0.7
+     - \- / 0.7
+   * - ``doppler``
+     - 0.9 / 3.8
+     - 0.1 / 0.1
+     - 0.1 / 0.1
+   * - ``workload``
+     - 129.8 / 34.7
+     - 3.8 / 1.5
+     - 3.8 / 1.5
+   * - ``dp_restart``
+     - 6.9 / 1.5
+     - 0.5 / 0.5
+     - 0.5 / 0.5
+   * - ``lanes3``
+     - 0.5 / 2.4
+     - 0.9 / 1.1
+     - 0.9 / 1.1
+   * - ``lanes5``
+     - 20.5 / 5.4
+     - 6.4 / 1.9
+     - 6.4 / 1.9
+   * - ``bearing_even0``
+     - 16.8 / 2.3
+     - 0.6 / 0.5
+     - 0.6 / 0.5
+   * - ``bearing_odd1``
+     - 9.3 / 3.7
+     - 0.1 / 0.2
+     - 0.2 / 0.2
+   * - ``bearing_cursor28``
+     - 13.2 / 4.6
+     - 0.6 / 1.9
+     - 0.6 / 1.9
+
+With the rule, azimuth and elevation of the echo cases (an echo of half the
+amplitude one symbol late from another azimuth, an echo 50 symbols late with
+a 60 degree step along each row, and a 200 Hz Doppler shift with an echo)
+lie within 3 degrees of the true direction in both classes, where the cursor
+is at most 28. At a cursor of 29 and above the tap cannot move, and the even
+class keeps the old error (3.8 degrees of elevation in ``doppler`` and 129.8
+degrees of azimuth in ``workload`` at cursor 29), so you should keep the
+cursor at 28 or below where the bearing matters. The 25 kHz lane of
+``lanes5`` and the 200 kHz beacon at 60 degrees of elevation in ``workload``
+stay above 3 degrees with either rule, in both classes.
 
 CORDIC
 ~~~~~~
@@ -1104,8 +1181,10 @@ Each group fills two abutting rows over 35.5 um and contains these cells:
 
 Every input but the flop's reset is tied low by one of the group's own
 ``sg13g2_tielo`` cells, each with at most 8 loads, and the ``sg13g2_tiehi``
-holds the reset inactive. The flop's clock is therefore tied low, and the
-flop is on no scan chain. Outputs are left open. A group takes
+holds the reset inactive. In the base layout the flop's clock is therefore
+tied low, and the flop is on no scan chain. Outputs are left open. A
+metal-only ECO may join a spare flop's clock and reset by metal, and release
+1.2's bearing fix does so for four of them (see the metal-only ECO below). A group takes
 266.7 um2. The base layout of release 1.2 (run r16) holds 81 groups on a grid of
 11 x 11 squares of 194.7 x 194.8 um, which is 1,863 cells and 21,604 um2,
 1.3% of the standard cells after scan insertion and 0.9% of the cells and
@@ -1274,3 +1353,67 @@ ring's bus, and VSS dropped twice as much as VDD. In 1.1 every VSS pad is
 joined to the ring on TopMetal1 as every VDD pad is on TopMetal2. In 1.1 the
 worst window is not the frame of most total power but the one with most in
 the west half, where lane 2's pass meets a down-converter burst.
+
+Metal-only ECO
+--------------
+
+Release 1.2 is built in two parts from one checkout. The base is the layout
+of release 1.1's RTL with the spare cell groups of the floorplan. The ECO
+changes the function on that base by metal alone: it reconnects spare cells
+and routes the touched nets again, and no cell is added, removed or moved,
+filler cells included. The ECO's chip is the one that is handed off.
+
+The ECO is kept as a patch and a gate map in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``eco/bearing_tap.patch``
+     - The change to the RTL and the reference model, the new test cases
+       and their bench file, for ``patch -p1`` on the checkout. It changes no
+       file of ``tb/``.
+   * - ``eco/bearing_tap.tcl``
+     - The change as gates on spare cells: for each gate its master, its
+       input nets and its output, and for each replaced connection the
+       register whose logic cone it feeds.
+
+``make eco`` copies the checkout into ``build/eco/src``, applies the patch,
+writes the committed cases' expected words again with the patched model and
+the committed generators, lists every word that changed in
+``build/eco/changed_words.txt``, synthesizes the patched RTL (for the
+equivalence check only) and runs ``flow/eco.tcl`` on the base's routed
+database. The script takes each gate of the map onto the nearest free spare
+of its master, frees that spare's inputs from its tie cells, joins them to
+the gate's nets, moves the loads of the replaced connections, and routes
+every touched net again incrementally with Metal2 to Metal5, antennas cured
+by metal bridges alone. It prints the spares used by group, the nets routed
+again and the wire added, and writes the database, the netlists with and
+without supplies, and the final views and GDS with seal ring and fill.
+
+``signoff/conversano_eco.toml`` signs off the ECO's chip from the patched
+copy, with the patched RTL and bench as its design and the patched RTL's
+synthesis as the reference of the equivalence check. Its ``[frozen]`` table
+starts from the base's final DEF and keeps the ports, the clock tree, the
+base layers (every cell in its place, fill cells too), the pins and their
+order, the outline, and the TopMetal1 and TopMetal2 grid. Spare flops are the
+only exception, because a register of the fix is a spare flop whose clock pin
+joins a leaf net of its unit's tree, and the exception names spare flops
+alone (``spare_*_flop``). ``make compare-masks`` compares every
+layer below Metal1 of the ECO's GDS with the base's by XOR, seal ring and
+fill included, and fails on any difference.
+
+A later ECO starts again from the same base, so its patch and gate map
+must carry the bearing fix as well as the new change: you extend
+``eco/bearing_tap.patch`` and ``eco/bearing_tap.tcl``, or write new files
+that hold both and point ``ECO_PATCH`` and ``ECO_GATES`` in the Makefile at
+them, and keep the bearing cases among the ECO configuration's bench runs.
+A gate map uses only the spare masters of the floorplan's groups; the
+script stops when a master runs out, when a replaced connection's loads
+lead anywhere but the named register, when a register is held in another
+polarity than the map expects, or when a clock or reset net has no room
+left below the fanout limit of 8. A register that the fix needs is a spare
+flop, joined to a leaf net of the unit's own clock, and the ``[frozen]``
+table's ``except`` (``spare_*_flop``, with its reason) covers it. Any other
+new clock sink fails the table.
