@@ -179,6 +179,8 @@ def netlist_probes(instances):
                 missing.append(name)
                 continue
             probes.append(Probe(group, name, "{" + ", ".join(parts) + "}", True))
+    for instance in sorted(read_netlist.clocked_spares):
+        probes.append(Probe("Spare flops on a clock", instance, "{" + netlist_ref(instance, "Q") + "}", True))
     for group, instance, pins in CELL_PINS + memory_pins():
         if "u_core." + instance not in instances:
             missing.append(instance)
