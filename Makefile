@@ -370,6 +370,7 @@ eco-copy:
 	rm -rf $(ECO_STAGE)
 	mkdir -p $(ECO_STAGE) $(ECO_COPY)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_STAGE)
+	cp design.json $(ECO_STAGE)/design_locked.json
 	patch -d $(ECO_STAGE) -p1 --forward --batch < $(ECO_PATCH)
 	diff -r tb $(ECO_STAGE)/tb || { echo "eco-copy: the patch changes the testbench"; exit 1; }
 	rm -rf build/eco/cases_patched
@@ -403,6 +404,8 @@ eco-checks:
 eco-signoff:
 	status=0; \
 	( cd $(ECO_COPY) && signoff run signoff/conversano_eco.toml --out build/signoff/conversano_eco ) || status=1; \
+	( cd $(ECO_COPY) && signoff run signoff/conversano_eco.toml --only bench,gatesim -D design=design_locked.json \
+	    --out build/signoff/conversano_eco_locked ) || status=1; \
 	$(ECO_MAKE) memory-hold SIGNOFF_RUN=build/signoff/conversano_eco || status=1; \
 	$(ECO_MAKE) gate-timing SIGNOFF_RUN=build/signoff/conversano_eco || status=1; \
 	exit $$status

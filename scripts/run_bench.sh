@@ -14,6 +14,7 @@ usage: scripts/run_bench.sh [options] [run ...]
   -f FILE   RTL file list (default rtl/files.f)
   -g N      build with NUM_LANES = N on the chip instance (own regression only)
   -s SEED   bench seed (default 1)
+  -t TOP    top module of the bench (default conversano_tb)
   -x START  start state of registers and memories: zero, ones or random (default zero)
   -n        run without rebuilding
 A run is a test name (workload) or a plusargs string ("+test=resets +seed=3").
@@ -27,14 +28,16 @@ lanes=""
 seed=1
 start=zero
 rebuild=1
+top=conversano_tb
 extra_files=()
-while getopts "b:e:f:g:s:x:nh" option; do
+while getopts "b:e:f:g:s:t:x:nh" option; do
   case $option in
     b) build=$OPTARG ;;
     e) extra_files+=("$OPTARG") ;;
     f) file_list=$OPTARG ;;
     g) lanes=$OPTARG ;;
     s) seed=$OPTARG ;;
+    t) top=$OPTARG ;;
     x) start=$OPTARG ;;
     n) rebuild=0 ;;
     h) usage; exit 0 ;;
@@ -114,7 +117,7 @@ if [ $rebuild -eq 1 ]; then
       -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MODDUP \
       -DFUNCTIONAL --x-initial unique --x-assign unique \
       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-      -Irtl --top-module conversano_tb --Mdir "$build/obj" -o bench \
+      -Irtl --top-module "$top" --Mdir "$build/obj" -o bench \
       "${rtl_files[@]}" "${models[@]}" "${bench_files[@]}" "${extra_files[@]}" > "$build/build.log" 2>&1; then
     grep -m 5 "%Error" "$build/build.log"
     echo "BUILD FAILED, see $build/build.log"

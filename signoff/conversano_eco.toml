@@ -4,9 +4,14 @@
 # results lie two folders up.
 include = ["signoff/conversano.limits.toml", "signoff/conversano.crossings.toml", "signoff/conversano.chip.toml"]
 name = "conversano-eco"
-design = "design.json"
+design = "$design"
 
+# The patched design's bench holds the new cases' runs in place of three of
+# its twelve, which run below and in the second bench. make eco-signoff also
+# runs the bench and the gate simulation with design_locked.json, the
+# checkout's own twelve runs on the patched RTL and the ECO's netlist.
 [vars]
+design = "design.json"
 results = "build/flow/results/ihp-sg13g2/conversano/eco"
 base = "../../flow/results/ihp-sg13g2/conversano/base"
 
@@ -15,12 +20,11 @@ synth = "build/synth/conversano_chip.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# The new cases of the bearing fix, each judged against its true bearing
+# The run that the new cases displace and the second bench does not hold
 [[extra_bench]]
 top = "conversano_tb"
-files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/result_board.sv", "tb/conversano_tb.sv",
-         "tests/bench/bearing_error.sv"]
-plusargs = ["+test=bearing_even0", "+test=bearing_odd1", "+test=bearing_cursor28"]
+files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/result_board.sv", "tb/conversano_tb.sv"]
+plusargs = ["+test=weak"]
 
 # Only wires and vias may change. The four spare flops that hold the lanes'
 # start parities join leaf nets of the decision unit's clock tree and its reset
@@ -32,9 +36,9 @@ layers = ["TopMetal1", "TopMetal2"]
 except = ["spare_*_flop"]
 reason = "the start parity of each lane's burst is held in a spare flop, whose clock pin joins a leaf net of the decision unit's ungated clock by metal"
 
-# The bearing error of the new cases
+# The worst bearing error over the new cases' runs
 [[goal]]
-figure = "bench_bearing_error_deg"
+figure = "bench_max_bearing_error_deg"
 max = 3.0
 
 # The size of the change
