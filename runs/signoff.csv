@@ -1,17 +1,17 @@
 name,figure,value
 conversano,bench_loop_cycles,9
 conversano,bench_symbol_cycles,1111
-conversano,cell_area_um2,1.94933e+06
+conversano,cell_area_um2,1.98417e+06
 conversano,core_area_um2,4.59138e+06
 conversano,die_area_um2,8.09402e+06
-conversano,excepted_endpoints,50960
+conversano,excepted_endpoints,50964
 conversano,exceptions,28
-conversano,hold_slack_ns,0.077536
+conversano,hold_slack_ns,0.074793
 conversano,max_delays_ns,97.36
 conversano,multicycles,22
 conversano,period_ns,8.68
-conversano,power_mw,45.2344
-conversano,setup_slack_ns,0.611666
+conversano,power_mw,46.2147
+conversano,setup_slack_ns,0.957947
 conversano,synth_cells,74842
-conversano,timed_endpoints,162237
-conversano,wire_length_um,5.43456e+06
+conversano,timed_endpoints,162239
+conversano,wire_length_um,5.56972e+06
