@@ -6,13 +6,14 @@ file. WNS and TNS are setup at the slow corner on ``clk``, in ns; hold is at
 the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``signoff run signoff/conversano.toml --record``. It holds the main figures
-of run r15, the head's layout with wider leaves below the clock gates,
-against which later runs are compared. At the release commit of 1.1 it
-held those of run r11, which the release runs r12 and r14 matched in all
-18 figures; release 1.0's figures (run r07, matched by run r09) were
-replaced before that, since clock gating moved the power, the instance
-count and the outline.
+``signoff run signoff/conversano.toml --record``, and the ECO's rows
+(``conversano-eco``) with ``signoff run signoff/conversano_eco.toml
+--record`` in the patched copy. It holds the main figures of run r16, the
+base of release 1.2 with spare cells and its ECO's chip, against which later
+runs are compared. At the release commit of 1.1 it held those of run r11,
+which the release runs r12 and r14 matched in all 18 figures; release 1.0's
+figures (run r07, matched by run r09) were replaced before that, since clock
+gating moved the power, the instance count and the outline.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,12 @@ count and the outline.
      - none
      - no marker from the main and density decks; LVS passes
      - die 8,094,025 um2, 52.14% after scan, 1,949,331 um2 of cells, tree 169,810 um2
+   * - r16 spare cells and the bearing ECO
+     - 28cb384 base, f0e38b5 ECO (head, not released)
+     - base and ECO to GDS, both sign-offs with --record, hand-off set of the ECO
+     - +0.96 (sign-off, func, both)
+     - 0.00
+     - +0.075 base, +0.073 ECO (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes; front-end masks equal
+     - die 8,094,025 um2, 52.13% after scan, 1,984,170 um2 of cells with 21,604 um2 of spares; 73 spares used

@@ -31,15 +31,22 @@ row of `signoff/pending`). Every own check passed. Run r12, the first
 release run of the same commit, gave the same layout and verdict. The RTL
 of 1.1 is frozen at commit 1fccc55.
 
-After the release, the head changes one layout script and nothing else in
-the design: the clock script builds the gated subtrees with leaves of up to
-120 um (run r15). This is not released. The head's layout has 1,949,331
-um2 of cells, 1.3% under 1.0's and 3.8% under 1.1's, 45.2 mW of workload
-power against 47.5 mW, and a worst skew of 0.551 ns against 0.502 ns; all
-57 slack items are met, every own check passes, and the sign-off command
-gives SIGNOFF OPEN with the same `tool:` row open. `runs/signoff.csv`
-holds its figures, and `make signoff` in a fresh clone of the head rebuilt
-the same layout and matched all 18 (run r15).
+Release 1.2 is in work at the head and not released. It has two parts,
+built by one `make signoff`. The base is 1.1's RTL and testbench with the
+clock script of run r15 and 81 groups of spare cells; **the base of release
+1.2 is frozen at commit 28cb384** (its layout scripts and settings; later
+commits change the ECO, the checks and the documents, not the base's
+layout). The ECO's chip corrects the bearing tap on that base by metal
+alone: the bearing unit now takes tap `cursor + 3` where the burst's start
+parity plus the cursor is even (the specification's bearing section), mapped
+onto 73 spare cells with no cell added, removed or moved, and its front-end
+masks equal the base's. The hand-off set is taken from the ECO's chip. Run
+r16 built both at the head: the base gives SIGNOFF OPEN with only the
+`tool:` row open, and every own check passes on both layouts. The first
+whole sign-off of the ECO's chip gave SIGNOFF FAIL on two faults of its
+configuration, since answered, and its whole sign-off with the new settings
+is still to run; the release run of 1.2 has not been made. Run r16's record
+gives the figures of 1.1, the base and the ECO's chip side by side.
 
 Release 1.0 is commit cdee80a, and `make signoff` in a clone of that commit
 rebuilds it (run r09: SIGNOFF OPEN, 29 checks passed, the same top-layer
@@ -111,7 +118,7 @@ Targets of the hand-off sheet, on the final routed chip of release 1.1 (run r14)
 | Reserved corner | no cell, no Metal1 to Metal5 | none | r14, `make check-corner` |
 | Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r14 sign-off |
 | Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r14 sign-off |
-| Die area (locked outline) | at most 8,357,881 um2 | 8,094,025 um2, 2,845 x 2,845 um | r14, sign-off `goals` |
+| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r14, sign-off `goals` |
 | Utilization at freeze | 52% of the core less the reserved corner | 52.14% after scan insertion | r14, `make check-layout` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r14, sign-off, and in CI |
 | Mutants | sign-off's bars | met (96.7% and 85%); 4 survivors, each with its reason below | r14, sign-off |
@@ -134,8 +141,10 @@ Open items:
   units, so the release's 4,358 leaf nets clock 4.1 pins each, against 5.6
   in 1.0. Cloning the gates by location (run r13) and feeding them from
   their group's root (run r15) did not help; leaves of up to 120 um below
-  the gates did, and the head's layout has 1,949,331 um2 of cells, 1.3%
-  under 1.0 (run r15). That layout waits for the next release run.
+  the gates did, and the head's layout had 1,949,331 um2 of cells, 1.3%
+  under 1.0 (run r15). The base of release 1.2 (run r16) has 1,984,170 um2
+  with its 21,604 um2 of spare cells, 0.5% over 1.0, and 1,962,566 um2
+  without them, 0.6% under. It waits for the release run of 1.2.
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
@@ -176,14 +185,27 @@ Open items:
 * The hand-off SPEF and the Liberty models made from it rest on the kit's
   single nominal extraction model, and the Liberty models leave out what
   `doc/integration.rst` lists.
-* Weaknesses the reference model shows: the bearing can lose accuracy when
-  a burst is detected on the later dump parity; an idle lane has reached 20
+* Weaknesses the reference model shows: in release 1.1 and the base of
+  1.2 the bearing can lose accuracy when the burst's start parity plus the
+  cursor is even (up to 16 degrees in the new cases); release 1.2's ECO
+  moves the tap there, but at a cursor of 29 and above the tap cannot move
+  and that class keeps its error (3.8 degrees of elevation in `doppler` at
+  cursor 29); an idle lane has reached 20
   of 31 sync steps on a neighbour's echo, against a detect level of 22; a
   modulated neighbour 50 kHz away is rejected by only about 11 dB; a fifth
   carrier's 25 kHz reset frequency lies off the decimator's nulls.
 * In functional mode the ends of chains 0 and 1 hold X until cycle 9,324
   after reset in the four-state run of the final netlist; `scan_out`
   has no function outside shift, so the check reports this apart.
+* Release 1.2 (at the head, not released): the whole sign-off of the
+  ECO's chip with the settings that answer its first run's two failures,
+  the release run, and the kit's extra DRC decks on the ECO's GDS (`make
+  eco-drc-extra`) have not run yet (run r16).
+* The four spare flops that hold the lanes' start parities in 1.2's ECO
+  are on no scan chain, so test patterns must treat them as unknown; the
+  tap follows the cursor as written, so a cursor written in mid-burst
+  moves it off the main path (44 degrees in the model); and 1.1 and 1.2
+  read the same ID word (review findings R3 to R5).
 * A transaction whose chip select falls within two `clk` cycles after
   `rst_n` rises can be decoded from a later edge; the interface forbids that
   window.
@@ -213,8 +235,12 @@ the project's sign-off.
 | `make synth` | synthesis into `build/synth/`, with cell counts by unit |
 | `make place` | floorplan, pad ring, SRAMs, power grid, scan insertion and placement into `build/flow/` |
 | `make gds` | clock trees, routing and the GDS with seal ring and fill |
-| `make signoff` | the whole sign-off: the layout to the GDS, the project's own checks and simulations, the hand-off set, the sign-off command, the memory hold table and the clock gates' timing table |
-| `make handoff` | the hand-off views in `build/handoff/` (`HANDOFF=` moves them): GDS, LEF, functional Liberty of each corner, netlist with and without supplies, SPEF and its extraction note, one self-contained SDC for each mode, chain order, pad list, the chain flush and BIST results, and a manifest of checksums and the commit |
+| `make signoff` | the whole sign-off of the base and of the ECO's chip: the base to the GDS, its own checks and simulations, its sign-off command, memory hold table and clock gates' timing table; then `make eco`, the same checks of the ECO's chip, the front-end mask comparison, the ECO's sign-off, and the hand-off set |
+| `make eco` | the metal-only ECO: the patch in `eco/` on a copy of the checkout in `build/eco/src`, the changed case words in `build/eco/changed_words.txt`, synthesis of the patched RTL, the gate map on the base's spare cells, and the ECO's final views and GDS |
+| `make eco-checks`, `make eco-signoff` | the own checks and `make compare-masks` on the ECO's chip, and its sign-off (`signoff/conversano_eco.toml`, run in the copy) with its memory hold and gate timing tables |
+| `make compare-masks` | every front-end layer of the ECO's GDS against the base's by XOR (`compare-masks-mutations` shows it failing on a moved cell) |
+| `make eco-drc-extra` | the kit's extra DRC rule decks on the ECO's GDS |
+| `make handoff` | the hand-off views of the ECO's chip in `build/handoff/` (`HANDOFF=` moves them): GDS, LEF, functional Liberty of each corner, netlist with and without supplies, SPEF and its extraction note, one self-contained SDC for each mode, chain order, pad list, the chain flush and BIST results, and a manifest of checksums and the commit |
 | `make check-layout`, `check-corner`, `check-ir` | the project's own checks of the final layout (each has a `-mutations` target that shows it failing on broken inputs) |
 | `make shift-sim`, `xcheck`, `bist-netlist` | the chain flush, the four-state check after reset and the memory BIST on the final netlist (the flush and the BIST run again only when the layout or their bench has changed) |
 | `make layout-image`, `make doc-image` | the pictures of the placed and the routed layout |
