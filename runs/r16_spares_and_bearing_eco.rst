@@ -27,12 +27,91 @@ a spare flop on a functional clock (7 of 7).
 The bearing fix
 ---------------
 
-The reference model's sweep, before and after the tap rule, is the table of
-the specification's bearing section (``model/measure.py bearing`` at the
-cases' cursor and at 13, with arrivals as committed and half a symbol
-earlier). With the rule every echo case is within 3 degrees in both parity
-classes up to a cursor of 28; at 29 the tap cannot move and ``doppler``
-keeps 3.8 degrees of elevation in the even class. Three new cases come from
+The reference model's sweep ran before and after the tap rule
+(``model/measure.py bearing`` on the unchanged and the patched model, at 12
+carrier phases, at the cases' cursor and at 13, with arrivals as committed
+and half a symbol earlier; the same sweep at cursors 28 and 29 for the
+limit). Worst azimuth / elevation error in degrees by case and class of
+``p + cursor``; a dash marks a broadside burst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - even, before
+     - even, after
+     - odd, before
+     - odd, after
+   * - ``echo_bearing``
+     - 2.5 / 2.8
+     - 0.4 / 0.0
+     - 0.4 / 0.0
+     - 0.4 / 0.0
+   * - ``echo_far``
+     - \- / 0.4
+     - \- / 0.7
+     - \- / 0.7
+     - \- / 0.7
+   * - ``doppler``
+     - 0.9 / 3.8
+     - 0.1 / 0.1
+     - 0.1 / 0.1
+     - 0.1 / 0.1
+   * - ``workload``
+     - 129.8 / 34.7
+     - 3.8 / 1.5
+     - 3.8 / 1.5
+     - 3.8 / 1.5
+   * - ``dp_restart``
+     - 6.9 / 1.5
+     - 0.5 / 0.5
+     - 0.5 / 0.5
+     - 0.5 / 0.5
+   * - ``weak``
+     - 0.4 / 0.3
+     - 0.4 / 0.1
+     - 0.4 / 0.1
+     - 0.4 / 0.1
+   * - ``repeated``
+     - 0.4 / 0.2
+     - 0.4 / 1.3
+     - 0.4 / 1.3
+     - 0.4 / 1.3
+   * - ``lanes3``
+     - 0.5 / 2.4
+     - 0.9 / 1.1
+     - 0.9 / 1.1
+     - 0.9 / 1.1
+   * - ``lanes5``
+     - 20.5 / 5.4
+     - 6.4 / 1.9
+     - 6.4 / 1.9
+     - 6.4 / 1.9
+   * - ``bearing_even0``
+     - 16.8 / 2.3
+     - 0.6 / 0.5
+     - 0.6 / 0.5
+     - 0.6 / 0.5
+   * - ``bearing_odd1``
+     - 9.3 / 3.7
+     - 0.1 / 0.2
+     - 0.2 / 0.2
+     - 0.2 / 0.2
+   * - ``bearing_cursor28``
+     - 13.2 / 4.6
+     - 0.6 / 1.9
+     - 0.6 / 1.9
+     - 0.6 / 1.9
+
+With the rule every echo case (``echo_bearing``, ``echo_far``, ``doppler``)
+is within 3 degrees in both classes up to a cursor of 28. At cursor 29 the
+tap cannot move, and ``doppler`` keeps 3.8 degrees of elevation in the even
+class. The tap study of every tap 0 to 31 found ``cursor + 3`` the best
+single tap of the even class (0.7 degrees worst on the echo cases, against
+3.8 at ``cursor + 2`` and 17.9 at ``cursor + 4``) and ``cursor + 2`` of the
+odd class. ``lanes5``'s 25 kHz lane and ``workload``'s 200 kHz beacon at 60
+degrees of elevation stay above 3 degrees in both classes, with either
+rule. Three new cases come from
 the model's generator: ``bearing_even0`` (parity 0 at cursor 12),
 ``bearing_odd1`` (parity 1 at cursor 13) and ``bearing_cursor28``, each
 with two bursts on lanes 1 and 3 in both classes. On the base RTL each fails
