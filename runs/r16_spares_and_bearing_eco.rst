@@ -224,6 +224,27 @@ of the checkout's runs on the patched RTL and the ECO's netlist as well
 ``bench_max_bearing_error_deg`` = 1.21 against the goal of 3; the twelve
 locked runs passed on the patched RTL (``--only design,bench``).
 
+A fresh clone of ecd36e7 then ran ``make signoff`` end to end (synthesis,
+the base to the GDS, its own checks and sign-off, ``make eco``, the ECO's own
+checks, mask comparison and sign-off, the locked runs on the ECO's netlist,
+and the hand-off set). It rebuilt the same base and ECO DEFs as the working
+build (by MD5), and gave::
+
+   SIGNOFF OPEN conversano (not signed off): 28 passed; open: routing; not applicable: lock,
+   frozen, rebuilt, levels, faults
+   SIGNOFF OPEN conversano-eco (not signed off): 29 passed; open: routing; not applicable:
+   lock, rebuilt, levels, faults
+
+with ``record`` 18 of 18 and 19 of 19 against ``runs/signoff.csv``, the
+ECO's goals 5 of 5 (``bench_max_bearing_error_deg`` 1.21 against 3,
+``nets_rerouted`` 156 against 200), and ``frozen`` 9 of 9 with no change to
+ports, clock tree, base layers, pins, pin order, outline, TopMetal1 or
+TopMetal2 beyond the four spare flops. The ECO's rows of
+``runs/signoff.csv`` come from its sign-off with ``--record`` in the patched
+copy (``--only bench,size,placement,routing,power,slack,exceptions,clocks``
+and then ``constrained``), since the first whole run's rows were lost when
+``make eco-copy`` wrote the copy again.
+
 The ECO's ``lock`` check is not applicable, since the copy has no locked
 files to compare; ``make eco-copy`` stops when the patch touches ``tb/``
 (seen once on a patch that adds a file there), and the base's lock check
@@ -344,8 +365,6 @@ Not run or open
   commit, started first thing in a session) has not been made.
 * The kit's extra DRC decks (``make eco-drc-extra``) have not run on the
   ECO's GDS.
-* The whole ECO sign-off has not yet run with the settings that answer its
-  two failures; only the partial runs above have.
 * The four parity flops are on no scan chain, so test patterns must treat
   them as unknown (integration notes).
 * At a cursor of 29 and above the even parity class keeps its old bearing

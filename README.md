@@ -41,12 +41,14 @@ alone: the bearing unit now takes tap `cursor + 3` where the burst's start
 parity plus the cursor is even (the specification's bearing section), mapped
 onto 73 spare cells with no cell added, removed or moved, and its front-end
 masks equal the base's. The hand-off set is taken from the ECO's chip. Run
-r16 built both at the head: the base gives SIGNOFF OPEN with only the
-`tool:` row open, and every own check passes on both layouts. The first
-whole sign-off of the ECO's chip gave SIGNOFF FAIL on two faults of its
-configuration, since answered, and its whole sign-off with the new settings
-is still to run; the release run of 1.2 has not been made. Run r16's record
-gives the figures of 1.1, the base and the ECO's chip side by side.
+r16 built both at the head, and `make signoff` in a fresh clone of ecd36e7
+rebuilt the same layouts: both configurations give SIGNOFF OPEN with only
+the `tool:` row of the routing check open (28 and 29 checks passed, record
+18 of 18 and 19 of 19), the ECO's `[frozen]` table and the mask comparison
+pass, the new cases' worst bearing error is 1.21 degrees, and every own
+check passes on both layouts. Neither is signed off. The release run of 1.2
+has not been made. Run r16's record gives the figures of 1.1, the base and
+the ECO's chip side by side.
 
 Release 1.0 is commit cdee80a, and `make signoff` in a clone of that commit
 rebuilds it (run r09: SIGNOFF OPEN, 29 checks passed, the same top-layer
@@ -197,10 +199,9 @@ Open items:
 * In functional mode the ends of chains 0 and 1 hold X until cycle 9,324
   after reset in the four-state run of the final netlist; `scan_out`
   has no function outside shift, so the check reports this apart.
-* Release 1.2 (at the head, not released): the whole sign-off of the
-  ECO's chip with the settings that answer its first run's two failures,
-  the release run, and the kit's extra DRC decks on the ECO's GDS (`make
-  eco-drc-extra`) have not run yet (run r16).
+* Release 1.2 (at the head, not released): the release run and the kit's
+  extra DRC decks on the ECO's GDS (`make eco-drc-extra`) have not run yet
+  (run r16).
 * The four spare flops that hold the lanes' start parities in 1.2's ECO
   are on no scan chain, so test patterns must treat them as unknown; the
   tap follows the cursor as written, so a cursor written in mid-burst
