@@ -1404,6 +1404,16 @@ alone (``spare_*_flop``). ``make compare-masks`` compares every
 layer below Metal1 of the ECO's GDS with the base's by XOR, seal ring and
 fill included, and fails on any difference.
 
+The patched design's bench holds the three new cases (``bearing_even0``,
+``bearing_odd1``, ``bearing_cursor28``) under the top ``eco_tb``, which
+holds ``conversano_tb`` beside the bearing error monitor. The monitor prints
+the worst error of each case's bearing words against the case's
+``truth.hex`` as ``FIGURE bearing_error_deg``, and the configuration holds
+the worst over the runs to 3 degrees. The new cases take the places of
+``resets``, ``dp_restart`` and ``weak`` among the twelve runs; those run in
+the second benches, and ``make eco-signoff`` also runs the checkout's own
+twelve runs on the patched RTL and the ECO's netlist.
+
 A later ECO starts again from the same base, so its patch and gate map
 must carry the bearing fix as well as the new change: you extend
 ``eco/bearing_tap.patch`` and ``eco/bearing_tap.tcl``, or write new files
