@@ -247,9 +247,10 @@ The run took 8,580 s and exited 0, and its hand-off manifest reads::
    # Built from commit ecd36e705aacc52abd3af08bc8e931d2c4e5009f (branch main), clean
    db88c7d913f86df80e7c382f636011c7ef6120d7a34e175e2cee91bd227f6ade  conversano_chip.gds
    a110b784dae65ec7b8901624fd0c17c6402540099d32dd92cf4729c05a1c73f6  conversano_chip.v
-   5146b5060077b6b1022f2527e6366d766c74709f21e370b9e8c8f7896779b213  conversano_chip_pg.v The ECO's rows of
-``runs/signoff.csv`` come from its sign-off with ``--record`` in the patched
-copy (``--only bench,size,placement,routing,power,slack,exceptions,clocks``
+   5146b5060077b6b1022f2527e6366d766c74709f21e370b9e8c8f7896779b213  conversano_chip_pg.v
+
+The ECO's rows of ``runs/signoff.csv`` come from its sign-off with
+``--record`` in the patched copy (``--only bench,size,placement,routing,power,slack,exceptions,clocks``
 and then ``constrained``), since the first whole run's rows were lost when
 ``make eco-copy`` wrote the copy again.
 
