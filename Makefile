@@ -119,8 +119,8 @@ $(FLOW_WORK)/place.png: $(FLOW_RESULTS)/3_place.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl
 
-# The README's picture, made from the routed layout
-doc-image: $(FLOW_RESULTS)/6_final.def flow/image.tcl
+# The README's picture, made from the routed layout of the hand-off chip
+doc-image: $(ECO_RESULTS)/6_final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$(abspath doc/layout.png) IMAGE_PIXELS=560 IMAGE_ROUTED=1 IMAGE_LEFS="$(FLOW_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
 
