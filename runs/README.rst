@@ -10,7 +10,8 @@ the fast corner. A dash means the run did not reach that stage.
 (``conversano-eco``) with ``signoff run signoff/conversano_eco.toml
 --record`` in the patched copy. It holds the main figures of run r16, the
 base of release 1.2 with spare cells and its ECO's chip, against which later
-runs are compared. At the release commit of 1.1 it held those of run r11,
+runs are compared; the release run of 1.2 (run r17) matched them in all 18
+and 19 figures. At the release commit of 1.1 it held those of run r11,
 which the release runs r12 and r14 matched in all 18 figures; release 1.0's
 figures (run r07, matched by run r09) were replaced before that, since clock
 gating moved the power, the instance count and the outline.
@@ -154,7 +155,7 @@ gating moved the power, the instance count and the outline.
      - no marker from the main and density decks; LVS passes
      - die 8,094,025 um2, 52.14% after scan, 2,026,269 um2 of cells
    * - r15 wider leaves below the clock gates
-     - 5ea6515 (head, not released)
+     - 5ea6515 (not released; its tree is that of 1.2's base)
      - GDS, whole sign-off with --record, hand-off set
      - +1.06 (sign-off, func)
      - 0.00
@@ -163,8 +164,17 @@ gating moved the power, the instance count and the outline.
      - no marker from the main and density decks; LVS passes
      - die 8,094,025 um2, 52.14% after scan, 1,949,331 um2 of cells, tree 169,810 um2
    * - r16 spare cells and the bearing ECO
-     - 28cb384 base, f0e38b5 ECO (head, not released)
+     - 28cb384 base, f0e38b5 ECO (released as 1.2 in run r17)
      - base and ECO to GDS, both sign-offs with --record, hand-off set of the ECO
+     - +0.96 (sign-off, func, both)
+     - 0.00
+     - +0.075 base, +0.073 ECO (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes; front-end masks equal
+     - die 8,094,025 um2, 52.13% after scan, 1,984,170 um2 of cells with 21,604 um2 of spares; 73 spares used
+   * - r17 release 1.2, started first thing in a session
+     - 80e46bc (layouts of run r16, rebuilt)
+     - base and ECO to GDS, both whole sign-offs, hand-off set of the ECO
      - +0.96 (sign-off, func, both)
      - 0.00
      - +0.075 base, +0.073 ECO (sign-off, fast)
