@@ -11,8 +11,8 @@ memory BIST, in a 60-pad ring.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of release 1.1 (runs r11, r12 and r14 give
-the same layout; made by `make doc-image`, with the rails, the memories' Metal5
+The picture is the ECO's routed chip of release 1.2, the hand-off chip
+(run r17; made by `make doc-image`, with the rails, the memories' Metal5
 grid and the fill cells hidden): the pad ring, the ADC interface and
 down-converter band on the west, the four lanes with their tap stores and
 sample rings, the shared feedback store in the centre, and the reserved
@@ -22,37 +22,76 @@ colour (`doc/units.png`) and the routing density (`doc/routing.png`); the
 unit map's legend cannot be read at this picture's size, so the README
 keeps the routed picture.
 
-**Status: Release 1.1, commit 549ba39, is the current release. It is not
-signed off.** Its release run (run r14: `make signoff` in a fresh clone of
-that commit, started first thing in a session after its CI run, then `make
-handoff` in the same build) gives SIGNOFF OPEN: 29 checks passed, and the
-routing check's top-layer item is open as a fault of the check (a `tool:`
-row of `signoff/pending`). Every own check passed. Run r12, the first
-release run of the same commit, gave the same layout and verdict. The RTL
-of 1.1 is frozen at commit 1fccc55.
+**Status: Release 1.2, commit 80e46bc, is the current release. Neither of
+its two configurations is signed off.** Release 1.2 is a base layout with
+spare cells and a metal-only ECO on that base that corrects the bearing
+tap. The hand-off set is taken from the ECO's chip. The release run (run
+r17: `make signoff` in a fresh clone of that commit, started in the first
+minute of a session after its CI run, then `make handoff` in the same
+build) gives these verdicts:
 
-Release 1.2 is in work at the head and not released. It has two parts,
-built by one `make signoff`. The base is 1.1's RTL and testbench with the
-clock script of run r15 and 81 groups of spare cells; **the base of release
-1.2 is frozen at commit 28cb384** (its layout scripts and settings; later
-commits change the ECO, the checks and the documents, not the base's
-layout). The ECO's chip corrects the bearing tap on that base by metal
-alone: the bearing unit now takes tap `cursor + 3` where the burst's start
-parity plus the cursor is even (the specification's bearing section), mapped
-onto 73 spare cells with no cell added, removed or moved, and its front-end
-masks equal the base's. The hand-off set is taken from the ECO's chip. Run
-r16 built both at the head, and `make signoff` in a fresh clone of ecd36e7
-rebuilt the same layouts: both configurations give SIGNOFF OPEN with only
-the `tool:` row of the routing check open (28 and 29 checks passed, record
-18 of 18 and 19 of 19), the ECO's `[frozen]` table and the mask comparison
-pass, the new cases' worst bearing error is 1.21 degrees, and every own
-check passes on both layouts. Neither is signed off. The release run of 1.2
-has not been made. Run r16's record gives the figures of 1.1, the base and
-the ECO's chip side by side.
+| Configuration | Verdict | Open |
+|---|---|---|
+| Base (`signoff/conversano.toml`) | SIGNOFF OPEN: 28 checks passed, record 18 of 18 | the routing check's top-layer item, a fault of the check (a `tool:` row of `signoff/pending`) |
+| ECO's chip (`signoff/conversano_eco.toml`) | SIGNOFF OPEN: 29 checks passed, record 19 of 19, `[frozen]` 9 of 9, goals 5 of 5 | the same item |
 
-Release 1.0 is commit cdee80a, and `make signoff` in a clone of that commit
-rebuilds it (run r09: SIGNOFF OPEN, 29 checks passed, the same top-layer
-item open).
+Every own check passed on both layouts, the front-end masks of the ECO's
+chip equal the base's on all 18 layers, and the checkout's twelve locked
+bench runs pass on the patched RTL and on the ECO's netlist. The lock check is not applicable in
+the release folder, which has no locked set beside it, and passes in a
+clone of the release commit that has (run r17). The base of release 1.2 is
+frozen at commit 28cb384, and its RTL is that of 1.1, frozen at 1fccc55.
+
+Release 1.1 is commit 549ba39 and release 1.0 is commit cdee80a. `make
+signoff` in a clone of either commit rebuilds that release (runs r14 and
+r09, each SIGNOFF OPEN with the same top-layer item open).
+
+### Changes in release 1.2
+
+* The bearing unit now takes the tap `cursor + 3` where the burst's start
+  parity plus the cursor is even and the cursor is at most 28, and `cursor +
+  2` otherwise, and each lane holds the start parity of its burst (the
+  specification's bearing section). In the reference model every echo case
+  is then within 3 degrees in both parity classes up to a cursor of 28.
+  Three new cases (`bearing_even0`, `bearing_odd1`, `bearing_cursor28`)
+  fail on 1.1's RTL (16.41, 9.26 and 13.24 degrees, run r16) and pass on
+  the ECO's netlist (0.59, 0.20 and 1.21 degrees, run r17).
+* The fix is a metal-only ECO (`eco/`, `flow/eco.tcl`, `make eco`) on the
+  base's routed database: 73 spare cells in 13 groups, four spare flops
+  joined to their unit's leaf clock nets, 151 nets routed again with 21,714
+  um of wire added, and no cell added, removed, resized or moved. The
+  specification's metal-only ECO section gives the procedure for later
+  ECOs.
+* The base layout carries 81 groups of 23 spare cells on a grid of about
+  195 um (1,863 cells, 21,604 um2), placed and fixed before global
+  placement (the specification's floorplan section).
+* The clock tree is that of run r15, with leaves of up to 120 um below the
+  clock gates. With it the base's cell area is 2.1% under 1.1's, or 3.1%
+  without the spare cells, and the clock tree's power falls from 23.1 to
+  21.1 mW.
+* `make signoff` builds and signs off the base and the ECO's chip and hands
+  off the ECO's chip. Release 1.1's testbench passes unchanged on the base.
+
+The main figures of both release runs of 1.1 and 1.2 (run r17's record has
+the full table):
+
+| Figure | Release 1.1 (run r14) | 1.2 base (run r17) | 1.2 ECO's chip (run r17) |
+|---|---|---|---|
+| Workload power (sign-off `power_mw`, func, typical) | 47.5 mW | 46.2 mW | 46.2 mW |
+| Power parts: clock tree, registers, logic, SRAMs, pads | 23.1, 16.0, 3.9, 1.9, 2.5 mW | 21.1, 16.0, 3.9, 1.9, 3.3 mW | 21.1, 16.0, 3.9, 1.9, 3.3 mW |
+| Cells in the routed layout | 97,223 | 97,478 | 97,478 |
+| Cell area in the routed layout | 2,026,269 um2 | 1,984,170 um2 (1,962,566 without spares) | 1,984,170 um2 |
+| Spare cells: count, area, used | none | 1,863, 21,604 um2, none used | 1,863, 21,604 um2, 73 used in 13 groups |
+| Worst setup (func and capture, shift), slow corner | +0.986 ns, +0.771 ns | +0.958 ns, +1.161 ns | +0.958 ns, +1.161 ns |
+| Worst hold, fast corner | +0.030 ns | +0.075 ns | +0.073 ns |
+| Clock insertion (func, shift) and worst skew | 2.92, 3.18 ns; 0.50 ns | 3.05, 3.08 ns; 0.53 ns | 3.05, 3.09 ns; 0.53 ns |
+| Hold buffers | 2.17% | 2.17% | 2.17% |
+| IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.37/0.33%, 0.44/0.39%, 0.25/0.25% | 0.33/0.29%, 0.42/0.39%, 0.20/0.20% | 0.33/0.29%, 0.42/0.39%, 0.20/0.20% |
+| Chain lengths | 2,120 to 2,328 flops | 2,120 to 2,328 flops | 2,120 to 2,328 flops |
+| Signal wire length | 5.66 m | 5.57 m | 5.59 m |
+| `[frozen]`: cells added, removed, resized, moved; nets routed again | - | - | 0, 0, 0, 0; 156 |
+| Worst bearing error of the new cases | - | 16.41 degrees (fails) | 1.21 degrees |
+| Sign-off verdict | SIGNOFF OPEN, 29 passed | SIGNOFF OPEN, 28 passed | SIGNOFF OPEN, 29 passed |
 
 ### Changes in release 1.1
 
@@ -98,38 +137,46 @@ the own IR check run again on 1.0's final layout (run r11's record).
 | Signal wire length | 5.63 m | 5.66 m |
 | Sign-off verdict | SIGNOFF OPEN, 29 passed | SIGNOFF OPEN, 29 passed |
 
-Targets of the hand-off sheet, on the final routed chip of release 1.1 (run r14):
+Targets of the hand-off sheet, on the ECO's chip of release 1.2, the
+hand-off chip (run r17). The base meets each of them with the figures of
+run r17's record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.99 ns (func, capture) and +0.77 ns (shift) at the slow corner, worst output setup +1.51 ns, worst hold +0.030 ns at the fast corner; all 57 slack items met | r14, sign-off |
-| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.03 ns, hold +0.30 ns; test input in shift +2.16 ns setup | r14, `make gate-timing` |
-| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r14, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 2.92 ns (func), 3.18 ns (shift) | r14, `make check-layout` |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.50 ns (worst domain and worst group) | r14, `make check-layout` |
-| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.094 ns early at most | r14, `make check-layout` |
-| Hold buffers | under 8% of cell area | 2.17% (4,298 cells) | r14, `make check-layout` |
-| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.37% (VDD), 0.33% (VSS) at 128.5 mW; worst window 0.44%, 0.39% at 110.7 mW; shift 0.25%, 0.25% | r14, `make check-ir` |
-| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2) at 47.5 mW | r14, sign-off |
-| Chain lengths | within 10% | 2,120 to 2,328 flops, 8.9% apart; 2 lockup latches | r14, `make check-layout` |
-| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.030 ns (lane 3 sample ring, BIST address) | r14, `make memory-hold` |
-| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r14, `make bist-netlist` |
-| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r14, `make shift-sim` |
-| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r14, `make xcheck` |
-| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r14, `make check-layout` |
-| Reserved corner | no cell, no Metal1 to Metal5 | none | r14, `make check-corner` |
-| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r14 sign-off |
-| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r14 sign-off |
-| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r14, sign-off `goals` |
-| Utilization at freeze | 52% of the core less the reserved corner | 52.14% after scan insertion | r14, `make check-layout` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r14, sign-off, and in CI |
-| Mutants | sign-off's bars | met (96.7% and 85%); 4 survivors, each with its reason below | r14, sign-off |
-| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; no marker from the extra rule decks either, run apart on the release GDS | r14, sign-off; extra decks r12 |
+| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.96 ns (func, capture) and +1.16 ns (shift, recovery; setup +1.43 ns) at the slow corner, worst output setup +1.80 ns, worst hold +0.073 ns at the fast corner; all 57 slack items met | r17, sign-off |
+| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.41 ns, hold +0.24 ns; test input in shift +2.03 ns setup | r17, `make gate-timing` |
+| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r17, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 3.05 ns (func), 3.09 ns (shift) | r17, `make check-layout` |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.53 ns (worst domain), 0.40 ns (worst group) | r17, `make check-layout` |
+| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.133 ns early at most | r17, `make check-layout` |
+| Hold buffers | under 8% of cell area | 2.17% (4,250 cells, spare cells left out of the area) | r17, `make check-layout` |
+| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.33% (VDD), 0.29% (VSS) at 121.1 mW; worst window 0.42%, 0.39% at 103.8 mW; shift 0.20%, 0.20% | r17, `make check-ir` |
+| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2) at 46.2 mW | r17, sign-off |
+| Chain lengths | within 10% | 2,120 to 2,328 flops, 8.9% apart; 2 lockup latches; the four parity flops are on no chain | r17, `make check-layout` |
+| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.073 ns (lane 2 sample ring, BIST address) | r17, `make memory-hold` |
+| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r17, `make bist-netlist` |
+| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r17, `make shift-sim` |
+| Four-state check after reset | no control output unknown | none, over 18,432 cycles, the four clocked spare flops included | r17, `make xcheck` |
+| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r17, `make check-layout` |
+| Reserved corner | no cell, no Metal1 to Metal5 | none | r17, `make check-corner` |
+| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r17 sign-off |
+| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r17 sign-off |
+| Bearing error of the new cases on the ECO's netlist | at most 3 degrees | 1.21 degrees at worst (`bench_max_bearing_error_deg`) | r17, ECO sign-off `goals` |
+| Metal-only ECO | no cell added, removed or moved; clock tree unchanged but for the listed sinks; front-end masks equal | 0 cells added, removed, resized or moved; 156 nets routed again (goal at most 200); `[frozen]` 9 of 9; 18 front-end layers equal | r17, ECO sign-off, `make compare-masks` |
+| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r17, sign-off `goals` |
+| Utilization at freeze | 52% of the core less the reserved corner | 52.13% after scan insertion, spare cells apart | r17, `make check-layout` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r17, sign-off, and in CI |
+| Mutants | sign-off's bars | met (96.7% and 85%); 4 survivors, each with its reason below | r17, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes | r17, sign-off |
 
-RTL freeze: the RTL of release 1.1 is frozen at commit 1fccc55. Its netlist
-after scan insertion fills 52.13% of a core of 2,142.24 x 2,143.26 um less
-the reserved corner, in a die of 2,845 um square (runs r10 and r11). Any
-later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL of release 1.1 is frozen at commit 1fccc55, and the
+base layout of release 1.2 at commit 28cb384. The ECO's RTL is 1.1's with
+`eco/bearing_tap.patch`. The base's netlist after scan insertion fills
+52.13% of a core of 2,142.24 x 2,143.26 um less the reserved corner, with
+the spare cells apart, in a die of 2,845 um square (runs r10, r11 and r16).
+Any later change to the RTL or the base layout needs a reason from a
+report, a review or a failing test, and a fix on masks goes through
+`eco/`.
 
 Open items:
 
@@ -144,20 +191,22 @@ Open items:
   in 1.0. Cloning the gates by location (run r13) and feeding them from
   their group's root (run r15) did not help; leaves of up to 120 um below
   the gates did, and the head's layout had 1,949,331 um2 of cells, 1.3%
-  under 1.0 (run r15). The base of release 1.2 (run r16) has 1,984,170 um2
-  with its 21,604 um2 of spare cells, 0.5% over 1.0, and 1,962,566 um2
-  without them, 0.6% under. It waits for the release run of 1.2.
+  under 1.0 (run r15). Release 1.2 (run r17) has 1,984,170 um2 with its
+  21,604 um2 of spare cells, 0.5% over 1.0, and 1,962,566 um2 without them,
+  0.6% under, so the target stays missed with the spare cells counted.
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
-  the command's version 1.6d in runs r07, r09, r11, r12, r14 and r15, and
-  the project's own `make check-corner` stands in and finds no signal wire
-  above Metal5.
+  the command's version 1.6d in runs r07, r09, r11, r12 and r14 to r17, in
+  both of 1.2's configurations, and the project's own `make check-corner`
+  stands in and finds no signal wire above Metal5.
 * The kit's extra DRC rule decks are left out of the whole sign-off
   (`decks.extra_rules = false`), as a release of over 10,000 cells leaves
   them out too. They ran apart from it through `make drc-extra`'s sign-off
-  configuration on the GDS of each release, with no marker (runs r08 and
-  r12, 2.7 hours on this machine for 1.1).
+  configuration on the GDS of releases 1.0 and 1.1, with no marker (runs
+  r08 and r12, 2.7 hours on this machine for 1.1). On the ECO's GDS of
+  release 1.2 (`make eco-drc-extra`) they had not ended when run r17 was
+  first recorded.
 * The group clock muxes' selects are held by case analysis in shift-mode
   timing, so the path from the scan-enable retiming flop to them is not
   timed. They sit beside that flop at the clock root (review finding C4).
@@ -166,8 +215,8 @@ Open items:
   reads PERF over SPI right after a restart. The check is bound into the
   RTL's register file, so it runs on the RTL alone and not in sign-off's
   mutant runs, which read the RTL flattened.
-* Four mutants survive sign-off's mutant check in run r14 (its bars are
-  met). Survivors 5 and 93 (a term of a clock gate's enable in the bearing
+* Four mutants survive sign-off's mutant check in runs r14 and r17 (its
+  bars are met). Survivors 5 and 93 (a term of a clock gate's enable in the bearing
   unit stuck at 1) and 101 (a term of an operand load in the decision unit
   stuck at 1) change no output, by the schedule or because the extra loads
   are never read. Survivor 90 needs a reset shorter than the interface
@@ -182,8 +231,8 @@ Open items:
   the routed chip) against the sheet's estimate of about 31,000; 3 lanes would
   give about 68,600 at 1.0's size but only three carriers and seven SRAMs
   (run r01 explains why the lane count stays at 4).
-* The bench's twelve runs take 140 s in sign-off's bench check (run r14),
-  over its 40 s note, which slows its mutant and netlist runs.
+* The bench's twelve runs take 124 to 129 s in sign-off's bench check (run
+  r17), over its 40 s note, which slows its mutant and netlist runs.
 * The hand-off SPEF and the Liberty models made from it rest on the kit's
   single nominal extraction model, and the Liberty models leave out what
   `doc/integration.rst` lists.
@@ -196,12 +245,10 @@ Open items:
   of 31 sync steps on a neighbour's echo, against a detect level of 22; a
   modulated neighbour 50 kHz away is rejected by only about 11 dB; a fifth
   carrier's 25 kHz reset frequency lies off the decimator's nulls.
-* In functional mode the ends of chains 0 and 1 hold X until cycle 9,324
-  after reset in the four-state run of the final netlist; `scan_out`
-  has no function outside shift, so the check reports this apart.
-* Release 1.2 (at the head, not released): the release run and the kit's
-  extra DRC decks on the ECO's GDS (`make eco-drc-extra`) have not run yet
-  (run r16).
+* In the four-state run of the ECO's final netlist, `scan_out` is unknown
+  in 10,373 of the 18,432 cycles in functional mode (run r17). It follows
+  the last flop of each chain, and it has no function outside shift, so the
+  check reports this apart.
 * The four spare flops that hold the lanes' start parities in 1.2's ECO
   are on no scan chain, so test patterns must treat them as unknown; the
   tap follows the cursor as written, so a cursor written in mid-burst
