@@ -125,7 +125,8 @@ to ``scan_out``.
 Hand-off files
 --------------
 
-The hand-off set is that of release 1.2. Its views come from the ECO's
+The hand-off set is that of release 1.2 (commit 80e46bc, run r17). Its
+views come from the ECO's
 chip, the base layout of 1.2 with the bearing fix made in metal, not from the
 base layout itself (see the specification's section on the metal-only ECO).
 ``make handoff`` builds the set into ``build/handoff/`` (or the folder given
