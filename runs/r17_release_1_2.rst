@@ -21,8 +21,7 @@ The kit's extra DRC decks were started beside it twice, on the working
 build's ECO GDS and then on the release build's, and were stopped both
 times when free memory fell under 8 GB, so that the release run kept its
 memory. They were started again at 22:44 on the release build's ECO GDS,
-once the release run had ended, and had not ended
-when this record was first written.
+once the release run had ended, and passed (below).
 
 The base's final DEF and the ECO's final DEF equal those of the working
 build and of run r16's fresh clone by MD5 (``5420fcb2...`` and
@@ -101,6 +100,27 @@ The ECO script reported::
    ECO: 73 spare cells used in 13 groups
    ECO: 151 nets routed again, 73 of them new
    ECO: wire of those nets 4900.5 um before, 26614.8 um after, 21714.3 um added
+
+Extra DRC decks
+---------------
+
+``make eco-drc-extra DRC_CORES=15`` ran the kit's extra rule decks on the
+ECO's GDS of the release build, through ``signoff/extra_drc/conversano.toml``,
+from 22:44 to 01:58 with nothing beside it::
+
+   PASS  drc          3 of 3 items passed, 11633 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 863 KLayout rules, density; markers in .../extra_drc_eco/drc
+           note: not counted: 816 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   figures: drc_violations=0
+   SIGNOFF PARTIAL conversano (not signed off): 1 passed; not run: lock, design, ...
+
+Every part ended with no marker. Part extra0 (the front-end, pad,
+seal-ring and device rules) took 11,629 s of the run, LU.c and LU.c1
+(extra4) about 4,900 s, and the rest under 2,500 s each. The 816 Pad.fR
+markers lie inside the kit's pad cells, as in every whole run. The verdict
+is PARTIAL because ``--only`` ran the DRC check alone.
 
 Before and after
 ----------------
@@ -244,8 +264,6 @@ Not run or open
   above.
 * The base's cell area with spares is 0.5% over release 1.0's 1,974,904
   um2, and 0.6% under it without them.
-* The kit's extra DRC decks on the ECO's GDS had not ended when this
-  record was first written.
 * ``make check-ir-mutations`` and the other mutation targets are outside
   ``make signoff`` and were not run again.
 * The four parity flops are on no scan chain, and at a cursor of 29 and

@@ -167,7 +167,7 @@ run r17's record.
 | Utilization at freeze | 52% of the core less the reserved corner | 52.13% after scan insertion, spare cells apart | r17, `make check-layout` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r17, sign-off, and in CI |
 | Mutants | sign-off's bars | met (96.7% and 85%); 4 survivors, each with its reason below | r17, sign-off |
-| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes | r17, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; no marker from the extra rule decks either, run apart on the release's ECO GDS | r17, sign-off and `make eco-drc-extra` |
 
 RTL freeze: the RTL of release 1.1 is frozen at commit 1fccc55, and the
 base layout of release 1.2 at commit 28cb384. The ECO's RTL is 1.1's with
@@ -204,9 +204,8 @@ Open items:
   (`decks.extra_rules = false`), as a release of over 10,000 cells leaves
   them out too. They ran apart from it through `make drc-extra`'s sign-off
   configuration on the GDS of releases 1.0 and 1.1, with no marker (runs
-  r08 and r12, 2.7 hours on this machine for 1.1). On the ECO's GDS of
-  release 1.2 (`make eco-drc-extra`) they had not ended when run r17 was
-  first recorded.
+  r08 and r12, 2.7 hours on this machine for 1.1), and on the ECO's GDS
+  of release 1.2 (`make eco-drc-extra`, run r17, 3.2 hours).
 * The group clock muxes' selects are held by case analysis in shift-mode
   timing, so the path from the scan-enable retiming flop to them is not
   timed. They sit beside that flop at the clock root (review finding C4).
