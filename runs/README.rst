@@ -179,5 +179,5 @@ gating moved the power, the instance count and the outline.
      - 0.00
      - +0.075 base, +0.073 ECO (sign-off, fast)
      - none
-     - no marker from the main and density decks; LVS passes; front-end masks equal
+     - no marker from the main, density and extra decks; LVS passes; front-end masks equal
      - die 8,094,025 um2, 52.13% after scan, 1,984,170 um2 of cells with 21,604 um2 of spares; 73 spares used
