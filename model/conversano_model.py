@@ -385,6 +385,19 @@ def bearing_fields(correlation, spacing):
     return azimuth, elevation, magnitude
 
 
+def bearing_tap(cursor, parity):
+    """Tap whose sample goes to the bearing unit, for the used cursor and the start parity
+
+    Where the start parity plus the cursor is even, the equalizer settles
+    with the main path one tap later, so the tap after the usual one is
+    taken. Tap 31 is the last that a pass reads.
+    """
+    tap = cursor + 2
+    if (parity + cursor) % 2 == 0 and tap < 31:
+        tap += 1
+    return tap
+
+
 def burst_start_word(carrier, count, parity, symbol):
     return (carrier & 7) << 28 | (count & 31) << 21 | (parity & 1) << 20 | (symbol & 0xFFFFF)
 
@@ -466,6 +479,7 @@ class Carrier:
         self.step_fb = (0, 0)
         self.step_ff = (0, 0)
         self.phase_index = 0
+        self.burst_parity = 0
         self.bearing_add = False
         self.bearing_last = False
         self.newest = -1
@@ -505,7 +519,8 @@ class Carrier:
 
         # correlate cursor samples of the previous symbol
         if self.bearing_add:
-            cur_i, cur_q = x_i[:, cursor + 2], x_q[:, cursor + 2]
+            tap = bearing_tap(cursor, self.burst_parity)
+            cur_i, cur_q = x_i[:, tap], x_q[:, tap]
             d_i, d_q = self.decision(n - 1)
             v_i = cur_i * d_i + cur_q * d_q
             v_q = cur_q * d_i - cur_i * d_q
@@ -557,6 +572,7 @@ class Carrier:
             self.nu = 0
             self.lfsr = Lfsr(gen_tables.training_seed(self.carrier))
             self.index = 31 + (1 - parity - regs.cursor_used) // 2
+            self.burst_parity = parity
             self.correlation_i[:] = 0
             self.correlation_q[:] = 0
             self.packed = []

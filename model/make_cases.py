@@ -37,6 +37,7 @@ class Case:
     start_frame: int = START_FRAME
     reset_frame: int = 0
     restart_frame: int = 0
+    truth: bool = False
 
     @property
     def stop_frame(self):
@@ -163,6 +164,47 @@ def case_dp_restart():
                 restart_frame=START_FRAME + restart_symbol * model.FRAMES_PER_SYMBOL)
 
 
+def bearing_case(name, title, cursor, beacons, seed):
+    """Short case of one burst per beacon, with no payload, whose true bearings go to truth.hex"""
+    regs = registers(train_len=16, payload_words=0, cursor=cursor)
+    made = []
+    for carrier, level, azimuth, elevation, arrival, echo in beacons:
+        made.append(sc.Beacon(carrier=carrier, level=level, azimuth=azimuth, elevation=elevation,
+                              bursts=[sc.Burst(at_symbol(arrival))],
+                              echoes=[sc.Path(*echo)] if echo else []))
+
+    # wait longer for the training of a late cursor
+    late = max(0, (regs.cursor_used - 11) // 2)
+    length = max(b[4] for b in beacons) + burst_symbols(regs) + TAIL_SYMBOLS + late
+    return Case(name, title, scenario_for(regs, made, length, -50.0, seed), regs, truth=True)
+
+
+# The 200 kHz burst of bearing_even0, the 100 kHz one of bearing_odd1 and the 200 kHz one of
+# bearing_cursor28 are detected where the start parity plus the cursor is even. Their echo then
+# puts a bearing from tap cursor + 2 9 to 17 degrees off. The other burst of each case starts
+# two symbols later with the other class, while the first is still open, so that a start parity
+# shared between lanes would show.
+HALF_SYMBOL_ECHO = (0.5, 0.4, 170.0, 25.0, 300.0)
+ONE_SYMBOL_ECHO = (1.0, 0.5, 90.0, 45.0, 0.0)
+
+
+def case_bearing_even0():
+    beacons = [(3, -10.0, 120.0, 55.0, 1.3, HALF_SYMBOL_ECHO), (1, -12.0, 30.0, 40.0, 3.5, None)]
+    return bearing_case("bearing_even0", "parity 0 at cursor 12, with an echo half a symbol late", 12,
+                        beacons, 301)
+
+
+def case_bearing_odd1():
+    beacons = [(1, -10.0, 120.0, 55.0, 1.5, HALF_SYMBOL_ECHO), (3, -12.0, 300.0, 60.0, 3.3, None)]
+    return bearing_case("bearing_odd1", "parity 1 at cursor 13, with an echo half a symbol late", 13,
+                        beacons, 302)
+
+
+def case_bearing_cursor28():
+    beacons = [(3, -10.0, 30.0, 40.0, 1.3, ONE_SYMBOL_ECHO), (1, -12.0, 210.0, 35.0, 3.5, None)]
+    return bearing_case("bearing_cursor28", "parity 0 at cursor 28, bearing from tap 31", 28, beacons, 303)
+
+
 CASES = {
     "workload": case_workload,
     "echo_bearing": case_echo_bearing,
@@ -173,6 +215,9 @@ CASES = {
     "dp_restart": case_dp_restart,
     "lanes3": lambda: case_lanes(3),
     "lanes5": lambda: case_lanes(5),
+    "bearing_even0": case_bearing_even0,
+    "bearing_odd1": case_bearing_odd1,
+    "bearing_cursor28": case_bearing_cursor28,
 }
 
 
@@ -251,6 +296,21 @@ def write_case(case, sets, run, folder):
         handle.write(header)
         for value in params(case, sets, run):
             handle.write("%08x\n" % value)
+    if case.truth:
+        with open(os.path.join(folder, "truth.hex"), "w") as handle:
+            handle.write(header)
+            for carrier, azimuth, elevation in truth(case):
+                handle.write("%02x%04x%04x\n" % (carrier, azimuth, elevation))
+
+
+def truth(case):
+    """True bearing of every burst, (carrier, azimuth, elevation), angles in hundredths of a degree"""
+    rows = []
+    for beacon in case.scenario.beacons:
+        for _ in beacon.bursts:
+            rows.append((beacon.carrier, int(round(beacon.azimuth * 100)) % 36000,
+                         int(round(beacon.elevation * 100))))
+    return rows
 
 
 def main():

@@ -37,7 +37,8 @@ def burst_report(case, run):
         if event.kind == "start":
             beacon, burst = owners.get(id(event), (None, None))
             open_bursts[c] = dict(carrier=c, symbol=event.symbol, beacon=beacon, burst=burst,
-                                  decisions=[], bearing=None, time=event.time, end=None)
+                                  parity=(event.word >> 20) & 1, decisions=[], bearing=None,
+                                  time=event.time, end=None)
             rows.append(open_bursts[c])
         elif event.kind == "payload" and c in open_bursts:
             open_bursts[c]["decisions"].extend(decode_payload(event.word))
@@ -400,41 +401,73 @@ def command_detection(args):
     false_starts(args, phases)
 
 
+def parity_class(parity, cursor):
+    return "even" if (parity + cursor) % 2 == 0 else "odd"
+
+
+def moved_case(name, args):
+    """A case with every burst moved by --shift and the end by --extend"""
+    case = make_cases.CASES[name]()
+    case.scenario.set_count += int(args.extend * sc.SETS_PER_SYMBOL)
+    for beacon in case.scenario.beacons:
+        for burst in beacon.bursts:
+            burst.arrival += args.shift * sc.SETS_PER_SYMBOL
+    return case
+
+
 def command_bearing(args):
     apply_overrides(args.set)
     phases = 12
     print("bearing error against truth over %d carrier phases of every burst, in degrees" % phases)
     print("(azimuth is not given at an elevation of 85 degrees or more)")
+    if args.shift:
+        print("every burst arrives %+.2f symbols from its case's time" % args.shift)
+    worst = {}
     for name in args.cases or make_cases.CASES:
         errors = {}
         for step in range(phases):
-            case = make_cases.CASES[name]()
+            case = moved_case(name, args)
             for beacon in case.scenario.beacons:
                 for burst in beacon.bursts:
                     burst.phase = step * 360.0 / phases
             _, run = make_cases.simulate(case, trace=False, every_burst=False)
             for row in burst_report(case, run):
                 beacon = row["beacon"]
-                if beacon is None or row["bearing"] is None or not row["decisions"]:
+                if beacon is None or row["bearing"] is None:
                     continue
                 azimuth, elevation, _, _ = row["bearing"]
-                key = (beacon.carrier, beacon.azimuth, beacon.elevation)
+                klass = parity_class(row["parity"], case.regs.cursor_used)
+                key = (beacon.carrier, beacon.azimuth, beacon.elevation, klass)
                 azimuth_error = None if beacon.elevation >= 85.0 else angle_error(azimuth, beacon.azimuth)
                 errors.setdefault(key, []).append((azimuth_error, elevation - beacon.elevation))
-        for (carrier, azimuth, elevation), values in sorted(errors.items()):
+        for (carrier, azimuth, elevation, klass), values in sorted(errors.items()):
             azimuths = [a for a, _ in values if a is not None]
             elevations = [e for _, e in values]
-            text = "%-12s c%d true %5.1f/%4.1f, %2d bursts: " % (name, carrier, azimuth, elevation,
-                                                                 len(values))
+            text = "%-16s c%d true %5.1f/%4.1f, %-4s %2d bursts: " % (name, carrier, azimuth, elevation,
+                                                                      klass, len(values))
             if azimuths:
                 text += "azimuth %+5.1f..%+5.1f, " % (min(azimuths), max(azimuths))
             text += "elevation %+5.1f..%+5.1f" % (min(elevations), max(elevations))
             print(text, flush=True)
 
+            # keep the worst of each case and class
+            count, worst_azimuth, worst_elevation = worst.get((name, klass), (0, None, 0.0))
+            if azimuths:
+                worst_azimuth = max([worst_azimuth or 0.0] + [abs(a) for a in azimuths])
+            worst_elevation = max([worst_elevation] + [abs(e) for e in elevations])
+            worst[(name, klass)] = (count + len(values), worst_azimuth, worst_elevation)
+
+    print("worst error by case and start parity class (start parity plus cursor even or odd):")
+    print("  %-16s %-5s %6s %8s %9s" % ("case", "class", "bursts", "azimuth", "elevation"))
+    for (name, klass), (count, worst_azimuth, worst_elevation) in worst.items():
+        print("  %-16s %-5s %6d %8s %9.1f" % (name, klass, count,
+                                             "-" if worst_azimuth is None else "%.1f" % worst_azimuth,
+                                             worst_elevation), flush=True)
+
     # the echo's phase against the direct path moves the bearing
     print("echo_bearing with the echo's phase in steps of 30 degrees:")
     for step in range(12):
-        case = make_cases.CASES["echo_bearing"]()
+        case = moved_case("echo_bearing", args)
         beacon = case.scenario.beacons[0]
         beacon.echoes[0].phase = 30.0 * step
         _, run = make_cases.simulate(case, trace=False, every_burst=False)
@@ -446,20 +479,20 @@ def command_bearing(args):
         print("  echo phase %3d: azimuth %+5.1f, elevation %+5.1f" % (
             30 * step, angle_error(azimuth, beacon.azimuth), elevation - beacon.elevation), flush=True)
 
-    lanes3_first_burst(36)
+    lanes3_first_burst(36, args)
 
 
-def lanes3_first_burst(phases):
+def lanes3_first_burst(phases, args):
     """Bearing of the 50 kHz burst of lanes3 in steps of carrier phase, the other bursts at the
     phases of the case"""
-    template = make_cases.CASES["lanes3"]()
+    template = moved_case("lanes3", args)
     sc.generate(template.scenario)
     fixed = [beacon.bursts[0].carrier_phase for beacon in template.scenario.beacons]
     print("lanes3 with the 50 kHz burst's phase in %d steps, the other bursts at the case's phases:"
           % phases)
     low = 0
     for step in range(phases):
-        case = make_cases.CASES["lanes3"]()
+        case = moved_case("lanes3", args)
         for beacon, phase in zip(case.scenario.beacons, fixed):
             beacon.bursts[0].phase = phase
         beacon = case.scenario.beacons[0]
@@ -482,6 +515,10 @@ def main():
                                             "levels"])
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--set", action="append", default=[], help="register override, name=value")
+    parser.add_argument("--shift", type=float, default=0.0,
+                        help="bearing: move every burst's arrival by this many symbols")
+    parser.add_argument("--extend", type=float, default=0.0,
+                        help="bearing: lengthen every case by this many symbols, for a late cursor")
     args = parser.parse_args()
     commands = {"ser": command_ser, "rejection": command_rejection,
                 "stability": command_stability, "detection": command_detection,

@@ -266,6 +266,13 @@ def test_start_index():
         assert 31 + (1 - parity - cursor) // 2 == index
 
 
+def test_bearing_tap():
+    # the tap moves where parity plus cursor is even, up to tap 31
+    for cursor, parity, tap in ((12, 0, 15), (12, 1, 14), (13, 1, 16), (13, 0, 15), (28, 0, 31), (28, 1, 30),
+                                (29, 1, 31), (29, 0, 31)):
+        assert model.bearing_tap(cursor, parity) == tap, (cursor, parity)
+
+
 def test_width_check_fails():
     try:
         model.check_width(1 << 15, 16, "probe")
@@ -303,7 +310,8 @@ def test_committed_cases_current():
             case = make_cases.CASES[name]()
             sets, run = make_cases.simulate(case)
             make_cases.write_case(case, sets, run, os.path.join(folder, name))
-            for file_name in ("adc.hex", "regs.hex", "expected.hex", "params.hex"):
+            files = ["adc.hex", "regs.hex", "expected.hex", "params.hex"]
+            for file_name in files + (["truth.hex"] if case.truth else []):
                 path = os.path.join(make_cases.CASES_DIR, name, file_name)
                 with open(os.path.join(folder, name, file_name)) as fresh, open(path) as committed:
                     assert fresh.read() == committed.read(), "%s differs from the generator" % path

@@ -125,6 +125,7 @@ module conversano_core #(
   logic [NUM_LANES-1:0]    bear_add;
   logic [NUM_LANES-1:0]    bear_last;
   logic [NUM_LANES-1:0]    burst_start;
+  logic [NUM_LANES-1:0]    burst_parity;
 
   // Result words
   logic        decision_word_valid;
@@ -277,6 +278,7 @@ module conversano_core #(
       .det_valid      (det_valid[lane]),
       .det_count      (det_count[5*lane +: 5]),
       .det_parity     (det_parity[lane]),
+      .burst_parity   (burst_parity[lane]),
       .step_valid     (step_valid[lane]),
       .step_ff_i      (step_ff_i[16*lane +: 16]),
       .step_ff_q      (step_ff_q[16*lane +: 16]),
@@ -331,6 +333,7 @@ module conversano_core #(
     .bear_add      (bear_add),
     .bear_last     (bear_last),
     .burst_start   (burst_start),
+    .burst_parity  (burst_parity),
     .word_valid    (decision_word_valid),
     .word          (decision_word),
     .loop_cycles   (loop_cycles),

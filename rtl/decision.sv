@@ -38,6 +38,7 @@ module decision
   output logic [NUM_LANES-1:0]      bear_add,
   output logic [NUM_LANES-1:0]      bear_last,
   output logic [NUM_LANES-1:0]      burst_start,
+  output logic [NUM_LANES-1:0]      burst_parity,
   output logic                      word_valid,
   output logic [31:0]               word,
   output logic [3:0]                loop_cycles,
@@ -1201,6 +1202,18 @@ module decision
         step_valid  <= lane_hot;
         burst_start <= burst_begin ? lane_hot : '0;
         word_valid  <= burst_begin || word_full;
+      end
+    end
+  end
+
+  // Hold each lane's start parity for its bearing tap
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      burst_parity <= '0;
+    end else begin
+      for (int c = 0; c < NUM_LANES; c++) begin
+        if (burst_start[c])
+          burst_parity[c] <= detect_parity;
       end
     end
   end

@@ -27,6 +27,7 @@ module eq_lane
   output logic        det_valid,
   output logic [4:0]  det_count,
   output logic        det_parity,
+  input  logic        burst_parity,
   input  logic        step_valid,
   input  logic [15:0] step_ff_i,
   input  logic [15:0] step_ff_q,
@@ -883,6 +884,12 @@ module eq_lane
 
   // Send the cursor samples to the bearing unit
   logic [4:0] cursor_sample;
+  logic [4:0] bearing_tap;
+
+  // Take the next tap where the start parity plus the cursor is even, since the
+  // equalizer then settles with the main path one tap later. Tap 31 is the last
+  // that a pass reads, so it never moves.
+  assign bearing_tap = cursor_sample + 5'((burst_parity == cursor_sample[0]) && (cursor_sample != 5'd31));
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -893,7 +900,7 @@ module eq_lane
       if (start_now) begin
         cursor_sample <= (cursor > 5'd29) ? 5'd31 : cursor + 5'd2;
       end
-      curs_valid <= ring_valid[1] && ring_tag_1.pass && (ring_tag_1.sample == cursor_sample);
+      curs_valid <= ring_valid[1] && ring_tag_1.pass && (ring_tag_1.sample == bearing_tap);
       curs_elem <= ring_tag_1.elem;
     end
   end

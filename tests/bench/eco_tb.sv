@@ -1,0 +1,9 @@
+// Chip testbench with the bearing error monitor
+
+module eco_tb;
+
+  conversano_tb bench ();
+
+  bearing_error_watch bearing_error ();
+
+endmodule
