@@ -16,6 +16,8 @@ FRAMES_PER_SYMBOL = 18
 AMPLITUDE = 4096
 FLOOR_POWER = 1 << 8
 SAMPLE_RATE = 450000.0
+DDC_ACC_BITS = 22
+DDC_SHIFT = 7
 
 # Event times only order words of different carriers, so they need not be
 # cycle-exact. The bearing word of a pass is placed ahead of the service of
@@ -251,8 +253,8 @@ class LaneTiming:
 def lane_timing(num_lanes, carrier):
     start = carrier * (SYMBOL_CYCLES // num_lanes)
     slot = (start + 32 * carrier) % FRAME_CYCLES
-    dump_phase = (start + 1288 + 32 * carrier) % HALF_SYMBOL
-    parity_phase = (start + 1288 + 32 * carrier) % SYMBOL_CYCLES
+    dump_phase = (start + 2056 + 32 * carrier) % HALF_SYMBOL
+    parity_phase = (start + 2056 + 32 * carrier) % SYMBOL_CYCLES
     assert slot + 8 + 15 < FRAME_CYCLES
     assert dump_phase % FRAME_CYCLES == slot + 8
     return LaneTiming(
@@ -285,22 +287,24 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     mix_i = (samples * cos) >> 16
     mix_q = (samples * -sin) >> 16
 
-    # sum the mixes of each dump window
+    # weight the mixes of the dump's window and the window before it
     first = timing.dump_frame
     if frame_count <= first:
         empty = np.zeros((0, 16), dtype=np.int64)
         return empty, empty
     count = (frame_count - 1 - first) // 9 + 1
     last = first + 9 * np.arange(count)
-    low = np.maximum(last - 8, 0)
-    zero = np.zeros((1, 16), dtype=np.int64)
-    cumulative_i = np.vstack([zero, np.cumsum(mix_i, axis=0)])
-    cumulative_q = np.vstack([zero, np.cumsum(mix_q, axis=0)])
-    sum_i = cumulative_i[last + 1] - cumulative_i[low]
-    sum_q = cumulative_q[last + 1] - cumulative_q[low]
-    check_width(sum_i, 20, "down-converter accumulator")
-    check_width(sum_q, 20, "down-converter accumulator")
-    return sum_i >> 4, sum_q >> 4
+    sum_i = np.zeros((count, 16), dtype=np.int64)
+    sum_q = np.zeros((count, 16), dtype=np.int64)
+    for age in range(17):
+        weight = age + 1 if age < 9 else 17 - age
+        frame = last - age
+        inside = (frame >= 0)[:, None]
+        sum_i += np.where(inside, weight * mix_i[np.maximum(frame, 0)], 0)
+        sum_q += np.where(inside, weight * mix_q[np.maximum(frame, 0)], 0)
+    check_width(sum_i, DDC_ACC_BITS, "down-converter accumulator")
+    check_width(sum_q, DDC_ACC_BITS, "down-converter accumulator")
+    return sum_i >> DDC_SHIFT, sum_q >> DDC_SHIFT
 
 
 def phase_step(sample, previous):

@@ -105,9 +105,9 @@ def test_lane_timing():
     for lanes in (3, 4, 5):
         for c in range(lanes):
             timing = model.lane_timing(lanes, c)
-            # dumps lie 1288 + 32 c and 3592 + 32 c cycles after the pass start
+            # dumps lie 2056 + 32 c and 4360 + 32 c cycles after the pass start
             after = (timing.dump_phase - timing.start) % model.HALF_SYMBOL
-            assert after == (1288 + 32 * c) % model.HALF_SYMBOL
+            assert after == (2056 + 32 * c) % model.HALF_SYMBOL
     assert model.lane_timing(4, 0).newest_offset == -1
     assert model.lane_timing(4, 3).newest_offset == 1
 
@@ -116,9 +116,11 @@ def test_down_converter_dump():
     sets = np.full((200, 16), 1000, dtype=np.int64)
     timing = model.lane_timing(4, 0)
     dump_i, dump_q = model.down_convert(sets, 36, 40, 0, timing)
-    # first dump: frames 0..5; mix_i = 1000 * 32767 >> 16 = 499, mix_q = -101000 >> 16 = -2
-    assert (dump_i[0, 0], dump_q[0, 0]) == ((6 * 499) >> 4, (6 * -2) >> 4) == (187, -1)
-    assert (dump_i[1, 5], dump_q[1, 5]) == (280, -2)
+    # first dump: frames 0..8 weighted 9 down to 1, 45 in all; mix_i = 1000 * 32767 >> 16 = 499,
+    # mix_q = -101000 >> 16 = -2
+    assert (dump_i[0, 0], dump_q[0, 0]) == ((45 * 499) >> 7, (45 * -2) >> 7) == (175, -1)
+    # second dump: 17 frames, weights adding up to 81
+    assert (dump_i[1, 5], dump_q[1, 5]) == ((81 * 499) >> 7, (81 * -2) >> 7) == (315, -2)
 
 
 def test_detector():
