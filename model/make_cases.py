@@ -205,6 +205,30 @@ def case_bearing_cursor28():
     return bearing_case("bearing_cursor28", "parity 0 at cursor 28, bearing from tap 31", 28, beacons, 303)
 
 
+def overlap_case(name, title, levels, arrivals, phases, seed):
+    """Four beacons on the reset carriers whose bursts of one payload word overlap, with no echo"""
+    regs = registers(payload_words=1)
+    looks = [(30.0, 40.0), (120.0, 55.0), (210.0, 35.0), (300.0, 60.0)]
+    beacons = []
+    for carrier, (azimuth, elevation) in enumerate(looks):
+        beacons.append(sc.Beacon(carrier=carrier, level=levels[carrier], azimuth=azimuth, elevation=elevation,
+                                 bursts=[sc.Burst(at_symbol(arrivals[carrier]), phase=phases[carrier])]))
+    length = max(arrivals) + burst_symbols(regs) + TAIL_SYMBOLS
+    return Case(name, title, scenario_for(regs, beacons, length, -50.0, seed), regs, truth=True)
+
+
+# Through a nine-frame sum, the overlapping neighbours of overlap hide the 200 kHz sync (a detector
+# peak of 20 of 31), and those of overlap_spread, 5 dB stronger, the 50 kHz sync.
+def case_overlap():
+    return overlap_case("overlap", "four beacons at -12 dBFS arriving within 0.7 symbols",
+                        (-12.0, -12.0, -12.0, -12.0), (2.3, 2.9, 2.8, 2.2), (150.0, 270.0, 210.0, 300.0), 7)
+
+
+def case_overlap_spread():
+    return overlap_case("overlap_spread", "four beacons at -18 to -12 dBFS arriving within 0.8 symbols",
+                        (-18.0, -13.0, -16.0, -12.0), (2.61, 2.04, 2.06, 2.79), (311.0, 177.0, 226.0, 82.0), 11)
+
+
 CASES = {
     "workload": case_workload,
     "echo_bearing": case_echo_bearing,
@@ -218,6 +242,8 @@ CASES = {
     "bearing_even0": case_bearing_even0,
     "bearing_odd1": case_bearing_odd1,
     "bearing_cursor28": case_bearing_cursor28,
+    "overlap": case_overlap,
+    "overlap_spread": case_overlap_spread,
 }
 
 
