@@ -509,20 +509,85 @@ def lanes3_first_burst(phases, args):
     print("  %d of %d bearings with a magnitude below 20" % (low, phases))
 
 
+OVERLAP_STEPS_DB = (0, 2, 4, 6, 8, 10, 12)
+OVERLAP_SCENES = 24
+
+
+def overlap_scene(job):
+    """Victim carrier's result in one scene of four beacons, the other three `difference` dB stronger"""
+    difference, victim, scene = job
+    draw = np.random.default_rng([int(difference * 10), victim, scene])
+    regs = make_cases.registers(payload_words=1)
+    looks = [(30.0, 40.0), (120.0, 55.0), (210.0, 35.0), (300.0, 60.0)]
+    beacons = []
+    for carrier, (azimuth, elevation) in enumerate(looks):
+        level = -12.0 - difference if carrier == victim else -12.0
+        arrival = make_cases.at_symbol(float(draw.uniform(2.0, 10.0)))
+        beacons.append(sc.Beacon(carrier=carrier, level=level, azimuth=azimuth, elevation=elevation,
+                                 bursts=[sc.Burst(arrival, phase=float(draw.uniform(0.0, 360.0)))]))
+    length = 10.0 + make_cases.burst_symbols(regs) + make_cases.TAIL_SYMBOLS
+    case = make_cases.Case("overlap", "", make_cases.scenario_for(regs, beacons, length, -50.0, 1000 + scene),
+                           regs)
+    _, run = make_cases.simulate(case, every_burst=False)
+    rows = [row for row in burst_report(case, run)
+            if row["beacon"] is not None and row["beacon"].carrier == victim]
+    if not rows:
+        return difference, "lost", 0, None
+    row = rows[0]
+    wrong = row["ser"][0] if row["ser"] else 14
+    if row["bearing"] is None or not row["bearing"][2]:
+        return difference, "no bearing", wrong, None
+    azimuth, elevation, _, _ = row["bearing"]
+    beacon = row["beacon"]
+    error = max(abs(angle_error(azimuth, beacon.azimuth)), abs(elevation - beacon.elevation))
+    return difference, "found", wrong, error
+
+
+def command_overlap(args):
+    from multiprocessing import Pool
+    apply_overrides(args.set)
+    print("four beacons on the reset carriers, arrivals drawn within 8 symbols, phases drawn, noise -50 dBFS;")
+    print("one victim beacon at -12 dBFS less the difference, the other three at -12 dBFS;")
+    print("%d scenes for each victim carrier and difference" % OVERLAP_SCENES)
+    print("%10s %7s %6s %11s %15s %15s" % ("difference", "bursts", "lost", "no bearing", "payload errors",
+                                            "worst bearing"))
+    jobs = [(difference, victim, scene) for difference in OVERLAP_STEPS_DB for victim in range(4)
+            for scene in range(OVERLAP_SCENES)]
+    with Pool(args.jobs) as pool:
+        results = pool.map(overlap_scene, jobs)
+    clean = None
+    for difference in OVERLAP_STEPS_DB:
+        rows = [r for r in results if r[0] == difference]
+        lost = sum(1 for r in rows if r[1] == "lost")
+        unreported = sum(1 for r in rows if r[1] == "no bearing")
+        wrong = sum(r[2] for r in rows)
+        errors = [r[3] for r in rows if r[3] is not None]
+        print("%7d dB %7d %6d %11d %15d %12.1f deg" % (difference, len(rows), lost, unreported, wrong,
+                                                        max(errors) if errors else float("nan")), flush=True)
+        if lost == 0 and unreported == 0 and wrong == 0 and clean == (None if difference == 0 else difference - 2):
+            clean = difference
+    if clean is None:
+        print("at equal levels a burst is lost, undecoded or without a bearing")
+    else:
+        print("every burst found, decoded and given a bearing up to %d dB" % clean)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("command", choices=["ser", "bearing", "rejection", "stability", "detection",
-                                            "levels"])
+                                            "levels", "overlap"])
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--set", action="append", default=[], help="register override, name=value")
     parser.add_argument("--shift", type=float, default=0.0,
                         help="bearing: move every burst's arrival by this many symbols")
     parser.add_argument("--extend", type=float, default=0.0,
                         help="bearing: lengthen every case by this many symbols, for a late cursor")
+    parser.add_argument("--jobs", type=int, default=4, help="overlap: processes")
     args = parser.parse_args()
     commands = {"ser": command_ser, "rejection": command_rejection,
                 "stability": command_stability, "detection": command_detection,
-                "levels": command_levels, "bearing": command_bearing}
+                "levels": command_levels, "bearing": command_bearing,
+                "overlap": command_overlap}
     commands[args.command](args)
 
 
