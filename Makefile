@@ -7,25 +7,13 @@ export NUM_LANES
 
 .DELETE_ON_ERROR:
 
-# The metal-only ECO: its patch and gate map, and the patched copy of the
-# checkout in the build folder with its own layout results
-ECO_PATCH = eco/bearing_tap.patch
-ECO_GATES = eco/bearing_tap.tcl
-ECO_STAGE = build/eco/stage
-ECO_COPY = build/eco/src
-ECO_WORK = $(abspath $(ECO_COPY)/build/flow)
-ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/conversano/eco
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) FLOW_RESULTS=$(ECO_RESULTS) \
-           -o $(ECO_RESULTS)/3_place.def -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/6_final.gds
-
 .PHONY: all synth floorplan place cts route finish gds handoff place-report layout-image doc-image unit-map \
         doc-unit-map check-floorplan \
         check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
         check-ir-mutations equiv-synth equiv-place bench regression restart-check \
         model cases early drc-extra memory-hold gate-timing signoff-function signoff check check-place \
-        eco-patch-check eco-copy eco-synth eco eco-checks eco-signoff compare-masks \
-        compare-masks-mutations eco-drc-extra FORCE
+        limits-case FORCE
 
 all: synth place layout-image
 
@@ -119,8 +107,8 @@ $(FLOW_WORK)/place.png: $(FLOW_RESULTS)/3_place.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl
 
-# The README's picture, made from the routed layout of the hand-off chip
-doc-image: $(ECO_RESULTS)/6_final.def flow/image.tcl
+# The README's picture, made from the routed layout
+doc-image: $(FLOW_RESULTS)/6_final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$(abspath doc/layout.png) IMAGE_PIXELS=560 IMAGE_ROUTED=1 IMAGE_LEFS="$(FLOW_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
 
@@ -185,13 +173,13 @@ bist-netlist: $(BIST_RESULTS)
 $(BIST_RESULTS): $(FLOW_RESULTS)/6_final.def scripts/gate_sim.py tools/gate_sim.sh $(GATE_SIM_BENCH)
 	python3 scripts/gate_sim.py bist --netlist $(FLOW_RESULTS)/6_final.v --out $(GATE_SIM_OUT)
 
-# Hand-off views of the ECO's final layout, with the manifest of their checksums
+# Hand-off views of the final layout, with the manifest of their checksums
 HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF)_work
-HANDOFF_RESULTS = $(ECO_RESULTS)
-HANDOFF_LOGS = $(ECO_WORK)/logs/ihp-sg13g2/conversano/eco
-HANDOFF_SHIFT = $(ECO_COPY)/$(SHIFT_RESULTS)
-HANDOFF_BIST = $(ECO_COPY)/$(BIST_RESULTS)
+HANDOFF_RESULTS = $(FLOW_RESULTS)
+HANDOFF_LOGS = $(FLOW_LOGS)
+HANDOFF_SHIFT = $(SHIFT_RESULTS)
+HANDOFF_BIST = $(BIST_RESULTS)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 HANDOFF_LAYOUT_VIEWS = $(HANDOFF_CORNERS:%=conversano_chip_%.lib) conversano_chip.lef conversano_chip.v \
@@ -280,15 +268,21 @@ model:
 
 cases:
 	python3 model/make_cases.py
+	python3 tb/make_cases.py before_start
+	python3 scripts/limits_case.py
+	python3 tb/make_lane_cases.py
+
+# The bench's limits case, whose generator stops on one listed check
+limits-case:
+	python3 scripts/limits_case.py --check
 
 # Sign-off
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/conversano.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-# The whole sign-off: the base layout to the GDS, the project's own checks and
-# simulations of it and the sign-off command, then the same for the ECO's chip,
-# and the hand-off views of the ECO's chip. Every step runs; the target fails
-# if any of them failed.
+# The whole sign-off: the layout to the GDS, the project's own checks and
+# simulations of it, the sign-off command and the hand-off views. Every step
+# runs; the target fails if any of them failed.
 OWN_CHECKS = check-layout check-corner check-ir shift-sim xcheck bist-netlist
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
@@ -296,9 +290,6 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run signoff/conversano.toml --out build/signoff/conversano || status=1; \
 	$(MAKE) --no-print-directory memory-hold || status=1; \
 	$(MAKE) --no-print-directory gate-timing || status=1; \
-	$(MAKE) --no-print-directory eco || exit 1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -355,70 +346,3 @@ check-ir-mutations: $(FLOW_RESULTS)/6_final.def
 # Legal cells and memories, and supplies joined, in the placed layout
 check-place: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(FLOW_LEFS)" $(OPENROAD) -no_init -exit flow/place_checks.tcl
-
-# Metal-only ECO
-# The patch goes onto a copy of the checkout in the build folder, where the
-# committed generators write the cases' expected words again with the patched
-# model. The copy synthesizes the patched RTL for the equivalence check alone.
-# The ECO script maps the change onto the base's spare cells and routes the
-# touched nets again; the flow then writes the final views and the GDS.
-
-eco-patch-check:
-	patch --dry-run -p1 --forward --batch < $(ECO_PATCH)
-
-eco-copy:
-	rm -rf $(ECO_STAGE)
-	mkdir -p $(ECO_STAGE) $(ECO_COPY)
-	git ls-files -z | xargs -0 cp --parents -t $(ECO_STAGE)
-	cp design.json $(ECO_STAGE)/design_locked.json
-	patch -d $(ECO_STAGE) -p1 --forward --batch < $(ECO_PATCH)
-	diff -r tb $(ECO_STAGE)/tb || { echo "eco-copy: the patch changes the testbench"; exit 1; }
-	rm -rf build/eco/cases_patched
-	cp -r $(ECO_STAGE)/tests/cases build/eco/cases_patched
-	cd $(ECO_STAGE) && python3 model/make_cases.py && python3 tb/make_cases.py && python3 tb/make_lane_cases.py
-	python3 scripts/case_words.py build/eco/cases_patched $(ECO_STAGE)/tests/cases > build/eco/changed_words.txt
-	cat build/eco/changed_words.txt
-	rsync -rlc --delete --exclude=/build $(ECO_STAGE)/ $(ECO_COPY)/
-
-eco-synth: eco-copy
-	$(MAKE) --no-print-directory -C $(ECO_COPY) synth
-
-eco: eco-synth $(FLOW_RESULTS)/6_final.def
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_base.odb
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_base.sdc
-	cp $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	ECO_PATCH=$(abspath $(ECO_GATES)) $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
-	$(ECO_FLOW) do-6_report do-gds
-	flow/gds_finish.sh $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
-
-# The project's own checks of the ECO's chip, run in the patched copy, and its
-# front-end masks against the base's
-ECO_OWN_CHECKS = check-layout check-corner check-ir shift-sim xcheck bist-netlist
-eco-checks:
-	status=0; \
-	for target in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$target || status=1; done; \
-	$(MAKE) --no-print-directory compare-masks || status=1; \
-	exit $$status
-
-eco-signoff:
-	status=0; \
-	( cd $(ECO_COPY) && signoff run signoff/conversano_eco.toml --out build/signoff/conversano_eco ) || status=1; \
-	( cd $(ECO_COPY) && signoff run signoff/conversano_eco.toml --only bench,gatesim -D design=design_locked.json \
-	    --out build/signoff/conversano_eco_locked ) || status=1; \
-	$(ECO_MAKE) memory-hold SIGNOFF_RUN=build/signoff/conversano_eco || status=1; \
-	$(ECO_MAKE) gate-timing SIGNOFF_RUN=build/signoff/conversano_eco || status=1; \
-	exit $$status
-
-compare-masks:
-	$(or $(PYTHON_EXE),python3) scripts/compare_masks.py --base $(FLOW_RESULTS)/6_final.gds \
-	  --eco $(ECO_RESULTS)/6_final.gds
-
-compare-masks-mutations:
-	$(or $(PYTHON_EXE),python3) tests/check_masks_mutations.py --gds $(FLOW_RESULTS)/6_final.gds \
-	  --work build/masks_mutations
-
-# The kit's extra DRC rule decks on the ECO's GDS
-eco-drc-extra:
-	signoff run signoff/extra_drc/conversano.toml --only drc -j $(DRC_CORES) \
-	  -D results=$(ECO_COPY)/build/flow/results/ihp-sg13g2/conversano/eco --out build/signoff/extra_drc_eco -v

@@ -53,12 +53,14 @@
     "sync": false
   },
   "bench": {
-    "top": "conversano_tb",
+    "top": "chip_tb",
     "files": [
       "tb/adc_source.sv",
       "tb/spi_host.sv",
       "tb/result_board.sv",
-      "tb/conversano_tb.sv"
+      "tb/conversano_tb.sv",
+      "tests/bench/bearing_error.sv",
+      "tests/bench/chip_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -8,7 +8,8 @@ mkdir -p build/check
 steps=(
   "model:make model"
   "function:make signoff-function"
-  "bench_cases:python3 tb/make_cases.py --check"
+  "bench_cases:python3 tb/make_cases.py --check before_start"
+  "limits_case:make limits-case"
   "lane_cases:python3 tb/make_lane_cases.py --check"
   "restart_check:make restart-check"
   "synth:make synth"
@@ -20,8 +21,6 @@ steps=(
   "four_state_rtl:make xcheck-rtl"
   "equivalence:make equiv-place"
   "early_signoff:make early"
-  "eco_patch:make eco-patch-check"
-  "eco_copy:make eco-copy"
 )
 
 passed=0

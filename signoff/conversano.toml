@@ -11,3 +11,17 @@ synth = "build/synth/conversano_chip.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+
+# The cases with true bearings: the bearing tap's three and the two of
+# overlapping beacons, beside the twelve runs of design.json
+[[extra_bench]]
+top = "chip_tb"
+files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/result_board.sv", "tb/conversano_tb.sv",
+         "tests/bench/bearing_error.sv", "tests/bench/chip_tb.sv"]
+plusargs = ["+test=bearing_even0", "+test=bearing_odd1", "+test=bearing_cursor28", "+test=overlap",
+            "+test=overlap_spread"]
+
+# The worst bearing error over the runs that print one
+[[goal]]
+figure = "bench_max_bearing_error_deg"
+max = 3.0

@@ -31,7 +31,7 @@ module bearing_error_watch;
     string path;
     int handle;
     #0.5;
-    path = {eco_tb.bench.case_root, "/", eco_tb.bench.case_name, "/truth.hex"};
+    path = {chip_tb.bench.case_root, "/", chip_tb.bench.case_name, "/truth.hex"};
     handle = $fopen(path, "r");
     if (handle != 0) begin
       $fclose(handle);
@@ -43,20 +43,20 @@ module bearing_error_watch;
       while (bursts < MAX_BURSTS && truth[bursts][39:32] != 8'hFF)
         bursts++;
       if (bursts == 0)
-        eco_tb.bench.fail($sformatf("bearing error: %s holds no bearing", path));
+        chip_tb.bench.fail($sformatf("bearing error: %s holds no bearing", path));
       else
         active = 1;
     end
   end
 
-  always @(negedge eco_tb.bench.spi_cs_n)
+  always @(negedge chip_tb.bench.spi_cs_n)
     edge_count = 0;
 
-  always @(posedge eco_tb.bench.spi_sck)
-    if (eco_tb.bench.spi_cs_n === 1'b0) begin
+  always @(posedge chip_tb.bench.spi_sck)
+    if (chip_tb.bench.spi_cs_n === 1'b0) begin
       edge_count++;
       if (edge_count <= 8)
-        command = {command[6:0], eco_tb.bench.spi_mosi === 1'b1};
+        command = {command[6:0], chip_tb.bench.spi_mosi === 1'b1};
 
       // Take a word once the edge that pops it has come
       if (active && command == FIFO_READ && edge_count >= 48 && (edge_count - 48) % 32 == 0)
@@ -64,15 +64,15 @@ module bearing_error_watch;
     end
 
   // Sample spi_miso in the middle of each bit, away from the edge that launches it
-  always @(negedge eco_tb.bench.spi_sck)
-    if (eco_tb.bench.spi_cs_n === 1'b0 && edge_count >= 16)
-      chip_word = {chip_word[30:0], eco_tb.bench.spi_miso === 1'b1};
+  always @(negedge chip_tb.bench.spi_sck)
+    if (chip_tb.bench.spi_cs_n === 1'b0 && edge_count >= 16)
+      chip_word = {chip_word[30:0], chip_tb.bench.spi_miso === 1'b1};
 
   // Fail after the transfer, so that a word mismatch in the same read is reported first
-  always @(posedge eco_tb.bench.spi_cs_n)
+  always @(posedge chip_tb.bench.spi_cs_n)
     if (over_pending) begin
       #1.0;
-      eco_tb.bench.fail(over_reason);
+      chip_tb.bench.fail(over_reason);
     end
 
   function automatic real wrap(input real degrees);
@@ -105,7 +105,7 @@ module bearing_error_watch;
       if (!truth_used[i] && truth[i][39:32] == carrier)
         at = i;
     if (at < 0) begin
-      eco_tb.bench.fail($sformatf("bearing error: bearing word %08h on carrier %0d has no true bearing left",
+      chip_tb.bench.fail($sformatf("bearing error: bearing word %08h on carrier %0d has no true bearing left",
                                    word, carrier));
       return;
     end
@@ -126,22 +126,22 @@ module bearing_error_watch;
       valid_words++;
       if (error > worst)
         worst = error;
-      eco_tb.bench.note($sformatf("bearing error: carrier %0d at %0.1f/%0.1f, true %0.1f/%0.1f, %0.2f degrees off",
+      chip_tb.bench.note($sformatf("bearing error: carrier %0d at %0.1f/%0.1f, true %0.1f/%0.1f, %0.2f degrees off",
                                    carrier, azimuth, elevation, true_azimuth, true_elevation, error));
       if (error > LIMIT_DEG && !over_pending) begin
         over_pending = 1;
         over_reason = $sformatf("bearing error: carrier %0d bearing %08h is %0.2f degrees off, above %0.1f",
                                 carrier, word, error, LIMIT_DEG);
-        eco_tb.bench.note(over_reason);
+        chip_tb.bench.note(over_reason);
       end
     end else begin
-      eco_tb.bench.note($sformatf("bearing error: carrier %0d bearing %08h has no valid bit, left out",
+      chip_tb.bench.note($sformatf("bearing error: carrier %0d bearing %08h has no valid bit, left out",
                                    carrier, word));
     end
 
     if (matched == bursts) begin
       if (valid_words == 0)
-        eco_tb.bench.fail("bearing error: no bearing word of the case has valid set");
+        chip_tb.bench.fail("bearing error: no bearing word of the case has valid set");
       else
         $display("FIGURE bearing_error_deg %0.2f", worst);
     end

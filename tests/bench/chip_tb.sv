@@ -1,6 +1,6 @@
 // Chip testbench with the bearing error monitor
 
-module eco_tb;
+module chip_tb;
 
   conversano_tb bench ();
 
