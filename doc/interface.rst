@@ -129,10 +129,12 @@ that starts the next frame. A frame is 32 bit periods (256 ``clk`` cycles,
 one sample of every element, 450 kSps).
 
 Both outputs run whenever ``rst_n`` is high, also during a datapath reset
-and during BIST. The first rising edge after ``rst_n`` rises sees
-``adc_frame`` low; the first frame starts 256 ``clk`` cycles later. Counting
-frames from that one as set 0, set ``k`` enters the down-converter in the
-main-clock frame ``k + 2`` (see the specification, *Sample timing*).
+and during BIST. The first rising edge of ``adc_bclk`` (``t`` = 0 in the
+specification) comes on the third rising edge of ``clk`` after ``rst_n``
+rises, and sees ``adc_frame`` low. The first frame starts 256 ``clk`` cycles
+later. Counting frames from that one as set 0, set ``k`` enters the
+down-converter in the main-clock frame ``k + 2`` (see the specification,
+*Sample timing*).
 
 SPI slave
 ---------
@@ -269,9 +271,15 @@ Field notes:
   after the BIST and a memory clear.
 * ``lane_en[c]`` enables lane ``c``; a change takes effect at the next symbol
   boundary. A disabled lane runs no pass, writes no samples, detects nothing
-  and sends nothing.
-* ``clear_busy`` is 1 while the nine memories are being cleared after a reset;
-  ``running`` is 1 once the datapath has started at a symbol boundary.
+  and sends nothing. While a lane is disabled in a running datapath, its
+  carrier's burst state, loop, taps, ring and dump count are held as well,
+  so a burst open at the disable goes on from where it stopped when the lane
+  is enabled again. The symbols sent in between are missed, and the
+  reference model does not cover a change of ``lane_en`` while the datapath
+  runs, so the words of such a burst are free.
+* ``clear_busy`` is 1 from the start of any datapath reset (``dp_reset``, a
+  running BIST or a chip reset) to the end of the memory clear that follows
+  it. ``running`` is 1 once the datapath has started at a symbol boundary.
 * ``bist_done`` and ``overflow`` are sticky and are cleared by writing 1 to
   their bit of ``STATUS``; writing 1 to ``bist_start`` also clears
   ``bist_done``, ``bist_fail`` and ``bist_map``. The other ``STATUS`` bits
@@ -283,22 +291,30 @@ Field notes:
 * ``symbol_cycles`` is the longest time any lane has taken for one symbol
   (pass start to the last tail write), and ``loop_cycles`` the longest time
   from a combiner register load to the loop phase update, both since the
-  datapath last started. They are read from the snapshot, like ``STATUS``.
+  datapath last started. ``loop_cycles`` is measured at every service,
+  whether or not the loop runs. Both read 0 from a datapath reset until
+  their first measurement after the next start, and both are read from the
+  snapshot, like ``STATUS``.
 * ``cursor`` values above 29 act as 29.
 * ``train_len`` of 0 acts as 1 and above 95 as 95; ``payload_words`` of 0
   means a burst carries no payload word.
-* ``mu``, ``power_floor``, ``kp_shift``, ``ki_shift`` and the burst fields are
-  read by the decision unit once per symbol of each carrier, at its service;
-  ``cursor`` is read by each lane at the start of its pass; ``FREQ[c]`` is
-  read once per frame at carrier ``c``'s mixer slot; ``SPACING[c]`` at the
-  start of carrier ``c``'s bearing computation. A write that lands between
-  two reads applies wholly from the next one, so no unit ever uses half of an
-  old and half of a new value.
+* ``mu``, ``power_floor``, ``kp_shift``, ``ki_shift`` and the burst fields
+  other than ``detect_level`` are read by the decision unit once per symbol
+  of each carrier, at its service. ``cursor`` is also read by each lane at
+  the start of its pass. ``detect_level`` is read by each lane's detector at
+  every dump of element 0 of its carrier, when it compares the dump's count
+  with it, 16 ``clk`` cycles after the dump (in cycle ``t + 16`` for a dump
+  in cycle ``t``). ``FREQ[c]`` is read once per frame at carrier ``c``'s
+  mixer slot, and ``SPACING[c]`` and ``bearing_level`` at the start of
+  carrier ``c``'s bearing computation. A write that lands between two reads
+  applies wholly from the next one, so no unit ever uses half of an old and
+  half of a new value.
 
-Status reads come from a copy that the main clock domain takes when
-``spi_cs_n`` falls, so all fields of one read belong to the same ``clk``
-cycle. ``ID``, ``CONTROL`` and the configuration registers are read directly
-(they change only by SPI writes, which cannot overlap a read).
+Status reads come from a copy that the main clock domain takes two to three
+``clk`` cycles after ``spi_cs_n`` falls, when the fall has passed its
+synchronizer, so all fields of one read belong to the same ``clk`` cycle.
+``ID``, ``CONTROL`` and the configuration registers are read directly (they
+change only by SPI writes, which cannot overlap a read).
 
 Result FIFO
 -----------
@@ -315,7 +331,10 @@ Pop
 Empty
    If the FIFO holds no word when a word's bit 31 is due, the chip sends
    0x7FFF_FFFF for that word and pops nothing. A word written while a read is
-   under way is sent by the next word slot of that read at the earliest.
+   under way is sent by the next word slot of that read at the earliest. A
+   word written to an empty FIFO before rising edge ``14+32w`` of a read is
+   sent in slot ``w`` at the latest, and one written before ``spi_cs_n``
+   falls in slot 0.
 Full
    A word that meets a full FIFO is dropped and ``overflow`` is set. When the
    decision unit and the bearing unit write in the same cycle, the decision
