@@ -48,6 +48,9 @@ Board connections
   edge that launched the data, and allows the ADC and board 30 ns.
 * ``irq`` is a level; the host clears its cause by reading the FIFO below
   ``irq_level`` or by clearing the sticky bit.
+* ``spi_miso`` is driven at all times, and is 0 while ``spi_cs_n`` is high.
+  Give it a line of its own to the host, or put an external tri-state
+  buffer in it where the host's MISO line is shared with another slave.
 
 Start-up
 --------
@@ -87,8 +90,8 @@ Shift
    clocks after the pin changes. Apply ``scan_in[2g]`` and ``scan_in[2g+1]``
    within 20 ns after a rising edge of ``shift_clk<g>`` (the tester sees
    those edges through the chip's stagger, which restarts when
-   ``test_mode`` rises) and sample ``scan_out`` within 20 ns of the same
-   edges.
+   ``test_mode`` rises), and sample ``scan_out[2g]`` and ``scan_out[2g+1]``
+   in the last 20 ns before the next rising edge of ``shift_clk<g>``.
 Capture (launch on capture)
    Lower ``scan_en`` and wait one round of the shift clocks for the retimed
    enable to fall; every group mux then selects ``clk``. Apply two ``clk``
