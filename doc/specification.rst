@@ -47,8 +47,10 @@ Rates
 equals the number of carriers. It may be 3 to 5; this chip uses 4.
 
 A free-running cycle counter ``t`` (0 to 4,607) runs from the release of the
-chip reset. Frame ``f`` of a symbol period covers ``t`` = 256 f to 256 f + 255.
-A *symbol boundary* is ``t`` = 0.
+chip reset. ``t`` = 0 comes on the third rising edge of ``clk`` after
+``rst_n`` rises, the edge that raises ``adc_bclk`` for the first time. Frame
+``f`` of a symbol period covers ``t`` = 256 f to 256 f + 255. A *symbol
+boundary* is ``t`` = 0.
 
 Data flow
 ---------
@@ -390,8 +392,9 @@ Burst state
    * - idle
      - start, end of a burst
      - no loop update, no step, no output; on a detection reported since the
-       last service: ``theta = nu = 0``, LFSR to the carrier's state at burst
-       symbol 32,
+       last service: rotate and decide with ``theta`` as it was (the decision
+       enters the feedback history), then ``theta = nu = 0``, LFSR to the
+       carrier's state at burst symbol 32,
        ``j = 31 + floor((1 - parity - cursor) / 2)``, write the burst start
        word, go to wait and handle this service as wait
    * - wait
@@ -560,6 +563,11 @@ degrees of azimuth in ``workload`` at cursor 29), so you should keep the
 cursor at 28 or below where the bearing matters. The 25 kHz lane of
 ``lanes5`` and the 200 kHz beacon at 60 degrees of elevation in ``workload``
 stay above 3 degrees with either rule, in both classes.
+
+The specification bounds the bearing error only for the cases listed above.
+A single-path burst on another carrier or with another cursor may be several
+degrees off (the model has shown 5.3 degrees of elevation at 50 kHz with a
+cursor of 28 on a five-lane chip).
 
 CORDIC
 ~~~~~~
@@ -1267,8 +1275,8 @@ The grid has Metal1 rails, a Metal5 grid across the SRAMs' Metal4 supply
 pins, and TopMetal1 and TopMetal2 straps and a core ring joined to the core
 supply pads. The clock trees and the registers draw most of the current and
 spread over the whole core, while the pads feed it from three sides, so the
-straps are dense everywhere: TopMetal1 6 um wide every 30 um and TopMetal2
-14 um wide every 60 um. The first routed layout, with TopMetal1 every 60 um
+straps are dense everywhere: TopMetal1 10 um wide every 30 um and TopMetal2
+20 um wide every 60 um. The first routed layout, with TopMetal1 every 60 um
 (30 um in the west band), 8 um TopMetal2 straps and a clock tree of
 buffers, dropped 2.05% on VDD at the workload's power against the sign-off
 limit of 1.6%. TopMetal2 lines wider than 5 um keep 5 um apart wherever they
