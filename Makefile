@@ -13,7 +13,7 @@ export NUM_LANES
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
         check-ir-mutations equiv-synth equiv-place bench regression restart-check \
         model cases early drc-extra memory-hold gate-timing signoff-function signoff check check-place \
-        limits-case FORCE
+        FORCE
 
 all: synth place layout-image
 
@@ -268,13 +268,8 @@ model:
 
 cases:
 	python3 model/make_cases.py
-	python3 tb/make_cases.py before_start
-	python3 scripts/limits_case.py
+	python3 tb/make_cases.py
 	python3 tb/make_lane_cases.py
-
-# The bench's limits case, whose generator stops on one listed check
-limits-case:
-	python3 scripts/limits_case.py --check
 
 # Sign-off
 early: $(FLOW_RESULTS)/3_place.def

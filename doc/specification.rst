@@ -161,37 +161,19 @@ The mixer uses ``p = phi_c[31:22]``. With the sample ``x`` (16-bit signed)::
    mix_i = (x * cos10(p)) >>> 16
    mix_q = (x * (-sin10(p))) >>> 16
 
-``>>>`` is an arithmetic shift (a floor division by the power of two).
-
-The decimator is a second-order integrate-and-dump. The nine frames from one
-dump of a carrier to its next form a *window*, and frame ``j`` of a window
-(``j`` = 0 to 8) is the ``j``-th frame after the previous dump, so the dump
-itself is mixed in frame 8. Each element and carrier has two accumulator
-pairs, the *current* sum (22 bits) and the *next* sum (21 bits). The mix of
-frame ``j`` adds into both::
-
-   current = current + (9 - j) x mix
-   next    = next + j x mix
-
-for each part. In frame 8 this is the *dump*: it writes ``current >>> 7``,
-taken after the addition, for each part, then moves ``next`` into
-``current`` and sets ``next`` to 0. A dump sample is the 32-bit word
-``{I[15:0], Q[15:0]}``. Each dump is therefore the sum of the last 17 mixes
-weighted 1, 2, ..., 9, ..., 2, 1 from the newest, with its peak on frame 0
-of the window. A modulated neighbour 50 kHz away then leaks through about
-twice as many dB down as through a plain nine-frame sum. Neither sum can
-leave its width, since ``|mix|`` is at most 2^14, the weights of ``current``
-add up to 81 and those of ``next`` to 36.
+``>>>`` is an arithmetic shift (a floor division by the power of two). Each
+element and carrier has a 20-bit accumulator pair. Mixing adds into it; a
+*dump* writes ``(acc + mix) >>> 4`` for each part and sets the accumulator to
+0. A dump sample is the 32-bit word ``{I[15:0], Q[15:0]}``.
 
 Carrier ``c`` is mixed at frame cycle ``slot_c + 8 + e`` for element ``e``,
 with ``slot_c = (start_c + 32 c) mod 256``. The mix of element ``e`` at cycle
 ``t`` is a dump when ``(t - d_c) mod 2304 = e``, with
-``d_c = (start_c + 2056 + 32 c) mod 2304``. This puts both dumps of a symbol
-in the lane's idle time, 2,056 + 32 c and 4,360 + 32 c cycles after its pass
-starts (for C = 4, ``slot_c`` is 0, 160, 64, 224). They come late in the
-idle time because the weighted sum peaks eight frames before the dump: the
-newest sample of a pass is then as recent as the schedule allows. Both sums
-start at 0, so the first dumps after the start hold fewer frames.
+``d_c = (start_c + 1288 + 32 c) mod 2304``. This puts both dumps of a symbol
+in the lane's idle time, 1,288 + 32 c and 3,592 + 32 c cycles after its pass
+starts (for C = 4, ``slot_c`` is 0, 160, 64, 224). The first dump of each
+element after the start holds everything mixed since the start, which may be
+fewer than nine frames.
 
 ``k_c`` counts carrier ``c``'s dumps from 0 at the start. Dump ``k`` of
 element ``e`` is written to ring address ``32 e + (k mod 32)``.
@@ -260,24 +242,31 @@ written before the next symbol reads it, and no bypass is needed.
 Burst detector
 ~~~~~~~~~~~~~~
 
-Each lane watches element 0 of its own dumps. A dump of carrier ``c`` has
-parity 0 when ``(t - D_c) mod 4608 < 2304``, with
-``D_c = (start_c + 2056 + 32 c) mod 4608``, and parity 1 otherwise, so parity
+Each lane's detector takes the dumps of all 16 elements of its own carrier.
+A dump of carrier ``c`` has parity 0 when ``(t - D_c) mod 4608 < 2304``, with
+``D_c = (start_c + 1288 + 32 c) mod 4608``, and parity 1 otherwise, so parity
 0 is the first dump after a pass. Dumps of one parity are one symbol apart.
 The detector works on the phase step between them, which does not depend on
-the carrier phase. For a dump ``x_k`` of element 0, with
-``a = sat8(x_I >>> 6)``, ``b = sat8(x_Q >>> 6)`` and ``a', b'`` the same of
-the previous dump of that parity (0 at the start)::
+the carrier phase, summed over the elements. For dump ``k``, with
+``a_e = sat8(x_I >>> 6)`` and ``b_e = sat8(x_Q >>> 6)`` of element ``e``'s
+dump, and ``a'_e, b'_e`` the same of that element's previous dump of that
+parity (0 at the start)::
 
-   v_I = a a' + b b'          v_Q = b a' - a b'      (x_k times conj(x_{k-2}))
-   u_I = v_I - v_Q            u_Q = v_I + v_Q        (turned by 45 degrees)
+   v_I = sum over e of (a_e a'_e + b_e b'_e)     (x_k times conj(x_{k-2}),
+   v_Q = sum over e of (b_e a'_e - a_e b'_e)      summed over the elements)
+   u_I = v_I - v_Q            u_Q = v_I + v_Q    (turned by 45 degrees)
    D_k = Q(u)
 
+Each element's own steering phase cancels in its product, so the 16 products
+of a burst add in phase and each element counts with its power, whatever the
+direction of the beacon. The cross products of the burst with a neighbouring
+carrier's leakage, which arrives from another direction, add with phases
+that differ from element to element. ``v_I`` and ``v_Q`` fit in 21 bits.
 with the quadrant ``Q(u)`` = 0 for (u_I >= 0, u_Q >= 0), 1 for (u_I < 0,
 u_Q >= 0), 2 for (u_I < 0, u_Q < 0) and 3 for (u_I >= 0, u_Q < 0). ``D_k`` is
 the phase step rounded to a multiple of 90 degrees. For each parity the
 detector keeps the last 31 steps of that parity (0 at the start). After each
-dump of element 0 it counts the ``m`` = 0..30 for which the step ``m`` dumps
+dump of element 15 it counts the ``m`` = 0..30 for which the step ``m`` dumps
 of that parity ago equals ``delta_{31-m}``. A count of at least
 ``detect_level`` is a detection, reported with the count and the parity. The
 histories run while the lane is enabled; the decision unit acts on the first

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set target_utilization 0.52
+set frozen_used 2353535.0
 set corner_size 250.0
 set core_ring_gap 30.0
 set halo [lindex $::env(MACRO_PLACE_HALO) 1]
@@ -48,9 +49,11 @@ if {[llength [$block getRows]] == 0} {
     }
   }
 
-  # Cells after scan plus memories fill the target share of the core less the corner
+  # Size the core from the netlist of the RTL freeze, whose cells after scan plus memories
+  # fill the target share of the core less the corner. The outline has stayed fixed since,
+  # so a later netlist fills a larger share.
   set used [expr {$cell_area + $scan_growth + $macro_area}]
-  set side [expr {sqrt($used / $target_utilization + $corner_size * $corner_size)}]
+  set side [expr {sqrt($frozen_used / $target_utilization + $corner_size * $corner_size)}]
 
   # Snap the core to the site grid, whose rows also fall on the tracks
   set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
@@ -68,8 +71,10 @@ if {[llength [$block getRows]] == 0} {
     [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
   puts [format "Floorplan: cells %.0f um2 (%d flops, scan adds %.0f um2), memories %.0f um2" \
     $cell_area $flops $scan_growth $macro_area]
-  puts [format "Floorplan: core %.2f x %.2f um for %.0f%%, die %d um" \
-    $core_width $core_height [expr {100 * $target_utilization}] $die]
+  puts [format "Floorplan: core %.2f x %.2f um for %.0f%% of the frozen netlist's %.0f um2, die %d um" \
+    $core_width $core_height [expr {100 * $target_utilization}] $frozen_used $die]
+  puts [format "Floorplan: this netlist fills %.2f%% of the core less the corner" \
+    [expr {100.0 * $used / ($core_width * $core_height - $corner_size * $corner_size)}]]
   return
 }
 

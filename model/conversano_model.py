@@ -16,8 +16,7 @@ FRAMES_PER_SYMBOL = 18
 AMPLITUDE = 4096
 FLOOR_POWER = 1 << 8
 SAMPLE_RATE = 450000.0
-DDC_ACC_BITS = 22
-DDC_SHIFT = 7
+DETECT_SUM_BITS = 21
 
 # Event times only order words of different carriers, so they need not be
 # cycle-exact. The bearing word of a pass is placed ahead of the service of
@@ -253,8 +252,8 @@ class LaneTiming:
 def lane_timing(num_lanes, carrier):
     start = carrier * (SYMBOL_CYCLES // num_lanes)
     slot = (start + 32 * carrier) % FRAME_CYCLES
-    dump_phase = (start + 2056 + 32 * carrier) % HALF_SYMBOL
-    parity_phase = (start + 2056 + 32 * carrier) % SYMBOL_CYCLES
+    dump_phase = (start + 1288 + 32 * carrier) % HALF_SYMBOL
+    parity_phase = (start + 1288 + 32 * carrier) % SYMBOL_CYCLES
     assert slot + 8 + 15 < FRAME_CYCLES
     assert dump_phase % FRAME_CYCLES == slot + 8
     return LaneTiming(
@@ -287,44 +286,50 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     mix_i = (samples * cos) >> 16
     mix_q = (samples * -sin) >> 16
 
-    # weight the mixes of the dump's window and the window before it
+    # sum the mixes of each dump window
     first = timing.dump_frame
     if frame_count <= first:
         empty = np.zeros((0, 16), dtype=np.int64)
         return empty, empty
     count = (frame_count - 1 - first) // 9 + 1
     last = first + 9 * np.arange(count)
-    sum_i = np.zeros((count, 16), dtype=np.int64)
-    sum_q = np.zeros((count, 16), dtype=np.int64)
-    for age in range(17):
-        weight = age + 1 if age < 9 else 17 - age
-        frame = last - age
-        inside = (frame >= 0)[:, None]
-        sum_i += np.where(inside, weight * mix_i[np.maximum(frame, 0)], 0)
-        sum_q += np.where(inside, weight * mix_q[np.maximum(frame, 0)], 0)
-    check_width(sum_i, DDC_ACC_BITS, "down-converter accumulator")
-    check_width(sum_q, DDC_ACC_BITS, "down-converter accumulator")
-    return sum_i >> DDC_SHIFT, sum_q >> DDC_SHIFT
+    low = np.maximum(last - 8, 0)
+    zero = np.zeros((1, 16), dtype=np.int64)
+    cumulative_i = np.vstack([zero, np.cumsum(mix_i, axis=0)])
+    cumulative_q = np.vstack([zero, np.cumsum(mix_q, axis=0)])
+    sum_i = cumulative_i[last + 1] - cumulative_i[low]
+    sum_q = cumulative_q[last + 1] - cumulative_q[low]
+    check_width(sum_i, 20, "down-converter accumulator")
+    check_width(sum_q, 20, "down-converter accumulator")
+    return sum_i >> 4, sum_q >> 4
 
 
 def phase_step(sample, previous):
-    """Quadrant of sample times conj(previous), turned by 45 degrees"""
-    a, b = sat(sample[0] >> 6, 8), sat(sample[1] >> 6, 8)
-    a_old, b_old = sat(previous[0] >> 6, 8), sat(previous[1] >> 6, 8)
-    v_i = a * a_old + b * b_old
-    v_q = b * a_old - a * b_old
+    """Quadrant of the sum over elements of sample times conj(previous), turned by 45 degrees
+
+    sample and previous are (I, Q) pairs of equal-length arrays, one entry per element.
+    """
+    a = np.clip(np.asarray(sample[0], dtype=np.int64) >> 6, -128, 127)
+    b = np.clip(np.asarray(sample[1], dtype=np.int64) >> 6, -128, 127)
+    a_old = np.clip(np.asarray(previous[0], dtype=np.int64) >> 6, -128, 127)
+    b_old = np.clip(np.asarray(previous[1], dtype=np.int64) >> 6, -128, 127)
+    v_i = int(np.sum(a * a_old + b * b_old))
+    v_q = int(np.sum(b * a_old - a * b_old))
+    check_width(v_i, DETECT_SUM_BITS, "detector sum")
+    check_width(v_q, DETECT_SUM_BITS, "detector sum")
     return quadrant(v_i - v_q, v_i + v_q)
 
 
 def detect_bursts(dump_i, dump_q, parity_offset, detect_level, carrier):
-    """Detections on element 0 against the carrier's sync pattern, {dump index: (count, parity)}"""
+    """Detections on all elements against the carrier's sync pattern, {dump index: (count, parity)}"""
     deltas = SYNC_DELTAS[carrier]
-    previous = [(0, 0), (0, 0)]
+    zero = np.zeros(dump_i.shape[1], dtype=np.int64)
+    previous = [(zero, zero), (zero, zero)]
     history = [[0] * 31, [0] * 31]
     detections = {}
     for k in range(len(dump_i)):
         parity = (k + parity_offset) & 1
-        sample = (int(dump_i[k, 0]), int(dump_q[k, 0]))
+        sample = (dump_i[k], dump_q[k])
         history[parity] = [phase_step(sample, previous[parity])] + history[parity][:30]
         previous[parity] = sample
         count = sum(1 for m in range(31) if history[parity][m] == deltas[31 - m])

@@ -105,9 +105,9 @@ def test_lane_timing():
     for lanes in (3, 4, 5):
         for c in range(lanes):
             timing = model.lane_timing(lanes, c)
-            # dumps lie 2056 + 32 c and 4360 + 32 c cycles after the pass start
+            # dumps lie 1288 + 32 c and 3592 + 32 c cycles after the pass start
             after = (timing.dump_phase - timing.start) % model.HALF_SYMBOL
-            assert after == (2056 + 32 * c) % model.HALF_SYMBOL
+            assert after == (1288 + 32 * c) % model.HALF_SYMBOL
     assert model.lane_timing(4, 0).newest_offset == -1
     assert model.lane_timing(4, 3).newest_offset == 1
 
@@ -116,11 +116,9 @@ def test_down_converter_dump():
     sets = np.full((200, 16), 1000, dtype=np.int64)
     timing = model.lane_timing(4, 0)
     dump_i, dump_q = model.down_convert(sets, 36, 40, 0, timing)
-    # first dump: frames 0..8 weighted 9 down to 1, 45 in all; mix_i = 1000 * 32767 >> 16 = 499,
-    # mix_q = -101000 >> 16 = -2
-    assert (dump_i[0, 0], dump_q[0, 0]) == ((45 * 499) >> 7, (45 * -2) >> 7) == (175, -1)
-    # second dump: 17 frames, weights adding up to 81
-    assert (dump_i[1, 5], dump_q[1, 5]) == ((81 * 499) >> 7, (81 * -2) >> 7) == (315, -2)
+    # first dump: frames 0..5; mix_i = 1000 * 32767 >> 16 = 499, mix_q = -101000 >> 16 = -2
+    assert (dump_i[0, 0], dump_q[0, 0]) == ((6 * 499) >> 4, (6 * -2) >> 4) == (187, -1)
+    assert (dump_i[1, 5], dump_q[1, 5]) == (280, -2)
 
 
 def test_detector():
@@ -165,6 +163,28 @@ def test_detector_any_phase():
             dump_q[11 + 2 * j, 0] = int(round(value.imag))
         detections = model.detect_bursts(dump_i, dump_q, 1, 22, 3)
         assert detections == {11 + 2 * 31: (31, 0)}, (degrees, detections)
+
+
+def test_detector_all_elements():
+    # sync on elements 1 to 15 at their own steering phases, element 0 silent
+    symbols = model.burst_symbols(2, 1, 32)
+    dump_i = np.zeros((80, 16), dtype=np.int64)
+    dump_q = np.zeros((80, 16), dtype=np.int64)
+    for e in range(1, 16):
+        steer = complex(math.cos(0.7 * e), math.sin(0.7 * e))
+        for j, (a_i, a_q) in enumerate(symbols):
+            value = 600 * complex(a_i, a_q) * steer
+            dump_i[10 + 2 * j, e] = int(round(value.real))
+            dump_q[10 + 2 * j, e] = int(round(value.imag))
+    assert model.detect_bursts(dump_i, dump_q, 0, 22, 2) == {10 + 2 * 31: (31, 0)}
+
+    # a stronger element outweighs a weaker one that steps the other way
+    assert model.phase_step(([6400, 0], [0, 640]), ([6400, 640], [0, 0])) == 0
+    assert model.phase_step(([640, 0], [0, 6400]), ([640, 6400], [0, 0])) == 1
+
+    # the largest sums fit the width
+    full = np.full(16, -32768, dtype=np.int64)
+    assert model.phase_step((full, full), (full, full)) == 0
 
 
 def test_rotate():

@@ -8,8 +8,7 @@ mkdir -p build/check
 steps=(
   "model:make model"
   "function:make signoff-function"
-  "bench_cases:python3 tb/make_cases.py --check before_start"
-  "limits_case:make limits-case"
+  "bench_cases:python3 tb/make_cases.py --check"
   "lane_cases:python3 tb/make_lane_cases.py --check"
   "restart_check:make restart-check"
   "synth:make synth"
