@@ -217,7 +217,7 @@ def overlap_case(name, title, levels, arrivals, phases, seed):
     return Case(name, title, scenario_for(regs, beacons, length, -50.0, seed), regs, truth=True)
 
 
-# Through a nine-frame sum, the overlapping neighbours of overlap hide the 200 kHz sync (a detector
+# To a detector on element 0 alone, the overlapping neighbours of overlap hide the 200 kHz sync (a
 # peak of 20 of 31), and those of overlap_spread, 5 dB stronger, the 50 kHz sync.
 def case_overlap():
     return overlap_case("overlap", "four beacons at -12 dBFS arriving within 0.7 symbols",
