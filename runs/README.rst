@@ -181,3 +181,12 @@ gating moved the power, the instance count and the outline.
      - none
      - no marker from the main, density and extra decks; LVS passes; front-end masks equal
      - die 8,094,025 um2, 52.13% after scan, 1,984,170 um2 of cells with 21,604 um2 of spares; 73 spares used
+   * - r18 bursts lost where beacons overlap, two mends in the model
+     - 6a57428
+     - model only: the second-order decimator and the detector over 16 elements measured, the detector taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
