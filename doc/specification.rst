@@ -118,7 +118,7 @@ step, and filters with the updated taps. The feedback engine runs the
 feedback taps in the shadow of the pass. At the end of the pass the decision
 unit rotates the feed-forward sum, adds the feedback sum, decides, updates
 the phase loop and forms the next step, and the lane finishes with a short
-*tail*. A burst detector on element 0 finds the start of each burst; the
+*tail*. A burst detector on all 16 elements finds the start of each burst; the
 decision unit then trains on the known sequence, decides the payload and
 writes payload words; the bearing unit reports one bearing per burst.
 
@@ -257,17 +257,23 @@ parity (0 at the start)::
    u_I = v_I - v_Q            u_Q = v_I + v_Q    (turned by 45 degrees)
    D_k = Q(u)
 
+The quadrant ``Q(u)`` is 0 for (u_I >= 0, u_Q >= 0), 1 for (u_I < 0,
+u_Q >= 0), 2 for (u_I < 0, u_Q < 0) and 3 for (u_I >= 0, u_Q < 0). ``D_k`` is
+the phase step rounded to a multiple of 90 degrees. ``v_I`` and ``v_Q`` fit
+in 21 bits.
+
 Each element's own steering phase cancels in its product, so the 16 products
 of a burst add in phase and each element counts with its power, whatever the
 direction of the beacon. The cross products of the burst with a neighbouring
-carrier's leakage, which arrives from another direction, add with phases
-that differ from element to element. ``v_I`` and ``v_Q`` fit in 21 bits.
-with the quadrant ``Q(u)`` = 0 for (u_I >= 0, u_Q >= 0), 1 for (u_I < 0,
-u_Q >= 0), 2 for (u_I < 0, u_Q < 0) and 3 for (u_I >= 0, u_Q < 0). ``D_k`` is
-the phase step rounded to a multiple of 90 degrees. For each parity the
-detector keeps the last 31 steps of that parity (0 at the start). After each
-dump of element 15 it counts the ``m`` = 0..30 for which the step ``m`` dumps
-of that parity ago equals ``delta_{31-m}``. A count of at least
+carrier's leakage add with phases that differ from element to element only
+as far as the neighbour's direction differs. For two beacons that the array
+sees at the same phases, such as both at broadside, the sum is 16 times the
+product of element 0 and gains nothing over it.
+
+For each parity the detector keeps the last 31 steps of that parity (0 at
+the start). After each dump of element 15 it counts the ``m`` = 0..30 for
+which the step ``m`` dumps of that parity ago equals ``delta_{31-m}``. A
+count of at least
 ``detect_level`` is a detection, reported with the count and the parity. The
 histories run while the lane is enabled; the decision unit acts on the first
 detection since its last service of the carrier, and only while the carrier
@@ -278,8 +284,23 @@ The QPSK symbol ``(a_I, a_Q)`` with each part +1 or -1 has quadrant 0 for
 ``c`` is its burst symbols 0..31 (see *Training sequence*) and
 ``delta_j = (Q(a_j) - Q(a_{j-1})) mod 4`` for ``j`` = 1..31. While a lane is
 disabled its histories and previous samples are held, and they go on when it
-is enabled again. Samples below about -37 dBFS quantize to 0 or -1 and carry
-no phase, so bursts weaker than that are not detected.
+is enabled again. A change of ``lane_en`` takes effect at a symbol boundary,
+which no dump window of any lane crosses, so all 16 elements of a dump are
+taken or held together. Samples below about -37 dBFS quantize to 0 or -1 and
+carry no phase, so bursts weaker than that are not detected.
+
+Bursts of the four reset carriers may overlap in any way. As the reference
+model measures it (``model/measure.py overlap``: four beacons from the
+directions of the ``workload`` case, arriving within 8 symbols at random
+phases, noise at -50 dBFS), every burst is found, decoded and given its
+bearing while no beacon is more than 2 dB weaker than the others. Up to 4 dB
+every burst is still found and given its bearing, with 3 of 1,344 payload
+symbols wrong. Beyond that the neighbours' leakage costs bursts and payload
+symbols, since a modulated neighbour 50 kHz away passes the decimator only
+about 11 dB down. Beacons that the array sees at the same phases get no help
+from the sum over elements, and the equalizer cannot null them either: with
+all four at broadside and equal levels, every burst is found but 22 of 1,344
+payload symbols are wrong (``measure.py overlap --broadside``).
 
 Training sequence
 ~~~~~~~~~~~~~~~~~

@@ -515,10 +515,10 @@ OVERLAP_SCENES = 24
 
 def overlap_scene(job):
     """Victim carrier's result in one scene of four beacons, the other three `difference` dB stronger"""
-    difference, victim, scene = job
+    difference, victim, scene, broadside = job
     draw = np.random.default_rng([int(difference * 10), victim, scene])
     regs = make_cases.registers(payload_words=1)
-    looks = [(30.0, 40.0), (120.0, 55.0), (210.0, 35.0), (300.0, 60.0)]
+    looks = [(0.0, 90.0)] * 4 if broadside else [(30.0, 40.0), (120.0, 55.0), (210.0, 35.0), (300.0, 60.0)]
     beacons = []
     for carrier, (azimuth, elevation) in enumerate(looks):
         level = -12.0 - difference if carrier == victim else -12.0
@@ -539,19 +539,22 @@ def overlap_scene(job):
         return difference, "no bearing", wrong, None
     azimuth, elevation, _, _ = row["bearing"]
     beacon = row["beacon"]
-    error = max(abs(angle_error(azimuth, beacon.azimuth)), abs(elevation - beacon.elevation))
+    error = abs(elevation - beacon.elevation)
+    if beacon.elevation < 85.0:
+        error = max(error, abs(angle_error(azimuth, beacon.azimuth)))
     return difference, "found", wrong, error
 
 
 def command_overlap(args):
     from multiprocessing import Pool
     apply_overrides(args.set)
-    print("four beacons on the reset carriers, arrivals drawn within 8 symbols, phases drawn, noise -50 dBFS;")
+    print("four beacons on the reset carriers, arrivals drawn within 8 symbols, phases drawn, noise -50 dBFS,")
+    print("all from broadside;" if args.broadside else "from the directions of the workload case;")
     print("one victim beacon at -12 dBFS less the difference, the other three at -12 dBFS;")
     print("%d scenes for each victim carrier and difference" % OVERLAP_SCENES)
     print("%10s %7s %6s %11s %15s %15s" % ("difference", "bursts", "lost", "no bearing", "payload errors",
                                             "worst bearing"))
-    jobs = [(difference, victim, scene) for difference in OVERLAP_STEPS_DB for victim in range(4)
+    jobs = [(difference, victim, scene, args.broadside) for difference in OVERLAP_STEPS_DB for victim in range(4)
             for scene in range(OVERLAP_SCENES)]
     with Pool(args.jobs) as pool:
         results = pool.map(overlap_scene, jobs)
@@ -583,6 +586,7 @@ def main():
     parser.add_argument("--extend", type=float, default=0.0,
                         help="bearing: lengthen every case by this many symbols, for a late cursor")
     parser.add_argument("--jobs", type=int, default=4, help="overlap: processes")
+    parser.add_argument("--broadside", action="store_true", help="overlap: every beacon from broadside")
     args = parser.parse_args()
     commands = {"ser": command_ser, "rejection": command_rejection,
                 "stability": command_stability, "detection": command_detection,

@@ -64,6 +64,13 @@ symbol errors of the victim:
      - 2 dB
      - 2 dB
 
+With all four beacons at broadside (``--broadside``), where neither the sum
+over elements nor the equalizer can separate them, lost bursts and payload
+symbol errors of the victim were 0 and 22 at 0 dB, 2 and 66 at 2 dB and 7 or
+8 and about 100 at 4 dB in release 1.2 and with the detector over 16
+elements alike; the second-order decimator gave 0 and 2, 0 and 16, and 0 and
+36.
+
 Every case of the model at 12 carrier phases (``measure.py bearing``, and
 the payload symbols of the cases other than the three bearing cases, 10,752
 symbols):
@@ -123,5 +130,6 @@ Decision
 The detector over 16 elements is taken. It finds every burst up to 4 dB and
 keeps release 1.2's bearings, where the second-order decimator costs 2,944
 flops and moves bearings by up to 8.9 degrees. Beyond 4 dB, lost bursts and
-payload errors grow as the decisions see the neighbours' leakage; the
-specification states the 2 dB and 4 dB figures.
+payload errors grow as the decisions see the neighbours' leakage, and
+beacons at the same direction keep release 1.2's payload errors; the
+specification states these figures.
