@@ -471,3 +471,71 @@ the parity load two cycles after the commit stage with services at least
 921 cycles apart; the three new cases and ``dp_restart`` on the patched
 RTL and the three new cases failing on the base RTL; and the sweep table,
 reproduced from eight model runs.
+
+Review of the burst detector change
+-----------------------------------
+
+Release 1.3 mends bursts lost where the bursts of neighbouring beacons
+overlap. A first plan, a second-order decimator, was reviewed before it was
+built. That review found that its 2,944 flops would fill the frozen core to
+about 56%, that a modulated neighbour's rejection rose by about 3.6 dB on
+average rather than doubling in dB, and that the weights of the first
+windows after a start were left open. The model then showed the wider window
+moving bearings by up to 8.9 degrees (run r18), and the plan taken instead
+sums the detector's phase-step products over all 16 elements. A reviewer
+who saw only the hand-off sheet and the revised specification found B1 to
+B5 in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The plan's only route for a change after release 1.2 was a
+       metal-only ECO on the base of 1.1's RTL, whose 77 free spare flops
+       cannot hold the 2,048 flops and 16 multipliers of the change.
+     - serious
+     - Release 1.3 is a new layout in the frozen outline from RTL that
+       holds both the bearing tap rule and the new detector; the bearing
+       cases join the main bench, and the ECO section names the commit at
+       which release 1.2's ECO runs.
+     - the layout and sign-off of release 1.3; sign-off ``bench`` with the
+       three bearing cases
+   * - B2
+     - Two beacons that the array sees at the same phases, both at
+       broadside, give a sum that is 16 times element 0's product, so a
+       burst that element 0 loses is lost again.
+     - serious
+     - The specification states the limit with the model's figures for
+       four beacons at broadside: at equal levels every burst is found and
+       22 of 1,344 payload symbols are wrong.
+     - ``model/measure.py overlap --broadside`` (run r18)
+   * - B3
+     - A write of ``lane_en`` in the middle of a dump window would leave
+       the elements of one dump split between taken and held.
+     - minor
+     - None needed: ``lane_en`` takes effect at a symbol boundary, which no
+       lane's dump window crosses; the specification says so.
+     - the bench's ``limits`` case, which runs with a lane disabled
+   * - B4
+     - The data flow text still named element 0, the clock gating table
+       had no row for the new banks, and one sentence of the detector
+       section had lost its start.
+     - minor
+     - The text, the gating table and the sentence are corrected.
+     - the specification
+   * - B5
+     - The idle-lane count, the bearing table and the expected words were
+       measured with the element-0 detector; a grazing arrival can move the
+       detecting dump and with it the start parity.
+     - minor
+     - The model's figures are measured again and every committed case's
+       expected words written again from the model, which the RTL matches
+       word for word. No grazing case was added.
+     - the model's notes; the bench's twelve runs and the five cases with
+       true bearings
