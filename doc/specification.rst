@@ -1393,13 +1393,14 @@ the west half, where lane 2's pass meets a down-converter burst.
 Metal-only ECO
 --------------
 
-Release 1.2 is built in two parts from one checkout. The base is the layout
-of release 1.1's RTL with the spare cell groups of the floorplan. The ECO
-changes the function on that base by metal alone: it reconnects spare cells
-and routes the touched nets again, and no cell is added, removed or moved,
-filler cells included. The ECO's chip is the one that is handed off.
-
-The ECO is kept as a patch and a gate map in ``eco/``:
+The spare cell groups of the floorplan let a later fix change the function
+by metal alone: reconnect spare cells and route the touched nets again, with
+no cell added, removed or moved, filler cells included. Release 1.2 made its
+bearing fix that way on the layout of release 1.1's RTL. Release 1.3 carries
+that fix in its RTL, and its layout is built from that RTL, so the build no
+longer makes an ECO. The parts of release 1.2's ECO stay in the checkout and
+run at commit 80e46bc (``make eco``, ``make eco-checks`` and ``make
+eco-signoff`` there):
 
 .. list-table::
    :header-rows: 1
@@ -1407,59 +1408,29 @@ The ECO is kept as a patch and a gate map in ``eco/``:
    * - File
      - Content
    * - ``eco/bearing_tap.patch``
-     - The change to the RTL and the reference model, the new test cases
-       and their bench file, for ``patch -p1`` on the checkout. It changes no
-       file of ``tb/``.
+     - the change to release 1.1's RTL and model, the new cases and their
+       bench files, for ``patch -p1`` on that checkout
    * - ``eco/bearing_tap.tcl``
-     - The change as gates on spare cells: for each gate its master, its
+     - the change as gates on spare cells: for each gate its master, its
        input nets and its output, and for each replaced connection the
-       register whose logic cone it feeds.
+       register whose logic cone it feeds
+   * - ``flow/eco.tcl``
+     - the script that maps the gates onto the nearest free spares of their
+       masters and routes every touched net again incrementally
+   * - ``signoff/conversano_eco.toml``
+     - the ECO chip's sign-off, with a ``[frozen]`` table that starts from
+       the base's final DEF
+   * - ``scripts/compare_masks.py``
+     - the XOR of every layer below Metal1 of the ECO's GDS against the
+       base's
 
-``make eco`` copies the checkout into ``build/eco/src``, applies the patch,
-writes the committed cases' expected words again with the patched model and
-the committed generators, lists every word that changed in
-``build/eco/changed_words.txt``, synthesizes the patched RTL (for the
-equivalence check only) and runs ``flow/eco.tcl`` on the base's routed
-database. The script takes each gate of the map onto the nearest free spare
-of its master, frees that spare's inputs from its tie cells, joins them to
-the gate's nets, moves the loads of the replaced connections, and routes
-every touched net again incrementally with Metal2 to Metal5, antennas cured
-by metal bridges alone. It prints the spares used by group, the nets routed
-again and the wire added, and writes the database, the netlists with and
-without supplies, and the final views and GDS with seal ring and fill.
-
-``signoff/conversano_eco.toml`` signs off the ECO's chip from the patched
-copy, with the patched RTL and bench as its design and the patched RTL's
-synthesis as the reference of the equivalence check. Its ``[frozen]`` table
-starts from the base's final DEF and keeps the ports, the clock tree, the
-base layers (every cell in its place, fill cells too), the pins and their
-order, the outline, and the TopMetal1 and TopMetal2 grid. Spare flops are the
-only exception, because a register of the fix is a spare flop whose clock pin
-joins a leaf net of its unit's tree, and the exception names spare flops
-alone (``spare_*_flop``). ``make compare-masks`` compares every
-layer below Metal1 of the ECO's GDS with the base's by XOR, seal ring and
-fill included, and fails on any difference.
-
-The patched design's bench holds the three new cases (``bearing_even0``,
-``bearing_odd1``, ``bearing_cursor28``) under the top ``eco_tb``, which
-holds ``conversano_tb`` beside the bearing error monitor. The monitor prints
-the worst error of each case's bearing words against the case's
-``truth.hex`` as ``FIGURE bearing_error_deg``, and the configuration holds
-the worst over the runs to 3 degrees. The new cases take the places of
-``resets``, ``dp_restart`` and ``weak`` among the twelve runs; those run in
-the second benches, and ``make eco-signoff`` also runs the checkout's own
-twelve runs on the patched RTL and the ECO's netlist.
-
-A later ECO starts again from the same base, so its patch and gate map
-must carry the bearing fix as well as the new change: you extend
-``eco/bearing_tap.patch`` and ``eco/bearing_tap.tcl``, or write new files
-that hold both and point ``ECO_PATCH`` and ``ECO_GATES`` in the Makefile at
-them, and keep the bearing cases among the ECO configuration's bench runs.
-A gate map uses only the spare masters of the floorplan's groups; the
-script stops when a master runs out, when a replaced connection's loads
-lead anywhere but the named register, when a register is held in another
-polarity than the map expects, or when a clock or reset net has no room
-left below the fanout limit of 8. A register that the fix needs is a spare
-flop, joined to a leaf net of the unit's own clock, and the ``[frozen]``
-table's ``except`` (``spare_*_flop``, with its reason) covers it. Any other
-new clock sink fails the table.
+A later ECO on the layout of release 1.3 follows the same steps with a
+patch and a gate map of its own, against this checkout and its layout. A
+gate map uses only the spare masters of the floorplan's groups, and the
+script stops when a master runs out, when a replaced connection's loads lead
+anywhere but the named register, when a register is held in another polarity
+than the map expects, or when a clock or reset net has no room left below
+the fanout limit of 8. A register that the fix needs is a spare flop, joined
+to a leaf net of its unit's own clock, and the ``[frozen]`` table's
+``except`` (``spare_*_flop``, with its reason) covers it. Any other new
+clock sink fails the table.
