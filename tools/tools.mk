@@ -29,8 +29,3 @@ FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, \
               sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
             $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, \
               RM_IHPSG13_1P_512x32_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)
-
-# The layout flow on the ECO's own results, in the patched copy's build folder
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
-           OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
