@@ -109,16 +109,6 @@ synchronizers, so that the tester controls them. Change ``rst_n`` in test
 mode only while ``clk``, ``tclk`` and ``spi_sck`` are stopped, because nothing
 then synchronizes its release.
 
-Four flops of release 1.2 are on no chain. They are spare flops that the
-metal-only ECO joined to the decision unit's clock and datapath reset, and
-each holds the start parity of one lane's burst (``spare_5_5_flop``,
-``spare_6_5_flop``, ``spare_6_6_flop`` and ``spare_7_5_flop`` in the ECO's
-netlist). In shift and capture they load from their lanes' logic like any
-functional flop, but no pattern sets or reads them, so your test patterns
-must treat them as unknown. The logic between them and the lanes' tap
-comparators is then tested only through the flops that it shares with the
-chains.
-
 The chain order of every chain is part of the hand-off
 (``scan_chains.csv``, below), so that a failing position can be found on
 the die. A lockup latch adds no shift: a chain of ``length`` flops takes
@@ -128,15 +118,12 @@ to ``scan_out``.
 Hand-off files
 --------------
 
-The hand-off set is that of release 1.2 (commit 80e46bc, run r17). Its
-views come from the ECO's
-chip, the base layout of 1.2 with the bearing fix made in metal, not from the
-base layout itself (see the specification's section on the metal-only ECO).
-``make handoff`` builds the set into ``build/handoff/`` (or the folder given
-by ``HANDOFF=``) from the ECO's final routed layout and the committed
-sources, after ``make eco`` has built it. None of these files is committed. Each file has its own make rule,
-so a second call redoes only what changed, and the manifest is written on
-every call.
+The hand-off set is that of release 1.3 (commit RELEASE_COMMIT, run RELEASE_RUN),
+made from its final routed layout. ``make handoff`` builds the set into
+``build/handoff/`` (or the folder given by ``HANDOFF=``) from the final
+routed layout and the committed sources. None of these files is committed.
+Each file has its own make rule, so a second call redoes only what changed,
+and the manifest is written on every call.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +138,8 @@ every call.
      - Fill covers Activ, GatPoly and Metal1 to Metal5, in tiles, off the
        memories, the bond pads and the reserved corner.
    * - ``conversano_chip.v``
-     - The final netlist after scan insertion, clock trees, repair and the
-       ECO, with no supply ports. For gate-level simulation with the kit's
+     - The final netlist after scan insertion, clock trees and repair, with
+       no supply ports. For gate-level simulation with the kit's
        cell models.
      - Leaves out fill, antenna diodes, I/O fillers, corner cells and bond
        pads, as cells with no function. The unused spare cells stand in it
