@@ -236,7 +236,7 @@ def build_bench(work, jobs):
     rtl = [path for path in rtl if path]
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-Wno-MODDUP",
-               "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "--trace-saif",
+               "-DFUNCTIONAL", "--assert", "--x-initial", "unique", "--x-assign", "unique", "--trace-saif",
                "--trace-underscore", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "-Irtl",
                "--top-module", "ir_trace", "--Mdir", str(bench / "obj"), "-o", "bench",
                *rtl, *map(str, MODELS), *BENCH_FILES, str(top)]

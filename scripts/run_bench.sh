@@ -115,7 +115,7 @@ if [ $rebuild -eq 1 ]; then
   started=$(date +%s)
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MODDUP \
-      -DFUNCTIONAL --x-initial unique --x-assign unique \
+      -DFUNCTIONAL --assert --x-initial unique --x-assign unique \
       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
       -Irtl --top-module "$top" --Mdir "$build/obj" -o bench \
       "${rtl_files[@]}" "${models[@]}" "${bench_files[@]}" "${extra_files[@]}" > "$build/build.log" 2>&1; then
