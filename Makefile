@@ -22,7 +22,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_COPY) FLOW_RESULTS=$(ECO_RESULT
         doc-unit-map check-floorplan \
         check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
-        check-ir-mutations equiv-synth equiv-place bench regression restart-check \
+        check-ir-mutations equiv-synth equiv-place bench regression shift-assert restart-check \
         model cases early drc-extra memory-hold gate-timing signoff-function signoff check check-place \
         eco-patch-check eco-copy eco-synth eco eco-checks eco-signoff compare-masks \
         compare-masks-mutations eco-drc-extra FORCE
@@ -252,6 +252,30 @@ bench:
 
 regression:
 	scripts/run_lanes.sh
+
+# The ADC interface's assertions in test mode: the chip's test_mode run with the ADC lines
+# changing while it shifts, and the interface alone through shift, capture and a reset with
+# clk stopped, in the testbench's simulator and in four states
+SHIFT_ASSERT_OUT = build/shift_assert
+SHIFT_ASSERT_FILES = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, \
+                       sg13g2_udp.v sg13g2_stdcell.v) \
+                     rtl/conversano_pkg.sv rtl/clock_gate.sv rtl/adc_if.sv tests/bench/adc_if_tb.sv
+SHIFT_ASSERT_LOG = $(SHIFT_ASSERT_OUT)/four_state/run.log
+
+shift-assert:
+	@mkdir -p $(SHIFT_ASSERT_OUT)/four_state
+	printf '%s\n' $(abspath $(SHIFT_ASSERT_FILES)) > $(SHIFT_ASSERT_OUT)/four_state/files.f
+	@status=0; \
+	scripts/run_bench.sh -b $(SHIFT_ASSERT_OUT)/chip -e tests/bench/shift_lines.sv test_mode || status=1; \
+	scripts/run_bench.sh -b $(SHIFT_ASSERT_OUT)/adc_if -t adc_if_tb -e tests/bench/adc_if_tb.sv adc_if || status=1; \
+	echo "running adc_if_tb in four states"; \
+	if tools/gate_sim.sh $(SHIFT_ASSERT_OUT)/four_state/files.f adc_if_tb +seed=1 > $(SHIFT_ASSERT_LOG) 2>&1 && \
+	   grep -q '^BENCH PASS$$' $(SHIFT_ASSERT_LOG); then \
+	  echo "adc_if_tb in four states PASS"; \
+	else \
+	  echo "adc_if_tb in four states FAIL, see $(SHIFT_ASSERT_LOG)"; tail -5 $(SHIFT_ASSERT_LOG); status=1; \
+	fi; \
+	exit $$status
 
 # The PERF maxima cleared at a datapath restart, on the RTL and on a copy without the clear
 restart-check:

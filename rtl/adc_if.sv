@@ -109,12 +109,21 @@ module adc_if (
 
   // Check the facts that the ADC port's multicycle constraints rest on: the lines are taken
   // only at the clk edge that raises adc_bclk, and adc_frame changes only at edges that lower it.
+  // Shift loads the lines at every edge and has no such constraints, so the checks rest while
+  // scan_shift is high and at the first edge after it. They also skip the first edge after a
+  // reset (counter at its last value, framing clear), since test mode resets with clk stopped.
   for (genvar line = 0; line < 8; line++) begin : g_load_check
-    assert property (@(posedge clk) disable iff (!rst_n) $changed(line_shift[line]) |-> $rose(adc_bclk));
-    assert property (@(posedge clk) disable iff (!rst_n) $changed(line_word[line]) |-> $rose(adc_bclk));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_shift)
+                     !$past(scan_shift) && (framing || cycle != LAST_CYCLE) && $changed(line_shift[line])
+                     |-> $rose(adc_bclk));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_shift)
+                     !$past(scan_shift) && (framing || cycle != LAST_CYCLE) && $changed(line_word[line])
+                     |-> $rose(adc_bclk));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(adc_frame) |-> $fell(adc_bclk));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_shift)
+                   !$past(scan_shift) && (framing || cycle != LAST_CYCLE) && $changed(adc_frame)
+                   |-> $fell(adc_bclk));
 
   // Map lines to elements
   always_comb begin

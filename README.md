@@ -297,6 +297,7 @@ the project's sign-off.
 | `make gate-timing` | the worst setup and hold slack at the clock gates' enable and test pins by mode and corner, from a sign-off run |
 | `make gate-duty` | each clock gate's enable duty over the workload run of the RTL |
 | `make bench` | every testbench run on the RTL, with the RTL's assertions on |
+| `make shift-assert` | the ADC interface's assertions through shift and capture: the chip's `test_mode` run with the ADC lines changing while it shifts, and the interface alone through shift, capture and a reset with `clk` stopped, also in four states |
 | `make regression` | the bench at 3 and 5 lanes against the model |
 | `make restart-check` | the PERF maxima cleared at a datapath restart, on the RTL and on a copy without the clear, which must fail |
 | `make model`, `make cases` | the model's self-test, and the test cases from the model |
