@@ -180,10 +180,10 @@ def bearing_case(name, title, cursor, beacons, seed):
 
 
 # The 200 kHz burst of bearing_even0, the 100 kHz one of bearing_odd1 and the 200 kHz one of
-# bearing_cursor28 are detected where the start parity plus the cursor is even. Their echo then
-# puts a bearing from tap cursor + 2 9 to 17 degrees off. The other burst of each case starts
-# two symbols later with the other class, while the first is still open, so that a start parity
-# shared between lanes would show.
+# bearing_cursor28 are detected where the start parity plus the cursor is even, so their bearings
+# come from the tap after cursor + 2 (tap 31 at cursor 28), with an echo on the main path's
+# neighbour. The other burst of each case starts later with the other class, while the first is
+# still open, so that a start parity shared between lanes would show.
 HALF_SYMBOL_ECHO = (0.5, 0.4, 170.0, 25.0, 300.0)
 ONE_SYMBOL_ECHO = (1.0, 0.5, 90.0, 45.0, 0.0)
 
@@ -201,7 +201,7 @@ def case_bearing_odd1():
 
 
 def case_bearing_cursor28():
-    beacons = [(3, -10.0, 30.0, 40.0, 1.3, ONE_SYMBOL_ECHO), (1, -12.0, 210.0, 35.0, 3.5, None)]
+    beacons = [(3, -10.0, 30.0, 40.0, 1.55, ONE_SYMBOL_ECHO), (1, -12.0, 210.0, 35.0, 4.25, None)]
     return bearing_case("bearing_cursor28", "parity 0 at cursor 28, bearing from tap 31", 28, beacons, 303)
 
 
