@@ -1,4 +1,4 @@
-// Burst detector on element 0
+// Burst detector on all elements
 
 module burst_detect
   import conversano_pkg::*;
@@ -9,6 +9,8 @@ module burst_detect
   input  logic        rst_n,
   input  logic [4:0]  detect_level,
   input  logic        sample_valid,
+  input  logic        sample_first,
+  input  logic        sample_last,
   input  logic [9:0]  sample_i,
   input  logic [9:0]  sample_q,
   input  logic        sample_parity,
@@ -18,36 +20,7 @@ module burst_detect
   input  logic        scan_shift
 );
 
-  // Sequence the phases of a sample
-  // Phases 0 to 7 multiply, 8 quantizes, 9 counts and 10 compares, and the
-  // phase then rests at 15. Samples come at least 16 cycles apart, so one set
-  // of registers serves all phases.
-  localparam logic [3:0] QUANTIZE = 4'd8;
-  localparam logic [3:0] COUNT = 4'd9;
-  localparam logic [3:0] COMPARE = 4'd10;
-  localparam logic [3:0] REST = 4'd15;
-
-  logic [3:0] phase;
-  logic       multiplying;
-  logic       quantizing;
-  logic       first;
-
-  assign multiplying = !phase[3];
-  assign quantizing = phase == QUANTIZE;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= REST;
-      first <= 1'b0;
-    end else begin
-      first <= sample_valid;
-      if (sample_valid) begin
-        phase <= 4'd0;
-      end else if (phase != REST) begin
-        phase <= phase + 4'd1;
-      end
-    end
-  end
+  typedef logic [20:0] word_t;
 
   // Saturate a part, already shifted right by 6, to 8 bits
   function automatic logic [7:0] saturate_8(input logic [9:0] value);
@@ -58,117 +31,231 @@ module burst_detect
     end
   endfunction
 
-  // Load the sample, then rotate its parts once round while multiplying
-  logic [7:0] part_i;
-  logic [7:0] part_q;
-  logic       parity;
+  // Add three words into a sum word and a carry word
+  function automatic logic [41:0] carry_save(input word_t a, input word_t b, input word_t c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // Reduce a b + c d, or a b - c d with subtract set, of signed 8-bit parts to
+  // a sum and a carry word
+  // The rows follow Baugh and Wooley: a bit of negative weight enters
+  // inverted, and the constant row takes back what the inversions add. The
+  // words are as wide as the sums over the elements and are taken modulo
+  // 2^21, so they add into the sums without a sign extension.
+  function automatic logic [41:0] product_terms(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c,
+                                                input logic [7:0] d, input logic subtract);
+    logic [7:0] left [2];
+    logic [7:0] right [2];
+    logic       negative;
+    word_t      row [17];
+    word_t      level1 [12];
+    word_t      level2 [8];
+    word_t      level3 [6];
+    word_t      level4 [4];
+    word_t      level5 [3];
+
+    left[0] = a;
+    right[0] = b;
+    left[1] = c;
+    right[1] = d;
+    row[16] = '0;
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 8; j++) begin
+        row[8 * k + j] = '0;
+        for (int i = 0; i < 8; i++) begin
+          negative = ((i == 7) != (j == 7)) != ((k == 1) && subtract);
+          row[8 * k + j][i + j] = (left[k][i] & right[k][j]) ^ negative;
+          row[16] = row[16] - (word_t'(negative) << (i + j));
+        end
+      end
+    end
+
+    for (int k = 0; k < 5; k++) begin
+      {level1[2 * k], level1[2 * k + 1]} = carry_save(row[3 * k], row[3 * k + 1], row[3 * k + 2]);
+    end
+    level1[10] = row[15];
+    level1[11] = row[16];
+    for (int k = 0; k < 4; k++) begin
+      {level2[2 * k], level2[2 * k + 1]} = carry_save(level1[3 * k], level1[3 * k + 1], level1[3 * k + 2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      {level3[2 * k], level3[2 * k + 1]} = carry_save(level2[3 * k], level2[3 * k + 1], level2[3 * k + 2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int k = 0; k < 2; k++) begin
+      {level4[2 * k], level4[2 * k + 1]} = carry_save(level3[3 * k], level3[3 * k + 1], level3[3 * k + 2]);
+    end
+    {level5[0], level5[1]} = carry_save(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return carry_save(level5[0], level5[1], level5[2]);
+  endfunction
+
+  // Add a product's two words to a sum
+  function automatic word_t accumulate(input word_t base, input word_t sum, input word_t carry);
+    word_t partial_sum;
+    word_t partial_carry;
+    {partial_sum, partial_carry} = carry_save(base, sum, carry);
+    return partial_sum + partial_carry;
+  endfunction
+
+  // Carry the sample's place in the dump down the pipeline
+  logic operand_valid;
+  logic operand_first;
+  logic operand_last;
+  logic product_valid;
+  logic product_first;
+  logic product_last;
+  logic summed;
+  logic counting;
+  logic comparing;
+  logic parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+      summed <= 1'b0;
+      counting <= 1'b0;
+      comparing <= 1'b0;
       parity <= 1'b0;
-    end else if (sample_valid) begin
-      parity <= sample_parity;
-    end
-  end
-
-  logic part_enable;
-  logic part_clk;
-
-  assign part_enable = sample_valid || multiplying;
-
-  clock_gate u_gate_part (.clk (clk), .enable (part_enable), .test_enable (scan_shift), .gated_clk (part_clk));
-
-  always_ff @(posedge part_clk) begin
-    if (sample_valid) begin
-      part_i <= saturate_8(sample_i);
-      part_q <= saturate_8(sample_q);
     end else begin
-      part_i <= {part_i[6:0], part_i[7]};
-      part_q <= {part_q[6:0], part_q[7]};
+      operand_valid <= sample_valid;
+      product_valid <= operand_valid;
+      summed <= product_valid && product_last;
+      counting <= summed;
+      comparing <= counting;
+      if (sample_valid) begin
+        parity <= sample_parity;
+      end
     end
   end
 
-  // Keep the previous sample of each parity turned by 45 degrees, and load
-  // that of the sample's parity with the sample
-  // With s = a' + b' and d = a' - b', the turned step is
-  // u = x conj(x') (1 + j) = (a s - b d) + j (a d + b s).
-  logic signed [8:0] previous_sum [2];
-  logic signed [8:0] previous_difference [2];
-  logic signed [8:0] sum;
-  logic signed [8:0] difference;
-  logic              sum_enable;
-  logic              sum_clk;
+  // Keep each element's previous sample of each parity in a ring
+  // A parity's ring moves one place with each of its samples, so it turns
+  // once a dump and element e's entry is at the head when element e arrives.
+  // This holds only while the lane takes every dump whole, which it does
+  // because lane_active changes at symbol boundaries and no dump spans one.
+  logic [15:0] ring_head [2];
+  logic [1:0]  ring_enable;
+  logic [1:0]  ring_clk;
 
-  assign sum_enable = sample_valid;
+  for (genvar p = 0; p < 2; p++) begin : g_ring
+    logic [15:0] ring [16];
+
+    assign ring_enable[p] = sample_valid && (sample_parity == 1'(p));
+    assign ring_head[p] = ring[0];
+
+    clock_gate u_gate_ring (.clk (clk), .enable (ring_enable[p]), .test_enable (scan_shift), .gated_clk (ring_clk[p]));
+
+    always_ff @(posedge ring_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < 16; k++) begin
+          ring[k] <= '0;
+        end
+      end else begin
+        for (int k = 0; k < 15; k++) begin
+          ring[k] <= ring[k + 1];
+        end
+        ring[15] <= {saturate_8(sample_i), saturate_8(sample_q)};
+      end
+    end
+  end
+
+  // Take the sample and its element's previous sample of the same parity
+  logic [7:0] current_i;
+  logic [7:0] current_q;
+  logic [7:0] previous_i;
+  logic [7:0] previous_q;
+  logic       operand_enable;
+  logic       operand_clk;
+
+  assign operand_enable = sample_valid;
+
+  clock_gate u_gate_operand (.clk (clk), .enable (operand_enable), .test_enable (scan_shift), .gated_clk (operand_clk));
+
+  always_ff @(posedge operand_clk) begin
+    current_i <= saturate_8(sample_i);
+    current_q <= saturate_8(sample_q);
+    {previous_i, previous_q} <= ring_head[sample_parity];
+    operand_first <= sample_first;
+    operand_last <= sample_last;
+  end
+
+  // Multiply by the conjugate of the previous sample
+  // Bit 0 of a carry word is always 0, so it is not kept.
+  logic [41:0] terms_i;
+  logic [41:0] terms_q;
+  word_t       terms_sum_i;
+  logic [20:1] terms_carry_i;
+  word_t       terms_sum_q;
+  logic [20:1] terms_carry_q;
+  logic        product_enable;
+  logic        product_clk;
+
+  assign terms_i = product_terms(current_i, previous_i, current_q, previous_q, 1'b0);
+  assign terms_q = product_terms(current_q, previous_i, current_i, previous_q, 1'b1);
+  assign product_enable = operand_valid;
+
+  clock_gate u_gate_product (.clk (clk), .enable (product_enable), .test_enable (scan_shift), .gated_clk (product_clk));
+
+  always_ff @(posedge product_clk) begin
+    terms_sum_i <= terms_i[41:21];
+    terms_carry_i <= terms_i[20:1];
+    terms_sum_q <= terms_q[41:21];
+    terms_carry_q <= terms_q[20:1];
+    product_first <= operand_first;
+    product_last <= operand_last;
+  end
+
+  // Sum the products over the dump's elements
+  logic signed [20:0] sum_i;
+  logic signed [20:0] sum_q;
+  word_t              base_i;
+  word_t              base_q;
+  logic               sum_enable;
+  logic               sum_clk;
+
+  assign base_i = product_first ? '0 : sum_i;
+  assign base_q = product_first ? '0 : sum_q;
+  assign sum_enable = product_valid;
 
   clock_gate u_gate_sum (.clk (clk), .enable (sum_enable), .test_enable (scan_shift), .gated_clk (sum_clk));
 
   always_ff @(posedge sum_clk) begin
-    sum <= previous_sum[sample_parity];
-    difference <= previous_difference[sample_parity];
+    sum_i <= accumulate(base_i, terms_sum_i, {terms_carry_i, 1'b0});
+    sum_q <= accumulate(base_q, terms_sum_q, {terms_carry_q, 1'b0});
   end
 
-  // Multiply bit-serially, sign bits first
-  // The sign bit weighs negative, so the first step subtracts what the later
-  // steps add and adds what they subtract. A negation inverts its operand and
-  // adds 1. The doubled sum is 0 on the first step and even after it, so
-  // those ones fill its low bits and each step stays one three-input sum.
-  logic [17:0] invert;
-  logic [17:0] sum_by_i;
-  logic [17:0] difference_by_i;
-  logic [17:0] sum_by_q;
-  logic [17:0] difference_by_q;
-  logic [17:0] step_i;
-  logic [17:0] step_q;
-  logic [17:0] base_i;
-  logic [17:0] base_q;
+  // Turn the sum by 45 degrees and quantize it into the history of its
+  // parity, newest in entry 0
+  // A history register holds entries 0 to 29 of the history before the step,
+  // which become entries 1 to 30 after it.
+  logic signed [21:0] turned_i;
+  logic signed [21:0] turned_q;
+  logic [1:0]         quadrant;
+  logic [59:0]        history [2];
+  logic [61:0]        history_next;
 
-  assign invert = {18{first}};
-  assign sum_by_i = part_i[7] ? 18'(sum) : '0;
-  assign difference_by_i = part_i[7] ? 18'(difference) : '0;
-  assign sum_by_q = part_q[7] ? 18'(sum) : '0;
-  assign difference_by_q = part_q[7] ? 18'(difference) : '0;
-  assign base_i = first ? 18'd1 : {step_i[16:0], 1'b1};
-  assign base_q = first ? 18'd2 : {step_q[16:0], 1'b0};
-
-  logic step_enable;
-  logic step_clk;
-
-  assign step_enable = multiplying;
-
-  clock_gate u_gate_step (.clk (clk), .enable (step_enable), .test_enable (scan_shift), .gated_clk (step_clk));
-
-  always_ff @(posedge step_clk) begin
-    step_i <= base_i + (sum_by_i ^ invert) + (difference_by_q ^ ~invert);
-    step_q <= base_q + (difference_by_i ^ invert) + (sum_by_q ^ invert);
-  end
-
-  // Quantize the step into the history of its parity, newest in entry 0
-  logic [1:0]  quadrant;
-  logic [61:0] history [2];
-  logic [61:0] history_next;
-
-  assign quadrant = {step_q[17], step_i[17] ^ step_q[17]};
-  assign history_next = {history[parity][59:0], quadrant};
+  assign turned_i = 22'(sum_i) - 22'(sum_q);
+  assign turned_q = 22'(sum_i) + 22'(sum_q);
+  assign quadrant = {turned_q[21], turned_i[21] ^ turned_q[21]};
+  assign history_next = {history[parity], quadrant};
 
   // Gate each parity's history on its own
   logic [1:0] history_enable;
   logic [1:0] history_clk;
 
   for (genvar p = 0; p < 2; p++) begin : g_parity
-    assign history_enable[p] = quantizing && (parity == 1'(p));
+    assign history_enable[p] = summed && (parity == 1'(p));
 
     clock_gate u_gate_history (.clk (clk), .enable (history_enable[p]), .test_enable (scan_shift), .gated_clk (history_clk[p]));
 
     always_ff @(posedge history_clk[p] or negedge rst_n) begin
       if (!rst_n) begin
         history[p] <= '0;
-        previous_sum[p] <= '0;
-        previous_difference[p] <= '0;
       end else begin
-        history[p] <= history_next;
-        previous_sum[p] <= 9'(signed'(part_i)) + 9'(signed'(part_q));
-        previous_difference[p] <= 9'(signed'(part_i)) - 9'(signed'(part_q));
+        history[p] <= history_next[59:0];
       end
     end
   end
@@ -182,7 +269,7 @@ module burst_detect
   logic step_matches_enable;
   logic step_matches_clk;
 
-  assign step_matches_enable = quantizing;
+  assign step_matches_enable = summed;
 
   clock_gate u_gate_step_matches (.clk (clk), .enable (step_matches_enable), .test_enable (scan_shift), .gated_clk (step_matches_clk));
 
@@ -200,7 +287,7 @@ module burst_detect
   end
 
   always_ff @(posedge clk) begin
-    if (phase == COUNT) begin
+    if (counting) begin
       count <= matched;
     end
   end
@@ -212,8 +299,8 @@ module burst_detect
       det_count <= '0;
       det_parity <= 1'b0;
     end else begin
-      det_valid <= (phase == COMPARE) && (count >= detect_level);
-      if ((phase == COMPARE) && (count >= detect_level)) begin
+      det_valid <= comparing && (count >= detect_level);
+      if (comparing && (count >= detect_level)) begin
         det_count <= count;
         det_parity <= parity;
       end

@@ -946,16 +946,18 @@ module eq_lane
     end
   end
 
-  // Burst detector on element 0, fed from registers beside it, since the dump bus comes from
-  // the far side of the die and the sample's parity selects the detector's previous sample
+  // Burst detector, fed from registers beside it, since the dump bus comes from
+  // the far side of the die
   logic       detect_enable;
   logic       detect_clk;
   logic       detect_sample;
   logic [9:0] detect_i;
   logic [9:0] detect_q;
   logic       detect_parity;
+  logic       detect_first;
+  logic       detect_last;
 
-  assign detect_enable = dump_hit && (dump_elem == 4'd0);
+  assign detect_enable = dump_hit;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -965,13 +967,14 @@ module eq_lane
     end
   end
 
-  // Take the dump bus only with a dump of element 0, since the detector reads nothing else
   clock_gate u_gate_detect (.clk (clk), .enable (detect_enable), .test_enable (scan_shift), .gated_clk (detect_clk));
 
   always_ff @(posedge detect_clk) begin
     detect_i <= dump_data[31:22];
     detect_q <= dump_data[15:6];
     detect_parity <= dump_parity;
+    detect_first <= dump_elem == 4'd0;
+    detect_last <= dump_elem == 4'd15;
   end
 
   burst_detect #(
@@ -981,6 +984,8 @@ module eq_lane
     .rst_n         (dp_rst_n),
     .detect_level  (detect_level),
     .sample_valid  (detect_sample),
+    .sample_first  (detect_first),
+    .sample_last   (detect_last),
     .sample_i      (detect_i),
     .sample_q      (detect_q),
     .sample_parity (detect_parity),
