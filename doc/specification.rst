@@ -815,20 +815,26 @@ workload run of the RTL (``make gate-duty``, 980,365 edges). Rows marked
      - 1
      - 0.02
    * - each lane
-     - detector input (detect_i, detect_q, detect_parity)
-     - 21
-     - dump of element 0 to the lane
+     - detector input (detect_i, detect_q, detect_parity, detect_first, detect_last)
+     - 23
+     - the lane's dump
      - 1
-     - 0.04
+     - 0.69
    * - each lane
-     - burst detector product, sum, step, matches
-     - 16, 18, 36, 31
-     - sample or multiply, sample, multiply, quantize
+     - burst detector previous samples by parity (ring)
+     - 256 each
+     - sample of that parity
+     - 2
+     - 0.34
+   * - each lane
+     - burst detector operands, product terms, sums, matches
+     - 34, 84, 42, 31
+     - sample, operands, products, quantize
      - 4
-     - 0.04 to 0.39
+     - 0.04 to 0.69
    * - each lane
      - burst detector history by parity
-     - 80 each
+     - 60 each
      - quantize of that parity
      - 2
      - 0.02
