@@ -301,10 +301,10 @@ Field notes:
 * ``mu``, ``power_floor``, ``kp_shift``, ``ki_shift`` and the burst fields
   other than ``detect_level`` are read by the decision unit once per symbol
   of each carrier, at its service. ``cursor`` is also read by each lane at
-  the start of its pass. ``detect_level`` is read by each lane's detector at
-  every dump of element 0 of its carrier, when it compares the dump's count
-  with it, 16 ``clk`` cycles after the dump (in cycle ``t + 16`` for a dump
-  in cycle ``t``). ``FREQ[c]`` is read once per frame at carrier ``c``'s
+  the start of its pass. ``detect_level`` is read by each lane's detector
+  once for every dump of its carrier, when it compares the dump's count with
+  it, 10 ``clk`` cycles after the dump of element 15 (in cycle ``t + 10`` for
+  that dump in cycle ``t``). ``FREQ[c]`` is read once per frame at carrier ``c``'s
   mixer slot, and ``SPACING[c]`` and ``bearing_level`` at the start of
   carrier ``c``'s bearing computation. A write that lands between two reads
   applies wholly from the next one, so no unit ever uses half of an old and

@@ -715,7 +715,7 @@ least 8 bits whose load is rare in the sustained workload therefore sits
 behind a clock gate (``clock_gate``, the kit's latch gate with test input
 ``sg13g2_slgcp_1``), and loads on every edge of its gated clock with no
 hold multiplexer. Banks that load in most cycles, and the small control
-registers, stay on the group clock with their multiplexer. The chip has 244
+registers, stay on the group clock with their multiplexer. The chip has 252
 gates. The four shift-clock gates of the test control are a different cell
 (``sg13g2_lgcp_1``, behind ``stagger_gate``) and are not counted here.
 
