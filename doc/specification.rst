@@ -1172,7 +1172,13 @@ netlist after scan insertion and the SRAMs take 2,353,535 um2 (1,412,924 um2
 of cells, 253,363 um2 more for their scan twins, 687,248 um2 of SRAMs), so
 the core is sqrt(2,353,535 / 0.52 + 250^2) = 2,142 um square and the die
 2,845 um (run r10). Release 1.0's netlist, without clock gating, took a core
-of 2,185 um in a die of 2,891 um.
+of 2,185 um in a die of 2,891 um. The outline has stayed fixed since the
+freeze of release 1.1, and the limits hold its die area. The floorplan
+script sizes the core from the frozen figure and prints the share that the
+current netlist fills, and the floorplan check holds the core to the frozen
+figure. Release 1.3's netlist, with the burst detector over all elements,
+takes 2,595,599 um2 after scan insertion with the SRAMs (1,908,351 um2 of
+cells), 57.31% of the core less the corner (run r19).
 
 The ADC interface and the down-converter sit in a band along the west edge,
 beside the ADC pads, held there by a placement region. The four lanes stand
@@ -1230,7 +1236,7 @@ metal-only ECO may join a spare flop's clock and reset by metal, and release
 266.7 um2. The base layout of release 1.2 (run r16) holds 81 groups on a grid of
 11 x 11 squares of 194.7 x 194.8 um, which is 1,863 cells and 21,604 um2,
 1.3% of the standard cells after scan insertion and 0.9% of the cells and
-SRAMs together. The 52% utilization above leaves the spare cells out.
+SRAMs together. The utilization above leaves the spare cells out.
 
 The cells are named ``spare_<column>_<row>_<cell>``, with columns counted
 from the west and rows from the south, starting at 0. The flop is ``flop``,

@@ -144,6 +144,12 @@ def main():
         print("FAIL mutation corner_cells: no placed cell found")
         return 1
 
+    # A core 20 rows lower than the outline frozen with the RTL
+    heights = sorted({y for x, y, count, step in rows})
+    dropped = set(heights[-20:])
+    row_line = re.compile(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n", re.M)
+    lowered = row_line.sub(lambda m: "" if int(m.group(1)) in dropped else m.group(0), text)
+
     try:
         spares = spare_mutations(text, right, top)
     except ValueError as error:
@@ -152,7 +158,8 @@ def main():
 
     code, items, _ = run_check(script, results, results / "3_place.def", args.lef, args.config)
     failed = 0
-    mutations = [("memory_orientation", turned), ("corner_cells", moved), *spares.items()]
+    mutations = [("memory_orientation", turned), ("corner_cells", moved), ("utilization", lowered),
+                 *spares.items()]
     for item, mutated in mutations:
         path = work / f"3_place_{item}.def"
         path.write_text(mutated)
