@@ -1258,14 +1258,13 @@ Placement by unit
    one unit, and are grey otherwise.
 
 The picture shows where the placer put each unit in the final layout of
-release 1.1 (run r11). Only the west band is a placement region, and the
-placer keeps 42% of lane 1's cells and 19% of lane 2's in their own
-channels, but only 8% of lane 0's and 1% of lane 3's: lane 0's logic has
-its centre at (1,449, 1,999) um, east of its memories next to the decision
-unit, and lane 3's at (2,001, 1,330) um, in the centre band above its tap
-store. Each lane exchanges data every cycle with the decision unit, the
-bearing unit and the feedback store in the centre, and the placer puts its
-logic between its memories and those units. Holding the lanes in their
+release 1.3 (run r19). Only the west band is a placement region, and the
+lanes' logic lies mostly outside their channels, between their memories and
+the units in the centre with which each lane exchanges data every cycle:
+the decision unit, the bearing unit and the feedback store. Lane 0's logic
+spreads over the north between the two tap stores, lane 1's over the
+north-east and the lower centre, lane 2's over the lower centre, and lane
+3's over the south-west and the south-east. Holding the lanes in their
 channels by placement regions was tried at placement (run r10): with all
 four lanes held, the wire length after detailed placement rose by 38% and
 global routing overflowed by 112,516 tracks, and with lanes 0 and 3 alone
@@ -1274,8 +1273,7 @@ are met with the placement as it is.
 
 The down-converter and the ADC interface fill the west band. The decision
 unit lies in the upper centre, the feedback store logic around the shared
-store, the registers, FIFO and SPI west of it, and the bearing unit in the
-lower centre and east.
+store, the registers and FIFO west of it, and the bearing unit in the east.
 
 .. figure:: routing.png
    :width: 100%
@@ -1283,11 +1281,11 @@ lower centre and east.
    Signal wire on Metal2 to Metal5 per 100 um tile, as a share of the
    tracks left free by the grid, the memories and the reserved corner.
 
-Signal wire uses 16% of the free tracks over the core (run r11). The
+Signal wire uses 16.3% of the free tracks over the core (run r19). The
 routing is densest along the east edge of the west band (x 550 to 650 um),
 in the down-converter and ADC interface where the band meets the west
-memory column, with 44 to 46% of the free tracks in five tiles and up to 62%
-on Metal3. No tile comes near its capacity.
+memory column, with 40 to 44% of the free tracks in the eight densest tiles
+and up to 56% on Metal3. No tile comes near its capacity.
 
 Power grid
 ~~~~~~~~~~

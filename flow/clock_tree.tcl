@@ -261,6 +261,25 @@ foreach sinks $group_sinks {
     clock_pad_branch $pins $pins $target [string map {. _ \\ "" [ "" ] ""} $unit]_memory_clock earliest
   }
 }
+
+# Bring each gated subtree whose earliest register arrives more than 0.15 ns
+# ahead of the clock's mean up to 0.1 ns ahead of it. The tree builder
+# balances a gate only as one leaf of its group, so a small gated bank near
+# the root came 0.4 ns ahead of the mean and set the domain's skew.
+estimate_parasitics -placement
+foreach gate [$::clock_block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sinks [clock_sinks [clock_output_net $gate]]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  if {[lindex [clock_arrivals $sinks] 1] < $clk_mean - 0.15} {
+    clock_pad_branch [list [$gate findITerm CLK]] $sinks [expr {$clk_mean - 0.1}] \
+      [string map {. _ \\ "" [ "" ] ""} [$gate getName]]_clock earliest
+  }
+}
 unset_case_analysis [get_ports test_mode]
 
 # Bring the SPI registers of each shift group to that group's arrival while

@@ -129,13 +129,16 @@ def main():
     chains = read_chains(results / "scan_chains.txt")
     mutations = []
 
-    # Make every scan flop of the placed layout the kit's largest scan flop, 14% larger
+    # Lower the core of the placed layout by 20 rows, away from the outline frozen with the RTL
     placed = (results / "3_place.def").read_text()
-    upsized, count = re.subn(r"(^\s*- \S+ )sg13g2_sdfrbpq_1 ", r"\1sg13g2_sdfrbp_2 ", placed, flags=re.M)
-    path = work / "3_place_upsized.def"
-    path.write_text(upsized)
-    mutations.append((f"{count} scan flops upsized", ["utilization"],
-                      ["--only", "utilization", "--placed", str(path)], count > 0))
+    heights = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", placed, re.M)})
+    dropped = set(heights[-20:])
+    lowered = re.sub(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n",
+                     lambda m: "" if int(m.group(1)) in dropped else m.group(0), placed, flags=re.M)
+    path = work / "3_place_lowered.def"
+    path.write_text(lowered)
+    mutations.append(("core 20 rows lower", ["utilization"],
+                      ["--only", "utilization", "--placed", str(path)], len(heights) > 20))
 
     # Cut chain 0 short and hand its tail to chain 1
     first, second = chains[0], chains[1]
