@@ -1262,9 +1262,10 @@ release 1.3 (run r19). Only the west band is a placement region, and the
 lanes' logic lies mostly outside their channels, between their memories and
 the units in the centre with which each lane exchanges data every cycle:
 the decision unit, the bearing unit and the feedback store. Lane 0's logic
-spreads over the north between the two tap stores, lane 1's over the
-north-east and the lower centre, lane 2's over the lower centre, and lane
-3's over the south-west and the south-east. Holding the lanes in their
+lies mostly in the north between the two tap stores, with a part in the
+lower centre, lane 1's in the north-east with a part in the lower centre,
+lane 2's in the lower centre, and lane 3's in the south-west and the
+south-east. Holding the lanes in their
 channels by placement regions was tried at placement (run r10): with all
 four lanes held, the wire length after detailed placement rose by 38% and
 global routing overflowed by 112,516 tracks, and with lanes 0 and 3 alone
@@ -1281,11 +1282,12 @@ store, the registers and FIFO west of it, and the bearing unit in the east.
    Signal wire on Metal2 to Metal5 per 100 um tile, as a share of the
    tracks left free by the grid, the memories and the reserved corner.
 
-Signal wire uses 16.3% of the free tracks over the core (run r19). The
+Signal wire uses 16.2% of the free tracks over the core (run r19). The
 routing is densest along the east edge of the west band (x 550 to 650 um),
 in the down-converter and ADC interface where the band meets the west
-memory column, with 40 to 44% of the free tracks in the eight densest tiles
-and up to 56% on Metal3. No tile comes near its capacity.
+memory column, with 38 to 43% of the free tracks in seven of the eight
+densest tiles and up to 56% on Metal3. The eighth lies in the decision unit
+west of lane 0's tap store (42%). No tile comes near its capacity.
 
 Power grid
 ~~~~~~~~~~
@@ -1383,22 +1385,30 @@ from the pads:
    * - Case
      - 1.0 (final layout of run r09)
      - 1.1 (run r11)
+     - 1.3 (run r19)
    * - func, average of the adapting span
      - 0.638% VDD, 1.251% VSS at 247.6 mW
      - 0.372% VDD, 0.325% VSS at 128.5 mW
+     - 0.358% VDD, 0.316% VSS at 121.2 mW
    * - func, worst window
      - 0.967% VDD, 1.709% VSS at 262.5 mW (frame 2 of the symbol)
      - 0.442% VDD, 0.389% VSS at 110.7 mW (frame 9 of the symbol, 54.3 mW
        in the west half before scaling)
+     - 1.020% VDD, 0.883% VSS at 131.5 mW (frame 0 of the symbol, 52.3 mW
+       in the west half before scaling)
    * - shift, worst cycle
      - 0.209% VDD, 0.353% VSS at 54.7 mW
      - 0.253% VDD, 0.246% VSS at 59.6 mW
+     - 0.208% VDD, 0.195% VSS at 63.0 and 65.7 mW
 
 In 1.0 the VSS pads reached the core ring through 216 to 534 um of the pad
 ring's bus, and VSS dropped twice as much as VDD. In 1.1 every VSS pad is
 joined to the ring on TopMetal1 as every VDD pad is on TopMetal2. In 1.1 the
 worst window is not the frame of most total power but the one with most in
-the west half, where lane 2's pass meets a down-converter burst.
+the west half, where lane 2's pass meets a down-converter burst. In 1.3 the
+worst window is frame 0 of the symbol, and its worst drop lies at the north
+edge of the core's centre (1,412, 2,427 um), where lane 0's logic sits
+between the two northern tap stores.
 
 Metal-only ECO
 --------------
