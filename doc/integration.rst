@@ -118,8 +118,8 @@ to ``scan_out``.
 Hand-off files
 --------------
 
-The hand-off set is that of release 1.3 (commit RELEASE_COMMIT, run RELEASE_RUN),
-made from its final routed layout. ``make handoff`` builds the set into
+The hand-off set is that of release 1.3 (commit 64e9c7d, run r20), made
+from its final routed layout. ``make handoff`` builds the set into
 ``build/handoff/`` (or the folder given by ``HANDOFF=``) from the final
 routed layout and the committed sources. None of these files is committed.
 Each file has its own make rule, so a second call redoes only what changed,
@@ -263,8 +263,8 @@ from the ``scan_in`` pad to the ``scan_out`` pad:
    * - ``centre_x_um``, ``centre_y_um``
      - the centre of the placed cell
 
-The chains hold 2,120, 2,121, 2,327, 2,328, 2,135, 2,136, 2,141 and 2,142
-flops in the final layout of release 1.1 (run r11). Chains 4 and 5 each pass one lockup latch
+The chains hold 2,404, 2,405, 2,613, 2,614, 2,419, 2,420, 2,425 and 2,426
+flops in the final layout of release 1.3 (run r19). Chains 4 and 5 each pass one lockup latch
 (``scan_lockup_4_1`` and ``scan_lockup_5_1``).
 
 Finding a failing position on the die
@@ -316,5 +316,6 @@ order of the pad ring table above:
    north,1,u_north_01_iovss,sg13g2_IOPadIOVss,IOVSS,ground,IO_BOND_u_north_01_iovss,394.000,2740.000
    north,2,u_north_02_rst_n,sg13g2_IOPadIn,rst_n,input,IO_BOND_u_north_02_rst_n,541.000,2740.000
 
-The die is 2,845 x 2,845 um with its lower-left corner at 0, 0 (release 1.1, run r11). The bond
+The die is 2,845 x 2,845 um with its lower-left corner at 0, 0 (the outline of
+release 1.1, run r11, kept since). The bond
 pads are 70 um squares on TopMetal2, 147 um apart along each side.

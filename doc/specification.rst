@@ -1082,53 +1082,53 @@ their own path is not timed. The final layout's worst slacks are:
    * - func
      - GATE
      - setup
-     - +2.557
+     - +3.394
      - slow
-     - ``u_core.u_ddc.dump_carrier[0]$_DFF_PN0_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_ring_din.u_cell/GATE``
+     - ``u_core.u_ddc.dump_carrier[2]$_DFF_PN0_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_ring_din.u_cell/GATE``
    * - func
      - GATE
      - hold
-     - +0.297
+     - +0.279
      - fast
-     - ``u_core.u_ddc.lookup_stage[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.u_gate_nsin_coef.u_cell/GATE``
+     - ``u_core.u_ddc.high_select[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.g_nco[2].u_gate_phase_high.u_cell/GATE``
    * - capture
      - GATE
      - setup
-     - +2.029
+     - +3.177
      - slow
-     - ``rst_n`` to ``u_core.u_fb.g_carrier[3].u_gate_feedback.u_cell/GATE``
+     - ``rst_n`` to ``u_core.u_fb.u_gate_slot.u_cell/GATE``
    * - capture
      - GATE
      - hold
-     - +0.297
+     - +0.279
      - fast
-     - ``u_core.u_ddc.lookup_stage[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.u_gate_nsin_coef.u_cell/GATE``
+     - ``u_core.u_ddc.high_select[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.g_nco[2].u_gate_phase_high.u_cell/GATE``
    * - shift
      - GATE
      - setup
-     - +2.029
+     - +3.177
      - slow
-     - ``rst_n`` to ``u_core.u_fb.g_carrier[3].u_gate_feedback.u_cell/GATE``
+     - ``rst_n`` to ``u_core.u_fb.u_gate_slot.u_cell/GATE``
    * - shift
      - GATE
      - hold
-     - +0.297
+     - +0.279
      - fast
-     - ``u_core.u_ddc.lookup_stage[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.u_gate_nsin_coef.u_cell/GATE``
+     - ``u_core.u_ddc.high_select[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.g_nco[2].u_gate_phase_high.u_cell/GATE``
    * - shift
      - SCE
      - setup
-     - +2.159
+     - +1.201
      - slow
-     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_adc.u_gate_shift.u_cell/SCE``
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_adc.u_gate_load.u_cell/SCE``
    * - shift
      - SCE
      - hold
-     - +7.217
+     - +7.062
      - fast
-     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_bearing.u_gate_burst.u_cell/SCE``
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_bearing.g_pair[0].g_slice[2].u_gate_pair.u_cell/SCE``
 
-The figures are those of run r11 (``make gate-timing``).
+The figures are those of run r19 (``make gate-timing``).
 
 Clock trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1231,12 +1231,12 @@ Every input but the flop's reset is tied low by one of the group's own
 ``sg13g2_tielo`` cells, each with at most 8 loads, and the ``sg13g2_tiehi``
 holds the reset inactive. In the base layout the flop's clock is therefore
 tied low, and the flop is on no scan chain. Outputs are left open. A
-metal-only ECO may join a spare flop's clock and reset by metal, and release
-1.2's bearing fix does so for four of them (see the metal-only ECO below). A group takes
-266.7 um2. The base layout of release 1.2 (run r16) holds 81 groups on a grid of
-11 x 11 squares of 194.7 x 194.8 um, which is 1,863 cells and 21,604 um2,
-1.3% of the standard cells after scan insertion and 0.9% of the cells and
-SRAMs together. The utilization above leaves the spare cells out.
+metal-only ECO may join a spare flop's clock and reset by metal, as release
+1.2's bearing fix did for four of them (see the metal-only ECO below). A
+group takes 266.7 um2. The layout of release 1.3 (run r19) holds 81 groups
+on a grid of 11 x 11 squares of 194.7 x 194.8 um, which is 1,863 cells and
+21,604 um2, 1.1% of the standard cells after scan insertion and 0.8% of the
+cells and SRAMs together. The utilization above leaves the spare cells out.
 
 The cells are named ``spare_<column>_<row>_<cell>``, with columns counted
 from the west and rows from the south, starting at 0. The flop is ``flop``,
