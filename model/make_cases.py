@@ -229,6 +229,17 @@ def case_overlap_spread():
                         (-18.0, -13.0, -16.0, -12.0), (2.61, 2.04, 2.06, 2.79), (311.0, 177.0, 226.0, 82.0), 11)
 
 
+# The 150 kHz burst of detect_parity0 arrives between two dump windows, so it is detected on
+# parity 0 with a count of 25, from steps that need the previous sample of parity 0 alone.
+def case_detect_parity0():
+    regs = registers(train_len=16, payload_words=0)
+    beacon = sc.Beacon(carrier=2, level=-10.0, azimuth=210.0, elevation=35.0,
+                       bursts=[sc.Burst(at_symbol(1.375))])
+    length = 1.375 + burst_symbols(regs) + TAIL_SYMBOLS
+    return Case("detect_parity0", "one 150 kHz burst detected on parity 0 between dump windows",
+                scenario_for(regs, [beacon], length, -50.0, 400), regs, truth=True)
+
+
 CASES = {
     "workload": case_workload,
     "echo_bearing": case_echo_bearing,
@@ -244,6 +255,7 @@ CASES = {
     "bearing_cursor28": case_bearing_cursor28,
     "overlap": case_overlap,
     "overlap_spread": case_overlap_spread,
+    "detect_parity0": case_detect_parity0,
 }
 
 

@@ -122,11 +122,17 @@ Five mutants survive (93.3% and 85%, against bars of 85% and 70%). Four are
 release 1.2's or of their kind: 6 and 93 are terms of clock gates' enables in
 the bearing unit stuck at 1, 101 a term of an operand load in the decision
 unit stuck at 1, and 90 needs a reset shorter than the interface allows.
-Survivor 4 holds lane 2's detector parity at 0 in its sample rings' enable.
-Written by hand into a copy of the RTL, the change with either parity's ring
-affected fails the ``workload`` run (carrier 2 detects on parity 0 with a
-count of 22, or loses its words), so why sign-off's mutant run passes was
-not found.
+Survivor 4 holds lane 2's detector parity at 0 in the parity-0 ring's
+enable (``_01843_ = _09910_ & ~on[4]`` in the mutated netlist), so that ring
+also loads the parity-1 dumps. That changes nothing while lane 2 detects on
+parity 1, or on parity 0 with the parity-0 samples on the symbols' first
+halves, as in every case. A new case, ``detect_parity0``, puts a 150 kHz
+burst between two dump windows; the model finds it on parity 0 with a count
+of 25, and with the change it reads 31. Written into a copy of the RTL by
+hand, the change fails the case (``BENCH FAIL carrier 2 word 1 is 23e00021
+... count 31 ..., expected 23200021 ... count 25``), and the RTL passes it
+(bearing 0.86 degrees off). The case joined the second bench after the
+release commit, so sign-off's mutant check has not run with it.
 
 Figures
 -------
