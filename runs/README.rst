@@ -6,15 +6,11 @@ file. WNS and TNS are setup at the slow corner on ``clk``, in ns; hold is at
 the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``signoff run signoff/conversano.toml --record``, and the ECO's rows
-(``conversano-eco``) with ``signoff run signoff/conversano_eco.toml
---record`` in the patched copy. It holds the main figures of run r16, the
-base of release 1.2 with spare cells and its ECO's chip, against which later
-runs are compared; the release run of 1.2 (run r17) matched them in all 18
-and 19 figures. At the release commit of 1.1 it held those of run r11,
-which the release runs r12 and r14 matched in all 18 figures; release 1.0's
-figures (run r07, matched by run r09) were replaced before that, since clock
-gating moved the power, the instance count and the outline.
+``signoff run signoff/conversano.toml --record``. It holds the main figures
+of run r19, the layout of release 1.3, against which later runs are
+compared. Release 1.2's file also held the ECO's rows (``conversano-eco``),
+which went with the ECO, and figures of runs r16, r11 and r07 stood in it
+before.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +186,21 @@ gating moved the power, the instance count and the outline.
      - -
      - -
      - -
+   * - r19 the detector over 16 elements, laid out in the frozen outline
+     - e773f8f
+     - synthesis to GDS, own checks, whole sign-off with --record, hand-off set
+     - +0.67 (sign-off, func)
+     - 0.00
+     - +0.040 (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 56.78% after scan, 2,199,706 um2 of cells with 21,604 um2 of spares
+   * - r20 release 1.3
+     - 64e9c7d (clone made at e773f8f, brought forward)
+     - own checks, whole sign-off, hand-off set
+     - +0.67 (sign-off, func)
+     - 0.00
+     - +0.040 (sign-off, fast)
+     - none
+     - no marker from the main and density decks; LVS passes
+     - as run r19; final DEF equal to r19's by MD5
