@@ -17,6 +17,8 @@ AMPLITUDE = 4096
 FLOOR_POWER = 1 << 8
 SAMPLE_RATE = 450000.0
 DETECT_SUM_BITS = 21
+WINDOW = list(range(1, 10)) + list(range(8, -1, -1))
+WINDOW_FRAMES = len(WINDOW)
 
 # Event times only order words of different carriers, so they need not be
 # cycle-exact. The bearing word of a pass is placed ahead of the service of
@@ -286,22 +288,24 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     mix_i = (samples * cos) >> 16
     mix_q = (samples * -sin) >> 16
 
-    # sum the mixes of each dump window
+    # weigh the 18 frames up to each dump by the triangle 1..9, 8..0
     first = timing.dump_frame
     if frame_count <= first:
         empty = np.zeros((0, 16), dtype=np.int64)
         return empty, empty
     count = (frame_count - 1 - first) // 9 + 1
     last = first + 9 * np.arange(count)
-    low = np.maximum(last - 8, 0)
-    zero = np.zeros((1, 16), dtype=np.int64)
-    cumulative_i = np.vstack([zero, np.cumsum(mix_i, axis=0)])
-    cumulative_q = np.vstack([zero, np.cumsum(mix_q, axis=0)])
-    sum_i = cumulative_i[last + 1] - cumulative_i[low]
-    sum_q = cumulative_q[last + 1] - cumulative_q[low]
-    check_width(sum_i, 20, "down-converter accumulator")
-    check_width(sum_q, 20, "down-converter accumulator")
-    return sum_i >> 4, sum_q >> 4
+    pad = np.zeros((WINDOW_FRAMES - 1, 16), dtype=np.int64)
+    padded_i = np.vstack([pad, mix_i])
+    padded_q = np.vstack([pad, mix_q])
+    sum_i = np.zeros((count, 16), dtype=np.int64)
+    sum_q = np.zeros((count, 16), dtype=np.int64)
+    for n, weight in enumerate(WINDOW):
+        sum_i += weight * padded_i[last + n]
+        sum_q += weight * padded_q[last + n]
+    check_width(sum_i, 22, "down-converter accumulator")
+    check_width(sum_q, 22, "down-converter accumulator")
+    return sum_i >> 7, sum_q >> 7
 
 
 def phase_step(sample, previous):
@@ -568,6 +572,7 @@ class Carrier:
 
     def service(self, n, time, y, span_power, y_fb, previous_newest):
         regs = self.regs
+        mu = regs.mu >> 1 if self.state == PAYLOAD else regs.mu
         p = (self.theta >> 22) & 1023
         r = rotate(y, p)
         z = (sat(r[0] + y_fb[0], 16), sat(r[1] + y_fb[1], 16))
@@ -625,9 +630,9 @@ class Carrier:
         if adapt:
             pd = z[1] * decision[0] - z[0] * decision[1]
             self.theta, self.nu = loop_update(self.theta, self.nu, pd, regs.kp_shift, regs.ki_shift)
-            step = nlms_step(error, span_power, regs.power_floor, regs.mu)
+            step = nlms_step(error, span_power, regs.power_floor, mu)
             step_ff = rotate_back(step, p)
-            step_fb = feedback_step(error, regs.mu)
+            step_fb = feedback_step(error, mu)
         else:
             step = (0, 0)
             step_ff = (0, 0)
