@@ -17,8 +17,11 @@ AMPLITUDE = 4096
 FLOOR_POWER = 1 << 8
 SAMPLE_RATE = 450000.0
 DETECT_SUM_BITS = 21
-WINDOW = list(range(1, 10)) + list(range(8, -1, -1))
+# a nine-frame and a five-frame integration in series, ending a frame before the dump
+WINDOW = [1, 2, 3, 4, 5, 5, 5, 5, 5, 4, 3, 2, 1, 0]
 WINDOW_FRAMES = len(WINDOW)
+WINDOW_SHIFT = 6
+FEEDBACK_SHIFT = 13
 
 # Event times only order words of different carriers, so they need not be
 # cycle-exact. The bearing word of a pass is placed ahead of the service of
@@ -40,6 +43,7 @@ RESET_SPACING = [0x20, 0x40, 0x60, 0x80, 0x10]
 BASE = gen_tables.sine_base()
 ATAN = gen_tables.cordic_atan()
 SYNC_DELTAS = [gen_tables.sync_deltas(c) for c in range(gen_tables.MAX_CARRIERS)]
+WAIT_TRAINS = True
 
 
 def _sin10_table():
@@ -136,7 +140,7 @@ def nlms_step(error, span_power, power_floor, mu):
 
 
 def feedback_step(error, mu):
-    return round_shift(error[0] * mu, 10), round_shift(error[1] * mu, 10)
+    return round_shift(error[0] * mu, FEEDBACK_SHIFT), round_shift(error[1] * mu, FEEDBACK_SHIFT)
 
 
 def tap_correction(step, x_i, x_q):
@@ -288,7 +292,7 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     mix_i = (samples * cos) >> 16
     mix_q = (samples * -sin) >> 16
 
-    # weigh the 18 frames up to each dump by the triangle 1..9, 8..0
+    # weigh the 14 frames up to each dump
     first = timing.dump_frame
     if frame_count <= first:
         empty = np.zeros((0, 16), dtype=np.int64)
@@ -303,9 +307,9 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     for n, weight in enumerate(WINDOW):
         sum_i += weight * padded_i[last + n]
         sum_q += weight * padded_q[last + n]
-    check_width(sum_i, 22, "down-converter accumulator")
-    check_width(sum_q, 22, "down-converter accumulator")
-    return sum_i >> 7, sum_q >> 7
+    check_width(sum_i, 21, "down-converter accumulator")
+    check_width(sum_q, 21, "down-converter accumulator")
+    return sum_i >> WINDOW_SHIFT, sum_q >> WINDOW_SHIFT
 
 
 def phase_step(sample, previous):
@@ -580,7 +584,9 @@ class Carrier:
 
         # burst state
         detection = self.first_detection(previous_newest)
+        self.burst_begun = False
         if self.state == IDLE and detection is not None:
+            self.burst_begun = True
             count, parity = detection
             self.theta = 0
             self.nu = 0
@@ -593,9 +599,15 @@ class Carrier:
             self.decided = 0
             self.emit(time, burst_start_word(self.carrier, count, parity, n), "start", n)
             self.state = WAIT
+        sync = None
         if self.state == WAIT:
             if self.index >= 32:
                 self.state = TRAIN
+            elif WAIT_TRAINS and not self.burst_begun:
+                sync = burst_symbols(self.carrier, 1, 32)[self.index]
+                self.index += 1
+                if self.index >= 32:
+                    self.state = TRAIN
             else:
                 self.index += 1
 
@@ -603,7 +615,10 @@ class Carrier:
         last = False
         index = self.index
         mode = self.state
-        if self.state == TRAIN:
+        if sync is not None:
+            decision = sync
+            adapt = True
+        elif self.state == TRAIN:
             decision = self.lfsr.symbol()
             adapt = True
             self.index += 1
@@ -642,7 +657,7 @@ class Carrier:
         self.step_ff = step_ff
         self.decisions.append(decision)
         self.phase_index = p
-        self.bearing_add = adapt
+        self.bearing_add = adapt and sync is None
         self.bearing_last = last
         if self.trace is not None:
             self.trace.append(Service(n, mode, index, y, y_fb, z, decision, error, self.theta,

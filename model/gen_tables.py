@@ -67,6 +67,15 @@ def packed_deltas(carrier):
     return value
 
 
+def packed_sync_symbols(carrier):
+    """Sync symbols of a carrier, {a_I < 0, a_Q < 0} of symbol j in bits [2j+1:2j]"""
+    bits = lfsr_bits(64, carrier)
+    value = 0
+    for j in range(32):
+        value |= (bits[2 * j] << 1 | bits[2 * j + 1]) << (2 * j)
+    return value
+
+
 def write_package(path):
     base = sine_base()
     atan = cordic_atan()
@@ -90,6 +99,10 @@ def write_package(path):
     lines.append("  // sync pattern steps of each carrier, delta_j in bits [2j+1:2j] for j = 1..31")
     deltas = ", ".join("64'h%016x" % packed_deltas(c) for c in range(MAX_CARRIERS))
     lines.append("  localparam logic [63:0] SYNC_DELTAS [MAX_CARRIERS] = '{%s};" % deltas)
+    lines.append("")
+    lines.append("  // sync symbols of each carrier, {a_I < 0, a_Q < 0} of symbol j in bits [2j+1:2j]")
+    symbols = ", ".join("64'h%016x" % packed_sync_symbols(c) for c in range(MAX_CARRIERS))
+    lines.append("  localparam logic [63:0] SYNC_SYMBOLS_BITS [MAX_CARRIERS] = '{%s};" % symbols)
     lines.append("")
     lines.append("  function automatic logic signed [15:0] sine_base(input logic [7:0] index);")
     lines.append("    case (index)")

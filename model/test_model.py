@@ -116,9 +116,10 @@ def test_down_converter_dump():
     sets = np.full((200, 16), 1000, dtype=np.int64)
     timing = model.lane_timing(4, 0)
     dump_i, dump_q = model.down_convert(sets, 36, 40, 0, timing)
-    # first dump: frames 0..5; mix_i = 1000 * 32767 >> 16 = 499, mix_q = -101000 >> 16 = -2
-    assert (dump_i[0, 0], dump_q[0, 0]) == ((6 * 499) >> 4, (6 * -2) >> 4) == (187, -1)
-    assert (dump_i[1, 5], dump_q[1, 5]) == (280, -2)
+    # first dump: frames 0..5 with weights 5..0; mix_i = 1000 * 32767 >> 16 = 499, mix_q = -101000 >> 16 = -2
+    assert (dump_i[0, 0], dump_q[0, 0]) == ((15 * 499) >> 6, (15 * -2) >> 6) == (116, -1)
+    # later dumps take every weight, 45 in all
+    assert (dump_i[1, 5], dump_q[1, 5]) == ((45 * 499) >> 6, (45 * -2) >> 6) == (350, -2)
 
 
 def test_detector():
@@ -204,7 +205,7 @@ def test_step_saturation():
 
 
 def test_feedback_step():
-    assert model.feedback_step((4096, -4096), 96) == (384, -384)
+    assert model.feedback_step((4096, -4096), 96) == (48, -48)
 
 
 def test_loop_update():

@@ -16,6 +16,9 @@ package conversano_pkg;
   // sync pattern steps of each carrier, delta_j in bits [2j+1:2j] for j = 1..31
   localparam logic [63:0] SYNC_DELTAS [MAX_CARRIERS] = '{64'h932af27b422f0800, 64'h92734417e9e4e508, 64'h16fde674a4743aac, 64'h30564a2df36f483c, 64'h2df90eee0847d570};
 
+  // sync symbols of each carrier, {a_I < 0, a_Q < 0} of symbol j in bits [2j+1:2j]
+  localparam logic [63:0] SYNC_SYMBOLS_BITS [MAX_CARRIERS] = '{64'h3af32f137f0d03ff, 64'h3a7517f8b3b14e03, 64'hf8d2271167eeaccd, 64'h501e7cf22f72e952, 64'ha449fdb2568121ef};
+
   function automatic logic signed [15:0] sine_base(input logic [7:0] index);
     case (index)
       8'd0: sine_base = 16'sd101;
