@@ -205,10 +205,12 @@ def case_bearing_cursor28():
     return bearing_case("bearing_cursor28", "parity 0 at cursor 28, bearing from tap 31", 28, beacons, 303)
 
 
-def overlap_case(name, title, levels, arrivals, phases, seed):
+WORKLOAD_LOOKS = [(30.0, 40.0), (120.0, 55.0), (210.0, 35.0), (300.0, 60.0)]
+
+
+def overlap_case(name, title, levels, arrivals, phases, seed, looks=WORKLOAD_LOOKS):
     """Four beacons on the reset carriers whose bursts of one payload word overlap, with no echo"""
     regs = registers(payload_words=1)
-    looks = [(30.0, 40.0), (120.0, 55.0), (210.0, 35.0), (300.0, 60.0)]
     beacons = []
     for carrier, (azimuth, elevation) in enumerate(looks):
         beacons.append(sc.Beacon(carrier=carrier, level=levels[carrier], azimuth=azimuth, elevation=elevation,
@@ -217,8 +219,6 @@ def overlap_case(name, title, levels, arrivals, phases, seed):
     return Case(name, title, scenario_for(regs, beacons, length, -50.0, seed), regs, truth=True)
 
 
-# To a detector on element 0 alone, the overlapping neighbours of overlap hide the 200 kHz sync (a
-# peak of 20 of 31), and those of overlap_spread, 5 dB stronger, the 50 kHz sync.
 def case_overlap():
     return overlap_case("overlap", "four beacons at -12 dBFS arriving within 0.7 symbols",
                         (-12.0, -12.0, -12.0, -12.0), (2.3, 2.9, 2.8, 2.2), (150.0, 270.0, 210.0, 300.0), 7)
@@ -227,6 +227,31 @@ def case_overlap():
 def case_overlap_spread():
     return overlap_case("overlap_spread", "four beacons at -18 to -12 dBFS arriving within 0.8 symbols",
                         (-18.0, -13.0, -16.0, -12.0), (2.61, 2.04, 2.06, 2.79), (311.0, 177.0, 226.0, 82.0), 11)
+
+
+# The four beacons of overlap_cluster and overlap_close lie within 7 degrees of one direction, so
+# the sum over elements cannot set a neighbour's leakage apart from the burst.
+def case_overlap_cluster():
+    return overlap_case("overlap_cluster", "four beacons at -12 dBFS within 7 degrees of one direction",
+                        (-12.0, -12.0, -12.0, -12.0), (2.85, 2.31, 2.7, 2.1), (277.0, 81.0, 74.0, 145.0), 19,
+                        looks=[(123.0, 49.0), (125.0, 50.0), (125.0, 53.0), (125.0, 56.0)])
+
+
+def case_overlap_close():
+    return overlap_case("overlap_close", "four beacons at -12 dBFS within 6 degrees of one direction",
+                        (-12.0, -12.0, -12.0, -12.0), (2.3, 2.9, 2.8, 2.2), (150.0, 270.0, 210.0, 300.0), 7,
+                        looks=[(200.0, 40.0), (203.0, 37.0), (198.0, 43.0), (201.0, 41.0)])
+
+
+def case_overlap_close_levels():
+    return overlap_case("overlap_close_levels", "four beacons within 1.4 dB and 5 degrees of one direction",
+                        (-12.3, -13.7, -12.8, -13.3), (2.85, 2.32, 2.76, 2.48), (0.0, 93.0, 121.0, 347.0), 969,
+                        looks=[(29.0, 56.0), (32.0, 51.0), (29.0, 53.0), (30.0, 53.0)])
+
+
+def case_overlap_workload():
+    return overlap_case("overlap_workload", "four beacons at -12 dBFS from the workload directions",
+                        (-12.0, -12.0, -12.0, -12.0), (2.04, 2.01, 2.91, 2.62), (132.0, 300.0, 314.0, 241.0), 775)
 
 
 # The 150 kHz burst of detect_parity0 arrives between two dump windows, so it is detected on
@@ -256,6 +281,10 @@ CASES = {
     "overlap": case_overlap,
     "overlap_spread": case_overlap_spread,
     "detect_parity0": case_detect_parity0,
+    "overlap_cluster": case_overlap_cluster,
+    "overlap_close": case_overlap_close,
+    "overlap_close_levels": case_overlap_close_levels,
+    "overlap_workload": case_overlap_workload,
 }
 
 
@@ -307,6 +336,40 @@ def simulate(case, trace=False, every_burst=True):
     return sets, run
 
 
+def decided_payloads(run):
+    """Payload decisions of each burst, in the order of the burst start words"""
+    bursts = []
+    open_bursts = {}
+    for event in run.events:
+        if event.kind == "start":
+            open_bursts[event.carrier] = (event, [])
+            bursts.append(open_bursts[event.carrier])
+        elif event.kind == "payload" and event.carrier in open_bursts:
+            for index in range(14):
+                code = (event.word >> (26 - 2 * index)) & 3
+                open_bursts[event.carrier][1].append((-1 if code & 2 else 1, -1 if code & 1 else 1))
+    return bursts
+
+
+def payload_misses(case, run):
+    """Bursts of a case with true bearings whose decided payload differs from the sent symbols"""
+    if not case.truth or case.regs.payload_words == 0:
+        return []
+    matched, _ = match_starts(case, run)
+    decided = {id(event): decisions for event, decisions in decided_payloads(run)}
+    misses = []
+    for beacon, burst, event in matched:
+        if event is None:
+            continue
+        decisions = decided.get(id(event), [])
+        wrong = sum(1 for got, sent in zip(decisions, burst.payload) if got != sent)
+        wrong += len(burst.payload) - len(decisions)
+        if wrong:
+            misses.append("%d of %d payload symbols wrong at %d kHz" % (wrong, len(burst.payload),
+                                                                       beacon.frequency / 1000))
+    return misses
+
+
 def params(case, sets, run):
     values = [case.start_frame, len(sets), len(run.words), case.restart_frame,
               case.reset_frame, case.regs.num_lanes, case.stop_frame,
@@ -356,6 +419,7 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (all if none)")
     parser.add_argument("--out", default=CASES_DIR)
     args = parser.parse_args()
+    failures = []
     for name in args.names or CASES:
         case = CASES[name]()
         sets, run = simulate(case)
@@ -370,6 +434,15 @@ def main():
             sum(1 for m in matched if m[2] is not None), len(matched),
             "".join(", also a start on carrier %d at symbol %d" % (e.carrier, e.symbol)
                     for e in others)), flush=True)
+
+        # compare the decided payload with what the beacons sent
+        misses = payload_misses(case, run)
+        for miss in misses:
+            print("%-13s payload check FAILED: %s" % (name, miss), flush=True)
+        failures.extend((name, miss) for miss in misses)
+    if failures:
+        raise SystemExit("make_cases: %d payload check failures in %s" % (
+            len(failures), ", ".join(sorted({name for name, _ in failures}))))
 
 
 if __name__ == "__main__":

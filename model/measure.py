@@ -509,70 +509,82 @@ def lanes3_first_burst(phases, args):
     print("  %d of %d bearings with a magnitude below 20" % (low, phases))
 
 
-OVERLAP_STEPS_DB = (0, 2, 4, 6, 8, 10, 12)
-OVERLAP_SCENES = 24
+OVERLAP_LOOKS = ("one", "random", "workload")
+
+
+def overlap_looks(draw, looks):
+    """Directions of the four beacons: within 5 degrees of one drawn direction, drawn over the
+    sky, or those of the workload case"""
+    if looks == "one":
+        azimuth = float(draw.uniform(0.0, 360.0))
+        elevation = float(draw.uniform(20.0, 55.0))
+        return [(azimuth + float(draw.uniform(-2.5, 2.5)), elevation + float(draw.uniform(-2.5, 2.5)))
+                for _ in range(4)]
+    if looks == "random":
+        return [(float(draw.uniform(0.0, 360.0)), math.degrees(math.asin(float(draw.uniform(0.0, 1.0)))))
+                for _ in range(4)]
+    return list(make_cases.WORKLOAD_LOOKS)
 
 
 def overlap_scene(job):
-    """Victim carrier's result in one scene of four beacons, the other three `difference` dB stronger"""
-    difference, victim, scene, broadside = job
-    draw = np.random.default_rng([int(difference * 10), victim, scene])
+    """Result of every beacon in one scene of four beacons whose bursts arrive within a symbol"""
+    looks, spread, scene = job
+    draw = np.random.default_rng([OVERLAP_LOOKS.index(looks), int(spread * 10), scene])
     regs = make_cases.registers(payload_words=1)
-    looks = [(0.0, 90.0)] * 4 if broadside else [(30.0, 40.0), (120.0, 55.0), (210.0, 35.0), (300.0, 60.0)]
+    first = float(draw.uniform(2.0, 3.0))
     beacons = []
-    for carrier, (azimuth, elevation) in enumerate(looks):
-        level = -12.0 - difference if carrier == victim else -12.0
-        arrival = make_cases.at_symbol(float(draw.uniform(2.0, 10.0)))
+    for carrier, (azimuth, elevation) in enumerate(overlap_looks(draw, looks)):
+        level = -12.0 - float(draw.uniform(0.0, spread))
+        arrival = make_cases.at_symbol(first + float(draw.uniform(0.0, 1.0)))
         beacons.append(sc.Beacon(carrier=carrier, level=level, azimuth=azimuth, elevation=elevation,
                                  bursts=[sc.Burst(arrival, phase=float(draw.uniform(0.0, 360.0)))]))
-    length = 10.0 + make_cases.burst_symbols(regs) + make_cases.TAIL_SYMBOLS
+    length = first + 1.0 + make_cases.burst_symbols(regs) + make_cases.TAIL_SYMBOLS
     case = make_cases.Case("overlap", "", make_cases.scenario_for(regs, beacons, length, -50.0, 1000 + scene),
                            regs)
     _, run = make_cases.simulate(case, every_burst=False)
-    rows = [row for row in burst_report(case, run)
-            if row["beacon"] is not None and row["beacon"].carrier == victim]
-    if not rows:
-        return difference, "lost", 0, None
-    row = rows[0]
-    wrong = row["ser"][0] if row["ser"] else 14
-    if row["bearing"] is None or not row["bearing"][2]:
-        return difference, "no bearing", wrong, None
-    azimuth, elevation, _, _ = row["bearing"]
-    beacon = row["beacon"]
-    error = abs(elevation - beacon.elevation)
-    if beacon.elevation < 85.0:
-        error = max(error, abs(angle_error(azimuth, beacon.azimuth)))
-    return difference, "found", wrong, error
+    rows = burst_report(case, run)
+    results = []
+    for beacon in case.scenario.beacons:
+        found = [row for row in rows if row["beacon"] is beacon]
+        if not found:
+            results.append(("lost", 14, None))
+            continue
+        row = found[0]
+        wrong = row["ser"][0] if row["ser"] else 14
+        if row["bearing"] is None or not row["bearing"][2]:
+            results.append(("no bearing", wrong, None))
+            continue
+        azimuth, elevation, _, _ = row["bearing"]
+        error = abs(elevation - beacon.elevation)
+        if beacon.elevation < 85.0:
+            error = max(error, abs(angle_error(azimuth, beacon.azimuth)))
+        results.append(("found", wrong, error))
+    return looks, spread, results
 
 
 def command_overlap(args):
     from multiprocessing import Pool
     apply_overrides(args.set)
-    print("four beacons on the reset carriers, arrivals drawn within 8 symbols, phases drawn, noise -50 dBFS,")
-    print("all from broadside;" if args.broadside else "from the directions of the workload case;")
-    print("one victim beacon at -12 dBFS less the difference, the other three at -12 dBFS;")
-    print("%d scenes for each victim carrier and difference" % OVERLAP_SCENES)
-    print("%10s %7s %6s %11s %15s %15s" % ("difference", "bursts", "lost", "no bearing", "payload errors",
-                                            "worst bearing"))
-    jobs = [(difference, victim, scene, args.broadside) for difference in OVERLAP_STEPS_DB for victim in range(4)
-            for scene in range(OVERLAP_SCENES)]
+    print("four beacons on the reset carriers, one payload word each, arrivals drawn within one symbol,")
+    print("phases drawn, noise -50 dBFS; levels drawn from -12 dBFS down by up to the spread;")
+    print("%d scenes for each set of directions and spread" % args.scenes)
+    print("%-9s %7s %7s %12s %18s %22s %14s" % ("looks", "spread", "scenes", "burst lost",
+                                                 "no valid bearing", "payload symbol wrong", "worst bearing"))
+    jobs = [(looks, spread, scene) for looks in args.looks for spread in args.spreads
+            for scene in range(args.scenes)]
     with Pool(args.jobs) as pool:
         results = pool.map(overlap_scene, jobs)
-    clean = None
-    for difference in OVERLAP_STEPS_DB:
-        rows = [r for r in results if r[0] == difference]
-        lost = sum(1 for r in rows if r[1] == "lost")
-        unreported = sum(1 for r in rows if r[1] == "no bearing")
-        wrong = sum(r[2] for r in rows)
-        errors = [r[3] for r in rows if r[3] is not None]
-        print("%7d dB %7d %6d %11d %15d %12.1f deg" % (difference, len(rows), lost, unreported, wrong,
-                                                        max(errors) if errors else float("nan")), flush=True)
-        if lost == 0 and unreported == 0 and wrong == 0 and clean == (None if difference == 0 else difference - 2):
-            clean = difference
-    if clean is None:
-        print("at equal levels a burst is lost, undecoded or without a bearing")
-    else:
-        print("every burst found, decoded and given a bearing up to %d dB" % clean)
+    for looks in args.looks:
+        for spread in args.spreads:
+            scenes = [r[2] for r in results if r[0] == looks and r[1] == spread]
+            lost = sum(1 for beacons in scenes if any(b[0] == "lost" for b in beacons))
+            unreported = sum(1 for beacons in scenes if any(b[0] == "no bearing" for b in beacons))
+            wrong_scenes = sum(1 for beacons in scenes if any(b[1] for b in beacons if b[0] != "lost"))
+            wrong = sum(b[1] for beacons in scenes for b in beacons if b[0] != "lost")
+            errors = [b[2] for beacons in scenes for b in beacons if b[2] is not None]
+            print("%-9s %4.0f dB %7d %12d %18d %12d (%d symbols) %10.1f deg" % (
+                looks, spread, len(scenes), lost, unreported, wrong_scenes, wrong,
+                max(errors) if errors else float("nan")), flush=True)
 
 
 def main():
@@ -586,7 +598,11 @@ def main():
     parser.add_argument("--extend", type=float, default=0.0,
                         help="bearing: lengthen every case by this many symbols, for a late cursor")
     parser.add_argument("--jobs", type=int, default=4, help="overlap: processes")
-    parser.add_argument("--broadside", action="store_true", help="overlap: every beacon from broadside")
+    parser.add_argument("--looks", nargs="+", choices=OVERLAP_LOOKS, default=list(OVERLAP_LOOKS),
+                        help="overlap: directions of the beacons")
+    parser.add_argument("--spreads", nargs="+", type=float, default=[0.0, 2.0, 4.0],
+                        help="overlap: level spreads in dB")
+    parser.add_argument("--scenes", type=int, default=1600, help="overlap: scenes for each looks and spread")
     args = parser.parse_args()
     commands = {"ser": command_ser, "rejection": command_rejection,
                 "stability": command_stability, "detection": command_detection,
