@@ -45,9 +45,39 @@ module ddc
     return ((first_dump - mixer_slot(c) - 8 + SYMBOL_CYCLES) % SYMBOL_CYCLES) / FRAME_CYCLES;
   endfunction
 
+  // Place frame f in the 9-frame block of carrier c, the dump frame at 8
+  function automatic logic [3:0] block_position(input logic [4:0] f, input int c);
+    logic [4:0] place;
+    place = f + 5'(8 - dump_frame(c));
+    if (place >= 5'd18) begin
+      place = place - 5'd18;
+    end else if (place >= 5'd9) begin
+      place = place - 5'd9;
+    end
+    return place[3:0];
+  endfunction
+
   // Add three words into a sum word and a carry word
   function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // Add weight times mix to head as a sum word and a carry word
+  // A weight is at most 5, so bits 3 and 2 are never both set and share one term.
+  function automatic logic [43:0] weigh(input logic [21:0] head, input logic [15:0] mix, input logic [3:0] weight);
+    logic [31:0] mix_wide;
+    logic [31:0] term_high;
+    logic [31:0] term_two;
+    logic [31:0] term_one;
+    logic [63:0] level1;
+    logic [63:0] level2;
+    mix_wide = 32'(signed'(mix));
+    term_high = ({32{weight[3]}} & (mix_wide << 3)) | ({32{weight[2]}} & (mix_wide << 2));
+    term_two = {32{weight[1]}} & (mix_wide << 1);
+    term_one = {32{weight[0]}} & mix_wide;
+    level1 = carry_save(32'(head), term_high, term_two);
+    level2 = carry_save(level1[63:32], level1[31:0], term_one);
+    return {level2[53:32], level2[21:0]};
   endfunction
 
   // Reduce the partial products of a signed 16 x 16 product to two words
@@ -103,6 +133,7 @@ module ddc
     logic [2:0] carrier;
     logic       dump;
     logic       parity;
+    logic [3:0] position;
   } mix_control_t;
 
   mix_control_t control_next;
@@ -119,6 +150,7 @@ module ddc
         control_next.carrier = 3'(c);
         control_next.dump = (frame == 5'(dump_frame(c))) || (frame == 5'(dump_frame(c) + 9));
         control_next.parity = (frame != 5'(parity_frame(c)));
+        control_next.position = block_position(frame, c);
       end
       lookup_next[c] = running && (frame_cycle == 8'(mixer_slot(c) + 1));
     end
@@ -432,28 +464,58 @@ module ddc
   end
 
   // Integrate and dump
-  // Each carrier's accumulators move one place at each of the carrier's 16
-  // writes in a frame, on the carrier's own clock, so they make one turn a
-  // frame and stand still between bursts. An element's accumulator is at the
-  // head when its sum is written, with no write multiplexer. Its read comes
-  // two cycles earlier, when the ring has not yet moved for the first two
-  // elements of a burst, so these are read at places 0 and 1 and the rest at
-  // place 2. The lower 10 bits of the sum are formed the cycle before it is
-  // written, and the upper 10 in the cycle of the write.
-  logic signed [19:0] ring_head_i [C];
-  logic signed [19:0] ring_head_q [C];
-  logic signed [19:0] selected_head_i;
-  logic signed [19:0] selected_head_q;
-  logic signed [19:0] head_i;
-  logic signed [19:0] head_q;
-  logic [10:0]        low_sum_i;
-  logic [10:0]        low_sum_q;
-  logic [9:0]         high_head_i;
-  logic [9:0]         high_head_q;
-  logic [5:0]         high_mix_i;
-  logic [5:0]         high_mix_q;
-  logic signed [19:0] sum_i;
-  logic signed [19:0] sum_q;
+  // Each carrier has two accumulator rings: acc sums the window that the next
+  // dump closes and acc_next the part of the following window seen so far. A
+  // mix at place i of its 9-frame block adds min(5, 8 - i) times itself to acc
+  // and the rest of 5 to acc_next. At a dump (i = 8) the acc sum is the dump
+  // sample, acc takes the acc_next sum and acc_next is cleared.
+  // The rings move one place at each of the carrier's 16 writes in a frame,
+  // on the carrier's own clock, so they make one turn a frame and stand still
+  // between bursts. An element's accumulators are at the head when its sums
+  // are written, with no write multiplexer. Their read comes two cycles
+  // earlier, when the rings have not yet moved for the first two elements of
+  // a burst, so these are read at places 0 and 1 and the rest at place 2.
+  // The weighted mix and the head are reduced to a sum word and a carry word
+  // and their lower 11 bits added the cycle before the write, and the upper
+  // bits are added in the cycle of the write.
+  logic signed [20:0] ring_head_i [C];
+  logic signed [20:0] ring_head_q [C];
+  logic signed [18:0] ring_next_i [C];
+  logic signed [18:0] ring_next_q [C];
+  logic signed [20:0] selected_head_i;
+  logic signed [20:0] selected_head_q;
+  logic signed [18:0] selected_next_i;
+  logic signed [18:0] selected_next_q;
+  logic signed [20:0] head_i;
+  logic signed [20:0] head_q;
+  logic signed [18:0] head_next_i;
+  logic signed [18:0] head_next_q;
+  logic [3:0]         weight;
+  logic [3:0]         weight_next;
+  logic [21:0]        word_sum_i;
+  logic [21:0]        word_carry_i;
+  logic [21:0]        word_sum_q;
+  logic [21:0]        word_carry_q;
+  logic [21:0]        word_sum_next_i;
+  logic [21:0]        word_carry_next_i;
+  logic [21:0]        word_sum_next_q;
+  logic [21:0]        word_carry_next_q;
+  logic [11:0]        low_sum_i;
+  logic [11:0]        low_sum_q;
+  logic [11:0]        low_next_i;
+  logic [11:0]        low_next_q;
+  logic [9:0]         high_sum_i;
+  logic [9:0]         high_carry_i;
+  logic [9:0]         high_sum_q;
+  logic [9:0]         high_carry_q;
+  logic [7:0]         high_sum_next_i;
+  logic [7:0]         high_carry_next_i;
+  logic [7:0]         high_sum_next_q;
+  logic [7:0]         high_carry_next_q;
+  logic signed [20:0] sum_i;
+  logic signed [20:0] sum_q;
+  logic signed [18:0] sum_next_i;
+  logic signed [18:0] sum_next_q;
   logic [1:0]         head_place;
 
   assign head_place = (control[3].elem < 4'd2) ? control[3].elem[1:0] : 2'd2;
@@ -461,10 +523,14 @@ module ddc
   always_comb begin
     selected_head_i = '0;
     selected_head_q = '0;
+    selected_next_i = '0;
+    selected_next_q = '0;
     for (int c = 0; c < C; c++) begin
       if (control[3].carrier == 3'(c)) begin
         selected_head_i = ring_head_i[c];
         selected_head_q = ring_head_q[c];
+        selected_next_i = ring_next_i[c];
+        selected_next_q = ring_next_q[c];
       end
     end
   end
@@ -473,41 +539,73 @@ module ddc
     if (!dp_rst_n) begin
       head_i <= '0;
       head_q <= '0;
+      head_next_i <= '0;
+      head_next_q <= '0;
+      weight <= '0;
+      weight_next <= '0;
     end else begin
       head_i <= selected_head_i;
       head_q <= selected_head_q;
+      head_next_i <= selected_next_i;
+      head_next_q <= selected_next_q;
+      weight <= (control[3].position < 4'd4) ? 4'd5 : 4'd8 - control[3].position;
+      weight_next <= (control[3].position < 4'd4) ? 4'd0 : control[3].position - 4'd3;
     end
   end
+
+  // Weigh the mix into each head
+  assign {word_sum_i, word_carry_i} = weigh(22'(head_i), mix_i, weight);
+  assign {word_sum_q, word_carry_q} = weigh(22'(head_q), mix_q, weight);
+  assign {word_sum_next_i, word_carry_next_i} = weigh(22'(head_next_i), mix_i, weight_next);
+  assign {word_sum_next_q, word_carry_next_q} = weigh(22'(head_next_q), mix_q, weight_next);
 
   always_ff @(posedge stage_clk[4] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       low_sum_i <= '0;
       low_sum_q <= '0;
-      high_head_i <= '0;
-      high_head_q <= '0;
-      high_mix_i <= '0;
-      high_mix_q <= '0;
+      low_next_i <= '0;
+      low_next_q <= '0;
+      high_sum_i <= '0;
+      high_carry_i <= '0;
+      high_sum_q <= '0;
+      high_carry_q <= '0;
+      high_sum_next_i <= '0;
+      high_carry_next_i <= '0;
+      high_sum_next_q <= '0;
+      high_carry_next_q <= '0;
     end else begin
-      low_sum_i <= {1'b0, head_i[9:0]} + {1'b0, mix_i[9:0]};
-      low_sum_q <= {1'b0, head_q[9:0]} + {1'b0, mix_q[9:0]};
-      high_head_i <= head_i[19:10];
-      high_head_q <= head_q[19:10];
-      high_mix_i <= mix_i[15:10];
-      high_mix_q <= mix_q[15:10];
+      low_sum_i <= {1'b0, word_sum_i[10:0]} + {1'b0, word_carry_i[10:0]};
+      low_sum_q <= {1'b0, word_sum_q[10:0]} + {1'b0, word_carry_q[10:0]};
+      low_next_i <= {1'b0, word_sum_next_i[10:0]} + {1'b0, word_carry_next_i[10:0]};
+      low_next_q <= {1'b0, word_sum_next_q[10:0]} + {1'b0, word_carry_next_q[10:0]};
+      high_sum_i <= word_sum_i[20:11];
+      high_carry_i <= word_carry_i[20:11];
+      high_sum_q <= word_sum_q[20:11];
+      high_carry_q <= word_carry_q[20:11];
+      high_sum_next_i <= word_sum_next_i[18:11];
+      high_carry_next_i <= word_carry_next_i[18:11];
+      high_sum_next_q <= word_sum_next_q[18:11];
+      high_carry_next_q <= word_carry_next_q[18:11];
     end
   end
 
-  assign sum_i = {high_head_i + 10'(signed'(high_mix_i)) + 10'(low_sum_i[10]), low_sum_i[9:0]};
-  assign sum_q = {high_head_q + 10'(signed'(high_mix_q)) + 10'(low_sum_q[10]), low_sum_q[9:0]};
+  assign sum_i = {high_sum_i + high_carry_i + 10'(low_sum_i[11]), low_sum_i[10:0]};
+  assign sum_q = {high_sum_q + high_carry_q + 10'(low_sum_q[11]), low_sum_q[10:0]};
+  assign sum_next_i = {high_sum_next_i + high_carry_next_i + 8'(low_next_i[11]), low_next_i[10:0]};
+  assign sum_next_q = {high_sum_next_q + high_carry_next_q + 8'(low_next_q[11]), low_next_q[10:0]};
 
   for (genvar c = 0; c < C; c++) begin : g_ring
-    logic signed [19:0] acc_i [16];
-    logic signed [19:0] acc_q [16];
+    logic signed [20:0] acc_i [16];
+    logic signed [20:0] acc_q [16];
+    logic signed [18:0] acc_next_i [16];
+    logic signed [18:0] acc_next_q [16];
     logic               ring_enable;
     logic               ring_clk;
 
-    assign ring_head_i[c] = acc_i[head_place];
-    assign ring_head_q[c] = acc_q[head_place];
+    assign ring_head_i[c] = acc_i[{2'b00, head_place}];
+    assign ring_head_q[c] = acc_q[{2'b00, head_place}];
+    assign ring_next_i[c] = acc_next_i[{2'b00, head_place}];
+    assign ring_next_q[c] = acc_next_q[{2'b00, head_place}];
 
     assign ring_enable = write_select[c];
 
@@ -523,14 +621,20 @@ module ddc
         for (int k = 0; k < 16; k++) begin
           acc_i[k] <= '0;
           acc_q[k] <= '0;
+          acc_next_i[k] <= '0;
+          acc_next_q[k] <= '0;
         end
       end else begin
         for (int k = 0; k < 15; k++) begin
           acc_i[k] <= acc_i[k + 1];
           acc_q[k] <= acc_q[k + 1];
+          acc_next_i[k] <= acc_next_i[k + 1];
+          acc_next_q[k] <= acc_next_q[k + 1];
         end
-        acc_i[15] <= control[5].dump ? 20'sd0 : sum_i;
-        acc_q[15] <= control[5].dump ? 20'sd0 : sum_q;
+        acc_i[15] <= control[5].dump ? 21'(sum_next_i) : sum_i;
+        acc_q[15] <= control[5].dump ? 21'(sum_next_q) : sum_q;
+        acc_next_i[15] <= control[5].dump ? 19'sd0 : sum_next_i;
+        acc_next_q[15] <= control[5].dump ? 19'sd0 : sum_next_q;
       end
     end
   end
@@ -565,7 +669,7 @@ module ddc
     end else begin
       dump_carrier <= control[5].carrier;
       dump_elem <= control[5].elem;
-      dump_data <= {sum_i[19:4], sum_q[19:4]};
+      dump_data <= {sum_i[20], sum_i[20:6], sum_q[20], sum_q[20:6]};
       dump_parity <= control[5].parity;
     end
   end

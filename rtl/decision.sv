@@ -249,6 +249,7 @@ module decision
   logic [3:0]  select_fill;
   logic [9:0]  select_lfsr;
   logic [9:0]  select_seed;
+  logic [63:0] select_sync;
   logic        select_late;
   logic [9:0]  select_phase;
 
@@ -258,6 +259,7 @@ module decision
     select_fill  = '0;
     select_lfsr  = '0;
     select_seed  = '0;
+    select_sync  = '0;
     select_late  = 1'b0;
     select_phase = '0;
     for (int c = 0; c < NUM_LANES; c++) begin
@@ -267,6 +269,7 @@ module decision
         select_fill  = select_fill  | word_fill[c];
         select_lfsr  = select_lfsr  | lfsr[c];
         select_seed  = select_seed  | TRAINING_SEED[c];
+        select_sync  = select_sync  | SYNC_SYMBOLS_BITS[c];
         select_late  = select_late  | LATE_LANES[c];
         select_phase = select_phase | theta[c][31:22];
       end
@@ -278,6 +281,7 @@ module decision
   logic [4:0]  cursor_half;
   logic [8:0]  train_end;
   logic        begin_now;
+  logic        sync_now;
   logic        train_now;
   logic        payload_now;
   logic        word_now;
@@ -301,8 +305,8 @@ module decision
 
   assign index_plus     = select_index + 9'd1;
   assign begin_now      = (select_state == IDLE) && detected;
-  assign train_now      = (select_state == TRAIN) ||
-                          ((select_state == WAIT) && (select_index >= 9'(SYNC_SYMBOLS)));
+  assign sync_now       = (select_state == WAIT) && (select_index < 9'(SYNC_SYMBOLS));
+  assign train_now      = (select_state == TRAIN) || (select_state == WAIT);
   assign payload_now    = (select_state == PAYLOAD);
   assign word_now       = payload_now && (select_fill == 4'(WORD_DECISIONS - 1));
   assign train_last     = train_now && (index_plus >= train_end);
@@ -320,6 +324,9 @@ module decision
       next_index = 9'(SYNC_SYMBOLS) - 9'(cursor_half);
       next_fill  = '0;
       next_lfsr  = select_seed;
+    end else if (sync_now) begin
+      next_index = index_plus;
+      next_state = (index_plus >= 9'(SYNC_SYMBOLS)) ? TRAIN : WAIT;
     end else if (train_now) begin
       next_lfsr  = lfsr_advance(select_lfsr, 2);
       next_index = index_plus;
@@ -337,8 +344,6 @@ module decision
       if (payload_last) begin
         next_state = IDLE;
       end
-    end else if (select_state == WAIT) begin
-      next_index = index_plus;
     end
   end
 
@@ -388,6 +393,7 @@ module decision
   logic       burst_begin;
   logic       adapting;
   logic       training;
+  logic       syncing;
   logic       word_full;
   logic       burst_end;
   logic [1:0] training_bits;
@@ -397,6 +403,7 @@ module decision
       burst_begin   <= 1'b0;
       adapting      <= 1'b0;
       training      <= 1'b0;
+      syncing       <= 1'b0;
       word_full     <= 1'b0;
       burst_end     <= 1'b0;
       training_bits <= '0;
@@ -404,9 +411,10 @@ module decision
       burst_begin   <= begin_now;
       adapting      <= train_now || payload_now;
       training      <= train_now;
+      syncing       <= sync_now;
       word_full     <= word_now;
       burst_end     <= (train_last && (payload_words == 8'd0)) || payload_last;
-      training_bits <= select_lfsr[9:8];
+      training_bits <= sync_now ? select_sync[2 * select_index[4:0] +: 2] : select_lfsr[9:8];
     end
   end
 
@@ -444,6 +452,8 @@ module decision
   end
 
   // Hold the lane's operands and the equalizer settings for the service
+  // A payload service adapts with half of mu. The state is read before this
+  // service's own update, so the service that ends the training keeps all of it.
   logic        [24:0] span;
   logic        [24:0] power;
   logic signed [21:0] feedback_i;
@@ -466,7 +476,7 @@ module decision
       span       <= lane_power;
       theta_work <= lane_theta;
       nu_work    <= lane_nu;
-      mu_held    <= mu;
+      mu_held    <= payload_now ? {1'b0, mu[7:1]} : mu;
       kp_held    <= kp_shift;
       ki_held    <= ki_shift;
     end
@@ -831,7 +841,7 @@ module decision
   logic [37:0] bias_i;
   logic [37:0] bias_q;
 
-  // Round by 2^14 for the rotations, 2^9 for the feedback step and 2^(L-2) for the step. The
+  // Round by 2^14 for the rotations, 2^12 for the feedback step and 2^(L-2) for the step. The
   // feedback sum is 0 whenever the bias reaches bit 15.
   logic bias_enable;
   logic bias_clk;
@@ -851,7 +861,7 @@ module decision
     end else if (load_gain) begin
       bias_low <= 17'd1 << (exponent - 5'd8);
     end else if (load_integral) begin
-      bias_low <= 17'h8;
+      bias_low <= 17'h40;
     end else begin
       bias_low <= 17'h100;
     end
@@ -1076,8 +1086,8 @@ module decision
   logic signed [15:0] fb_scaled_i;
   logic signed [15:0] fb_scaled_q;
 
-  assign fb_scaled_i = total_i[18:3];
-  assign fb_scaled_q = total_q[18:3];
+  assign fb_scaled_i = total_i[21:6];
+  assign fb_scaled_q = total_q[21:6];
 
   // Hold the feedback step for the feedback engine
   logic signed [15:0]   held_step_i [NUM_LANES];
@@ -1264,7 +1274,7 @@ module decision
       end else begin
         last_dec[2*c +: 2]    <= decision_bits;
         rot_index[10*c +: 10] <= phase_index;
-        bear_add[c]           <= adapting;
+        bear_add[c]           <= adapting && !syncing;
         bear_last[c]          <= burst_end;
       end
     end
