@@ -527,14 +527,21 @@ def overlap_looks(draw, looks):
 
 
 def overlap_scene(job):
-    """Result of every beacon in one scene of four beacons whose bursts arrive within a symbol"""
-    looks, spread, scene = job
-    draw = np.random.default_rng([OVERLAP_LOOKS.index(looks), int(spread * 10), scene])
+    """Result of every beacon in one scene of four beacons whose bursts arrive within a symbol
+
+    With corner set, one beacon (carrier scene mod 4) lies exactly the spread below the
+    other three, which stay at -12 dBFS.
+    """
+    looks, spread, scene, corner = job
+    draw = np.random.default_rng([OVERLAP_LOOKS.index(looks), int(spread * 10), scene] + ([1] if corner else []))
     regs = make_cases.registers(payload_words=1)
     first = float(draw.uniform(2.0, 3.0))
     beacons = []
     for carrier, (azimuth, elevation) in enumerate(overlap_looks(draw, looks)):
-        level = -12.0 - float(draw.uniform(0.0, spread))
+        if corner:
+            level = -12.0 - (spread if carrier == scene % 4 else 0.0)
+        else:
+            level = -12.0 - float(draw.uniform(0.0, spread))
         arrival = make_cases.at_symbol(first + float(draw.uniform(0.0, 1.0)))
         beacons.append(sc.Beacon(carrier=carrier, level=level, azimuth=azimuth, elevation=elevation,
                                  bursts=[sc.Burst(arrival, phase=float(draw.uniform(0.0, 360.0)))]))
@@ -566,11 +573,14 @@ def command_overlap(args):
     from multiprocessing import Pool
     apply_overrides(args.set)
     print("four beacons on the reset carriers, one payload word each, arrivals drawn within one symbol,")
-    print("phases drawn, noise -50 dBFS; levels drawn from -12 dBFS down by up to the spread;")
+    if args.corner:
+        print("phases drawn, noise -50 dBFS; one beacon in turn the spread below the others at -12 dBFS;")
+    else:
+        print("phases drawn, noise -50 dBFS; levels drawn from -12 dBFS down by up to the spread;")
     print("%d scenes for each set of directions and spread" % args.scenes)
     print("%-9s %7s %7s %12s %18s %22s %14s" % ("looks", "spread", "scenes", "burst lost",
                                                  "no valid bearing", "payload symbol wrong", "worst bearing"))
-    jobs = [(looks, spread, scene) for looks in args.looks for spread in args.spreads
+    jobs = [(looks, spread, scene, args.corner) for looks in args.looks for spread in args.spreads
             for scene in range(args.scenes)]
     with Pool(args.jobs) as pool:
         results = pool.map(overlap_scene, jobs)
@@ -603,6 +613,8 @@ def main():
     parser.add_argument("--spreads", nargs="+", type=float, default=[0.0, 2.0, 4.0],
                         help="overlap: level spreads in dB")
     parser.add_argument("--scenes", type=int, default=1600, help="overlap: scenes for each looks and spread")
+    parser.add_argument("--corner", action="store_true",
+                        help="overlap: one beacon exactly the spread below the other three")
     args = parser.parse_args()
     commands = {"ser": command_ser, "rejection": command_rejection,
                 "stability": command_stability, "detection": command_detection,
