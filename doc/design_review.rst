@@ -539,3 +539,88 @@ B5 in it.
        word for word. No grazing case was added.
      - the model's notes; the bench's twelve runs and the five cases with
        true bearings
+
+Review of the down-converter window and step change
+---------------------------------------------------
+
+Release 1.4 mends overlapping bursts that are lost or decoded wrongly where
+the array sees neighbouring carriers' beacons from about one direction. The
+down-converter weighs 14 frames for each dump in place of a plain nine-frame
+sum, the feedback step is an eighth of what it was, payload services take
+half of ``mu``, and wait services train on the sync symbols. A triangular
+window over 18 frames gave fewer wrong payload symbols in the model, but
+with it the bench's own generator stops on its ``limits`` case, whose cut
+burst must give a largest pair sum that is a negative power of two, so the
+14-frame window was taken. A reviewer who saw only the hand-off sheet, the
+revised specification and the model found W1 to W8 in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Four beacons within a few degrees of one direction with the
+       150 kHz beacon exactly 4 dB below the other three at -12 dBFS: the
+       150 kHz burst is lost (its detector peaks at 21 of 31); 2 of 60 such
+       scenes lose it. The sweep with levels drawn within 4 dB rarely puts
+       a beacon at the bound.
+     - serious
+     - The specification states the bound that the model meets with one
+       beacon at the bound, 3 dB, and ``measure.py overlap --corner``
+       measures that corner.
+     - ``model/measure.py overlap --corner`` (run r21)
+   * - W2
+     - Four beacons at -12 dBFS near azimuth 4 degrees, elevation 27
+       degrees: the 150 kHz burst decodes 2 of 14 payload symbols wrong; at
+       broadside 3 of 40 scenes have a wrong symbol.
+     - serious
+     - Not mended: the specification states the rate for beacons within
+       5 degrees of one direction and its cause, the 150 kHz carrier's
+       training sequence that correlates with its neighbours'. The fault
+       stays open.
+     - ``model/measure.py overlap --looks one`` (run r21)
+   * - W3
+     - A five-lane chip: the 25 kHz lane passes a 50 kHz beacon only about
+       4 dB down, and two overlapping bursts on 25 and 50 kHz are both lost.
+     - minor
+     - Not mended; listed as a weakness of the five-lane chip. No carrier
+       slot on the 50 kHz grid is free below 225 kHz.
+     - ``model/measure.py rejection`` with five lanes
+   * - W4
+     - The detection floor, and the levels at which the step first
+       saturates, moved with the window's higher gain (45/64 against 9/16).
+     - minor
+     - The specification states the new levels (about -39 dBFS, -30 dBFS
+       at the reset ``mu``, -27 dBFS at 0xC0).
+     - the model's notes (signal level, step at -24 dBFS)
+   * - W5
+     - The specification still counted 252 clock gates after the
+       accumulator rings took more gates.
+     - minor
+     - The count follows the RTL: 256 gates, two for each carrier's rings.
+     - the specification's clock gating section
+   * - W6
+     - More than the first dump after a start is short: the second dump of
+       carriers 1 and 3 also reaches back before the start.
+     - minor
+     - The specification says which dumps are short; the model and the RTL
+       already agree.
+     - the bench's twelve runs against the model
+   * - W7
+     - A cursor of 0 decodes 4 of 14 payload symbols of a clean beacon
+       wrong at some arrival times (also with release 1.3's model).
+     - minor
+     - Not mended; listed as a weakness.
+     - none
+   * - W8
+     - ``train_len`` = 1 at the reset cursor leaves 39 of 126 payload
+       symbols of a clean beacon wrong; from a cursor of 24 the sync
+       training makes up for it.
+     - minor
+     - No claim is made for short trainings; listed as a weakness.
+     - none

@@ -67,9 +67,9 @@ Data flow
        presents 16 samples at each frame boundary
    * - down-converter
      - ``ddc``
-     - one NCO per carrier, one time-shared complex-by-real mixer, 9-sample
-       integrate-and-dump per element and carrier, dumps into each lane's
-       sample ring
+     - one NCO per carrier, one time-shared complex-by-real mixer, a
+       weighted sum of 13 samples per element and carrier every 9 samples,
+       dumps into each lane's sample ring
    * - equalizer lane (x C)
      - ``eq_lane``
      - pass sequencer, fused NLMS update and feed-forward filter on its tap
@@ -110,9 +110,9 @@ Data flow
      - every SRAM, clock gate, clock mux and synchronizer sits behind one
 
 Samples arrive every frame. The down-converter mixes each carrier's 16
-element samples in the carrier's own slot of the frame, integrates nine
-frames, and writes two complex samples per element and symbol into the
-carrier's sample ring. Once per symbol each lane runs one *pass*: it reads
+element samples in the carrier's own slot of the frame, sums 13 frames with
+weights every nine frames, and writes two complex samples per element and
+symbol into the carrier's sample ring. Once per symbol each lane runs one *pass*: it reads
 every tap and every sample once, updates each tap with the previous symbol's
 step, and filters with the updated taps. The feedback engine runs the
 feedback taps in the shadow of the pass. At the end of the pass the decision
@@ -161,19 +161,33 @@ The mixer uses ``p = phi_c[31:22]``. With the sample ``x`` (16-bit signed)::
    mix_i = (x * cos10(p)) >>> 16
    mix_q = (x * (-sin10(p))) >>> 16
 
-``>>>`` is an arithmetic shift (a floor division by the power of two). Each
-element and carrier has a 20-bit accumulator pair. Mixing adds into it; a
-*dump* writes ``(acc + mix) >>> 4`` for each part and sets the accumulator to
-0. A dump sample is the 32-bit word ``{I[15:0], Q[15:0]}``.
+``>>>`` is an arithmetic shift (a floor division by the power of two).
+
+Each dump weighs the mixes of the 14 frames up to and including its own by
+1, 2, 3, 4, 5, 5, 5, 5, 5, 4, 3, 2, 1, 0, the dump's own frame last. This is
+a nine-frame and a five-frame integration in series, so a neighbouring
+carrier 50 kHz away still falls on a null, and a neighbour's symbol change
+inside the window leaks less than with a plain nine-frame sum. Each element
+and carrier has two accumulator pairs, ``acc`` (21 bits) and ``acc_next`` (19
+bits), both 0 at the start. With ``i`` (0 to 8) the mix's place in its block
+of nine frames, the dump frame at ``i`` = 8::
+
+   acc      = acc + min(5, 8 - i) * mix
+   acc_next = acc_next + (5 - min(5, 8 - i)) * mix
+
+A *dump* writes ``acc >>> 6`` (its value before the dump's own mix, which
+has weight 0 in it) for each part, then sets ``acc = acc_next + 5 * mix``
+and ``acc_next = 0``. A dump sample is the 32-bit word ``{I[15:0], Q[15:0]}``.
 
 Carrier ``c`` is mixed at frame cycle ``slot_c + 8 + e`` for element ``e``,
 with ``slot_c = (start_c + 32 c) mod 256``. The mix of element ``e`` at cycle
 ``t`` is a dump when ``(t - d_c) mod 2304 = e``, with
 ``d_c = (start_c + 1288 + 32 c) mod 2304``. This puts both dumps of a symbol
 in the lane's idle time, 1,288 + 32 c and 3,592 + 32 c cycles after its pass
-starts (for C = 4, ``slot_c`` is 0, 160, 64, 224). The first dump of each
-element after the start holds everything mixed since the start, which may be
-fewer than nine frames.
+starts (for C = 4, ``slot_c`` is 0, 160, 64, 224). A dump whose window
+reaches back before the start holds only what was mixed since the start,
+with its weights (for C = 4 the first dump of every carrier and the second
+of carriers 1 and 3).
 
 ``k_c`` counts carrier ``c``'s dumps from 0 at the start. Dump ``k`` of
 element ``e`` is written to ring address ``32 e + (k mod 32)``.
@@ -286,21 +300,29 @@ The QPSK symbol ``(a_I, a_Q)`` with each part +1 or -1 has quadrant 0 for
 disabled its histories and previous samples are held, and they go on when it
 is enabled again. A change of ``lane_en`` takes effect at a symbol boundary,
 which no dump window of any lane crosses, so all 16 elements of a dump are
-taken or held together. Samples below about -37 dBFS quantize to 0 or -1 and
+taken or held together. Samples below about -39 dBFS quantize to 0 or -1 and
 carry no phase, so bursts weaker than that are not detected.
 
 Bursts of the four reset carriers may overlap in any way. As the reference
-model measures it (``model/measure.py overlap``: four beacons from the
-directions of the ``workload`` case, arriving within 8 symbols at random
-phases, noise at -50 dBFS), every burst is found, decoded and given its
-bearing while no beacon is more than 2 dB weaker than the others. Up to 4 dB
-every burst is still found and given its bearing, with 3 of 1,344 payload
-symbols wrong. Beyond that the neighbours' leakage costs bursts and payload
-symbols, since a modulated neighbour 50 kHz away passes the decimator only
-about 11 dB down. Beacons that the array sees at the same phases get no help
-from the sum over elements, and the equalizer cannot null them either: with
-all four at broadside and equal levels, every burst is found but 22 of 1,344
-payload symbols are wrong (``measure.py overlap --broadside``).
+model measures it (``model/measure.py overlap``: four beacons with one
+payload word each, arriving within one symbol of each other at random
+phases, noise at -50 dBFS), every burst is found and given a valid bearing
+word, from any directions, while no beacon is more than 2 dB weaker than
+the others. The hardest case is one beacon exactly that much below the
+other three, all seen from within 5 degrees of one direction: at 2 dB none
+of 800 such scenes loses a burst, at 3 dB 3 do and at 4 dB 10. Beacons from
+separate directions lose no burst with one beacon 4 dB below the others,
+and their payload is nearly always right: at equal levels one symbol is
+wrong in 1,600 scenes from directions drawn over the sky and none in 1,600
+from the directions of the ``workload`` case, and with one beacon 4 dB
+below the others 3 and none of 800.
+Beacons that the array sees from within a few degrees of one direction get
+no help from the sum over elements or from the equalizer's spatial nulling,
+and a neighbour's leakage then still costs payload symbols: with all four
+within 5 degrees of one direction, 34 of 1,600 scenes at equal levels have
+a wrong payload symbol (38 of 89,600 symbols). More than half of them fall on the
+150 kHz carrier, whose training sequence correlates with those of its two
+neighbours, so that the equalizer learns part of their leakage as signal.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -373,19 +395,30 @@ Step::
    s  = sat16((err * m + 2^(L-2)) >>> (L-1))    (each part)
    s_ff_I = sat16(round15(s_I * co - s_Q * si))
    s_ff_Q = sat16(round15(s_I * si + s_Q * co))
-   s_fb   = (err * mu + 2^9) >>> 10             (each part)
+   s_fb   = (err * mu + 2^12) >>> 13            (each part)
+
+A service that starts in the payload state takes ``floor(mu / 2)`` for
+``mu`` in both steps. The taps have converged in training, and the smaller
+step halves the noise that a neighbour's leakage and the decisions' own
+errors add to the taps. The service that ends the training still takes the
+whole of ``mu``.
 
 Each half of the regressor is normalized by its own power. The feed-forward
 step divides by the span power; the 32 feedback regressors are decisions of
 amplitude 4,096 on each axis, whose power is the constant 2^18 in the units
 of ``span_power``, so their step is a plain scaling of the error. The output
-correction of one update is then ``mu / 256`` of the error from each half,
-``mu / 128`` in all, which stays below 2 (the stability bound) for every
-``mu``, and a weak signal adapts as fast as a strong one down to the level
-where the step saturates. The saturation of ``s`` and ``s_ff`` shortens a
-step when the error times the gain leaves 16 bits; with the reset value of
-``mu`` that first happens near -30 dBFS, and with a larger ``mu`` at higher
-levels (about -24 dBFS at ``mu`` = 0xC0). The lane receives ``s_ff`` (the error rotated back into the
+correction of one update is then ``mu / 256`` of the error from the
+feed-forward half and ``mu / 2048`` from the feedback half, which stays
+below 2 (the stability bound) for every ``mu``, and a weak signal adapts as
+fast as a strong one down to the level where the step saturates. The
+feedback taps take the smaller step because the bursts' echoes need few of
+them, and each adds noise to the decisions while it adapts: with four
+beacons from one direction a feedback step equal to the feed-forward one
+gives about three times as many wrong payload symbols in the model. The
+saturation of ``s`` and ``s_ff`` shortens a step when the error times the
+gain leaves 16 bits; with the reset value of ``mu`` that first happens near
+-30 dBFS, and with a larger ``mu`` at higher levels (about -27 dBFS at
+``mu`` = 0xC0). The lane receives ``s_ff`` (the error rotated back into the
 feed-forward domain); the feedback engine receives ``s_fb``, unrotated,
 since the feedback taps work after the rotation. When the carrier does not
 adapt, both are 0.
@@ -405,11 +438,13 @@ Burst state
        last service: rotate and decide with ``theta`` as it was (the decision
        enters the feedback history), then ``theta = nu = 0``, LFSR to the
        carrier's state at burst symbol 32,
-       ``j = 31 + floor((1 - parity - cursor) / 2)``, write the burst start
-       word, go to wait and handle this service as wait
+       ``j = 32 + floor((1 - parity - cursor) / 2)``, write the burst start
+       word, go to wait
    * - wait
      - detection
-     - if ``j`` >= 32 act as train, else no update and ``j = j + 1``
+     - if ``j`` >= 32 act as train; else decide with symbol ``j`` of the
+       carrier's sync pattern, update the loop and step (without the bearing
+       correlation), ``j = j + 1``, and at ``j`` = 32 go to train
    * - train
      - ``j`` = 32
      - decide with the training symbol of index ``j`` (two LFSR steps),
@@ -464,7 +499,7 @@ start parity ``p`` of the lane's burst, the parity in its burst start word::
    t = cursor + 3   where p + cursor is even and cursor <= 28
    t = cursor + 2   otherwise (cursor used as at most 29, so t <= 31)
 
-The training starts at index ``31 + floor((1 - p - cursor) / 2)``, so
+The burst index starts at ``32 + floor((1 - p - cursor) / 2)``, so
 where ``p + cursor`` is even the equalizer settles with the main path one
 tap later than where it is odd, and tap ``cursor + 2`` then holds little of
 the burst. The model's sweep below shows ``cursor + 3`` as the best single
@@ -715,7 +750,7 @@ least 8 bits whose load is rare in the sustained workload therefore sits
 behind a clock gate (``clock_gate``, the kit's latch gate with test input
 ``sg13g2_slgcp_1``), and loads on every edge of its gated clock with no
 hold multiplexer. Banks that load in most cycles, and the small control
-registers, stay on the group clock with their multiplexer. The chip has 252
+registers, stay on the group clock with their multiplexer. The chip has 256
 gates. The four shift-clock gates of the test control are a different cell
 (``sg13g2_lgcp_1``, behind ``stagger_gate``) and are not counted here.
 
@@ -969,15 +1004,15 @@ workload run of the RTL (``make gate-duty``, 980,365 edges). Rows marked
      - 0.02 or less
    * - down-converter
      - mixer stages 0 to 4
-     - 16, 128, 66, 72, 54
+     - 16, 128, 66, 120, 120
      - the stage holds a mix
      - 5
      - 24.8
    * - down-converter, each carrier
-     - accumulator ring (acc_i, acc_q)
-     - 640
+     - accumulator rings (acc_i, acc_q, acc_next_i, acc_next_q)
+     - 1,280
      - mix write of the carrier
-     - 1
+     - 2
      - 6.19
    * - down-converter, each carrier
      - NCO phase, low and high halves
