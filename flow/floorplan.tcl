@@ -205,14 +205,9 @@ set core_height [expr {$core_y1 - $core_y0}]
 set channel [expr {min($channel, ($core_height - $centre_band_least) / 2 - 2 * $sram_height)}]
 set lane_block [expr {2 * $sram_height + $channel}]
 
-# West band: ADC interface and down-converter at 45% density
-# The down-converter's accumulator rings and their reads to the shared adder
-# need more wire than a lane's logic: at the channel density the band's east
-# edge and the channels beside it overflowed in global routing, and the
-# clock trees through the band came out late enough to break the skew limit.
-set band_density 0.45
+# West band: ADC interface and down-converter at the channel density
 set ddc_area [unit_area {u_core[./]u_(ddc|adc)[./]}]
-set west_band [expr {max(200.0, $ddc_area / ($band_density * ($core_y1 - $core_y0)))}]
+set west_band [expr {max(200.0, $ddc_area / ($channel_density * ($core_y1 - $core_y0)))}]
 
 set core_width [expr {$core_x1 - $core_x0}]
 set centre_column [expr {$core_width - $west_band - 2 * $column_width - $corner_size}]

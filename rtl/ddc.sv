@@ -600,7 +600,7 @@ module ddc
     logic signed [18:0] acc_next_i [16];
     logic signed [18:0] acc_next_q [16];
     logic               ring_enable;
-    logic [1:0]         ring_clk;
+    logic               ring_clk;
 
     assign ring_head_i[c] = acc_i[{2'b00, head_place}];
     assign ring_head_q[c] = acc_q[{2'b00, head_place}];
@@ -609,47 +609,23 @@ module ddc
 
     assign ring_enable = write_select[c];
 
-    // Clock each half of the ring through a gate of its own
-    // One gate for all 1,280 flops gives the carrier's rings a tree deeper
-    // than the rest of their clock. The halves hold places 0 to 7 and 8 to
-    // 15, which lie apart along the ring.
-    for (genvar half = 0; half < 2; half++) begin : g_ring_gate
-      clock_gate u_gate_ring (
-        .clk         (carrier_clk[c]),
-        .enable      (ring_enable),
-        .test_enable (scan_shift),
-        .gated_clk   (ring_clk[half])
-      );
-    end
+    clock_gate u_gate_ring (
+      .clk         (carrier_clk[c]),
+      .enable      (ring_enable),
+      .test_enable (scan_shift),
+      .gated_clk   (ring_clk)
+    );
 
-    always_ff @(posedge ring_clk[0] or negedge dp_rst_n) begin
+    always_ff @(posedge ring_clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
-        for (int k = 0; k < 8; k++) begin
+        for (int k = 0; k < 16; k++) begin
           acc_i[k] <= '0;
           acc_q[k] <= '0;
           acc_next_i[k] <= '0;
           acc_next_q[k] <= '0;
         end
       end else begin
-        for (int k = 0; k < 8; k++) begin
-          acc_i[k] <= acc_i[k + 1];
-          acc_q[k] <= acc_q[k + 1];
-          acc_next_i[k] <= acc_next_i[k + 1];
-          acc_next_q[k] <= acc_next_q[k + 1];
-        end
-      end
-    end
-
-    always_ff @(posedge ring_clk[1] or negedge dp_rst_n) begin
-      if (!dp_rst_n) begin
-        for (int k = 8; k < 16; k++) begin
-          acc_i[k] <= '0;
-          acc_q[k] <= '0;
-          acc_next_i[k] <= '0;
-          acc_next_q[k] <= '0;
-        end
-      end else begin
-        for (int k = 8; k < 15; k++) begin
+        for (int k = 0; k < 15; k++) begin
           acc_i[k] <= acc_i[k + 1];
           acc_q[k] <= acc_q[k + 1];
           acc_next_i[k] <= acc_next_i[k + 1];
