@@ -552,7 +552,9 @@ window over 18 frames gave fewer wrong payload symbols in the model, but
 with it the bench's own generator stops on its ``limits`` case, whose cut
 burst must give a largest pair sum that is a negative power of two, so the
 14-frame window was taken. A reviewer who saw only the hand-off sheet, the
-revised specification and the model found W1 to W8 in it.
+revised specification and the model found W1 to W8 in it. W5, a clock gate
+count, is left out, since the split of the rings' gate that it counted was
+taken back.
 
 .. list-table::
    :header-rows: 1
@@ -598,12 +600,6 @@ revised specification and the model found W1 to W8 in it.
      - The specification states the new levels (about -39 dBFS, -30 dBFS
        at the reset ``mu``, -27 dBFS at 0xC0).
      - the model's notes (signal level, step at -24 dBFS)
-   * - W5
-     - The specification still counted 252 clock gates after the
-       accumulator rings took more gates.
-     - minor
-     - The count follows the RTL: 256 gates, two for each carrier's rings.
-     - the specification's clock gating section
    * - W6
      - More than the first dump after a start is short: the second dump of
        carriers 1 and 3 also reaches back before the start.

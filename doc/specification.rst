@@ -750,7 +750,7 @@ least 8 bits whose load is rare in the sustained workload therefore sits
 behind a clock gate (``clock_gate``, the kit's latch gate with test input
 ``sg13g2_slgcp_1``), and loads on every edge of its gated clock with no
 hold multiplexer. Banks that load in most cycles, and the small control
-registers, stay on the group clock with their multiplexer. The chip has 256
+registers, stay on the group clock with their multiplexer. The chip has 252
 gates. The four shift-clock gates of the test control are a different cell
 (``sg13g2_lgcp_1``, behind ``stagger_gate``) and are not counted here.
 
@@ -1012,7 +1012,7 @@ workload run of the RTL (``make gate-duty``, 980,365 edges). Rows marked
      - accumulator rings (acc_i, acc_q, acc_next_i, acc_next_q)
      - 1,280
      - mix write of the carrier
-     - 2
+     - 1
      - 6.19
    * - down-converter, each carrier
      - NCO phase, low and high halves
