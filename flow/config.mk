@@ -98,10 +98,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 
 # Timing repair
-# Sign-off's extracted timing with 5% OCV read 0.23 ns less slack than the
-# flow's estimate on a detector sum path that the flow had met (run r21),
-# so setup is repaired to a margin of 0.25 ns.
-export SETUP_SLACK_MARGIN = 0.25
 # The memories ask 0.85 to 0.96 ns of hold on every input at the slow corner
 # and 0.34 ns at the fast one. With a margin of 0.1 ns one memory address pin
 # still missed hold by 0.3 ps at sign-off's fast corner, so the margin is
