@@ -1211,9 +1211,9 @@ of 2,185 um in a die of 2,891 um. The outline has stayed fixed since the
 freeze of release 1.1, and the limits hold its die area. The floorplan
 script sizes the core from the frozen figure and prints the share that the
 current netlist fills, and the floorplan check holds the core to the frozen
-figure. Release 1.3's netlist, with the burst detector over all elements,
-takes 2,595,599 um2 after scan insertion with the SRAMs (1,908,351 um2 of
-cells), 57.31% of the core less the corner (run r19).
+figure. The netlist with the weighted down-converter window takes
+2,744,805 um2 after scan insertion with the SRAMs (2,057,557 um2 of cells),
+60.61% of the core less the corner (run r21).
 
 The ADC interface and the down-converter sit in a band along the west edge,
 beside the ADC pads, held there by a placement region. The four lanes stand

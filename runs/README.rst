@@ -204,3 +204,12 @@ before.
      - none
      - no marker from the main and density decks; LVS passes
      - as run r19; final DEF equal to r19's by MD5
+   * - r21 overlapping bursts from one direction, layout of the head
+     - d58f9bd
+     - synthesis to the final DEF and GDS, clock and layout checks, sign-off slack and electrical
+     - -0.230 (sign-off, func, one endpoint)
+     - -0.23
+     - +0.064 (sign-off, fast)
+     - 5,178 gcell edges over their adjusted capacity after repair, none short of tracks
+     - no marker after detailed routing; GDS not checked
+     - die 8,094,025 um2, 60.86% after scan

@@ -22,7 +22,30 @@ each unit in their own colour (`doc/units.png`) and the routing density
 picture's size, so the README keeps the routed picture.
 
 **Status: Release 1.3, commit 64e9c7d, is the current release. It is not
-signed off.** The release run (run r20) is `make signoff` and then `make
+signed off.** The head carries the RTL of a release 1.4 that mends
+overlapping bursts from beacons seen from about one direction (the changes
+below), laid out in the frozen outline as a working build (run r21). That
+layout misses the clock skew limit and one setup path, so no release run of
+it was made:
+
+| Head's layout (run r21) | Limit | Measured |
+|---|---|---|
+| Setup, func and capture, slow corner | slack >= 0 | -0.230 ns on one endpoint of 45,720, a lane detector's sum path; every other item of sign-off's `slack` met, hold +0.064 ns at the fast corner |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.724 ns (clk), 0.715 ns (group 2): the down-converter's accumulator rings arrive late |
+| Clock insertion delay | at most 3.5 ns | 3.45 ns (shift), 3.30 ns (func) |
+| Utilization after scan insertion, frozen core less corner | 52% at freeze | 60.86% (the frozen netlist's 51.97%) |
+| Chain lengths | within 10% | 2,724 to 2,934 flops, 7.2% apart |
+| Hold buffers | under 8% of cell area | 2.26% |
+| Electrical (slew, capacitance, fanout) | sign-off `electrical` | 28 of 28 items passed |
+| DRC markers after detailed routing | none | none |
+
+The rest of the sign-off (DRC and LVS of the GDS, power and IR drop, the
+bench on the netlists, mutants, equivalence, the own IR, corner, shift and
+four-state checks) did not run on this layout. The three misses stand in
+`signoff/pending` with their figures, cause and the attempts made (run
+r21).
+
+The release run of 1.3 (run r20) is `make signoff` and then `make
 handoff` in a clone of that commit. The clone was made at e773f8f, where its
 layout flow ran, and brought forward to 64e9c7d, whose changes touch no
 input of the flow (documents, pictures, the record of figures, the pending
@@ -41,6 +64,31 @@ changed).
 
 Release 1.2 is commit 80e46bc (run r17), release 1.1 549ba39 and release
 1.0 cdee80a; `make signoff` in a clone of each rebuilds it.
+
+### Changes in the head since release 1.3
+
+* The down-converter weighs the 14 frames up to each dump (a nine-frame and
+  a five-frame integration in series) in place of a plain nine-frame sum, with
+  a second accumulator ring per carrier. A neighbour 50 kHz away still
+  falls on a null, and a modulated one is rejected by 13.1 dB on average
+  against 11 dB.
+* The decision unit adapts the feedback taps with an eighth of the step it
+  used, adapts payload with half of `mu`, and trains the wait services
+  between a detection and the first training symbol on the known sync
+  symbols.
+* With four beacons that overlap, every burst is found and given a bearing
+  from any directions up to a 2 dB level difference, and beacons from
+  separate directions are decoded with at most one wrong symbol in 1,600
+  scenes at equal levels (the specification's burst detector section). From
+  within a few degrees of one direction, 34 of 1,600 scenes at equal levels
+  still have a wrong payload symbol, against 428 with release 1.3.
+* Four new cases (`overlap_cluster`, `overlap_close`,
+  `overlap_close_levels`, `overlap_workload`) hold the scenes of beacons
+  from about one direction; the case generator now fails when a case with
+  true bearings decides a payload symbol other than the one that was sent,
+  and release 1.3's model fails all four.
+* The head's layout is a working build of that RTL in the frozen outline
+  (run r21); its misses are listed above.
 
 ### Changes in release 1.3
 
@@ -174,7 +222,9 @@ Targets of the hand-off sheet on the routed chip of release 1.3
 | DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks were not run on this GDS | r20, sign-off |
 
 RTL freeze: release 1.3's RTL, with the detector over 16 elements and the
-bearing tap rule, is frozen at commit 64e9c7d. The outline is
+bearing tap rule, is frozen at commit 64e9c7d. The head's RTL changes the
+down-converter and the decision unit for the overlap mend (run r21), for
+the reason of a failing case set and the model's sweeps. The outline is
 the one frozen with release 1.1's RTL (commit 1fccc55), which the limits
 hold: a core of 2,142.24 x 2,143.26 um in a die of 2,845 um square. Any
 later change to the RTL or the layout needs a reason from a report, a
@@ -189,11 +239,26 @@ Open items:
   the command's version 1.6d in runs r07, r09, r11, r12, r14 to r17 and
   r20, and the project's own `make check-corner` stands in and finds no
   signal wire above Metal5.
-* The netlist of release 1.3 fills 56.78% of the core less the reserved
-  corner after scan insertion, where the hand-off sheet fixes the core at
-  52% at the RTL freeze. The outline is the one frozen with release 1.1's
-  RTL, whose die area the limits hold, and the detector over 16 elements
-  adds 8% of cell area. Timing, routing and IR drop are met in it.
+* The head's layout (run r21) misses sign-off's setup check on one
+  endpoint (-0.230 ns) and the clock skew limit (0.724 ns, 0.715 ns in
+  shift group 2): the down-converter's accumulator rings, whose flops the
+  weighted window doubled, arrive up to 0.7 ns after the lanes' free
+  registers. One gate per ring array, a wider west band, two gates per ring
+  and a setup margin of 0.25 ns were tried and did worse (run r21). No
+  release run of the head was made, and its GDS has not been through DRC,
+  LVS, power or IR drop.
+* Overlapping bursts from beacons that the array sees within a few degrees
+  of one direction are all found up to 2 dB, but 34 of 1,600 such scenes at
+  equal levels still decode a payload symbol wrong (428 with release 1.3),
+  more than half of them on the 150 kHz carrier, whose training sequence
+  correlates with its two neighbours'. A triangular 18-frame window gave a
+  quarter of those errors in the model but fails the bench's own
+  generator on its locked ``limits`` case.
+* The netlist of the head fills 60.86% of the core less the reserved
+  corner after scan insertion (release 1.3: 56.78%), where the hand-off
+  sheet fixes the core at 52% at the RTL freeze. The outline is the one
+  frozen with release 1.1's RTL, whose die area the limits hold; the
+  weighted window adds 2,944 flops to the down-converter.
 * The routed cell area is 2,199,706 um2 with 21,604 um2 of spare cells (2,178,102 um2 without them), 10.9% over release 1.2's 1,984,170 um2, so the
   target of release 1.1, less cell area than release 1.0's 1,974,904 um2,
   stays missed.
@@ -210,30 +275,33 @@ Open items:
   reads PERF over SPI right after a restart. The check is bound into the
   RTL's register file, so it runs on the RTL alone and not in sign-off's
   mutant runs, which read the RTL flattened.
-* Five mutants survive sign-off's mutant check (its bars are met). Survivors 6 and 93 (a term of a clock gate's enable in the bearing unit stuck at 1) and 101 (a term of an operand load in the decision unit stuck at 1) change no output, by the schedule or because the extra loads are never read. Survivor 90 needs a reset shorter than the interface allows. Survivor 4 holds lane 2's detector parity at 0 in its parity-0 ring's enable, so that ring also loads the parity-1 dumps; that changes nothing while parity 1 detects or the parity-0 samples are the symbols' first halves. The case `detect_parity0`, added after the release commit, catches it: with the change written into a copy of the RTL by hand, its start word reads a count of 31 for 25. Sign-off's mutant check has not run again with it. A lane's tap write data gate without its clear term is not caught by any run either.
+* Five mutants survive sign-off's mutant check (its bars are met). Survivors 6 and 93 (a term of a clock gate's enable in the bearing unit stuck at 1) and 101 (a term of an operand load in the decision unit stuck at 1) change no output, by the schedule or because the extra loads are never read. Survivor 90 needs a reset shorter than the interface allows. Survivor 4 holds lane 2's detector parity at 0 in its parity-0 ring's enable, so that ring also loads the parity-1 dumps; that changes nothing while parity 1 detects or the parity-0 samples are the symbols' first halves. The case `detect_parity0`, added after the release commit, catches it: with the change written into a copy of the RTL by hand, its start word reads a count of 31 for 25. Its burst arrives 1.225 symbols in on the head's RTL, so that it is detected on parity 0 again, and a model of that mutant then gives other words; sign-off's mutant check ran on the head's RTL only in continuous integration, whose survivors are not listed here. A lane's tap write data gate without its clear term is not caught by any run either.
 * The lanes' logic lies mostly outside their floorplan channels. Holding
   the lanes there raised the wire length by 25 to 38% and overflowed
   global routing (run r10), so the placement stays free.
-* The chip has 83,153 synthesized instances at 4 lanes (105,356 cells
-  in the routed chip) against the sheet's estimate of about 31,000; 3 lanes
+* The head has 87,777 synthesized instances at 4 lanes (release 1.3:
+  83,153, and 105,356 cells in its routed chip) against the sheet's
+  estimate of about 31,000; 3 lanes
   would give only three carriers and seven SRAMs (run r01 explains why the
   lane count stays at 4).
-* The bench's seventeen runs (eighteen with `detect_parity0`) take 352 s in sign-off's bench check,
-  over its 40 s note, which slows its mutant and netlist runs.
+* The bench's twelve runs and ten cases with true bearings take about
+  345 s in sign-off's bench check, over its 40 s note, which slows its
+  mutant and netlist runs.
 * The hand-off SPEF and the Liberty models made from it rest on the kit's
   single nominal extraction model, and the Liberty models leave out what
   `doc/integration.rst` lists.
-* Weaknesses the reference model shows: overlapping bursts are all found,
-  decoded and given a bearing only up to a 2 dB level difference (found and
-  given a bearing up to 4 dB; at 6 dB 2 of 96 bursts are lost); beacons that
-  the array sees at the same phases get no help from the detector's sum
-  (four beacons at broadside and equal levels: every burst found, 22 of
-  1,344 payload symbols wrong); a modulated neighbour 50 kHz away is
-  rejected by only about 11 dB; at a cursor of 29 and above the bearing tap
-  cannot move and the even class keeps its old error; the 25 kHz lane of a
-  five-lane chip lies off the decimator's nulls, and its bearing reaches 4.3
-  degrees; an idle lane has reached 20 of 31 sync steps on a neighbour's
-  echo, against a detect level of 22.
+* Weaknesses the reference model shows for the head's RTL: with one beacon
+  exactly 3 dB below three others from one direction 3 of 800 scenes lose
+  its burst (10 at 4 dB); a modulated neighbour 50 kHz away is rejected by
+  13 dB on average and 10.6 dB at worst; at a cursor of 29 and above the
+  bearing tap cannot move and the even class keeps its old error; the 25 kHz
+  lane of a five-lane chip lies off the decimator's nulls, its bearing reads
+  11 to 12 degrees low in azimuth, and its burst and an overlapping 50 kHz
+  one can both be lost; a cursor of 0 decodes 4 of 14 symbols of a clean
+  beacon wrong at some arrival times; ``train_len`` = 1 at the reset cursor
+  leaves about a third of the payload wrong; an idle lane has reached 20 of
+  31 sync steps on a neighbour's echo, against a detect level of 22 (the
+  design review's W1 to W8).
 * `bearing_cursor28` no longer fails with release 1.1's tap (0.9 degrees
   with tap `cursor + 2` in the model), so of the three bearing cases only
   `bearing_even0` and `bearing_odd1` tell the two rules apart (16.4 and
