@@ -112,9 +112,9 @@ Data flow
 Samples arrive every frame. The down-converter mixes each carrier's 16
 element samples in the carrier's own slot of the frame, sums 13 frames with
 weights every nine frames, and writes two complex samples per element and
-symbol into the carrier's sample ring. Once per symbol each lane runs one *pass*: it reads
-every tap and every sample once, updates each tap with the previous symbol's
-step, and filters with the updated taps. The feedback engine runs the
+symbol into the carrier's sample ring. Once per symbol each lane runs one
+*pass*: it reads every tap and every sample once, updates each tap with the
+previous symbol's step, and filters with the updated taps. The feedback engine runs the
 feedback taps in the shadow of the pass. At the end of the pass the decision
 unit rotates the feed-forward sum, adds the feedback sum, decides, updates
 the phase loop and forms the next step, and the lane finishes with a short
@@ -312,17 +312,19 @@ the others. The hardest case is one beacon exactly that much below the
 other three, all seen from within 5 degrees of one direction: at 2 dB none
 of 800 such scenes loses a burst, at 3 dB 3 do and at 4 dB 10. Beacons from
 separate directions lose no burst with one beacon 4 dB below the others,
-and their payload is nearly always right: at equal levels one symbol is
+and their payload is nearly always right. At equal levels one symbol is
 wrong in 1,600 scenes from directions drawn over the sky and none in 1,600
-from the directions of the ``workload`` case, and with one beacon 4 dB
-below the others 3 and none of 800.
+from the directions of the ``workload`` case; with one beacon 4 dB below
+the others, 3 scenes of 800 and none of 800 have a wrong symbol.
+
 Beacons that the array sees from within a few degrees of one direction get
 no help from the sum over elements or from the equalizer's spatial nulling,
-and a neighbour's leakage then still costs payload symbols: with all four
+and a neighbour's leakage then still costs payload symbols. With all four
 within 5 degrees of one direction, 34 of 1,600 scenes at equal levels have
-a wrong payload symbol (38 of 89,600 symbols). More than half of them fall on the
-150 kHz carrier, whose training sequence correlates with those of its two
-neighbours, so that the equalizer learns part of their leakage as signal.
+a wrong payload symbol (38 of 89,600 symbols). More than half of them fall
+on the 150 kHz carrier, whose training sequence correlates with those of its
+two neighbours, so that the equalizer learns part of their leakage as
+signal.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
