@@ -30,20 +30,20 @@ it was made:
 
 | Head's layout (run r21) | Limit | Measured |
 |---|---|---|
-| Setup, func and capture, slow corner | slack >= 0 | -0.230 ns on one endpoint of 45,720, a lane detector's sum path; every other item of sign-off's `slack` met, hold +0.064 ns at the fast corner |
+| Setup, func and capture, slow corner | slack >= 0 | -0.230 ns on one endpoint of 45,720, a lane detector's sum path; the other 55 of sign-off's 57 `slack` items met, hold +0.064 ns at the fast corner |
 | Clock skew per domain and per shift group | at most 0.6 ns | 0.724 ns (clk), 0.715 ns (group 2): the down-converter's accumulator rings arrive late |
 | Clock insertion delay | at most 3.5 ns | 3.45 ns (shift), 3.30 ns (func) |
+| Static IR drop at 1.25 x, own check | 2% per rail | func 0.63/0.45% (VDD/VSS) at 125.5 mW, worst window 0.86/0.83% at 135.4 mW, shift 0.33/0.28% |
 | Utilization after scan insertion, frozen core less corner | 52% at freeze | 60.86% (the frozen netlist's 51.97%) |
 | Chain lengths | within 10% | 2,724 to 2,934 flops, 7.2% apart |
 | Hold buffers | under 8% of cell area | 2.26% |
-| Electrical (slew, capacitance, fanout) | sign-off `electrical` | 28 of 28 items passed |
+| TopMetal2 spacing, reserved corner | no pair closer, nothing in the corner | closest pair 5.00 um; no cell or wire in the corner |
 | DRC markers after detailed routing | none | none |
 
-The rest of the sign-off (DRC and LVS of the GDS, power and IR drop, the
-bench on the netlists, mutants, equivalence, the own IR, corner, shift and
-four-state checks) did not run on this layout. The three misses stand in
-`signoff/pending` with their figures, cause and the attempts made (run
-r21).
+Sign-off's equivalence, electrical, corners, crossings, grid, antenna, macro,
+placement, size, structure, coverage and bench items pass on it (run r21).
+The three misses stand in `signoff/pending` with their figures, cause and
+the attempts made.
 
 The release run of 1.3 (run r20) is `make signoff` and then `make
 handoff` in a clone of that commit. The clone was made at e773f8f, where its
@@ -275,7 +275,7 @@ Open items:
   reads PERF over SPI right after a restart. The check is bound into the
   RTL's register file, so it runs on the RTL alone and not in sign-off's
   mutant runs, which read the RTL flattened.
-* Five mutants survive sign-off's mutant check (its bars are met). Survivors 6 and 93 (a term of a clock gate's enable in the bearing unit stuck at 1) and 101 (a term of an operand load in the decision unit stuck at 1) change no output, by the schedule or because the extra loads are never read. Survivor 90 needs a reset shorter than the interface allows. Survivor 4 holds lane 2's detector parity at 0 in its parity-0 ring's enable, so that ring also loads the parity-1 dumps; that changes nothing while parity 1 detects or the parity-0 samples are the symbols' first halves. The case `detect_parity0`, added after the release commit, catches it: with the change written into a copy of the RTL by hand, its start word reads a count of 31 for 25. Its burst arrives 1.225 symbols in on the head's RTL, so that it is detected on parity 0 again, and a model of that mutant then gives other words; sign-off's mutant check ran on the head's RTL only in continuous integration, whose survivors are not listed here. A lane's tap write data gate without its clear term is not caught by any run either.
+* Release 1.3's sign-off left five mutant survivors (4, 6, 90, 93 and 101). On the head's RTL, the mutant check of `make check` in a clean clone (its bars met, 86.7% of all mutants caught) leaves 6 and 93 (a term of a clock gate's enable in the bearing unit stuck at 1) and 101 (a term of an operand load in the decision unit stuck at 1), which change no output by the schedule or because the extra loads are never read, 90, which needs a reset shorter than the interface allows, and 13, new: the clock pin of lane 2's detector gate for its first-sample hold stuck at 1, which no run yet tells apart and which needs a better test. Survivor 4 (lane 2's parity-0 ring loading the parity-1 dumps) is caught by `detect_parity0`. A lane's tap write data gate without its clear term is not caught by any run either.
 * The lanes' logic lies mostly outside their floorplan channels. Holding
   the lanes there raised the wire length by 25 to 38% and overflowed
   global routing (run r10), so the placement stays free.
