@@ -25,14 +25,15 @@ picture's size, so the README keeps the routed picture.
 signed off.** The head carries the RTL of a release 1.4 that mends
 overlapping bursts from beacons seen from about one direction (the changes
 below), laid out in the frozen outline as a working build (run r21). That
-layout misses the clock skew limit and one setup path, so no release run of
-it was made:
+layout misses the clock skew and slew limits and one setup path, so no
+release run of it was made:
 
 | Head's layout (run r21) | Limit | Measured |
 |---|---|---|
 | Setup, func and capture, slow corner | slack >= 0 | -0.230 ns on one endpoint of 45,720, a lane detector's sum path; the other 55 of sign-off's 57 `slack` items met, hold +0.064 ns at the fast corner |
 | Clock skew per domain and per shift group | at most 0.6 ns | 0.724 ns (clk), 0.715 ns (group 2): the down-converter's accumulator rings arrive late |
 | Clock insertion delay | at most 3.5 ns | 3.45 ns (shift), 3.30 ns (func) |
+| Clock slew (sign-off `clocks`) | at most 150 ps at the typical corner | 176.7 ps at 54 of 22,424 clock pins, all on the down-converter's rings |
 | Static IR drop at 1.25 x, own check | 2% per rail | func 0.63/0.45% (VDD/VSS) at 125.5 mW, worst window 0.86/0.83% at 135.4 mW, shift 0.33/0.28% |
 | Utilization after scan insertion, frozen core less corner | 52% at freeze | 60.86% (the frozen netlist's 51.97%) |
 | Chain lengths | within 10% | 2,724 to 2,934 flops, 7.2% apart |
@@ -42,8 +43,8 @@ it was made:
 
 Sign-off's equivalence, electrical, corners, crossings, grid, antenna, macro,
 placement, size, structure, coverage and bench items pass on it (run r21).
-The three misses stand in `signoff/pending` with their figures, cause and
-the attempts made.
+The setup, skew and clock slew misses stand in `signoff/pending` with their
+figures, cause and the attempts made.
 
 The release run of 1.3 (run r20) is `make signoff` and then `make
 handoff` in a clone of that commit. The clone was made at e773f8f, where its
