@@ -190,3 +190,32 @@ checks pass: utilization 60.86% after scan insertion against the frozen
 the cell area, memory clock pins at most 0.155 ns early. The clock of the
 down-converter's rings is the open work: a tree that reaches the west band
 earlier, or rings that sit nearer their adder, not a wider band.
+
+Sign-off of the head's layout
+-----------------------------
+
+``signoff run signoff/conversano.toml`` in the working checkout on this
+layout (its final DEF reproduced by MD5 ``e35d9692`` when the flow was run
+again from the committed scripts), with the own checks beside it:
+
+* ``make check-layout``: 12 passed, 2 failed, both listed misses (clock
+  skew 0.724 ns, group skew 0.715 ns); insertion 3.450 ns, TopMetal2 pairs
+  no closer than 5.00 um on the GDS.
+* ``make check-corner``: 3 passed.
+* ``make check-ir``: 10 passed; func 0.634% (VDD) and 0.446% (VSS) at
+  125.46 mW, worst window 0.858% and 0.833% at 135.36 mW, shift 0.327% and
+  0.276%.
+* Sign-off items passed: lock, design, size, structure, placement, bench,
+  gatesim (24 of 24), antenna, equiv, coverage, crossings, grid,
+  parasitics, electrical, corners, macros, exceptions, sdc, constrained,
+  power, ir and rtl. ``slack`` is open on the listed setup miss (-0.22981
+  ns), ``routing`` on its top-layer ``tool:`` row. ``clocks`` fails on
+  clock slew::
+
+     fail slew/func/typ_1p20V_25C: 176.73 ps (at most 150), u_core.u_ddc.g_ring[1].acc_next_q[9][10]$_DFF_PN0_/CLK; 54 of 22424 pins over
+
+  which now stands in the pending list too.
+
+The DRC, LVS and mutant items of this run were still running when the
+record was written; they are not claimed here. No ``make handoff`` was made
+of this layout.

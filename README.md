@@ -41,8 +41,13 @@ release run of it was made:
 | TopMetal2 spacing, reserved corner | no pair closer, nothing in the corner | closest pair 5.00 um; no cell or wire in the corner |
 | DRC markers after detailed routing | none | none |
 
-Sign-off's equivalence, electrical, corners, crossings, grid, antenna, macro,
-placement, size, structure, coverage and bench items pass on it (run r21).
+Sign-off in the working checkout (run r21) passes its lock, design, size,
+structure, placement, bench, gatesim, antenna, equiv, coverage, crossings,
+grid, parasitics, electrical, corners, macros, exceptions, sdc,
+constrained, power, ir and rtl items on it; `slack` is open on the listed
+setup miss, `routing` on its top-layer `tool:` row, and `clocks` fails on
+the clock slew. Its DRC, LVS and mutant items had not finished when this
+was written and are not claimed.
 The setup, skew and clock slew misses stand in `signoff/pending` with their
 figures, cause and the attempts made.
 
@@ -245,9 +250,10 @@ Open items:
   shift group 2): the down-converter's accumulator rings, whose flops the
   weighted window doubled, arrive up to 0.7 ns after the lanes' free
   registers. One gate per ring array, a wider west band, two gates per ring
-  and a setup margin of 0.25 ns were tried and did worse (run r21). No
-  release run of the head was made, and its GDS has not been through DRC,
-  LVS, power or IR drop.
+  and a setup margin of 0.25 ns were tried and did worse (run r21). The
+  same ring clock pins miss the clock slew limit at the typical corner
+  (176.7 ps against 150 ps). No release run of the head was made, so no
+  hand-off set of it exists.
 * Overlapping bursts from beacons that the array sees within a few degrees
   of one direction are all found up to 2 dB, but 34 of 1,600 such scenes at
   equal levels still decode a payload symbol wrong (428 with release 1.3),
