@@ -373,9 +373,9 @@ With ``p = theta[31:22]``, ``co = cos10(p)``, ``si = sin10(p)``::
 
 ``y_fb`` is the feedback sum of the same symbol from the feedback engine.
 The decision is ``d = (sgn(z_I), sgn(z_Q))`` with ``sgn(v)`` = -1 for v < 0,
-else +1. While training, ``d`` is the training symbol instead. The reference
-is ``A d`` with ``A`` = 4096, and the error ``err = A d - z`` (17 bits a
-part).
+else +1. While training, and in a wait service before ``j`` = 32, ``d`` is
+the known symbol of index ``j`` instead. The reference is ``A d`` with
+``A`` = 4096, and the error ``err = A d - z`` (17 bits a part).
 
 Phase loop, in order::
 
@@ -384,9 +384,10 @@ Phase loop, in order::
    theta = theta + ((pd <<< 16) >>> kp_shift) + nu   (modulo 2^32)
 
 ``pd <<< 16`` is taken as a 34-bit signed value before the shift. The loop
-runs (and ``theta`` moves) only while training or deciding payload. The
-testbench measures the cycles from the combiner register's load to the
-``theta`` register's update as ``loop_cycles`` (limit 10).
+runs (and ``theta`` moves) only in wait services before ``j`` = 32, while
+training and while deciding payload. The testbench measures the cycles
+from the combiner register's load to the ``theta`` register's update as
+``loop_cycles`` (limit 10).
 
 Step::
 
@@ -515,7 +516,7 @@ in the middle of ``bearing_odd1`` moves the tap two taps off the main path
 and the bearing of carrier 1 then errs by 44 degrees with ``valid`` set.
 Releases 1.1 and 1.2 read the same ID word (0xC05A0104), so a host cannot
 tell the tap rules apart from the chip. If symbol ``n - 1`` was
-trained or decided in a burst, the unit adds::
+trained in the train state or decided in the payload state, the unit adds::
 
    v   = x * conj(d[n-1])                        (17 bits a part)
    u_I = round15(v_I * co + v_Q * si)            (co, si of that symbol's p)
