@@ -114,6 +114,63 @@ proc clock_pad_branch {pins sinks target name {measure mean}} {
   puts [format "Clock: %s arrives %.3f ns against %.3f ns after %d delay cells" $name $mean $target $step]
 }
 
+# Move every tree buffer whose loads all lie in the west band's region to
+# the middle of its loads, leaves first, and make it a member of the region.
+# The tree builder put the band's buffers east of the region, on average
+# 360 um from the registers of their leaves, so the leaves' slew reached
+# 240 ps and the down-converter's registers were clocked 0.7 ns late.
+proc clock_into_band {} {
+  set band [$::clock_block findRegion west_band]
+  if {$band == "NULL"} {
+    utl::error FLW 944 "No west band region"
+  }
+  set moved 0
+  for {set pass 0} {$pass < 16} {incr pass} {
+    set moved_now 0
+    foreach inst [$::clock_block getInsts] {
+      if {![string match clkbuf* [$inst getName]] || [$inst getRegion] != "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[clock_output_net $inst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      set inside 1
+      foreach load $loads {
+        if {[$load getRegion] == "NULL" || [[$load getRegion] getName] ne "west_band"} {
+          set inside 0
+          break
+        }
+        set box [$load getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      if {!$inside} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {round($x / [llength $loads] - ([$box xMax] - [$box xMin]) / 2.0)}]
+      set y [expr {round($y / [llength $loads] - ([$box yMax] - [$box yMin]) / 2.0)}]
+      $inst setLocation $x $y
+      $band addInst $inst
+      incr moved_now
+    }
+    incr moved $moved_now
+    if {$moved_now == 0} {
+      break
+    }
+  }
+  detailed_placement
+  puts "Clock: $moved tree buffers moved into the west band"
+}
+
 # Print insertion and spread of a set of sinks
 proc clock_report {label sinks} {
   lassign [clock_arrivals $sinks] mean earliest latest
@@ -207,12 +264,15 @@ foreach inst [$::clock_block getInsts] {
 }
 puts "Clock: [llength $gated_nets] functional clock gates"
 clock_tree_synthesis {*}$::gated_tree_args -clk_nets [lmap net $gated_nets {$net getName}]
+clock_into_band
 
 # Build one tree below each group mux, and one below each SPI clock mux
 set group_nets [lmap mux $group_muxes {clock_output_net $mux}]
 set sck_group_nets [lmap mux $sck_muxes {clock_output_net $mux}]
 clock_tree_synthesis {*}$::clock_tree_args \
   -clk_nets [lmap net [concat $group_nets $sck_group_nets] {$net getName}]
+
+clock_into_band
 
 # Build the trunks from the pads to the root. The tree builder balances the
 # clk trunk's branches into the four group trees against each other.
