@@ -68,7 +68,7 @@ Data flow
    * - down-converter
      - ``ddc``
      - one NCO per carrier, one time-shared complex-by-real mixer, a
-       weighted sum of 13 samples per element and carrier every 9 samples,
+       weighted sum of 17 samples per element and carrier every 9 samples,
        dumps into each lane's sample ring
    * - equalizer lane (x C)
      - ``eq_lane``
@@ -110,7 +110,7 @@ Data flow
      - every SRAM, clock gate, clock mux and synchronizer sits behind one
 
 Samples arrive every frame. The down-converter mixes each carrier's 16
-element samples in the carrier's own slot of the frame, sums 13 frames with
+element samples in the carrier's own slot of the frame, sums 17 frames with
 weights every nine frames, and writes two complex samples per element and
 symbol into the carrier's sample ring. Once per symbol each lane runs one
 *pass*: it reads every tap and every sample once, updates each tap with the
@@ -163,20 +163,20 @@ The mixer uses ``p = phi_c[31:22]``. With the sample ``x`` (16-bit signed)::
 
 ``>>>`` is an arithmetic shift (a floor division by the power of two).
 
-Each dump weighs the mixes of the 14 frames up to and including its own by
-1, 2, 3, 4, 5, 5, 5, 5, 5, 4, 3, 2, 1, 0, the dump's own frame last. This is
-a nine-frame and a five-frame integration in series, so a neighbouring
-carrier 50 kHz away still falls on a null, and a neighbour's symbol change
+Each dump weighs the mixes of the 18 frames up to and including its own by
+1, 2, 3, 4, 5, 6, 7, 8, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0, the dump's own frame
+last. This is two nine-frame integrations in series, so a neighbouring
+carrier 50 kHz away falls on a double null, and a neighbour's symbol change
 inside the window leaks less than with a plain nine-frame sum. Each element
-and carrier has two accumulator pairs, ``acc`` (21 bits) and ``acc_next`` (19
+and carrier has two accumulator pairs, ``acc`` (23 bits) and ``acc_next`` (22
 bits), both 0 at the start. With ``i`` (0 to 8) the mix's place in its block
 of nine frames, the dump frame at ``i`` = 8::
 
-   acc      = acc + min(5, 8 - i) * mix
-   acc_next = acc_next + (5 - min(5, 8 - i)) * mix
+   acc      = acc + (8 - i) * mix
+   acc_next = acc_next + (i + 1) * mix
 
-A *dump* writes ``acc >>> 6`` (its value before the dump's own mix, which
-has weight 0 in it) for each part, then sets ``acc = acc_next + 5 * mix``
+A *dump* writes ``acc >>> 7`` (its value before the dump's own mix, which
+has weight 0 in it) for each part, then sets ``acc = acc_next + 9 * mix``
 and ``acc_next = 0``. A dump sample is the 32-bit word ``{I[15:0], Q[15:0]}``.
 
 Carrier ``c`` is mixed at frame cycle ``slot_c + 8 + e`` for element ``e``,
@@ -186,8 +186,7 @@ with ``slot_c = (start_c + 32 c) mod 256``. The mix of element ``e`` at cycle
 in the lane's idle time, 1,288 + 32 c and 3,592 + 32 c cycles after its pass
 starts (for C = 4, ``slot_c`` is 0, 160, 64, 224). A dump whose window
 reaches back before the start holds only what was mixed since the start,
-with its weights (for C = 4 the first dump of every carrier and the second
-of carriers 1 and 3).
+with its weights (for C = 4 the first two dumps of every carrier).
 
 ``k_c`` counts carrier ``c``'s dumps from 0 at the start. Dump ``k`` of
 element ``e`` is written to ring address ``32 e + (k mod 32)``.
@@ -1007,13 +1006,13 @@ workload run of the RTL (``make gate-duty``, 980,365 edges). Rows marked
      - 0.02 or less
    * - down-converter
      - mixer stages 0 to 4
-     - 16, 128, 66, 120, 120
+     - 16, 128, 66, 130, 140
      - the stage holds a mix
      - 5
      - 24.8
    * - down-converter, each carrier
      - accumulator rings (acc_i, acc_q, acc_next_i, acc_next_q)
-     - 1,280
+     - 1,440
      - mix write of the carrier
      - 1
      - 6.19

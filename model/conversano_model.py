@@ -17,10 +17,10 @@ AMPLITUDE = 4096
 FLOOR_POWER = 1 << 8
 SAMPLE_RATE = 450000.0
 DETECT_SUM_BITS = 21
-# a nine-frame and a five-frame integration in series, ending a frame before the dump
-WINDOW = [1, 2, 3, 4, 5, 5, 5, 5, 5, 4, 3, 2, 1, 0]
+# two nine-frame integrations in series, ending a frame before the dump
+WINDOW = [1, 2, 3, 4, 5, 6, 7, 8, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0]
 WINDOW_FRAMES = len(WINDOW)
-WINDOW_SHIFT = 6
+WINDOW_SHIFT = 7
 FEEDBACK_SHIFT = 13
 
 # Event times only order words of different carriers, so they need not be
@@ -307,8 +307,8 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     for n, weight in enumerate(WINDOW):
         sum_i += weight * padded_i[last + n]
         sum_q += weight * padded_q[last + n]
-    check_width(sum_i, 21, "down-converter accumulator")
-    check_width(sum_q, 21, "down-converter accumulator")
+    check_width(sum_i, 23, "down-converter accumulator")
+    check_width(sum_q, 23, "down-converter accumulator")
     return sum_i >> WINDOW_SHIFT, sum_q >> WINDOW_SHIFT
 
 

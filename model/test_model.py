@@ -117,9 +117,11 @@ def test_down_converter_dump():
     timing = model.lane_timing(4, 0)
     dump_i, dump_q = model.down_convert(sets, 36, 40, 0, timing)
     # first dump: frames 0..5 with weights 5..0; mix_i = 1000 * 32767 >> 16 = 499, mix_q = -101000 >> 16 = -2
-    assert (dump_i[0, 0], dump_q[0, 0]) == ((15 * 499) >> 6, (15 * -2) >> 6) == (116, -1)
-    # later dumps take every weight, 45 in all
-    assert (dump_i[1, 5], dump_q[1, 5]) == ((45 * 499) >> 6, (45 * -2) >> 6) == (350, -2)
+    assert (dump_i[0, 0], dump_q[0, 0]) == ((15 * 499) >> 7, (15 * -2) >> 7) == (58, -1)
+    # second dump: frames 0..5 with weights 4..9, then 8..0
+    assert (dump_i[1, 0], dump_q[1, 0]) == ((75 * 499) >> 7, (75 * -2) >> 7) == (292, -2)
+    # later dumps take every weight, 81 in all
+    assert (dump_i[2, 5], dump_q[2, 5]) == ((81 * 499) >> 7, (81 * -2) >> 7) == (315, -2)
 
 
 def test_detector():
