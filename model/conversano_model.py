@@ -292,7 +292,7 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     mix_i = (samples * cos) >> 16
     mix_q = (samples * -sin) >> 16
 
-    # weigh the 14 frames up to each dump
+    # weigh the 18 frames up to each dump
     first = timing.dump_frame
     if frame_count <= first:
         empty = np.zeros((0, 16), dtype=np.int64)

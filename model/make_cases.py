@@ -259,8 +259,8 @@ def case_overlap_workload():
 def case_detect_parity0():
     regs = registers(train_len=16, payload_words=0)
     beacon = sc.Beacon(carrier=2, level=-10.0, azimuth=210.0, elevation=35.0,
-                       bursts=[sc.Burst(at_symbol(1.225))])
-    length = 1.225 + burst_symbols(regs) + TAIL_SYMBOLS
+                       bursts=[sc.Burst(at_symbol(1.1))])
+    length = 1.1 + burst_symbols(regs) + TAIL_SYMBOLS
     return Case("detect_parity0", "one 150 kHz burst detected on parity 0 between dump windows",
                 scenario_for(regs, [beacon], length, -50.0, 400), regs, truth=True)
 
