@@ -168,16 +168,18 @@ Each dump weighs the mixes of the 18 frames up to and including its own by
 last. This is two nine-frame integrations in series, so a neighbouring
 carrier 50 kHz away falls on a double null, and a neighbour's symbol change
 inside the window leaks less than with a plain nine-frame sum. Each element
-and carrier has two accumulator pairs, ``acc`` (23 bits) and ``acc_next`` (22
+and carrier has two accumulator pairs, ``acc`` (22 bits) and ``acc_next`` (21
 bits), both 0 at the start. With ``i`` (0 to 8) the mix's place in its block
-of nine frames, the dump frame at ``i`` = 8::
+of nine frames, the dump frame at ``i`` = 8, a mix at ``i`` = 0 to 7 adds::
 
    acc      = acc + (8 - i) * mix
    acc_next = acc_next + (i + 1) * mix
 
-A *dump* writes ``acc >>> 7`` (its value before the dump's own mix, which
-has weight 0 in it) for each part, then sets ``acc = acc_next + 9 * mix``
-and ``acc_next = 0``. A dump sample is the 32-bit word ``{I[15:0], Q[15:0]}``.
+The mix at ``i`` = 8 is a *dump*. It writes ``acc >>> 7`` (the value before
+the dump's own mix, which has weight 0 in it) for each part, then sets
+``acc = acc_next + 9 * mix`` and ``acc_next = 0``. A mix is at most 16,384
+in magnitude, so ``acc`` stays within 81 x 16,384 and ``acc_next`` within
+45 x 16,384. A dump sample is the 32-bit word ``{I[15:0], Q[15:0]}``.
 
 Carrier ``c`` is mixed at frame cycle ``slot_c + 8 + e`` for element ``e``,
 with ``slot_c = (start_c + 32 c) mod 256``. The mix of element ``e`` at cycle
@@ -298,9 +300,11 @@ The QPSK symbol ``(a_I, a_Q)`` with each part +1 or -1 has quadrant 0 for
 ``delta_j = (Q(a_j) - Q(a_{j-1})) mod 4`` for ``j`` = 1..31. While a lane is
 disabled its histories and previous samples are held, and they go on when it
 is enabled again. A change of ``lane_en`` takes effect at a symbol boundary,
-which no dump window of any lane crosses, so all 16 elements of a dump are
-taken or held together. Samples below about -39 dBFS quantize to 0 or -1 and
-carry no phase, so bursts weaker than that are not detected.
+and the 16 element writes of no dump straddle one, so all 16 elements of a
+dump are taken or held together. The down-converter accumulates and dumps
+every carrier whether or not its lane is enabled. Samples below about -38
+dBFS quantize to 0 or -1 and carry no phase, so bursts weaker than that are
+not detected.
 
 Bursts of the four reset carriers may overlap in any way. As the reference
 model measures it (``model/measure.py overlap``: four beacons with one
@@ -1006,13 +1010,13 @@ workload run of the RTL (``make gate-duty``, 980,365 edges). Rows marked
      - 0.02 or less
    * - down-converter
      - mixer stages 0 to 4
-     - 16, 128, 66, 130, 140
+     - 16, 128, 66, 126, 132
      - the stage holds a mix
      - 5
      - 24.8
    * - down-converter, each carrier
      - accumulator rings (acc_i, acc_q, acc_next_i, acc_next_q)
-     - 1,440
+     - 1,376
      - mix write of the carrier
      - 1
      - 6.19

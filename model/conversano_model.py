@@ -307,8 +307,13 @@ def down_convert(sets, first_frame, frame_count, freq, timing):
     for n, weight in enumerate(WINDOW):
         sum_i += weight * padded_i[last + n]
         sum_q += weight * padded_q[last + n]
-    check_width(sum_i, 23, "down-converter accumulator")
-    check_width(sum_q, 23, "down-converter accumulator")
+
+        # the first nine frames are the previous block, which acc_next held
+        if n == 8:
+            check_width(sum_i, 21, "down-converter next accumulator")
+            check_width(sum_q, 21, "down-converter next accumulator")
+    check_width(sum_i, 22, "down-converter accumulator")
+    check_width(sum_q, 22, "down-converter accumulator")
     return sum_i >> WINDOW_SHIFT, sum_q >> WINDOW_SHIFT
 
 

@@ -64,7 +64,7 @@ module ddc
 
   // Add weight times mix to head as a sum word and a carry word
   // A weight is at most 9, so bits 3 and 2 are never both set and share one term.
-  function automatic logic [45:0] weigh(input logic [22:0] head, input logic [15:0] mix, input logic [3:0] weight);
+  function automatic logic [43:0] weigh(input logic [21:0] head, input logic [15:0] mix, input logic [3:0] weight);
     logic [31:0] mix_wide;
     logic [31:0] term_high;
     logic [31:0] term_two;
@@ -77,7 +77,7 @@ module ddc
     term_one = {32{weight[0]}} & mix_wide;
     level1 = carry_save(32'(head), term_high, term_two);
     level2 = carry_save(level1[63:32], level1[31:0], term_one);
-    return {level2[54:32], level2[22:0]};
+    return {level2[53:32], level2[21:0]};
   endfunction
 
   // Reduce the partial products of a signed 16 x 16 product to two words
@@ -478,44 +478,44 @@ module ddc
   // The weighted mix and the head are reduced to a sum word and a carry word
   // and their lower 11 bits added the cycle before the write, and the upper
   // bits are added in the cycle of the write.
-  logic signed [22:0] ring_head_i [C];
-  logic signed [22:0] ring_head_q [C];
-  logic signed [21:0] ring_next_i [C];
-  logic signed [21:0] ring_next_q [C];
-  logic signed [22:0] selected_head_i;
-  logic signed [22:0] selected_head_q;
-  logic signed [21:0] selected_next_i;
-  logic signed [21:0] selected_next_q;
-  logic signed [22:0] head_i;
-  logic signed [22:0] head_q;
-  logic signed [21:0] head_next_i;
-  logic signed [21:0] head_next_q;
+  logic signed [21:0] ring_head_i [C];
+  logic signed [21:0] ring_head_q [C];
+  logic signed [20:0] ring_next_i [C];
+  logic signed [20:0] ring_next_q [C];
+  logic signed [21:0] selected_head_i;
+  logic signed [21:0] selected_head_q;
+  logic signed [20:0] selected_next_i;
+  logic signed [20:0] selected_next_q;
+  logic signed [21:0] head_i;
+  logic signed [21:0] head_q;
+  logic signed [20:0] head_next_i;
+  logic signed [20:0] head_next_q;
   logic [3:0]         weight;
   logic [3:0]         weight_next;
-  logic [22:0]        word_sum_i;
-  logic [22:0]        word_carry_i;
-  logic [22:0]        word_sum_q;
-  logic [22:0]        word_carry_q;
-  logic [22:0]        word_sum_next_i;
-  logic [22:0]        word_carry_next_i;
-  logic [22:0]        word_sum_next_q;
-  logic [22:0]        word_carry_next_q;
+  logic [21:0]        word_sum_i;
+  logic [21:0]        word_carry_i;
+  logic [21:0]        word_sum_q;
+  logic [21:0]        word_carry_q;
+  logic [21:0]        word_sum_next_i;
+  logic [21:0]        word_carry_next_i;
+  logic [21:0]        word_sum_next_q;
+  logic [21:0]        word_carry_next_q;
   logic [11:0]        low_sum_i;
   logic [11:0]        low_sum_q;
   logic [11:0]        low_next_i;
   logic [11:0]        low_next_q;
-  logic [11:0]        high_sum_i;
-  logic [11:0]        high_carry_i;
-  logic [11:0]        high_sum_q;
-  logic [11:0]        high_carry_q;
-  logic [10:0]        high_sum_next_i;
-  logic [10:0]        high_carry_next_i;
-  logic [10:0]        high_sum_next_q;
-  logic [10:0]        high_carry_next_q;
-  logic signed [22:0] sum_i;
-  logic signed [22:0] sum_q;
-  logic signed [21:0] sum_next_i;
-  logic signed [21:0] sum_next_q;
+  logic [10:0]        high_sum_i;
+  logic [10:0]        high_carry_i;
+  logic [10:0]        high_sum_q;
+  logic [10:0]        high_carry_q;
+  logic [9:0]         high_sum_next_i;
+  logic [9:0]         high_carry_next_i;
+  logic [9:0]         high_sum_next_q;
+  logic [9:0]         high_carry_next_q;
+  logic signed [21:0] sum_i;
+  logic signed [21:0] sum_q;
+  logic signed [20:0] sum_next_i;
+  logic signed [20:0] sum_next_q;
   logic [1:0]         head_place;
 
   assign head_place = (control[3].elem < 4'd2) ? control[3].elem[1:0] : 2'd2;
@@ -554,10 +554,10 @@ module ddc
   end
 
   // Weigh the mix into each head
-  assign {word_sum_i, word_carry_i} = weigh(23'(head_i), mix_i, weight);
-  assign {word_sum_q, word_carry_q} = weigh(23'(head_q), mix_q, weight);
-  assign {word_sum_next_i, word_carry_next_i} = weigh(23'(head_next_i), mix_i, weight_next);
-  assign {word_sum_next_q, word_carry_next_q} = weigh(23'(head_next_q), mix_q, weight_next);
+  assign {word_sum_i, word_carry_i} = weigh(22'(head_i), mix_i, weight);
+  assign {word_sum_q, word_carry_q} = weigh(22'(head_q), mix_q, weight);
+  assign {word_sum_next_i, word_carry_next_i} = weigh(22'(head_next_i), mix_i, weight_next);
+  assign {word_sum_next_q, word_carry_next_q} = weigh(22'(head_next_q), mix_q, weight_next);
 
   always_ff @(posedge stage_clk[4] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -578,27 +578,27 @@ module ddc
       low_sum_q <= {1'b0, word_sum_q[10:0]} + {1'b0, word_carry_q[10:0]};
       low_next_i <= {1'b0, word_sum_next_i[10:0]} + {1'b0, word_carry_next_i[10:0]};
       low_next_q <= {1'b0, word_sum_next_q[10:0]} + {1'b0, word_carry_next_q[10:0]};
-      high_sum_i <= word_sum_i[22:11];
-      high_carry_i <= word_carry_i[22:11];
-      high_sum_q <= word_sum_q[22:11];
-      high_carry_q <= word_carry_q[22:11];
-      high_sum_next_i <= word_sum_next_i[21:11];
-      high_carry_next_i <= word_carry_next_i[21:11];
-      high_sum_next_q <= word_sum_next_q[21:11];
-      high_carry_next_q <= word_carry_next_q[21:11];
+      high_sum_i <= word_sum_i[21:11];
+      high_carry_i <= word_carry_i[21:11];
+      high_sum_q <= word_sum_q[21:11];
+      high_carry_q <= word_carry_q[21:11];
+      high_sum_next_i <= word_sum_next_i[20:11];
+      high_carry_next_i <= word_carry_next_i[20:11];
+      high_sum_next_q <= word_sum_next_q[20:11];
+      high_carry_next_q <= word_carry_next_q[20:11];
     end
   end
 
-  assign sum_i = {high_sum_i + high_carry_i + 12'(low_sum_i[11]), low_sum_i[10:0]};
-  assign sum_q = {high_sum_q + high_carry_q + 12'(low_sum_q[11]), low_sum_q[10:0]};
-  assign sum_next_i = {high_sum_next_i + high_carry_next_i + 11'(low_next_i[11]), low_next_i[10:0]};
-  assign sum_next_q = {high_sum_next_q + high_carry_next_q + 11'(low_next_q[11]), low_next_q[10:0]};
+  assign sum_i = {high_sum_i + high_carry_i + 11'(low_sum_i[11]), low_sum_i[10:0]};
+  assign sum_q = {high_sum_q + high_carry_q + 11'(low_sum_q[11]), low_sum_q[10:0]};
+  assign sum_next_i = {high_sum_next_i + high_carry_next_i + 10'(low_next_i[11]), low_next_i[10:0]};
+  assign sum_next_q = {high_sum_next_q + high_carry_next_q + 10'(low_next_q[11]), low_next_q[10:0]};
 
   for (genvar c = 0; c < C; c++) begin : g_ring
-    logic signed [22:0] acc_i [16];
-    logic signed [22:0] acc_q [16];
-    logic signed [21:0] acc_next_i [16];
-    logic signed [21:0] acc_next_q [16];
+    logic signed [21:0] acc_i [16];
+    logic signed [21:0] acc_q [16];
+    logic signed [20:0] acc_next_i [16];
+    logic signed [20:0] acc_next_q [16];
     logic               ring_enable;
     logic               ring_clk;
 
@@ -631,10 +631,10 @@ module ddc
           acc_next_i[k] <= acc_next_i[k + 1];
           acc_next_q[k] <= acc_next_q[k + 1];
         end
-        acc_i[15] <= control[5].dump ? 23'(sum_next_i) : sum_i;
-        acc_q[15] <= control[5].dump ? 23'(sum_next_q) : sum_q;
-        acc_next_i[15] <= control[5].dump ? 22'sd0 : sum_next_i;
-        acc_next_q[15] <= control[5].dump ? 22'sd0 : sum_next_q;
+        acc_i[15] <= control[5].dump ? 22'(sum_next_i) : sum_i;
+        acc_q[15] <= control[5].dump ? 22'(sum_next_q) : sum_q;
+        acc_next_i[15] <= control[5].dump ? 21'sd0 : sum_next_i;
+        acc_next_q[15] <= control[5].dump ? 21'sd0 : sum_next_q;
       end
     end
   end
@@ -669,7 +669,7 @@ module ddc
     end else begin
       dump_carrier <= control[5].carrier;
       dump_elem <= control[5].elem;
-      dump_data <= {sum_i[22:7], sum_q[22:7]};
+      dump_data <= {sum_i[21], sum_i[21:7], sum_q[21], sum_q[21:7]};
       dump_parity <= control[5].parity;
     end
   end
