@@ -310,24 +310,24 @@ Bursts of the four reset carriers may overlap in any way. As the reference
 model measures it (``model/measure.py overlap``: four beacons with one
 payload word each, arriving within one symbol of each other at random
 phases, noise at -50 dBFS), every burst is found and given a valid bearing
-word, from any directions, while no beacon is more than 2 dB weaker than
+word, from any directions, while no beacon is more than 4 dB weaker than
 the others. The hardest case is one beacon exactly that much below the
-other three, all seen from within 5 degrees of one direction: at 2 dB none
-of 800 such scenes loses a burst, at 3 dB 3 do and at 4 dB 10. Beacons from
-separate directions lose no burst with one beacon 4 dB below the others,
-and their payload is nearly always right. At equal levels one symbol is
-wrong in 1,600 scenes from directions drawn over the sky and none in 1,600
-from the directions of the ``workload`` case; with one beacon 4 dB below
-the others, 3 scenes of 800 and none of 800 have a wrong symbol.
+other three, and none of 800 such scenes loses a burst, whether the four
+are seen from within 5 degrees of one direction, from directions drawn over
+the sky or from those of the ``workload`` case. Beacons from separate
+directions are also decoded without a wrong payload symbol, in 1,600 scenes
+at equal levels and in 800 with one beacon 4 dB below the others, from
+either set of directions.
 
 Beacons that the array sees from within a few degrees of one direction get
 no help from the sum over elements or from the equalizer's spatial nulling,
 and a neighbour's leakage then still costs payload symbols. With all four
-within 5 degrees of one direction, 34 of 1,600 scenes at equal levels have
-a wrong payload symbol (38 of 89,600 symbols). More than half of them fall
-on the 150 kHz carrier, whose training sequence correlates with those of its
-two neighbours, so that the equalizer learns part of their leakage as
-signal.
+within 5 degrees of one direction, 9 of 1,600 scenes at equal levels have a
+wrong payload symbol (10 of 89,600 symbols), 11 of 1,600 with levels within
+2 dB and 32 of 800 with one beacon 4 dB below the others. Nine of the ten
+wrong symbols at equal levels fall on the 150 kHz carrier, whose training
+sequence correlates with those of its two neighbours. The bearings of these
+scenes err by up to 7.2 degrees.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -420,7 +420,7 @@ fast as a strong one down to the level where the step saturates. The
 feedback taps take the smaller step because the bursts' echoes need few of
 them, and each adds noise to the decisions while it adapts: with four
 beacons from one direction a feedback step equal to the feed-forward one
-gives about three times as many wrong payload symbols in the model. The
+gives 12 wrong payload symbols in 400 scenes in the model, against 2. The
 saturation of ``s`` and ``s_ff`` shortens a step when the error times the
 gain leaves 16 bits; with the reset value of ``mu`` that first happens near
 -30 dBFS, and with a larger ``mu`` at higher levels (about -27 dBFS at
@@ -508,8 +508,9 @@ start parity ``p`` of the lane's burst, the parity in its burst start word::
 The burst index starts at ``32 + floor((1 - p - cursor) / 2)``, so
 where ``p + cursor`` is even the equalizer settles with the main path one
 tap later than where it is odd, and tap ``cursor + 2`` then holds little of
-the burst. The model's sweep below shows ``cursor + 3`` as the best single
-tap for that class and ``cursor + 2`` for the other. A pass reads no tap
+the burst. In the model's sweep below, ``cursor + 3`` serves that class
+better in most cases and keeps every case but ``lanes5`` within 3 degrees,
+and ``cursor + 2`` serves the other. A pass reads no tap
 beyond 31, so a cursor of 29 and above takes tap 31. The decision unit holds
 ``p`` for each lane from the burst start to the next one, since its own
 service parity is loaded again at every service. The tap follows the cursor
@@ -549,12 +550,13 @@ The bearing word carries ``az >>> 6`` (10 bits), ``el``, ``mag`` and
 
 This tap rule is the function of release 1.2's chip. Release 1.1, and the
 base layout of 1.2, which carries 1.1's RTL, send tap ``cursor + 2`` in every
-case. The table gives the worst azimuth and elevation errors in degrees that
-the reference model reaches with each rule, over every committed case with
-bursts, its carrier phases, the cursor of the case and 13, and arrivals as
-committed and half a symbol earlier (``model/measure.py bearing``). A class
-is the parity of ``p + cursor``; a dash marks a broadside burst, whose
-azimuth is not judged.
+case. The table gives, for each case, the worst azimuth and elevation errors
+in degrees that the reference model reaches with each rule over the carrier
+phases, arrivals as committed and half a symbol earlier, and cursors 12 and
+13 (``model/measure.py bearing``, also with ``--shift -0.5`` and
+``--set cursor=13``). The three bearing cases keep their own cursors of 12,
+13 and 28. A class is the parity of ``p + cursor``. A dash marks a broadside
+burst, whose azimuth is not judged.
 
 .. list-table::
    :header-rows: 1
@@ -564,61 +566,72 @@ azimuth is not judged.
      - even, rule above
      - odd (both rules)
    * - ``echo_bearing``
-     - 2.5 / 2.8
-     - 0.4 / 0.0
-     - 0.4 / 0.0
+     - 0.0 / 0.0
+     - 0.4 / 0.4
+     - 0.4 / 0.4
    * - ``echo_far``
      - \- / 0.4
-     - \- / 0.7
-     - \- / 0.7
+     - \- / 0.4
+     - \- / 0.4
    * - ``doppler``
-     - 0.9 / 3.8
+     - 0.1 / 0.3
      - 0.1 / 0.1
      - 0.1 / 0.1
    * - ``workload``
-     - 129.8 / 34.7
-     - 3.8 / 1.5
-     - 3.8 / 1.5
+     - 19.2 / 4.1
+     - 1.6 / 1.1
+     - 1.6 / 1.1
    * - ``dp_restart``
-     - 6.9 / 1.5
-     - 0.5 / 0.5
-     - 0.5 / 0.5
+     - 36.1 / 2.0
+     - 1.3 / 0.9
+     - 1.3 / 0.9
    * - ``lanes3``
-     - 0.5 / 2.4
-     - 0.9 / 1.1
-     - 0.9 / 1.1
+     - 1.5 / 4.8
+     - 1.6 / 0.8
+     - 1.6 / 0.8
    * - ``lanes5``
-     - 20.5 / 5.4
-     - 6.4 / 1.9
-     - 6.4 / 1.9
+     - 44.1 / 8.2
+     - 9.3 / 2.6
+     - 9.3 / 2.6
    * - ``bearing_even0``
-     - 16.8 / 2.3
-     - 0.6 / 0.5
-     - 0.6 / 0.5
+     - 4.1 / 0.5
+     - 0.2 / 2.9
+     - 0.6 / 2.9
    * - ``bearing_odd1``
-     - 9.3 / 3.7
-     - 0.1 / 0.2
-     - 0.2 / 0.2
+     - 5.4 / 0.5
+     - 1.3 / 2.0
+     - 0.9 / 2.0
    * - ``bearing_cursor28``
-     - 13.2 / 4.6
-     - 0.6 / 1.9
-     - 0.6 / 1.9
+     - 0.6 / 0.5
+     - 1.3 / 1.9
+     - 1.3 / 2.3
 
-With the rule, azimuth and elevation of the echo cases (an echo of half the
-amplitude one symbol late from another azimuth, an echo 50 symbols late with
-a 60 degree step along each row, and a 200 Hz Doppler shift with an echo)
-lie within 3 degrees of the true direction in both classes, where the cursor
-is at most 28. At a cursor of 29 and above the tap cannot move, and the even
-class keeps the old error (3.8 degrees of elevation in ``doppler`` and 129.8
-degrees of azimuth in ``workload`` at cursor 29), so you should keep the
-cursor at 28 or below where the bearing matters. The 25 kHz lane of
-``lanes5`` and the 200 kHz beacon at 60 degrees of elevation in ``workload``
-stay above 3 degrees with either rule, in both classes.
+With the rule, every case but ``lanes5`` lies within 3 degrees of the true
+direction in both classes. The echo cases (an echo of half the amplitude one
+symbol late from another azimuth, an echo 50 symbols late with a 60 degree
+step along each row, and a 200 Hz Doppler shift with an echo) lie within 0.4
+degrees with either rule. Tap ``cursor + 2`` takes the even class of
+``workload``, ``dp_restart``, ``lanes3``, ``bearing_even0`` and
+``bearing_odd1`` beyond 3 degrees.
+
+At a cursor of 29 and above the tap stays at 31, so the even class errs about
+as much as with tap ``cursor + 2``. At cursor 29
+(``--set cursor=29 --extend 9``) the model gives 19.6 degrees of azimuth and
+3.8 degrees of elevation in ``workload``, and 36.4 degrees of azimuth in
+``dp_restart``. You should keep the cursor at 28 or below where the bearing
+matters.
+
+The 25 kHz lane of ``lanes5`` stays above 3 degrees with either rule, in both
+classes (7.1 to 9.3 degrees of azimuth with the rule). With the rule, the
+18-frame window of the down-converter (two nine-frame integrations in series,
+see *Down-converter*) moves the 100 kHz bursts of the three bearing cases up
+to 2.9 degrees high in elevation, the price of its lower leakage between
+neighbouring carriers.
 
 The specification bounds the bearing error only for the cases listed above.
-A single-path burst on another carrier or with another cursor may be several
-degrees off (the model has shown 5.3 degrees of elevation at 50 kHz with a
-cursor of 28 on a five-lane chip).
+Another cursor or another mix of bursts can give more. For example, the
+single-path 100 kHz burst of ``bearing_even0`` reads up to 3.2 degrees high
+in elevation when that case runs at a cursor of 13.
 
 CORDIC
 ~~~~~~
