@@ -545,16 +545,15 @@ Review of the down-converter window and step change
 
 Release 1.4 mends overlapping bursts that are lost or decoded wrongly where
 the array sees neighbouring carriers' beacons from about one direction. The
-down-converter weighs 14 frames for each dump in place of a plain nine-frame
-sum, the feedback step is an eighth of what it was, payload services take
-half of ``mu``, and wait services train on the sync symbols. A triangular
-window over 18 frames gave fewer wrong payload symbols in the model, but
-with it the bench's own generator stops on its ``limits`` case, whose cut
-burst must give a largest pair sum that is a negative power of two, so the
-14-frame window was taken. A reviewer who saw only the hand-off sheet, the
-revised specification and the model found W1 to W8 in it. W5, a clock gate
-count, is left out, since the split of the rings' gate that it counted was
-taken back.
+down-converter weighs 18 frames for each dump (two nine-frame integrations
+in series) in place of a plain nine-frame sum, the feedback step is an
+eighth of what it was, payload services take half of ``mu``, and wait
+services train on the sync symbols. The change was reviewed twice by
+reviewers who saw only the hand-off sheet, the revised specification and
+the model. The first review (W1 to W8) saw a 14-frame window (a nine-frame
+and a five-frame integration in series); W5, a clock gate count, is left
+out, since the split of the rings' gate that it counted was taken back. The
+second (V1 to V8) saw the 18-frame window that replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -572,20 +571,21 @@ taken back.
        scenes lose it. The sweep with levels drawn within 4 dB rarely puts
        a beacon at the bound.
      - serious
-     - The specification states the bound that the model meets with one
-       beacon at the bound, 3 dB, and ``measure.py overlap --corner``
-       measures that corner.
-     - ``model/measure.py overlap --corner`` (run r21)
+     - The 18-frame window: with one beacon exactly 4 dB below the others
+       none of 800 scenes loses a burst, from any directions, and the
+       specification states that bound once. ``measure.py overlap
+       --corner`` measures the corner.
+     - ``model/measure.py overlap --corner`` (run r22)
    * - W2
      - Four beacons at -12 dBFS near azimuth 4 degrees, elevation 27
        degrees: the 150 kHz burst decodes 2 of 14 payload symbols wrong; at
        broadside 3 of 40 scenes have a wrong symbol.
      - serious
-     - Not mended: the specification states the rate for beacons within
-       5 degrees of one direction and its cause, the 150 kHz carrier's
-       training sequence that correlates with its neighbours'. The fault
-       stays open.
-     - ``model/measure.py overlap --looks one`` (run r21)
+     - Reduced, not mended: with the 18-frame window 9 of 1,600 scenes
+       from within 5 degrees of one direction have a wrong payload symbol
+       (34 with the 14-frame window), 9 of the 10 symbols on 150 kHz. The
+       specification states the rate. The fault stays open.
+     - ``model/measure.py overlap --looks one`` (run r22)
    * - W3
      - A five-lane chip: the 25 kHz lane passes a 50 kHz beacon only about
        4 dB down, and two overlapping bursts on 25 and 50 kHz are both lost.
@@ -597,15 +597,17 @@ taken back.
      - The detection floor, and the levels at which the step first
        saturates, moved with the window's higher gain (45/64 against 9/16).
      - minor
-     - The specification states the new levels (about -39 dBFS, -30 dBFS
-       at the reset ``mu``, -27 dBFS at 0xC0).
+     - The specification states the levels of the window taken (gain
+       81/128: about -38 dBFS, -30 dBFS at the reset ``mu``, -27 dBFS at
+       0xC0).
      - the model's notes (signal level, step at -24 dBFS)
    * - W6
      - More than the first dump after a start is short: the second dump of
        carriers 1 and 3 also reaches back before the start.
      - minor
-     - The specification says which dumps are short; the model and the RTL
-       already agree.
+     - The specification says which dumps are short (with the 18-frame
+       window the first two of every carrier); the model and the RTL
+       agree.
      - the bench's twelve runs against the model
    * - W7
      - A cursor of 0 decodes 4 of 14 payload symbols of a clean beacon
@@ -620,3 +622,75 @@ taken back.
      - minor
      - No claim is made for short trainings; listed as a weakness.
      - none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The dump gain falls from 45/64 to 81/128 (0.9 dB), so the
+       detection floor moves from about -39 to -38 dBFS: the weak case at
+       -38.5 dBFS finds 0 of 6 bursts over 6 carrier phases (the 14-frame
+       window 6 of 6), and at -36 dBFS 1 of 28 payload symbols is wrong.
+     - moderate
+     - Kept: the specification states -38 dBFS. A dump of ``acc >>> 6``
+       would keep the floor but moves the levels at which the detector
+       and the step saturate, which were not measured again.
+     - the model's notes (signal level)
+   * - V2
+     - The overlap figures of the specification were the 14-frame
+       model's.
+     - moderate
+     - Measured again with the 18-frame window and written once in the
+       burst detector section.
+     - ``model/measure.py overlap`` (run r22)
+   * - V3
+     - The 100 kHz bursts of ``bearing_even0``, ``bearing_odd1`` and
+       ``bearing_cursor28`` read up to 2.9, 2.0 and 2.3 degrees high in
+       elevation over 12 carrier phases (1.5, 0.9 and 0.9 with the 14-frame
+       window).
+     - moderate
+     - Kept as the price of the lower leakage; the specification's bearing
+       table and text give the figures, and every case but ``lanes5`` stays
+       within 3 degrees.
+     - ``model/measure.py bearing``; the chip testbench's bearing monitor
+   * - V4
+     - The bearing table matched neither window, and its claim that the
+       ``workload`` 200 kHz beacon stays above 3 degrees was false (0.2
+       degrees).
+     - minor
+     - Table measured again; the claim removed.
+     - ``model/measure.py bearing``
+   * - V5
+     - The accumulation rule read literally adds the dump frame's mix to
+       ``acc_next`` before the dump adds it again.
+     - minor
+     - The rule is written for places 0 to 7 and the dump at place 8
+       apart.
+     - the bench against the model
+   * - V6
+     - Accumulators of 23 and 22 bits where 22 and 21 suffice (a mix is at
+       most 16,384; 81 and 45 times it), 256 registers that copy a sign.
+     - minor
+     - 22 and 21 bits in the RTL and the specification; the model checks
+       both widths.
+     - ``model/test_model.py``; the bench against the model
+   * - V7
+     - "No dump window of any lane crosses a symbol boundary" is false for
+       18-frame windows, and the specification did not say whether a
+       disabled lane's carrier accumulates.
+     - minor
+     - Reworded: no dump's 16 element writes straddle a boundary, and the
+       down-converter runs every carrier.
+     - none (documentation)
+   * - V8
+     - The model's comment named 14 frames, and it checked the width of
+       ``acc`` but not of ``acc_next``.
+     - minor
+     - Comment mended; both widths checked.
+     - ``model/test_model.py``
