@@ -171,6 +171,33 @@ proc clock_into_band {} {
   puts "Clock: $moved tree buffers moved into the west band"
 }
 
+# Put each functional clock gate beside the first buffer of the tree below
+# it. The tree builder puts that buffer in the middle of the tree, often
+# hundreds of um from the gate, and the gate's weak output then took 0.55 ns
+# to drive the wire (the down-converter's ring gates, at the slow corner).
+proc clock_gates_to_trees {} {
+  set moved 0
+  foreach gate [$::clock_block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[clock_output_net $gate] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clkbuf* [[lindex $loads 0] getName]]} {
+      continue
+    }
+    lassign [[lindex $loads 0] getLocation] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+    incr moved
+  }
+  detailed_placement
+  puts "Clock: $moved clock gates moved beside the first buffer of their trees"
+}
+
 # Print insertion and spread of a set of sinks
 proc clock_report {label sinks} {
   lassign [clock_arrivals $sinks] mean earliest latest
@@ -265,6 +292,7 @@ foreach inst [$::clock_block getInsts] {
 puts "Clock: [llength $gated_nets] functional clock gates"
 clock_tree_synthesis {*}$::gated_tree_args -clk_nets [lmap net $gated_nets {$net getName}]
 clock_into_band
+clock_gates_to_trees
 
 # Build one tree below each group mux, and one below each SPI clock mux
 set group_nets [lmap mux $group_muxes {clock_output_net $mux}]
