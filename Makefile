@@ -42,7 +42,8 @@ $(NETLIST): $(SYNTH_OUT)/inputs.sum
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl \
                    flow/tracks.tcl flow/scan_swap.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl \
                    flow/pad_bridges.tcl
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place_setup.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_save.tcl
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place_setup.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_save.tcl \
+               flow/reset_tree.tcl
 
 $(FLOW_WORK)/floorplan.sum: $(NETLIST) FORCE
 	@mkdir -p $(@D)

@@ -88,6 +88,9 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_save.tcl
 
+# The datapath resets get buffer trees in place of the repair's chains.
+export POST_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
+
 # Clock trees
 # The flow's tree step builds nothing here: it copies the design's clock
 # inverters beside their registers and stops. The project's own script then
