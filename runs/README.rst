@@ -7,7 +7,7 @@ the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/conversano.toml --record``. It holds the main figures
-of run r19, the layout of release 1.3, against which later runs are
+of run r22, the layout of release 1.4, against which later runs are
 compared. Release 1.2's file also held the ECO's rows (``conversano-eco``),
 which went with the ECO, and figures of runs r16, r11 and r07 stood in it
 before.
