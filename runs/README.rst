@@ -213,3 +213,12 @@ before.
      - 5,178 gcell edges over their adjusted capacity after repair, none short of tracks
      - no marker after detailed routing; GDS not checked
      - die 8,094,025 um2, 60.86% after scan
+   * - r22 18-frame window, west band clock trees and reset trees
+     - 7d96d39
+     - synthesis to the final DEF and GDS, clock and layout checks, sign-off of timing, clocks, power and routing
+     - +1.043 (sign-off, all groups)
+     - 0.00
+     - +0.065 (sign-off, fast)
+     - 71 tracks on 57 gcell edges, none short of tracks
+     - no marker after detailed routing
+     - die 8,094,025 um2, 61.47% after scan, 2,451,260 um2 of cells
