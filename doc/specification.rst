@@ -1194,6 +1194,21 @@ free registers. Built in one step, the gates were balanced as plain sinks,
 and their registers came 0.6 to 1.0 ns late (group skew 1.5 to 1.6 ns at
 placement, run r10).
 
+Two steps follow the gated subtrees. Every tree buffer whose loads all lie
+in the west band is moved to the middle of its loads, leaves first, and
+joins the band's region, since the tree builder leaves the band's buffers
+east of it. Every gate is then put beside the first buffer of its subtree,
+which the tree builder places in the middle of the subtree, so that the
+gate's weak output drives a short wire. Without them the down-converter's
+rings were clocked up to 0.7 ns after the other registers (run r21), and
+the ring gates took 0.55 ns from clock to gated clock (run r22).
+
+The nine datapath resets reach up to 6,349 registers each. After the
+placement's repair a hook replaces each reset's buffers with a tree whose
+buffers each drive at most eight loads from beside their middle, since the
+repair's chains reached the last registers 8 ns after the reset mux and
+broke recovery (run r22).
+
 The leaves below a gate may span 120 um, twice the free tree's, with a skew
 aim of 0.08 ns in place of 0.15 ns. A gate's registers lie spread over its
 unit, so with leaves of 60 um the tree's leaves clocked 4.1 registers on
@@ -1230,9 +1245,9 @@ of 2,185 um in a die of 2,891 um. The outline has stayed fixed since the
 freeze of release 1.1, and the limits hold its die area. The floorplan
 script sizes the core from the frozen figure and prints the share that the
 current netlist fills, and the floorplan check holds the core to the frozen
-figure. The netlist with the weighted down-converter window takes
-2,744,805 um2 after scan insertion with the SRAMs (2,057,557 um2 of cells),
-60.61% of the core less the corner (run r21).
+figure. Release 1.4's netlist takes 2,783,863 um2 after scan insertion with
+the SRAMs (2,096,615 um2 of cells), 61.47% of the core less the corner (run
+r22).
 
 The ADC interface and the down-converter sit in a band along the west edge,
 beside the ADC pads, held there by a placement region. The four lanes stand
@@ -1312,23 +1327,24 @@ Placement by unit
    one unit, and are grey otherwise.
 
 The picture shows where the placer put each unit in the final layout of
-release 1.3 (run r19). Only the west band is a placement region, and the
+release 1.4 (run r22). Only the west band is a placement region, and the
 lanes' logic lies mostly outside their channels, between their memories and
 the units in the centre with which each lane exchanges data every cycle:
 the decision unit, the bearing unit and the feedback store. Lane 0's logic
 lies mostly in the north between the two tap stores, with a part in the
-lower centre, lane 1's in the north-east with a part in the lower centre,
-lane 2's in the lower centre, and lane 3's in the south-west and the
-south-east. Holding the lanes in their
+lower centre, lane 1's in the east, lane 2's in the centre, and lane 3's in
+the east between lane 1's and the south-east corner. Holding the lanes in their
 channels by placement regions was tried at placement (run r10): with all
 four lanes held, the wire length after detailed placement rose by 38% and
 global routing overflowed by 112,516 tracks, and with lanes 0 and 3 alone
 it rose by 25%. The channels therefore stay free, and timing and routing
 are met with the placement as it is.
 
-The down-converter and the ADC interface fill the west band. The decision
-unit lies in the upper centre, the feedback store logic around the shared
-store, the registers and FIFO west of it, and the bearing unit in the east.
+The down-converter and the ADC interface fill the west band, the ADC
+interface at its north end. The decision unit lies in the upper centre, the
+feedback store logic around the shared store, the registers and FIFO
+north-west of the decision unit, and the bearing unit west of the centre
+beside lane 2's memories.
 
 .. figure:: routing.png
    :width: 100%
@@ -1336,12 +1352,13 @@ store, the registers and FIFO west of it, and the bearing unit in the east.
    Signal wire on Metal2 to Metal5 per 100 um tile, as a share of the
    tracks left free by the grid, the memories and the reserved corner.
 
-Signal wire uses 16.2% of the free tracks over the core (run r19). The
-routing is densest along the east edge of the west band (x 550 to 650 um),
-in the down-converter and ADC interface where the band meets the west
-memory column, with 38 to 43% of the free tracks in seven of the eight
-densest tiles and up to 56% on Metal3. The eighth lies in the decision unit
-west of lane 0's tap store (42%). No tile comes near its capacity.
+Signal wire uses 17.7% of the free tracks over the core (run r22). The
+routing is densest at the north end of the west band and beside it (x 550
+to 850 um, y 2,052 to 2,352 um), in the down-converter, the ADC interface
+and the registers, with 35.7 to 48.3% of the free tracks in five of the
+eight densest tiles and up to 58% on Metal4. The decision unit (36.6 and
+34.8%) and the bearing unit beside lane 2's tap store (34.8%) hold the other
+three. No tile comes near its capacity.
 
 Power grid
 ~~~~~~~~~~
