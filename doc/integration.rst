@@ -118,7 +118,7 @@ to ``scan_out``.
 Hand-off files
 --------------
 
-The hand-off set is that of release 1.3 (commit 64e9c7d, run r20), made
+The hand-off set is that of release 1.4 (commit e238654, run r23), made
 from its final routed layout. ``make handoff`` builds the set into
 ``build/handoff/`` (or the folder given by ``HANDOFF=``) from the final
 routed layout and the committed sources. None of these files is committed.
@@ -263,8 +263,8 @@ from the ``scan_in`` pad to the ``scan_out`` pad:
    * - ``centre_x_um``, ``centre_y_um``
      - the centre of the placed cell
 
-The chains hold 2,404, 2,405, 2,613, 2,614, 2,419, 2,420, 2,425 and 2,426
-flops in the final layout of release 1.3 (run r19). Chains 4 and 5 each pass one lockup latch
+The chains hold 2,772, 2,773, 2,982, 2,982, 2,861, 2,862, 2,793 and 2,794
+flops in the final layout of release 1.4 (run r23). Chains 4 and 5 each pass one lockup latch
 (``scan_lockup_4_1`` and ``scan_lockup_5_1``).
 
 Finding a failing position on the die

@@ -1302,9 +1302,9 @@ holds the reset inactive. In the base layout the flop's clock is therefore
 tied low, and the flop is on no scan chain. Outputs are left open. A
 metal-only ECO may join a spare flop's clock and reset by metal, as release
 1.2's bearing fix did for four of them (see the metal-only ECO below). A
-group takes 266.7 um2. The layout of release 1.3 (run r19) holds 81 groups
-on a grid of 11 x 11 squares of 194.7 x 194.8 um, which is 1,863 cells and
-21,604 um2, 1.1% of the standard cells after scan insertion and 0.8% of the
+group takes 266.7 um2. The layout of release 1.4 (run r22) holds 88 groups
+on a grid of 11 x 11 squares of 194.7 x 194.8 um, which is 2,024 cells and
+23,471 um2, 1.1% of the standard cells after scan insertion and 0.8% of the
 cells and SRAMs together. The utilization above leaves the spare cells out.
 
 The cells are named ``spare_<column>_<row>_<cell>``, with columns counted
@@ -1391,24 +1391,31 @@ glitches.
    * - Part (mW)
      - 1.0 (run r09's layout)
      - 1.1 (run r11)
+     - 1.4 (run r22)
    * - clock tree
      - 65.9
      - 23.1
+     - 21.7
    * - registers (sequential)
      - 91.7
      - 16.0
+     - 18.1
    * - logic (combinational)
      - 4.5
      - 3.9
+     - 4.1
    * - SRAMs
+     - 1.9
      - 1.9
      - 1.9
    * - pads
      - 8.6
      - 2.5
+     - 2.4
    * - total (``power_mw``)
      - 172.6
      - 47.5
+     - 48.2
 
 The 1.0 parts come from sign-off's power check run again on 1.0's final
 layout; its total equals the release run's. The pads draw less in 1.1
@@ -1457,20 +1464,25 @@ from the pads:
      - 1.0 (final layout of run r09)
      - 1.1 (run r11)
      - 1.3 (run r19)
+     - 1.4 (run r23)
    * - func, average of the adapting span
      - 0.638% VDD, 1.251% VSS at 247.6 mW
      - 0.372% VDD, 0.325% VSS at 128.5 mW
      - 0.358% VDD, 0.316% VSS at 121.2 mW
+     - 0.404% VDD, 0.353% VSS at 123.6 mW
    * - func, worst window
      - 0.967% VDD, 1.709% VSS at 262.5 mW (frame 2 of the symbol)
      - 0.442% VDD, 0.389% VSS at 110.7 mW (frame 9 of the symbol, 54.3 mW
        in the west half before scaling)
      - 1.020% VDD, 0.883% VSS at 131.5 mW (frame 0 of the symbol, 52.3 mW
        in the west half before scaling)
+     - 1.042% VDD, 0.842% VSS at 132.1 mW (frame 2 of the symbol, 65.7 mW
+       in the west half before scaling)
    * - shift, worst cycle
      - 0.209% VDD, 0.353% VSS at 54.7 mW
      - 0.253% VDD, 0.246% VSS at 59.6 mW
      - 0.208% VDD, 0.195% VSS at 63.0 and 65.7 mW
+     - 0.221% VDD, 0.212% VSS at 72.4 mW
 
 In 1.0 the VSS pads reached the core ring through 216 to 534 um of the pad
 ring's bus, and VSS dropped twice as much as VDD. In 1.1 every VSS pad is

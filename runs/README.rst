@@ -222,3 +222,12 @@ before.
      - 71 tracks on 57 gcell edges, none short of tracks
      - no marker after detailed routing
      - die 8,094,025 um2, 61.47% after scan, 2,451,260 um2 of cells
+   * - r23 release 1.4
+     - e238654 (clone made at 7d96d39, brought forward)
+     - own checks, whole sign-off, hand-off set
+     - +1.043 (sign-off, all groups)
+     - 0.00
+     - +0.065 (sign-off, fast)
+     - as run r22
+     - no marker from the main and density decks; LVS passes
+     - as run r22; final DEF equal to r22's by MD5

@@ -11,7 +11,7 @@ memory BIST, in a 60-pad ring.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of release 1.3 (run r19; made by `make
+The picture is the routed chip of release 1.4 (run r22; made by `make
 doc-image`, with the rails, the memories' Metal5 grid and the fill cells
 hidden): the pad ring, the ADC interface and down-converter band on the
 west, the four lanes with their tap stores and sample rings, the shared
@@ -21,55 +21,31 @@ each unit in their own colour (`doc/units.png`) and the routing density
 (`doc/routing.png`); the unit map's legend cannot be read at this
 picture's size, so the README keeps the routed picture.
 
-**Status: Release 1.3, commit 64e9c7d, is the current release. It is not
-signed off.** The head carries the RTL of a release 1.4 that mends
-overlapping bursts from beacons seen from about one direction (the changes
-below), laid out in the frozen outline as a working build (run r21). That
-layout misses the clock skew and slew limits and one setup path, so no
-release run of it was made:
-
-| Head's layout (run r21) | Limit | Measured |
-|---|---|---|
-| Setup, func and capture, slow corner | slack >= 0 | -0.230 ns on one endpoint of 45,720, a lane detector's sum path; the other 55 of sign-off's 57 `slack` items met, hold +0.064 ns at the fast corner |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.724 ns (clk), 0.715 ns (group 2): the down-converter's accumulator rings arrive late |
-| Clock insertion delay | at most 3.5 ns | 3.45 ns (shift), 3.30 ns (func) |
-| Clock slew (sign-off `clocks`) | at most 150 ps at the typical corner | 176.7 ps at 54 of 22,424 clock pins, all on the down-converter's rings |
-| Static IR drop at 1.25 x, own check | 2% per rail | func 0.63/0.45% (VDD/VSS) at 125.5 mW, worst window 0.86/0.83% at 135.4 mW, shift 0.33/0.28% |
-| Utilization after scan insertion, frozen core less corner | 52% at freeze | 60.86% (the frozen netlist's 51.97%) |
-| Chain lengths | within 10% | 2,724 to 2,934 flops, 7.2% apart |
-| Hold buffers | under 8% of cell area | 2.26% |
-| TopMetal2 spacing, reserved corner | no pair closer, nothing in the corner | closest pair 5.00 um; no cell or wire in the corner |
-| DRC markers after detailed routing | none | none |
-
-Sign-off in the working checkout (run r21) passes its lock, design, size,
-structure, placement, bench, gatesim, antenna, equiv, coverage, crossings,
-grid, parasitics, electrical, corners, macros, exceptions, sdc,
-constrained, power, ir and rtl items on it; `slack` is open on the listed
-setup miss, `routing` on its top-layer `tool:` row, and `clocks` fails on
-the clock slew. Its DRC, LVS and mutant items had not finished when this
-was written and are not claimed.
-The setup, skew and clock slew misses stand in `signoff/pending` with their
-figures, cause and the attempts made.
-
-The release run of 1.3 (run r20) is `make signoff` and then `make
-handoff` in a clone of that commit. The clone was made at e773f8f, where its
-layout flow ran, and brought forward to 64e9c7d, whose changes touch no
-input of the flow (documents, pictures, the record of figures, the pending
-list and the sign-off configuration's goals). It gives:
+**Status: Release 1.4, commit e238654, is the current release. It is not
+signed off.** It mends overlapping bursts from beacons that the array sees
+from about one direction (the changes below). Its release run (run r23) is
+`make signoff` in a fresh clone of that commit, which the clone ran from
+synthesis to the GDS first (`make gds`); the final DEF and netlist equal the
+working build's of run r22 by MD5. It gives:
 
 | Configuration | Verdict | Open |
 |---|---|---|
 | `signoff/conversano.toml` | SIGNOFF OPEN: 28 passed, record 18 of 18 | the routing check's top-layer item, a fault of the check (a `tool:` row of `signoff/pending`) |
 
-Every own check passed on the layout. The bench's twelve runs and the five
-cases with true bearings pass on the RTL, and the twelve runs also on the
-synthesized and the final netlist (sign-off's `gatesim`). The lock check is
-not applicable in the release folder, which has no locked set beside it,
-and passes in the working checkout (`signoff lock`: 0 of 40 locked files
-changed).
+Every own check passed on the layout (check-layout 14 of 14, check-corner
+3 of 3, check-ir 10 of 10, the chain flush, the four-state check and the
+BIST on the final netlist). The bench's twelve runs pass on the RTL and on
+the synthesized and the final netlist (sign-off's `gatesim`, 24 of 24), and
+the ten cases with true bearings on the RTL in sign-off's coverage runs. The
+lock check is not applicable in the release folder, which has no locked set
+beside it, and passes in the working checkout (`signoff lock`). The hand-off
+set of 16 files (`make handoff`) names commit e238654, clean; its GDS is
+`6a0a4986...`, `conversano_chip.v` `892f29ab...` and `conversano_chip_pg.v`
+`7515a340...`.
 
-Release 1.2 is commit 80e46bc (run r17), release 1.1 549ba39 and release
-1.0 cdee80a; `make signoff` in a clone of each rebuilds it.
+Release 1.3 is commit 64e9c7d (run r20), release 1.2 80e46bc (run r17),
+release 1.1 549ba39 and release 1.0 cdee80a; `make signoff` in a clone of
+each rebuilds it.
 
 ### Changes in release 1.4
 
@@ -134,24 +110,25 @@ Release 1.2 is commit 80e46bc (run r17), release 1.1 549ba39 and release
   start service, the bearing bound, the `scan_out` strobe window and
   `spi_miso` on a shared bus).
 
-The main figures of the release runs of 1.2 and 1.3 (run r20's
-record has the full table):
+The main figures of the release runs of 1.3 and 1.4 (run r23's record
+has the full table):
 
-| Figure | Release 1.2, ECO's chip (run r17) | Release 1.3 (run r20) |
+| Figure | Release 1.3 (run r20) | Release 1.4 (run r23) |
 |---|---|---|
-| Instances after synthesis | 74,902 (ECO's netlist) | 83,153 |
-| Cells and cell area in the routed layout, spare cells included | 97,478, 1,984,170 um2 | 105,356, 2,199,706 um2 (21,604 um2 of it spare cells) |
-| Utilization after scan insertion, core less corner | 52.13% | 56.78% |
-| Workload power (sign-off `power_mw`, func, typical) | 46.2 mW | 47.5 mW (clock tree 22.7, registers 16.1, logic 3.9, SRAMs 1.9, pads 2.8) |
-| Worst setup (func and capture), slow corner | +0.958 ns | +0.672 ns |
-| Worst recovery (shift and capture), slow corner | +1.161 ns | +1.738 ns; shift setup +0.557 ns |
-| Worst hold, fast corner | +0.073 ns | +0.040 ns |
-| Clock insertion (func, shift) and worst skew | 3.05, 3.09 ns; 0.53 ns | 3.10, 3.08 ns; 0.55 ns |
-| Hold buffers | 2.17% | 2.30% |
-| IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.33/0.29%, 0.42/0.39%, 0.20/0.20% | 0.36/0.32%, 1.02/0.88%, 0.21/0.20% |
-| Chain lengths | 2,120 to 2,328 flops | 2,404 to 2,614 flops (8.0%) |
-| Worst bearing error of the cases with true bearings | 1.21 degrees | 0.59 degrees |
-| Sign-off verdict | SIGNOFF OPEN, 29 passed | SIGNOFF OPEN, 28 passed |
+| Cells after synthesis (sign-off `synth_cells`) | 83,180 | 88,306 |
+| Cells and cell area in the routed layout, spare cells included | 105,356, 2,199,706 um2 (21,604 um2 of it spare cells) | 113,301, 2,451,260 um2 (23,471 um2 of it spare cells) |
+| Utilization after scan insertion, core less corner | 56.78% | 61.47% |
+| Workload power (sign-off `power_mw`, func, typical) | 47.5 mW (clock tree 22.7, registers 16.1, logic 3.9, SRAMs 1.9, pads 2.8) | 48.2 mW (clock tree 21.7, registers 18.1, logic 4.1, SRAMs 1.9, pads 2.4) |
+| Worst setup (func and capture), slow corner | +0.672 ns | +1.043 ns |
+| Worst recovery, slow corner | +1.738 ns (shift and capture) | +2.28 ns (func), +3.56 ns (shift) |
+| Worst hold, fast corner | +0.040 ns | +0.065 ns |
+| Clock insertion (func, shift) and worst skew | 3.10, 3.08 ns; 0.55 ns | 3.04, 3.10 ns; 0.41 ns |
+| Hold buffers | 2.30% | 1.92% |
+| IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.36/0.32%, 1.02/0.88%, 0.21/0.20% | 0.40/0.35%, 1.04/0.84%, 0.22/0.21% |
+| Chain lengths | 2,404 to 2,614 flops (8.0%) | 2,772 to 2,982 flops (7.0%) |
+| Worst bearing error of the cases with true bearings | 0.59 degrees | 2.54 degrees |
+| One-direction overlap scenes with a wrong payload symbol (model, 1,600 at equal levels) | 441 | 9 |
+| Sign-off verdict | SIGNOFF OPEN, 28 passed | SIGNOFF OPEN, 28 passed |
 
 ### Changes in release 1.2
 
@@ -200,36 +177,37 @@ record has the full table):
   chain file by file name and SHA-256, and the specification's power
   section says why the own IR check's power differs from sign-off's.
 
-Targets of the hand-off sheet on the routed chip of release 1.3
-(run r20):
+Targets of the hand-off sheet on the routed chip of release 1.4
+(run r23):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.67 ns (func, capture), +0.56 ns (shift, scan enable), worst recovery +1.74 ns (shift, capture), worst output setup +1.33 ns at the slow corner, worst hold +0.040 ns at the fast corner; all 57 slack items met | r20, sign-off |
-| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +3.18 ns, hold +0.28 ns; test input in shift +1.20 ns setup | r20, `make gate-timing` |
-| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r20, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 3.10 ns (func), 3.08 ns (shift) | r20, `make check-layout` |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.55 ns (worst domain, clk), 0.47 ns (worst group) | r20, `make check-layout` |
-| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.128 ns early at most | r20, `make check-layout` |
-| Hold buffers | under 8% of cell area | 2.30% (4,950 cells, spare cells left out of the area) | r20, `make check-layout` |
-| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.36% (VDD), 0.32% (VSS) at 121.2 mW; worst window 1.02%, 0.88% at 131.5 mW; shift 0.21%, 0.20% | r20, `make check-ir` |
-| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2, 0.157% VDD, 0.142% VSS) at 47.5 mW | r20, sign-off |
-| Chain lengths | within 10% | 2,404 to 2,614 flops, 8.0% apart; 2 lockup latches | r20, `make check-layout` |
-| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.070 ns (feedback store, BIST address) | r20, `make memory-hold` |
-| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r20, `make bist-netlist` |
-| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r20, `make shift-sim` |
-| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r20, `make xcheck` |
-| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r20, `make check-layout` |
-| Reserved corner | no cell, no Metal1 to Metal5 | none | r20, `make check-corner` |
-| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r20 sign-off |
-| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r20 sign-off |
-| Bearing error of the cases with true bearings | at most 3 degrees | 0.59 degrees at worst (the monitor fails a run over 3 degrees) | r20, sign-off `goals` |
-| Overlapping bursts of the four reset carriers | every burst found, decoded and given a bearing | `overlap` and `overlap_spread` pass against the model; the model holds this up to a 2 dB level difference | r20, sign-off `bench`; run r18 |
-| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r20, sign-off `goals` |
-| Utilization at freeze | 52% of the core less the reserved corner | the frozen netlist's 51.97%; release 1.3's netlist 56.78% after scan insertion, spare cells apart | r20, `make check-layout` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r20, sign-off, and in CI |
-| Mutants | sign-off's bars | met (93.3% and 85%); 5 survivors, listed below | r20, sign-off |
-| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks were not run on this GDS | r20, sign-off |
+| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +1.04 ns (func, capture), +1.55 ns (shift), worst recovery +2.28 ns (func), +3.56 ns (shift) at the slow corner, worst hold +0.065 ns at the fast corner; all 57 slack items met | r23, sign-off |
+| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.43 ns, hold +0.24 ns at the enables; test input in shift +1.99 ns setup, +7.02 ns hold | r23, `make gate-timing` |
+| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r23, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 3.04 ns (func), 3.10 ns (shift) | r23, `make check-layout` |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.41 ns (worst domain, clk), 0.40 ns (worst group) | r23, `make check-layout` |
+| Clock slew (sign-off `clocks`) | at most 150 ps at the typical corner | all 30 `clocks` items met | r23, sign-off |
+| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.097 ns early at most | r23, `make check-layout` |
+| Hold buffers | under 8% of cell area | 1.92% (4,856 cells, spare cells left out of the area) | r23, `make check-layout` |
+| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.40% (VDD), 0.35% (VSS) at 123.6 mW; worst window 1.04%, 0.84% at 132.1 mW; shift 0.22%, 0.21% | r23, `make check-ir` |
+| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2, 0.146% VDD, 0.135% VSS) at 48.2 mW | r23, sign-off |
+| Chain lengths | within 10% | 2,772 to 2,982 flops, 7.0% apart; 2 lockup latches | r23, `make check-layout` |
+| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.065 ns (lane 0 tap store, BIST address) | r23, `make memory-hold` |
+| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r23, `make bist-netlist` |
+| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r23, `make shift-sim` |
+| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r23, `make xcheck` |
+| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r23, `make check-layout` |
+| Reserved corner | no cell, no Metal1 to Metal5 | none | r23, `make check-corner` |
+| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r23 sign-off |
+| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r23 sign-off |
+| Bearing error of the cases with true bearings | at most 3 degrees | 2.54 degrees at worst (`bearing_even0`), 0.31 to 0.86 in the overlap cases; the monitor fails a run over 3 degrees | r23, sign-off |
+| Overlapping bursts of the four reset carriers | every burst found, decoded and given a bearing | the six overlap cases pass against the model on the RTL (sign-off's `chip_tb` runs); the model finds every burst and gives it a bearing up to a 4 dB level difference from any directions, and decodes beacons from separate directions without a wrong symbol, but 9 of 1,600 scenes from one direction at equal levels have a wrong payload symbol | r23, sign-off coverage runs; run r22 |
+| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r23, sign-off `goals` |
+| Utilization at freeze | 52% of the core less the reserved corner | the frozen netlist's 51.97%; release 1.4's netlist 61.47% after scan insertion, spare cells apart | r23, `make check-layout` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r23, sign-off, and in CI |
+| Mutants | sign-off's bars | met (93.3% and 80.0% by the own bench alone); 4 survivors, listed below | r23, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks were not run on this GDS | r23, sign-off |
 
 RTL freeze: release 1.4's RTL, with the 18-frame down-converter window and
 the decision unit's overlap mend, is frozen at its release commit. The
@@ -244,8 +222,8 @@ Open items:
 * Sign-off's top-layer item counts the signal ports and the bond pads they
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
-  the command's version 1.6d in runs r07, r09, r11, r12, r14 to r17 and
-  r20, and the project's own `make check-corner` stands in and finds no
+  the command's version 1.6d in runs r07, r09, r11, r12, r14 to r17, r20
+  and r23, and the project's own `make check-corner` stands in and finds no
   signal wire above Metal5.
 * Overlapping bursts from beacons that the array sees within a few degrees
   of one direction are all found and given a valid bearing up to a 4 dB
@@ -276,7 +254,7 @@ Open items:
   reads PERF over SPI right after a restart. The check is bound into the
   RTL's register file, so it runs on the RTL alone and not in sign-off's
   mutant runs, which read the RTL flattened.
-* Release 1.3's sign-off left five mutant survivors (4, 6, 90, 93 and 101). On the head's RTL, the mutant check of `make check` in a clean clone (its bars met, 86.7% of all mutants caught) leaves 6 and 93 (a term of a clock gate's enable in the bearing unit stuck at 1) and 101 (a term of an operand load in the decision unit stuck at 1), which change no output by the schedule or because the extra loads are never read, 90, which needs a reset shorter than the interface allows, and 13, new: the clock pin of lane 2's detector gate for its first-sample hold stuck at 1, which no run yet tells apart and which needs a better test. Survivor 4 (lane 2's parity-0 ring loading the parity-1 dumps) is caught by `detect_parity0`. A lane's tap write data gate without its clear term is not caught by any run either.
+* The mutant check of `make check` on release 1.4's RTL in a clean clone (its bars met, 96.7% of all mutants and 85% of the control mutants caught) leaves 6 and 93 (a term of a clock gate's enable in the bearing unit stuck at 1) and 101 (a term of an operand load in the decision unit stuck at 1), which change no output by the schedule or because the extra loads are never read, and 90, which needs a reset shorter than the interface allows. Survivors 4 and 13 of earlier runs are caught. A lane's tap write data gate without its clear term is not caught by any run either.
 * The lanes' logic lies mostly outside their floorplan channels. Holding
   the lanes there raised the wire length by 25 to 38% and overflowed
   global routing (run r10), so the placement stays free.
@@ -286,7 +264,7 @@ Open items:
   would give only three carriers and seven SRAMs (run r01 explains why the
   lane count stays at 4).
 * The bench's twelve runs and ten cases with true bearings take about
-  345 s in sign-off's bench check, over its 40 s note, which slows its
+  320 s in sign-off's bench check, over its 40 s note, which slows its
   mutant and netlist runs.
 * The hand-off SPEF and the Liberty models made from it rest on the kit's
   single nominal extraction model, and the Liberty models leave out what
