@@ -24,9 +24,11 @@ picture's size, so the README keeps the routed picture.
 **Status: Release 1.4, commit e238654, is the current release. It is not
 signed off.** It mends overlapping bursts from beacons that the array sees
 from about one direction (the changes below). Its release run (run r23) is
-`make signoff` in a fresh clone of that commit, which the clone ran from
-synthesis to the GDS first (`make gds`); the final DEF and netlist equal the
-working build's of run r22 by MD5. It gives:
+`make signoff` in a fresh clone, made at 7d96d39, where `make gds` ran from
+synthesis to the GDS, and brought forward to e238654, whose commit changes
+only the record of figures, the pending list and the pictures, none of them
+an input of the flow. The final DEF and netlist equal the working build's of
+run r22 by MD5. It gives:
 
 | Configuration | Verdict | Open |
 |---|---|---|
