@@ -1136,53 +1136,53 @@ their own path is not timed. The final layout's worst slacks are:
    * - func
      - GATE
      - setup
-     - +3.394
+     - +2.433
      - slow
-     - ``u_core.u_ddc.dump_carrier[2]$_DFF_PN0_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_ring_din.u_cell/GATE``
+     - ``u_core.u_lane[3].u_eq.state[0]$_DFFE_PN0P_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_combiner.u_cell/GATE``
    * - func
      - GATE
      - hold
-     - +0.279
+     - +0.238
      - fast
-     - ``u_core.u_ddc.high_select[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.g_nco[2].u_gate_phase_high.u_cell/GATE``
+     - ``u_core.u_fb.trigger$_DFF_PN0_/Q`` to ``u_core.u_fb.u_gate_count.u_cell/GATE``
    * - capture
      - GATE
      - setup
-     - +3.177
+     - +2.433
      - slow
-     - ``rst_n`` to ``u_core.u_fb.u_gate_slot.u_cell/GATE``
+     - ``u_core.u_lane[3].u_eq.state[0]$_DFFE_PN0P_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_combiner.u_cell/GATE``
    * - capture
      - GATE
      - hold
-     - +0.279
+     - +0.238
      - fast
-     - ``u_core.u_ddc.high_select[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.g_nco[2].u_gate_phase_high.u_cell/GATE``
+     - ``u_core.u_fb.trigger$_DFF_PN0_/Q`` to ``u_core.u_fb.u_gate_count.u_cell/GATE``
    * - shift
      - GATE
      - setup
-     - +3.177
+     - +4.123
      - slow
-     - ``rst_n`` to ``u_core.u_fb.u_gate_slot.u_cell/GATE``
+     - ``rst_n`` to ``u_core.u_fb.u_gate_count.u_cell/GATE``
    * - shift
      - GATE
      - hold
-     - +0.279
+     - +0.238
      - fast
-     - ``u_core.u_ddc.high_select[2]$_DFF_PN0_/Q`` to ``u_core.u_ddc.g_nco[2].u_gate_phase_high.u_cell/GATE``
+     - ``u_core.u_fb.trigger$_DFF_PN0_/Q`` to ``u_core.u_fb.u_gate_count.u_cell/GATE``
    * - shift
      - SCE
      - setup
-     - +1.201
+     - +1.994
      - slow
-     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_adc.u_gate_load.u_cell/SCE``
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_adc.u_gate_shift.u_cell/SCE``
    * - shift
      - SCE
      - hold
-     - +7.062
+     - +7.018
      - fast
-     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_bearing.g_pair[0].g_slice[2].u_gate_pair.u_cell/SCE``
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_symbol_cycles.u_cell/SCE``
 
-The figures are those of run r19 (``make gate-timing``).
+The figures are those of run r23 (``make gate-timing``).
 
 Clock trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
