@@ -112,8 +112,8 @@ each rebuilds it.
   start service, the bearing bound, the `scan_out` strobe window and
   `spi_miso` on a shared bus).
 
-The main figures of the release runs of 1.3 and 1.4 (run r23's record
-has the full table):
+The main figures of the release runs of 1.3 and 1.4 (runs r20 and r23;
+`runs/signoff.csv` holds the figures that sign-off compares):
 
 | Figure | Release 1.3 (run r20) | Release 1.4 (run r23) |
 |---|---|---|
