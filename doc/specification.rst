@@ -388,7 +388,15 @@ Phase loop, in order::
 
 ``pd <<< 16`` is taken as a 34-bit signed value before the shift. The loop
 runs (and ``theta`` moves) only in wait services before ``j`` = 32, while
-training and while deciding payload. The testbench measures the cycles
+training and while deciding payload.
+
+A wait or training service with ``j`` < 96 acquires: it uses ``kp_shift``
+and ``ki_shift`` as written, so the loop pulls in a Doppler shift during the
+sync and the first 64 training symbols. Every later service shifts by
+``kp_shift + 2`` and ``ki_shift + 2``. The narrow loop keeps the frequency
+that ``nu`` has learned and follows a neighbour's leakage four times less,
+which in the model removes most of the payload errors that beacons from one
+direction still caused (see *Burst detector*). The testbench measures the cycles
 from the combiner register's load to the ``theta`` register's update as
 ``loop_cycles`` (limit 10).
 
@@ -403,11 +411,12 @@ Step::
    s_ff_Q = sat16(round15(s_I * si + s_Q * co))
    s_fb   = (err * mu + 2^12) >>> 13            (each part)
 
-A service that starts in the payload state takes ``floor(mu / 2)`` for
-``mu`` in both steps. The taps have converged in training, and the smaller
-step halves the noise that a neighbour's leakage and the decisions' own
-errors add to the taps. The service that ends the training still takes the
-whole of ``mu``.
+A service that acquires (``j`` < 96, as for the loop) takes
+``min(2 mu, 255)`` for ``mu`` in both steps, and a service that starts in the
+payload state takes ``floor(mu / 2)``. The larger step lets the 512
+feed-forward taps converge within the training, and the smaller one after it
+halves the noise that a neighbour's leakage and the decisions' own errors
+add to the taps. The service that ends the training takes ``mu``.
 
 Each half of the regressor is normalized by its own power. The feed-forward
 step divides by the span power; the 32 feedback regressors are decisions of

@@ -44,6 +44,9 @@ BASE = gen_tables.sine_base()
 ATAN = gen_tables.cordic_atan()
 SYNC_DELTAS = [gen_tables.sync_deltas(c) for c in range(gen_tables.MAX_CARRIERS)]
 WAIT_TRAINS = True
+# services before this burst symbol acquire, with twice mu and the loop gains of the register
+ACQUIRE_SYMBOLS = 96
+LOOP_NARROWING = 2
 
 
 def _sin10_table():
@@ -581,7 +584,13 @@ class Carrier:
 
     def service(self, n, time, y, span_power, y_fb, previous_newest):
         regs = self.regs
-        mu = regs.mu >> 1 if self.state == PAYLOAD else regs.mu
+        acquiring = self.state in (WAIT, TRAIN) and self.index < ACQUIRE_SYMBOLS
+        if self.state == PAYLOAD:
+            mu = regs.mu >> 1
+        elif acquiring:
+            mu = min(2 * regs.mu, 255)
+        else:
+            mu = regs.mu
         p = (self.theta >> 22) & 1023
         r = rotate(y, p)
         z = (sat(r[0] + y_fb[0], 16), sat(r[1] + y_fb[1], 16))
@@ -649,7 +658,9 @@ class Carrier:
         error = (AMPLITUDE * decision[0] - z[0], AMPLITUDE * decision[1] - z[1])
         if adapt:
             pd = z[1] * decision[0] - z[0] * decision[1]
-            self.theta, self.nu = loop_update(self.theta, self.nu, pd, regs.kp_shift, regs.ki_shift)
+            narrowing = 0 if acquiring else LOOP_NARROWING
+            self.theta, self.nu = loop_update(self.theta, self.nu, pd, regs.kp_shift + narrowing,
+                                              regs.ki_shift + narrowing)
             step = nlms_step(error, span_power, regs.power_floor, mu)
             step_ff = rotate_back(step, p)
             step_fb = feedback_step(error, mu)

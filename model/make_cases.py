@@ -254,6 +254,15 @@ def case_overlap_workload():
                         (-12.0, -12.0, -12.0, -12.0), (2.04, 2.01, 2.91, 2.62), (132.0, 300.0, 314.0, 241.0), 775)
 
 
+# The four beacons of overlap_one lie within 5 degrees of one direction at equal levels. The
+# 150 kHz burst loses a payload symbol to its neighbours' leakage unless the loop narrows and the
+# step is halved after the acquisition.
+def case_overlap_one():
+    return overlap_case("overlap_one", "four beacons at -12 dBFS within 5 degrees of one direction",
+                        (-12.0, -12.0, -12.0, -12.0), (3.76, 3.51, 3.16, 3.95), (147.0, 148.0, 302.0, 305.0), 1253,
+                        looks=[(15.0, 21.0), (17.0, 24.0), (17.0, 26.0), (18.0, 21.0)])
+
+
 # The 150 kHz burst of detect_parity0 arrives between two dump windows, so it is detected on
 # parity 0 with a count of 25, from steps that need the previous sample of parity 0 alone.
 def case_detect_parity0():
@@ -285,6 +294,7 @@ CASES = {
     "overlap_close": case_overlap_close,
     "overlap_close_levels": case_overlap_close_levels,
     "overlap_workload": case_overlap_workload,
+    "overlap_one": case_overlap_one,
 }
 
 

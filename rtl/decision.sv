@@ -51,6 +51,8 @@ module decision
   localparam int PASS_CYCLES = 992;
   localparam int SYNC_SYMBOLS = 32;
   localparam int WORD_DECISIONS = 14;
+  localparam int ACQUIRE_SYMBOLS = 96;
+  localparam int LOOP_NARROWING = 2;
 
   // Service stages, counted in cycles from comb_valid. The reciprocal is done 18 cycles after
   // STAGE_POWER, and each pass through the multipliers takes three cycles.
@@ -284,6 +286,7 @@ module decision
   logic        sync_now;
   logic        train_now;
   logic        payload_now;
+  logic        acquire_now;
   logic        word_now;
   logic        train_last;
   logic        payload_last;
@@ -308,6 +311,7 @@ module decision
   assign sync_now       = (select_state == WAIT) && (select_index < 9'(SYNC_SYMBOLS));
   assign train_now      = (select_state == TRAIN) || (select_state == WAIT);
   assign payload_now    = (select_state == PAYLOAD);
+  assign acquire_now    = train_now && (select_index < 9'(ACQUIRE_SYMBOLS));
   assign word_now       = payload_now && (select_fill == 4'(WORD_DECISIONS - 1));
   assign train_last     = train_now && (index_plus >= train_end);
   assign payload_last   = payload_now && ((select_index >= 9'(payload_words)) ||
@@ -452,8 +456,10 @@ module decision
   end
 
   // Hold the lane's operands and the equalizer settings for the service
-  // A payload service adapts with half of mu. The state is read before this
-  // service's own update, so the service that ends the training keeps all of it.
+  // A payload service adapts with half of mu, and a service before burst symbol 96 with twice mu
+  // (at most 255) and the loop gains of the register; every later service narrows the loop by two
+  // shifts. The state is read before this service's own update, so the service that ends the
+  // training keeps all of mu.
   logic        [24:0] span;
   logic        [24:0] power;
   logic signed [21:0] feedback_i;
@@ -461,8 +467,19 @@ module decision
   logic        [31:0] theta_work;
   logic        [31:0] nu_work;
   logic        [7:0]  mu_held;
-  logic        [3:0]  kp_held;
-  logic        [3:0]  ki_held;
+  logic        [4:0]  kp_held;
+  logic        [4:0]  ki_held;
+  logic        [7:0]  mu_service;
+
+  always_comb begin
+    if (payload_now) begin
+      mu_service = {1'b0, mu[7:1]};
+    end else if (acquire_now) begin
+      mu_service = mu[7] ? 8'hFF : {mu[6:0], 1'b0};
+    end else begin
+      mu_service = mu;
+    end
+  end
 
   always_ff @(posedge service_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -476,9 +493,9 @@ module decision
       span       <= lane_power;
       theta_work <= lane_theta;
       nu_work    <= lane_nu;
-      mu_held    <= payload_now ? {1'b0, mu[7:1]} : mu;
-      kp_held    <= kp_shift;
-      ki_held    <= ki_shift;
+      mu_held    <= mu_service;
+      kp_held    <= acquire_now ? 5'(kp_shift) : 5'(kp_shift) + 5'(LOOP_NARROWING);
+      ki_held    <= acquire_now ? 5'(ki_shift) : 5'(ki_shift) + 5'(LOOP_NARROWING);
     end
   end
 

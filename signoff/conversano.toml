@@ -12,7 +12,7 @@ def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
 
-# The cases with true bearings: the bearing tap's three, the six of
+# The cases with true bearings: the bearing tap's three, the seven of
 # overlapping beacons and a burst detected on parity 0 between dump windows,
 # beside the twelve runs of design.json. The bearing
 # error monitor fails a run whose bearing is more than 3 degrees off, so
@@ -23,4 +23,4 @@ files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/result_board.sv", "tb/convers
          "tests/bench/bearing_error.sv", "tests/bench/chip_tb.sv"]
 plusargs = ["+test=bearing_even0", "+test=bearing_odd1", "+test=bearing_cursor28", "+test=overlap",
             "+test=overlap_spread", "+test=detect_parity0", "+test=overlap_cluster", "+test=overlap_close",
-            "+test=overlap_close_levels", "+test=overlap_workload"]
+            "+test=overlap_close_levels", "+test=overlap_workload", "+test=overlap_one"]
