@@ -581,11 +581,15 @@ second (V1 to V8) saw the 18-frame window that replaced it.
        degrees: the 150 kHz burst decodes 2 of 14 payload symbols wrong; at
        broadside 3 of 40 scenes have a wrong symbol.
      - serious
-     - Reduced, not mended: with the 18-frame window 9 of 1,600 scenes
-       from within 5 degrees of one direction have a wrong payload symbol
-       (34 with the 14-frame window), 9 of the 10 symbols on 150 kHz. The
-       specification states the rate. The fault stays open.
-     - ``model/measure.py overlap --looks one`` (run r22)
+     - Mended at equal levels, reduced within 2 dB: the 18-frame window
+       and the decision unit's acquisition (twice ``mu`` and the register's
+       loop gains before burst symbol 96, the loop two shifts narrower
+       after it) leave none of 1,600 scenes from within 5 degrees of one
+       direction at equal levels with a wrong payload symbol, and 1 of
+       1,600 with levels within 2 dB. The specification states the rates,
+       and the fault stays open within 2 dB.
+     - ``model/measure.py overlap --looks one`` (run r24), case
+       ``overlap_one``
    * - W3
      - A five-lane chip: the 25 kHz lane passes a 50 kHz beacon only about
        4 dB down, and two overlapping bursts on 25 and 50 kHz are both lost.

@@ -314,20 +314,23 @@ word, from any directions, while no beacon is more than 4 dB weaker than
 the others. The hardest case is one beacon exactly that much below the
 other three, and none of 800 such scenes loses a burst, whether the four
 are seen from within 5 degrees of one direction, from directions drawn over
-the sky or from those of the ``workload`` case. Beacons from separate
-directions are also decoded without a wrong payload symbol, in 1,600 scenes
-at equal levels and in 800 with one beacon 4 dB below the others, from
-either set of directions.
+the sky or from those of the ``workload`` case. At equal levels every burst
+is also decoded without a wrong payload symbol from any directions, in
+1,600 scenes of each kind. Beacons from separate directions are decoded
+without a wrong payload symbol in 1,600 scenes with levels within 2 dB and
+within 4 dB, and in 800 with one beacon 4 dB below the others, from either
+set of directions.
 
 Beacons that the array sees from within a few degrees of one direction get
-no help from the sum over elements or from the equalizer's spatial nulling,
-and a neighbour's leakage then still costs payload symbols. With all four
-within 5 degrees of one direction, 9 of 1,600 scenes at equal levels have a
-wrong payload symbol (10 of 89,600 symbols), 11 of 1,600 with levels within
-2 dB and 32 of 800 with one beacon 4 dB below the others. Nine of the ten
-wrong symbols at equal levels fall on the 150 kHz carrier, whose training
-sequence correlates with those of its two neighbours. The bearings of these
-scenes err by up to 7.2 degrees.
+no help from the sum over elements or from the equalizer's spatial nulling.
+A neighbour's leakage then lies in the burst's own band, where only the
+decision unit's acquisition and narrow loop (see *Decision unit*) keep it
+from the decisions, and a weaker beacon can still lose a payload symbol to
+two stronger neighbours. With all four within 5 degrees of one direction,
+1 of 1,600 scenes with levels within 2 dB has a wrong payload symbol (1 of
+89,600 symbols), 9 of 1,600 within 4 dB, and 2 of 800 with one beacon
+2 dB below the others. The bearings of these scenes err by up to 6.8
+degrees.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -395,8 +398,7 @@ and ``ki_shift`` as written, so the loop pulls in a Doppler shift during the
 sync and the first 64 training symbols. Every later service shifts by
 ``kp_shift + 2`` and ``ki_shift + 2``. The narrow loop keeps the frequency
 that ``nu`` has learned and follows a neighbour's leakage four times less,
-which in the model removes most of the payload errors that beacons from one
-direction still caused (see *Burst detector*). The testbench measures the cycles
+which matters for beacons seen from one direction (see *Burst detector*). The testbench measures the cycles
 from the combiner register's load to the ``theta`` register's update as
 ``loop_cycles`` (limit 10).
 
@@ -429,13 +431,15 @@ fast as a strong one down to the level where the step saturates. The
 feedback taps take the smaller step because the bursts' echoes need few of
 them, and each adds noise to the decisions while it adapts: with four
 beacons from one direction a feedback step equal to the feed-forward one
-gives 12 wrong payload symbols in 400 scenes in the model, against 2. The
+gives wrong payload symbols in 112 of 400 scenes at equal levels in the
+model, against none. The
 saturation of ``s`` and ``s_ff`` shortens a step when the error times the
-gain leaves 16 bits; with the reset value of ``mu`` that first happens near
--30 dBFS, and with a larger ``mu`` at higher levels (about -27 dBFS at
-``mu`` = 0xC0). The lane receives ``s_ff`` (the error rotated back into the
-feed-forward domain); the feedback engine receives ``s_fb``, unrotated,
-since the feedback taps work after the rotation. When the carrier does not
+gain leaves 16 bits. With the reset value of ``mu`` that first happens near
+-27 dBFS, in the acquisition's 0xC0, and after the acquisition near
+-30 dBFS; a larger ``mu`` moves both to higher levels. The lane receives
+``s_ff`` (the error rotated back into the feed-forward domain); the
+feedback engine receives ``s_fb``, unrotated, since the feedback taps work
+after the rotation. When the carrier does not
 adapt, both are 0.
 
 Burst state
