@@ -1258,9 +1258,9 @@ of 2,185 um in a die of 2,891 um. The outline has stayed fixed since the
 freeze of release 1.1, and the limits hold its die area. The floorplan
 script sizes the core from the frozen figure and prints the share that the
 current netlist fills, and the floorplan check holds the core to the frozen
-figure. Release 1.4's netlist takes 2,783,863 um2 after scan insertion with
-the SRAMs (2,096,615 um2 of cells), 61.47% of the core less the corner (run
-r22).
+figure. Release 1.5's netlist takes 2,784,341 um2 after scan insertion with
+the SRAMs (2,097,093 um2 of cells), 61.48% of the core less the corner (run
+r24).
 
 The ADC interface and the down-converter sit in a band along the west edge,
 beside the ADC pads, held there by a placement region. The four lanes stand
@@ -1315,7 +1315,7 @@ holds the reset inactive. In the base layout the flop's clock is therefore
 tied low, and the flop is on no scan chain. Outputs are left open. A
 metal-only ECO may join a spare flop's clock and reset by metal, as release
 1.2's bearing fix did for four of them (see the metal-only ECO below). A
-group takes 266.7 um2. The layout of release 1.4 (run r22) holds 88 groups
+group takes 266.7 um2. The layout of release 1.5 (run r24) holds 88 groups
 on a grid of 11 x 11 squares of 194.7 x 194.8 um, which is 2,024 cells and
 23,471 um2, 1.1% of the standard cells after scan insertion and 0.8% of the
 cells and SRAMs together. The utilization above leaves the spare cells out.
@@ -1340,13 +1340,14 @@ Placement by unit
    one unit, and are grey otherwise.
 
 The picture shows where the placer put each unit in the final layout of
-release 1.4 (run r22). Only the west band is a placement region, and the
+release 1.5 (run r24). Only the west band is a placement region, and the
 lanes' logic lies mostly outside their channels, between their memories and
 the units in the centre with which each lane exchanges data every cycle:
 the decision unit, the bearing unit and the feedback store. Lane 0's logic
-lies mostly in the north between the two tap stores, with a part in the
-lower centre, lane 1's in the east, lane 2's in the centre, and lane 3's in
-the east between lane 1's and the south-east corner. Holding the lanes in their
+lies partly in the north-east between lane 1's memories and partly in the
+south between the two sample rings, lane 1's in the south and along the
+east edge, lane 2's in the south-west between its own memories, and lane
+3's in the south-east. Holding the lanes in their
 channels by placement regions was tried at placement (run r10): with all
 four lanes held, the wire length after detailed placement rose by 38% and
 global routing overflowed by 112,516 tracks, and with lanes 0 and 3 alone
@@ -1354,10 +1355,10 @@ it rose by 25%. The channels therefore stay free, and timing and routing
 are met with the placement as it is.
 
 The down-converter and the ADC interface fill the west band, the ADC
-interface at its north end. The decision unit lies in the upper centre, the
-feedback store logic around the shared store, the registers and FIFO
-north-west of the decision unit, and the bearing unit west of the centre
-beside lane 2's memories.
+interface at its south end. The bearing unit lies in the north between lane
+0's memories and lane 1's, the decision unit east of the centre, the
+feedback store logic around the shared store, and the registers and FIFO
+west of it between lane 0's sample ring and lane 2's tap store.
 
 .. figure:: routing.png
    :width: 100%
@@ -1365,13 +1366,13 @@ beside lane 2's memories.
    Signal wire on Metal2 to Metal5 per 100 um tile, as a share of the
    tracks left free by the grid, the memories and the reserved corner.
 
-Signal wire uses 17.7% of the free tracks over the core (run r22). The
-routing is densest at the north end of the west band and beside it (x 550
-to 850 um, y 2,052 to 2,352 um), in the down-converter, the ADC interface
-and the registers, with 35.7 to 48.3% of the free tracks in five of the
-eight densest tiles and up to 58% on Metal4. The decision unit (36.6 and
-34.8%) and the bearing unit beside lane 2's tap store (34.8%) hold the other
-three. No tile comes near its capacity.
+Signal wire uses 17.4% of the free tracks over the core (run r24). The
+routing is densest at the south end of the west band and beside it (x 550
+to 850 um, y 552 to 752 um), in the down-converter and the ADC interface,
+with 35.2 to 45.6% of the free tracks in five of the eight densest tiles
+and up to 61% on Metal5. The feedback store logic (34.2%), the SPI and
+register block (33.1%) and the bearing unit (32.2%) hold the other three.
+No tile comes near its capacity.
 
 Power grid
 ~~~~~~~~~~
