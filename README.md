@@ -22,13 +22,13 @@ each unit in their own colour (`doc/units.png`) and the routing density
 picture's size, so the README keeps the routed picture.
 
 **Status: Release 1.4, commit e238654, is the current release. It is not
-signed off.** It mends overlapping bursts from beacons that the array sees
-from about one direction (the changes below). Its release run (run r23) is
-`make signoff` in a fresh clone, made at 7d96d39, where `make gds` ran from
-synthesis to the GDS, and brought forward to e238654, whose commit changes
-only the record of figures, the pending list and the pictures, none of them
-an input of the flow. The final DEF and netlist equal the working build's of
-run r22 by MD5. It gives:
+signed off.** The RTL of release 1.5 (the changes below) is laid out, but
+its sign-off run (run r24, `make signoff` in a fresh clone) ended SIGNOFF
+FAIL on one gatesim item, the locked testbench's `test_mode` run from random
+starts on the final netlist, which checks the ADC frame spacing while the
+chains shift. That item is now listed in `signoff/pending` with its cause,
+and the run was not repeated, so release 1.5 is not made. Release 1.4's
+run r23 gives:
 
 | Configuration | Verdict | Open |
 |---|---|---|
@@ -48,6 +48,28 @@ set of 16 files (`make handoff`) names commit e238654, clean; its GDS is
 Release 1.3 is commit 64e9c7d (run r20), release 1.2 80e46bc (run r17),
 release 1.1 549ba39 and release 1.0 cdee80a; `make signoff` in a clone of
 each rebuilds it.
+
+### Changes in release 1.5
+
+* The decision unit acquires each burst before it tracks it. A wait or
+  training service before burst symbol 96 (the sync and the first 64
+  training symbols) adapts with twice `mu` (at most 255) and runs the phase
+  loop with `kp_shift` and `ki_shift` as written. Every later service
+  shifts the loop by two more places, and the payload keeps half of `mu`.
+  The register reset values are unchanged. The larger step lets the 512
+  feed-forward taps converge within the training, and the narrow loop
+  follows a neighbour's leakage four times less (the specification's
+  decision unit section).
+* With four beacons from within 5 degrees of one direction at equal levels,
+  no scene of 1,600 in the model decodes a payload symbol wrong, against 9
+  with release 1.4's model. The model's overlap figures are in the
+  specification's burst detector section.
+* A new case, `overlap_one`, holds four beacons at -12 dBFS from one
+  direction. Release 1.4's model stops the case generator on it (1 of 14
+  payload symbols wrong at 150 kHz), and the new RTL passes it in sign-off's
+  bench runs. Every case's expected words come from the new model.
+* The chip is a new layout of the new RTL with release 1.4's scripts, in the
+  outline frozen with release 1.1's RTL.
 
 ### Changes in release 1.4
 
@@ -227,12 +249,14 @@ Open items:
   the command's version 1.6d in runs r07, r09, r11, r12, r14 to r17, r20
   and r23, and the project's own `make check-corner` stands in and finds no
   signal wire above Metal5.
-* Overlapping bursts from beacons that the array sees within a few degrees
-  of one direction are all found and given a valid bearing up to a 4 dB
-  level difference, but 9 of 1,600 such scenes at equal levels still decode
-  a payload symbol wrong (441 with release 1.3's model), 9 of the 10
-  symbols on the 150 kHz carrier, and their bearings err by up to 7.2
-  degrees. The nine-and-seven window measured beside it gave 16 such scenes.
+* Overlapping bursts from beacons that the array sees within 5 degrees of
+  one direction are all found and given a valid bearing up to a 4 dB level
+  difference, and at equal levels none of 1,600 such scenes decodes a
+  payload symbol wrong in the model. With levels drawn within 2 dB 1 of
+  1,600 scenes still has one wrong symbol, and 2 of 800 with one beacon
+  exactly 2 dB below the other three, so the specification's 2 dB bound for
+  decoding is not met from one direction. Their bearings err by up to 6.8
+  degrees.
 * The netlist of release 1.4 fills 61.47% of the core less the reserved
   corner after scan insertion (release 1.3: 56.78%), where the hand-off
   sheet fixes the core at 52% at the RTL freeze. The outline is the one
