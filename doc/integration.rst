@@ -263,9 +263,9 @@ from the ``scan_in`` pad to the ``scan_out`` pad:
    * - ``centre_x_um``, ``centre_y_um``
      - the centre of the placed cell
 
-The chains hold 2,772, 2,773, 2,983, 2,983, 2,861, 2,862, 2,793 and 2,794
-flops in the final layout of release 1.5 (run r24). Chain 5 passes one
-lockup latch (``scan_lockup_5_1``).
+The chains hold 2,772, 2,773, 2,982, 2,982, 2,861, 2,862, 2,793 and 2,794
+flops in the final layout of release 1.4 (run r23). Chains 4 and 5 each pass one lockup latch
+(``scan_lockup_4_1`` and ``scan_lockup_5_1``).
 
 Finding a failing position on the die
 -------------------------------------
