@@ -71,7 +71,9 @@ module adc_source #(
   end
 
   // Arm the checks once the bench has applied the first reset. A rise at time 0 is only the
-  // start state of a netlist run settling, whose outputs may still glitch then.
+  // start state of a netlist run settling, whose outputs may still glitch then. The test mode
+  // run disarms the checks of the bit clock and of the frame spacing until the next reset,
+  // since adc_bclk and adc_frame carry chain data while the chains shift.
   always @(posedge rst_n)
     if ($realtime > 0)
       armed = 1;
@@ -99,7 +101,7 @@ module adc_source #(
         if (frame_count == 0 && !close(now - first_rise_time, 256.0 * period))
           conversano_tb.fail($sformatf("first frame %0.3f ns after the first adc_bclk rise, expected 256 clk periods",
                                        now - first_rise_time));
-        if (frame_count > 0 && rises_since_frame != 32)
+        if (armed && frame_count > 0 && rises_since_frame != 32)
           conversano_tb.fail($sformatf("frame %0d opened after %0d bit periods, expected 32",
                                        frame_count + 1, rises_since_frame));
         frame_count++;
