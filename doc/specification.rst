@@ -418,7 +418,8 @@ A service that acquires (``j`` < 96, as for the loop) takes
 payload state takes ``floor(mu / 2)``. The larger step lets the 512
 feed-forward taps converge within the training, and the smaller one after it
 halves the noise that a neighbour's leakage and the decisions' own errors
-add to the taps. The service that ends the training takes ``mu``.
+add to the taps. The service that ends a training longer than 64 symbols
+takes ``mu``.
 
 Each half of the regressor is normalized by its own power. The feed-forward
 step divides by the span power; the 32 feedback regressors are decisions of
