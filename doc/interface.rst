@@ -298,9 +298,9 @@ Field notes:
 * ``cursor`` values above 29 act as 29.
 * ``train_len`` of 0 acts as 1 and above 95 as 95; ``payload_words`` of 0
   means a burst carries no payload word.
-* ``mu``, ``kp_shift`` and ``ki_shift`` are used as written while a burst
-  is acquired (burst symbols before 96, with ``mu`` doubled up to 255) and
-  with both shifts larger by 2 after it, as the specification's decision
+* ``kp_shift`` and ``ki_shift`` are used as written in every service.
+  ``mu`` is doubled up to 255 while a burst is acquired (burst symbols
+  before 96) and halved in the payload, as the specification's decision
   unit section gives; the register reads back the values written.
 * ``mu``, ``power_floor``, ``kp_shift``, ``ki_shift`` and the burst fields
   other than ``detect_level`` are read by the decision unit once per symbol

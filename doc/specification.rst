@@ -393,12 +393,9 @@ Phase loop, in order::
 runs (and ``theta`` moves) only in wait services before ``j`` = 32, while
 training and while deciding payload.
 
-A wait or training service with ``j`` < 96 acquires: it uses ``kp_shift``
-and ``ki_shift`` as written, so the loop pulls in a Doppler shift during the
-sync and the first 64 training symbols. Every later service shifts by
-``kp_shift + 2`` and ``ki_shift + 2``. The narrow loop keeps the frequency
-that ``nu`` has learned and follows a neighbour's leakage four times less,
-which matters for beacons seen from one direction (see *Burst detector*). The testbench measures the cycles
+Every service uses ``kp_shift`` and ``ki_shift`` as written, so the loop
+pulls in a Doppler shift during the sync and the training and keeps
+following the phase of a moving beacon through the payload. The testbench measures the cycles
 from the combiner register's load to the ``theta`` register's update as
 ``loop_cycles`` (limit 10).
 

@@ -44,9 +44,8 @@ BASE = gen_tables.sine_base()
 ATAN = gen_tables.cordic_atan()
 SYNC_DELTAS = [gen_tables.sync_deltas(c) for c in range(gen_tables.MAX_CARRIERS)]
 WAIT_TRAINS = True
-# services before this burst symbol acquire, with twice mu and the loop gains of the register
+# services before this burst symbol acquire, with twice mu
 ACQUIRE_SYMBOLS = 96
-LOOP_NARROWING = 2
 
 
 def _sin10_table():
@@ -658,9 +657,7 @@ class Carrier:
         error = (AMPLITUDE * decision[0] - z[0], AMPLITUDE * decision[1] - z[1])
         if adapt:
             pd = z[1] * decision[0] - z[0] * decision[1]
-            narrowing = 0 if acquiring else LOOP_NARROWING
-            self.theta, self.nu = loop_update(self.theta, self.nu, pd, regs.kp_shift + narrowing,
-                                              regs.ki_shift + narrowing)
+            self.theta, self.nu = loop_update(self.theta, self.nu, pd, regs.kp_shift, regs.ki_shift)
             step = nlms_step(error, span_power, regs.power_floor, mu)
             step_ff = rotate_back(step, p)
             step_fb = feedback_step(error, mu)

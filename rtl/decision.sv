@@ -52,7 +52,6 @@ module decision
   localparam int SYNC_SYMBOLS = 32;
   localparam int WORD_DECISIONS = 14;
   localparam int ACQUIRE_SYMBOLS = 96;
-  localparam int LOOP_NARROWING = 2;
 
   // Service stages, counted in cycles from comb_valid. The reciprocal is done 18 cycles after
   // STAGE_POWER, and each pass through the multipliers takes three cycles.
@@ -457,9 +456,8 @@ module decision
 
   // Hold the lane's operands and the equalizer settings for the service
   // A payload service adapts with half of mu, and a service before burst symbol 96 with twice mu
-  // (at most 255) and the loop gains of the register; every later service narrows the loop by two
-  // shifts. The state is read before this service's own update, so the service that ends the
-  // training keeps all of mu.
+  // (at most 255). The state is read before this service's own update, so the service that ends a
+  // training longer than 64 symbols keeps all of mu.
   logic        [24:0] span;
   logic        [24:0] power;
   logic signed [21:0] feedback_i;
@@ -467,8 +465,8 @@ module decision
   logic        [31:0] theta_work;
   logic        [31:0] nu_work;
   logic        [7:0]  mu_held;
-  logic        [4:0]  kp_held;
-  logic        [4:0]  ki_held;
+  logic        [3:0]  kp_held;
+  logic        [3:0]  ki_held;
   logic        [7:0]  mu_service;
 
   always_comb begin
@@ -494,8 +492,8 @@ module decision
       theta_work <= lane_theta;
       nu_work    <= lane_nu;
       mu_held    <= mu_service;
-      kp_held    <= acquire_now ? 5'(kp_shift) : 5'(kp_shift) + 5'(LOOP_NARROWING);
-      ki_held    <= acquire_now ? 5'(ki_shift) : 5'(ki_shift) + 5'(LOOP_NARROWING);
+      kp_held    <= kp_shift;
+      ki_held    <= ki_shift;
     end
   end
 

@@ -12,9 +12,9 @@ def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
 
-# The cases with true bearings: the bearing tap's three, the seven of
-# overlapping beacons and a burst detected on parity 0 between dump windows,
-# beside the twelve runs of design.json. The bearing
+# The cases with true bearings: the bearing tap's three, the nine of
+# overlapping beacons, a burst detected on parity 0 between dump windows and
+# two beacons moving at 2.5 m/s, beside the twelve runs of design.json. The bearing
 # error monitor fails a run whose bearing is more than 3 degrees off, so
 # the bench check holds that bound; a second bench's figures reach no goal.
 [[extra_bench]]
@@ -23,4 +23,5 @@ files = ["tb/adc_source.sv", "tb/spi_host.sv", "tb/result_board.sv", "tb/convers
          "tests/bench/bearing_error.sv", "tests/bench/chip_tb.sv"]
 plusargs = ["+test=bearing_even0", "+test=bearing_odd1", "+test=bearing_cursor28", "+test=overlap",
             "+test=overlap_spread", "+test=detect_parity0", "+test=overlap_cluster", "+test=overlap_close",
-            "+test=overlap_close_levels", "+test=overlap_workload", "+test=overlap_one"]
+            "+test=overlap_close_levels", "+test=overlap_workload", "+test=overlap_one",
+            "+test=overlap_one_equal", "+test=overlap_one_levels", "+test=moving_away", "+test=moving_closer"]
