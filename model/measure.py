@@ -566,7 +566,7 @@ def overlap_scene(job):
         if beacon.elevation < 85.0:
             error = max(error, abs(angle_error(azimuth, beacon.azimuth)))
         results.append(("found", wrong, error))
-    return looks, spread, results
+    return looks, spread, results, scene
 
 
 def command_overlap(args):
@@ -595,19 +595,91 @@ def command_overlap(args):
             print("%-9s %4.0f dB %7d %12d %18d %12d (%d symbols) %10.1f deg" % (
                 looks, spread, len(scenes), lost, unreported, wrong_scenes, wrong,
                 max(errors) if errors else float("nan")), flush=True)
+    if args.list:
+        list_overlap_scenes(results)
+
+
+def list_overlap_scenes(results):
+    print("scenes with a lost burst, no valid bearing or a wrong payload symbol:")
+    for looks, spread, beacons, scene in results:
+        faults = ["%d kHz %s" % (sc.CARRIERS[c] / 1000, status if status != "found" else "%d wrong" % wrong)
+                  for c, (status, wrong, _) in enumerate(beacons) if status != "found" or wrong]
+        if faults:
+            print("  %-9s %4.0f dB scene %5d: %s" % (looks, spread, scene, ", ".join(faults)), flush=True)
+
+
+def moving_draw(job):
+    """Result of one beacon moving at a speed, opening or closing, on carrier draw mod 4"""
+    speed, draw_index = job
+    draw = np.random.default_rng([draw_index, int(round(speed * 100))])
+    regs = make_cases.registers(payload_words=2)
+    carrier = draw_index % 4
+    azimuth = float(draw.uniform(0.0, 360.0))
+    elevation = float(draw.uniform(20.0, 70.0))
+    arrival = make_cases.at_symbol(float(draw.uniform(1.0, 2.0)))
+    phase = float(draw.uniform(0.0, 360.0))
+    velocity = speed if draw.random() < 0.5 else -speed
+    beacon = sc.Beacon(carrier=carrier, level=-12.0, azimuth=azimuth, elevation=elevation,
+                       bursts=[sc.Burst(arrival, phase=phase)], velocity=velocity)
+    length = 1.8 + make_cases.burst_symbols(regs) + make_cases.TAIL_SYMBOLS
+    case = make_cases.Case("moving", "", make_cases.scenario_for(regs, [beacon], length, -50.0,
+                                                                 5000 + draw_index), regs)
+    _, run = make_cases.simulate(case, every_burst=False)
+    sent = 14 * regs.payload_words
+    found = [row for row in burst_report(case, run) if row["beacon"] is beacon]
+    if not found:
+        return speed, draw_index, carrier, velocity, "lost", sent, None
+    row = found[0]
+    wrong = row["ser"][0] + sent - row["ser"][1] if row["ser"] else sent
+    if row["bearing"] is None or not row["bearing"][2]:
+        return speed, draw_index, carrier, velocity, "no bearing", wrong, None
+    measured_azimuth, measured_elevation, _, _ = row["bearing"]
+    error = max(abs(measured_elevation - elevation), abs(angle_error(measured_azimuth, azimuth)))
+    return speed, draw_index, carrier, velocity, "found", wrong, error
+
+
+def command_moving(args):
+    from multiprocessing import Pool
+    apply_overrides(args.set)
+    print("one beacon at -12 dBFS moving at each speed, opening or closing, two payload words, no echo,")
+    print("noise -50 dBFS; draw n on carrier n mod 4 with its direction, arrival and phase drawn;")
+    print("%d draws for each speed" % args.draws)
+    print("%-9s %-8s %6s %11s %17s %27s %14s" % ("speed", "carrier", "draws", "burst lost", "no valid bearing",
+                                                 "bursts with a wrong symbol", "worst bearing"))
+    jobs = [(speed, n) for speed in args.speeds for n in range(args.draws)]
+    with Pool(args.jobs) as pool:
+        results = pool.map(moving_draw, jobs)
+    for speed in args.speeds:
+        for carrier in range(4):
+            draws = [r for r in results if r[0] == speed and r[2] == carrier]
+            lost = sum(1 for r in draws if r[4] == "lost")
+            unreported = sum(1 for r in draws if r[4] == "no bearing")
+            wrong_bursts = sum(1 for r in draws if r[4] != "lost" and r[5])
+            wrong = sum(r[5] for r in draws if r[4] != "lost")
+            errors = [r[6] for r in draws if r[6] is not None]
+            print("%5.1f m/s %4d kHz %6d %11d %17d %15d (%d symbols) %10.1f deg" % (
+                speed, sc.CARRIERS[carrier] / 1000, len(draws), lost, unreported, wrong_bursts, wrong,
+                max(errors) if errors else float("nan")), flush=True)
+    if args.list:
+        print("draws with a lost burst, no valid bearing or a wrong payload symbol:")
+        for speed, n, carrier, velocity, status, wrong, _ in results:
+            if status != "found" or wrong:
+                print("  %5.1f m/s draw %4d: %d kHz %+.1f m/s, %s" % (
+                    speed, n, sc.CARRIERS[carrier] / 1000, velocity,
+                    status if status != "found" else "%d of 28 wrong" % wrong), flush=True)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("command", choices=["ser", "bearing", "rejection", "stability", "detection",
-                                            "levels", "overlap"])
+                                            "levels", "overlap", "moving"])
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--set", action="append", default=[], help="register override, name=value")
     parser.add_argument("--shift", type=float, default=0.0,
                         help="bearing: move every burst's arrival by this many symbols")
     parser.add_argument("--extend", type=float, default=0.0,
                         help="bearing: lengthen every case by this many symbols, for a late cursor")
-    parser.add_argument("--jobs", type=int, default=4, help="overlap: processes")
+    parser.add_argument("--jobs", type=int, default=4, help="overlap, moving: processes")
     parser.add_argument("--looks", nargs="+", choices=OVERLAP_LOOKS, default=list(OVERLAP_LOOKS),
                         help="overlap: directions of the beacons")
     parser.add_argument("--spreads", nargs="+", type=float, default=[0.0, 2.0, 4.0],
@@ -615,11 +687,15 @@ def main():
     parser.add_argument("--scenes", type=int, default=1600, help="overlap: scenes for each looks and spread")
     parser.add_argument("--corner", action="store_true",
                         help="overlap: one beacon exactly the spread below the other three")
+    parser.add_argument("--speeds", nargs="+", type=float, default=[2.5, 3.0], help="moving: speeds in m/s")
+    parser.add_argument("--draws", type=int, default=400, help="moving: draws for each speed")
+    parser.add_argument("--list", action="store_true",
+                        help="overlap, moving: list the scenes or draws with a lost burst or a wrong symbol")
     args = parser.parse_args()
     commands = {"ser": command_ser, "rejection": command_rejection,
                 "stability": command_stability, "detection": command_detection,
                 "levels": command_levels, "bearing": command_bearing,
-                "overlap": command_overlap}
+                "overlap": command_overlap, "moving": command_moving}
     commands[args.command](args)
 
 
