@@ -314,22 +314,25 @@ word, from any directions, while no beacon is more than 4 dB weaker than
 the others. The hardest case is one beacon exactly that much below the
 other three, and none of 800 such scenes loses a burst, whether the four
 are seen from within 5 degrees of one direction, from directions drawn over
-the sky or from those of the ``workload`` case. At equal levels every burst
-is also decoded without a wrong payload symbol from any directions, in
-1,600 scenes of each kind. Beacons from separate directions are decoded
-without a wrong payload symbol in 1,600 scenes with levels within 2 dB and
-within 4 dB, and in 800 with one beacon 4 dB below the others, from either
-set of directions.
+the sky or from those of the ``workload`` case. Beacons from separate
+directions (drawn over the sky, or those of ``workload``) are decoded
+without a wrong payload symbol in 1,600 scenes at equal levels, within 2 dB
+and within 4 dB. With one beacon 4 dB below the others, none of 800 scenes
+from the ``workload`` directions has a wrong payload symbol, and 1 of 800
+from directions drawn over the sky, whose four azimuths fall within 7
+degrees.
 
 Beacons that the array sees from within a few degrees of one direction get
 no help from the sum over elements or from the equalizer's spatial nulling.
 A neighbour's leakage then lies in the burst's own band, where only the
-decision unit's acquisition and narrow loop (see *Decision unit*) keep it
-from the decisions, and a weaker beacon can still lose a payload symbol to
-two stronger neighbours. With all four within 5 degrees of one direction,
-1 of 1,600 scenes with levels within 2 dB has a wrong payload symbol (1 of
-89,600 symbols), 9 of 1,600 within 4 dB, and 2 of 800 with one beacon
-2 dB below the others. The bearings of these scenes err by up to 6.8
+decision unit's acquisition (see *Decision unit*) keeps it from the
+decisions, and about one scene in a thousand still decodes a payload symbol
+wrong. With all four within 5 degrees of one direction, 9 of 9,600 scenes
+at equal levels have one wrong payload symbol (9 of 537,600 symbols), 21
+of 9,600 with levels within 2 dB and 53 of 9,600 within 4 dB, and 3, 17
+and 25 of 800 with one beacon exactly 2, 3 and 4 dB below the others. Decoding
+without a wrong payload symbol is therefore not met from one direction at
+any level difference. The bearings of these scenes err by up to 7.2
 degrees.
 
 Training sequence
@@ -429,8 +432,9 @@ fast as a strong one down to the level where the step saturates. The
 feedback taps take the smaller step because the bursts' echoes need few of
 them, and each adds noise to the decisions while it adapts: with four
 beacons from one direction a feedback step equal to the feed-forward one
-gives wrong payload symbols in 112 of 400 scenes at equal levels in the
-model, against none. The
+gives wrong payload symbols in 118 of 400 scenes at equal levels in the
+model (the first 400 scenes of ``measure.py overlap --looks one``), against
+none. The
 saturation of ``s`` and ``s_ff`` shortens a step when the error times the
 gain leaves 16 bits. With the reset value of ``mu`` that first happens near
 -27 dBFS, in the acquisition's 0xC0, and after the acquisition near
