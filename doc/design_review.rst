@@ -581,15 +581,14 @@ second (V1 to V8) saw the 18-frame window that replaced it.
        degrees: the 150 kHz burst decodes 2 of 14 payload symbols wrong; at
        broadside 3 of 40 scenes have a wrong symbol.
      - serious
-     - Mended at equal levels, reduced within 2 dB: the 18-frame window
-       and the decision unit's acquisition (twice ``mu`` and the register's
-       loop gains before burst symbol 96, the loop two shifts narrower
-       after it) leave none of 1,600 scenes from within 5 degrees of one
-       direction at equal levels with a wrong payload symbol, and 1 of
-       1,600 with levels within 2 dB. The specification states the rates,
-       and the fault stays open within 2 dB.
-     - ``model/measure.py overlap --looks one`` (run r24), case
-       ``overlap_one``
+     - Reduced, not mended: the 18-frame window and the decision unit's
+       acquisition (twice ``mu`` before burst symbol 96) leave 9 of 9,600
+       scenes from within 5 degrees of one direction at equal levels with
+       a wrong payload symbol, 21 of 9,600 within 2 dB and 53 of 9,600
+       within 4 dB. The specification states the rates. Failing: cases
+       ``overlap_one_equal`` and ``overlap_one_levels`` are listed misses.
+     - ``model/measure.py overlap --looks one --scenes 9600``, cases
+       ``overlap_one``, ``overlap_one_equal``, ``overlap_one_levels``
    * - W3
      - A five-lane chip: the 25 kHz lane passes a 50 kHz beacon only about
        4 dB down, and two overlapping bursts on 25 and 50 kHz are both lost.
