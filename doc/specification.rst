@@ -1151,53 +1151,53 @@ their own path is not timed. The final layout's worst slacks are:
    * - func
      - GATE
      - setup
-     - +2.433
+     - +2.949
      - slow
-     - ``u_core.u_lane[3].u_eq.state[0]$_DFFE_PN0P_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_combiner.u_cell/GATE``
+     - ``u_core.u_decision.lane_hot[2]$_DFF_PN0_/Q`` to ``u_core.u_decision.result_bank[2].u_gate_result.u_cell/GATE``
    * - func
      - GATE
      - hold
-     - +0.238
+     - +0.280
      - fast
-     - ``u_core.u_fb.trigger$_DFF_PN0_/Q`` to ``u_core.u_fb.u_gate_count.u_cell/GATE``
+     - ``u_core.u_lane[2].u_eq.ring_sample_30$_DFF_PN0_/Q`` to ``u_core.u_lane[2].u_eq.u_gate_hold_second.u_cell/GATE``
    * - capture
      - GATE
      - setup
-     - +2.433
+     - +1.722
      - slow
-     - ``u_core.u_lane[3].u_eq.state[0]$_DFFE_PN0P_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_combiner.u_cell/GATE``
+     - ``rst_n`` to ``u_core.u_fb.u_gate_sum.u_cell/GATE``
    * - capture
      - GATE
      - hold
-     - +0.238
+     - +0.280
      - fast
-     - ``u_core.u_fb.trigger$_DFF_PN0_/Q`` to ``u_core.u_fb.u_gate_count.u_cell/GATE``
+     - ``u_core.u_lane[2].u_eq.ring_sample_30$_DFF_PN0_/Q`` to ``u_core.u_lane[2].u_eq.u_gate_hold_second.u_cell/GATE``
    * - shift
      - GATE
      - setup
-     - +4.123
+     - +1.722
      - slow
-     - ``rst_n`` to ``u_core.u_fb.u_gate_count.u_cell/GATE``
+     - ``rst_n`` to ``u_core.u_fb.u_gate_sum.u_cell/GATE``
    * - shift
      - GATE
      - hold
-     - +0.238
+     - +0.280
      - fast
-     - ``u_core.u_fb.trigger$_DFF_PN0_/Q`` to ``u_core.u_fb.u_gate_count.u_cell/GATE``
+     - ``u_core.u_lane[2].u_eq.ring_sample_30$_DFF_PN0_/Q`` to ``u_core.u_lane[2].u_eq.u_gate_hold_second.u_cell/GATE``
    * - shift
      - SCE
      - setup
-     - +1.994
+     - +1.180
      - slow
-     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_adc.u_gate_shift.u_cell/SCE``
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_bearing.g_ring[0].u_gate_ring.u_cell/SCE``
    * - shift
      - SCE
      - hold
-     - +7.018
+     - +6.987
      - fast
-     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_lane[3].u_eq.u_gate_symbol_cycles.u_cell/SCE``
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_dp_ctrl.u_gate_symbol_number.u_cell/SCE``
 
-The figures are those of run r23 (``make gate-timing``).
+The figures are those of run r25 (``make gate-timing``).
 
 Clock trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1260,9 +1260,9 @@ of 2,185 um in a die of 2,891 um. The outline has stayed fixed since the
 freeze of release 1.1, and the limits hold its die area. The floorplan
 script sizes the core from the frozen figure and prints the share that the
 current netlist fills, and the floorplan check holds the core to the frozen
-figure. Release 1.5's netlist takes 2,784,341 um2 after scan insertion with
-the SRAMs (2,097,093 um2 of cells), 61.48% of the core less the corner (run
-r24).
+figure. Release 1.5's netlist takes 2,783,319 um2 after scan insertion with
+the SRAMs (2,096,071 um2 of cells), 61.46% of the core less the corner (run
+r25).
 
 The ADC interface and the down-converter sit in a band along the west edge,
 beside the ADC pads, held there by a placement region. The four lanes stand
@@ -1317,7 +1317,7 @@ holds the reset inactive. In the base layout the flop's clock is therefore
 tied low, and the flop is on no scan chain. Outputs are left open. A
 metal-only ECO may join a spare flop's clock and reset by metal, as release
 1.2's bearing fix did for four of them (see the metal-only ECO below). A
-group takes 266.7 um2. The layout of release 1.5 (run r24) holds 88 groups
+group takes 266.7 um2. The layout of release 1.5 (run r25) holds 88 groups
 on a grid of 11 x 11 squares of 194.7 x 194.8 um, which is 2,024 cells and
 23,471 um2, 1.1% of the standard cells after scan insertion and 0.8% of the
 cells and SRAMs together. The utilization above leaves the spare cells out.
@@ -1342,14 +1342,14 @@ Placement by unit
    one unit, and are grey otherwise.
 
 The picture shows where the placer put each unit in the final layout of
-release 1.5 (run r24). Only the west band is a placement region, and the
+release 1.5 (run r25). Only the west band is a placement region, and the
 lanes' logic lies mostly outside their channels, between their memories and
 the units in the centre with which each lane exchanges data every cycle:
 the decision unit, the bearing unit and the feedback store. Lane 0's logic
-lies partly in the north-east between lane 1's memories and partly in the
-south between the two sample rings, lane 1's in the south and along the
-east edge, lane 2's in the south-west between its own memories, and lane
-3's in the south-east. Holding the lanes in their
+lies partly in the north-east beside lane 1's memories and partly in the
+south-west between lane 2's memories, lane 1's along the east edge and in
+the south-east, lane 2's in the south between the two sample rings, and
+lane 3's in the south-east around its own memories. Holding the lanes in their
 channels by placement regions was tried at placement (run r10): with all
 four lanes held, the wire length after detailed placement rose by 38% and
 global routing overflowed by 112,516 tracks, and with lanes 0 and 3 alone
@@ -1368,12 +1368,13 @@ west of it between lane 0's sample ring and lane 2's tap store.
    Signal wire on Metal2 to Metal5 per 100 um tile, as a share of the
    tracks left free by the grid, the memories and the reserved corner.
 
-Signal wire uses 17.4% of the free tracks over the core (run r24). The
+Signal wire uses 17.1% of the free tracks over the core (run r25). The
 routing is densest at the south end of the west band and beside it (x 550
 to 850 um, y 552 to 752 um), in the down-converter and the ADC interface,
-with 35.2 to 45.6% of the free tracks in five of the eight densest tiles
-and up to 61% on Metal5. The feedback store logic (34.2%), the SPI and
-register block (33.1%) and the bearing unit (32.2%) hold the other three.
+with 33.5 to 44.1% of the free tracks in four of the eight densest tiles
+and up to 58% on Metal5. The decision unit (33.3%), the bearing unit
+(31.9%), the down-converter beside the ADC interface (31.3%) and the
+feedback store logic with the SPI (30.9%) hold the other four.
 No tile comes near its capacity.
 
 Power grid
@@ -1408,19 +1409,24 @@ glitches.
      - 1.0 (run r09's layout)
      - 1.1 (run r11)
      - 1.4 (run r22)
+     - 1.5 (run r25)
    * - clock tree
      - 65.9
      - 23.1
      - 21.7
+     - 20.8
    * - registers (sequential)
      - 91.7
      - 16.0
      - 18.1
+     - 18.0
    * - logic (combinational)
      - 4.5
      - 3.9
      - 4.1
+     - 4.1
    * - SRAMs
+     - 1.9
      - 1.9
      - 1.9
      - 1.9
@@ -1428,10 +1434,12 @@ glitches.
      - 8.6
      - 2.5
      - 2.4
+     - 3.5
    * - total (``power_mw``)
      - 172.6
      - 47.5
      - 48.2
+     - 48.4
 
 The 1.0 parts come from sign-off's power check run again on 1.0's final
 layout; its total equals the release run's. The pads draw less in 1.1
@@ -1481,11 +1489,13 @@ from the pads:
      - 1.1 (run r11)
      - 1.3 (run r19)
      - 1.4 (run r23)
+     - 1.5 (run r25)
    * - func, average of the adapting span
      - 0.638% VDD, 1.251% VSS at 247.6 mW
      - 0.372% VDD, 0.325% VSS at 128.5 mW
      - 0.358% VDD, 0.316% VSS at 121.2 mW
      - 0.404% VDD, 0.353% VSS at 123.6 mW
+     - 0.347% VDD, 0.287% VSS at 121.1 mW
    * - func, worst window
      - 0.967% VDD, 1.709% VSS at 262.5 mW (frame 2 of the symbol)
      - 0.442% VDD, 0.389% VSS at 110.7 mW (frame 9 of the symbol, 54.3 mW
@@ -1494,11 +1504,14 @@ from the pads:
        in the west half before scaling)
      - 1.042% VDD, 0.842% VSS at 132.1 mW (frame 2 of the symbol, 65.7 mW
        in the west half before scaling)
+     - 0.933% VDD, 0.794% VSS at 130.2 mW (frame 11 of the symbol, 50.3 mW
+       in the west half before scaling)
    * - shift, worst cycle
      - 0.209% VDD, 0.353% VSS at 54.7 mW
      - 0.253% VDD, 0.246% VSS at 59.6 mW
      - 0.208% VDD, 0.195% VSS at 63.0 and 65.7 mW
      - 0.221% VDD, 0.212% VSS at 72.4 mW
+     - 0.229% VDD, 0.210% VSS at 72.8 and 68.1 mW
 
 In 1.0 the VSS pads reached the core ring through 216 to 534 um of the pad
 ring's bus, and VSS dropped twice as much as VDD. In 1.1 every VSS pad is
