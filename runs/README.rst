@@ -7,7 +7,7 @@ the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/conversano.toml --record``. It holds the main figures
-of run r22, the layout of release 1.4, against which later runs are
+of run r25, the layout of release 1.5, against which later runs are
 compared. Release 1.2's file also held the ECO's rows (``conversano-eco``),
 which went with the ECO, and figures of runs r16, r11 and r07 stood in it
 before.
@@ -231,3 +231,21 @@ before.
      - as run r22
      - no marker from the main and density decks; LVS passes
      - as run r22; final DEF equal to r22's by MD5
+   * - r24 decision unit's acquisition, layout of release 1.5's first RTL
+     - 4827b4e (clone made at 61acf40, brought forward to 7e9a5b3 for the record)
+     - synthesis to GDS, own checks, whole sign-off (SIGNOFF FAIL on gatesim test_mode), hand-off set
+     - +0.958 (sign-off, all groups)
+     - 0.00
+     - +0.067 (sign-off, fast)
+     - none short of tracks (as the working build)
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 61.48% after scan, 2,457,450 um2 of cells
+   * - r25 release 1.5: the loop keeps its gains
+     - e5372be
+     - synthesis to GDS, own checks, whole sign-off twice (the second with --record), hand-off set
+     - +0.973 (sign-off, all groups)
+     - 0.00
+     - +0.063 (sign-off, fast)
+     - 9 tracks on 9 gcell edges after global routing, none short of tracks; no violation after detailed routing
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 61.46% after scan, 2,445,766 um2 of cells
