@@ -118,7 +118,7 @@ to ``scan_out``.
 Hand-off files
 --------------
 
-The hand-off set is that of release 1.4 (commit e238654, run r23), made
+The hand-off set is that of release 1.5 (commit e5372be, run r25), made
 from its final routed layout. ``make handoff`` builds the set into
 ``build/handoff/`` (or the folder given by ``HANDOFF=``) from the final
 routed layout and the committed sources. None of these files is committed.
@@ -264,8 +264,8 @@ from the ``scan_in`` pad to the ``scan_out`` pad:
      - the centre of the placed cell
 
 The chains hold 2,772, 2,773, 2,982, 2,982, 2,861, 2,862, 2,793 and 2,794
-flops in the final layout of release 1.4 (run r23). Chains 4 and 5 each pass one lockup latch
-(``scan_lockup_4_1`` and ``scan_lockup_5_1``).
+flops in the final layout of release 1.5 (run r25). Chain 5 passes one
+lockup latch (``scan_lockup_5_1``).
 
 Finding a failing position on the die
 -------------------------------------

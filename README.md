@@ -11,7 +11,7 @@ memory BIST, in a 60-pad ring.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of release 1.4 (run r22; made by `make
+The picture is the routed chip of release 1.5 (run r25; made by `make
 doc-image`, with the rails, the memories' Metal5 grid and the fill cells
 hidden): the pad ring, the ADC interface and down-converter band on the
 west, the four lanes with their tap stores and sample rings, the shared
@@ -21,55 +21,79 @@ each unit in their own colour (`doc/units.png`) and the routing density
 (`doc/routing.png`); the unit map's legend cannot be read at this
 picture's size, so the README keeps the routed picture.
 
-**Status: Release 1.4, commit e238654, is the current release. It is not
-signed off.** The RTL of release 1.5 (the changes below) is laid out, but
-its sign-off run (run r24, `make signoff` in a fresh clone) ended SIGNOFF
-FAIL on one gatesim item, the locked testbench's `test_mode` run from random
-starts on the final netlist, which checks the ADC frame spacing while the
-chains shift. That item is now listed in `signoff/pending` with its cause,
-and the run was not repeated, so release 1.5 is not made. Release 1.4's
-run r23 gives:
+**Status: Release 1.5 is the current release. It is not signed off.** Its
+RTL and scripts are those of commit e5372be, from which a fresh clone ran
+`make signoff` (run r25). That run failed only the record of figures, which
+the RTL change had moved (workload power 2.1% lower, eight fewer timing
+exception endpoints), so the sign-off command ran again on the same layout
+with `--record`, and the release commit adds that record and the documents
+of the run. The second run gives:
 
 | Configuration | Verdict | Open |
 |---|---|---|
-| `signoff/conversano.toml` | SIGNOFF OPEN: 28 passed, record 18 of 18 | the routing check's top-layer item, a fault of the check (a `tool:` row of `signoff/pending`) |
+| `signoff/conversano.toml` | SIGNOFF OPEN: 27 passed; the record written with `--record`, so not compared | the routing check's top-layer item, a fault of the check (a `tool:` row of `signoff/pending`) |
 
 Every own check passed on the layout (check-layout 14 of 14, check-corner
 3 of 3, check-ir 10 of 10, the chain flush, the four-state check and the
 BIST on the final netlist). The bench's twelve runs pass on the RTL and on
 the synthesized and the final netlist (sign-off's `gatesim`, 24 of 24), and
-the ten cases with true bearings on the RTL in sign-off's coverage runs. The
+the fifteen cases with true bearings on the RTL in sign-off's coverage runs.
+Two of those cases, `overlap_one_equal` and `overlap_one_levels`, pass
+against the model's words, which hold one wrong payload symbol each; the
+case generator's payload check lists them as misses (open items below). The
 lock check is not applicable in the release folder, which has no locked set
-beside it, and passes in the working checkout (`signoff lock`). The hand-off
-set of 16 files (`make handoff`) names commit e238654, clean; its GDS is
-`6a0a4986...`, `conversano_chip.v` `892f29ab...` and `conversano_chip_pg.v`
-`7515a340...`.
+beside it, and passes in the working checkout (`signoff lock`). The
+hand-off set of 16 files (`make handoff`) names commit e5372be, clean; its
+GDS is `d6eff145...`, `conversano_chip.v` `414c5238...` and
+`conversano_chip_pg.v` `d92c30f7...`.
 
-Release 1.3 is commit 64e9c7d (run r20), release 1.2 80e46bc (run r17),
-release 1.1 549ba39 and release 1.0 cdee80a; `make signoff` in a clone of
-each rebuilds it.
+Release 1.4 is commit e238654 (run r23), release 1.3 64e9c7d (run r20),
+release 1.2 80e46bc (run r17), release 1.1 549ba39 and release 1.0 cdee80a;
+`make signoff` in a clone of each rebuilds it. The first layout of release
+1.5's acquisition (run r24, at 4d0ef0d) did not become a release.
 
 ### Changes in release 1.5
 
 * The decision unit acquires each burst before it tracks it. A wait or
   training service before burst symbol 96 (the sync and the first 64
-  training symbols) adapts with twice `mu` (at most 255) and runs the phase
-  loop with `kp_shift` and `ki_shift` as written. Every later service
-  shifts the loop by two more places, and the payload keeps half of `mu`.
-  The register reset values are unchanged. The larger step lets the 512
-  feed-forward taps converge within the training, and the narrow loop
-  follows a neighbour's leakage four times less (the specification's
-  decision unit section).
-* With four beacons from within 5 degrees of one direction at equal levels,
-  no scene of 1,600 in the model decodes a payload symbol wrong, against 9
-  with release 1.4's model. The model's overlap figures are in the
-  specification's burst detector section.
-* A new case, `overlap_one`, holds four beacons at -12 dBFS from one
-  direction. Release 1.4's model stops the case generator on it (1 of 14
-  payload symbols wrong at 150 kHz), and the new RTL passes it in sign-off's
-  bench runs. Every case's expected words come from the new model.
+  training symbols) adapts with twice `mu` (at most 255), and the payload
+  keeps half of `mu`. The phase loop runs with `kp_shift` and `ki_shift` as
+  written in every service, so a moving beacon stays in lock through the
+  payload. The register reset values are unchanged. The larger step lets
+  the 512 feed-forward taps converge within the training (the
+  specification's decision unit section).
+* New cases, whose decided payload the case generator checks against the
+  symbols sent: `overlap_one` (four beacons at -12 dBFS from one
+  direction, which release 1.4's model decodes with 1 of 14 symbols wrong),
+  `moving_away` and `moving_closer` (one 200 kHz beacon at 2.5 m/s), and
+  `overlap_one_equal` and `overlap_one_levels`, two scenes from one
+  direction that still decode one payload symbol wrong and stand in
+  `signoff/pending` as listed misses. Every case's expected words come from
+  the new model, and the cases with true bearings run in sign-off's
+  coverage runs on the RTL.
 * The chip is a new layout of the new RTL with release 1.4's scripts, in the
   outline frozen with release 1.1's RTL.
+
+The main figures of the release runs of 1.4 and 1.5 (runs r23 and r25;
+`runs/signoff.csv` holds the figures that sign-off compares):
+
+| Figure | Release 1.4 (run r23) | Release 1.5 (run r25) |
+|---|---|---|
+| Cells after synthesis (sign-off `synth_cells`) | 88,306 | 88,346 |
+| Cells and cell area in the routed layout, spare cells included | 113,301, 2,451,260 um2 (23,471 um2 of it spare cells) | 113,223, 2,445,766 um2 (23,471 um2 of it spare cells) |
+| Utilization after scan insertion, core less corner | 61.47% | 61.46% |
+| Workload power (sign-off `power_mw`, func, typical) | 48.2 mW (clock tree 21.7, registers 18.1, logic 4.1, SRAMs 1.9, pads 2.4) | 48.4 mW (clock tree 20.8, registers 18.0, logic 4.1, SRAMs 1.9, pads 3.5) |
+| Worst setup (func and capture), slow corner | +1.043 ns | +0.973 ns |
+| Worst recovery, slow corner | +2.28 ns (func), +3.56 ns (shift) | +3.09 ns (func), +1.29 ns (shift and capture) |
+| Worst hold, fast corner | +0.065 ns | +0.063 ns |
+| Clock insertion (func, shift) and worst skew | 3.04, 3.10 ns; 0.41 ns | 3.03, 3.17 ns; 0.51 ns |
+| Hold buffers | 1.92% | 1.92% |
+| IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.40/0.35%, 1.04/0.84%, 0.22/0.21% | 0.35/0.29%, 0.93/0.79%, 0.23/0.21% |
+| Chain lengths | 2,772 to 2,982 flops (7.0%) | 2,772 to 2,982 flops (7.0%) |
+| Worst bearing error of the cases with true bearings | 2.54 degrees | 2.89 degrees |
+| One-direction overlap scenes with a wrong payload symbol (model, equal levels) | 9 of 1,600 | 9 of 9,600 |
+| Moving beacons with a wrong payload symbol at 2.5 and 3 m/s (model, 400 draws each) | 0 and 14 | 0 and 0 |
+| Sign-off verdict | SIGNOFF OPEN, 28 passed | SIGNOFF OPEN, 27 passed (record run) |
 
 ### Changes in release 1.4
 
@@ -134,26 +158,6 @@ each rebuilds it.
   start service, the bearing bound, the `scan_out` strobe window and
   `spi_miso` on a shared bus).
 
-The main figures of the release runs of 1.3 and 1.4 (runs r20 and r23;
-`runs/signoff.csv` holds the figures that sign-off compares):
-
-| Figure | Release 1.3 (run r20) | Release 1.4 (run r23) |
-|---|---|---|
-| Cells after synthesis (sign-off `synth_cells`) | 83,180 | 88,306 |
-| Cells and cell area in the routed layout, spare cells included | 105,356, 2,199,706 um2 (21,604 um2 of it spare cells) | 113,301, 2,451,260 um2 (23,471 um2 of it spare cells) |
-| Utilization after scan insertion, core less corner | 56.78% | 61.47% |
-| Workload power (sign-off `power_mw`, func, typical) | 47.5 mW (clock tree 22.7, registers 16.1, logic 3.9, SRAMs 1.9, pads 2.8) | 48.2 mW (clock tree 21.7, registers 18.1, logic 4.1, SRAMs 1.9, pads 2.4) |
-| Worst setup (func and capture), slow corner | +0.672 ns | +1.043 ns |
-| Worst recovery, slow corner | +1.738 ns (shift and capture) | +2.28 ns (func), +3.56 ns (shift) |
-| Worst hold, fast corner | +0.040 ns | +0.065 ns |
-| Clock insertion (func, shift) and worst skew | 3.10, 3.08 ns; 0.55 ns | 3.04, 3.10 ns; 0.41 ns |
-| Hold buffers | 2.30% | 1.92% |
-| IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.36/0.32%, 1.02/0.88%, 0.21/0.20% | 0.40/0.35%, 1.04/0.84%, 0.22/0.21% |
-| Chain lengths | 2,404 to 2,614 flops (8.0%) | 2,772 to 2,982 flops (7.0%) |
-| Worst bearing error of the cases with true bearings | 0.59 degrees | 2.54 degrees |
-| One-direction overlap scenes with a wrong payload symbol (model, 1,600 at equal levels) | 441 | 9 |
-| Sign-off verdict | SIGNOFF OPEN, 28 passed | SIGNOFF OPEN, 28 passed |
-
 ### Changes in release 1.2
 
 * The bearing unit now takes the tap `cursor + 3` where the burst's start
@@ -201,43 +205,44 @@ The main figures of the release runs of 1.3 and 1.4 (runs r20 and r23;
   chain file by file name and SHA-256, and the specification's power
   section says why the own IR check's power differs from sign-off's.
 
-Targets of the hand-off sheet on the routed chip of release 1.4
-(run r23):
+Targets of the hand-off sheet on the routed chip of release 1.5
+(run r25):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +1.04 ns (func, capture), +1.55 ns (shift), worst recovery +2.28 ns (func), +3.56 ns (shift) at the slow corner, worst hold +0.065 ns at the fast corner; all 57 slack items met | r23, sign-off |
-| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +2.43 ns, hold +0.24 ns at the enables; test input in shift +1.99 ns setup, +7.02 ns hold | r23, `make gate-timing` |
-| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r23, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 3.04 ns (func), 3.10 ns (shift) | r23, `make check-layout` |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.41 ns (worst domain, clk), 0.40 ns (worst group) | r23, `make check-layout` |
-| Clock slew (sign-off `clocks`) | at most 150 ps at the typical corner | all 30 `clocks` items met | r23, sign-off |
-| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.097 ns early at most | r23, `make check-layout` |
-| Hold buffers | under 8% of cell area | 1.92% (4,856 cells, spare cells left out of the area) | r23, `make check-layout` |
-| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.40% (VDD), 0.35% (VSS) at 123.6 mW; worst window 1.04%, 0.84% at 132.1 mW; shift 0.22%, 0.21% | r23, `make check-ir` |
-| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2, 0.146% VDD, 0.135% VSS) at 48.2 mW | r23, sign-off |
-| Chain lengths | within 10% | 2,772 to 2,982 flops, 7.0% apart; 2 lockup latches | r23, `make check-layout` |
-| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.065 ns (lane 0 tap store, BIST address) | r23, `make memory-hold` |
-| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r23, `make bist-netlist` |
-| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r23, `make shift-sim` |
-| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r23, `make xcheck` |
-| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r23, `make check-layout` |
-| Reserved corner | no cell, no Metal1 to Metal5 | none | r23, `make check-corner` |
-| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r23 sign-off |
-| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r23 sign-off |
-| Bearing error of the cases with true bearings | at most 3 degrees | 2.54 degrees at worst (`bearing_even0`), 0.31 to 0.86 in the overlap cases; the monitor fails a run over 3 degrees | r23, sign-off |
-| Overlapping bursts of the four reset carriers | every burst found, decoded and given a bearing | the six overlap cases pass against the model on the RTL (sign-off's `chip_tb` runs); the model finds every burst and gives it a bearing up to a 4 dB level difference from any directions, and decodes beacons from separate directions without a wrong symbol, but 9 of 1,600 scenes from one direction at equal levels have a wrong payload symbol | r23, sign-off coverage runs; run r22 |
-| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r23, sign-off `goals` |
-| Utilization at freeze | 52% of the core less the reserved corner | the frozen netlist's 51.97%; release 1.4's netlist 61.47% after scan insertion, spare cells apart | r23, `make check-layout` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | r23, sign-off, and in CI |
-| Mutants | sign-off's bars | met (93.3% and 80.0% by the own bench alone); 4 survivors, listed below | r23, sign-off |
-| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks were not run on this GDS | r23, sign-off |
+| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.973 ns (func, capture), +1.180 ns (shift), worst recovery +3.09 ns (func), +1.29 ns (shift, capture) at the slow corner, worst hold +0.063 ns at the fast corner; all 57 slack items met | r25, sign-off |
+| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +1.72 ns, hold +0.28 ns at the enables; test input in shift +1.18 ns setup, +6.99 ns hold | r25, `make gate-timing` |
+| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r25, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 3.03 ns (func), 3.17 ns (shift) | r25, `make check-layout` |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.51 ns (worst domain, clk), 0.43 ns (worst group) | r25, `make check-layout` |
+| Clock slew (sign-off `clocks`) | at most 150 ps at the typical corner | all 30 `clocks` items met | r25, sign-off |
+| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.109 ns early at most | r25, `make check-layout` |
+| Hold buffers | under 8% of cell area | 1.92% (4,767 cells, spare cells left out of the area) | r25, `make check-layout` |
+| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.35% (VDD), 0.29% (VSS) at 121.1 mW; worst window 0.93%, 0.79% at 130.2 mW; shift 0.23%, 0.21% | r25, `make check-ir` |
+| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2, 0.146% VDD, 0.129% VSS) at 48.4 mW | r25, sign-off |
+| Chain lengths | within 10% | 2,772 to 2,982 flops, 7.0% apart; 1 lockup latch | r25, `make check-layout` |
+| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.063 ns (lane 1 sample ring, BIST address) | r25, `make memory-hold` |
+| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r25, `make bist-netlist` |
+| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r25, `make shift-sim` |
+| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r25, `make xcheck` |
+| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r25, `make check-layout` |
+| Reserved corner | no cell, no Metal1 to Metal5 | none | r25, `make check-corner` |
+| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r25 sign-off |
+| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r25 sign-off |
+| Bearing error of the cases with true bearings | at most 3 degrees | 2.89 degrees at worst (`bearing_even0`), 0.23 to 1.06 in the overlap cases, 0.16 and 0.17 in the moving cases; the monitor fails a run over 3 degrees | r25, sign-off coverage runs |
+| Overlapping bursts of the four reset carriers | every burst found, decoded and given a bearing | the nine overlap cases pass against the model on the RTL (sign-off's `chip_tb` runs); the model finds every burst and gives it a bearing up to a 4 dB level difference from any directions and decodes beacons from separate directions without a wrong symbol, but from within 5 degrees of one direction 9 of 9,600 scenes at equal levels have a wrong payload symbol (**not met**, open items) | r25, sign-off coverage runs; `model/measure.py overlap` |
+| Payload of a moving beacon | every payload symbol decoded | none of 800 model draws at 2.5 and 3 m/s wrong; `moving_away` and `moving_closer` pass on the RTL | r25, sign-off coverage runs; `model/measure.py moving` |
+| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r25, sign-off `goals` |
+| Utilization at freeze | 52% of the core less the reserved corner | the frozen netlist's 51.97%; release 1.5's netlist 61.46% after scan insertion, spare cells apart | r25, `make check-layout` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | r25, sign-off, and in CI |
+| Mutants | sign-off's bars | met (96.7% of all and 85.0% of the control mutants); 4 survivors, listed below | r25, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks were not run on this GDS | r25, sign-off |
 
-RTL freeze: release 1.4's RTL, with the 18-frame down-converter window and
-the decision unit's overlap mend, is frozen at its release commit. The
-outline is the one frozen with release 1.1's RTL (commit 1fccc55), which the
-limits hold: a core of 2,142.24 x 2,143.26 um in a die of 2,845 um square.
-Any later change to the RTL or the layout needs a reason from a report, a
+RTL freeze: release 1.5's RTL, with the 18-frame down-converter window and
+the decision unit's acquisition, is frozen at commit e5372be. The outline is
+the one frozen with release 1.1's RTL (commit 1fccc55), which the limits
+hold: a core of 2,142.24 x 2,143.26 um in a die of 2,845 um square. Any
+later change to the RTL or the layout needs a reason from a report, a
 review or a failing test, and a fix on masks goes through the spare cells
 as the specification's metal-only ECO section describes.
 
@@ -247,31 +252,43 @@ Open items:
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
   the command's version 1.6d in runs r07, r09, r11, r12, r14 to r17, r20
-  and r23, and the project's own `make check-corner` stands in and finds no
+  and r23 to r25, and the project's own `make check-corner` stands in and finds no
   signal wire above Metal5.
 * Overlapping bursts from beacons that the array sees within 5 degrees of
   one direction are all found and given a valid bearing up to a 4 dB level
-  difference, and at equal levels none of 1,600 such scenes decodes a
-  payload symbol wrong in the model. With levels drawn within 2 dB 1 of
-  1,600 scenes still has one wrong symbol, and 2 of 800 with one beacon
-  exactly 2 dB below the other three, so the specification's 2 dB bound for
-  decoding is not met from one direction. Their bearings err by up to 6.8
-  degrees.
-* The netlist of release 1.4 fills 61.47% of the core less the reserved
-  corner after scan insertion (release 1.3: 56.78%), where the hand-off
+  difference, but about one scene in a thousand decodes a payload symbol
+  wrong in the model: 9 of 9,600 scenes at equal levels, 21 of 9,600 with
+  levels within 2 dB and 53 of 9,600 within 4 dB (`measure.py overlap
+  --looks one --scenes 9600`). A neighbour 50 kHz away leaks through the
+  down-converter's window 13.6 to 14.9 dB down into the burst's own band,
+  and from one direction neither the detector's sum over elements nor the
+  equalizer sets it apart. This is not mended, so the specification's
+  decoding of overlapping bursts is not met from one direction at any level
+  difference. Their bearings err by up to 7.2 degrees. The cases
+  `overlap_one_equal` and `overlap_one_levels` (scenes 2,234 and 1,310 of
+  the sweep) hold it, and the case generator's payload check lists them as
+  misses through `signoff/pending`. One scene of 800 from directions drawn
+  over the sky, with one beacon 4 dB below the others and the four azimuths
+  within 7 degrees, also has one wrong symbol.
+* The placement of release 1.5 centres the decision unit's registers at
+  y 1363 um, 19 um below the shared store's top pin edge, so the CI
+  floorplan check's `store_pins` item fails and is listed in
+  `signoff/pending`. Every path of the store meets timing.
+* The netlist of release 1.5 fills 61.46% of the core less the reserved
+  corner after scan insertion (release 1.4: 61.47%), where the hand-off
   sheet fixes the core at 52% at the RTL freeze. The outline is the one
   frozen with release 1.1's RTL, whose die area the limits hold; the
   down-converter's rings now hold 5,504 flops (22 and 21 bits for each part
   of each element and carrier).
-* The routed cell area is 2,451,260 um2 with 23,471 um2 of spare cells,
-  23.5% over release 1.2's 1,984,170 um2, so the target of release 1.1,
+* The routed cell area is 2,445,766 um2 with 23,471 um2 of spare cells,
+  23.3% over release 1.2's 1,984,170 um2, so the target of release 1.1,
   less cell area than release 1.0's 1,974,904 um2, stays missed.
 * The kit's extra DRC rule decks are left out of the whole sign-off
   (`decks.extra_rules = false`), as a release of over 10,000 cells leaves
   them out too. They ran apart from it (`make drc-extra`) on the GDS of
   releases 1.0, 1.1 and 1.2 with no marker (runs r08, r12 and r17, 2.7 to
   3.2 hours on this machine), and have not run on the GDS of releases 1.3
-  and 1.4.
+  to 1.5.
 * The group clock muxes' selects are held by case analysis in shift-mode
   timing, so the path from the scan-enable retiming flop to them is not
   timed. They sit beside that flop at the clock root (review finding C4).
@@ -280,22 +297,29 @@ Open items:
   reads PERF over SPI right after a restart. The check is bound into the
   RTL's register file, so it runs on the RTL alone and not in sign-off's
   mutant runs, which read the RTL flattened.
-* The mutant check of `make check` on release 1.4's RTL in a clean clone (its bars met, 96.7% of all mutants and 85% of the control mutants caught) leaves 6 and 93 (a term of a clock gate's enable in the bearing unit stuck at 1) and 101 (a term of an operand load in the decision unit stuck at 1), which change no output by the schedule or because the extra loads are never read, and 90, which needs a reset shorter than the interface allows. Survivors 4 and 13 of earlier runs are caught. A lane's tap write data gate without its clear term is not caught by any run either.
+* Sign-off's mutant check on release 1.5's RTL (run r25; its bars met,
+  96.7% of all mutants and 85% of the control mutants caught) leaves 6 and
+  93 (a term of a clock gate's enable in the bearing unit stuck at 1) and
+  101 (a term of an operand load in the decision unit stuck at 1), which
+  change no output by the schedule or because the extra loads are never
+  read, and 90, which needs a reset shorter than the interface allows. A
+  lane's tap write data gate without its clear term is not caught by any
+  run either.
 * The lanes' logic lies mostly outside their floorplan channels. Holding
   the lanes there raised the wire length by 25 to 38% and overflowed
   global routing (run r10), so the placement stays free.
-* Release 1.4 has 88,306 synthesized cells at 4 lanes (release 1.3:
-  83,180) against the sheet's
+* Release 1.5 has 88,346 synthesized cells at 4 lanes (release 1.4:
+  88,306) against the sheet's
   estimate of about 31,000; 3 lanes
   would give only three carriers and seven SRAMs (run r01 explains why the
   lane count stays at 4).
-* The bench's twelve runs and ten cases with true bearings take about
-  320 s in sign-off's bench check, over its 40 s note, which slows its
-  mutant and netlist runs.
+* The bench's twelve runs take 254 s in sign-off's bench check (run r25),
+  over its 40 s note, and the fifteen cases with true bearings add about
+  45 s each, which slows the mutant and netlist runs.
 * The hand-off SPEF and the Liberty models made from it rest on the kit's
   single nominal extraction model, and the Liberty models leave out what
   `doc/integration.rst` lists.
-* Weaknesses the reference model shows for release 1.4's RTL: the
+* Weaknesses the reference model shows for release 1.5's RTL: the
   detection floor is about -38 dBFS, 0.9 dB above the 14-frame window's;
   the 100 kHz bursts of the three bearing cases read up to 2.9 degrees high
   in elevation over 12 carrier phases, and `bearing_even0` run at a cursor
@@ -304,7 +328,10 @@ Open items:
   `workload`; the 25 kHz lane of a five-lane chip lies off the decimator's
   nulls, rejects a 50 kHz neighbour by only 5.1 to 7.0 dB and reads its
   bearing 7.1 to 9.3 degrees low in azimuth; an idle lane has reached 20
-  of 31 sync steps on a neighbour's echo, against a detect level of 22.
+  of 31 sync steps on a neighbour's echo, against a detect level of 22; a
+  moving beacon's bearing errs by up to 3.5 degrees at 2.5 m/s and 5.9
+  degrees at 3 m/s (50 kHz, `measure.py moving`; release 1.4's model up to
+  3.7 and 7.0 on any carrier), beyond the 3 degrees that the bearing cases hold.
   Run r21 also saw, with the 14-frame window, a cursor of 0 decode 4 of 14
   symbols of a clean beacon wrong at some arrival times and `train_len` = 1
   at the reset cursor leave about a third of the payload wrong; these were
