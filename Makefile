@@ -9,7 +9,7 @@ export NUM_LANES
 
 .PHONY: all synth floorplan place cts route finish gds handoff place-report layout-image doc-image unit-map \
         doc-unit-map check-floorplan \
-        check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl \
+        check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl bist-rtl bist-rtl-mutations \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
         check-ir-mutations equiv-synth equiv-place bench regression shift-assert restart-check \
         model cases early drc-extra memory-hold gate-timing signoff-function signoff check check-place \
@@ -169,6 +169,14 @@ xcheck: $(FLOW_RESULTS)/6_final.def
 
 xcheck-rtl:
 	python3 scripts/gate_sim.py xcheck --rtl rtl/files.f
+
+# The memory BIST on the RTL, clean and with one stuck cell in each memory, and on
+# broken copies of the RTL that it must fail
+bist-rtl:
+	python3 scripts/gate_sim.py bist --rtl rtl/files.f --out build/gatesim_rtl
+
+bist-rtl-mutations:
+	python3 tests/check_bist_mutations.py --work build/bist_mutations
 
 bist-netlist: $(BIST_RESULTS)
 $(BIST_RESULTS): $(FLOW_RESULTS)/6_final.def scripts/gate_sim.py tools/gate_sim.sh $(GATE_SIM_BENCH)

@@ -19,6 +19,8 @@ steps=(
   "floorplan_check_mutations:make check-floorplan-mutations"
   "shift_simulation:make shift-sim-place"
   "four_state_rtl:make xcheck-rtl"
+  "memory_bist_rtl:make bist-rtl"
+  "memory_bist_mutations:make bist-rtl-mutations"
   "equivalence:make equiv-place"
   "early_signoff:make early"
 )

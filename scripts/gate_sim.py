@@ -21,6 +21,16 @@ SIMULATOR = ROOT / "tools/gate_sim.sh"
 
 LANES = 4
 SYMBOL_CYCLES = 4608
+
+# Length of a BIST run. March C- takes ten operations on each of the 512 words (the 256-word
+# feedback store idles through the upper half), one operation a cycle, and the compare stages
+# drain for five cycles more: bist_busy is high for 5,125 cycles. The interrupt leaves the
+# irq pad three cycles after bist_busy falls, counted from the end of the SPI write that starts
+# the BIST. A run of another length has skipped or repeated operations.
+BIST_OPERATIONS = 10 * 512
+BIST_DRAIN_CYCLES = 5
+BIST_BUSY_CYCLES = BIST_OPERATIONS + BIST_DRAIN_CYCLES
+BIST_IRQ_CYCLES = BIST_BUSY_CYCLES + 3
 PERIOD_NS = 1000.0 / 115.2
 
 KIT_MODELS = [
@@ -641,6 +651,12 @@ def run_bist(args):
         if ok and run.bist is None:
             print(f"gate_sim: {run.name} gave no BIST result", flush=True)
             ok = False
+        if ok and (run.bist["busy"], run.bist["irq"]) != (BIST_BUSY_CYCLES, BIST_IRQ_CYCLES):
+            run.verdict = "FAIL"
+            run.reason = (f"bist_busy for {run.bist['busy']} cycles and irq after {run.bist['irq']}, "
+                          f"expected {BIST_BUSY_CYCLES} and {BIST_IRQ_CYCLES}")
+            print(f"gate_sim: {run.name} failed: {run.reason}", flush=True)
+            ok = False
         results.append(ok)
 
     table = ["| Run | STATUS | bist_fail | bist_map | Expected map | BIST busy cycles | Cycles to irq | Wall |",
@@ -656,7 +672,10 @@ def run_bist(args):
     extra = ["The BIST is started by an SPI write of CONTROL.bist_start after the memory clear, with "
              "IRQ_CTRL.ien_bist set, and waited for by the interrupt. A faulty run holds one cell of one "
              "memory's array at a stuck value; it passes only when STATUS shows bist_fail and exactly that "
-             "memory's bit of bist_map. Cycles to irq count from the end of the SPI write.", "",
+             "memory's bit of bist_map, and every run passes only when bist_busy is high for "
+             f"{BIST_BUSY_CYCLES} cycles (ten March C- operations on each of 512 words and "
+             f"{BIST_DRAIN_CYCLES} cycles of compare drain) and irq rises {BIST_IRQ_CYCLES} cycles after "
+             "the end of the SPI write.", "",
              "## Results", ""] + table + ["", "Memories by bist_map bit: " +
                                           ", ".join(f"{index} {memory}" for index, memory in enumerate(MEMORIES))
                                           + "."]
