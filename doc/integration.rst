@@ -69,11 +69,15 @@ Memory BIST
 -----------
 
 Write ``CONTROL.bist_start`` = 1. The datapath is held in reset, all nine
-memories run March C- together through their BIST ports (ten operations a
-word, about 5,200 cycles), and ``bist_done`` is set with ``bist_fail`` and
-``bist_map`` telling which memory failed. The memories are then cleared and
-the datapath starts again; its earlier adaptation is lost. Enable
-``ien_bist`` to have ``irq`` mark the end.
+memories run March C- together through their BIST ports (ten operations on
+each of 512 words, one a cycle; the 256-word feedback store idles through the
+upper half). ``bist_busy`` stays high for 5,125 cycles, the 5,120 operations
+and five cycles that drain the compare stages, and ``irq`` rises 5,128 cycles
+after the end of the SPI write that starts it (``make bist-rtl`` on the RTL of
+release 1.5, which judges every run by both counts). ``bist_done`` is set
+with ``bist_fail`` and ``bist_map`` telling which memory failed. The memories
+are then cleared and the datapath starts again; its earlier adaptation is
+lost. Enable ``ien_bist`` to have ``irq`` mark the end.
 
 Test protocol
 -------------
@@ -196,7 +200,8 @@ and the manifest is written on every call.
    * - ``bist_netlist.md``
      - The memory BIST of the final netlist: a clean run, and one run with
        one stuck cell in each of the nine SRAMs, each shown in its own
-       ``bist_map`` bit, as ``make bist-netlist`` writes it. It names the
+       ``bist_map`` bit and each with the BIST's length in cycles above, as
+       ``make bist-netlist`` writes it. It names the
        netlist as ``shift_results.txt`` does.
      - Functional SRAM models, no timing.
    * - ``manifest.txt``

@@ -289,6 +289,12 @@ Open items:
   releases 1.0, 1.1 and 1.2 with no marker (runs r08, r12 and r17, 2.7 to
   3.2 hours on this machine), and have not run on the GDS of releases 1.3
   to 1.5.
+* The memory BIST runs (`make bist-rtl`, `bist-netlist`) each hold one
+  cell of one memory stuck at 0 or 1 and judge the fail map and the BIST's
+  length. The memory model has no coupling or address-decoder faults, so a
+  march that kept its length and wrote and read both values but in another
+  address order would pass them; this was found by reasoning, and no such
+  mutant was tried.
 * The group clock muxes' selects are held by case analysis in shift-mode
   timing, so the path from the scan-enable retiming flop to them is not
   timed. They sit beside that flop at the clock root (review finding C4).
@@ -381,6 +387,7 @@ the project's sign-off.
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (`HANDOFF=` moves them): GDS, LEF, functional Liberty of each corner, netlist with and without supplies, SPEF and its extraction note, one self-contained SDC for each mode, chain order, pad list, the chain flush and BIST results, and a manifest of checksums and the commit |
 | `make check-layout`, `check-corner`, `check-ir` | the project's own checks of the final layout (each has a `-mutations` target that shows it failing on broken inputs) |
 | `make shift-sim`, `xcheck`, `bist-netlist` | the chain flush, the four-state check after reset and the memory BIST on the final netlist (the flush and the BIST run again only when the layout or their bench has changed) |
+| `make bist-rtl`, `bist-rtl-mutations` | the memory BIST on the RTL, clean and with one stuck cell in each memory, judged by `STATUS` over SPI and the time to `irq`; and the same check on copies of the RTL with one line broken, which must fail it |
 | `make layout-image`, `make doc-image` | the pictures of the placed and the routed layout |
 | `make unit-map`, `make doc-unit-map` | the routed layout's cells by unit and its routing density per 100 um tile (the specification's copies are `doc/units.png` and `doc/routing.png`) |
 | `make drc-extra` | the kit's extra DRC rule decks on the final GDS through the sign-off command, on every core (`signoff/extra_drc/`) |
