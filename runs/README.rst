@@ -249,3 +249,12 @@ before.
      - 9 tracks on 9 gcell edges after global routing, none short of tracks; no violation after detailed routing
      - no marker from the main and density decks; LVS passes
      - die 8,094,025 um2, 61.46% after scan, 2,445,766 um2 of cells
+   * - r26 release 1.5 rebuilt with the BIST's length judged
+     - cb4703d
+     - synthesis to GDS, own checks, whole sign-off (SIGNOFF OPEN, record compared), hand-off set
+     - +0.973 (sign-off, all groups)
+     - 0.00
+     - +0.063 (sign-off, fast)
+     - 9 tracks on 9 gcell edges after global routing, none short of tracks; no violation after detailed routing
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 61.46% after scan, 2,445,766 um2 of cells

@@ -47,6 +47,15 @@ hand-off set of 16 files (`make handoff`) names commit e5372be, clean; its
 GDS is `d6eff145...`, `conversano_chip.v` `414c5238...` and
 `conversano_chip_pg.v` `d92c30f7...`.
 
+Run r26 rebuilt release 1.5 from a fresh clone of cb4703d, which judges
+every memory BIST run by its length as well as its fail map and runs the
+BIST on the RTL in continuous integration; the RTL is unchanged. It gave the
+same netlist (`conversano_chip.v` `414c5238...`), SIGNOFF OPEN with 28
+passed and the same routing `tool:` row open, the record compared 18 of 18
+against r25's figures, every own check passing, and the netlist BIST's ten
+runs at 5,125 busy cycles each. Its GDS hash differs from r25's, as the GDS
+header carries the time of writing (content not compared).
+
 Release 1.4 is commit e238654 (run r23), release 1.3 64e9c7d (run r20),
 release 1.2 80e46bc (run r17), release 1.1 549ba39 and release 1.0 cdee80a;
 `make signoff` in a clone of each rebuilds it. The first layout of release
