@@ -46,6 +46,10 @@ SYNC_DELTAS = [gen_tables.sync_deltas(c) for c in range(gen_tables.MAX_CARRIERS)
 WAIT_TRAINS = True
 # services before this burst symbol acquire, with twice mu
 ACQUIRE_SYMBOLS = 96
+# taps that a training step moves, relative to the cursor; it clears the others
+TRAIN_WINDOW = (-2, 5)
+# decisions of each other carrier that the cross section takes
+CROSS_DECISIONS = 3
 
 
 def _sin10_table():
@@ -167,6 +171,28 @@ def feedback_section(fb_i, fb_q, step, history):
     check_width(y_fb[0], 22, "y_fb")
     check_width(y_fb[1], 22, "y_fb")
     return fb_i, fb_q, y_fb
+
+
+def train_window(cursor):
+    return max(cursor + TRAIN_WINDOW[0], 0), min(cursor + TRAIN_WINDOW[1], 31)
+
+
+def cross_output(x_i, x_q, inputs):
+    d_i = np.array([d[0] for d in inputs], dtype=np.int64)
+    d_q = np.array([d[1] for d in inputs], dtype=np.int64)
+    y_x = (int(np.sum(x_i * d_i - x_q * d_q)), int(np.sum(x_i * d_q + x_q * d_i)))
+    check_width(y_x[0], 21, "y_x")
+    check_width(y_x[1], 21, "y_x")
+    return y_x
+
+
+def cross_update(x_i, x_q, step, inputs):
+    """Cross taps moved by half the feedback step times the conjugate of each input decision"""
+    d_i = np.array([d[0] for d in inputs], dtype=np.int64)
+    d_q = np.array([d[1] for d in inputs], dtype=np.int64)
+    s_i, s_q = step
+    return (sat(x_i + ((s_i * d_i + s_q * d_q + 1) >> 1), 16),
+            sat(x_q + ((s_q * d_i - s_i * d_q + 1) >> 1), 16))
 
 
 class Lfsr:
@@ -502,6 +528,11 @@ class Carrier:
         self.decided = 0
         self.step_fb = (0, 0)
         self.step_ff = (0, 0)
+        self.step_train = False
+        self.cross_i = np.zeros(0, dtype=np.int64)
+        self.cross_q = np.zeros(0, dtype=np.int64)
+        self.recent = [(0, 0)] * CROSS_DECISIONS
+        self.others = []
         self.phase_index = 0
         self.burst_parity = 0
         self.bearing_add = False
@@ -524,8 +555,17 @@ class Carrier:
 
     def update_taps(self, columns, step, x_i, x_q):
         corr_i, corr_q = tap_correction(step, x_i, x_q)
-        self.taps_i[:, columns] = sat(self.taps_i[:, columns] + corr_i, 16)
-        self.taps_q[:, columns] = sat(self.taps_q[:, columns] + corr_q, 16)
+        new_i = sat(self.taps_i[:, columns] + corr_i, 16)
+        new_q = sat(self.taps_q[:, columns] + corr_q, 16)
+
+        # a training step clears the taps outside the window
+        if self.step_train:
+            first, last = train_window(self.regs.cursor_used)
+            outside = [k < first or k > last for k in range(32)[columns]]
+            new_i[:, outside] = 0
+            new_q[:, outside] = 0
+        self.taps_i[:, columns] = new_i
+        self.taps_q[:, columns] = new_q
 
     def run_symbol(self, n):
         regs = self.regs
@@ -575,6 +615,9 @@ class Carrier:
         tail_i, tail_q = x_i[:, 30:32], x_q[:, 30:32]
         self.update_taps(slice(30, 32), self.step_ff, tail_i, tail_q)
 
+    def cross_inputs(self):
+        return [d for other in self.others for d in other.recent]
+
     def first_detection(self, previous_newest):
         for k in range(previous_newest + 1, self.newest + 1):
             if k in self.detections:
@@ -592,7 +635,9 @@ class Carrier:
             mu = regs.mu
         p = (self.theta >> 22) & 1023
         r = rotate(y, p)
-        z = (sat(r[0] + y_fb[0], 16), sat(r[1] + y_fb[1], 16))
+        inputs = self.cross_inputs()
+        y_x = cross_output(self.cross_i, self.cross_q, inputs)
+        z = (sat(r[0] + y_fb[0] + y_x[0], 16), sat(r[1] + y_fb[1] + y_x[1], 16))
         decision = (sgn(z[0]), sgn(z[1]))
 
         # burst state
@@ -608,6 +653,8 @@ class Carrier:
             self.burst_parity = parity
             self.correlation_i[:] = 0
             self.correlation_q[:] = 0
+            self.cross_i[:] = 0
+            self.cross_q[:] = 0
             self.packed = []
             self.decided = 0
             self.emit(time, burst_start_word(self.carrier, count, parity, n), "start", n)
@@ -661,10 +708,15 @@ class Carrier:
             step = nlms_step(error, span_power, regs.power_floor, mu)
             step_ff = rotate_back(step, p)
             step_fb = feedback_step(error, mu)
+            self.cross_i, self.cross_q = cross_update(self.cross_i, self.cross_q, step_fb, inputs)
         else:
             step = (0, 0)
             step_ff = (0, 0)
             step_fb = (0, 0)
+
+        # the decision enters the other carriers' cross sections only from an adapting service
+        self.recent = [decision if adapt else (0, 0)] + self.recent[:CROSS_DECISIONS - 1]
+        self.step_train = adapt and mode in (WAIT, TRAIN)
 
         self.step_fb = step_fb
         self.step_ff = step_ff
@@ -691,13 +743,27 @@ def run_datapath(sets, regs, start_frame, stop_frame, trace=False):
         timing = lane_timing(regs.num_lanes, c)
         dump_i, dump_q = down_convert(sets, start_frame, frame_count, regs.freq[c], timing)
         detections = detect_bursts(dump_i, dump_q, timing.parity_offset, regs.detect_level, c)
-        carrier = Carrier(timing, regs, dump_i, dump_q, detections, start_cycle, trace)
-        n = 0
-        while start_cycle + n * SYMBOL_CYCLES + timing.start + SERVICE_DELAY < stop_cycle:
-            carrier.run_symbol(n)
-            n += 1
+        carriers[c] = Carrier(timing, regs, dump_i, dump_q, detections, start_cycle, trace)
+
+    # every other enabled carrier feeds the cross section, in carrier order
+    for c, carrier in carriers.items():
+        carrier.others = [carriers[o] for o in carriers if o != c]
+        size = CROSS_DECISIONS * len(carrier.others)
+        carrier.cross_i = np.zeros(size, dtype=np.int64)
+        carrier.cross_q = np.zeros(size, dtype=np.int64)
+
+    # passes in time order, so a service sees the decisions served before it
+    n = 0
+    while True:
+        due = [c for c, carrier in carriers.items()
+               if start_cycle + n * SYMBOL_CYCLES + carrier.timing.start + SERVICE_DELAY < stop_cycle]
+        if not due:
+            break
+        for c in due:
+            carriers[c].run_symbol(n)
+        n += 1
+    for carrier in carriers.values():
         events.extend(e for e in carrier.events if e.time < stop_cycle)
-        carriers[c] = carrier
     events.sort(key=lambda e: (e.time, e.carrier, e.order))
     return events, carriers
 

@@ -527,24 +527,27 @@ def overlap_looks(draw, looks):
 
 
 def overlap_scene(job):
-    """Result of every beacon in one scene of four beacons whose bursts arrive within a symbol
+    """Result of every beacon in one scene of beacons on the first four carriers of the lanes,
+    whose bursts arrive within a symbol
 
-    With corner set, one beacon (carrier scene mod 4) lies exactly the spread below the
-    other three, which stay at -12 dBFS.
+    With corner set, one beacon (carrier scene mod the beacon count) lies exactly the spread
+    below the others, which stay at -12 dBFS.
     """
-    looks, spread, scene, corner = job
+    looks, spread, scene, corner, lanes = job
     draw = np.random.default_rng([OVERLAP_LOOKS.index(looks), int(spread * 10), scene] + ([1] if corner else []))
-    regs = make_cases.registers(payload_words=1)
+    regs = make_cases.registers(lanes, payload_words=1)
     first = float(draw.uniform(2.0, 3.0))
     beacons = []
     for carrier, (azimuth, elevation) in enumerate(overlap_looks(draw, looks)):
         if corner:
-            level = -12.0 - (spread if carrier == scene % 4 else 0.0)
+            level = -12.0 - (spread if carrier == scene % min(lanes, 4) else 0.0)
         else:
             level = -12.0 - float(draw.uniform(0.0, spread))
         arrival = make_cases.at_symbol(first + float(draw.uniform(0.0, 1.0)))
-        beacons.append(sc.Beacon(carrier=carrier, level=level, azimuth=azimuth, elevation=elevation,
-                                 bursts=[sc.Burst(arrival, phase=float(draw.uniform(0.0, 360.0)))]))
+        phase = float(draw.uniform(0.0, 360.0))
+        if carrier < lanes:
+            beacons.append(sc.Beacon(carrier=carrier, level=level, azimuth=azimuth, elevation=elevation,
+                                     bursts=[sc.Burst(arrival, phase=phase)]))
     length = first + 1.0 + make_cases.burst_symbols(regs) + make_cases.TAIL_SYMBOLS
     case = make_cases.Case("overlap", "", make_cases.scenario_for(regs, beacons, length, -50.0, 1000 + scene),
                            regs)
@@ -572,7 +575,8 @@ def overlap_scene(job):
 def command_overlap(args):
     from multiprocessing import Pool
     apply_overrides(args.set)
-    print("four beacons on the reset carriers, one payload word each, arrivals drawn within one symbol,")
+    print("%d lanes, a beacon on each of the first %d reset carriers, one payload word each, arrivals drawn "
+          "within one symbol," % (args.lanes, min(args.lanes, 4)))
     if args.corner:
         print("phases drawn, noise -50 dBFS; one beacon in turn the spread below the others at -12 dBFS;")
     else:
@@ -580,7 +584,7 @@ def command_overlap(args):
     print("%d scenes for each set of directions and spread" % args.scenes)
     print("%-9s %7s %7s %12s %18s %22s %14s" % ("looks", "spread", "scenes", "burst lost",
                                                  "no valid bearing", "payload symbol wrong", "worst bearing"))
-    jobs = [(looks, spread, scene, args.corner) for looks in args.looks for spread in args.spreads
+    jobs = [(looks, spread, scene, args.corner, args.lanes) for looks in args.looks for spread in args.spreads
             for scene in range(args.scenes)]
     with Pool(args.jobs) as pool:
         results = pool.map(overlap_scene, jobs)
@@ -685,6 +689,8 @@ def main():
     parser.add_argument("--spreads", nargs="+", type=float, default=[0.0, 2.0, 4.0],
                         help="overlap: level spreads in dB")
     parser.add_argument("--scenes", type=int, default=1600, help="overlap: scenes for each looks and spread")
+    parser.add_argument("--lanes", type=int, default=4, choices=[3, 4, 5],
+                        help="overlap: lanes of the chip, with a beacon on each of the first four carriers")
     parser.add_argument("--corner", action="store_true",
                         help="overlap: one beacon exactly the spread below the other three")
     parser.add_argument("--speeds", nargs="+", type=float, default=[2.5, 3.0], help="moving: speeds in m/s")

@@ -231,6 +231,22 @@ def test_feedback_section():
     assert y_fb == (64, 0)
 
 
+def test_train_window():
+    assert model.train_window(12) == (10, 17)
+    assert model.train_window(0) == (0, 5)
+    assert model.train_window(29) == (27, 31)
+
+
+def test_cross_section():
+    inputs = [(1, -1), (0, 0), (-1, -1)]
+    x_i, x_q = model.cross_update(np.zeros(3, dtype=np.int64), np.zeros(3, dtype=np.int64),
+                                  (100, -31), inputs)
+    assert list(x_i) == [66, 0, -34] and list(x_q) == [35, 0, 66]
+    assert model.cross_output(x_i, x_q, inputs) == (201, -63)
+    saturated_i, _ = model.cross_update(np.array([32767]), np.array([0]), (32767, 0), [(1, 1)])
+    assert list(saturated_i) == [32767]
+
+
 def test_cordic():
     angle, magnitude = model.cordic_vector(16384, 16384)
     assert abs(angle - 8192) <= 2
