@@ -106,6 +106,7 @@ module conversano_core #(
   logic [NUM_LANES-1:0]    det_parity;
   logic [NUM_LANES-1:0]    step_valid;
   logic [16*NUM_LANES-1:0] step_ff_i;
+  logic                    step_train;
   logic [16*NUM_LANES-1:0] step_ff_q;
   logic [NUM_LANES-1:0]    curs_valid;
   logic [4*NUM_LANES-1:0]  curs_elem;
@@ -282,6 +283,7 @@ module conversano_core #(
       .step_valid     (step_valid[lane]),
       .step_ff_i      (step_ff_i[16*lane +: 16]),
       .step_ff_q      (step_ff_q[16*lane +: 16]),
+      .step_train     (step_train),
       .curs_valid     (curs_valid[lane]),
       .curs_elem      (curs_elem[4*lane +: 4]),
       .curs_data      (curs_data[32*lane +: 32]),
@@ -326,6 +328,7 @@ module conversano_core #(
     .step_valid    (step_valid),
     .step_ff_i     (step_ff_i),
     .step_ff_q     (step_ff_q),
+    .step_train    (step_train),
     .fb_step_i     (fb_step_i),
     .fb_step_q     (fb_step_q),
     .last_dec      (last_dec),

@@ -31,6 +31,7 @@ module decision
   output logic [NUM_LANES-1:0]      step_valid,
   output logic [16*NUM_LANES-1:0]   step_ff_i,
   output logic [16*NUM_LANES-1:0]   step_ff_q,
+  output logic                      step_train,
   output logic [16*NUM_LANES-1:0]   fb_step_i,
   output logic [16*NUM_LANES-1:0]   fb_step_q,
   output logic [2*NUM_LANES-1:0]    last_dec,
@@ -421,11 +422,18 @@ module decision
     end
   end
 
-  // Read the combiner register and the feedback sum, which stay put until the lane's next pass
+  // Read the combiner register and the feedback sum, which stay put until the lane's next pass.
+  // The cross sum changes only in the few cycles after a commit, long before the next service.
   logic signed [16:0] y_i;
   logic signed [16:0] y_q;
   logic signed [21:0] fb_i;
   logic signed [21:0] fb_q;
+  logic signed [21:0] own_fb_i;
+  logic signed [21:0] own_fb_q;
+  logic signed [20:0] cross_i;
+  logic signed [20:0] cross_q;
+  logic [21*NUM_LANES-1:0] y_x_i;
+  logic [21*NUM_LANES-1:0] y_x_q;
   logic        [24:0] lane_power;
   logic        [31:0] lane_theta;
   logic        [31:0] lane_nu;
@@ -434,8 +442,10 @@ module decision
   always_comb begin
     y_i          = '0;
     y_q          = '0;
-    fb_i         = '0;
-    fb_q         = '0;
+    own_fb_i     = '0;
+    own_fb_q     = '0;
+    cross_i      = '0;
+    cross_q      = '0;
     lane_power   = '0;
     lane_theta   = '0;
     lane_nu      = '0;
@@ -444,8 +454,10 @@ module decision
       if (lane_hot[c]) begin
         y_i          = y_i          | y_ff_i[17*c +: 17];
         y_q          = y_q          | y_ff_q[17*c +: 17];
-        fb_i         = fb_i         | y_fb_i[22*c +: 22];
-        fb_q         = fb_q         | y_fb_q[22*c +: 22];
+        own_fb_i     = own_fb_i     | y_fb_i[22*c +: 22];
+        own_fb_q     = own_fb_q     | y_fb_q[22*c +: 22];
+        cross_i      = cross_i      | y_x_i[21*c +: 21];
+        cross_q      = cross_q      | y_x_q[21*c +: 21];
         lane_power   = lane_power   | span_power[25*c +: 25];
         lane_theta   = lane_theta   | theta[c];
         lane_nu      = lane_nu      | nu[c];
@@ -453,6 +465,18 @@ module decision
       end
     end
   end
+
+  // Add the cross sum to the feedback sum. Saturating at 22 bits leaves the sliced value as it
+  // is, since the rotation adds less than 2^17.
+  function automatic logic signed [21:0] saturate22(input logic signed [22:0] value);
+    if (value[22] == value[21]) begin
+      return value[21:0];
+    end
+    return value[22] ? {1'b1, 21'd0} : {1'b0, {21{1'b1}}};
+  endfunction
+
+  assign fb_i = saturate22(23'(own_fb_i) + 23'(cross_i));
+  assign fb_q = saturate22(23'(own_fb_q) + 23'(cross_q));
 
   // Hold the lane's operands and the equalizer settings for the service
   // A payload service adapts with half of mu, and a service before burst symbol 96 with twice mu
@@ -1256,17 +1280,22 @@ module decision
     .gated_clk   (step_out_clk)
   );
 
+  // A step of the sync or the training also tells the lanes to clear the taps outside the
+  // training window
   always_ff @(posedge step_out_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       step_out_i <= '0;
       step_out_q <= '0;
+      step_train <= 1'b0;
     end else begin
       step_out_i <= saturate16(joined_i);
       step_out_q <= saturate16(joined_q);
+      step_train <= adapting && training;
     end
   end
 
   // Hold each carrier's results
+  logic [NUM_LANES-1:0] adapt_dec;
   logic [NUM_LANES-1:0] result_enable;
   logic [NUM_LANES-1:0] result_clk;
 
@@ -1282,11 +1311,13 @@ module decision
 
     always_ff @(posedge result_clk[c] or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
+        adapt_dec[c]          <= 1'b0;
         last_dec[2*c +: 2]    <= '0;
         rot_index[10*c +: 10] <= '0;
         bear_add[c]           <= 1'b0;
         bear_last[c]          <= 1'b0;
       end else begin
+        adapt_dec[c]          <= adapting;
         last_dec[2*c +: 2]    <= decision_bits;
         rot_index[10*c +: 10] <= phase_index;
         bear_add[c]           <= adapting && !syncing;
@@ -1297,5 +1328,22 @@ module decision
 
   assign step_ff_i = {NUM_LANES{step_out_i}};
   assign step_ff_q = {NUM_LANES{step_out_q}};
+
+  // Cancel the leakage of the other carriers with their recent decisions
+  cross_section #(
+    .NUM_LANES (NUM_LANES)
+  ) u_cross (
+    .clk         (clk),
+    .dp_rst_n    (dp_rst_n),
+    .commit      (step_valid),
+    .adapt       (adapt_dec),
+    .burst_start (burst_start),
+    .last_dec    (last_dec),
+    .fb_step_i   (fb_step_i),
+    .fb_step_q   (fb_step_q),
+    .y_x_i       (y_x_i),
+    .y_x_q       (y_x_q),
+    .scan_shift  (scan_shift)
+  );
 
 endmodule

@@ -31,6 +31,7 @@ module eq_lane
   input  logic        step_valid,
   input  logic [15:0] step_ff_i,
   input  logic [15:0] step_ff_q,
+  input  logic        step_train,
   output logic        curs_valid,
   output logic [3:0]  curs_elem,
   output logic [31:0] curs_data,
@@ -705,6 +706,28 @@ module eq_lane
   assign updated_i = 18'($signed(tap_q[31:16])) + 18'($signed(update_used.upper_i)) + 18'(update_used.carry_i);
   assign updated_q = 18'($signed(tap_q[15:0])) + 18'($signed(update_used.upper_q)) + 18'(update_used.carry_q);
 
+  // Place the training window around the cursor, from cursor - 2 to cursor + 5 within taps 0
+  // to 31, with the cursor limited to 29
+  logic [4:0] window_first;
+  logic [4:0] window_last;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      window_first <= '0;
+      window_last <= '0;
+    end else begin
+      window_first <= (cursor < 5'd2) ? 5'd0 : (cursor > 5'd29) ? 5'd27 : cursor - 5'd2;
+      window_last <= (cursor > 5'd26) ? 5'd31 : cursor + 5'd5;
+    end
+  end
+
+  // Clear an updated tap outside the window when the step comes from the sync or the training
+  logic step_is_train;
+  logic clear_outside;
+
+  assign clear_outside = step_is_train && tap_tag_2.update &&
+                         ((tap_tag_2.addr[4:0] < window_first) || (tap_tag_2.addr[4:0] > window_last));
+
   // Load tap_din when a tap comes in and once after it to return to 0, which the memory clear
   // writes. The flag is reset low, so that the first edge after any reset clears tap_din.
   logic tap_din_cleared;
@@ -724,7 +747,7 @@ module eq_lane
   clock_gate u_gate_tap_din (.clk (clk), .enable (tap_din_enable), .test_enable (scan_shift), .gated_clk (tap_din_clk));
 
   always_ff @(posedge tap_din_clk) begin
-    if (tap_valid[2]) begin
+    if (tap_valid[2] && !clear_outside) begin
       tap_din <= {saturate_16(updated_i), saturate_16(updated_q)};
     end else begin
       tap_din <= '0;
@@ -742,8 +765,10 @@ module eq_lane
   always_ff @(posedge step_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       step <= '0;
+      step_is_train <= 1'b0;
     end else begin
       step <= {step_ff_i, step_ff_q};
+      step_is_train <= step_train;
     end
   end
 

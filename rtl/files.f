@@ -14,6 +14,7 @@ rtl/burst_detect.sv
 rtl/adc_if.sv
 rtl/ddc.sv
 rtl/eq_lane.sv
+rtl/cross_section.sv
 rtl/decision.sv
 rtl/fb_store.sv
 rtl/bearing.sv
