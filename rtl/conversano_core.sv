@@ -306,6 +306,7 @@ module conversano_core #(
     .NUM_LANES (NUM_LANES)
   ) u_decision (
     .clk           (group_clk[GROUP_DECISION]),
+    .lane_clk      (lane_clk),
     .dp_rst_n      (dp_rst_n[DP_DECISION]),
     .running       (running),
     .symbol_number (symbol_number),

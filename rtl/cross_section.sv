@@ -4,6 +4,7 @@ module cross_section #(
   parameter int NUM_LANES = 4
 ) (
   input  logic                    clk,
+  input  logic [NUM_LANES-1:0]    carrier_clk,
   input  logic                    dp_rst_n,
   input  logic [NUM_LANES-1:0]    commit,
   input  logic [NUM_LANES-1:0]    adapt,
@@ -30,11 +31,13 @@ module cross_section #(
 
   recent_t recent [NUM_LANES][DEPTH];
 
+  // Keep each carrier's recent decisions, taps and cross sum on the clock of its lane, so
+  // that they shift in that lane's scan group
   for (genvar c = 0; c < NUM_LANES; c++) begin : g_recent
     logic recent_clk;
 
     clock_gate u_gate_recent (
-      .clk         (clk),
+      .clk         (carrier_clk[c]),
       .enable      (commit[c]),
       .test_enable (scan_shift),
       .gated_clk   (recent_clk)
@@ -135,8 +138,8 @@ module cross_section #(
 
   // Take the head tap of the stepped carrier and its input, the recent decision k mod 3 of
   // the other carrier k / 3 in carrier order
-  logic signed [15:0] ring_i [NUM_LANES][TAPS];
-  logic signed [15:0] ring_q [NUM_LANES][TAPS];
+  logic signed [15:0] heads_i [NUM_LANES];
+  logic signed [15:0] heads_q [NUM_LANES];
   logic signed [15:0] head_i;
   logic signed [15:0] head_q;
   recent_t            input_now;
@@ -147,8 +150,8 @@ module cross_section #(
     input_now = '0;
     for (int c = 0; c < NUM_LANES; c++) begin
       if (lane == LANE_BITS'(c)) begin
-        head_i = ring_i[c][0];
-        head_q = ring_q[c][0];
+        head_i = heads_i[c];
+        head_q = heads_q[c];
         for (int o = 0; o < NUM_LANES; o++) begin
           for (int m = 0; m < DEPTH; m++) begin
             if ((o < c) && (tap == TAP_BITS'(DEPTH * o + m))) begin
@@ -211,13 +214,15 @@ module cross_section #(
   end
 
   for (genvar c = 0; c < NUM_LANES; c++) begin : g_ring
-    logic ring_enable;
-    logic ring_clk;
+    logic signed [15:0] ring_i [TAPS];
+    logic signed [15:0] ring_q [TAPS];
+    logic               ring_enable;
+    logic               ring_clk;
 
     assign ring_enable = (phase != REST) && (lane == LANE_BITS'(c));
 
     clock_gate u_gate_ring (
-      .clk         (clk),
+      .clk         (carrier_clk[c]),
       .enable      (ring_enable),
       .test_enable (scan_shift),
       .gated_clk   (ring_clk)
@@ -226,18 +231,21 @@ module cross_section #(
     always_ff @(posedge ring_clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
         for (int k = 0; k < TAPS; k++) begin
-          ring_i[c][k] <= '0;
-          ring_q[c][k] <= '0;
+          ring_i[k] <= '0;
+          ring_q[k] <= '0;
         end
       end else begin
         for (int k = 0; k < TAPS - 1; k++) begin
-          ring_i[c][k] <= ring_i[c][k + 1];
-          ring_q[c][k] <= ring_q[c][k + 1];
+          ring_i[k] <= ring_i[k + 1];
+          ring_q[k] <= ring_q[k + 1];
         end
-        ring_i[c][TAPS - 1] <= tail_i;
-        ring_q[c][TAPS - 1] <= tail_q;
+        ring_i[TAPS - 1] <= tail_i;
+        ring_q[TAPS - 1] <= tail_q;
       end
     end
+
+    assign heads_i[c] = ring_i[0];
+    assign heads_q[c] = ring_q[0];
   end
 
   // Accumulate the head times its input over a refreshed carrier's taps
@@ -279,7 +287,7 @@ module cross_section #(
     assign held_enable = (phase == REFRESH) && last_tap && (lane == LANE_BITS'(c));
 
     clock_gate u_gate_held (
-      .clk         (clk),
+      .clk         (carrier_clk[c]),
       .enable      (held_enable),
       .test_enable (scan_shift),
       .gated_clk   (held_clk)

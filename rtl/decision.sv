@@ -6,6 +6,7 @@ module decision
   parameter int NUM_LANES = 4
 ) (
   input  logic                      clk,
+  input  logic [NUM_LANES-1:0]      lane_clk,
   input  logic                      dp_rst_n,
   input  logic                      running,
   input  logic [19:0]               symbol_number,
@@ -1334,6 +1335,7 @@ module decision
     .NUM_LANES (NUM_LANES)
   ) u_cross (
     .clk         (clk),
+    .carrier_clk (lane_clk),
     .dp_rst_n    (dp_rst_n),
     .commit      (step_valid),
     .adapt       (adapt_dec),
