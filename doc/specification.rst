@@ -80,6 +80,10 @@ Data flow
      - one service per lane and symbol: rotation, feedback join, QPSK slicer,
        error, phase loop, reciprocal and NLMS step, burst state and training
        sequence, payload words
+   * - cross section
+     - ``cross_section``
+     - within the decision unit: recent decisions of every carrier, cross
+       taps and cross sums
    * - feedback store
      - ``fb_store``
      - the shared 256 x 32 memory and its feedback engine: feedback-tap
@@ -116,7 +120,7 @@ symbol into the carrier's sample ring. Once per symbol each lane runs one
 *pass*: it reads every tap and every sample once, updates each tap with the
 previous symbol's step, and filters with the updated taps. The feedback engine runs the
 feedback taps in the shadow of the pass. At the end of the pass the decision
-unit rotates the feed-forward sum, adds the feedback sum, decides, updates
+unit rotates the feed-forward sum, adds the feedback and cross sums, decides, updates
 the phase loop and forms the next step, and the lane finishes with a short
 *tail*. A burst detector on all 16 elements finds the start of each burst; the
 decision unit then trains on the known sequence, decides the payload and
@@ -218,7 +222,10 @@ from the lane's previous service (0 if none). For each element ``e`` =
    pow    += sq8(x_new)
 
 with ``round16(v) = (v + 2^15) >>> 16`` on each part and ``sat16`` saturating
-each part to -32768..32767. The complex product ``a * b`` is exact; the lane
+each part to -32768..32767. A step that comes from a service of the sync or
+the training (a *training step*, see *Service*) writes 0 instead to every
+tap outside the training window, taps ``cursor - 2`` to ``cursor + 5``
+limited to 0..31, with ``cursor`` taken as at most 29. The complex product ``a * b`` is exact; the lane
 forms it with three real multipliers. ``acc_ff`` is exact (43 bits a part
 suffices). ``sq8(x) = sat8(x_I >>> 6)^2 + sat8(x_Q >>> 6)^2`` with ``sat8``
 saturating to -128..127.
@@ -239,8 +246,15 @@ When the decision unit returns the new step ``s_ff``, the lane updates taps
    w_e[30] = sat16(w_e[30] + round16(s_ff * conj(x_e[K - 30])))
    w_e[31] = sat16(w_e[31] + round16(s_ff * conj(x_e[K - 31])))
 
-These taps are not updated again in the next pass, and their samples' ring
-slots are then free for the next two dumps.
+A training step clears them instead when they lie outside the training
+window. These taps are not updated again in the next pass, and their
+samples' ring slots are then free for the next two dumps.
+
+The window holds the taps around the main path through the sync and the
+training, and the other taps join in with the payload. Fewer taps leave less
+adaptation noise in the taps when the training ends, and the feed-forward
+taps that the payload needs for an echo more than three symbols late adapt
+from 0 in the payload, helped by the feedback taps.
 
 Schedule
 ~~~~~~~~
@@ -314,26 +328,28 @@ word, from any directions, while no beacon is more than 4 dB weaker than
 the others. The hardest case is one beacon exactly that much below the
 other three, and none of 800 such scenes loses a burst, whether the four
 are seen from within 5 degrees of one direction, from directions drawn over
-the sky or from those of the ``workload`` case. Beacons from separate
-directions (drawn over the sky, or those of ``workload``) are decoded
-without a wrong payload symbol in 1,600 scenes at equal levels, within 2 dB
-and within 4 dB. With one beacon 4 dB below the others, none of 800 scenes
-from the ``workload`` directions has a wrong payload symbol, and 1 of 800
-from directions drawn over the sky, whose four azimuths fall within 7
-degrees.
+the sky or from those of the ``workload`` case.
 
-Beacons that the array sees from within a few degrees of one direction get
-no help from the sum over elements or from the equalizer's spatial nulling.
-A neighbour's leakage then lies in the burst's own band, where only the
-decision unit's acquisition (see *Decision unit*) keeps it from the
-decisions, and about one scene in a thousand still decodes a payload symbol
-wrong. With all four within 5 degrees of one direction, 9 of 9,600 scenes
-at equal levels have one wrong payload symbol (9 of 537,600 symbols), 21
-of 9,600 with levels within 2 dB and 53 of 9,600 within 4 dB, and 3, 17
-and 25 of 800 with one beacon exactly 2, 3 and 4 dB below the others. Decoding
-without a wrong payload symbol is therefore not met from one direction at
-any level difference. The bearings of these scenes err by up to 7.2
-degrees.
+Beacons from separate directions (drawn over the sky, or those of
+``workload``) are decoded without a wrong payload symbol in 1,600 scenes at
+equal levels, within 2 dB and within 4 dB, and in 800 scenes with one beacon
+exactly 2, 3 or 4 dB below the others. Beacons that the array sees from
+within a few degrees of one direction are the hard case. A neighbour 50 kHz
+away leaks 13.6 to 14.9 dB down into a burst's own band through its symbol
+changes, and from one direction the sum over elements and the feed-forward
+taps cannot set that leakage apart from the burst. The cross section (see
+*Decision unit*) subtracts it with the neighbours' decisions, and the
+training window keeps the feed-forward taps' adaptation noise low. With all
+four within 5 degrees of one direction, none of 9,600 scenes at equal levels
+and none of 9,600 with levels within 2 dB has a wrong payload symbol. Within
+4 dB, 4 of 9,600 scenes have one or two (5 of 537,600 symbols), and with one
+beacon exactly 2, 3 and 4 dB below the others 0, 0 and 1 of 800 scenes have
+one. A chip with five lanes, whose 25 kHz lane stays idle, decodes one
+symbol wrongly in 1 of 1,600 such scenes within 2 dB and in 1 of 1,600
+within 4 dB, and one with three lanes none of 1,600 in each row. Decoding
+without a wrong payload symbol is therefore met from one direction within
+2 dB with three and four lanes, and not at 4 dB. The bearings of these
+scenes err by up to 7.2 degrees.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -367,9 +383,9 @@ The decision unit serves lane ``c`` once per symbol, when the lane's
 combiner register is ready. Its per-carrier state is the loop phase
 ``theta`` (32 bits, 2^32 is a full turn), the loop integrator ``nu`` (32 bits
 signed), the burst state, the burst symbol index ``j``, the LFSR, the payload
-word being filled, the last decision, the phase index used for it and the
-feedback step ``s_fb``. All are 0 at the start, and ``s_fb`` is 0 except
-while adapting.
+word being filled, the last decision, the phase index used for it, the
+feedback step ``s_fb``, the three recent decisions and the cross taps. All
+are 0 at the start, and ``s_fb`` is 0 except while adapting.
 
 Service
 ~~~~~~~
@@ -378,9 +394,10 @@ With ``p = theta[31:22]``, ``co = cos10(p)``, ``si = sin10(p)``::
 
    r_I = round15(y_I * co + y_Q * si)          round15(v) = (v + 2^14) >>> 15
    r_Q = round15(y_Q * co - y_I * si)
-   z   = sat16(r + y_fb)                       (each part)
+   z   = sat16(r + y_fb + y_x)                 (each part)
 
-``y_fb`` is the feedback sum of the same symbol from the feedback engine.
+``y_fb`` is the feedback sum of the same symbol from the feedback engine and
+``y_x`` the carrier's cross sum (see *Cross section*).
 The decision is ``d = (sgn(z_I), sgn(z_Q))`` with ``sgn(v)`` = -1 for v < 0,
 else +1. While training, and in a wait service before ``j`` = 32, ``d`` is
 the known symbol of index ``j`` instead. The reference is ``A d`` with
@@ -415,8 +432,9 @@ Step::
 
 A service that acquires (``j`` < 96, as for the loop) takes
 ``min(2 mu, 255)`` for ``mu`` in both steps, and a service that starts in the
-payload state takes ``floor(mu / 2)``. The larger step lets the 512
-feed-forward taps converge within the training, and the smaller one after it
+payload state takes ``floor(mu / 2)``. The larger step lets the 128
+feed-forward taps of the training window converge within the training, and
+the smaller one after it
 halves the noise that a neighbour's leakage and the decisions' own errors
 add to the taps. The service that ends a training longer than 64 symbols
 takes ``mu``.
@@ -432,9 +450,9 @@ fast as a strong one down to the level where the step saturates. The
 feedback taps take the smaller step because the bursts' echoes need few of
 them, and each adds noise to the decisions while it adapts: with four
 beacons from one direction a feedback step equal to the feed-forward one
-gives wrong payload symbols in 118 of 400 scenes at equal levels in the
-model (the first 400 scenes of ``measure.py overlap --looks one``), against
-none. The
+gave wrong payload symbols in 118 of 400 scenes at equal levels in the
+model of release 1.4 (the first 400 scenes of ``measure.py overlap --looks
+one``), against none. The
 saturation of ``s`` and ``s_ff`` shortens a step when the error times the
 gain leaves 16 bits. With the reset value of ``mu`` that first happens near
 -27 dBFS, in the acquisition's 0xC0, and after the acquisition near
@@ -443,6 +461,44 @@ gain leaves 16 bits. With the reset value of ``mu`` that first happens near
 feedback engine receives ``s_fb``, unrotated, since the feedback taps work
 after the rotation. When the carrier does not
 adapt, both are 0.
+
+Cross section
+~~~~~~~~~~~~~
+
+A neighbour 50 kHz away leaks into a burst's own band through its symbol
+changes (see *Burst detector*), and from about the same direction the
+feed-forward taps cannot set that leakage apart from the burst. The leakage
+is linear in the neighbour's symbols, which the neighbour's own carrier has
+decided, so the cross section subtracts it with those decisions.
+
+Each carrier keeps its three *recent decisions*, newest first, each one
+either a QPSK symbol or empty. Every service of the carrier shifts in its
+decision ``d`` if the service adapts, and an empty entry if it does not.
+Carrier ``c`` has ``3 (C - 1)`` cross taps ``x_k`` (16 bits a part, signed),
+one for each recent decision ``u_k`` of every other carrier, in carrier
+order. An empty entry counts as 0. The cross sum is::
+
+   y_x = sum over k of x_k * u_k                (21 bits a part)
+
+At the end of a service that adapts, with the service's own ``s_fb`` and the
+same ``u_k``::
+
+   x_k,I = sat16(x_k,I + ((s_fb,I u_k,I + s_fb,Q u_k,Q + 1) >>> 1))
+   x_k,Q = sat16(x_k,Q + ((s_fb,Q u_k,I - s_fb,I u_k,Q + 1) >>> 1))
+
+A service that starts a burst clears the carrier's cross taps. All taps and
+entries are 0 at the start. A service sees the decisions of every service
+before it: with lanes served in the order 0 to C - 1 within a symbol,
+carrier ``c`` takes the decisions of the same symbol from the carriers
+below it and those of the previous symbol from the carriers above it. A lane
+that is disabled or idle contributes empty entries.
+
+After each service the cross section moves the serviced carrier's taps and
+then forms every carrier's cross sum again, one tap a cycle, in
+``3 (C - 1) (C + 1)`` cycles (45 with four lanes, 72 with five), long
+before the next service begins. The cross sum joins the feedback sum before
+the service reads it, so it adds nothing to the loop from the combiner
+register to the phase.
 
 Burst state
 ~~~~~~~~~~~
@@ -739,7 +795,8 @@ part whose flop powers up set still runs from ``clk`` in the field.
 
 Each group has two scan chains, stitched by location inside the group, so
 that the eight chains come out within 10% of each other in length. A
-carrier's accumulator rings in the down-converter and the bearing unit take
+carrier's accumulator rings in the down-converter and the bearing unit, and
+its recent decisions, cross taps and cross sum in the decision unit, take
 the clock of that carrier's lane, which is ``clk`` outside shift, so they stay
 in one clock domain with the rest of the datapath.
 
