@@ -258,3 +258,12 @@ before.
      - 9 tracks on 9 gcell edges after global routing, none short of tracks; no violation after detailed routing
      - no marker from the main and density decks; LVS passes
      - die 8,094,025 um2, 61.46% after scan, 2,445,766 um2 of cells
+   * - r27 first layout of the training window and the cross section
+     - c2c28e5
+     - synthesis to GDS, own checks (chain lengths and the IR check's register match failed), whole sign-off (record failed, as the figures moved), hand-off set
+     - +0.873 (sign-off, all groups)
+     - 0.00
+     - +0.094 (sign-off, fast)
+     - none short of tracks; no violation after detailed routing
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 2,574,200 um2 of cells
