@@ -581,14 +581,17 @@ second (V1 to V8) saw the 18-frame window that replaced it.
        degrees: the 150 kHz burst decodes 2 of 14 payload symbols wrong; at
        broadside 3 of 40 scenes have a wrong symbol.
      - serious
-     - Reduced, not mended: the 18-frame window and the decision unit's
-       acquisition (twice ``mu`` before burst symbol 96) leave 9 of 9,600
-       scenes from within 5 degrees of one direction at equal levels with
-       a wrong payload symbol, 21 of 9,600 within 2 dB and 53 of 9,600
-       within 4 dB. The specification states the rates. Failing: cases
-       ``overlap_one_equal`` and ``overlap_one_levels`` are listed misses.
-     - ``model/measure.py overlap --looks one --scenes 9600``, cases
-       ``overlap_one``, ``overlap_one_equal``, ``overlap_one_levels``
+     - Mended within 2 dB with three and four lanes, not at 4 dB: the
+       training window and the cross section (release 1.6, see X1 to X6)
+       leave none of 9,600 scenes from within 5 degrees of one direction
+       wrong at equal levels and within 2 dB, 4 of 9,600 within 4 dB, and
+       1 of 800 with one beacon exactly 4 dB below; with five lanes 1 of
+       1,600 within 2 dB and 1 of 1,600 within 4 dB. The specification
+       states the rates. Failing at 4 dB, and with five lanes within 2 dB.
+     - ``model/measure.py overlap --looks one --scenes 9600``, ``--corner``
+       and ``--lanes 5``; cases ``overlap_one``, ``overlap_one_equal``,
+       ``overlap_one_levels``, which the case generator's payload check
+       judges
    * - W3
      - A five-lane chip: the 25 kHz lane passes a 50 kHz beacon only about
        4 dB down, and two overlapping bursts on 25 and 50 kHz are both lost.
@@ -697,3 +700,83 @@ second (V1 to V8) saw the 18-frame window that replaced it.
      - minor
      - Comment mended; both widths checked.
      - ``model/test_model.py``
+
+Review of the training window and the cross section
+---------------------------------------------------
+
+Release 1.6 mends most of W2 with two parts: a step from the sync or the
+training clears the feed-forward taps outside ``cursor - 2`` to
+``cursor + 5``, and the decision unit's cross section subtracts the
+neighbours' leakage with their recent decisions. The change was reviewed
+from the hand-off sheet, the specification, the model and the RTL of the
+change. The review ran the cross section's RTL alone against the model's
+cross functions over 3,000 random services at three, four and five lanes
+(no cross sum differed), the window's bounds at every cursor, and model runs
+of its own. Those benches and runs are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - An echo D symbols late lies on tap ``cursor - 2 D``, so the window
+       keeps only echoes up to one symbol late. One beacon at -12 dBFS with
+       a 0.7 echo two and four symbols late: the training error grows from
+       0.143 and 0.144 to 0.198 and 0.215 of the reference (release 1.5
+       against 1.6), the payload error from 0.132 and 0.134 to 0.181 and
+       0.196; at -30 and -33 dBFS with the four-symbol echo from 0.197 and
+       0.336 to 0.299 and 0.481. No payload symbol was wrong in these runs.
+     - moderate
+     - Not mended in release 1.6; the specification states which echoes
+       the window keeps. A window mirrored to ``cursor - 5`` to
+       ``cursor + 2`` restored the two-symbol echo (0.146) and left the
+       first 800 one-direction scenes within 4 dB as they are (1 wrong),
+       but was not measured further.
+     - none in the project (the review's model runs)
+   * - X2
+     - A lane disabled in a running datapath keeps its last three recent
+       decisions in the other carriers' cross sums, where the
+       specification said a disabled lane gives empty entries.
+     - minor
+     - The specification now says that such a lane holds its recent
+       decisions with the rest of its carrier's state, as the interface
+       says of the burst state and the taps. The model does not cover a
+       change of ``lane_en`` while the datapath runs.
+     - none (documentation)
+   * - X3
+     - Nothing checks that a service ends only after the cross section's
+       walk of the one before it. Driven alone with services 60 cycles
+       apart at five lanes, the section formed 5,875 of 15,000 cross sums
+       wrongly.
+     - minor
+     - Not mended: the walk takes 24, 45 and 72 cycles at three, four and
+       five lanes, and services of the chip come at least 1,536, 1,152 and
+       921 cycles apart. No assertion guards it.
+     - none
+   * - X4
+     - The bearing tables were the model's of release 1.5 (``workload``
+       azimuth 1.6 degrees where 2.0 is measured, ``lanes3`` elevation 0.8
+       where 1.1 is).
+     - minor
+     - Measured again on the model of release 1.6.
+     - ``model/measure.py bearing``
+   * - X5
+     - The README, row W2 and the clock gating section still described
+       release 1.5 (a count of 252 gates, without the cross section's 14).
+     - minor
+     - Brought to release 1.6.
+     - none (documentation)
+   * - X6
+     - The RTL changes after release 1.5's freeze and adds about 3,500 cells and
+       1,440 scan flops to a core that already holds 61.46% against the
+       52% of the freeze.
+     - moderate
+     - A new synthesis, layout and sign-off from the new RTL (run r28) in
+       the outline frozen with release 1.1, rather than a metal-only ECO,
+       which the spare cells could not carry.
+     - run r28
