@@ -74,7 +74,8 @@ each of 512 words, one a cycle; the 256-word feedback store idles through the
 upper half). ``bist_busy`` stays high for 5,125 cycles, the 5,120 operations
 and five cycles that drain the compare stages, and ``irq`` rises 5,128 cycles
 after the end of the SPI write that starts it (``make bist-rtl`` on the RTL of
-release 1.5, which judges every run by both counts). ``bist_done`` is set
+release 1.6 and ``make bist-netlist`` on its final netlist in run r28, which
+judge every run by both counts). ``bist_done`` is set
 with ``bist_fail`` and ``bist_map`` telling which memory failed. The memories
 are then cleared and the datapath starts again; its earlier adaptation is
 lost. Enable ``ien_bist`` to have ``irq`` mark the end.
@@ -122,7 +123,7 @@ to ``scan_out``.
 Hand-off files
 --------------
 
-The hand-off set is that of release 1.5 (commit e5372be, run r25), made
+The hand-off set is that of release 1.6 (commit 2b25940, run r28), made
 from its final routed layout. ``make handoff`` builds the set into
 ``build/handoff/`` (or the folder given by ``HANDOFF=``) from the final
 routed layout and the committed sources. None of these files is committed.
@@ -268,9 +269,9 @@ from the ``scan_in`` pad to the ``scan_out`` pad:
    * - ``centre_x_um``, ``centre_y_um``
      - the centre of the placed cell
 
-The chains hold 2,772, 2,773, 2,982, 2,982, 2,861, 2,862, 2,793 and 2,794
-flops in the final layout of release 1.5 (run r25). Chain 5 passes one
-lockup latch (``scan_lockup_5_1``).
+The chains hold 2,947, 2,948, 3,201, 3,202, 3,036, 3,037, 2,968 and 2,969
+flops in the final layout of release 1.6 (run r28). Chains 4 and 5 each
+pass one lockup latch (``scan_lockup_4_1`` and ``scan_lockup_5_1``).
 
 Finding a failing position on the die
 -------------------------------------

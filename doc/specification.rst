@@ -252,9 +252,11 @@ samples' ring slots are then free for the next two dumps.
 
 The window holds the taps around the main path through the sync and the
 training, and the other taps join in with the payload. Fewer taps leave less
-adaptation noise in the taps when the training ends, and the feed-forward
-taps that the payload needs for an echo more than three symbols late adapt
-from 0 in the payload, helped by the feedback taps.
+adaptation noise in the taps when the training ends. An echo D symbols late
+lies on tap ``cursor - 2 D``, so the window keeps an echo up to one symbol
+late, and the taps of a later echo adapt from 0 in the payload, helped by
+the feedback taps, with less margin than a full training gives them (see
+the design review).
 
 Schedule
 ~~~~~~~~
@@ -490,8 +492,10 @@ A service that starts a burst clears the carrier's cross taps. All taps and
 entries are 0 at the start. A service sees the decisions of every service
 before it: with lanes served in the order 0 to C - 1 within a symbol,
 carrier ``c`` takes the decisions of the same symbol from the carriers
-below it and those of the previous symbol from the carriers above it. A lane
-that is disabled or idle contributes empty entries.
+below it and those of the previous symbol from the carriers above it. An
+idle lane, and a lane disabled since the datapath started, contributes empty
+entries. A lane disabled in a running datapath holds its recent decisions
+with the rest of its carrier's state.
 
 After each service the cross section moves the serviced carrier's taps and
 then forms every carrier's cross sum again, one tap a cycle, in
@@ -650,32 +654,32 @@ burst, whose azimuth is not judged.
      - 0.1 / 0.1
    * - ``workload``
      - 19.2 / 4.1
-     - 1.6 / 1.1
-     - 1.6 / 1.1
+     - 2.0 / 1.1
+     - 2.0 / 1.1
    * - ``dp_restart``
-     - 36.1 / 2.0
+     - 36.1 / 2.3
      - 1.3 / 0.9
      - 1.3 / 0.9
    * - ``lanes3``
-     - 1.5 / 4.8
-     - 1.6 / 0.8
-     - 1.6 / 0.8
+     - 1.2 / 4.8
+     - 1.6 / 1.1
+     - 1.6 / 1.1
    * - ``lanes5``
-     - 44.1 / 8.2
+     - 43.7 / 8.2
      - 9.3 / 2.6
-     - 9.3 / 2.6
+     - 7.9 / 2.6
    * - ``bearing_even0``
      - 4.1 / 0.5
      - 0.2 / 2.9
-     - 0.6 / 2.9
+     - 0.5 / 2.9
    * - ``bearing_odd1``
      - 5.4 / 0.5
      - 1.3 / 2.0
      - 0.9 / 2.0
    * - ``bearing_cursor28``
-     - 0.6 / 0.5
+     - 0.6 / 0.9
      - 1.3 / 1.9
-     - 1.3 / 2.3
+     - 1.3 / 1.9
 
 With the rule, every case but ``lanes5`` lies within 3 degrees of the true
 direction in both classes. The echo cases (an echo of half the amplitude one
@@ -687,8 +691,8 @@ degrees with either rule. Tap ``cursor + 2`` takes the even class of
 
 At a cursor of 29 and above the tap stays at 31, so the even class errs about
 as much as with tap ``cursor + 2``. At cursor 29
-(``--set cursor=29 --extend 9``) the model gives 19.6 degrees of azimuth and
-3.8 degrees of elevation in ``workload``, and 36.4 degrees of azimuth in
+(``--set cursor=29 --extend 9``) the model gives 19.2 degrees of azimuth and
+2.6 degrees of elevation in ``workload``, and 36.4 degrees of azimuth in
 ``dp_restart``. You should keep the cursor at 28 or below where the bearing
 matters.
 
@@ -701,8 +705,9 @@ neighbouring carriers.
 
 The specification bounds the bearing error only for the cases listed above.
 Another cursor or another mix of bursts can give more. For example, the
-single-path 100 kHz burst of ``bearing_even0`` reads up to 3.2 degrees high
-in elevation when that case runs at a cursor of 13.
+single-path 100 kHz burst of ``bearing_even0`` read up to 3.2 degrees high
+in elevation in release 1.5's model when that case ran at a cursor of 13
+(not measured again with release 1.6).
 
 CORDIC
 ~~~~~~
@@ -841,7 +846,7 @@ least 8 bits whose load is rare in the sustained workload therefore sits
 behind a clock gate (``clock_gate``, the kit's latch gate with test input
 ``sg13g2_slgcp_1``), and loads on every edge of its gated clock with no
 hold multiplexer. Banks that load in most cycles, and the small control
-registers, stay on the group clock with their multiplexer. The chip has 252
+registers, stay on the group clock with their multiplexer. The chip has 266
 gates. The four shift-clock gates of the test control are a different cell
 (``sg13g2_lgcp_1``, behind ``stagger_gate``) and are not counted here.
 
@@ -867,10 +872,11 @@ gate, and launch-on-capture also tests the enable logic.
 
 Each gate clocks one bank of one unit, and sits in that unit's shift group.
 Where a unit's registers take a carrier's lane clock (the per-carrier rings
-of the down-converter and the bearing unit, and the MBIST stages of each
-lane), the gate takes that clock too. The duty in the table is the share of
+of the down-converter and the bearing unit, each carrier's cross-section
+state in the decision unit, and the MBIST stages of each lane), the gate
+takes that clock too. The duty in the table is the share of
 rising ``clk`` edges at which the enable is high over the sustained
-workload run of the RTL (``make gate-duty``, 980,365 edges). Rows marked
+workload run of the RTL (``make gate-duty``, 980,077 edges). Rows marked
 "each" repeat once per lane or carrier.
 
 .. list-table::
@@ -1045,6 +1051,19 @@ workload run of the RTL (``make gate-duty``, 980,365 edges). Rows marked
      - burst start or a full payload word
      - 1
      - 0.002
+   * - decision, each carrier
+     - cross section: recent decisions, cross taps, held cross sum
+     - 9, 288, 42
+     - the carrier's service, the carrier's turn of the walk, the end of its
+       refresh
+     - 3
+     - 0.022, 0.97, 0.086
+   * - decision
+     - cross section: held step, running cross sum
+     - 34, 42
+     - a service's end, the refresh
+     - 2
+     - 0.086, 3.09
    * - bearing, each carrier
      - held cursor sample (g_held)
      - 52
@@ -1208,53 +1227,53 @@ their own path is not timed. The final layout's worst slacks are:
    * - func
      - GATE
      - setup
-     - +2.949
+     - +2.893
      - slow
-     - ``u_core.u_decision.lane_hot[2]$_DFF_PN0_/Q`` to ``u_core.u_decision.result_bank[2].u_gate_result.u_cell/GATE``
+     - ``u_core.u_decision.lane_hot[2]$_DFF_PN0_/Q`` to ``u_core.u_decision.u_gate_word.u_cell/GATE``
    * - func
      - GATE
      - hold
-     - +0.280
+     - +0.295
      - fast
-     - ``u_core.u_lane[2].u_eq.ring_sample_30$_DFF_PN0_/Q`` to ``u_core.u_lane[2].u_eq.u_gate_hold_second.u_cell/GATE``
+     - ``u_core.u_dp_ctrl.clear_busy$_DFF_PN0_/Q`` to ``u_core.u_dp_ctrl.u_gate_clear_addr.u_cell/GATE``
    * - capture
      - GATE
      - setup
-     - +1.722
+     - +1.551
      - slow
      - ``rst_n`` to ``u_core.u_fb.u_gate_sum.u_cell/GATE``
    * - capture
      - GATE
      - hold
-     - +0.280
+     - +0.295
      - fast
-     - ``u_core.u_lane[2].u_eq.ring_sample_30$_DFF_PN0_/Q`` to ``u_core.u_lane[2].u_eq.u_gate_hold_second.u_cell/GATE``
+     - ``u_core.u_dp_ctrl.clear_busy$_DFF_PN0_/Q`` to ``u_core.u_dp_ctrl.u_gate_clear_addr.u_cell/GATE``
    * - shift
      - GATE
      - setup
-     - +1.722
+     - +1.551
      - slow
      - ``rst_n`` to ``u_core.u_fb.u_gate_sum.u_cell/GATE``
    * - shift
      - GATE
      - hold
-     - +0.280
+     - +0.295
      - fast
-     - ``u_core.u_lane[2].u_eq.ring_sample_30$_DFF_PN0_/Q`` to ``u_core.u_lane[2].u_eq.u_gate_hold_second.u_cell/GATE``
+     - ``u_core.u_dp_ctrl.clear_busy$_DFF_PN0_/Q`` to ``u_core.u_dp_ctrl.u_gate_clear_addr.u_cell/GATE``
    * - shift
      - SCE
      - setup
-     - +1.180
+     - +1.603
      - slow
-     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_bearing.g_ring[0].u_gate_ring.u_cell/SCE``
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_ddc.g_ring[0].u_gate_ring.u_cell/SCE``
    * - shift
      - SCE
      - hold
-     - +6.987
+     - +6.955
      - fast
-     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_dp_ctrl.u_gate_symbol_number.u_cell/SCE``
+     - ``u_core.u_test_ctrl.scan_en_retimed$_DFF_NN0_/Q`` to ``u_core.u_dp_ctrl.u_gate_clear_addr.u_cell/SCE``
 
-The figures are those of run r25 (``make gate-timing``).
+The figures are those of run r28 (``make gate-timing``).
 
 Clock trees through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1317,9 +1336,9 @@ of 2,185 um in a die of 2,891 um. The outline has stayed fixed since the
 freeze of release 1.1, and the limits hold its die area. The floorplan
 script sizes the core from the frozen figure and prints the share that the
 current netlist fills, and the floorplan check holds the core to the frozen
-figure. Release 1.5's netlist takes 2,783,319 um2 after scan insertion with
-the SRAMs (2,096,071 um2 of cells), 61.46% of the core less the corner (run
-r25).
+figure. Release 1.6's netlist takes 2,898,013 um2 after scan insertion with
+the SRAMs (2,210,765 um2 of cells), 63.99% of the core less the corner (run
+r28).
 
 The ADC interface and the down-converter sit in a band along the west edge,
 beside the ADC pads, held there by a placement region. The four lanes stand
@@ -1374,7 +1393,7 @@ holds the reset inactive. In the base layout the flop's clock is therefore
 tied low, and the flop is on no scan chain. Outputs are left open. A
 metal-only ECO may join a spare flop's clock and reset by metal, as release
 1.2's bearing fix did for four of them (see the metal-only ECO below). A
-group takes 266.7 um2. The layout of release 1.5 (run r25) holds 88 groups
+group takes 266.7 um2. The layout of release 1.6 (run r28) holds 88 groups
 on a grid of 11 x 11 squares of 194.7 x 194.8 um, which is 2,024 cells and
 23,471 um2, 1.1% of the standard cells after scan insertion and 0.8% of the
 cells and SRAMs together. The utilization above leaves the spare cells out.
@@ -1399,14 +1418,14 @@ Placement by unit
    one unit, and are grey otherwise.
 
 The picture shows where the placer put each unit in the final layout of
-release 1.5 (run r25). Only the west band is a placement region, and the
+release 1.6 (run r28). Only the west band is a placement region, and the
 lanes' logic lies mostly outside their channels, between their memories and
 the units in the centre with which each lane exchanges data every cycle:
 the decision unit, the bearing unit and the feedback store. Lane 0's logic
-lies partly in the north-east beside lane 1's memories and partly in the
-south-west between lane 2's memories, lane 1's along the east edge and in
-the south-east, lane 2's in the south between the two sample rings, and
-lane 3's in the south-east around its own memories. Holding the lanes in their
+lies in the north between lane 0's and lane 1's tap stores, lane 1's in the
+north-east around its own memories, lane 2's west of the centre around its
+own memories and partly between lane 0's, and lane 3's in the south-east
+around its own memories. Holding the lanes in their
 channels by placement regions was tried at placement (run r10): with all
 four lanes held, the wire length after detailed placement rose by 38% and
 global routing overflowed by 112,516 tracks, and with lanes 0 and 3 alone
@@ -1414,10 +1433,11 @@ it rose by 25%. The channels therefore stay free, and timing and routing
 are met with the placement as it is.
 
 The down-converter and the ADC interface fill the west band, the ADC
-interface at its south end. The bearing unit lies in the north between lane
-0's memories and lane 1's, the decision unit east of the centre, the
-feedback store logic around the shared store, and the registers and FIFO
-west of it between lane 0's sample ring and lane 2's tap store.
+interface at its south end. The bearing unit lies in the south between the
+two sample rings, up to the shared store. The decision unit runs along the
+east edge from lane 3's sample ring to lane 1's, with its cross section at
+the south end of that strip. The feedback store logic lies east of the
+shared store, and the registers and FIFO west of it.
 
 .. figure:: routing.png
    :width: 100%
@@ -1425,13 +1445,13 @@ west of it between lane 0's sample ring and lane 2's tap store.
    Signal wire on Metal2 to Metal5 per 100 um tile, as a share of the
    tracks left free by the grid, the memories and the reserved corner.
 
-Signal wire uses 17.1% of the free tracks over the core (run r25). The
+Signal wire uses 18.0% of the free tracks over the core (run r28). The
 routing is densest at the south end of the west band and beside it (x 550
-to 850 um, y 552 to 752 um), in the down-converter and the ADC interface,
-with 33.5 to 44.1% of the free tracks in four of the eight densest tiles
-and up to 58% on Metal5. The decision unit (33.3%), the bearing unit
-(31.9%), the down-converter beside the ADC interface (31.3%) and the
-feedback store logic with the SPI (30.9%) hold the other four.
+to 850 um, y 552 to 752 um), in the down-converter, the ADC interface and
+lane 2, with 34.0 to 44.0% of the free tracks in five of the eight densest
+tiles and up to 56% on Metal4 and Metal5. The feedback store logic with the
+test and datapath control (36.4% and 34.7%) and the registers and FIFO with
+the SPI (33.9%) hold the other three.
 No tile comes near its capacity.
 
 Power grid
@@ -1467,22 +1487,27 @@ glitches.
      - 1.1 (run r11)
      - 1.4 (run r22)
      - 1.5 (run r25)
+     - 1.6 (run r28)
    * - clock tree
      - 65.9
      - 23.1
      - 21.7
      - 20.8
+     - 23.0
    * - registers (sequential)
      - 91.7
      - 16.0
      - 18.1
      - 18.0
+     - 18.3
    * - logic (combinational)
      - 4.5
      - 3.9
      - 4.1
      - 4.1
+     - 4.1
    * - SRAMs
+     - 1.9
      - 1.9
      - 1.9
      - 1.9
@@ -1492,16 +1517,20 @@ glitches.
      - 2.5
      - 2.4
      - 3.5
+     - 2.3
    * - total (``power_mw``)
      - 172.6
      - 47.5
      - 48.2
      - 48.4
+     - 49.6
 
 The 1.0 parts come from sign-off's power check run again on 1.0's final
 layout; its total equals the release run's. The pads draw less in 1.1
 because the scan outputs, which follow the last flop of each chain in
-functional mode, toggle less.
+functional mode, toggle less. The 1.6 parts are sign-off's power of each
+instance summed by kind of cell (clock-tree buffers, inverters and gates,
+flops and latches, SRAMs, pads, and the rest).
 
 The project's own IR check (``make check-ir``) reads the same workload
 differently, so its power is higher. It simulates the RTL, takes the
@@ -1547,12 +1576,14 @@ from the pads:
      - 1.3 (run r19)
      - 1.4 (run r23)
      - 1.5 (run r25)
+     - 1.6 (run r28)
    * - func, average of the adapting span
      - 0.638% VDD, 1.251% VSS at 247.6 mW
      - 0.372% VDD, 0.325% VSS at 128.5 mW
      - 0.358% VDD, 0.316% VSS at 121.2 mW
      - 0.404% VDD, 0.353% VSS at 123.6 mW
      - 0.347% VDD, 0.287% VSS at 121.1 mW
+     - 0.357% VDD, 0.298% VSS at 122.5 mW
    * - func, worst window
      - 0.967% VDD, 1.709% VSS at 262.5 mW (frame 2 of the symbol)
      - 0.442% VDD, 0.389% VSS at 110.7 mW (frame 9 of the symbol, 54.3 mW
@@ -1563,12 +1594,15 @@ from the pads:
        in the west half before scaling)
      - 0.933% VDD, 0.794% VSS at 130.2 mW (frame 11 of the symbol, 50.3 mW
        in the west half before scaling)
+     - 1.071% VDD, 0.859% VSS at 131.5 mW (frame 11 of the symbol, 76.5 mW
+       in the west half before scaling)
    * - shift, worst cycle
      - 0.209% VDD, 0.353% VSS at 54.7 mW
      - 0.253% VDD, 0.246% VSS at 59.6 mW
      - 0.208% VDD, 0.195% VSS at 63.0 and 65.7 mW
      - 0.221% VDD, 0.212% VSS at 72.4 mW
      - 0.229% VDD, 0.210% VSS at 72.8 and 68.1 mW
+     - 0.301% VDD, 0.284% VSS at 78.0 mW
 
 In 1.0 the VSS pads reached the core ring through 216 to 534 um of the pad
 ring's bus, and VSS dropped twice as much as VDD. In 1.1 every VSS pad is
