@@ -11,7 +11,7 @@ memory BIST, in a 60-pad ring.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of release 1.5 (run r25; made by `make
+The picture is the routed chip of release 1.6 (run r28; made by `make
 doc-image`, with the rails, the memories' Metal5 grid and the fill cells
 hidden): the pad ring, the ADC interface and down-converter band on the
 west, the four lanes with their tap stores and sample rings, the shared
@@ -21,13 +21,13 @@ each unit in their own colour (`doc/units.png`) and the routing density
 (`doc/routing.png`); the unit map's legend cannot be read at this
 picture's size, so the README keeps the routed picture.
 
-**Status: Release 1.5 is the current release. It is not signed off.** Its
-RTL and scripts are those of commit e5372be, from which a fresh clone ran
-`make signoff` (run r25). That run failed only the record of figures, which
-the RTL change had moved (workload power 2.1% lower, eight fewer timing
-exception endpoints), so the sign-off command ran again on the same layout
-with `--record`, and the release commit adds that record and the documents
-of the run. The second run gives:
+**Status: Release 1.6 is the current release. It is not signed off.** Its
+RTL and scripts are those of commit 3dcd813, from which a fresh clone ran
+the layout to the GDS, the own checks and the sign-off command with
+`--record` (run r28), since the new RTL moves the figures that sign-off
+compares (4.0% more cells, as the first layout of the change, run r27,
+showed). The release commit 2b25940 adds that record, and the hand-off
+set was made at it. The run gives:
 
 | Configuration | Verdict | Open |
 |---|---|---|
@@ -36,30 +36,69 @@ of the run. The second run gives:
 Every own check passed on the layout (check-layout 14 of 14, check-corner
 3 of 3, check-ir 10 of 10, the chain flush, the four-state check and the
 BIST on the final netlist). The bench's twelve runs pass on the RTL and on
-the synthesized and the final netlist (sign-off's `gatesim`, 24 of 24), and
-the fifteen cases with true bearings on the RTL in sign-off's coverage runs.
-Two of those cases, `overlap_one_equal` and `overlap_one_levels`, pass
-against the model's words, which hold one wrong payload symbol each; the
-case generator's payload check lists them as misses (open items below). The
-lock check is not applicable in the release folder, which has no locked set
-beside it, and passes in the working checkout (`signoff lock`). The
-hand-off set of 16 files (`make handoff`) names commit e5372be, clean; its
-GDS is `d6eff145...`, `conversano_chip.v` `414c5238...` and
-`conversano_chip_pg.v` `d92c30f7...`.
+the synthesized and the final netlist (sign-off's `gatesim`, 24 of 24),
+and the fifteen cases with true bearings on the RTL in sign-off's coverage
+runs, `overlap_one_equal` and `overlap_one_levels` among them, whose
+expected words the case generator now checks against the symbols sent.
+The lock check is not applicable in the release folder, which has no
+locked set beside it, and passes in the working checkout (`signoff lock`).
+The hand-off set of 16 files (`make handoff`) names commit 2b25940,
+clean; its GDS is `d4f429b9...`, `conversano_chip.v` `6cd81ab2...` and
+`conversano_chip_pg.v` `75f03498...`.
 
-Run r26 rebuilt release 1.5 from a fresh clone of cb4703d, which judges
-every memory BIST run by its length as well as its fail map and runs the
-BIST on the RTL in continuous integration; the RTL is unchanged. It gave the
-same netlist (`conversano_chip.v` `414c5238...`), SIGNOFF OPEN with 28
-passed and the same routing `tool:` row open, the record compared 18 of 18
-against r25's figures, every own check passing, and the netlist BIST's ten
-runs at 5,125 busy cycles each. Its GDS hash differs from r25's, as the GDS
-header carries the time of writing (content not compared).
+Release 1.5 is commit e5372be (run r25, rebuilt as run r26 at cb4703d),
+release 1.4 e238654 (run r23), release 1.3 64e9c7d (run r20), release 1.2
+80e46bc (run r17), release 1.1 549ba39 and release 1.0 cdee80a; `make
+signoff` in a clone of each rebuilds it. The first layouts of release 1.5's
+acquisition (run r24, at 4d0ef0d) and of release 1.6's cross section (run
+r27, at c2c28e5) did not become releases.
 
-Release 1.4 is commit e238654 (run r23), release 1.3 64e9c7d (run r20),
-release 1.2 80e46bc (run r17), release 1.1 549ba39 and release 1.0 cdee80a;
-`make signoff` in a clone of each rebuilds it. The first layout of release
-1.5's acquisition (run r24, at 4d0ef0d) did not become a release.
+### Changes in release 1.6
+
+* The decision unit has a cross section. Each carrier keeps its three
+  recent decisions, and each carrier's 3 (C - 1) cross taps on the other
+  carriers' recent decisions form a cross sum that joins the feedback sum
+  before the decision. The taps adapt with the carrier's feedback step and
+  are cleared at the start of a burst. They subtract the leakage of the
+  50 kHz neighbours, which the feed-forward taps cannot set apart when the
+  array sees the beacons from about one direction. The section works
+  serially after each service, in 3 (C - 1) (C + 1) cycles (45 with four
+  lanes), so the symbol time and the loop from the combiner register to the
+  phase are unchanged (the specification's cross section).
+* A step from a sync or training service clears the feed-forward taps
+  outside the training window, `cursor - 2` to `cursor + 5`, so only
+  128 taps adapt through the training and the others join in with the
+  payload.
+* Each carrier's cross-section state runs on its lane's clock and shifts in
+  that lane's scan group, which keeps the eight chains within 10% of each
+  other.
+* `overlap_one_equal` and `overlap_one_levels` now decode every payload
+  symbol as sent, in the model and on the RTL, and their rows have left
+  `signoff/pending`, so the case generator's payload check judges them as
+  it judges every other case. The register reset values are unchanged.
+* The chip is a new layout of the new RTL with release 1.5's scripts, in
+  the outline frozen with release 1.1's RTL.
+
+The main figures of the release runs of 1.5 and 1.6 (runs r25 and r28;
+`runs/signoff.csv` holds the figures that sign-off compares):
+
+| Figure | Release 1.5 (run r25) | Release 1.6 (run r28) |
+|---|---|---|
+| Cells after synthesis (sign-off `synth_cells`) | 88,346 | 91,833 |
+| Cells and cell area in the routed layout, spare cells included | 113,223, 2,445,766 um2 (23,471 um2 of it spare cells) | 117,917, 2,588,780 um2 (23,471 um2 of it spare cells) |
+| Utilization after scan insertion, core less corner | 61.46% | 63.99% |
+| Workload power (sign-off `power_mw`, func, typical) | 48.4 mW (clock tree 20.8, registers 18.0, logic 4.1, SRAMs 1.9, pads 3.5) | 49.6 mW (clock tree 23.0, registers 18.3, logic 4.1, SRAMs 1.9, pads 2.3) |
+| Worst setup (func and capture), slow corner | +0.973 ns | +0.947 ns |
+| Worst recovery, slow corner | +3.09 ns (func), +1.29 ns (shift and capture) | +1.82 ns (func), +1.17 ns (shift and capture) |
+| Worst hold, fast corner | +0.063 ns | +0.056 ns |
+| Clock insertion (func, shift) and worst skew | 3.03, 3.17 ns; 0.51 ns | 3.00, 3.15 ns; 0.45 ns |
+| Hold buffers | 1.92% | 1.93% |
+| IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.35/0.29%, 0.93/0.79%, 0.23/0.21% | 0.36/0.30%, 1.07/0.86%, 0.30/0.28% |
+| Chain lengths | 2,772 to 2,982 flops (7.0%) | 2,947 to 3,202 flops (8.0%) |
+| Worst bearing error of the cases with true bearings | 2.89 degrees | 2.54 degrees |
+| One-direction overlap scenes with a wrong payload symbol (model, 9,600 a row: equal, within 2 dB, within 4 dB) | 9, 21, 53 | 0, 0, 4 |
+| Moving beacons with a wrong payload symbol at 2.5 and 3 m/s (model, 400 draws each) | 0 and 0 | 0 and 0 |
+| Sign-off verdict | SIGNOFF OPEN, 27 passed (record run) | SIGNOFF OPEN, 27 passed (record run) |
 
 ### Changes in release 1.5
 
@@ -82,27 +121,6 @@ release 1.2 80e46bc (run r17), release 1.1 549ba39 and release 1.0 cdee80a;
   coverage runs on the RTL.
 * The chip is a new layout of the new RTL with release 1.4's scripts, in the
   outline frozen with release 1.1's RTL.
-
-The main figures of the release runs of 1.4 and 1.5 (runs r23 and r25;
-`runs/signoff.csv` holds the figures that sign-off compares):
-
-| Figure | Release 1.4 (run r23) | Release 1.5 (run r25) |
-|---|---|---|
-| Cells after synthesis (sign-off `synth_cells`) | 88,306 | 88,346 |
-| Cells and cell area in the routed layout, spare cells included | 113,301, 2,451,260 um2 (23,471 um2 of it spare cells) | 113,223, 2,445,766 um2 (23,471 um2 of it spare cells) |
-| Utilization after scan insertion, core less corner | 61.47% | 61.46% |
-| Workload power (sign-off `power_mw`, func, typical) | 48.2 mW (clock tree 21.7, registers 18.1, logic 4.1, SRAMs 1.9, pads 2.4) | 48.4 mW (clock tree 20.8, registers 18.0, logic 4.1, SRAMs 1.9, pads 3.5) |
-| Worst setup (func and capture), slow corner | +1.043 ns | +0.973 ns |
-| Worst recovery, slow corner | +2.28 ns (func), +3.56 ns (shift) | +3.09 ns (func), +1.29 ns (shift and capture) |
-| Worst hold, fast corner | +0.065 ns | +0.063 ns |
-| Clock insertion (func, shift) and worst skew | 3.04, 3.10 ns; 0.41 ns | 3.03, 3.17 ns; 0.51 ns |
-| Hold buffers | 1.92% | 1.92% |
-| IR at 1.25 x: func average, func worst window, shift (VDD / VSS) | 0.40/0.35%, 1.04/0.84%, 0.22/0.21% | 0.35/0.29%, 0.93/0.79%, 0.23/0.21% |
-| Chain lengths | 2,772 to 2,982 flops (7.0%) | 2,772 to 2,982 flops (7.0%) |
-| Worst bearing error of the cases with true bearings | 2.54 degrees | 2.89 degrees |
-| One-direction overlap scenes with a wrong payload symbol (model, equal levels) | 9 of 1,600 | 9 of 9,600 |
-| Moving beacons with a wrong payload symbol at 2.5 and 3 m/s (model, 400 draws each) | 0 and 14 | 0 and 0 |
-| Sign-off verdict | SIGNOFF OPEN, 28 passed | SIGNOFF OPEN, 27 passed (record run) |
 
 ### Changes in release 1.4
 
@@ -214,46 +232,46 @@ The main figures of the release runs of 1.4 and 1.5 (runs r23 and r25;
   chain file by file name and SHA-256, and the specification's power
   section says why the own IR check's power differs from sign-off's.
 
-Targets of the hand-off sheet on the routed chip of release 1.5
-(run r25):
+Targets of the hand-off sheet on the routed chip of release 1.6
+(run r28):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.973 ns (func, capture), +1.180 ns (shift), worst recovery +3.09 ns (func), +1.29 ns (shift, capture) at the slow corner, worst hold +0.063 ns at the fast corner; all 57 slack items met | r25, sign-off |
-| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +1.72 ns, hold +0.28 ns at the enables; test input in shift +1.18 ns setup, +6.99 ns hold | r25, `make gate-timing` |
-| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r25, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 3.03 ns (func), 3.17 ns (shift) | r25, `make check-layout` |
-| Clock skew per domain and per shift group | at most 0.6 ns | 0.51 ns (worst domain, clk), 0.43 ns (worst group) | r25, `make check-layout` |
-| Clock slew (sign-off `clocks`) | at most 150 ps at the typical corner | all 30 `clocks` items met | r25, sign-off |
-| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.109 ns early at most | r25, `make check-layout` |
-| Hold buffers | under 8% of cell area | 1.92% (4,767 cells, spare cells left out of the area) | r25, `make check-layout` |
-| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.35% (VDD), 0.29% (VSS) at 121.1 mW; worst window 0.93%, 0.79% at 130.2 mW; shift 0.23%, 0.21% | r25, `make check-ir` |
-| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2, 0.146% VDD, 0.129% VSS) at 48.4 mW | r25, sign-off |
-| Chain lengths | within 10% | 2,772 to 2,982 flops, 7.0% apart; 1 lockup latch | r25, `make check-layout` |
-| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.063 ns (lane 1 sample ring, BIST address) | r25, `make memory-hold` |
-| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r25, `make bist-netlist` |
-| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r25, `make shift-sim` |
-| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r25, `make xcheck` |
-| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r25, `make check-layout` |
-| Reserved corner | no cell, no Metal1 to Metal5 | none | r25, `make check-corner` |
-| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r25 sign-off |
-| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r25 sign-off |
-| Bearing error of the cases with true bearings | at most 3 degrees | 2.89 degrees at worst (`bearing_even0`), 0.23 to 1.06 in the overlap cases, 0.16 and 0.17 in the moving cases; the monitor fails a run over 3 degrees | r25, sign-off coverage runs |
-| Overlapping bursts of the four reset carriers | every burst found, decoded and given a bearing | the nine overlap cases pass against the model on the RTL (sign-off's `chip_tb` runs); the model finds every burst and gives it a bearing up to a 4 dB level difference from any directions and decodes beacons from separate directions without a wrong symbol, but from within 5 degrees of one direction 9 of 9,600 scenes at equal levels have a wrong payload symbol (**not met**, open items) | r25, sign-off coverage runs; `model/measure.py overlap` |
-| Payload of a moving beacon | every payload symbol decoded | none of 800 model draws at 2.5 and 3 m/s wrong; `moving_away` and `moving_closer` pass on the RTL | r25, sign-off coverage runs; `model/measure.py moving` |
-| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r25, sign-off `goals` |
-| Utilization at freeze | 52% of the core less the reserved corner | the frozen netlist's 51.97%; release 1.5's netlist 61.46% after scan insertion, spare cells apart | r25, `make check-layout` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.6% of branches | r25, sign-off, and in CI |
-| Mutants | sign-off's bars | met (96.7% of all and 85.0% of the control mutants); 4 survivors, listed below | r25, sign-off |
-| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks were not run on this GDS | r25, sign-off |
+| Setup and hold, func, shift and capture, slow and fast corners, 5% OCV | slack >= 0 | worst setup +0.947 ns (func, capture), +1.551 ns (shift), worst recovery +1.82 ns (func), +1.17 ns (shift, capture) at the slow corner, worst hold +0.056 ns at the fast corner; all 57 slack items met | r28, sign-off |
+| Clock-gating checks at the gates' enable and test pins | slack >= 0 | worst setup +1.551 ns, hold +0.295 ns at the enables; test input in shift +1.603 ns setup, +6.955 ns hold | r28, `make gate-timing` |
+| Setup and hold uncertainty in every mode | 0.3 ns, 0.05 ns | as the limits (sign-off `sdc` check passes) | r28, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 3.00 ns (func), 3.15 ns (shift) | r28, `make check-layout` |
+| Clock skew per domain and per shift group | at most 0.6 ns | 0.45 ns (worst domain, clk), 0.43 ns (worst group) | r28, `make check-layout` |
+| Clock slew (sign-off `clocks`) | at most 150 ps at the typical corner | all 30 `clocks` items met | r28, sign-off |
+| SRAM clock pins against their unit's registers | at most 0.2 ns early | 0.138 ns early at most | r28, `make check-layout` |
+| Hold buffers | under 8% of cell area | 1.93% (5,030 cells, spare cells left out of the area) | r28, `make check-layout` |
+| Static IR drop at 1.25 x worst power, fed from the pads | 2% per rail | func average 0.36% (VDD), 0.30% (VSS) at 122.5 mW; worst window 1.07%, 0.86% at 131.5 mW; shift 0.30%, 0.28% | r28, `make check-ir` |
+| Static IR drop at the workload's power (sign-off) | 1.6% | passes (`ir` 2 of 2, 0.203% VDD, 0.134% VSS) at 49.6 mW | r28, sign-off |
+| Chain lengths | within 10% | 2,947 to 3,202 flops, 8.0% apart; 2 lockup latches | r28, `make check-layout` |
+| Hold at the SRAM inputs, fast corner | slack >= 0 at every memory | worst +0.056 ns (lane 3 tap store, BIST address) | r28, `make memory-hold` |
+| Memory BIST on the final netlist | passes on all nine SRAMs | passes; a stuck cell in each memory in turn is reported in its own map bit | r28, `make bist-netlist` |
+| Shift simulation, chain flush (0011) | every chain shifts | all 8 chains, every position | r28, `make shift-sim` |
+| Four-state check after reset | no control output unknown | none, over 18,432 cycles | r28, `make xcheck` |
+| TopMetal2 spacing (5 um beside lines over 5 um wide, over 50 um) | no pair closer | closest such pair 5.00 um | r28, `make check-layout` |
+| Reserved corner | no cell, no Metal1 to Metal5 | none | r28, `make check-corner` |
+| Symbol time of a lane | at most 1,152 cycles | 1,111 | bench `+test=workload`, r28 sign-off |
+| Combiner register to updated phase | at most 10 cycles | 9 | bench `+test=workload`, r28 sign-off |
+| Bearing error of the cases with true bearings | at most 3 degrees | 2.54 degrees at worst (`bearing_even0`), 0.22 to 1.06 in the overlap cases, 0.16 and 0.17 in the moving cases; the monitor fails a run over 3 degrees | r28, sign-off coverage runs |
+| Overlapping bursts of the four reset carriers | every burst found, decoded and given a bearing | the nine overlap cases pass against the model on the RTL (sign-off's `chip_tb` runs), and the case generator checks every one of their payload symbols against the symbols sent; the model finds every burst and gives it a bearing up to a 4 dB level difference from any directions and decodes beacons from separate directions without a wrong symbol, and from within 5 degrees of one direction none of 9,600 scenes at equal levels or within 2 dB, but 4 of 9,600 within 4 dB, 1 of 800 with one beacon exactly 4 dB below, and with five lanes 1 of 1,600 within 2 dB and 1 of 1,600 within 4 dB have a wrong payload symbol (**not met** at 4 dB and with five lanes, open items) | r28, sign-off coverage runs; `model/measure.py overlap` |
+| Payload of a moving beacon | every payload symbol decoded | none of 800 model draws at 2.5 and 3 m/s wrong; `moving_away` and `moving_closer` pass on the RTL | r28, sign-off coverage runs; `model/measure.py moving` |
+| Die area (locked outline of 1.1) | at most 8,094,025 um2 | 8,094,025 um2, 2,845 x 2,845 um | r28, sign-off `goals` |
+| Utilization at freeze | 52% of the core less the reserved corner | the frozen netlist's 51.97%; release 1.6's netlist 63.99% after scan insertion, spare cells apart | r28, `make check-layout` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.0% of branches | r28, sign-off, and in CI |
+| Mutants | sign-off's bars | met (96.7% of all and 85.0% of the control mutants); 4 survivors, listed below | r28, sign-off |
+| DRC and LVS | clean | no marker from the kit's main and density rules, LVS passes; the extra rule decks were not run on this GDS | r28, sign-off |
 
-RTL freeze: release 1.5's RTL, with the 18-frame down-converter window and
-the decision unit's acquisition, is frozen at commit e5372be. The outline is
-the one frozen with release 1.1's RTL (commit 1fccc55), which the limits
-hold: a core of 2,142.24 x 2,143.26 um in a die of 2,845 um square. Any
-later change to the RTL or the layout needs a reason from a report, a
-review or a failing test, and a fix on masks goes through the spare cells
-as the specification's metal-only ECO section describes.
+RTL freeze: release 1.6's RTL, with the training window and the cross
+section, is frozen at commit 3dcd813. The outline is the one frozen with
+release 1.1's RTL (commit 1fccc55), which the limits hold: a core of
+2,142.24 x 2,143.26 um in a die of 2,845 um square. Any later change to the
+RTL or the layout needs a reason from a report, a review or a failing test,
+and a fix on masks goes through the spare cells as the specification's
+metal-only ECO section describes.
 
 Open items:
 
@@ -261,43 +279,43 @@ Open items:
   stand on, whose pins are drawn on TopMetal2, as nets above Metal5. This is
   listed as a fault of the check (a `tool:` row). It fails the same way with
   the command's version 1.6d in runs r07, r09, r11, r12, r14 to r17, r20
-  and r23 to r25, and the project's own `make check-corner` stands in and finds no
-  signal wire above Metal5.
+  and r23 to r28, and the project's own `make check-corner` stands in and
+  finds no signal wire above Metal5.
 * Overlapping bursts from beacons that the array sees within 5 degrees of
   one direction are all found and given a valid bearing up to a 4 dB level
-  difference, but about one scene in a thousand decodes a payload symbol
-  wrong in the model: 9 of 9,600 scenes at equal levels, 21 of 9,600 with
-  levels within 2 dB and 53 of 9,600 within 4 dB (`measure.py overlap
-  --looks one --scenes 9600`). A neighbour 50 kHz away leaks through the
-  down-converter's window 13.6 to 14.9 dB down into the burst's own band,
-  and from one direction neither the detector's sum over elements nor the
-  equalizer sets it apart. This is not mended, so the specification's
-  decoding of overlapping bursts is not met from one direction at any level
-  difference. Their bearings err by up to 7.2 degrees. The cases
-  `overlap_one_equal` and `overlap_one_levels` (scenes 2,234 and 1,310 of
-  the sweep) hold it, and the case generator's payload check lists them as
-  misses through `signoff/pending`. One scene of 800 from directions drawn
-  over the sky, with one beacon 4 dB below the others and the four azimuths
-  within 7 degrees, also has one wrong symbol.
-* The placement of release 1.5 centres the decision unit's registers at
-  y 1363 um, 19 um below the shared store's top pin edge, so the CI
-  floorplan check's `store_pins` item fails and is listed in
-  `signoff/pending`. Every path of the store meets timing.
-* The netlist of release 1.5 fills 61.46% of the core less the reserved
-  corner after scan insertion (release 1.4: 61.47%), where the hand-off
+  difference. The training window and the cross section decode every
+  payload symbol of 9,600 scenes at equal levels and of 9,600 within 2 dB
+  in the model, but 4 of 9,600 scenes within 4 dB (scenes 557, 1,862, 3,164
+  and 5,556, 5 symbols in all) and 1 of 800 with one beacon exactly 4 dB
+  below the others (scene 590) still have a wrong payload symbol, and so
+  do 1 of 1,600 scenes within 2 dB (scene 1,488) and 1 of 1,600 within 4 dB
+  (scene 557) on a chip with five lanes (`measure.py overlap --looks one
+  --scenes 9600`, `--corner`, `--lanes 5`). The specification's decoding of
+  overlapping bursts is therefore not met from one direction at 4 dB, nor
+  with five lanes within 2 dB. Their bearings err by up to 7.2 degrees. No
+  case of the chip's testbench holds one of these scenes.
+* The training window keeps the feed-forward taps of an echo up to one
+  symbol late. The taps of a later echo adapt from 0 in the payload, so
+  such a burst decodes with less margin than in release 1.5 (in the
+  review's model runs, a 0.7 echo two and four symbols late raised the
+  payload's error from 0.13 to 0.18 and 0.20 of the reference at -12 dBFS,
+  with no wrong symbol; the design review's X1). No case of the chip's
+  testbench has such an echo.
+* The netlist of release 1.6 fills 63.99% of the core less the reserved
+  corner after scan insertion (release 1.5: 61.46%), where the hand-off
   sheet fixes the core at 52% at the RTL freeze. The outline is the one
   frozen with release 1.1's RTL, whose die area the limits hold; the
   down-converter's rings now hold 5,504 flops (22 and 21 bits for each part
   of each element and carrier).
-* The routed cell area is 2,445,766 um2 with 23,471 um2 of spare cells,
-  23.3% over release 1.2's 1,984,170 um2, so the target of release 1.1,
+* The routed cell area is 2,588,780 um2 with 23,471 um2 of spare cells,
+  30.5% over release 1.2's 1,984,170 um2, so the target of release 1.1,
   less cell area than release 1.0's 1,974,904 um2, stays missed.
 * The kit's extra DRC rule decks are left out of the whole sign-off
   (`decks.extra_rules = false`), as a release of over 10,000 cells leaves
   them out too. They ran apart from it (`make drc-extra`) on the GDS of
   releases 1.0, 1.1 and 1.2 with no marker (runs r08, r12 and r17, 2.7 to
   3.2 hours on this machine), and have not run on the GDS of releases 1.3
-  to 1.5.
+  to 1.6.
 * The memory BIST runs (`make bist-rtl`, `bist-netlist`) each hold one
   cell of one memory stuck at 0 or 1 and judge the fail map and the BIST's
   length. The memory model has no coupling or address-decoder faults, so a
@@ -312,8 +330,8 @@ Open items:
   reads PERF over SPI right after a restart. The check is bound into the
   RTL's register file, so it runs on the RTL alone and not in sign-off's
   mutant runs, which read the RTL flattened.
-* Sign-off's mutant check on release 1.5's RTL (run r25; its bars met,
-  96.7% of all mutants and 85% of the control mutants caught) leaves 6 and
+* Sign-off's mutant check on release 1.6's RTL (run r28; its bars met,
+  96.7% of all mutants and 85% of the control mutants caught) leaves 7 and
   93 (a term of a clock gate's enable in the bearing unit stuck at 1) and
   101 (a term of an operand load in the decision unit stuck at 1), which
   change no output by the schedule or because the extra loads are never
@@ -323,24 +341,24 @@ Open items:
 * The lanes' logic lies mostly outside their floorplan channels. Holding
   the lanes there raised the wire length by 25 to 38% and overflowed
   global routing (run r10), so the placement stays free.
-* Release 1.5 has 88,346 synthesized cells at 4 lanes (release 1.4:
-  88,306) against the sheet's
-  estimate of about 31,000; 3 lanes
+* Release 1.6 has 91,833 synthesized cells at 4 lanes (release 1.5:
+  88,346; the cross section adds most of the difference) against the
+  sheet's estimate of about 31,000; 3 lanes
   would give only three carriers and seven SRAMs (run r01 explains why the
   lane count stays at 4).
-* The bench's twelve runs take 254 s in sign-off's bench check (run r25),
+* The bench's twelve runs take 180 s in sign-off's bench check (run r28),
   over its 40 s note, and the fifteen cases with true bearings add about
   45 s each, which slows the mutant and netlist runs.
 * The hand-off SPEF and the Liberty models made from it rest on the kit's
   single nominal extraction model, and the Liberty models leave out what
   `doc/integration.rst` lists.
-* Weaknesses the reference model shows for release 1.5's RTL: the
+* Weaknesses the reference model shows for release 1.6's RTL: the
   detection floor is about -38 dBFS, 0.9 dB above the 14-frame window's;
   the 100 kHz bursts of the three bearing cases read up to 2.9 degrees high
   in elevation over 12 carrier phases, and `bearing_even0` run at a cursor
-  of 13 reads 3.2 degrees high; at a cursor of 29 and above the bearing tap
-  cannot move and the even class errs by up to 19.6 degrees of azimuth in
-  `workload`; the 25 kHz lane of a five-lane chip lies off the decimator's
+  of 13 read 3.2 degrees high in release 1.5's model (not measured again);
+  at a cursor of 29 and above the bearing tap cannot move and the even
+  class errs by up to 19.2 degrees of azimuth in `workload`; the 25 kHz lane of a five-lane chip lies off the decimator's
   nulls, rejects a 50 kHz neighbour by only 5.1 to 7.0 dB and reads its
   bearing 7.1 to 9.3 degrees low in azimuth; an idle lane has reached 20
   of 31 sync steps on a neighbour's echo, against a detect level of 22; a
@@ -351,6 +369,13 @@ Open items:
   symbols of a clean beacon wrong at some arrival times and `train_len` = 1
   at the reset cursor leave about a third of the payload wrong; these were
   not measured again (the design review's W1 to W8 and V1 to V8).
+* A lane disabled in a running datapath holds its three recent decisions,
+  which stay in the other carriers' cross sums until it is enabled again or
+  the datapath restarts (the design review's X2; the model does not cover a
+  change of `lane_en` while the datapath runs). Nothing checks that a
+  service ends only after the cross section's walk for the one before it;
+  the walk takes 45 cycles at four lanes and services come at least 1,152
+  cycles apart (X3).
 * `bearing_cursor28` no longer fails with release 1.1's tap (0.6 degrees
   with tap `cursor + 2` in the model), so of the three bearing cases only
   `bearing_even0` and `bearing_odd1` tell the two rules apart (4.1 and 5.4
