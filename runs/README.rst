@@ -7,7 +7,7 @@ the fast corner. A dash means the run did not reach that stage.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
 ``signoff run signoff/conversano.toml --record``. It holds the main figures
-of run r25, the layout of release 1.5, against which later runs are
+of run r28, the layout of release 1.6, against which later runs are
 compared. Release 1.2's file also held the ECO's rows (``conversano-eco``),
 which went with the ECO, and figures of runs r16, r11 and r07 stood in it
 before.
@@ -267,3 +267,12 @@ before.
      - none short of tracks; no violation after detailed routing
      - no marker from the main and density decks; LVS passes
      - die 8,094,025 um2, 2,574,200 um2 of cells
+   * - r28 release 1.6: the training window and the cross section
+     - 3dcd813 (the record committed as 2b25940, where the hand-off set was made)
+     - synthesis to GDS, own checks, whole sign-off with --record (SIGNOFF OPEN), hand-off set
+     - +0.947 (sign-off, all groups)
+     - 0.00
+     - +0.056 (sign-off, fast)
+     - 13 tracks on 11 gcell edges after global routing, none short of tracks; no violation after detailed routing
+     - no marker from the main and density decks; LVS passes
+     - die 8,094,025 um2, 63.99% after scan, 2,588,780 um2 of cells
