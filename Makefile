@@ -11,7 +11,7 @@ export NUM_LANES
         doc-unit-map check-floorplan \
         check-floorplan-mutations shift-sim shift-sim-place shift-sim-mutations xcheck xcheck-rtl bist-rtl bist-rtl-mutations \
         bist-netlist check-layout check-layout-mutations check-corner check-corner-mutations check-ir \
-        check-ir-mutations equiv-synth equiv-place bench regression shift-assert restart-check \
+        check-ir-mutations equiv-synth equiv-place bench regression shift-assert restart-check cross-walk-check \
         model cases early drc-extra memory-hold gate-timing signoff-function signoff check check-place \
         FORCE
 
@@ -277,6 +277,11 @@ shift-assert:
 # The PERF maxima cleared at a datapath restart, on the RTL and on a copy without the clear
 restart-check:
 	tests/check_restart.sh build/restart_check
+
+# The cross section's walk ended before each service, at three, four and five
+# lanes, and on a copy of the RTL whose walk never ends, which must fail
+cross-walk-check:
+	tests/check_cross_walk.sh build/cross_walk
 
 # Share of rising clk edges at which each functional clock gate is enabled, over the
 # workload run of the RTL

@@ -11,6 +11,7 @@ steps=(
   "bench_cases:python3 tb/make_cases.py --check"
   "lane_cases:python3 tb/make_lane_cases.py --check"
   "restart_check:make restart-check"
+  "cross_walk_check:make cross-walk-check"
   "shift_assert:make shift-assert"
   "synth:make synth"
   "place:make place"
