@@ -754,10 +754,13 @@ of its own. Those benches and runs are not committed.
        apart at five lanes, the section formed 5,875 of 15,000 cross sums
        wrongly.
      - minor
-     - Not mended: the walk takes 24, 45 and 72 cycles at three, four and
-       five lanes, and services of the chip come at least 1,536, 1,152 and
-       921 cycles apart. No assertion guards it.
-     - none
+     - A testbench check bound into the cross section fails a service
+       that ends before the walk is back at rest, or two that end in one
+       cycle. In the chip's runs the walk takes at most 24, 45 and 72
+       cycles at three, four and five lanes, and services come at least
+       1,536, 1,152 and 921 cycles apart.
+     - ``make cross-walk-check`` (in CI), which also shows the check
+       failing on a copy of the RTL whose walk never ends
    * - X4
      - The bearing tables were the model's of release 1.5 (``workload``
        azimuth 1.6 degrees where 2.0 is measured, ``lanes3`` elevation 0.8

@@ -372,10 +372,7 @@ Open items:
 * A lane disabled in a running datapath holds its three recent decisions,
   which stay in the other carriers' cross sums until it is enabled again or
   the datapath restarts (the design review's X2; the model does not cover a
-  change of `lane_en` while the datapath runs). Nothing checks that a
-  service ends only after the cross section's walk for the one before it;
-  the walk takes 45 cycles at four lanes and services come at least 1,152
-  cycles apart (X3).
+  change of `lane_en` while the datapath runs).
 * `bearing_cursor28` no longer fails with release 1.1's tap (0.6 degrees
   with tap `cursor + 2` in the model), so of the three bearing cases only
   `bearing_even0` and `bearing_odd1` tell the two rules apart (4.1 and 5.4
@@ -432,6 +429,7 @@ the project's sign-off.
 | `make shift-assert` | the ADC interface's assertions through shift and capture: the chip's `test_mode` run with the ADC lines changing while it shifts, and the interface alone through shift, capture and a reset with `clk` stopped, also in four states |
 | `make regression` | the bench at 3 and 5 lanes against the model |
 | `make restart-check` | the PERF maxima cleared at a datapath restart, on the RTL and on a copy without the clear, which must fail |
+| `make cross-walk-check` | the cross section's walk over its taps ended before each service, at three, four and five lanes, and on a copy of the RTL whose walk never ends, which must fail |
 | `make model`, `make cases` | the model's self-test, and the test cases from the model |
 | `make equiv-place` | equivalence of the placed netlist with the RTL |
 | `make early` | the sign-off command's early checks on the placed layout |
